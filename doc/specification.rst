@@ -1,0 +1,615 @@
+Local tone-mapping pipeline specification
+=========================================
+
+We build one SystemVerilog design for the Lattice LFE5U-85F (speed grade 8,
+CABGA381) and compile it into two images. Variant A takes one 1080p60 sensor
+and processes two pixels per core clock in two lanes (lane 0 carries the even
+columns, lane 1 the odd columns). Variant B takes two 720p60 sensors and gives
+each camera its own pipeline at one pixel per clock. The top-level parameter
+``VARIANT`` selects the image, and every other size below follows from it.
+
+The operator is the photographic local operator as described in *Real-Time
+Embedded Algorithms for Local Tone Mapping of High Dynamic Range Images*
+(Hassan, 2007), Chapter 6 for the surround bank and Chapter 7 for color. We
+change it where the latency limit of 20 sensor lines requires it: the windows
+are odd and centered, their reach is at most 16 pixels, and the vertical and
+horizontal sums are direct form.
+
+This document fixes every number that the RTL, the bit-exact model and the
+testbenches share. Port, pin and register details are in the interface
+specification.
+
+Video formats
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A
+     - B
+   * - Sensors, pipelines and output ports
+     - 1
+     - 2
+   * - Pixels per line, active and total
+     - 1920, 2200
+     - 1280, 1650
+   * - Lines per frame, active and total
+     - 1080, 1125
+     - 720, 750
+   * - Pixel rate per sensor
+     - 148.5 Mpixel/s
+     - 74.25 Mpixel/s
+   * - Pixels per core clock (``PPC``)
+     - 2
+     - 1
+   * - Core clocks per line, active and total
+     - 960, 1100
+     - 1280, 1650
+   * - Output port clock
+     - 148.5 MHz
+     - 74.25 MHz
+   * - Output sync (CEA-861, both positive)
+     - HFP 88, HS 44, HBP 148; VFP 4, VS 5, VBP 36
+     - HFP 110, HS 40, HBP 220; VFP 5, VS 5, VBP 20
+
+The sensors run from the board oscillator and are programmed for the output
+totals, so a sensor line lasts exactly one output line in the product. The
+design still tolerates a sensor offset of ±50 ppm (see `Sensor offset`_).
+
+The geometry registers (``H_ACTIVE``, ``H_TOTAL``, ``V_ACTIVE``, ``V_TOTAL``
+and the sync positions) default to the table above. They are static: the core
+and the output generators sample them when the core reset ends. Simulation uses
+them for short frames. A short geometry must satisfy ``H_ACTIVE`` ≥ 64 and a
+multiple of 4, ``H_TOTAL`` − ``H_ACTIVE`` ≥ 64 pixels, ``V_ACTIVE`` ≥ 32 and
+``V_TOTAL`` − ``V_ACTIVE`` ≥ 24 lines.
+
+A frame whose L flag comes early, at line ``H'`` with 32 ≤ ``H'`` <
+``V_ACTIVE``, is processed with ``H'`` rows (reflected at row ``H' − 1``),
+and output lines ``H'`` … ``V_ACTIVE − 1`` of that frame are black. A frame of
+fewer than 32 lines is dropped, and its output frame is black with ``FLAG``
+set. The sync error counter counts both cases.
+
+Sensor link
+-----------
+
+Each sensor sends 12-bit words on four LVDS data pairs with a DDR clock pair at
+half the bit rate. Bits are sent MSB first. Pixel ``4i + j`` of a line travels
+on lane ``j`` as that lane's word ``i``, and the four lanes carry their words
+at the same time apart from lane skew.
+
+Every line is framed on each lane by a start code (SAV) before the first
+active word and an end code (EAV) after the last. A code is four words:
+``0xFFF``, ``0x000``, ``0x000`` and a flag word. Blanking words are ``0x010``.
+Pixel data are clamped by the sensor to ``0x001`` … ``0xFFE``, so ``0xFFF``
+followed by two zeros never appears in data.
+
+.. list-table:: Flag word
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 11
+     - always 1
+   * - 10
+     - F: first line of the frame
+   * - 9
+     - L: last line of the frame
+   * - 8
+     - E: 0 for SAV, 1 for EAV
+   * - 7 … 0
+     - zero
+
+A line on one lane is therefore ``H_TOTAL / 4`` word times long. In B that is
+412.5, so the sensor alternates lines of 412 and 413 words (even lines 412).
+Vertical blanking lines carry blanking words only, without codes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - A
+     - B
+     - Source
+     - Used by
+   * - ``osc``
+     - 74.25 MHz
+     - 74.25 MHz
+     - board oscillator (assumed frequency)
+     - reset supervisor, host SPI, I2C, clock monitors
+   * - ``core``
+     - 74.25 MHz
+     - 74.25 MHz
+     - PLL CLKOP
+     - pixel pipeline, statistics, B's output ports
+   * - ``pix``
+     - 148.5 MHz
+     - not used
+     - PLL CLKOS
+     - A's output port
+   * - ``rx_eclk`` per sensor
+     - 222.75 MHz
+     - 111.375 MHz
+     - sensor clock pair through ECLKSYNCB
+     - IDDRX2F
+   * - ``rx_sclk`` per sensor
+     - 111.375 MHz
+     - 55.6875 MHz
+     - CLKDIVF, ``rx_eclk`` divided by 2
+     - gearbox, alignment, FIFO write side
+
+Every crossing is a register-to-register path without logic between the
+domains: gray-coded asynchronous FIFOs from ``rx_sclk`` to ``core`` and from
+``core`` to ``pix``, a request and acknowledge handshake for the settings copy
+from ``osc`` to ``core``, and two-flop toggle synchronizers for events. The
+routed delay of every bit of a gray pointer must be shorter than the shorter
+of its source and destination periods (8.98 ns for ``rx_sclk`` in A, 6.73 ns
+for ``pix``), because two pointer steps that arrive out of order can otherwise
+be sampled as a pointer that moves backwards. The other crossings must fit the
+destination period. The clock plan lists every crossing with its routed delay.
+
+Resets
+------
+
+The reset supervisor runs on ``osc``. Each domain reset is asserted
+asynchronously and released synchronously to its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Effect on the other domains
+   * - ``osc``
+     - power-on count, ``RESET_N`` pin
+     - every other domain is held as well
+   * - ``core`` (and ``pix`` in A)
+     - PLL not locked, host ``CORE_RESET``
+     - receivers keep aligning but their FIFO writes stop; the register file
+       answers core registers with the not-ready status; output pins are driven
+       low
+   * - ``rx`` per sensor
+     - sensor clock not seen stable, host ``RXn_RESET``
+     - the core discards that sensor's words until a fresh frame start; its
+       output generator runs free and sends black frames with ``FLAG`` set
+
+No port accepts a transfer while the logic behind it is in reset. A receiver in
+reset writes nothing into its FIFO. The core ignores FIFO words while it is in
+reset. Neither gray pointer is cleared by the other side's reset. When a
+receiver is reset, the core sets its read pointer to the synchronized write
+pointer and drops words until a frame start. When the core is reset, writes
+stop through a synchronized flag and resume only once both pointers match.
+
+The clock monitors count a free-running toggle flop in ``rx_sclk`` that has an
+initial value and no reset, and CLKDIVF is not held by the receiver reset, so a
+monitor can always see the clock that it must release.
+
+Pixel pipeline
+--------------
+
+Each sensor feeds one pipeline. All arithmetic is on unsigned integers unless
+marked signed. ``>>`` is a floor shift, ``bitlen(x)`` is the number of bits up
+to and including the leading one (``bitlen(0) = 0``), and
+``clamp(x, lo, hi)`` limits ``x`` to the closed range.
+
+.. list-table:: Word formats
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Format
+   * - raw (companded)
+     - 12
+     - integer, 0 … 4095
+   * - linear R, G, B, L
+     - 20
+     - integer, 0 … 2^20 − 1
+   * - line-store word
+     - 18
+     - small float, 3-bit exponent and 15-bit mantissa
+   * - log luminance
+     - 17
+     - Q5.12, 0 … 20.0
+   * - surround S, selected V, key A, β
+     - 22
+     - Q20.2
+   * - display value before gamma
+     - 12
+     - Q0.12, 0 … 4095
+   * - output
+     - 8 per channel
+     - sRGB code
+
+Symmetric extension
+~~~~~~~~~~~~~~~~~~~
+
+Every window (defect, demosaic, surround) extends the image by reflection
+about the border pixel, without repeating it: row ``−k`` reads row ``k`` and
+row ``H − 1 + k`` reads row ``H − 1 − k``, and the same holds for columns.
+The reflection keeps the Bayer phase, because it maps even offsets to even
+offsets.
+
+Defect correction
+~~~~~~~~~~~~~~~~~
+
+The sensor mosaic is RGGB: R at even row and even column, B at odd row and
+odd column. Defect correction works on the companded 12-bit raw. For each
+pixel ``c`` it takes the eight same-color neighbours at row and column offsets
+of −2, 0 and +2 (the center excluded) and their minimum ``mn`` and maximum
+``mx``. With the host threshold ``T`` (``DEFECT_THR``, 12 bits)::
+
+    out = mx   if c > mx + T
+    out = mn   if c + T < mn
+    out = c    otherwise
+
+Raw store
+~~~~~~~~~
+
+The raw store holds 4 uncorrected rows for the defect window and 19 corrected
+rows for the two color reconstructions. It changes no value.
+
+Decompanding
+~~~~~~~~~~~~
+
+A piecewise-linear curve with four segments maps the 12-bit raw ``x`` to a
+20-bit linear value. The host sets the knees ``X1 < X2 < X3`` (12 bits,
+``X0 = 0``) and the slope shifts ``S0 … S3`` (4 bits each). The segment bases
+are::
+
+    Y0 = 0
+    Y(i+1) = Yi + ((X(i+1) − Xi) << Si)
+    y = clamp(Yi + ((x − Xi) << Si), 0, 2^20 − 1)    for Xi ≤ x < X(i+1)
+
+with ``X4 = 4096``. The default curve has knees 1024, 2048 and 3072 and
+shifts 0, 3, 6 and 9, which reaches 599,040.
+
+Demosaic
+~~~~~~~~
+
+Bilinear over the 3 × 3 neighbourhood of decompanded values. ``N``, ``S``,
+``E`` and ``W`` are the four direct neighbours, and ``NE`` … ``SW`` the
+diagonals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - R
+     - G
+     - B
+   * - R
+     - c
+     - (N + S + E + W + 2) >> 2
+     - (NE + NW + SE + SW + 2) >> 2
+   * - G in an R row
+     - (E + W + 1) >> 1
+     - c
+     - (N + S + 1) >> 1
+   * - G in a B row
+     - (N + S + 1) >> 1
+     - c
+     - (E + W + 1) >> 1
+   * - B
+     - (NE + NW + SE + SW + 2) >> 2
+     - (N + S + E + W + 2) >> 2
+     - c
+
+Products with 20-bit values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Multiplier operands are 18-bit signed, so a 20-bit value enters a product as
+a 17-bit mantissa with its own exponent::
+
+    e = max(0, bitlen(x) − 17)
+    m = x >> e
+
+and the product ``m · c`` is shifted left by ``e`` after the multiplier.
+Values below 2^17 pass exactly. The relative truncation is below 2^−16.
+
+White balance
+~~~~~~~~~~~~~
+
+Each channel has an unsigned Q4.12 gain (``WB_R``, ``WB_G``, ``WB_B``, 16
+bits, default 1.0 = 4096)::
+
+    y = clamp((((m · g) << e) + 2048) >> 12, 0, 2^20 − 1)
+
+Color matrix
+~~~~~~~~~~~~
+
+Nine signed Q3.12 coefficients (``CCM_00`` … ``CCM_22``, 16-bit two's
+complement, row-major, default identity). For each output channel ``i``::
+
+    y_i = clamp((Σ_j ((m_j · C_ij) << e_j) + 2048) >> 12, 0, 2^20 − 1)
+
+The sum uses arithmetic (floor) shifts on a signed accumulator.
+
+Luminance
+~~~~~~~~~
+
+By shift-add, with the weights of the reference color mapper (Chapter 7,
+Table 7.1), which sum to exactly one::
+
+    L = (138 · R + 343 · G + 31 · B + 256) >> 9
+
+Log2 table
+~~~~~~~~~~
+
+The statistics unit needs ``log2(L + 1)`` in Q5.12. With ``x = L + 1``,
+``n = bitlen(x) − 1`` and the 20-bit fraction
+``f = (x << (20 − n)) − 2^20``::
+
+    i = f >> 14                      (6 bits)
+    r = (f >> 4) & 1023              (10 bits)
+    T[k] = round(4096 · log2(1 + k / 64))     for k = 0 … 64
+    log = (n << 12) + T[i] + (((T[i+1] − T[i]) · r + 512) >> 10)
+
+``round`` is round half up. The table error against ``log2`` is below 2^−12
+plus the interpolation error (below 5 · 10^−5).
+
+Line store word
+~~~~~~~~~~~~~~~
+
+The surround bank stores luminance as an 18-bit small float::
+
+    e = max(0, bitlen(L) − 15)          (0 … 5)
+    word = (e << 15) | (L >> e)
+    L' = (word & 0x7FFF) << (word >> 15)
+
+Values below 2^15 are exact, and the relative error is below 2^−14. Every
+window of the surround bank reads ``L'``.
+
+Surround filter bank
+~~~~~~~~~~~~~~~~~~~~
+
+The bank computes ``NS`` separable surrounds ``S_s``, ``s = 0 … NS − 1``,
+ordered from the narrowest. Scale ``s`` has a standard deviation ``σ_s``, a
+reach ``R_s = min(16, ceil(3 σ_s))`` and one set of integer weights
+``w_s[d]``, ``d = −R_s … R_s``, symmetric in ``d``, used both vertically and
+horizontally. The weights of a scale sum to exactly ``2^K_s``, and each weight
+is a sum of at most three signed powers of two. The scale set, the weights and
+their power-of-two terms are generated by the model's fitting script and
+listed in the surround weights table (``doc/generated/surround_weights.rst``).
+The fit rounds the sampled Gaussian, normalized to ``2^K_s``, to the nearest
+three-term value and then moves the residual to the taps whose error it
+reduces most.
+
+With ``L'`` the decoded line-store value::
+
+    vert(y, x) = Σ_d w_s[d] · L'(y + d, x)
+    V_s(y, x)  = (vert(y, x) + 2^(K_s − 3)) >> (K_s − 2)         (Q20.2)
+    horz(y, x) = Σ_d w_s[d] · V_s(y, x + d)
+    S_s(y, x)  = (horz(y, x) + 2^(K_s − 1)) >> K_s               (Q20.2)
+
+Rows and columns outside the frame are reflected as above, both in the
+vertical sum (on ``L'``) and in the horizontal sum (on ``V_s``).
+
+Scale selection
+~~~~~~~~~~~~~~~
+
+The threshold is ``ε = EPS_MANT · 2^−EPS_SHIFT`` (4 bits each, default 13 and
+8, so ε = 0.0508). Pair ``s`` (between scales ``s`` and ``s + 1``) passes
+when::
+
+    (|S_s − S_(s+1)| << EPS_SHIFT) < EPS_MANT · (S_s + β_s)
+
+``β_s`` is the per-frame sharpening term of the operator (see `Frame key`_).
+The selected scale ``s*`` is the largest ``s`` for which every pair below it
+passes (``s* = 0`` if pair 0 fails), and ``V = S_(s*)``.
+
+Frame statistics
+~~~~~~~~~~~~~~~~
+
+The statistics unit sums the log luminance of every active pixel of a frame
+and counts them. It closes after the last front-end row of the frame flush and
+forms ``mean = floor(sum / count)`` in Q5.12 with a serial divider. The sum is
+39 bits wide.
+
+Frame key
+~~~~~~~~~
+
+From ``mean`` the key unit forms the log-average luminance ``Lw`` (Q20.2) with
+an interpolated power table::
+
+    i = mean >> 12,  f = mean & 4095
+    k = f >> 6,  r = f & 63
+    E[j] = round(2^14 · 2^(j / 64))      for j = 0 … 64
+    p = E[k] + (((E[k+1] − E[k]) · r + 32) >> 6)
+    Lw = clamp(((p << i) + 2048) >> 12, 1, 2^22 − 1)
+
+Then, with the host's reciprocal key ``KEY_RECIP`` = round(4096 / a) (16 bits,
+default a = 0.18, so 22,756) and the constants ``C_s`` = round(4096 / σ_s²)::
+
+    A   = clamp((Lw · KEY_RECIP + 2048) >> 12, 1, 2^22 − 1)
+    β_s = clamp((Lw · C_s + 128) >> 8, 0, 2^22 − 1)
+
+``A`` equals ``1 / k`` in luminance units for the key ``k = a / Lw`` of the
+operator, and ``β_s = 16 · Lw / σ_s²`` is its sharpening term
+``2^φ · a / (k · s²)`` for φ = 8 and ``s = 4 σ``. Both are applied from the
+next frame start. The first frame after a core reset or a sensor clock loss
+uses ``mean = DEFAULT_LOG << 1`` (register in Q5.11, default 10.0).
+
+Compression
+~~~~~~~~~~~
+
+The gain is ``g = k / (1 + k V) = 1 / (A + V)``, and every color channel is
+multiplied by it. With ``D = A + V`` (≥ 1)::
+
+    n  = bitlen(D) − 1
+    M  = D << (16 − n)  if n ≤ 16,  else  D >> (n − 16)      (2^16 ≤ M < 2^17)
+    X0 = SEED[(M >> 10) & 63],  SEED[i] = round(2^33 / (2^16 + 1024 i + 512))
+    t  = (M · X0) >> 16
+    X1 = min(X0 + (((2^17 − t) · X0) >> 17), 2^17 − 1)       (signed shift)
+
+``X1`` approximates ``2^17 · 2^16 / M`` with one Newton-Raphson step. For
+each channel, with its mantissa ``m`` and exponent ``e``::
+
+    sh  = n + 3 − e
+    out = clamp((m · X1 + 2^(sh − 1)) >> sh, 0, 4095)    (no rounding term if sh = 0)
+
+which is ``4096 · channel / (D / 4)`` in Q0.12.
+
+Gamma and output
+~~~~~~~~~~~~~~~~
+
+A fixed 4096-entry table maps each channel to 8 bits with the sRGB transfer
+curve::
+
+    G[i] = round(255 · srgb(i / 4095))
+    srgb(x) = 12.92 x               for x ≤ 0.0031308
+    srgb(x) = 1.055 x^(1/2.4) − 0.055  otherwise
+
+While a sensor's clock is lost, and in every frame after it until the
+generator locks again, the port sends black (all channels 0) with the frame's
+timing unchanged and ``FLAG`` set.
+
+Host settings
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Width
+     - Default
+   * - ``DEFECT_THR``
+     - 12
+     - 256
+   * - ``DECOMP_X1``, ``X2``, ``X3``
+     - 12 each
+     - 1024, 2048, 3072
+   * - ``DECOMP_S0`` … ``S3``
+     - 4 each
+     - 0, 3, 6, 9
+   * - ``WB_R``, ``WB_G``, ``WB_B``
+     - 16, Q4.12
+     - 4096
+   * - ``CCM_00`` … ``CCM_22``
+     - 16 signed, Q3.12
+     - identity
+   * - ``EPS_MANT``, ``EPS_SHIFT``
+     - 4 each
+     - 13, 8
+   * - ``KEY_RECIP``
+     - 16, Q4.12
+     - 22,756
+   * - ``DEFAULT_LOG``
+     - 16, Q5.11
+     - 20,480 (10.0)
+
+They are written into shadow registers and copied at the frame start that
+follows a commit (see the interface specification). Each color
+reconstruction instance double-buffers its copy and switches at its own frame
+start, so both instances apply the same set to a given frame.
+
+Row sequencing and flush
+------------------------
+
+The core works in row steps. A step passes one row through every stage, each
+stage on its own row, as a gapless stream of ``H_ACTIVE / PPC`` clocks. Every
+real step starts when the receive FIFO holds the first eight words of a line.
+Each stage with vertical reach ``R`` outputs row ``n − R`` at its input step
+``n``, so the stages give 2 (defect), 1 (demosaic) and 16 (surround) rows of
+delay, and output row ``r`` leaves the core at step ``r + 19``.
+
+After the last real row (``H − 1``), 19 rows are still owed. The core runs 19
+flush steps, one per nominal line time (``H_TOTAL / PPC`` core clocks) after
+the start of the last received line. The last line is the one whose flag word
+has L set, or the line ``V_ACTIVE − 1`` by count if that flag was lost, so the
+flush starts on time whether or not the end code arrives. In a flush step a
+stage with reach ``R`` feeds itself the reflected row, which is already in its
+store. Defect correction and the first demosaic finish the last rows first,
+and the surround produces its 16 rows from the line store after them. Frame
+statistics close after the last front-end row.
+
+The same holds within a line. Each stage with horizontal reach ``R`` owes
+``R`` columns at the end of the line (19 in all) and produces them in
+horizontal blanking from reflected columns.
+
+Latency
+~~~~~~~
+
+The latency from the start of sensor line ``r`` to the start of output line
+``r`` is 19 lines plus ``D`` pixel times. ``D`` covers the eight-word FIFO
+threshold, the horizontal reach of every stage, the pipeline registers and the
+margin for sensor offset, and is less than one line, so the latency is below
+the limit of 20 lines. The line store reach of 16 rows is what remains of the
+20 lines after the 2 + 1 rows of the front end and the line of ``D``.
+
+Line store and raw store
+------------------------
+
+The line store shifts rows. Stored row ``j`` (``j = 1 … 32``) is read on port
+A at column ``c`` and written on port B with row ``j − 1``'s word at column
+``c`` minus the read latency. Row 0 is the incoming row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - A
+     - B
+   * - Columns per lane
+     - 960
+     - 1280
+   * - Line store rows, word
+     - 32, 18 bits
+     - 32, 18 bits
+   * - Line store layout
+     - one DP16KD (1K × 18) per row and lane
+     - four rows in five DP16KD, rotated every 256 columns
+   * - Line store block RAMs
+     - 64
+     - 80
+   * - Raw store rows, word
+     - 23 (4 uncorrected, 19 corrected), 12 bits
+     - 23, 12 bits
+   * - Raw store block RAMs
+     - 46
+     - 58
+
+In B's layout, row ``j`` of a group of four is held in RAM ``(j + b) mod 5``
+for column block ``b`` (256 columns each), so no RAM needs more than one read
+and one write in a cycle.
+
+Sensor offset
+-------------
+
+The sensor may run ±50 ppm from the oscillator. Over one frame of 2,475,000
+pixel times in A that is 124 pixel times, and 62 in B (1,237,500). The output
+generator steers by changing the length of one vertical blanking line at each
+input frame start, and ``D`` and the output FIFO carry a margin of 124 pixel
+times in A and 62 in B for the drift in between.
+
+Core stream
+-----------
+
+Every stage of the core passes rows on the same stream, one beat per core
+clock and ``PPC`` pixels per beat (lane 0 in the low bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``valid``
+     - beat of a row step; a step is exactly ``H_ACTIVE / PPC`` beats
+       without gaps, and steps are at least 32 clocks apart
+   * - ``sol``, ``eol``
+     - first and last beat of a step
+   * - ``row``
+     - the step carries a real row (held for the whole step); clear while a
+       stage fills and in flush steps
+   * - ``first``, ``last``
+     - the row is row 0 or the last row of its frame
+   * - ``data``
+     - ``PPC`` words of the stage's format
+
+A stage passes the step framing on with a fixed latency, so every stage sees
+every step, real or flush. A stage with vertical reach ``R`` counts the ``R``
+steps after the one marked ``last`` as its flush and emits its last ``R``
+rows in them. Each stage latches the host settings at the first beat of its
+own row 0.
