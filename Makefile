@@ -1,0 +1,124 @@
+# Local tone-mapping pipeline, variants A and B
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := test
+
+BUILD  := build
+VENV   := $(BUILD)/venv
+PY     := $(VENV)/bin/python
+STAGE  := python3 flow/stage.py
+export PYTHONPATH := $(CURDIR)/model
+export TMPDIR := /tmp
+
+# SOURCES
+PKG_SRC   := rtl/core/ltm_pkg.sv rtl/gen/ltm_weights_pkg.sv
+CORE_SRC  := $(filter-out $(PKG_SRC),$(sort $(wildcard rtl/core/*.sv)))
+SHELL_SRC := $(sort $(wildcard rtl/shell/*.sv))
+TOP_SRC   := rtl/top/ltm_top.sv
+RTL_SRC   := $(PKG_SRC) $(CORE_SRC) $(SHELL_SRC) $(TOP_SRC)
+CELL_SRC  := $(sort $(wildcard tb/cells/*.v))
+LPF       := flow/ltm.lpf
+PREPLACE  := flow/floorplan.py
+
+VARIANTS := A B
+vnum = $(if $(filter A,$(1)),0,1)
+
+DEVICE := --85k --package CABGA381 --speed 8
+SEED   ?= 1
+SEEDS  ?= 1 2 3 4
+
+# PYTHON ENVIRONMENT
+$(VENV)/ok: requirements.txt
+	python3 -m venv $(VENV)
+	$(VENV)/bin/pip install -q -r requirements.txt
+	touch $@
+
+venv: $(VENV)/ok
+.PHONY: venv
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module ltm_top -GVARIANT=0 $(RTL_SRC)
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module ltm_top -GVARIANT=1 $(RTL_SRC)
+	python3 flow/pinout.py $(LPF)
+.PHONY: lint
+
+# MODEL
+model-test: venv
+	$(PY) -m pytest -q tests/model
+.PHONY: model-test
+
+weights: venv
+	$(PY) model/ltm/gen_weights.py
+.PHONY: weights
+
+psnr: venv
+	$(PY) model/psnr_check.py
+.PHONY: psnr
+
+# SIMULATION
+unit-test: venv
+	$(PY) tb/unit/run_units.py
+.PHONY: unit-test
+
+tb-short: venv
+	$(PY) tb/top/run_case.py --all-short
+.PHONY: tb-short
+
+tb-full: venv
+	$(PY) tb/top/run_case.py --all-full
+.PHONY: tb-full
+
+# SYNTHESIS
+synth: $(foreach v,$(VARIANTS),synth-$(v))
+.PHONY: synth
+
+synth-%:
+	mkdir -p $(BUILD)/synth/$*
+	$(STAGE) synth-$* --in $(RTL_SRC) flow/synth.sh \
+	  --out $(BUILD)/synth/$*/ltm_top.json \
+	  -- flow/synth.sh $(call vnum,$*) $(BUILD)/synth/$* $(RTL_SRC)
+
+# PLACE, ROUTE AND PACK
+# CI places and routes one seed to prove that both images pack. Timing
+# closure is judged by the release run below, which allows no failing clock.
+pack: $(foreach v,$(VARIANTS),pack-$(v))
+.PHONY: pack
+
+pack-%: synth-%
+	mkdir -p $(BUILD)/pnr/$*-ci
+	$(STAGE) pnr-$*-ci --in $(BUILD)/synth/$*/ltm_top.json $(LPF) $(PREPLACE) flow/pnr.sh \
+	  --out $(BUILD)/pnr/$*-ci/ltm_top.config \
+	  -- flow/pnr.sh $* $(SEED) $(BUILD)/synth/$*/ltm_top.json $(BUILD)/pnr/$*-ci ci
+	$(STAGE) pack-$*-ci --in $(BUILD)/pnr/$*-ci/ltm_top.config \
+	  --out $(BUILD)/pnr/$*-ci/ltm_top.bit \
+	  -- ecppack --compress $(BUILD)/pnr/$*-ci/ltm_top.config $(BUILD)/pnr/$*-ci/ltm_top.bit
+
+# Release: four seeds per variant side by side, every clock must close.
+pnr-full: $(foreach v,$(VARIANTS),pnr-$(v))
+.PHONY: pnr-full
+
+pnr-%: synth-%
+	flow/pnr_seeds.sh $* "$(SEEDS)"
+
+full-report:
+	python3 flow/report.py $(BUILD)/pnr
+.PHONY: full-report
+
+# Full-size release run from a clean checkout
+full: tb-full pnr-full full-report
+.PHONY: full
+
+# FAULT INJECTION
+mutants: venv
+	$(PY) flow/mutants.py run
+.PHONY: mutants
+
+# CI ENTRY
+test: lint model-test unit-test tb-short pack mutants
+.PHONY: test
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/sim
+.PHONY: clean

@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was worked through with concrete cases before design work started:
+ordinary operation, limits and errors, and the budgets. Each row below gives
+the failing case, its severity, the fix, and the test or run that must show
+it. The status column says what has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 18 corrected raw rows, the newest row (r + 17) overwrites row
+       r − 1 before the second color instance reads it, so every output pixel
+       takes its upper demosaic neighbour from 18 rows lower.
+     - serious
+     - The raw store holds 19 corrected rows and 4 uncorrected rows (46
+       block RAMs in A, 58 in B).
+     - Top-level testbench, every output pixel of whole short frames against
+       the bit-exact model.
+   * - R2
+     - After the last raw row, 19 rows are owed, not 16. A 16-row flush from
+       the line store mirrors about the wrong row, never produces the last 3
+       rows and leaves them out of the statistics. A lost end-of-frame code
+       gives no flush and no new key. The same holds for 19 columns per line.
+     - serious
+     - All three windowed stages flush with reflected rows. The flush starts
+       one nominal line time after the start of the last line, found by the
+       L flag or by the line count, and the statistics close after the last
+       front-end row.
+     - Bit-exact checks of the last rows and columns, a frame with a corrupted
+       end-of-frame code, short frames of several heights.
+   * - R3
+     - A receiver reset clears the write pointer of a 16-word FIFO at
+       wptr = rptr = 13, three gray bits at once, so the core can see a fill
+       of 19 or 31 and read stale words as live data. A core reset splices
+       stale words into a live line.
+     - serious
+     - Neither pointer is cleared by the other side's reset. Writes are gated,
+       the core resynchronizes its read pointer and drops words until a frame
+       start, and after a core reset writes resume once the pointers match.
+     - Testbench resets of each domain alone in mid-line, with a register
+       access in the first cycle after each reset ends.
+   * - R4
+     - The receiver is released only after its clock is seen stable, but the
+       only view of that clock is a toggle flop held in reset with CLKDIVF,
+       so there is never video.
+     - serious
+     - A free-running toggle flop with an initial value and no reset, CLKDIVF
+       outside the receiver reset, release by the monitor only.
+     - Testbench power-up, clock loss and return at arbitrary times, and the
+       four-state run showing ``FLAG`` known after reset.
+   * - R5
+     - A frame start during a 32 µs rewrite of the color matrix colors a frame
+       with a mixed matrix.
+     - serious
+     - Shadow registers, a commit bit and a held set, with a pending bit per
+       camera.
+     - Testbench commit within one handshake of a frame start, checking that
+       the frame uses one set.
+   * - R6
+     - Oversampling SCK on ``osc`` delays MISO by up to 40.4 ns after the
+       falling edge, which leaves about 3 ns against a 5 to 10 ns host setup
+       (assumed) at 10 MHz.
+     - serious
+     - MISO changes right after the detected rising edge of SCK. The budget is
+       in the interface specification.
+     - SPI testbench case at 10 MHz with the worst SCK phase and the host's
+       sampling point modelled, and the interface budget.
+   * - R7
+     - Counting one multiplier per product ignores 20-bit operands, so four
+       color instances need 96 cells and the total passes the device's 156.
+     - serious
+     - Luminance by shift-add, 20-bit values enter every product as a 17-bit
+       mantissa with its own exponent, about 70 multipliers in all.
+     - Synthesis utilization of both variants, and the PSNR check accepting
+       the operand widths.
+   * - R8
+     - The rotated line store of B needs a 5:1 read multiplexer per row and a
+       4:1 write multiplexer per RAM (about 8,300 LUTs with the raw stores),
+       which the budget did not carry.
+     - serious
+     - B's budget carries them, and any layout under 170 block RAMs may
+       replace the rotation.
+     - Per-unit synthesis utilization of B.
+   * - R9
+     - With registered RAM outputs, a single read-before-write port would
+       shift the image by three columns per row.
+     - minor
+     - Read on port A, write on port B at the lagged column.
+     - Line store unit testbench in both layouts against a plain row-delay
+       model, and the top-level bit-exact comparison.
+   * - R10
+     - The plan's LUT and RAM totals differ from the customer's estimates
+       without recorded arithmetic.
+     - minor
+     - The specification records the arithmetic, the known issues list the
+       measured overrun.
+     - Budget section of the specification and the utilization of each full
+       run.
+   * - R11
+     - A −50 ppm sensor in B lags the nominal output by up to 62 clocks per
+       frame, which underflows an output FIFO with 16 clocks of slack, and
+       hard steering at +50 ppm cuts 62 clocks from a visible line.
+     - minor
+     - Steering by the length of one vertical blanking line only, with a
+       margin of 124 pixel times in A and 62 in B in ``D`` and the output
+       FIFO.
+     - Testbench runs at +50 and −50 ppm with jitter.
+   * - R12
+     - In A, ``rx_sclk`` writes can be 8.98 ns apart. A gray write pointer
+       stepping 001, 011, 010 with 12 ns on bit 1 and 2 ns on bit 0 is seen
+       as 000 by a core edge at 11.5 ns, a pointer that moved backwards,
+       although both bits meet a destination-period limit of 13.47 ns.
+     - serious
+     - Every gray pointer bit's routed delay must be shorter than the shorter
+       of the source and destination periods (8.98 ns for ``rx_sclk`` in A,
+       6.73 ns for ``pix``).
+     - Routed-delay check of every pointer bit in the release run report.
+   * - R13
+     - After a clock loss the first input frame start can arrive while the
+       free-running output generator is at active line 500. Steering by one
+       vertical blanking line cannot move output line 0 to 19 lines plus
+       ``D`` later without cutting the black frame short or waiting a frame.
+     - serious
+     - The generator finishes the current black frame, starts no other, and
+       repeats normal-length blanking lines with HS running until a usable
+       input frame start plus 19 lines plus ``D``.
+     - Testbench clock loss and return at every input frame phase.
+   * - R14
+     - In B with the cameras half a frame apart, clearing one pending bit at
+       camera 0's frame start lets the host write a new set that camera 1
+       then copies in part. Waiting for both cameras leaves the bit set for
+       good if camera 1's clock is lost.
+     - serious
+     - A commit copies the shadow registers into a held set. Each camera has
+       its own pending bit and takes the held set at its own frame start, a
+       camera without frames takes it at once, and a commit while a bit is
+       pending is refused with a status bit.
+     - Testbench commits with the cameras apart, with one camera's clock
+       lost, and a commit while one is pending.
+   * - R15
+     - With a corrupted end-of-frame code, a watchdog at the nominal count
+       plus one line starts the flush at line time 1081 in A, one line after
+       output line 1061 is due, so the output FIFO underflows.
+     - serious
+     - The flush starts one nominal line time after the start of the last
+       line, found by the L flag or by the line count, whether or not the end
+       code arrives.
+     - Testbench frame with a corrupted end-of-frame code.

@@ -1,0 +1,20 @@
+#!/bin/bash
+# usage: pnr.sh A|B SEED NETLIST OUT_DIR ci|release
+set -euo pipefail
+variant=$1
+seed=$2
+netlist=$3
+out=$4
+mode=$5
+
+# CI only proves that the image places, routes and packs
+timing=()
+if [ "$mode" = ci ]; then
+  timing=(--timing-allow-fail)
+fi
+
+LTM_VARIANT=$variant nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$netlist" --lpf flow/ltm.lpf --pre-place flow/floorplan.py \
+  --placer static --seed "$seed" "${timing[@]}" \
+  --report "$out/report.json" --detailed-timing-report \
+  --textcfg "$out/ltm_top.config" --log "$out/pnr.log"
