@@ -444,7 +444,10 @@ multiplied by it. With ``D = A + V`` (≥ 1)::
     t  = (M · X0) >> 16
     X1 = min(X0 + (((2^17 − t) · X0) >> 17), 2^17 − 1)       (signed shift)
 
-``X1`` approximates ``2^17 · 2^16 / M`` with one Newton-Raphson step. For
+``X1`` approximates ``2^17 · 2^16 / M`` with one Newton-Raphson step. The
+seed is within 2^−7 of the reciprocal, and one step squares that error, so
+``X1`` is within 2^−13 of ``2^33 / M`` in relative terms, including the
+truncations. For
 each channel, with its mantissa ``m`` and exponent ``e``::
 
     sh  = n + 3 − e
