@@ -12,7 +12,7 @@ export PYTHONPATH := $(CURDIR)/model
 export TMPDIR := /tmp
 
 # SOURCES
-PKG_SRC   := rtl/core/ltm_pkg.sv rtl/gen/ltm_weights_pkg.sv
+PKG_SRC   := rtl/core/ltm_pkg.sv rtl/gen/ltm_weights_pkg.sv $(filter-out rtl/core/ltm_pkg.sv,$(sort $(wildcard rtl/core/*_pkg.sv)))
 CORE_SRC  := $(filter-out $(PKG_SRC),$(sort $(wildcard rtl/core/*.sv)))
 SHELL_SRC := $(sort $(wildcard rtl/shell/*.sv))
 TOP_SRC   := rtl/top/ltm_top.sv

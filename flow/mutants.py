@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from concurrent.futures import ThreadPoolExecutor
+
+TABLE = "tests/cases/mutants.csv"
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "check", "status", "note"]
+
+# OPERATORS
+# Each takes one source line and returns the faulty line, or None where it
+# does not apply. The list is fixed; new kinds of fault get new names.
+NUMBER = re.compile(r"(?<![\w'.])(\d+)(?![\w.'])|(\d+)'([dDhHbB])([0-9a-fA-F_]+)")
+
+
+def _replace_first(pattern, replacement):
+    regex = re.compile(pattern)
+
+    def operator(line):
+        faulty, count = regex.subn(replacement, line, count=1)
+        return faulty if count else None
+    return operator
+
+
+def _condition_invert(line):
+    match = re.search(r"\bif\s*\((.*)\)\s*(begin)?\s*$", line)
+    if not match:
+        return None
+    start, end = match.span(1)
+    return line[:start] + "!(" + line[start:end] + ")" + line[end:]
+
+
+def _constant_increment(line):
+    match = NUMBER.search(line)
+    if not match:
+        return None
+    if match.group(1) is not None:
+        value = str(int(match.group(1)) + 1)
+        return line[:match.start(1)] + value + line[match.end(1):]
+    base = {"d": 10, "h": 16, "b": 2}[match.group(3).lower()]
+    digits = match.group(4).replace("_", "")
+    value = int(digits, base) + 1
+    text = {10: str(value), 16: format(value, "x"), 2: format(value, "b")}[base]
+    return line[:match.start(4)] + text + line[match.end(4):]
+
+
+def _frequency_halve(line):
+    match = re.search(r"FREQUENCY\s+(PORT|NET)\s+\S+\s+([\d.]+)\s*MHZ", line, re.I)
+    if not match:
+        return None
+    value = float(match.group(2)) / 2
+    return line[:match.start(2)] + f"{value:g}" + line[match.end(2):]
+
+
+def _iotype_swap(line):
+    swaps = {"LVDS": "LVCMOS25", "LVCMOS33": "LVCMOS25", "LVCMOS25": "LVCMOS33"}
+    match = re.search(r"IO_TYPE=(\w+)", line)
+    if not match or match.group(1) not in swaps:
+        return None
+    return line[:match.start(1)] + swaps[match.group(1)] + line[match.end(1):]
+
+
+def _site_shift(line):
+    match = re.search(r'SITE\s+"([A-Z])(\d+)"', line)
+    if not match:
+        return None
+    row = int(match.group(2))
+    row = row + 1 if row < 20 else row - 1
+    return line[:match.start(2)] + str(row) + line[match.end(2):]
+
+
+OPERATORS = {
+    "eq_to_ne": _replace_first(r"==", "!="),
+    "ne_to_eq": _replace_first(r"!=", "=="),
+    "lt_to_ge": _replace_first(r"(?<=[\w)\]]) < (?=[\w(])", " >= "),
+    "gt_to_le": _replace_first(r"(?<=[\w)\]]) > (?=[\w(])", " <= "),
+    "plus_to_minus": _replace_first(r"(?<=[\w)\]]) \+ (?=[\w(])", " - "),
+    "minus_to_plus": _replace_first(r"(?<=[\w)\]]) - (?=[\w(])", " + "),
+    "and_to_or": _replace_first(r"&&", "||"),
+    "or_to_and": _replace_first(r"\|\|", "&&"),
+    "bitand_to_bitor": _replace_first(r"(?<=[\w)\]]) & (?=[\w(~])", " | "),
+    "shift_right_more": _replace_first(r">> (\d+)", lambda m: f">> {int(m.group(1)) + 1}"),
+    "condition_invert": _condition_invert,
+    "constant_increment": _constant_increment,
+    "frequency_halve": _frequency_halve,
+    "iotype_swap": _iotype_swap,
+    "site_shift": _site_shift,
+}
+
+RTL_OPERATORS = [name for name in OPERATORS
+                 if name not in ("frequency_halve", "iotype_swap", "site_shift")]
+LPF_OPERATORS = ["frequency_halve", "iotype_swap", "site_shift"]
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def write_table(rows):
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def is_code(line, path):
+    text = line.strip()
+    if not text:
+        return False
+    comment = "#" if path.endswith(".lpf") else "//"
+    return not text.startswith(comment) and not text.startswith("/*")
+
+
+# DRAW
+def draw(arguments):
+    rows = read_table()
+    generator = random.Random(arguments.seed)
+    used = {(row["file"], row["anchor"]) for row in rows}
+    next_id = max((int(row["id"][1:]) for row in rows), default=0) + 1
+    drawn = 0
+    attempts = 0
+    while drawn < arguments.count and attempts < 10000:
+        attempts += 1
+        path = generator.choice(arguments.files)
+        lines = open(path).read().splitlines()
+        index = generator.randrange(len(lines))
+        line = lines[index]
+        if not is_code(line, path) or (path, line.strip()) in used:
+            continue
+        names = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        usable = [name for name in names if OPERATORS[name](line) not in (None, line)]
+        if not usable:
+            continue
+        operator = generator.choice(usable)
+        occurrence = sum(1 for other in lines[:index] if other.strip() == line.strip()) + 1
+        rows.append({"id": f"M{next_id:03d}", "file": path, "anchor": line.strip(),
+                     "occurrence": str(occurrence), "operator": operator,
+                     "check": arguments.check, "status": "live", "note": ""})
+        used.add((path, line.strip()))
+        next_id += 1
+        drawn += 1
+    if drawn < arguments.count:
+        sys.exit(f"mutants: drew only {drawn} of {arguments.count}")
+    write_table(rows)
+    print(f"mutants: {drawn} rows added to {TABLE}")
+
+
+# LOCATE
+# A row follows its line: the exact text first, then the same text in
+# another file of the tree, then the closest line of its own file.
+def locate(root, row):
+    anchor = row["anchor"]
+    path = os.path.join(root, row["file"])
+    candidates = [row["file"]] if os.path.exists(path) else []
+    candidates += [name for name in tracked_files(root)
+                   if name != row["file"] and name.endswith(os.path.splitext(row["file"])[1])]
+    for name in candidates:
+        lines = open(os.path.join(root, name)).read().splitlines()
+        hits = [index for index, line in enumerate(lines) if line.strip() == anchor]
+        if hits:
+            occurrence = min(int(row["occurrence"]), len(hits))
+            return name, hits[occurrence - 1], "exact"
+    if os.path.exists(path):
+        lines = open(path).read().splitlines()
+        stripped = [line.strip() for line in lines]
+        close = difflib.get_close_matches(anchor, stripped, n=1, cutoff=0.6)
+        if close:
+            return row["file"], stripped.index(close[0]), "closest"
+    return None, None, "lost"
+
+
+def tracked_files(root):
+    result = subprocess.run(["git", "ls-files"], cwd=root, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit("mutants: git ls-files failed")
+    return result.stdout.split()
+
+
+# RUN
+def run_one(row, source_root, keep):
+    work = tempfile.mkdtemp(prefix=f"mutant_{row['id']}_", dir="/tmp")
+    try:
+        for name in tracked_files(source_root):
+            target = os.path.join(work, name)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(os.path.join(source_root, name), target)
+        subprocess.run(["git", "init", "-q"], cwd=work, check=True)
+        subprocess.run(["git", "add", "-A"], cwd=work, check=True)
+        venv = os.path.join(source_root, "build", "venv")
+        os.makedirs(os.path.join(work, "build"), exist_ok=True)
+        if os.path.isdir(venv):
+            os.symlink(os.path.abspath(venv), os.path.join(work, "build", "venv"))
+            open(os.path.join(work, "build", "venv", "ok"), "a").close()
+
+        name, index, how = locate(work, row)
+        if name is None:
+            return row, "error", "line not found"
+        path = os.path.join(work, name)
+        lines = open(path).read().split("\n")
+        faulty = OPERATORS[row["operator"]](lines[index])
+        if faulty is None or faulty == lines[index]:
+            return row, "error", f"operator no longer applies to {name}:{index + 1}"
+        lines[index] = faulty
+        open(path, "w").write("\n".join(lines))
+
+        log = os.path.join(source_root, "build", "mutants", f"{row['id']}.log")
+        os.makedirs(os.path.dirname(log), exist_ok=True)
+        with open(log, "w") as handle:
+            handle.write(f"{name}:{index + 1} ({how})\n{faulty}\n")
+            handle.flush()
+            result = subprocess.run(row["check"], shell=True, cwd=work, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=3600)
+        if result.returncode == 0:
+            return row, "survived", f"{name}:{index + 1}"
+        return row, "killed", f"{name}:{index + 1} exit {result.returncode}"
+    except subprocess.TimeoutExpired:
+        return row, "error", "check timed out"
+    finally:
+        if not keep:
+            shutil.rmtree(work, ignore_errors=True)
+
+
+def run(arguments):
+    rows = [row for row in read_table() if row["status"] == "live"]
+    if arguments.only:
+        rows = [row for row in rows if row["id"] in arguments.only]
+    if len(rows) < 3:
+        sys.exit(f"mutants: {len(rows)} live rows, at least 3 are required")
+    if not any(row["file"].endswith(".lpf") or row["file"].startswith("flow/") for row in rows):
+        sys.exit("mutants: no live row in the constraints or flow settings")
+    root = os.getcwd()
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda row: run_one(row, root, arguments.keep), rows))
+    failures = 0
+    for row, outcome, detail in results:
+        print(f"{row['id']} {row['operator']:20s} {outcome:9s} {detail}")
+        failures += outcome != "killed"
+    print(f"{len(results) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    draw_parser = commands.add_parser("draw")
+    draw_parser.add_argument("--count", type=int, required=True)
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--check", required=True)
+    draw_parser.add_argument("files", nargs="+")
+    run_parser = commands.add_parser("run")
+    run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--keep", action="store_true")
+    run_parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    if arguments.command == "draw":
+        draw(arguments)
+        return 0
+    return run(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
