@@ -12,7 +12,7 @@ export PYTHONPATH := $(CURDIR)/model
 export TMPDIR := /tmp
 
 # SOURCES
-PKG_SRC   := rtl/core/ltm_pkg.sv rtl/gen/ltm_weights_pkg.sv $(filter-out rtl/core/ltm_pkg.sv,$(sort $(wildcard rtl/core/*_pkg.sv)))
+PKG_SRC   := rtl/core/ltm_pkg.sv $(sort $(wildcard rtl/gen/*_pkg.sv)) $(filter-out rtl/core/ltm_pkg.sv,$(sort $(wildcard rtl/core/*_pkg.sv)))
 CORE_SRC  := $(filter-out $(PKG_SRC),$(sort $(wildcard rtl/core/*.sv)))
 SHELL_SRC := $(sort $(wildcard rtl/shell/*.sv))
 TOP_SRC   := rtl/top/ltm_top.sv
@@ -54,7 +54,7 @@ weights: venv
 .PHONY: weights
 
 psnr: venv
-	$(PY) model/psnr_check.py
+	$(PY) model/psnr_check.py --jobs 4
 .PHONY: psnr
 
 # SIMULATION
@@ -116,7 +116,7 @@ mutants: venv
 .PHONY: mutants
 
 # CI ENTRY
-test: lint model-test unit-test tb-short pack mutants
+test: lint model-test psnr unit-test tb-short pack mutants
 .PHONY: test
 
 clean:
