@@ -613,19 +613,21 @@ clock and ``PPC`` pixels per beat (lane 0 in the low bits).
      - Meaning
    * - ``valid``
      - beat of a row step; a step is exactly ``H_ACTIVE / PPC`` beats
-       without gaps, and steps are at least 32 clocks apart
+       without gaps, with at least 32 idle clocks between steps
    * - ``sol``, ``eol``
      - first and last beat of a step
    * - ``row``
      - the step carries a real row (held for the whole step); clear while a
        stage fills and in flush steps
    * - ``first``, ``last``
-     - the row is row 0 or the last row of its frame
+     - the row is row 0 or the last row of its frame (held for the whole
+       step)
    * - ``data``
      - ``PPC`` words of the stage's format
 
 A stage passes the step framing on with a fixed latency, so every stage sees
 every step, real or flush. A stage with vertical reach ``R`` counts the ``R``
 steps after the one marked ``last`` as its flush and emits its last ``R``
-rows in them. Each stage latches the host settings at the first beat of its
-own row 0.
+rows in them. Each stage latches the host settings at the first beat of the
+step that brings row 0 into it, so every row that it emits for a frame uses
+one set, and rows that it still owes the previous frame use the previous set.
