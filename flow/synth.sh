@@ -5,9 +5,16 @@ variant=$1
 out=$2
 shift 2
 
+# The device primitives are read from Yosys's own black-box library so that
+# their parameters reach the netlist; it is referenced in place, never copied.
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+blackboxes=""
+for cell in EHXPLLL IDDRX2F DELAYF ECLKSYNCB CLKDIVF ODDRX1F; do
+  blackboxes="$blackboxes --blackboxed-module $cell"
+done
+
 yosys -q -l "$out/synth.log" -p "
-read_verilog -lib +/ecp5/cells_bb.v
-read_slang --top ltm_top -G VARIANT=$variant $*
+read_slang --top ltm_top -G VARIANT=$variant $blackboxes $cells $*
 synth_ecp5 -top ltm_top -nowidelut -json $out/ltm_top.json
 tee -q -o $out/utilization.txt stat
 "

@@ -1,0 +1,258 @@
+Sensor receiver
+===============
+
+Each sensor has its own receiver (``lvds_rx``). It captures the four data
+pairs with DELAYF and IDDRX2F cells, finds the bit and word boundaries of each
+lane from the sync codes, lines the lanes up on SAV and writes four-pixel
+entries into a gray-pointer FIFO. The core reads the FIFO in beats of ``PPC``
+pixels. The receiver needs no training sequence, because ordinary lines carry
+all the codes it uses.
+
+Capture
+-------
+
+The sensor clock pair drives ECLKSYNCB, whose output is ``rx_eclk``. CLKDIVF
+divides it by 2 into ``rx_sclk``. Its reset input is tied low, so
+``rx_sclk`` runs whenever the sensor clock runs. A toggle flop on ``rx_sclk``
+with an initial value and no reset drives ``sclk_toggle`` for the clock
+monitor.
+
+Every data pair passes a DELAYF and an IDDRX2F, which deliver four bits per
+``rx_sclk`` cycle. Q0 is the earliest bit, and the sensor sends MSB first, so
+Q0 … Q3 enter the lane shift register in that order. The IDDRX2F reset and
+ALIGNWD inputs are tied low, because alignment is done in the fabric.
+
+We expect a DDR clock at half the bit rate whose edges fall in the middle of
+the data bits. The DELAYF adds delay to the data only. All four DELAYF cells of
+a sensor take the setting from ``RXn_DELAY``. The cell cannot load a value, so
+an ``osc``-domain controller holds LOADN low during the ``osc`` reset (tap 0)
+and then moves one tap per three ``osc`` clocks towards the register value,
+with DIRECTION set one clock before the MOVE pulse. A full sweep of 127 taps
+takes 5.1 µs.
+
+A delay change that moves a data edge across a sampling edge shifts that lane
+by one bit. The lane then relocks on the next code, the line in progress is
+corrupted and sync errors are counted. The host should therefore change
+``RXn_DELAY`` during vertical blanking or accept one bad line.
+
+Bit and word alignment
+----------------------
+
+A code is 12 ones followed by 24 zeros and then a flag word whose bit 11 is
+set. Data are clamped to ``0x001`` … ``0xFFE``, so 24 consecutive zeros never
+occur in data, and the pattern marks exactly one bit position in a code. Each
+lane keeps the last 39 bits and compares the 36-bit pattern at the four bit
+offsets of the newest nibble every clock. A hit gives the bit offset and the
+clock in which each later word completes (one word every three clocks).
+
+- The first hit after reset locks the lane.
+- A hit that does not fall on the current word boundary relocks the lane and
+  counts a sync error.
+- A locked lane checks every code word by word. ``0xFFF`` must be followed by
+  two zero words and a flag word with bit 11 set and bits 7 … 0 clear. SAV must
+  follow EAV and EAV must follow SAV.
+
+F and L are taken from the SAV flag word. The words between the SAV flag word
+and the next ``0xFFF`` are the active words of the line. The receiver does not
+count them and does not use ``H_TOTAL``, so B's alternating lines of 412 and
+413 words need no special handling. Blanking lines carry no codes and are
+ignored.
+
+Lane deskew
+-----------
+
+Each lane writes its active words into a buffer of four words, tagged with
+the first-word mark and the flags. A lane that has lost its place drops words
+until the next first word. When every buffer holds a word, one word is taken
+from each lane, so pixel ``4i + j`` of the entry comes from lane ``j``. The
+first-word marks of the four lanes must agree. A mismatch or a buffer
+overflow clears all buffers and counts a sync error, and the lanes restart at
+the next SAV.
+
+The deskew holds a skew of up to 3 word times (36 bit periods) between the
+earliest and the latest lane, about 81 ns in A and 162 ns in B. Simulation
+passes with 36 bit periods and fails with 48.
+
+Receive FIFO
+------------
+
+An entry is 51 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 50
+     - first entry of the line (SOL)
+   * - 49, 48
+     - F and L of the line
+   * - 47 … 0
+     - pixels ``4i`` … ``4i + 3``, pixel ``4i`` in bits 11 … 0
+
+One entry is written every three ``rx_sclk`` cycles, which is every 4 pixel
+times in both variants. The core reads ``PPC`` pixels per core clock, which
+is one pixel per pixel time. The read side splits an entry into 2 beats in A
+and 4 in B and releases the entry after its last beat. The FIFO is 16 entries
+deep and sits in 13 TRELLIS_DPR16X4 cells.
+
+The depth follows from the peak fill, counted in entries.
+
+- The start threshold of 8 beats is 4 entries in A and 2 in B.
+- The write pointer reaches the core after one ``rx_sclk`` cycle and up to
+  three core clocks, 7.3 pixel times in A and 4.3 in B, during which up to 2
+  more entries arrive.
+- While the core waits ``W`` core clocks before its first read,
+  ``W · PPC / 4`` more entries arrive.
+- One entry covers the phase of writes against reads, and one covers ±50 ppm
+  and jitter. Over a line the offset moves writes against reads by
+  1920 × 100 ppm = 0.2 pixels in A, and it does not build up, because the
+  FIFO empties at the end of every line.
+
+This gives 4 + 2 + W / 2 + 2 ≤ 16 in A and 2 + 2 + W / 4 + 2 ≤ 16 in B. The
+core must therefore take the first beat of a line within 16 core clocks after
+``rxq_level`` reaches 8 with ``rxq_sol`` at the head. B has room for 40. In
+simulation with 256-pixel lines, the FIFO first overflows at a wait of 20
+clocks in A and 52 in B. Once reading has started, reads follow
+writes at the same rate and the threshold keeps at least one entry of lead,
+so a step runs dry only if the sensor stops within the line.
+
+A line is written only if its first entry finds room. If an entry of a line
+finds the FIFO full, the rest of that line is dropped instead of being
+spliced into the next, and a FIFO error is counted.
+
+Core read port
+~~~~~~~~~~~~~~
+
+The port is show-ahead. The head beat is presented while ``rxq_valid`` is
+high, and ``rxq_rd`` takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``rxq_valid``
+     - out
+     - a beat is available
+   * - ``rxq_rd``
+     - in
+     - take the head beat, ignored while ``rxq_valid`` is low
+   * - ``rxq_level[5:0]``
+     - out
+     - beats available, saturating at 63, 0 while ``rxq_valid`` is low
+   * - ``rxq_sol``
+     - out
+     - the head beat is the first beat of a line
+   * - ``rxq_first``, ``rxq_last``
+     - out
+     - F and L of that line, valid with ``rxq_sol``
+   * - ``rxq_pix[PPC-1:0][11:0]``
+     - out
+     - pixels of the head beat, the lower column in lane 0
+   * - ``sync_err``
+     - out
+     - one-clock pulse per code or deskew error event
+   * - ``fifo_err``
+     - out
+     - one-clock pulse per overflow or per ``rxq_rd`` while ``rxq_valid`` is
+       low
+
+``rxq_sol``, ``rxq_first`` and ``rxq_last`` are low while ``rxq_valid`` is
+low. ``aligned`` is an ``osc``-domain level. It is set by the first entry of
+a line received with every lane locked and cleared by any sync error, by a
+lane losing lock and by the receiver reset.
+
+Resets
+------
+
+The receiver reset request is synchronized inside the receiver, asserted at
+once and released after two ``rx_sclk`` edges. Each FIFO pointer is cleared
+only by its own side's reset. Each side also sees the other side's reset
+through a reset synchronizer, which is set at once and released after two of
+its own clocks.
+
+- While the receiver is in reset, the FIFO takes no writes. The core side sees
+  the write side down at once, shows no data and copies the synchronized
+  write pointer into its read pointer, so the cleared write pointer cannot be
+  read as a fill level. The read port then drops entries until a line with F
+  set.
+- While the core is in reset, the write side sees the read side down at once
+  and stops writing. After the core reset ends, the read side copies the
+  write pointer for two clocks. Writes resume when the synchronized read
+  pointer equals the write pointer, and the read port drops entries until a
+  line with F set.
+- The receiver keeps aligning while the core is in reset, and the core port
+  runs while the receiver is in reset.
+
+Events from the ``rx_sclk`` domain reach the core through toggle
+synchronizers. A receiver reset can flip a toggle, so these events are masked
+while the read side follows the write pointer. Sync errors are counted only
+after the first aligned line since the receiver reset, because lanes that
+lock on different codes disagree until the next SAV.
+
+Clock crossings
+---------------
+
+Every crossing starts and ends at a register. The gray pointers and the FIFO
+RAM output are the only multi-bit crossings. The routed delay of every bit of
+a gray pointer must stay below the shorter of the two periods, 8.98 ns in A
+and 13.47 ns in B, so that two pointer steps cannot arrive out of order. The
+FIFO RAM is written at least one core clock before the pointer allows it to
+be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Source register
+     - Destination register
+     - Clocks
+   * - write pointer, 5 bits gray
+     - ``u_fifo.wr_gray``
+     - ``u_fifo.u_wr_gray_sync.meta``
+     - ``rx_sclk`` to ``core``
+   * - read pointer, 5 bits gray
+     - ``u_fifo.rd_gray``
+     - ``u_fifo.u_rd_gray_sync.meta``
+     - ``core`` to ``rx_sclk``
+   * - FIFO RAM word
+     - ``u_fifo.mem``
+     - ``u_fifo.rd_data``
+     - ``rx_sclk`` to ``core``
+   * - receiver reset to the read side
+     - ``u_rx_rst.rst_out``
+     - ``u_fifo.u_wr_down`` (asynchronous set)
+     - ``rx_sclk`` to ``core``
+   * - core reset to the write side
+     - ``core_rst`` of the supervisor
+     - ``u_fifo.u_rd_down`` (asynchronous set)
+     - ``core`` to ``rx_sclk``
+   * - receiver reset request
+     - ``rx_rst_in`` of the supervisor
+     - ``u_rx_rst`` (asynchronous set)
+     - ``osc`` to ``rx_sclk``
+   * - sync error toggle
+     - ``u_sync_err.src_toggle``
+     - ``u_sync_err.u_sync.meta``
+     - ``rx_sclk`` to ``core``
+   * - overflow toggle
+     - ``u_overflow.src_toggle``
+     - ``u_overflow.u_sync.meta``
+     - ``rx_sclk`` to ``core``
+   * - aligned
+     - ``aligned_rx``
+     - ``u_aligned.meta``
+     - ``rx_sclk`` to ``osc``
+   * - clock monitor toggle
+     - ``toggle``
+     - synchronizer in the clock monitor
+     - ``rx_sclk`` to ``osc``
+   * - DELAYF control
+     - ``u_delay.loadn``, ``move``, ``direction``
+     - DELAYF LOADN, MOVE, DIRECTION
+     - ``osc`` to the cell, no clock
+
+The ECLK to SCLK transfer is inside the IDDRX2F, so ``rx_eclk`` clocks no
+fabric register.
