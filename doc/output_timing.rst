@@ -1,0 +1,237 @@
+Output timing
+=============
+
+Each video port has its own timing generator on the port clock (``pix`` at
+148.5 MHz in A, ``core`` in B). The generator is locked to the input frame
+start of its camera, so the output is a fixed number of lines and pixels
+behind the sensor. Between frame starts it runs freely with the nominal
+timing. Rows from the core reach it through a FIFO that absorbs the core
+pipeline, the clock crossing and the drift of the sensor against the
+oscillator.
+
+Line and frame layout
+---------------------
+
+The generator counts each line from the leading edge of HS. A line is HS,
+back porch, active pixels and front porch, and a frame is the active lines,
+front porch, VS and back porch. Both syncs are positive. VS rises and falls
+with the leading edge of HS, as CEA-861 places it for progressive formats.
+The positions come from the geometry registers, which are sampled when the
+port reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Meaning
+   * - ``h`` = 0 … ``HSW`` − 1
+     - HS high
+   * - ``h`` = ``H_TOTAL`` − ``H_ACTIVE`` − ``HFP`` … ``H_TOTAL`` − ``HFP`` − 1
+     - DE high on an active line
+   * - ``v`` = 0 … ``V_ACTIVE`` − 1
+     - active lines, output line ``v`` shows input row ``v``
+   * - ``v`` = ``V_ACTIVE`` + ``VFP`` … ``V_ACTIVE`` + ``VFP`` + ``VSW`` − 1
+     - VS high
+
+Data, HS, VS and DE leave from I/O-cell registers (``syn_useioff``), and all
+of them are low while the port is in reset. The pixel clock is forwarded by
+an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge falls in the middle of
+the data eye, half a port clock after the data change.
+
+Frame lock
+----------
+
+The core pulses ``frame_start`` when the step of input row 0 begins. The port
+places DE of output line 0 at
+
+    ``frame_start`` + 19 · ``H_TOTAL`` + D pixel times,
+
+and output line ``r`` follows one nominal line later per row. The frame start
+reaches the port clock through a toggle synchronizer, which is a fixed delay
+in B and in A as long as ``core`` and ``pix`` come from one PLL with aligned
+edges. The core emits
+row ``r`` at step ``r`` + 19, so every row reaches the FIFO a fixed time
+before its line, apart from drift and jitter.
+
+D is the sum of the core latency, the port latency and the lead that the FIFO
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - A
+     - B
+   * - Core latency ``CORE_LATENCY`` (core clocks from ``frame_start`` to the
+       first beat of row 0 at the port, less 19 line times), in pixel times
+     - 2 · ``CORE_LATENCY``
+     - ``CORE_LATENCY``
+   * - Port latency (FIFO write register, pointer synchronizer, landing
+       register, head buffer)
+     - 9
+     - 8
+   * - Drift over one frame at 50 ppm
+     - 124
+     - 62
+   * - Guard for jitter and synchronizer uncertainty
+     - 16
+     - 16
+   * - D
+     - 2 · ``CORE_LATENCY`` + 149
+     - ``CORE_LATENCY`` + 86
+
+The drift term follows from the frame length. A frame is 2,475,000 pixel times
+in A and 1,237,500 in B, and 50 ppm of that is 124 and 62. Because the
+generator is steered at every frame start, the drift never accumulates over
+more than one frame.
+
+The latency limit needs 19 lines + D + the receive offset (from the first
+SAV bit of line 0 to ``frame_start``) to stay under 20 lines. That leaves
+2,051 pixel times in A for 2 · ``CORE_LATENCY`` and the receive offset, and
+1,564 in B for ``CORE_LATENCY`` and the receive offset. ``CORE_LATENCY`` must
+be the exact figure of the core, because a lead that is too short gives black
+lines without ``FLAG``.
+
+The FIFO has 512 words of one beat each, so it holds 1,024 pixels in A and
+512 in B. Its fill is the lead, which is 140 pixels in A and 78 in B at line
+0. A fast sensor adds up to one frame of drift by the last line, so the fill
+peaks at about 264 pixels (132 words) in A and 140 words in B.
+
+Steering
+--------
+
+When a frame start arrives, the generator turns the distance to its target
+into lines and clocks in its own count and compares it with the end of the
+current frame. A target within the window of the frame end is met by
+changing the length of the last vertical blanking line (``V_TOTAL`` − 1)
+only. The window is 192 clocks in A and 96 in B, or a quarter of
+``H_TOTAL`` if that is smaller. At 50 ppm the steered line changes by 124 or
+62 clocks every frame, and every other line keeps its nominal length.
+
+A target that lands fewer than a window's clocks after a line start makes the
+previous line longer instead, so no line is cut to a few clocks.
+
+While the generator is locked it shows the rows of its frame. Each FIFO word
+carries its row index and a start-of-row mark. At the clock before DE the
+reader checks that the head word starts the row of this line. If it does not,
+the line is black and ``underrun`` is pulsed, and rows whose line has passed
+are dropped without being shown.
+
+Loss of the sensor clock
+------------------------
+
+``black`` comes from the core when the sensor clock is lost or a frame is
+dropped. While it is high, the port sends black with ``FLAG`` set and keeps
+its timing. A frame start that was accepted before the loss is dropped,
+since no rows will follow it.
+
+When ``black`` falls, the port relocks as follows:
+
+- The frame in progress is finished, and no other frame is started.
+- Vertical blanking lines of nominal length follow, with HS running and VS
+  low.
+- The first frame start that arrives gives the target, 19 lines plus D later,
+  and line 0 begins there. The blanking line in progress ends at that point.
+- If no frame start arrives within two frame times, free-running black frames
+  resume and the port locks at a later frame start.
+
+A frame start that arrives before the frame in progress ends, with its target
+inside that frame, cannot be used, because the frame would have to be cut.
+The next frame start comes one frame later and is used. Video therefore
+resumes within two frames of the clock returning at every input frame phase,
+as long as the receiver needs less than ``V_TOTAL`` − 20 lines to retrain.
+With ``t`` the clock return and ``F`` the frame time, the frame in progress
+ends before ``t`` + F, and the first usable frame start comes before
+``t`` + F + retraining, so line 0 begins before ``t`` + 2F.
+
+The same procedure serves a frame start that arrives outside the window while
+the port is locked, and the first frame start after a port reset, for which
+the generator starts in blanking lines.
+
+Port
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Domain
+     - Meaning
+   * - ``geometry``
+     - in
+     - static
+     - geometry registers, sampled when the reset ends
+   * - ``frame_start``
+     - in
+     - core
+     - one clock at the step of input row 0
+   * - ``black``
+     - in
+     - core
+     - sensor lost or frame dropped, from a register
+   * - ``in_valid``, ``in_sol``, ``in_row``, ``in_first``
+     - in
+     - core
+     - core stream framing, only beats with ``in_row`` are written
+   * - ``in_rgb[PPC-1:0][23:0]``
+     - in
+     - core
+     - R in bits 23:16, lane 0 in the low bits
+   * - ``overflow``
+     - out
+     - core
+     - a row beat found the FIFO full
+   * - ``v_clk``, ``v_data[23:0]``, ``v_hs``, ``v_vs``, ``v_de``
+     - out
+     - port
+     - video pins
+   * - ``flag``
+     - out
+     - port
+     - the current frame is black (not locked, or ``black`` seen)
+   * - ``locked``
+     - out
+     - port
+     - the current frame was started at an accepted frame start
+   * - ``underrun``
+     - out
+     - port
+     - an active line of a frame with video had no row
+
+Results
+-------
+
+The port was simulated in Verilator against a model of the core side that
+emits row ``r`` at step ``r`` + 19 with the sensor line period scaled by the
+offset, plus jitter of two core clocks. The checks cover D at every locked
+frame, the content of every line, the HS period, the FIFO errors and the
+relock time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - A
+     - B
+   * - D measured against 2 · ``CORE_LATENCY`` + 149 or ``CORE_LATENCY`` + 86
+     - equal
+     - equal
+   * - Steered line at +50 and −50 ppm, full geometry
+     - +124, −124 clocks
+     - +62, −62 clocks
+   * - Lead at line 0, no drift
+     - 140
+     - 78
+   * - Rows 150 pixel times later than the lead allows
+     - black lines and underruns, flagged by the check
+     - not run
+   * - Clock loss at three frame positions, three gap lengths, eight input
+       phases, ±1000 ppm, short geometry
+     - 144 cases, video within 0.6 … 1.9 frames
+     - 144 cases, same range
+
+The short geometry is 128 of 256 pixels by 40 of 66 lines, with an offset of
+1,000 to 3,000 ppm so that one frame drifts as far as a full frame at 50 ppm.
+Not yet run: the port inside the top-level testbench with the real core and
+receiver, and timing in context with the I/O registers and ODDRX1F placed.

@@ -1,0 +1,313 @@
+// Video timing generator, locked to the input frame start through one blanking line.
+module video_timing
+  import ltm_pkg::geometry_t;
+#(
+  parameter int LOCK_OFFSET = 0,    // clocks from frame_event to the first DE of line 0 at the counters, less 19 lines
+  parameter int STEER_MAX   = 128   // largest change of the steered line, clocks
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  geometry_t   geometry,      // static, sampled after reset
+  input  logic        frame_event,   // input frame start
+  input  logic        black,         // sensor lost or frame dropped, level
+
+  // decoded timing, two clocks behind the counters
+  output logic        de,
+  output logic        de_pre,        // the clock before de rises
+  output logic        hs,
+  output logic        vs,
+  output logic [10:0] line,          // active line index while de or de_pre
+  output logic        frame_locked,  // this frame was started at an accepted frame start
+  output logic        expect_frame,  // a frame start was accepted and its line 0 is ahead
+  output logic        video          // this frame shows pixels
+);
+
+  // GEOMETRY
+  logic        sampled;
+  logic        ready;
+  logic [12:0] h_total;
+  logic [12:0] h_total_m2;
+  logic [12:0] h_de_start;    // HS and back porch
+  logic [12:0] h_de_pre;
+  logic [12:0] h_de_end;
+  logic [12:0] h_sync_end;
+  logic [12:0] v_total;
+  logic [12:0] v_last;
+  logic [12:0] v_active;
+  logic [12:0] v_sync_start;
+  logic [12:0] v_sync_end;
+  logic [12:0] v_wait_end;    // a wait for a frame start ends after two frame times
+  logic [12:0] window;
+  logic [13:0] window_low;    // shortest steered line
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) sampled <= 1'b0;
+    else sampled <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sampled) begin
+      h_total      <= 13'(geometry.h_total);
+      h_total_m2   <= 13'(geometry.h_total - 12'd2);
+      h_de_start   <= 13'(geometry.h_total - geometry.h_active - geometry.hfp);
+      h_de_pre     <= 13'(geometry.h_total - geometry.h_active - geometry.hfp - 12'd1);
+      h_de_end     <= 13'(geometry.h_total - geometry.hfp);
+      h_sync_end   <= 13'(geometry.hsw);
+      v_total      <= 13'(geometry.v_total);
+      v_last       <= 13'(geometry.v_total - 11'd1);
+      v_active     <= 13'(geometry.v_active);
+      v_sync_start <= 13'(geometry.v_active) + 13'(geometry.vfp);
+      v_sync_end   <= 13'(geometry.v_active) + 13'(geometry.vfp) + 13'(geometry.vsw);
+      v_wait_end   <= 13'(geometry.v_total) + 13'({geometry.v_total, 1'b0}) - 13'd1;
+      window       <= (13'(geometry.h_total >> 2) < 13'(STEER_MAX)) ? 13'(geometry.h_total >> 2) : 13'(STEER_MAX);
+    end
+    window_low <= 14'(h_total) - 14'(window);
+  end
+
+  // LOCK DISTANCE
+  // Line 0 starts 19 lines plus the offset after the event, which is
+  // lines_ahead lines and pixels_ahead clocks. The offset is brought into one
+  // line once after reset, since short test geometries push it past a line.
+  logic signed [14:0] pixels_ahead;
+  logic [6:0]         lines_ahead;
+  logic               setup_done;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      setup_done   <= 1'b0;
+      ready        <= 1'b0;
+      pixels_ahead <= '0;
+      lines_ahead  <= '0;
+    end else if (sampled && !ready) begin
+      if (!setup_done) begin
+        pixels_ahead <= 15'(LOCK_OFFSET) - $signed({2'b00, h_de_start});
+        lines_ahead  <= 7'd19;
+        setup_done   <= 1'b1;
+      end else if (pixels_ahead < 0) begin
+        pixels_ahead <= pixels_ahead + $signed({2'b00, h_total});
+        lines_ahead  <= lines_ahead - 7'd1;
+      end else if (pixels_ahead >= $signed({2'b00, h_total})) begin
+        pixels_ahead <= pixels_ahead - $signed({2'b00, h_total});
+        lines_ahead  <= lines_ahead + 7'd1;
+      end else begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // COUNTERS
+  logic [12:0] h;
+  logic [12:0] v;
+  logic        at_end;          // h is the last clock of the line
+  logic [12:0] line_last_m1;
+
+  // LOCK STATE
+  logic        pending;         // target accepted, line 0 at (target_v, target_h)
+  logic [12:0] target_v;
+  logic [12:0] target_h_m2;     // length of the target line less 2
+  logic        armed;           // wait for a frame start after this frame
+  logic        black_last;
+
+  // EVENT EVALUATION
+  logic [4:0]  eval;            // one bit per step
+  logic [12:0] event_v;
+  logic [13:0] event_h;
+  logic        eval_busy;
+
+  logic        usable_event;
+
+  assign eval_busy    = eval != '0;
+  assign usable_event = frame_event && ready && !black && !pending && !eval_busy;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      eval    <= '0;
+      event_v <= '0;
+      event_h <= '0;
+    end else begin
+      eval <= {eval[3:0], usable_event};
+
+      // position of the event
+      if (usable_event) begin
+        event_v <= v;
+        event_h <= 14'(h);
+      end
+
+      // add the distance
+      if (eval[0]) begin
+        event_v <= event_v + 13'(lines_ahead);
+        event_h <= event_h + 14'(pixels_ahead[13:0]);
+      end
+
+      // carry a whole line
+      if (eval[1] && event_h >= 14'(h_total)) begin
+        event_v <= event_v + 13'd1;
+        event_h <= event_h - 14'(h_total);
+      end
+
+      // A target close after a line start lengthens the line before it
+      // instead, so that no line is cut to a few clocks.
+      if (eval[2] && event_h <= 14'(window)) begin
+        event_v <= event_v - 13'd1;
+        event_h <= event_h + 14'(h_total);
+      end
+    end
+  end
+
+  // accept a target at the end of this frame, within the window, or later
+  logic event_accept;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) event_accept <= 1'b0;
+    else event_accept <= (event_v == v_last && event_h >= window_low) || event_v >= v_total;
+  end
+
+  // COUNTERS AND FRAME SEQUENCE
+  logic start_here;
+  logic last_line;
+  logic wait_line;
+  logic wait_over;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_here   <= 1'b0;
+      last_line    <= 1'b0;
+      wait_line    <= 1'b0;
+      wait_over    <= 1'b0;
+      line_last_m1 <= '0;
+    end else begin
+      start_here   <= pending && v == target_v;
+      last_line    <= v == v_last;
+      line_last_m1 <= (pending && v == target_v) ? target_h_m2 : h_total_m2;
+
+      // v only counts up or returns to 0, so these follow from equalities
+      if (v == '0) wait_line <= 1'b0;
+      else if (v == v_total) wait_line <= 1'b1;
+      if (v == '0) wait_over <= 1'b0;
+      else if (v == v_wait_end) wait_over <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      h            <= '0;
+      v            <= '0;
+      at_end       <= 1'b0;
+      pending      <= 1'b0;
+      target_v     <= '0;
+      target_h_m2  <= '0;
+      armed        <= 1'b1;
+      black_last   <= 1'b0;
+      frame_locked <= 1'b0;
+      video        <= 1'b0;
+    end else if (!ready) begin
+      // after reset, wait for the first frame start
+      v <= v_total;
+    end else begin
+      black_last <= black;
+      at_end     <= !at_end && h == line_last_m1;
+
+      if (eval[4] && !black) begin
+        if (event_accept) begin
+          pending     <= 1'b1;
+          target_v    <= event_v;
+          target_h_m2 <= 13'(event_h - 14'd2);
+        end else begin
+          armed <= 1'b1;
+        end
+      end
+
+      // A frame start accepted before the sensor was lost has no rows behind
+      // it, so only one that comes after the loss can lock. A returning clock
+      // ends the free run at the end of this frame.
+      if (black) begin
+        video   <= 1'b0;
+        pending <= 1'b0;
+      end
+      if (black_last && !black) armed <= 1'b1;
+
+      if (!at_end) begin
+        h <= h + 13'd1;
+      end else begin
+        h <= '0;
+        if (start_here && pending) begin
+          v            <= '0;
+          pending      <= 1'b0;
+          armed        <= 1'b0;
+          frame_locked <= 1'b1;
+          video        <= !black;
+        end else if (last_line && !(pending || armed || eval_busy)) begin
+          v            <= '0;
+          frame_locked <= 1'b0;
+          video        <= 1'b0;
+        end else if (wait_line && wait_over && !pending && !eval_busy) begin
+          v            <= '0;
+          armed        <= 1'b0;
+          frame_locked <= 1'b0;
+          video        <= 1'b0;
+        end else begin
+          v <= v + 13'd1;
+          if (last_line) begin
+            frame_locked <= 1'b0;
+            video        <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign expect_frame = pending;
+
+  // DECODE
+  logic [12:0] h_delay;
+  logic        line_active;
+  logic        line_sync;
+  logic [10:0] line_delay;
+  logic        ready_delay;
+  logic        de_span;
+  logic        de_span_next;
+  logic        hs_next;
+
+  always_comb begin
+    if (h_delay == '0 || h_delay == h_de_end) de_span_next = 1'b0;
+    else if (h_delay == h_de_start) de_span_next = 1'b1;
+    else de_span_next = de_span;
+
+    if (h_delay == '0) hs_next = ready_delay;
+    else if (h_delay == h_sync_end) hs_next = 1'b0;
+    else hs_next = hs;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      h_delay     <= '0;
+      line_active <= 1'b0;
+      line_sync   <= 1'b0;
+      line_delay  <= '0;
+      ready_delay <= 1'b0;
+      de_span     <= 1'b0;
+      de          <= 1'b0;
+      de_pre      <= 1'b0;
+      hs          <= 1'b0;
+      vs          <= 1'b0;
+      line        <= '0;
+    end else begin
+      h_delay     <= h;
+      line_delay  <= v[10:0];
+      ready_delay <= ready;
+
+      if (!ready || v == v_active) line_active <= 1'b0;
+      else if (v == '0) line_active <= 1'b1;
+      if (!ready || v == '0 || v == v_sync_end) line_sync <= 1'b0;
+      else if (v == v_sync_start) line_sync <= 1'b1;
+
+      de_span     <= de_span_next;
+      de          <= line_active && de_span_next;
+      de_pre      <= line_active && h_delay == h_de_pre;
+      hs          <= hs_next;
+      vs          <= line_sync;
+      line        <= line_delay;
+    end
+  end
+
+endmodule
