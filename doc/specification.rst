@@ -442,7 +442,10 @@ from the mean of the last frame that closed its statistics, with the settings
 copied at that start (``KEY_RECIP``, and ``DEFAULT_LOG`` when the default
 applies). A frame that ends early closes its statistics over its ``H'``
 rows. A frame of fewer than 32 lines closes none and leaves the key
-unchanged. The first frame after a core reset or a sensor clock loss
+unchanged. The key unit forms ``Lw``, ``A`` and ``β`` once per frame, 16 core
+clocks after the frame start. A core reset or a lost sensor clock discards the
+kept mean, so the next frame uses the default. Frame statistics restart at
+the first beat of row 0, and a close with a count of zero gives no mean. The first frame after a core reset or a sensor clock loss
 uses ``mean = DEFAULT_LOG << 1`` (register in Q5.11, default 10.0).
 
 Compression
@@ -478,9 +481,16 @@ curve::
     srgb(x) = 12.92 x               for x ≤ 0.0031308
     srgb(x) = 1.055 x^(1/2.4) − 0.055  otherwise
 
+The table is stored as 2,048 nine-bit words, each holding an even entry and
+the step to the following odd entry (0 or 1 on this curve), so one DP16KD
+serves two lookups per clock (3 DP16KD in A, 4 in B).
+
 While a sensor's clock is lost, and in every frame after it until the
 generator locks again, the port sends black (all channels 0) with the frame's
-timing unchanged and ``FLAG`` set.
+timing unchanged and ``FLAG`` set. The output generator, its frame lock,
+steering and relock are described in the output timing note (``D`` is derived
+there). The receiver's alignment, FIFO and reset behaviour are described in
+the receiver note.
 
 Host settings
 ~~~~~~~~~~~~~
