@@ -39,8 +39,8 @@ venv: $(VENV)/ok
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module ltm_top -GVARIANT=0 $(RTL_SRC)
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module ltm_top -GVARIANT=1 $(RTL_SRC)
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-TIMESCALEMOD --timing -y tb/cells --top-module ltm_top -GVARIANT=0 $(RTL_SRC)
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-TIMESCALEMOD --timing -y tb/cells --top-module ltm_top -GVARIANT=1 $(RTL_SRC)
 	python3 flow/pinout.py $(LPF)
 .PHONY: lint
 

@@ -1,13 +1,285 @@
 Interface specification
 =======================
 
-Host register map
------------------
+Both images use one board and one pinout. Sensor 0 enters on the left side in
+bank 7 and sensor 1 on the right side in bank 2, each with four LVDS data pairs,
+an LVDS clock pair, an I2C bus and an XCLR line at 2.5 V. Both video ports
+leave on the top banks 0 and 1 at 3.3 V. The board oscillator enters beside the
+upper-left PLL, and the host SPI bus, the interrupt, the reset input and the two
+FLAG outputs use the bank 8 pins that the configuration flash leaves free. A
+drives the sensor 1 and video port 1 outputs low and ignores their inputs.
 
-The host reaches 16-bit registers over SPI. A transfer is 24 SCK cycles with
-CS_N low: a command byte (bit 7 set for a read, bits 6 … 0 the address) and
-16 data bits, all MSB first. For a read, the data is the register value at the
-end of the command byte. The register file is in the ``osc`` domain.
+Everything seen at the host lives in a register file on ``osc``, so the host
+can reach it while the PLL is unlocked or the core is held in reset.
+
+Pins and banks
+--------------
+
+Every port of ``ltm_top`` is listed below with its ball, bank, VCCIO, I/O
+standard and direction. An LVDS port names its true ball first and its
+complement second. The table, ``flow/ltm.lpf`` and the port list of
+``ltm_top`` are compared by ``flow/pinout.py``, which also checks them against
+the Trellis I/O database of the LFE5U-85F in CABGA381.
+
+.. csv-table:: Pinout of A and B
+   :header: "Port", "Ball", "Bank", "VCCIO", "Standard", "Direction"
+
+   ``osc_clk``, A6, 0, 3.3 V, LVCMOS33, in
+   ``reset_n``, R1, 8, 3.3 V, LVCMOS33, in
+   ``s0_clk``, F2 / E2, 7, 2.5 V, LVDS, in
+   ``s0_d[0]``, G3 / F3, 7, 2.5 V, LVDS, in
+   ``s0_d[1]``, H4 / G5, 7, 2.5 V, LVDS, in
+   ``s0_d[2]``, H5 / H3, 7, 2.5 V, LVDS, in
+   ``s0_d[3]``, C1 / D1, 7, 2.5 V, LVDS, in
+   ``s0_scl``, F4, 7, 2.5 V, LVCMOS25, in/out
+   ``s0_sda``, E3, 7, 2.5 V, LVCMOS25, in/out
+   ``s0_xclr``, E5, 7, 2.5 V, LVCMOS25, out
+   ``s1_clk``, J20 / K20, 2, 2.5 V, LVDS, in
+   ``s1_d[0]``, J19 / K19, 2, 2.5 V, LVDS, in
+   ``s1_d[1]``, G19 / H20, 2, 2.5 V, LVDS, in
+   ``s1_d[2]``, J18 / K18, 2, 2.5 V, LVDS, in
+   ``s1_d[3]``, E20 / F19, 2, 2.5 V, LVDS, in
+   ``s1_scl``, H18, 2, 2.5 V, LVCMOS25, in/out
+   ``s1_sda``, H17, 2, 2.5 V, LVCMOS25, in/out
+   ``s1_xclr``, J17, 2, 2.5 V, LVCMOS25, out
+   ``v0_clk``, A15, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[0]``, C12, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[1]``, D12, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[2]``, E12, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[3]``, A12, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[4]``, A13, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[5]``, B13, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[6]``, C13, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[7]``, D13, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[8]``, E13, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[9]``, A14, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[10]``, C14, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[11]``, D14, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[12]``, E14, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[13]``, B15, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[14]``, C15, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[15]``, D15, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[16]``, E15, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[17]``, A16, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[18]``, B16, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[19]``, C16, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[20]``, D16, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[21]``, B17, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[22]``, C17, 1, 3.3 V, LVCMOS33, out
+   ``v0_data[23]``, A17, 1, 3.3 V, LVCMOS33, out
+   ``v0_hs``, A18, 1, 3.3 V, LVCMOS33, out
+   ``v0_vs``, B19, 1, 3.3 V, LVCMOS33, out
+   ``v0_de``, B18, 1, 3.3 V, LVCMOS33, out
+   ``v1_clk``, C9, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[0]``, E6, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[1]``, D6, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[2]``, E7, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[3]``, D7, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[4]``, C6, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[5]``, C7, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[6]``, E8, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[7]``, D8, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[8]``, C8, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[9]``, B8, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[10]``, A7, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[11]``, A8, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[12]``, D9, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[13]``, E9, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[14]``, D10, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[15]``, E10, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[16]``, B9, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[17]``, C10, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[18]``, A9, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[19]``, B10, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[20]``, A10, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[21]``, A11, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[22]``, B11, 0, 3.3 V, LVCMOS33, out
+   ``v1_data[23]``, C11, 0, 3.3 V, LVCMOS33, out
+   ``v1_hs``, E11, 1, 3.3 V, LVCMOS33, out
+   ``v1_vs``, B12, 1, 3.3 V, LVCMOS33, out
+   ``v1_de``, D11, 1, 3.3 V, LVCMOS33, out
+   ``spi_sck``, U2, 8, 3.3 V, LVCMOS33, in
+   ``spi_cs_n``, T2, 8, 3.3 V, LVCMOS33, in
+   ``spi_mosi``, V1, 8, 3.3 V, LVCMOS33, in
+   ``spi_miso``, U1, 8, 3.3 V, LVCMOS33, out
+   ``irq``, T1, 8, 3.3 V, LVCMOS33, out
+   ``flag[0]``, R3, 8, 3.3 V, LVCMOS33, out
+   ``flag[1]``, T3, 8, 3.3 V, LVCMOS33, out
+
+The pin assignment follows from the device and the board.
+
+- Each sensor sits in one bank so that its clock pair and its four data pairs
+  share that bank's edge clock. The clock pairs are on the dedicated clock
+  inputs PCLKT7_0 and PCLKT2_0, which reach ECLKSYNCB directly. The GR_PCLK
+  balls are general routing clocks and are not used for the sensor clocks.
+- The sensor data pairs use the IDDRX2F and DELAYF cells, which exist only on
+  the left and right banks. LVDS inputs use the on-chip 100 Ω termination
+  (``DIFFRESISTOR=100``), so the board has no termination resistor (assumed).
+- The I2C lines are open drain with ``PULLMODE=UP``. The bus pull-ups to 2.5 V
+  are on the board (assumed 2.2 kΩ).
+- The oscillator is on A6, ULC_GPLL1T_IN, the bank 0 input of the upper-left
+  PLL. The other input of that PLL, ULC_GPLL0T_IN on A4, is in bank 7, which
+  carries sensor 0 at 2.5 V, and a 3.3 V oscillator there would force the
+  sensor bank to 3.3 V. nextpnr places the PLL at ``EHXPLL_UL``.
+- The top banks have 60 balls. The two video ports take 56 and the oscillator
+  one. B6 (the complement of the oscillator input), A19 and B20 stay free.
+  Port 0, which runs at 148.5 MHz in A, is entirely in bank 1. Port 1 spans
+  banks 0 and 1.
+- Bank 8 shares its balls with the configuration port. The quad SPI flash uses
+  CSSPIN (R2) and D0 to D3 (W2, V2, Y2, W1) besides the dedicated CCLK, and
+  none of these is assigned. The other eight balls of bank 8 carry the host
+  signals. The LPF sets ``SLAVE_SPI_PORT``, ``MASTER_SPI_PORT`` and
+  ``SLAVE_PARALLEL_PORT`` to ``DISABLE`` so that they are user I/O after
+  configuration, and ``CONFIG_IOVOLTAGE=3.3`` to match the bank.
+- Video data, HS, VS and DE leave from I/O-cell registers (``syn_useioff`` in
+  ``video_out``), and each port clock is forwarded inverted by ODDRX1F.
+  nextpnr has no LPF command for I/O registers, so the attribute sits in the
+  RTL.
+- Video outputs are LVCMOS33 at 8 mA with fast slew. MISO is 8 mA fast, and
+  IRQ and FLAG are 4 mA slow. SCK and MOSI have pull-downs and CS_N and
+  RESET_N pull-ups, so an unconnected host leaves the slave idle.
+
+``flow/pinout.py`` fails on any of the following:
+
+- a LOCATE ball that is not a user I/O of CABGA381, or a port without LOCATE,
+  IOBUF or ``IO_TYPE``, or an LPF entry for a port that ``ltm_top`` lacks
+- a ball used twice, the complement ball of an LVDS pair included
+- a ball of the configuration flash (CSSPIN, MOSI, MISO, IO0 to IO3)
+- a port outside its group's banks (sensor 0 in 6 or 7, sensor 1 in 2 or 3,
+  video in 0 or 1, host in 8, oscillator in 0) or with another standard
+- two standards of different VCCIO in one bank
+- an LVDS port outside banks 2, 3, 6 and 7, placed on the complement side of
+  its pair, or in another bank than its sensor clock
+- a sensor clock that is not on a PCLKT ball, or an oscillator that is not on a
+  GPLL true input
+- an I2C port without ``OPENDRAIN=ON``
+- a FREQUENCY constraint on ``osc_clk``, ``s0_clk`` or ``s1_clk`` that is
+  missing or differs from the table below
+- a row of the table above that disagrees with the LPF, the database or the
+  port list, or a port missing from it
+
+Clocks at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - A
+     - B
+     - LPF constraint
+   * - ``osc_clk``
+     - 74.25 MHz ±50 ppm (assumed)
+     - 74.25 MHz ±50 ppm (assumed)
+     - 74.25 MHz
+   * - ``s0_clk``, ``s1_clk``
+     - 222.75 MHz, DDR
+     - 111.375 MHz, DDR
+     - 222.75 MHz
+   * - ``v0_clk``, ``v1_clk``
+     - 148.5 MHz (port 0 only)
+     - 74.25 MHz
+     - derived from the PLL
+   * - ``spi_sck``
+     - up to 10 MHz
+     - up to 10 MHz
+     - none, oversampled on ``osc``
+   * - ``s0_scl``, ``s1_scl``
+     - 100 or 400 kHz
+     - 100 or 400 kHz
+     - none, generated on ``osc``
+
+One LPF serves both images, so the sensor clocks are constrained at A's rate,
+and B is checked against the faster figure. The PLL takes the oscillator with
+CLKI_DIV 1, feeds back from CLKOP with CLKFB_DIV 1 and runs its VCO at 594 MHz,
+so CLKOP (``core``) divides by 8 and CLKOS (``pix``) by 4.
+
+Resets seen at the ports
+------------------------
+
+The power-on count runs for 65,536 ``osc`` clocks (883 µs) after
+configuration and after each release of RESET_N. ``POR_CYCLES`` lowers the
+count in simulation. RESET_N is asserted asynchronously and must be low while
+the oscillator starts (assumed, from the board supervisor). A simulation must
+drive it low from time zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Video pins
+     - FLAG
+     - Host and I2C pins
+   * - ``osc`` reset (power-on count, RESET_N)
+     - low, clock included
+     - high
+     - MISO released, IRQ low, SCL and SDA released, XCLR low
+   * - core reset (PLL unlocked or ``CORE_RESET``)
+     - low, clock included
+     - high
+     - working; core registers read 0xFFFF
+   * - receiver reset (sensor clock lost or ``RXn_RESET``)
+     - timing continues from the oscillator with black pixels
+     - high for that camera
+     - working
+   * - A, camera 1 and port 1
+     - always low
+     - ``flag[1]`` low
+     - SCL and SDA of bus 1 never driven, ``s1_xclr`` low
+
+A core reset holds ``pix`` as well, and every domain is held during the ``osc``
+reset. Apart from the core counters described below, register contents
+survive a core or receiver reset and are cleared only by the ``osc`` reset.
+
+Host SPI
+--------
+
+The host is an SPI master in mode 0 (CPOL 0, CPHA 0). A transfer is 24 SCK
+cycles with CS_N low: a command byte (bit 7 set for a read, bits 6 … 0 the
+address) and 16 data bits, all MSB first. SCK, CS_N and MOSI are sampled by
+two-flop synchronizers on ``osc``. A rising SCK edge is acted upon two ``osc``
+clocks after it is first sampled, and MOSI is taken from the same sample as
+the SCK level that shows the edge.
+
+- A read returns the register as it stood in the ``osc`` clock that detects
+  the eighth rising SCK edge. MISO carries the 16 data bits from that edge on
+  and changes right after each detected rising edge, so the host samples each
+  bit at the next rising edge. MISO is 0 during the command byte and after the
+  24th bit. It is driven from three ``osc`` clocks after CS_N falls and
+  released three ``osc`` clocks after CS_N rises.
+- A write takes effect in the ``osc`` clock after the 24th rising edge is
+  detected. A transfer with fewer than 24 rising edges writes nothing, and
+  rising edges after the 24th are ignored.
+- Reads have no side effects. Every read returns the value held before the
+  clock edge at which it is taken, so a register that changes in that clock
+  reads its old value.
+- A transfer that has begun when the ``osc`` reset ends is ignored until CS_N
+  has been high.
+
+.. list-table:: SPI pin requirements
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - SCK frequency
+     - 10 MHz or less
+   * - SCK high time, low time
+     - 40 ns or more each
+   * - CS_N falling to the first rising SCK edge
+     - 40 ns or more
+   * - 24th rising SCK edge to CS_N rising
+     - 40 ns or more
+   * - CS_N high between transfers
+     - 40 ns or more
+   * - MOSI stable around each rising SCK edge
+     - from 5 ns before to 30 ns after
+
+Register map
+------------
+
+Registers are 16 bits wide. Reset values apply after the ``osc`` reset. Bits
+not listed read 0 and ignore writes. Unused addresses read 0 and ignore
+writes, read-only registers ignore writes, and write-only registers read 0.
 
 .. list-table::
    :header-rows: 1
@@ -15,118 +287,506 @@ end of the command byte. The register file is in the ``osc`` domain.
    * - Address
      - Name
      - Access
+     - Reset
      - Content
    * - 0x00
      - ``ID``
      - R
      - 0x4C54
+     -
    * - 0x01
      - ``VARIANT``
      - R
+     - 0 or 1
      - 0 for A, 1 for B
    * - 0x02
      - ``STATUS``
      - R
+     -
      - 0 PLL locked, 1 core ready, 2 and 3 sensor clock present (0, 1),
        4 and 5 receiver aligned (0, 1), 6 and 7 commit pending (camera 0, 1),
-       8 and 9 ``FLAG`` (port 0, 1), 10 and 11 output locked (port 0, 1)
+       8 and 9 ``FLAG`` pins (port 0, 1), 10 and 11 output locked (port 0, 1)
    * - 0x03
      - ``IRQ_STATUS``
      - R, write 1 to clear
+     - 0
      - 0 and 1 sensor clock lost (0, 1), 2 PLL lock changed, 3 and 4 sync
        error (0, 1), 5 FIFO error, 6 commit refused, 7 and 8 frame done
        (camera 0, 1)
    * - 0x04
      - ``IRQ_ENABLE``
      - R/W
+     - 0
      - same bits, ``IRQ`` = OR of enabled status bits
    * - 0x05
      - ``CONTROL``
      - R/W
+     - 0
      - 0 ``CORE_RESET``, 1 ``RX0_RESET``, 2 ``RX1_RESET`` (held while set)
    * - 0x06
      - ``COMMIT``
      - W
+     -
      - writing bit 0 set requests a commit
    * - 0x08, 0x09
      - ``SYNC_ERR0``, ``SYNC_ERR1``
      - R, write clears
-     - saturating count of code and frame-length errors
+     - 0
+     - saturating count of code, line and frame-length errors
    * - 0x0A, 0x0B
      - ``FIFO_ERR0``, ``FIFO_ERR1``
-     - R, write clears
-     - saturating count of receive FIFO overflows and underflows
+     - R, write clears, core
+     - 0
+     - saturating count of FIFO overflows and underflows of the camera
    * - 0x0C, 0x0D
      - ``FRAME_CNT0``, ``FRAME_CNT1``
-     - R
+     - R, core
+     - 0
      - frames completed by the core, wrapping
    * - 0x0E, 0x0F
      - ``RX0_DELAY``, ``RX1_DELAY``
      - R/W
+     - 0
      - DELAYF setting for every lane of the sensor, 7 bits
    * - 0x10
      - ``I2C_CMD``
      - W
+     -
      - 0 start before, 1 stop after, 2 read (else write), 3 NACK after the
        read byte, 4 bus (sensor 0 or 1); a write starts the byte
    * - 0x11
      - ``I2C_DATA``
      - R/W
+     - 0
      - byte to send, byte received
    * - 0x12
      - ``I2C_STATUS``
      - R
+     - 0
      - 0 busy, 1 ACK received on the last written byte
    * - 0x13
      - ``I2C_DIV``
      - R/W
-     - SCL half period in ``osc`` cycles, default 93 (400 kHz)
+     - 97
+     - SCL half period in ``osc`` cycles, 97 for 400 kHz and 372 for 100 kHz
    * - 0x14
      - ``XCLR``
      - R/W
-     - 0 and 1 sensor XCLR pins, default 0
+     - 0
+     - 0 and 1 sensor XCLR pins
    * - 0x18 … 0x1F
      - ``H_ACTIVE``, ``H_TOTAL``, ``V_ACTIVE``, ``V_TOTAL``, ``HFP``,
        ``HSW``, ``VFP``, ``VSW``
      - R/W, static
-     - geometry in pixels and lines, sampled when the core reset ends
+     - per variant
+     - geometry in pixels and lines, 12 bits for the horizontal and 11 bits
+       for the vertical fields, used by the core from the end of a core reset
    * - 0x20
      - ``DEFECT_THR``
      - R/W, shadow
+     - 256
      - 12 bits
    * - 0x21 … 0x23
      - ``DECOMP_X1`` … ``X3``
      - R/W, shadow
+     - 1024, 2048, 3072
      - 12 bits each
    * - 0x24
      - ``DECOMP_S``
      - R/W, shadow
+     - 0x9630
      - S0 in bits 3 … 0 up to S3 in bits 15 … 12
    * - 0x25 … 0x27
      - ``WB_R``, ``WB_G``, ``WB_B``
      - R/W, shadow
+     - 4096
      - Q4.12
    * - 0x28 … 0x30
      - ``CCM_00`` … ``CCM_22``
      - R/W, shadow
+     - identity
      - signed Q3.12, row-major
    * - 0x31
      - ``EPS``
      - R/W, shadow
+     - 0x8D
      - mantissa in bits 3 … 0, shift in bits 7 … 4
    * - 0x32
      - ``KEY_RECIP``
      - R/W, shadow
+     - 22,756
      - Q4.12
    * - 0x33
      - ``DEFAULT_LOG``
      - R/W, shadow
+     - 20,480
      - Q5.11
    * - 0x38, 0x39
      - ``LOG_MEAN0``, ``LOG_MEAN1``
-     - R
-     - mean log luminance of the last closed frame, Q5.11
+     - R, core
+     - 0
+     - mean log luminance of the last closed frame, Q5.11 (the statistics
+       mean without its last bit)
 
-Defaults are those of the specification. Reads of a core-domain register
-(0x0A … 0x0D, 0x38, 0x39) while the core is in reset return 0xFFFF, and
-``STATUS`` bit 1 is clear. Unused addresses read 0 and ignore writes.
+The geometry resets to the table of the specification for the variant. In A
+every camera 1 bit of ``STATUS`` and ``IRQ_STATUS`` stays 0 and the camera 1
+counters stay 0.
+
+Status and interrupts
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``STATUS`` bit 0 is the PLL LOCK output through a synchronizer. Bit 1 is set
+  once the core domain itself has left reset, seen back through a synchronizer
+  on ``osc``, and clears in the clock after a core reset is asserted.
+- ``IRQ_STATUS`` bits are set by events and cleared by writing 1. An event in
+  the clock of the clearing write leaves its bit set. Bit 2 is also set when
+  the PLL first locks after the ``osc`` reset. Bits 0 and 1 are set only when a
+  clock that was present goes away.
+- The ``IRQ`` pin is active high, push-pull, and follows ``IRQ_STATUS`` and
+  ``IRQ_ENABLE`` one ``osc`` clock later.
+
+Counters
+~~~~~~~~
+
+- ``SYNC_ERRn`` counts the receiver's code errors and the core's line and
+  frame errors (early L flag, short frame, missing or stray words).
+  ``FIFO_ERRn`` counts overflows of the receive FIFO, underflows of the core's
+  row sequencer, and overflows and underruns of the output port FIFO. Events
+  from two sources in one core clock count once.
+- Events cross from ``core`` to ``osc`` as three-bit gray counts, so every
+  event is counted as long as fewer than eight arrive between two ``osc``
+  clocks.
+- A write of any value clears ``SYNC_ERRn`` or ``FIFO_ERRn``. Events in the
+  clock of the clearing write are counted after the clear, so the counter
+  reads 1 after a single such event.
+- ``FRAME_CNTn`` and ``LOG_MEANn`` change when a frame's statistics close.
+  ``LOG_MEANn`` reads 0 until the first frame after a core reset closes.
+
+Core-domain registers and core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``FIFO_ERRn``, ``FRAME_CNTn`` and ``LOG_MEANn`` describe the running core.
+While ``STATUS`` bit 1 is clear they read 0xFFFF, writes to ``FIFO_ERRn`` are
+ignored, and all three are held at 0. In the first ``osc`` clock with bit 1
+set they read 0, and they count from that clock on. ``SYNC_ERRn`` keeps its
+count through a core reset.
+
+The core and the output generators take the geometry when the core reset
+ends. The register file feeds them a copy that follows the geometry
+registers while the core is held and is frozen from the clock in which the
+core reset ends. A geometry write while the core runs shows at once on
+readback and reaches the core at the next core reset.
+
+Clock monitors and FLAG
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each receiver has a flop that toggles on every rising ``rx_sclk`` edge, with an
+initial value and no reset. Its clock monitor samples it on ``osc`` through a
+synchronizer and watches for changes of the sampled level.
+
+- After 256 ``osc`` clocks (3.45 µs) without a change the clock is lost: the
+  receiver is held, ``STATUS`` bit 2 or 3 clears and ``IRQ_STATUS`` bit 0 or 1
+  is set.
+- After 4,096 ``osc`` clocks (55.2 µs) of changes without such a gap the clock
+  is present again and the receiver is released.
+- The toggle rate of A (55.7 MHz) is above the Nyquist rate of ``osc``, but its
+  alias at 18.6 MHz still changes the sampled level every two clocks. A toggle
+  rate within 145 kHz of a multiple of 74.25 MHz would alias to gaps of 256
+  clocks and is not allowed.
+
+``FLAG`` of a port is high while the core is held, while the sensor clock of
+its camera is not present, and while the port sends a black frame (free run
+after a clock loss until the generator locks again, or a dropped frame). It
+is registered on ``osc`` and follows the port's own flag within three ``osc``
+clocks. In A ``flag[1]`` is always low.
+
+Settings commit
+---------------
+
+Settings registers (0x20 … 0x33) are written into a shadow set and read back
+from it. Writing ``COMMIT`` with bit 0 set copies the shadow set into a
+separate held set and opens one load per camera. Each camera's
+``settings_xfer`` sees the load through a synchronizer in ``core``, copies the
+whole held set into its active set in one clock at its next frame start, and
+answers with a toggle that clears the camera's pending bit (``STATUS`` bit 6
+or 7) on ``osc``. The held set is not written again until every pending bit
+is clear, so a camera always copies one complete set. The active set changes
+in the core clock after the frame start and is constant for the whole frame.
+
+A camera without frames loads at once instead of waiting for a frame start.
+That is the case while its receiver is held (sensor clock lost or
+``RXn_RESET``), before its first frame start after a core reset, and after
+2^22 core clocks (56.5 ms) without a frame start.
+
+While the core is held a commit is accepted, updates the held set and opens
+no load. When the core reset ends, every camera loads the held set at once,
+and its pending bit stays set for at most 12 ``osc`` clocks (162 ns).
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Settings write while a commit is pending
+     - written to the shadow set only; the pending load takes the committed
+       set
+   * - Host write during the frame-start copy
+     - no effect on the copy, which reads only the held set
+   * - ``COMMIT`` while either pending bit is set, including the clock in which
+       the last one clears
+     - refused: held set and pending bits unchanged, ``IRQ_STATUS`` bit 6 set;
+       the shadow set stays for a later commit
+   * - ``COMMIT`` while the core is held
+     - accepted without a pending bit; loaded when the core reset ends
+   * - ``COMMIT`` while the load that follows the end of a core reset is
+       pending (at most 12 ``osc`` clocks)
+     - refused like any commit during a pending load
+   * - Core reset asserted while a load is pending
+     - pending bits clear; the held set is loaded when the core reset ends
+   * - Frame start in the core clock in which the synchronized load request
+       arrives
+     - the set is taken at that frame start
+   * - Read of ``FIFO_ERRn``, ``FRAME_CNTn`` or ``LOG_MEANn`` while ``STATUS``
+       bit 1 is clear
+     - 0xFFFF
+   * - Write to ``FIFO_ERRn`` while ``STATUS`` bit 1 is clear
+     - ignored
+   * - Any access in the first ``osc`` clock with ``STATUS`` bit 1 set
+     - core registers read 0, a clearing write clears, a commit is refused
+       while the load of the held set is pending
+   * - Read of a counter in the clock in which it counts
+     - the value before the count
+   * - Clearing write and event in the same clock
+     - the event is counted after the clear
+   * - Write 1 to an ``IRQ_STATUS`` bit in the clock of its event
+     - the bit stays set
+   * - Geometry write in the clock in which the core reset ends
+     - taken at the next core reset
+   * - ``CORE_RESET`` and PLL lock loss, ``RXn_RESET`` and clock loss
+     - the domain is held while either holds it
+   * - ``I2C_CMD`` write while ``I2C_STATUS`` bit 0 is set
+     - ignored
+   * - ``I2C_DATA`` write while a byte is on the bus
+     - changes the register only; the byte on the bus was taken at its
+       ``I2C_CMD`` write
+   * - Received byte and ``I2C_DATA`` write in the same clock
+     - the received byte is kept
+   * - Any SPI transfer during the ``osc`` reset
+     - ignored, MISO released
+
+Sensor I2C
+----------
+
+One byte master serves both buses and drives a line only low. A write to
+``I2C_CMD`` while the master is idle starts one byte on the bus named by bit
+4, with the byte in ``I2C_DATA`` for a write. ``I2C_STATUS`` bit 0 is set
+until the byte, its acknowledge and any stop are done. After a write byte bit
+1 shows the slave's ACK. After a read byte ``I2C_DATA`` holds the byte, and
+the master sends ACK unless bit 3 asked for NACK.
+
+- A byte with bit 0 set opens with a start, and with a repeated start if the
+  bus is still held from the previous byte. A byte for a bus that the master
+  does not hold always opens with a start.
+- Between bytes without a stop the master holds SCL low. A transaction must
+  end with a stop before the other bus is used, or the first bus stays held.
+- The master waits while a slave holds SCL low, for up to 65,535 ``osc``
+  clocks (883 µs) per bit, and then carries on.
+- Arbitration and bus recovery are not supported.
+
+Timing budgets
+--------------
+
+Figures marked (assumed) are board or part figures that we did not measure.
+Every other figure follows from the clocks and the RTL.
+
+LVDS receive
+~~~~~~~~~~~~
+
+Each pair is sampled on both edges of the forwarded DDR clock through
+ECLKSYNCB and IDDRX2F. One DELAYF setting (``RXn_DELAY``) moves the data of
+all four lanes against the clock, and the host chooses it from the receiver's
+alignment status. The budget is the unit interval less everything that closes
+the eye.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A, 445.5 Mb/s
+     - B, 222.75 Mb/s
+   * - Unit interval
+     - 2.245 ns
+     - 4.489 ns
+   * - Sensor clock-to-data skew, ±0.15 ns (assumed)
+     - 0.30 ns
+     - 0.30 ns
+   * - Data jitter, peak to peak (assumed)
+     - 0.15 ns
+     - 0.15 ns
+   * - Board skew between pairs, ±0.05 ns (assumed)
+     - 0.10 ns
+     - 0.10 ns
+   * - Edge clock skew across the bank (assumed)
+     - 0.05 ns
+     - 0.05 ns
+   * - IDDRX2F setup plus hold (assumed)
+     - 0.64 ns
+     - 0.64 ns
+   * - DELAYF step of 25 ps (assumed)
+     - 0.03 ns
+     - 0.03 ns
+   * - Drift of the delay over voltage and temperature (assumed)
+     - 0.10 ns
+     - 0.10 ns
+   * - Closed part of the eye
+     - 1.37 ns
+     - 1.37 ns
+   * - Margin, split on both sides
+     - 0.88 ns
+     - 3.12 ns
+
+The 128 DELAYF steps span 3.2 ns (assumed), more than the 1.37 ns closed part
+of the eye, so some setting places the sampling point in the open part at
+either rate. Lane skew beyond the eye is whole bits and is removed by the
+receiver's word deskew.
+
+Video output
+~~~~~~~~~~~~
+
+Data, HS, VS and DE leave from I/O-cell registers on the rising edge of the
+port clock. The forwarded clock is the port clock inverted, so its rising
+edge, on which the HDMI transmitter samples, falls half a period after the
+data change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A, port 0 at 148.5 MHz
+     - B, ports at 74.25 MHz
+   * - Half period, data change to clock edge
+     - 3.367 ns
+     - 6.734 ns
+   * - Output skew between the pins of a port (assumed 0.4 ns in one bank,
+       0.6 ns across banks 0 and 1)
+     - 0.40 ns
+     - 0.60 ns
+   * - Duty-cycle distortion of the forwarded clock (assumed)
+     - 0.15 ns
+     - 0.15 ns
+   * - PLL output jitter (assumed)
+     - 0.10 ns
+     - 0.10 ns
+   * - Board skew (assumed)
+     - 0.10 ns
+     - 0.10 ns
+   * - Transmitter setup, hold (assumed)
+     - 1.0 ns, 0.8 ns
+     - 1.0 ns, 0.8 ns
+   * - Setup margin
+     - 1.62 ns
+     - 4.78 ns
+   * - Hold margin
+     - 1.82 ns
+     - 4.98 ns
+
+SPI at 10 MHz
+~~~~~~~~~~~~~
+
+MISO changes right after the detected rising SCK edge, and the host samples
+it at the next rising edge, a full SCK period later. Detection takes two
+``osc`` clocks after the first sample of the new SCK level, and that sample
+falls up to one clock after the edge, so MISO moves 26.9 to 40.4 ns after SCK
+reaches the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SCK period
+     - 100 ns
+   * - SCK from the host to the pin (assumed)
+     - 2.0 ns
+   * - Input buffer (assumed)
+     - 1.5 ns
+   * - Edge detection, worst case
+     - 40.4 ns
+   * - MISO register to pin, 8 mA fast (assumed)
+     - 5.0 ns
+   * - MISO from the pin to the host (assumed)
+     - 2.0 ns
+   * - MISO valid at the host after its rising edge
+     - 50.9 ns
+   * - Host setup (assumed)
+     - 10 ns
+   * - Setup margin
+     - 39.1 ns
+   * - Earliest MISO change at the host (26.9 ns detection, 3.0 ns minimum
+       clock to pin, assumed)
+     - 35.4 ns
+   * - Host hold (assumed)
+     - 5 ns
+   * - Hold margin
+     - 30.4 ns
+
+Changing MISO after the falling edge, as a mode 0 slave usually does, would
+make it valid at 50 + 50.9 = 100.9 ns, after the host has sampled at 100 ns.
+
+I2C
+~~~
+
+The master counts the low time from its own falling SCL edge and the high
+time from the level it reads back, so a slow rise or a stretching slave only
+lengthens the period. Data change a quarter period after SCL falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fast mode minimum
+     - ``I2C_DIV`` = 97
+     - Standard mode minimum
+     - ``I2C_DIV`` = 372
+   * - SCL low
+     - 1.3 µs
+     - 1.33 µs (99 clocks)
+     - 4.7 µs
+     - 5.04 µs
+   * - SCL high
+     - 0.6 µs
+     - 1.36 µs (101 clocks)
+     - 4.0 µs
+     - 5.06 µs
+   * - Data setup
+     - 0.1 µs
+     - 0.67 µs
+     - 0.25 µs
+     - 2.52 µs
+   * - Data valid after SCL low
+     - 0.9 µs maximum
+     - 0.66 µs
+     - 3.45 µs maximum
+     - 2.52 µs
+   * - Start hold, repeated start setup, stop setup
+     - 0.6 µs
+     - 1.31 µs
+     - 4.0 µs
+     - 5.01 µs
+   * - Bus free between stop and start
+     - 1.3 µs
+     - 1.31 µs
+     - 4.7 µs
+     - 5.01 µs
+   * - Rise time, 2.2 kΩ and 100 pF (assumed)
+     - 0.3 µs maximum
+     - 0.19 µs
+     - 1.0 µs maximum
+     - 0.19 µs
+
+With the rise time and the read-back delay the SCL rate is about 350 kHz at
+``I2C_DIV`` = 97 and 97 kHz at 372. A half period of 93 clocks would give a
+low time of 1.25 µs, under the fast-mode minimum, so the reset value is 97.

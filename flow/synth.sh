@@ -18,4 +18,4 @@ read_slang --top ltm_top -G VARIANT=$variant $blackboxes $cells $*
 synth_ecp5 -top ltm_top -nowidelut -json $out/ltm_top.json
 tee -q -o $out/utilization.txt stat
 "
-grep -q "Number of cells" "$out/utilization.txt"
+grep -Eq "[0-9]+ +cells" "$out/utilization.txt"
