@@ -13,11 +13,10 @@ REGIONS = {
 
 # Instance prefixes of each region, as written by ltm_top
 MEMBERS = {
-    "shell_rx0": ("u_rx0.", "u_rx0/"),
-    "shell_rx1": ("u_rx1.", "u_rx1/"),
-    "shell_video": ("u_video0.", "u_video1.", "u_video0/", "u_video1/"),
-    "shell_host": ("u_spi.", "u_regs.", "u_i2c.", "u_reset.", "u_clkmon",
-                   "u_spi/", "u_regs/", "u_i2c/", "u_reset/"),
+    "shell_rx0": ("g_camera[0].g_live.u_rx.",),
+    "shell_rx1": ("g_camera[1].g_live.u_rx.",),
+    "shell_video": ("g_camera[0].g_live.u_video.", "g_camera[1].g_live.u_video."),
+    "shell_host": ("u_spi.", "u_regs.", "u_i2c.", "u_reset.", "g_monitor["),
 }
 
 for region, (x0, y0, x1, y1) in REGIONS.items():

@@ -35,25 +35,18 @@ package ltm_pkg;
     logic [15:0]       default_log; // Q5.11
   } settings_t;
 
-  localparam settings_t SETTINGS_DEFAULT = '{
-    defect_thr:  12'd256,
-    decomp_x1:   12'd1024,
-    decomp_x2:   12'd2048,
-    decomp_x3:   12'd3072,
-    decomp_s0:   4'd0,
-    decomp_s1:   4'd3,
-    decomp_s2:   4'd6,
-    decomp_s3:   4'd9,
-    wb_r:        16'd4096,
-    wb_g:        16'd4096,
-    wb_b:        16'd4096,
-    ccm:         {16'd4096, 16'd0, 16'd0,
-                  16'd0, 16'd4096, 16'd0,
-                  16'd0, 16'd0, 16'd4096},
-    eps_mant:    4'd13,
-    eps_shift:   4'd8,
-    key_recip:   16'd22756,
-    default_log: 16'd20480
+  // Positional so that every simulator accepts it; order as in settings_t.
+  localparam settings_t SETTINGS_DEFAULT = {
+    12'd256,                           // defect_thr
+    12'd1024, 12'd2048, 12'd3072,      // decomp_x1 .. x3
+    4'd0, 4'd3, 4'd6, 4'd9,            // decomp_s0 .. s3
+    16'd4096, 16'd4096, 16'd4096,      // wb_r, wb_g, wb_b
+    16'd4096, 16'd0, 16'd0,            // ccm
+    16'd0, 16'd4096, 16'd0,
+    16'd0, 16'd0, 16'd4096,
+    4'd13, 4'd8,                       // eps_mant, eps_shift
+    16'd22756,                         // key_recip
+    16'd20480                          // default_log
   };
 
   // GEOMETRY
@@ -72,11 +65,23 @@ package ltm_pkg;
   function automatic geometry_t geometry_default(int variant);
     geometry_t g;
     if (variant == VARIANT_A) begin
-      g = '{h_active: 12'd1920, h_total: 12'd2200, v_active: 11'd1080, v_total: 11'd1125,
-            hfp: 12'd88, hsw: 12'd44, vfp: 11'd4, vsw: 11'd5};
+      g.h_active = 12'd1920;
+      g.h_total  = 12'd2200;
+      g.v_active = 11'd1080;
+      g.v_total  = 11'd1125;
+      g.hfp      = 12'd88;
+      g.hsw      = 12'd44;
+      g.vfp      = 11'd4;
+      g.vsw      = 11'd5;
     end else begin
-      g = '{h_active: 12'd1280, h_total: 12'd1650, v_active: 11'd720, v_total: 11'd750,
-            hfp: 12'd110, hsw: 12'd40, vfp: 11'd5, vsw: 11'd5};
+      g.h_active = 12'd1280;
+      g.h_total  = 12'd1650;
+      g.v_active = 11'd720;
+      g.v_total  = 11'd750;
+      g.hfp      = 12'd110;
+      g.hsw      = 12'd40;
+      g.vfp      = 11'd5;
+      g.vsw      = 11'd5;
     end
     return g;
   endfunction
