@@ -1,0 +1,346 @@
+// Color reconstruction: decompanding, bilinear demosaic, white balance and color matrix.
+module color_recon
+  import ltm_pkg::*;
+#(
+  parameter int PPC = 2
+) (
+  input  logic                           clk,
+  input  logic                           rst,
+  // Only the decompanding, white balance and matrix fields are read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  settings_t                      settings,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // COLUMN STREAM
+  input  logic                           in_valid,
+  input  logic                           in_sol,
+  input  logic                           in_eol,
+  input  logic                           in_first,
+  input  logic                           in_last,
+  input  logic [PPC-1:0][2:0][RAW_W-1:0] in_rows,   // rows n, n-1, n-2 of input step n
+
+  // RGB STREAM
+  output logic                           out_valid,
+  output logic                           out_sol,
+  output logic                           out_eol,
+  output logic                           out_row,
+  output logic                           out_first,
+  output logic                           out_last,
+  output logic [PPC-1:0][2:0][LIN_W-1:0] out_rgb    // R in [2], so a lane reads as {R, G, B}
+);
+
+  localparam int REACH   = 1;
+  localparam int LATENCY = 15;
+  localparam int LIN_MAX = (1 << LIN_W) - 1;
+
+  typedef logic [LIN_W-1:0] linear_t;
+
+  // ROW TRACKING
+  logic        active, ended;
+  logic [10:0] count, final_row;
+  logic        active_now, ended_now;
+  logic [10:0] count_now, final_now;
+  logic        row_now, first_now, last_now, odd_now;
+  logic        top_now, bottom_now;
+
+  always_comb begin
+    active_now = active | in_first;
+    count_now  = in_first ? '0 : count + 11'(count != '1);
+    ended_now  = in_first ? in_last : (ended | in_last);
+    final_now  = in_last ? count_now : final_row;
+    row_now    = active_now && count_now >= 11'(REACH) &&
+                 (!ended_now || count_now - 11'(REACH) <= final_now);
+    first_now  = active_now && count_now == 11'(REACH);
+    last_now   = ended_now && count_now - 11'(REACH) == final_now;
+    odd_now    = !count_now[0];                                   // parity of row m = n - 1
+    top_now    = count_now == 11'(REACH);                         // row -1 reads row 1
+    bottom_now = ended_now && count_now == final_now + 11'd1;     // row H reads row H - 2
+  end
+
+  logic step_row, step_first, step_last, step_odd, step_top, step_bottom;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      active      <= 1'b0;
+      ended       <= 1'b0;
+      count       <= '1;
+      final_row   <= '0;
+      step_row    <= 1'b0;
+      step_first  <= 1'b0;
+      step_last   <= 1'b0;
+      step_odd    <= 1'b0;
+      step_top    <= 1'b0;
+      step_bottom <= 1'b0;
+    end else if (in_valid && in_sol) begin
+      active      <= active_now;
+      ended       <= ended_now;
+      count       <= count_now;
+      final_row   <= final_now;
+      step_row    <= row_now;
+      step_first  <= first_now;
+      step_last   <= last_now;
+      step_odd    <= odd_now;
+      step_top    <= top_now;
+      step_bottom <= bottom_now;
+    end
+  end
+
+  // FRAMING
+  // valid, sol, eol, row, first, last, odd row, odd column
+  logic [7:0] frame_pipe [LATENCY];
+  logic       col_odd;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      col_odd    <= 1'b0;
+      frame_pipe <= '{default: '0};
+    end else begin
+      if (in_valid) col_odd <= in_sol ? 1'b1 : !col_odd;
+      frame_pipe[0] <= {in_valid, in_sol, in_eol,
+                        in_sol ? {row_now, first_now, last_now, odd_now}
+                               : {step_row, step_first, step_last, step_odd},
+                        !in_sol && col_odd};
+      for (int i = 1; i < LATENCY; i++) frame_pipe[i] <= frame_pipe[i-1];
+    end
+  end
+
+  assign {out_valid, out_sol, out_eol, out_row, out_first, out_last} = frame_pipe[LATENCY-1][7:2];
+
+  // SETTINGS
+  // Knee bases follow the live settings, which only change at a frame start,
+  // and are latched with the rest at row 0.
+  logic signed [28:0] rise_1, rise_2, rise_3;
+  logic signed [30:0] base_1, base_2, base_3;
+
+  always_ff @(posedge clk) begin
+    rise_1 <= 29'(signed'({1'b0, settings.decomp_x1})) <<< settings.decomp_s0;
+    rise_2 <= 29'(signed'({1'b0, settings.decomp_x2}) - signed'({1'b0, settings.decomp_x1})) <<< settings.decomp_s1;
+    rise_3 <= 29'(signed'({1'b0, settings.decomp_x3}) - signed'({1'b0, settings.decomp_x2})) <<< settings.decomp_s2;
+    base_1 <= 31'(rise_1);
+    base_2 <= 31'(rise_1) + 31'(rise_2);
+    base_3 <= 31'(rise_1) + 31'(rise_2) + 31'(rise_3);
+  end
+
+  logic               latch;   // first beat of row 0, one clock late
+  logic [11:0]        knee  [4];
+  logic [3:0]         shift [4];
+  logic signed [30:0] base  [4];
+  logic [15:0]        gain  [3];
+  logic [8:0][15:0]   matrix;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) latch <= 1'b0;
+    else     latch <= in_valid && in_sol && first_now;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      knee   <= '{12'd0, SETTINGS_DEFAULT.decomp_x1, SETTINGS_DEFAULT.decomp_x2, SETTINGS_DEFAULT.decomp_x3};
+      shift  <= '{SETTINGS_DEFAULT.decomp_s0, SETTINGS_DEFAULT.decomp_s1,
+                  SETTINGS_DEFAULT.decomp_s2, SETTINGS_DEFAULT.decomp_s3};
+      base   <= '{31'sd0, 31'sd1024, 31'sd9216, 31'sd74752};
+      gain   <= '{SETTINGS_DEFAULT.wb_r, SETTINGS_DEFAULT.wb_g, SETTINGS_DEFAULT.wb_b};
+      matrix <= SETTINGS_DEFAULT.ccm;
+    end else if (latch) begin
+      knee   <= '{12'd0, settings.decomp_x1, settings.decomp_x2, settings.decomp_x3};
+      shift  <= '{settings.decomp_s0, settings.decomp_s1, settings.decomp_s2, settings.decomp_s3};
+      base   <= '{31'sd0, base_1, base_2, base_3};
+      gain   <= '{settings.wb_r, settings.wb_g, settings.wb_b};
+      matrix <= settings.ccm;
+    end
+  end
+
+  // VERTICAL TAPS
+  // The beat waits one clock so that the row selects come from the step
+  // registers.
+  logic [PPC-1:0][2:0][RAW_W-1:0] rows_q;
+  logic [RAW_W-1:0]               tap [PPC][3];   // rows m - 1, m, m + 1
+
+  always_ff @(posedge clk) begin
+    rows_q <= in_rows;
+    for (int l = 0; l < PPC; l++) begin
+      tap[l][0] <= step_top ? rows_q[l][0] : rows_q[l][2];
+      tap[l][1] <= rows_q[l][1];
+      tap[l][2] <= step_bottom ? rows_q[l][2] : rows_q[l][0];
+    end
+  end
+
+  // DECOMPANDING
+  // The segment is the number of knees at or below x, so knees out of order
+  // give a negative offset that the clamp absorbs.
+  // The decompanded beat enters a window of three beats, centered on window[1].
+  linear_t            window    [3][PPC][3];
+  logic signed [12:0] dc_offset [PPC][3];
+  logic [3:0]         dc_shift  [PPC][3];
+  logic signed [30:0] dc_base   [PPC][3];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      for (int r = 0; r < 3; r++) begin
+        logic [1:0] segment;
+        segment = 2'(tap[l][r] >= knee[1]) + 2'(tap[l][r] >= knee[2]) + 2'(tap[l][r] >= knee[3]);
+        dc_offset[l][r] <= signed'({1'b0, tap[l][r]}) - signed'({1'b0, knee[segment]});
+        dc_shift[l][r]  <= shift[segment];
+        dc_base[l][r]   <= base[segment];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      for (int r = 0; r < 3; r++) begin
+        logic signed [31:0] value;
+        value = 32'(dc_base[l][r]) + (32'(dc_offset[l][r]) <<< dc_shift[l][r]);
+        if (value < 0)                   window[0][l][r] <= '0;
+        else if (value > 32'(LIN_MAX))   window[0][l][r] <= LIN_MAX[LIN_W-1:0];
+        else                             window[0][l][r] <= value[LIN_W-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window[1] <= window[0];
+    window[2] <= window[1];
+  end
+
+  // DEMOSAIC
+  // Neighbour sums first, then the site picks its averages.
+  localparam int AT_WINDOW = 4;   // frame_pipe entry that lines up with window[1]
+  localparam int AT_SUMS   = 5;
+
+  logic [LIN_W:0] sum_ns [PPC], sum_ew [PPC], sum_up [PPC], sum_down [PPC];
+  linear_t        centre [PPC];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      linear_t column [3][3];   // column c - 1, c, c + 1; rows m - 1, m, m + 1
+      logic    at_left, at_right;
+
+      for (int d = 0; d < 3; d++) begin
+        int x;
+        x = PPC + l + d - 1;
+        for (int r = 0; r < 3; r++) column[d][r] = window[2 - x / PPC][x % PPC][r];
+      end
+
+      at_left  = frame_pipe[AT_WINDOW][6] && (PPC == 1 || l == 0);
+      at_right = frame_pipe[AT_WINDOW][5] && (PPC == 1 || l == PPC - 1);
+      if (at_left)  column[0] = column[2];
+      if (at_right) column[2] = column[0];
+
+      sum_ns[l]   <= {1'b0, column[1][0]} + {1'b0, column[1][2]};
+      sum_ew[l]   <= {1'b0, column[0][1]} + {1'b0, column[2][1]};
+      sum_up[l]   <= {1'b0, column[0][0]} + {1'b0, column[2][0]};
+      sum_down[l] <= {1'b0, column[0][2]} + {1'b0, column[2][2]};
+      centre[l]   <= column[1][1];
+    end
+  end
+
+  linear_t demosaic [PPC][3];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      linear_t          sides, corners, horizontal, vertical;
+      logic             row_odd, col_odd_here;
+
+      sides      = LIN_W'(({1'b0, sum_ns[l]} + {1'b0, sum_ew[l]} + 22'd2) >> 2);
+      corners    = LIN_W'(({1'b0, sum_up[l]} + {1'b0, sum_down[l]} + 22'd2) >> 2);
+      horizontal = LIN_W'((sum_ew[l] + 21'd1) >> 1);
+      vertical   = LIN_W'((sum_ns[l] + 21'd1) >> 1);
+
+      row_odd      = frame_pipe[AT_SUMS][1];
+      col_odd_here = (PPC == 1) ? frame_pipe[AT_SUMS][0] : (l == 1);
+
+      case ({row_odd, col_odd_here})
+        2'b00:   demosaic[l] <= '{centre[l], sides, corners};
+        2'b01:   demosaic[l] <= '{horizontal, centre[l], vertical};
+        2'b10:   demosaic[l] <= '{vertical, centre[l], horizontal};
+        default: demosaic[l] <= '{corners, sides, centre[l]};
+      endcase
+    end
+  end
+
+  // PRODUCTS
+  // A 20-bit value enters a multiplier as a 17-bit mantissa and an exponent.
+  function automatic logic [1:0] exponent_of(logic [2:0] top);
+    if (top[2])      return 2'd3;
+    else if (top[1]) return 2'd2;
+    else if (top[0]) return 2'd1;
+    else             return 2'd0;
+  endfunction
+
+  function automatic linear_t clamp_linear(logic signed [39:0] x);
+    if (x < 0)                    return '0;
+    else if (x > 40'(LIN_MAX))  return LIN_MAX[LIN_W-1:0];
+    else                          return x[LIN_W-1:0];
+  endfunction
+
+  // WHITE BALANCE
+  // ((p << e) + 2048) >> 12 is taken as (p + (2048 >> e)) >> (12 - e), which
+  // is the same value and needs no left shift of the product.
+  logic signed [17:0] wb_mant  [PPC][3];
+  logic [1:0]         wb_exp   [PPC][3];
+  logic [32:0]        wb_prod  [PPC][3];
+  logic [1:0]         wb_exp2  [PPC][3];
+  logic [32:0]        wb_round [PPC][3];
+  logic [1:0]         wb_exp3  [PPC][3];
+  linear_t            balanced [PPC][3];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [1:0]         e;
+        // a 17-bit mantissa times a 16-bit gain fits 33 bits
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic signed [35:0] product;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [32:0]        scaled;
+        e = exponent_of(demosaic[l][c][19:17]);
+        wb_mant[l][c] <= signed'({1'b0, 17'(demosaic[l][c] >> e)});
+        wb_exp[l][c]  <= e;
+
+        product        = wb_mant[l][c] * signed'({2'b0, gain[c]});
+        wb_prod[l][c] <= 33'(product);
+        wb_exp2[l][c] <= wb_exp[l][c];
+
+        wb_round[l][c] <= wb_prod[l][c] + (33'd2048 >> wb_exp2[l][c]);
+        wb_exp3[l][c]  <= wb_exp2[l][c];
+
+        scaled = wb_round[l][c] >> (4'd12 - 4'(wb_exp3[l][c]));
+        balanced[l][c] <= (scaled > 33'(LIN_MAX)) ? LIN_MAX[LIN_W-1:0] : scaled[LIN_W-1:0];
+      end
+    end
+  end
+
+  // COLOR MATRIX
+  logic signed [17:0] cm_mant [PPC][3];
+  logic [1:0]         cm_exp  [PPC][3];
+  logic signed [35:0] cm_prod [PPC][3][3];
+  logic [1:0]         cm_exp2 [PPC][3];
+  logic signed [39:0] cm_pair [PPC][3];
+  logic signed [39:0] cm_last [PPC][3];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [1:0] e;
+        e = exponent_of(balanced[l][c][19:17]);
+        cm_mant[l][c] <= signed'({1'b0, 17'(balanced[l][c] >> e)});
+        cm_exp[l][c]  <= e;
+        cm_exp2[l][c] <= cm_exp[l][c];
+      end
+
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 3; j++)
+          cm_prod[l][i][j] <= cm_mant[l][j] * 18'(signed'(matrix[3 * i + j]));
+
+      for (int i = 0; i < 3; i++) begin
+        cm_pair[l][i] <= (40'(cm_prod[l][i][0]) <<< cm_exp2[l][0]) + (40'(cm_prod[l][i][1]) <<< cm_exp2[l][1]);
+        cm_last[l][i] <= 40'(cm_prod[l][i][2]) <<< cm_exp2[l][2];
+      end
+
+      for (int i = 0; i < 3; i++)
+        out_rgb[l][2-i] <= clamp_linear((cm_pair[l][i] + cm_last[l][i] + 40'sd2048) >>> 12);
+    end
+  end
+
+endmodule
