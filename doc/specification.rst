@@ -67,8 +67,12 @@ multiple of 4, ``H_TOTAL`` − ``H_ACTIVE`` ≥ 64 pixels, ``V_ACTIVE`` ≥ 32 a
 A frame whose L flag comes early, at line ``H'`` with 32 ≤ ``H'`` <
 ``V_ACTIVE``, is processed with ``H'`` rows (reflected at row ``H' − 1``),
 and output lines ``H'`` … ``V_ACTIVE − 1`` of that frame are black. A frame of
-fewer than 32 lines is dropped, and its output frame is black with ``FLAG``
-set. The sync error counter counts both cases.
+fewer than 32 lines is dropped. It closes no statistics and leaves the key
+unchanged, its flush is padded to 32 rows, and ``FRAME_DROP`` is reported.
+Rows of it that have already left the core when the drop is known (up to
+``H' − 20``) are not recalled, so the content of that output frame is not
+specified and the testbench does not compare it. The sync error counter
+counts both cases.
 
 Sensor link
 -----------
@@ -565,6 +569,14 @@ margin for sensor offset, and is less than one line, so the latency is below
 the limit of 20 lines. The line store reach of 16 rows is what remains of the
 20 lines after the 2 + 1 rows of the front end and the line of ``D``.
 
+A real step starts when the FIFO holds eight words of a line and at least 32
+clocks after the previous step ends. A frame start inside a frame, or a
+receiver restart, closes the open frame as a dropped frame, and lines are then
+dropped until the next frame start. Lines that arrive during a flush are
+dropped. A missing word inside a step is replaced by 0 and counted once per
+step as a FIFO error. A start of line inside a step, and stray words between
+lines, are counted once as sync errors.
+
 Line store and raw store
 ------------------------
 
@@ -600,6 +612,18 @@ A at column ``c`` and written on port B with row ``j − 1``'s word at column
 In B's layout, row ``j`` of a group of four is held in RAM ``(j + b) mod 5``
 for column block ``b`` (256 columns each), so no RAM needs more than one read
 and one write in a cycle.
+
+The raw store shifts rows like the line store. The four uncorrected rows
+shift with the raw stream and corrected rows 1 … 17 with the corrected stream.
+The second color reconstruction reads corrected rows 17, 18 and 19 ``LATE``
+clocks behind the corrected stream, after row 17 is written and before rows
+18 and 19 are, so it sees rows ``r + 1``, ``r`` and ``r − 1`` of output row
+``r`` without a delay line. ``LATE`` is the latency of luminance, the
+surround bank and scale selection. In B, the uncorrected rows and corrected
+rows 1 … 16 form five groups of four rows in five DP16KD each, and corrected
+rows 17 … 19 form a group of three rows in four DP16KD (row ``j`` in RAM
+``(j + b) mod 4``, block 4 in the free quarter of the RAM that holds the row
+in block 0). That is 29 RAMs per camera.
 
 Sensor offset
 -------------
