@@ -61,7 +61,10 @@ module async_fifo #(
     .rst_out (rd_down)
   );
 
-  assign rd_bin_sync = binary_of(rd_gray_sync);
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) rd_bin_sync <= '0;
+    else rd_bin_sync <= binary_of(rd_gray_sync);
+  end
   assign wr_level    = wr_bin - rd_bin_sync;
   assign wr_ready    = wr_open && !rd_down && !wr_level[DEPTH_LOG2];
   assign wr_take     = wr_en && wr_ready;
@@ -89,10 +92,11 @@ module async_fifo #(
 
   // READ SIDE
   // While not ready the read pointer copies the synchronized write pointer.
-  // Two clocks of copying after our own reset let the synchronizer fill.
+  // Three clocks of copying after our own reset let the synchronizer and the
+  // decoded pointer fill.
   pointer_t   wr_gray_sync, wr_bin_sync;
   logic       wr_down;
-  logic [1:0] rd_settle;
+  logic [2:0] rd_settle;
   logic       rd_ready;
   logic       rd_take;
   pointer_t   rd_bin_next;
@@ -109,15 +113,21 @@ module async_fifo #(
     .rst_out (wr_down)
   );
 
-  assign wr_bin_sync = binary_of(wr_gray_sync);
+  // The decoded pointer is registered to keep the gray decode out of the
+  // read-side compare and RAM address path at 148.5 MHz; the only cost is
+  // one clock before a new word shows.
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) wr_bin_sync <= '0;
+    else wr_bin_sync <= binary_of(wr_gray_sync);
+  end
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_settle <= '0;
       rd_ready  <= 1'b0;
     end else begin
-      rd_settle <= {rd_settle[0], 1'b1};
-      rd_ready  <= rd_settle[1] && !wr_down;
+      rd_settle <= {rd_settle[1:0], 1'b1};
+      rd_ready  <= rd_settle[2] && !wr_down;
     end
   end
 

@@ -342,8 +342,13 @@ module ltm_top
       assign port_clk = (VARIANT == VARIANT_A) ? pix_clk : core_clk;
       assign port_rst = (VARIANT == VARIANT_A) ? pix_rst : core_rst;
 
+      // Core clocks from frame_start to output row 0, less 19 lines, as
+      // measured on ltm_core in simulation; the port adds its margin to it.
+      localparam int CORE_LATENCY = (VARIANT == VARIANT_A) ? 98 : 124;
+
       video_out #(
-        .VARIANT (VARIANT)
+        .VARIANT      (VARIANT),
+        .CORE_LATENCY (CORE_LATENCY)
       ) u_video (
         .core_clk    (core_clk),
         .core_rst    (core_rst),
