@@ -113,12 +113,20 @@ def write_table(rows):
         writer.writerows(rows)
 
 
+DECLARATION = re.compile(r"^(logic|wire|reg|bit|int|integer|localparam|parameter|input|output|inout|"
+                         r"typedef|genvar|module|import|function|endfunction|task|assign\s+\w+\s*=\s*'0)\b")
+
+
+# Faults go into statements, not declarations, because a changed width is
+# mostly equivalent and says little about the checks.
 def is_code(line, path):
     text = line.strip()
     if not text:
         return False
     comment = "#" if path.endswith(".lpf") else "//"
-    return not text.startswith(comment) and not text.startswith("/*")
+    if text.startswith(comment) or text.startswith("/*"):
+        return False
+    return path.endswith(".lpf") or not DECLARATION.match(text)
 
 
 # DRAW
