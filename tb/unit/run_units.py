@@ -67,9 +67,9 @@ B = {"PPC": 1, "COLS": 1280, "LAYOUT": 1}
 
 BENCHES = [
     # LINE STORE
-    Bench("line_store_a", "tb_line_store", STORE, lambda folder, rng: vectors_store.line_store(folder, rng, 960),
+    Bench("line_store_a", "tb_line_store", STORE, lambda folder, rng: vectors_store.line_store(folder, rng, 960, 0),
           params={"COLS": 960, "LAYOUT": 0}, checked=lambda f: f[2] != "0"),
-    Bench("line_store_b", "tb_line_store", STORE, lambda folder, rng: vectors_store.line_store(folder, rng, 1280),
+    Bench("line_store_b", "tb_line_store", STORE, lambda folder, rng: vectors_store.line_store(folder, rng, 1280, 1),
           params={"COLS": 1280, "LAYOUT": 1}, checked=lambda f: f[2] != "0"),
 
     # SURROUND BANK
