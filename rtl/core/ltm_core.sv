@@ -361,8 +361,16 @@ module ltm_core
 
 `ifndef SYNTHESIS
   // Both streams carry the same steps, so any latency drift shows at once.
+  // The check starts once every stage has flushed its reset state.
+  int settle;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) settle <= 0;
+    else if (settle < 1024) settle <= settle + 1;
+  end
+
   always_ff @(posedge clk) begin
-    if (late_frame != select_frame)
+    if (settle == 1024 && late_frame != select_frame)
       $error("ltm_core: second color stream %b and selected surround %b are out of step",
              late_frame, select_frame);
   end
