@@ -342,9 +342,11 @@ module ltm_top
       assign port_clk = (VARIANT == VARIANT_A) ? pix_clk : core_clk;
       assign port_rst = (VARIANT == VARIANT_A) ? pix_rst : core_rst;
 
-      // Core clocks from frame_start to output row 0, less 19 lines, as
-      // measured on ltm_core in simulation; the port adds its margin to it.
-      localparam int CORE_LATENCY = (VARIANT == VARIANT_A) ? 98 : 124;
+      // Core clocks from frame_start to output row 0, less 19 lines. The
+      // surround part follows the weight fit; the rest (51 in A, 52 in B) was
+      // measured on ltm_core in simulation. The port adds its margin to it.
+      localparam int CORE_LATENCY = surround_pkg::latency(PPC, VARIANT)
+                                    + ((VARIANT == VARIANT_A) ? 51 : 52);
 
       video_out #(
         .VARIANT      (VARIANT),
