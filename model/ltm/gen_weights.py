@@ -10,8 +10,9 @@ SIGMAS = (1.0, 1.5, 2.0, 3.0, 4.0, 5.5, 8.0)
 RMAX = 16
 NTERM = 3
 K_RANGE = range(8, 17)
-K_SLACK = 0.001
-CANDIDATES = 12  # three-term values tried on each side of a tap's target
+L1_BOUND = 0.12
+TAP_BOUND = 0.05  # of the centre target, plus one unit of 2**-K
+CANDIDATES = 12   # three-term values tried on each side of a tap's target
 
 REPO = Path(__file__).resolve().parents[2]
 JSON_PATH = REPO / "model" / "ltm" / "surround_weights.json"
@@ -38,7 +39,8 @@ def csd_terms(value):
 
 def three_term_values(limit):
     # CSD has the fewest nonzero digits of any signed binary form, so its digit count decides.
-    return np.array([v for v in range(limit + 1) if len(csd_terms(v)) <= NTERM], dtype=np.int64)
+    values = [v for v in range(limit + 1) if len(csd_terms(v)) <= NTERM]
+    return np.array(values, dtype=np.int64), np.array([len(csd_terms(v)) for v in values])
 
 
 # FIT
@@ -52,45 +54,82 @@ def sampled_gaussian(sigma, reach):
     return g / (g[0] + 2.0 * g[1:].sum())
 
 
-def fit_scale(sigma, k, allowed):
+def tap_choices(wanted, limit, allowed, digits):
+    position = int(np.searchsorted(allowed, wanted))
+    choices = set(allowed[max(0, position - CANDIDATES):position + CANDIDATES].tolist())
+
+    # Nearest one- and two-term values as well, which may lie farther out.
+    for count in range(1, NTERM):
+        fewer = allowed[digits <= count]
+        position = int(np.searchsorted(fewer, wanted))
+        choices.update(fewer[max(0, position - 1):position + 1].tolist())
+    choices.add(0)
+    return sorted(w for w in choices if abs(w - wanted) <= limit)
+
+
+def fit_scale(sigma, k, allowed, digits):
+    """Least L1 error for each exact term count, as {terms: (error, weights)}."""
     reach = reach_of(sigma)
     target = sampled_gaussian(sigma, reach)
     total = 1 << k
-    taps = [1] + [2] * reach  # each side tap appears twice in the window
+    most = NTERM * (reach + 1)
+    limit = TAP_BOUND * target[0] * total + 1
 
-    # Search all mixes of nearby three-term values, keeping the least L1 error for each partial sum.
-    states = {0: (0.0, ())}
+    # error[t, p] is the least error of the taps so far with t terms and partial sum p
+    error = np.full((most + 1, total + 1), np.inf)
+    error[0, 0] = 0.0
+    trail = []
     for d in range(reach + 1):
+        copies = 1 if d == 0 else 2
         wanted = target[d] * total
-        position = int(np.searchsorted(allowed, wanted))
-        choices = allowed[max(0, position - CANDIDATES):position + CANDIDATES]
-        following = {}
-        for partial, (error, weights) in states.items():
-            for w in choices:
-                w = int(w)
-                reached = partial + taps[d] * w
-                if reached > total:
-                    break
-                cost = error + taps[d] * abs(w - wanted)
-                best = following.get(reached)
-                if best is None or cost < best[0]:
-                    following[reached] = (cost, weights + (w,))
-        states = following
+        choices = [w for w in tap_choices(wanted, limit, allowed, digits) if copies * w <= total]
+        following = np.full_like(error, np.inf)
+        picked = np.full(error.shape, -1, dtype=np.int16)
+        for index, w in enumerate(choices):
+            count = len(csd_terms(w))
+            step = copies * w
+            reached = error[:most + 1 - count, :total + 1 - step] + copies * abs(w - wanted)
+            slot = following[count:, step:]
+            better = reached < slot
+            slot[better] = reached[better]
+            picked[count:, step:][better] = index
+        error = following
+        trail.append((choices, picked))
 
-    if total not in states:
-        raise ValueError(f"sigma {sigma}: no three-term weights near the Gaussian sum to 2**{k}")
-    error, weights = states[total]
-    return list(weights), error / total
+    fits = {}
+    for terms in range(most + 1):
+        if not np.isfinite(error[terms, total]):
+            continue
+        weights = []
+        remaining, partial = terms, total
+        for d in range(reach, -1, -1):
+            choices, picked = trail[d]
+            w = choices[picked[remaining, partial]]
+            weights.append(w)
+            remaining -= len(csd_terms(w))
+            partial -= (1 if d == 0 else 2) * w
+        fits[terms] = (error[terms, total] / total, weights[::-1])
+    return fits
 
 
-def fit_bank(sigmas):
-    allowed = three_term_values((1 << max(K_RANGE)) + (1 << (max(K_RANGE) - 1)))
+def fit_bank(sigmas, bounds):
+    allowed, digits = three_term_values((1 << max(K_RANGE)) + (1 << (max(K_RANGE) - 1)))
     scales = []
-    for sigma in sigmas:
-        fits = {k: fit_scale(sigma, k, allowed) for k in K_RANGE}
-        least = min(error for _, error in fits.values())
-        k = min(k for k, (_, error) in fits.items() if error <= least + K_SLACK)
-        weights, error = fits[k]
+    for sigma, bound in zip(sigmas, bounds):
+        # fewest terms within the bound, then the smallest K that reaches it
+        best = None
+        for k in K_RANGE:
+            for terms, (error, weights) in sorted(fit_scale(sigma, k, allowed, digits).items()):
+                # The least-error weights can rise away from the centre when terms are scarce.
+                # Such a count is skipped rather than searched for a falling mix.
+                falling = all(inner >= outer for inner, outer in zip(weights, weights[1:]))
+                if error <= bound and falling:
+                    if best is None or terms < best[0]:
+                        best = (terms, k, error, weights)
+                    break
+        if best is None:
+            raise ValueError(f"sigma {sigma}: no weights within an L1 error of {bound}")
+        _, k, error, weights = best
         scales.append({
             "sigma": sigma,
             "reach": reach_of(sigma),
@@ -195,11 +234,16 @@ def write_table(scales, path):
         "A weight is listed once for ``d`` ≥ 0 and applies to ``−d`` as well, so the",
         "weights of a scale sum to 2^K over the whole window.",
         "",
-        f"For each K from {min(K_RANGE)} to {max(K_RANGE)} the fit looks at the {CANDIDATES} three-term values",
-        "on each side of every tap's target. Among the mixes of these values that sum",
-        "to exactly 2^K, it keeps the one with the least L1 error against the sampled",
-        "Gaussian normalized over the window. K is the smallest value whose error is",
-        f"within {K_SLACK} of the least error found.",
+        "The fit uses as few power-of-two terms as it can while the L1 error against",
+        "the sampled Gaussian, normalized over the window, stays within the bound of",
+        "the scale. For each K from {} to {} it tries, at every tap, the {} three-term".format(
+            min(K_RANGE), max(K_RANGE), CANDIDATES),
+        "values on each side of the target, the nearest one- and two-term values and",
+        "zero, and keeps only weights that sum to exactly 2^K. A tap may miss its",
+        f"target by at most {TAP_BOUND} of the centre target plus one. For each term",
+        "count the fit keeps the weights with the least L1 error and accepts them",
+        "only if they are within the bound and never rise away from the centre. K",
+        "is the smallest value that reaches the fewest terms.",
         "",
         ".. list-table:: Scale set",
         "   :header-rows: 1",
@@ -210,6 +254,7 @@ def write_table(scales, path):
         "     - K",
         "     - ``C_BETA``",
         "     - L1 error",
+        "     - Terms",
     ]
     for index, s in enumerate(scales):
         lines += [
@@ -219,6 +264,7 @@ def write_table(scales, path):
             f"     - {s['k']}",
             f"     - {s['c_beta']}",
             f"     - {s['l1_error']:.4f}",
+            f"     - {sum(len(t) for t in s['terms'])}",
         ]
     for index, s in enumerate(scales):
         title = f"Scale {index} (σ = {s['sigma']:g}, R = {s['reach']}, K = {s['k']})"
@@ -242,11 +288,20 @@ def write_table(scales, path):
 
 
 # CHECKS
-def check(scales):
-    for s in scales:
+def check(scales, bounds):
+    for s, bound in zip(scales, bounds):
         w = s["weights"]
         if w[0] + 2 * sum(w[1:]) != 1 << s["k"]:
             raise ValueError(f"sigma {s['sigma']}: weights do not sum to 2**{s['k']}")
+
+        wanted = sampled_gaussian(s["sigma"], s["reach"]) * (1 << s["k"])
+        miss = np.abs(np.array(w) - wanted)
+        if any(inner < outer for inner, outer in zip(w, w[1:])):
+            raise ValueError(f"sigma {s['sigma']}: weights rise away from the centre")
+        if miss.max() > TAP_BOUND * wanted[0] + 1:
+            raise ValueError(f"sigma {s['sigma']}: a tap misses its target by {miss.max():.2f}")
+        if (miss[0] + 2 * miss[1:].sum()) / (1 << s["k"]) > bound:
+            raise ValueError(f"sigma {s['sigma']}: L1 error above {bound}")
         for value, terms in zip(w, s["terms"]):
             if len(terms) > NTERM or sum(sign << shift for sign, shift in terms) != value:
                 raise ValueError(f"sigma {s['sigma']}: bad terms for weight {value}")
@@ -255,15 +310,21 @@ def check(scales):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Fit the surround weights and write the generated files.")
     parser.add_argument("--sigma", type=float, nargs="+", default=list(SIGMAS))
+    parser.add_argument("--l1-bound", type=float, nargs="+", default=[L1_BOUND],
+                        help="L1 error bound, one for every scale or one per scale")
     parser.add_argument("--json-only", type=Path, metavar="PATH",
                         help="write only the weight file, to PATH")
     args = parser.parse_args(argv)
 
     if not 6 <= len(args.sigma) <= 9 or sorted(args.sigma) != args.sigma:
         parser.error("the scale set must have six to nine sigmas in rising order")
+    if len(args.l1_bound) == 1:
+        args.l1_bound *= len(args.sigma)
+    if len(args.l1_bound) != len(args.sigma):
+        parser.error("give one L1 bound, or one per scale")
 
-    scales = fit_bank(args.sigma)
-    check(scales)
+    scales = fit_bank(args.sigma, args.l1_bound)
+    check(scales, args.l1_bound)
 
     if args.json_only:
         write_json(scales, args.json_only)

@@ -290,8 +290,11 @@ module host_regs
 
       if (accept) held <= shadow;
 
-      for (int n = 0; n < CAMERAS; n++) begin
-        if (core_hold) begin
+      // The bits of an absent camera are cleared here as well as in reset.
+      // Read_slang leaves a bit that is written only under reset undriven
+      // (1'x), and the OR of pending then folds to one and refuses every commit.
+      for (int n = 0; n < 2; n++) begin
+        if (core_hold || n >= CAMERAS) begin
           pending[n]      <= 1'b0;
           load_request[n] <= 1'b0;
         end else if (release_load || accept) begin
