@@ -1,7 +1,8 @@
 PSNR of the model against the float reference
 ==============================================
 
-Commit: b1454aa (model, float reference and scene generator as committed there; run with `model/psnr_check.py --jobs 4`, 103 s)
+Commit: b1454aa for the results below (184-term weight fit), and 445c33f for
+the rerun with the 84-term fit at the end.
 
 We compare the bit-exact model with the floating-point reference
 (``model/ltm/float_ref.py``) on the six synthetic scenes of
@@ -218,6 +219,35 @@ the σ = 5.5 and σ = 8 windows at 2.9σ and 2σ. Next to bright windows the cut
 scales miss the light, the last pair passes, and the model picks σ = 8 where
 the reference picks σ = 5.5. The scales agree on 83 % to 99 % of the pixels,
 and the disagreement is explained by the weights alone to within 0.1 %.
+
+Rerun with the 84-term fit
+--------------------------
+
+The surround weights were refitted with the fewest power-of-two terms under
+an error bound (run record of the weight fit), to take the surround bank down
+to a size that places. We reran the check at commit 445c33f with
+``model/psnr_check.py --jobs 4`` (81 s). Both frame sizes still pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit
+     - A mean
+     - A minimum
+     - B mean
+     - B minimum
+   * - 184 terms (b1454aa)
+     - 48.25 dB
+     - 45.40 dB
+     - 48.26 dB
+     - 45.76 dB
+   * - 84 terms (445c33f)
+     - 47.32 dB
+     - 44.42 dB
+     - 46.79 dB
+     - 44.18 dB
+
+The worst scene is lit_windows in both cases.
 
 Not checked
 -----------
