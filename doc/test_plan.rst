@@ -1,0 +1,406 @@
+Top-level test plan
+===================
+
+The top-level testbench runs ``ltm_top`` in Verilator 5 (``--binary
+--timing``, 1 ps resolution) with our ECP5 cell models from ``tb/cells`` and
+time-accurate models of the board around it. One testbench serves both
+variants, and ``VARIANT`` is set when it is built. A case is a JSON file
+``tests/cases/tb_*.json``. ``tb/top/gen_vectors.py`` turns it into raw sensor
+frames, the expected output of the bit-exact model (``ltm.pipeline.run``), a
+frame table and a command script, and ``tb/top/run_case.py`` builds, runs and
+judges it.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Model
+     - File
+     - Behaviour
+   * - Board oscillator
+     - ``tb_top.sv``
+     - 74.25 MHz with a ppm offset, each edge placed from accumulated real
+       time so that no rounding builds up.
+   * - Sensor, one per port
+     - ``sensor_lvds.sv``
+     - Bit-level LVDS. A DDR clock at half the bit rate (edge in the middle of
+       the bit by default), four lanes, 12-bit words MSB first, SAV and EAV
+       with F, L and E flags, blanking words 0x010, pixel 4i + j on lane j.
+       A line is ``H_TOTAL / 4`` words, so B alternates 412 and 413 words.
+       Per-lane skew in bit times, a ppm offset, jitter common to clock and
+       data, jitter per data edge and sinusoidal phase wander. The clock can
+       be stopped at a chosen level and restarted at any stream position.
+       Codes can be damaged, the L flag can come early, and a line can start
+       late (an input gap taken back from the last blanking line).
+   * - SPI host
+     - ``spi_host.sv``
+     - Mode 0 at 10 MHz. The first rising SCK edge is placed at a random or
+       chosen phase after an ``osc`` edge, or the last one at a chosen time.
+       MISO is sampled at the rising SCK edge as seen through 7 ns of pad and
+       board delay, and a setup of 10 ns is checked (both assumed figures).
+   * - I2C sensor, one per bus
+     - ``i2c_sensor.sv``
+     - Acknowledges address 0x1A and every written byte, answers reads with
+       0xA5, 0xA6 and so on, and checks the fast-mode SCL low and high times,
+       data setup and start hold.
+   * - Output capture, one per port
+     - ``video_capture.sv``
+     - Samples the port on the rising edge of the forwarded clock, rebuilds
+       frames from VS, HS and DE, checks the timing and compares every pixel.
+       In A the unused port 1 must stay low for the whole run.
+
+The sequencer in ``tb_top.sv`` reads the command script. Frame numbers in a
+script count from the first frame that starts after the core is released at
+the end of the setup, separately for each sensor. The setup powers up,
+programs the geometry and any non-default settings with a commit while the
+core is held by ``CORE_RESET``, and releases the core in line 8 of a frame.
+The sensors stream from time zero, so every run also powers up with the
+sensor clock present.
+
+Output checks
+-------------
+
+An output frame belongs to the sensor frame whose line 0 started between 19
+lines and 19 lines plus ``D_max`` before the first DE of the frame.
+``D_max`` is one line or 1000 pixel times, whichever is longer, because
+``D`` is mostly a fixed number of pixel times. Latency is taken from the first
+bit of that SAV on lane 0 to the first DE.
+
+Each sensor frame has a mode in the frame table:
+
+* exact: every pixel equals the model, ``FLAG`` is low;
+* optional: exact if the frame is shown, but it may be missing, because the
+  output generator may need the first frame after a start or a return to
+  lock;
+* black: every pixel is zero and ``FLAG`` is high;
+* skipped: not compared.
+
+An output frame that no sensor frame maps to must be black with ``FLAG``
+high. A case may give several expected sequences (alternatives), for example
+a commit that may land on either side of a frame start. The run passes if one
+sequence matches every compared frame.
+
+The timing of every armed frame is checked against the geometry registers:
+``H_ACTIVE`` pixels per DE run, ``V_ACTIVE`` runs per frame, an HS period of
+``H_TOTAL`` clocks in every active line, ``HSW`` and ``HFP``, ``VSW`` lines
+of VS, ``VFP`` lines before VS and ``VSW + VBP + 1`` HS edges from VS to the
+first DE. At most one blanking line per frame may have another length.
+While locked it may differ by at most the drift of one frame at the sensor's
+offset plus 1 ppm, and 4 port clocks more (131 clocks in A at 50 ppm). The
+line time of an active line must be within 20 ppm plus the oscillator
+offset. No output may change within 1 ns of the sampling edge.
+
+Problems in a frame that maps to no sensor frame are forgiven when the next
+frame is the one the generator relocks on, and so is a long vertical blanking
+before that frame. Every other problem fails the run.
+
+At the end of the run the latency must vary by at most 4 port clocks plus
+200 ps over the compared frames, and where a case sets a limit it must stay
+under 20 lines. Video must be back within two frames after a sensor clock
+returns or a receiver is released, counted to the first DE of the first video
+frame. Short frames add 60 µs to this limit
+because the clock monitor's qualification time does not shrink with the
+frame. Every exact frame must have been seen.
+
+Running
+-------
+
+``make tb-short`` runs every short-frame case on both variants and
+``make tb-full`` every case with a full-size form. Single cases are run with::
+
+    build/venv/bin/python tb/top/run_case.py tests/cases/tb_basic.json --variant A
+    build/venv/bin/python tb/top/run_case.py tests/cases/tb_full.json --full
+
+The runner builds each variant once into ``build/verif/obj_A`` and
+``build/verif/obj_B`` and rebuilds only when a source changes. Each run leaves
+its inputs, the captured pixels and ``sim.log`` in
+``build/verif/cases/<case>/<variant>``. Registers start from random values
+(``--init zero`` starts them from zero), and a failing design assertion is
+counted instead of stopping the run.
+
+The runner exits non-zero on any mismatch or testbench error, a design
+assertion, a missing tool or file, a simulator exit code other than zero, a
+time-out (simulated or wall-clock), a missing summary or a port that compared
+no frame. ``--spoil-expected`` flips one expected pixel, so the run must
+fail.
+
+Cases
+-----
+
+Short frames are 128 to 256 pixels wide and 32 to 72 lines high. B uses a
+horizontal blanking of 66 pixels in most cases, so its lines alternate
+between whole and half words as at full size.
+
+The status columns give the result against the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 9 9
+
+   * - Case
+     - What it shows
+     - Covers
+     - A
+     - B
+   * - ``tb_basic``
+     - Every pixel of noise frames, borders and the end-of-frame flush
+       included, no FIFO or sync errors.
+     - R1, R2, R4
+     - passes
+     - passes
+   * - ``tb_scenes``
+     - HDR scenes with every host setting moved from its default.
+     - R1, R5
+     - passes
+     - passes
+   * - ``tb_height_odd``
+     - 196 x 45 frames.
+     - R2
+     - passes
+     - passes
+   * - ``tb_height_tall``
+     - 160 x 72 frames of HDR scenes.
+     - R2
+     - passes
+     - passes
+   * - ``tb_short_frames``
+     - Early L flags at 40 and 33 lines, frames of 20 and 31 lines dropped,
+       sync error count.
+     - R2
+     - fails
+     - fails
+   * - ``tb_eof_lost``
+     - L flag lost on the last line, end code broken, flag word invalid.
+     - R2, R15
+     - passes
+     - passes
+   * - ``tb_sync_errors``
+     - A start code lost inside a frame, an invalid flag word on one lane, an
+       E flag flipped on one lane. Video exact two frames later, sync errors
+       counted, no FIFO error.
+     - receiver
+     - fails
+     - fails
+   * - ``tb_gaps``
+     - Lines that start up to 12 words late, a sensor at -50 ppm, the
+       receive FIFO run near empty.
+     - R11
+     - passes
+     - passes
+   * - ``tb_reset_core``
+     - ``CORE_RESET`` alone in mid-line, pins low while held, not-ready
+       reads, a commit during the reset loaded as the core leaves it.
+     - R3, R5
+     - passes
+     - passes
+   * - ``tb_reset_rx0``
+     - ``RX0_RESET`` alone in mid-line, words dropped until the next frame
+       start, video back within two frames.
+     - R3, R4
+     - passes
+     - passes
+   * - ``tb_reset_rx1``
+     - ``RX1_RESET`` alone, camera 0 untouched (no effect in A).
+     - R3, R4
+     - passes
+     - passes
+   * - ``tb_reset_n``
+     - ``RESET_N`` in mid-line, a write during the reset ignored, a read in
+       the first ``osc`` cycle after it, full restart.
+     - R4
+     - passes
+     - passes
+   * - ``tb_drift_fast``, ``tb_drift_slow``
+     - Sensors at +50 and -50 ppm with jitter and phase wander, no FIFO error,
+       steering by one blanking line per frame.
+     - R11
+     - passes
+     - passes
+   * - ``tb_commit_edge``, ``tb_commit_early``
+     - Commits ending 200 to 60 ns before a core frame start, inside one
+       handshake. Each frame uses one whole set.
+     - R5
+     - passes
+     - passes
+   * - ``tb_commit_refused``
+     - A commit while one is pending is refused, shadow writes stay out of
+       the running set.
+     - R5, R14
+     - passes
+     - passes
+   * - ``tb_commit_apart``
+     - Cameras half a frame apart, pending bits per camera, a commit taken at
+       once by a camera without clock (B only).
+     - R14
+     - (B only)
+     - passes
+   * - ``tb_clock_loss``
+     - Clock stopped low in mid-line, black flagged frames, return in
+       mid-line.
+     - R4, R13
+     - passes
+     - passes
+   * - ``tb_clock_loss_high``
+     - Clock stopped high in vertical blanking, return in the next blanking
+       (both cameras in B).
+     - R4, R13
+     - passes
+     - passes
+   * - ``tb_latency``
+     - Long lines, latency constant and under 20 lines.
+     - latency
+     - passes
+     - passes
+   * - ``tb_spi``
+     - SCK swept over 32 phases of ``osc`` on reads of fixed and written
+       patterns, read-only and unused addresses.
+     - R6
+     - passes
+     - passes
+   * - ``tb_i2c``
+     - Address cycles acknowledged and refused on each bus, fast-mode timing,
+       the ``I2C_DIV`` default, ``XCLR`` pins.
+     - I2C
+     - passes
+     - passes
+   * - ``tb_full``
+     - Full-size frames at +50 ppm (B's camera 1 at -50 ppm), line time and
+       latency under 20 lines.
+     - R1, R2, R11
+     - passes
+     - passes
+   * - ``tb_full_clock_loss``
+     - Full-size clock return just after a frame start, video back within
+       two frames.
+     - R4, R13
+     - fails
+     - fails
+
+Findings R7, R8, R10 and R12 are shown by synthesis and routing reports, not
+by this testbench. R9 is covered here only through the bit-exact comparison,
+and in full by the line store unit testbench.
+
+Known misses
+------------
+
+* ``tb_short_frames``: a frame with an early L flag does not match the
+  model (1,863 of 6,144 pixels wrong at 40 rows, and every frame after it
+  differs), a frame of 20 or 31 lines is sent with picture and ``FLAG`` low
+  instead of black and flagged, and ``SYNC_ERR0`` stays 0.
+* ``tb_full_clock_loss``: with the clock back 3 lines after a frame start,
+  the first frame start comes too late for a VS before it, so video resumes
+  with the frame after it. Its first DE is 2.01 frames after the return in A
+  (2.02 in B), and its VS 1.98 frames after it (1.99 in B). The requirement
+  does not say which of the two counts.
+* ``tb_sync_errors``: the output is exact again two frames after each damaged
+  code, but ``FIFO_ERR0`` counts 22 errors for three damaged codes in both
+  variants.
+* A clock loss or a receiver reset in mid-line counts one FIFO error. The
+  cases do not check ``FIFO_ERR`` of the affected camera, because the
+  specification does not say whether it should.
+
+Not covered yet
+---------------
+
+* The first-cycle accesses after ``CORE_RESET`` and ``RXn_RESET`` are
+  reported (the FIFO and the settings load as the core leaves reset, the
+  sensor position as a receiver leaves it), but only the ``osc`` reset has a
+  host transfer timed into its first cycle. An SPI transfer cannot end
+  within a microsecond of the write that releases the core.
+* ``RXn_DELAY`` is never moved from 0, and the sensor clock is always in the
+  middle of the bit. The DELAYF model delays every edge by the tap count but
+  loses a pulse shorter than the delay, so it cannot show a sweep beyond one
+  bit time.
+* Sensor lane skew of whole bit times, the sensor's ``XCLR`` response and
+  I2C reads of sensor registers.
+* Clock loss of both cameras at different times in B, and loss during a
+  pending commit.
+* The smoke test on the synthesized netlist and line coverage have not been
+  run with this testbench.
+
+Checks seen to fail
+-------------------
+
+Each check was run once on a bad input, in A unless noted, and failed for the
+intended reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Check
+     - Bad input
+     - Result
+   * - Pixel comparison
+     - One expected byte flipped (``--spoil-expected``)
+     - ``MISMATCH port0 case_frame=1 row=16 column=0 got=024f07
+       expected=024e07``, runner exit code 1
+   * - SPI setup at the host
+     - Host setup raised to 70 ns
+     - MISO setup missed on every read bit
+   * - I2C fast-mode timing
+     - ``I2C_DIV`` set to 93
+     - SCL low for 1,279 to 1,293 ns, under the 1,300 ns of fast mode
+   * - Output timing
+     - ``HFP`` expected as 9
+     - Front porch of 8 clocks reported on every line
+   * - Latency limit
+     - 20-line limit on 192-pixel lines
+     - Latency of 21.06 lines reported
+   * - Black frames and ``FLAG``
+     - A video frame expected black
+     - Data in a black frame and ``FLAG`` clear in every line
+   * - Alternatives
+     - Only the first of four commit outcomes allowed
+     - Output differs from the model
+   * - Pins held low
+     - Pins expected low from the start of the ``CONTROL`` write
+     - Output active while held low
+   * - Nothing compared
+     - No exact frame in the frame table
+     - No frame compared
+   * - Simulated time-out
+     - 200 µs limit
+     - Watchdog fires, frames never seen, nothing compared
+   * - Missing tool or file
+     - ``verilator`` not on ``PATH``, a missing case file, no model package
+     - Runner exit code 1 with the reason
+   * - Script parsing
+     - A step with too few fields (``wait_sensor 0 2``)
+     - Step reported as not parsed
+
+Run times
+---------
+
+Each simulation runs on one core, and the runner's build is cached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Build
+     - Short cases
+     - Simulation, all short cases
+     - One short case
+     - ``tb_full``
+     - ``tb_full_clock_loss``
+   * - A
+     - 82 s
+     - 22
+     - 130 s
+     - 1 to 13 s
+     - 528 s
+     - 878 s
+   * - B
+     - 230 s
+     - 23
+     - 368 s
+     - 3 to 28 s
+     - 641 s
+     - 1,176 s
+
+With two simulations side by side (the default), ``make tb-short`` takes
+about 3 minutes for A and 7 for B, builds included.
