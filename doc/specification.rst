@@ -66,7 +66,9 @@ multiple of 4, ``H_TOTAL`` − ``H_ACTIVE`` ≥ 64 pixels, ``V_ACTIVE`` ≥ 32 a
 
 A frame whose L flag comes early, at line ``H'`` with 32 ≤ ``H'`` <
 ``V_ACTIVE``, is processed with ``H'`` rows (reflected at row ``H' − 1``),
-and output lines ``H'`` … ``V_ACTIVE − 1`` of that frame are black. A frame of
+and output lines ``H'`` … ``V_ACTIVE − 1`` of that frame are black. The core
+sends those lines as black rows, one nominal line time apart after its last
+row, so the port counts no underrun for them. A frame of
 fewer than 32 lines is dropped. It closes no statistics and leaves the key
 unchanged, its flush is padded to 32 rows, and ``FRAME_DROP`` is reported.
 Rows of it that have already left the core when the drop is known (up to
@@ -575,10 +577,15 @@ the limit of 20 lines. The line store reach of 16 rows is what remains of the
 A real step starts when the FIFO holds eight words of a line and at least 32
 clocks after the previous step ends. A frame start inside a frame, or a
 receiver restart, closes the open frame as a dropped frame, and lines are then
-dropped until the next frame start. Lines that arrive during a flush are
-dropped. A missing word inside a step is replaced by 0 and counted once per
-step as a FIFO error. A start of line inside a step, and stray words between
-lines, are counted once as sync errors.
+dropped until the next frame start. A frame in which no line starts within
+1.5 nominal line times (``3 · H_TOTAL / (2 · PPC)`` core clocks) after the
+start of its previous real step has lost a line, usually to a damaged start
+code. It is closed as a dropped frame in the same way, because its later rows
+would reach the output port one line late. Lines that arrive during a flush
+are dropped. A missing word inside a step is replaced by 0 and counted once
+per step as a FIFO error. A start of line inside a step, stray words between
+lines, and a lost line are counted once as sync errors. A dropped frame is
+sent black, so a damaged sync code counts no output underrun.
 
 Line store and raw store
 ------------------------

@@ -401,6 +401,7 @@ module ltm_core
     .out_rgb   (display)
   );
 
+  frame_t                   coded_frame;
   logic [PPC-1:0][2:0][7:0] coded;
 
   gamma_lut #(.PPC(PPC)) u_gamma (
@@ -413,15 +414,81 @@ module ltm_core
     .in_first  (display_frame.first),
     .in_last   (display_frame.last),
     .in_rgb    (display),
-    .out_valid (out_valid),
-    .out_sol   (out_sol),
-    .out_eol   (out_eol),
-    .out_row   (out_row),
-    .out_first (out_first),
-    .out_last  (out_last),
+    .out_valid (coded_frame.valid),
+    .out_sol   (coded_frame.sol),
+    .out_eol   (coded_frame.eol),
+    .out_row   (coded_frame.row),
+    .out_first (coded_frame.first),
+    .out_last  (coded_frame.last),
     .out_rgb   (coded)
   );
 
-  assign out_rgb = coded;
+  // BLACK ROWS AFTER AN EARLY END
+  // A frame whose last row comes before V_ACTIVE - 1 still owes the port
+  // its remaining rows. They are sent black, one nominal line time apart as
+  // the flush steps are, so each one is ahead of its line at the port.
+  localparam int PPC_SHIFT = $clog2(PPC);
+
+  logic [11:0] black_beats, black_period;
+  logic [10:0] black_final;
+
+  always_ff @(posedge clk) begin
+    black_beats  <= geometry.h_active >> PPC_SHIFT;
+    black_period <= geometry.h_total >> PPC_SHIFT;
+    black_final  <= geometry.v_active - 11'd1;
+  end
+
+  logic [10:0] coded_index;    // row index of the last row that left gamma
+  logic [10:0] index_now;
+  logic [10:0] black_left;
+  logic [11:0] black_timer;
+  logic [11:0] black_beat;
+  logic        black_busy;
+  logic        black_start;
+
+  assign index_now   = coded_frame.first ? '0 : coded_index + 11'd1;
+  assign black_start = black_left != '0 && black_timer == black_period - 12'd2 &&
+                       !black_busy && !coded_frame.valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      coded_index <= '0;
+      black_left  <= '0;
+      black_timer <= '0;
+      black_beat  <= '0;
+      black_busy  <= 1'b0;
+    end else begin
+      if (black_timer != black_period - 12'd2) black_timer <= black_timer + 12'd1;
+
+      if (coded_frame.valid && coded_frame.sol && coded_frame.row) begin
+        coded_index <= index_now;
+        black_timer <= '0;
+        black_left  <= (coded_frame.last && index_now < black_final) ? black_final - index_now : '0;
+      end
+
+      if (black_start) begin
+        black_busy  <= 1'b1;
+        black_beat  <= '0;
+        black_timer <= '0;
+        black_left  <= black_left - 11'd1;
+      end else if (black_busy) begin
+        black_beat <= black_beat + 12'd1;
+        if (black_beat == black_beats - 12'd1) black_busy <= 1'b0;
+      end
+
+      // A new frame cancels what is still owed, and its steps cut a black
+      // row short rather than share the stream with it.
+      if (frame_start) black_left <= '0;
+      if (coded_frame.valid) black_busy <= 1'b0;
+    end
+  end
+
+  assign out_valid = coded_frame.valid || black_busy;
+  assign out_sol   = coded_frame.valid ? coded_frame.sol : black_busy && black_beat == '0;
+  assign out_eol   = coded_frame.valid ? coded_frame.eol : black_busy && black_beat == black_beats - 12'd1;
+  assign out_row   = coded_frame.valid ? coded_frame.row : black_busy;
+  assign out_first = coded_frame.valid && coded_frame.first;
+  assign out_last  = coded_frame.valid && coded_frame.last;
+  assign out_rgb   = coded_frame.valid ? coded : '0;
 
 endmodule

@@ -47,6 +47,7 @@ module row_sequencer
   logic        sampled;
   logic [11:0] beats;        // beats per step
   logic [11:0] line_clocks;  // nominal line time in core clocks
+  logic [11:0] overdue;      // 1.5 line times
   logic [10:0] final_line;   // V_ACTIVE - 1
 
   always_ff @(posedge clk or posedge rst) begin
@@ -58,6 +59,7 @@ module row_sequencer
     if (!sampled) begin
       beats       <= h_active >> PPC_SHIFT;
       line_clocks <= h_total >> PPC_SHIFT;
+      overdue     <= (h_total >> PPC_SHIFT) + (h_total >> (PPC_SHIFT + 1));
       final_line  <= v_active - 11'd1;
     end
   end
@@ -74,6 +76,7 @@ module row_sequencer
   logic [10:0] line;          // rows issued in this frame
   logic [4:0]  flush_left;
   logic [11:0] flush_timer;
+  logic [11:0] line_wait;     // clocks since the last real step started, saturating
   logic        step_missing;  // the current step already reported a missing word
   logic        discarding;    // the words after a dropped start of line are expected
   logic        stray_noted;   // stray words already reported since the last step
@@ -84,12 +87,17 @@ module row_sequencer
   // frame that cannot finish is padded with blank rows and reported as dropped.
   logic head_sol, idle, ready, busy_or_owed;
   logic take, drop, new_frame, take_last, short_frame, abandon, line_err, stray;
-  logic line_time, flush_due, pad_due;
+  logic line_time, flush_due, pad_due, line_lost;
 
   assign head_sol     = rxq_valid && rxq_sol;
   assign idle         = !real_busy && !rx_restart;
   assign busy_or_owed = flush_left != '0 || fill_busy || pad_left != '0;
   assign ready        = rxq_level >= 6'(START_LEVEL) && gap == 6'(MIN_GAP) && !fill_busy;
+
+  // A line whose start code was damaged never reaches the FIFO. The rows
+  // after it would reach the port one line late, so the frame is dropped
+  // once no line has started for 1.5 line times.
+  assign line_lost = mode == IN_FRAME && line_wait == overdue && !real_busy && !head_sol && !rx_restart;
 
   always_comb begin
     take        = 1'b0;
@@ -97,8 +105,8 @@ module row_sequencer
     new_frame   = 1'b0;
     take_last   = 1'b0;
     short_frame = 1'b0;
-    abandon     = mode == IN_FRAME && rx_restart;
-    line_err    = 1'b0;
+    abandon     = (mode == IN_FRAME && rx_restart) || line_lost;
+    line_err    = line_lost;
 
     if (idle && head_sol) begin
       if (mode == IN_FRAME) begin
@@ -154,6 +162,7 @@ module row_sequencer
       line         <= '0;
       flush_left   <= '0;
       flush_timer  <= '0;
+      line_wait    <= '0;
       step_missing <= 1'b0;
       discarding   <= 1'b0;
       stray_noted  <= 1'b0;
@@ -177,6 +186,8 @@ module row_sequencer
       underflow   <= 1'b0;
 
       if (gap != 6'(MIN_GAP)) gap <= gap + 6'd1;
+      if (take) line_wait <= '0;
+      else if (line_wait != overdue) line_wait <= line_wait + 12'd1;
 
       // line time since the start of the last step
       if (!line_time) flush_timer <= flush_timer + 12'd1;
@@ -243,6 +254,7 @@ module row_sequencer
         mode <= HUNT;
       end
       if (short_frame) mode <= BETWEEN;
+      if (line_lost) mode <= HUNT;
       if (abandon) pad_left <= (line < 11'(MIN_ROWS)) ? 6'(11'(MIN_ROWS) - line) : 6'd1;
       if (rx_restart) mode <= HUNT;
     end
