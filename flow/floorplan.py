@@ -5,10 +5,10 @@
 # 70 and 82, multiplier rows 10, 34 and 58, and the edge clock dividers sit at
 # row 46 on both sides, so the receiver strips are centered there.
 REGIONS = {
-    "shell_rx0":  (1, 24, 9, 68),
-    "shell_rx1":  (117, 24, 125, 68),
-    "shell_video": (10, 1, 116, 7),
-    "shell_host": (10, 86, 44, 94),
+    "shell_rx0":  (1, 20, 16, 74),
+    "shell_rx1":  (110, 20, 125, 74),
+    "shell_video": (8, 1, 118, 9),
+    "shell_host": (8, 84, 56, 94),
 }
 
 # Instance prefixes of each region, as written by ltm_top
@@ -32,18 +32,63 @@ def hierarchy_name(cell):
 
 # CONSTRAINTS
 # Only fabric cells are bound to a region. I/O, PLL, clock and block RAM
-# cells keep their fixed sites or go where their rows are.
+# cells keep their fixed sites or go where their rows are. A cluster (carry
+# chain, LUT and flip-flop pair, LUT RAM) is bound whole to the region of its
+# root, because a cluster split across regions can never be legalised.
 FABRIC = {"TRELLIS_SLICE", "TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "CCU2C"}
-counts = {region: 0 for region in REGIONS}
-for name, cell in ctx.cells:
-    if cell.type not in FABRIC:
-        continue
+
+
+def region_of(name, cell):
     full = hierarchy_name(cell)
     for region, prefixes in MEMBERS.items():
         if full.startswith(prefixes) or name.startswith(prefixes):
-            ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
-            break
+            return region
+    return None
+
+
+# Group cells that the packer keeps together: a flip-flop with the LUT on its
+# data input, and LUTs joined by carry or by a LUT RAM write port.
+parent = {}
+
+
+def find(name):
+    while parent.setdefault(name, name) != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+def join(first, second):
+    parent[find(first)] = find(second)
+
+
+LINKS = {"TRELLIS_FF": ("DI",), "TRELLIS_COMB": ("FCI", "WAD0", "WAD1", "WAD2", "WAD3", "WD", "WRE", "WCK"),
+         "TRELLIS_RAMW": ("A0", "A1", "B0", "B1", "C0", "C1", "D0", "D1")}
+for name, cell in ctx.cells:
+    if cell.type not in FABRIC:
+        continue
+    find(name)
+    for port in LINKS.get(cell.type, ()):
+        if port not in cell.ports or cell.ports[port].net is None:
+            continue
+        driver = cell.ports[port].net.driver.cell
+        if driver is not None and driver.type in FABRIC:
+            join(name, driver.name)
+
+clusters = {}
+for name, cell in ctx.cells:
+    if cell.type in FABRIC:
+        clusters.setdefault(find(name), []).append((name, cell))
+
+counts = {region: 0 for region in REGIONS}
+for root, members in clusters.items():
+    regions = {region_of(name, cell) for name, cell in members}
+    if len(regions) != 1 or None in regions:
+        continue
+    region = regions.pop()
+    for name, cell in members:
+        ctx.constrainCellToRegion(name, region)
+        counts[region] += 1
 
 for region, count in counts.items():
     print(f"floorplan: {count} cells bound to {region}")
