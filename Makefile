@@ -88,7 +88,7 @@ pack: $(foreach v,$(VARIANTS),pack-$(v))
 
 pack-%: synth-%
 	mkdir -p $(BUILD)/pnr/$*-ci
-	$(STAGE) pnr-$*-ci --in $(BUILD)/synth/$*/ltm_top.json $(LPF) $(PREPLACE) flow/pnr.sh \
+	$(STAGE) pnr-$*-ci --in $(BUILD)/synth/$*/ltm_top.json $(LPF) $(PREPLACE) flow/placement_dump.py flow/pnr.sh \
 	  --out $(BUILD)/pnr/$*-ci/ltm_top.config \
 	  -- flow/pnr.sh $* $(SEED) $(BUILD)/synth/$*/ltm_top.json $(BUILD)/pnr/$*-ci ci
 	$(STAGE) pack-$*-ci --in $(BUILD)/pnr/$*-ci/ltm_top.config \

@@ -3,11 +3,13 @@
 # REGIONS
 # Tile grid of the LFE5U-85F is 0..126 by 0..95. Block RAM rows are 22, 46,
 # 70 and 82, multiplier rows 10, 34 and 58, and the edge clock dividers sit at
-# row 46 on both sides, so the receiver strips are centered there.
+# row 46 on both sides, so the receiver strips are centered there. The video
+# strip reaches down to block RAM row 22 because the port FIFO sits in that
+# row and its 148.5 MHz read path must stay short.
 REGIONS = {
     "shell_rx0":  (1, 20, 16, 74),
     "shell_rx1":  (110, 20, 125, 74),
-    "shell_video": (8, 1, 118, 9),
+    "shell_video": (8, 1, 118, 23),
     "shell_host": (8, 84, 56, 94),
 }
 

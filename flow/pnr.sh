@@ -13,8 +13,8 @@ if [ "$mode" = ci ]; then
   timing=(--timing-allow-fail)
 fi
 
-LTM_VARIANT=$variant nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json "$netlist" --lpf flow/ltm.lpf --pre-place flow/floorplan.py \
+LTM_VARIANT=$variant LTM_PNR_OUT=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$netlist" --lpf flow/ltm.lpf --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
   --placer static --seed "$seed" "${timing[@]}" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/ltm_top.config" --log "$out/pnr.log"
