@@ -66,6 +66,10 @@ tb-short: venv
 	$(PY) tb/top/run_case.py --all-short
 .PHONY: tb-short
 
+tb-coverage: venv
+	$(PY) tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
+.PHONY: tb-coverage
+
 tb-full: venv
 	$(PY) tb/top/run_case.py --all-full
 .PHONY: tb-full

@@ -76,7 +76,12 @@ Each sensor frame has a mode in the frame table:
   output generator may need the first frame after a start or a return to
   lock;
 * black: every pixel is zero and ``FLAG`` is high;
-* skipped: not compared.
+* skipped: neither pixels nor ``FLAG`` are compared.
+
+A sensor frame of fewer than 32 lines is skipped. Rows of it may already have
+left the core when the drop is known, so its output frame is not specified.
+The frames after it are exact, and the model keeps the key of the last frame
+that closed its statistics.
 
 An output frame that no sensor frame maps to must be black with ``FLAG``
 high. A case may give several expected sequences (alternatives), for example
@@ -125,7 +130,23 @@ The runner exits non-zero on any mismatch or testbench error, a design
 assertion, a missing tool or file, a simulator exit code other than zero, a
 time-out (simulated or wall-clock), a missing summary or a port that compared
 no frame. ``--spoil-expected`` flips one expected pixel, so the run must
-fail.
+fail. ``--build-dir`` moves the builds and case folders elsewhere.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``--coverage`` builds both variants again with ``--coverage-line`` (into
+``obj_A_cov`` and ``obj_B_cov``), runs the cases, merges every run's
+``coverage.dat`` with ``verilator_coverage`` and reports the line coverage of
+each file under ``rtl/``. Lines of ``tb/`` and of the cell models are left
+out. A source line counts as covered when any instance in any run of either
+variant reaches it. A run without ``coverage.dat``, a failed merge or an
+unparsed line of the merged file fails the runner, and ``--coverage-min``
+fails it under a given percentage. The merged data, a per-file table
+(``line_coverage.txt``) and annotated sources go to ``coverage/`` in the
+build folder. The release figure comes from::
+
+    build/venv/bin/python tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
 
 Cases
 -----
@@ -134,7 +155,10 @@ Short frames are 128 to 256 pixels wide and 32 to 72 lines high. B uses a
 horizontal blanking of 66 pixels in most cases, so its lines alternate
 between whole and half words as at full size.
 
-The status columns give the result against the current RTL.
+The status columns give the result of the last run of every short case
+(``--all-short --jobs 4``), on the RTL of commit 8a95d19 with an uncommitted
+change to ``rtl/shell/video_timing.sv``. The two full-size cases were not run
+again on this RTL, and their columns give the last known result.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +191,9 @@ The status columns give the result against the current RTL.
      - passes
      - passes
    * - ``tb_short_frames``
-     - Early L flags at 40 and 33 lines, frames of 20 and 31 lines dropped,
-       sync error count.
+     - Early L flags at 40 and 33 lines, black below ``H'``. Frames of 20
+       and 31 lines dropped and not compared, the frames after them exact.
+       ``SYNC_ERRn`` counts exactly 2 per camera.
      - R2
      - fails
      - fails
@@ -182,8 +207,8 @@ The status columns give the result against the current RTL.
        E flag flipped on one lane. Video exact two frames later, sync errors
        counted, no FIFO error.
      - receiver
-     - fails
-     - fails
+     - passes
+     - passes
    * - ``tb_gaps``
      - Lines that start up to 12 words late, a sensor at -50 ppm, the
        receive FIFO run near empty.
@@ -270,14 +295,14 @@ The status columns give the result against the current RTL.
      - Full-size frames at +50 ppm (B's camera 1 at -50 ppm), line time and
        latency under 20 lines.
      - R1, R2, R11
-     - passes
-     - passes
+     - passed, not rerun
+     - passed, not rerun
    * - ``tb_full_clock_loss``
      - Full-size clock return just after a frame start, video back within
        two frames.
      - R4, R13
-     - fails
-     - fails
+     - failed, not rerun
+     - failed, not rerun
 
 Findings R7, R8, R10 and R12 are shown by synthesis and routing reports, not
 by this testbench. R9 is covered here only through the bit-exact comparison,
@@ -286,18 +311,23 @@ and in full by the line store unit testbench.
 Known misses
 ------------
 
-* ``tb_short_frames``: a frame with an early L flag does not match the
-  model (1,863 of 6,144 pixels wrong at 40 rows, and every frame after it
-  differs), a frame of 20 or 31 lines is sent with picture and ``FLAG`` low
-  instead of black and flagged, and ``SYNC_ERR0`` stays 0.
+* ``tb_short_frames`` fails in both variants for three reasons.
+
+  - A frame with an early L flag does not match the model from row
+    ``H' − 18`` on (1,840 of 6,144 pixels wrong at 40 rows, first at row 22).
+    The reflection at row ``H' − 1`` appears to be missing.
+  - The frame after a dropped frame differs from the model (6,077 pixels in
+    camera 0 of A, 6,066 in camera 1 of B), and the frame after that is exact
+    again in camera 1. The key of that frame is therefore not the one kept
+    from the last frame that closed its statistics.
+  - ``SYNC_ERR0`` and ``SYNC_ERR1`` read 0 instead of 2.
+
+  Each of the mismatches printed is one code off in one channel.
 * ``tb_full_clock_loss``: with the clock back 3 lines after a frame start,
   the first frame start comes too late for a VS before it, so video resumes
   with the frame after it. Its first DE is 2.01 frames after the return in A
   (2.02 in B), and its VS 1.98 frames after it (1.99 in B). The requirement
   does not say which of the two counts.
-* ``tb_sync_errors``: the output is exact again two frames after each damaged
-  code, but ``FIFO_ERR0`` counts 22 errors for three damaged codes in both
-  variants.
 * A clock loss or a receiver reset in mid-line counts one FIFO error. The
   cases do not check ``FIFO_ERR`` of the affected camera, because the
   specification does not say whether it should.
@@ -318,8 +348,111 @@ Not covered yet
   I2C reads of sensor registers.
 * Clock loss of both cameras at different times in B, and loss during a
   pending commit.
-* The smoke test on the synthesized netlist and line coverage have not been
-  run with this testbench.
+* The smoke test on the synthesized netlist has not been run with this
+  testbench.
+
+Line coverage
+-------------
+
+Verilator counts a line when it holds a procedural statement or a branch.
+Continuous assignments and instances carry no count, so a file such as
+``ltm_top.sv`` has few counted lines. The figures below merge the 45 short
+runs of both variants on the same RTL as the case table, made with::
+
+    build/venv/bin/python tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
+
+The total over ``rtl/`` is 2,032 of 2,132 lines (95.3 %), above the 90 % the
+release needs. Every file not listed reaches 100 %. ``clocks.sv`` and the
+packages have no counted line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Covered
+     - Coverage
+   * - ``rtl/shell/rx_delay.sv``
+     - 21
+     - 13
+     - 61.9 %
+   * - ``rtl/shell/i2c_master.sv``
+     - 112
+     - 84
+     - 75.0 %
+   * - ``rtl/core/compress.sv``
+     - 63
+     - 56
+     - 88.9 %
+   * - ``rtl/core/ltm_core.sv``
+     - 45
+     - 40
+     - 88.9 %
+   * - ``rtl/core/luma_log.sv``
+     - 55
+     - 50
+     - 90.9 %
+   * - ``rtl/core/frame_key.sv``
+     - 120
+     - 110
+     - 91.7 %
+   * - ``rtl/core/row_sequencer.sv``
+     - 128
+     - 121
+     - 94.5 %
+   * - ``rtl/shell/rx_lane.sv``
+     - 75
+     - 71
+     - 94.7 %
+   * - ``rtl/core/color_recon.sv``
+     - 167
+     - 160
+     - 95.8 %
+   * - ``rtl/shell/host_regs.sv``
+     - 180
+     - 173
+     - 96.1 %
+   * - ``rtl/shell/video_out.sv``
+     - 90
+     - 87
+     - 96.7 %
+   * - ``rtl/core/raw_store.sv``
+     - 175
+     - 170
+     - 97.1 %
+   * - ``rtl/shell/video_timing.sv``
+     - 169
+     - 165
+     - 97.6 %
+   * - Total ``rtl/``
+     - 2,132
+     - 2,032
+     - 95.3 %
+
+The lines not reached fall into these groups:
+
+* The tap stepping of ``rx_delay`` (8 lines), because ``RXn_DELAY`` is never
+  moved.
+* The repeated start, the read byte and the byte end of ``i2c_master`` (28
+  lines), because no case reads a sensor register.
+* Function bodies in ``compress``, ``luma_log``, ``frame_key``,
+  ``color_recon`` and ``raw_store`` (34 lines). They carry no count even
+  where the function runs on every pixel (``clamp_linear`` in
+  ``color_recon``), so we take them as a limit of the coverage build. Their
+  results are checked by the pixel comparison.
+* Row sequencer paths for a frame start inside a frame and a one-line frame
+  with both F and L (7 lines).
+* The start of a black row for an early-ended frame in ``ltm_core`` (5
+  lines). It reads as not reached, although the busy phase that only it can
+  begin counts 23 clocks. We have not found why.
+* A wrong second or third word of a code on one lane in ``rx_lane``, a row
+  that runs dry in ``video_out`` (``FIFO_ERR``) and the give-up of a wait
+  for a frame in ``video_timing``.
+* Register reads of ``FRAME_CNT1``, ``LOG_MEAN0``, ``LOG_MEAN1``, ``WB_G``,
+  ``RX0_DELAY`` and ``RX1_DELAY``, and the I2C read data register.
+
+The coverage build and the annotated sources reflect the RTL at build time.
+They must be made again after a change to ``rtl/``.
 
 Checks seen to fail
 -------------------
@@ -371,6 +504,20 @@ intended reason.
    * - Script parsing
      - A step with too few fields (``wait_sensor 0 2``)
      - Step reported as not parsed
+   * - Exact sync error count
+     - Short frames on the RTL that counts no early L flag
+     - ``register 0x08 reads 0000, expected 0002``, likewise ``0x09`` in B
+   * - Frames after a dropped frame
+     - Short frames on the present RTL
+     - Frame 5, after the dropped frame 4, is compared and reports 6,077
+       mismatches in A
+   * - Line coverage limit
+     - ``--coverage-min 96`` on the merged data
+     - ``FAIL line coverage 95.3% is under 96%``
+   * - Coverage data
+     - A missing ``coverage.dat`` given to the merge, and a merged file
+       with an unknown line
+     - ``verilator_coverage`` fails, and the line is reported as unparsed
 
 Run times
 ---------
@@ -403,4 +550,6 @@ Each simulation runs on one core, and the runner's build is cached:
      - 1,176 s
 
 With two simulations side by side (the default), ``make tb-short`` takes
-about 3 minutes for A and 7 for B, builds included.
+about 3 minutes for A and 7 for B, builds included. The coverage build takes
+155 s for A and 468 s for B, and the coverage run over all short cases took
+15 minutes with four jobs.

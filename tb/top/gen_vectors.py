@@ -149,11 +149,14 @@ def expected_outputs(case, camera, variant, geometry, frames, base_settings):
     # The first frame after a start or a relock is optional, because the
     # output generator may need that frame to lock.
     optional = set(expect.get("optional", [0]))
+    # Rows of a dropped frame may already have left the core when the drop
+    # is known, so neither its pixels nor FLAG are compared.
     modes = []
     for index in range(len(frames)):
-        if index in expect.get("black", []) or rows.get(index, geometry.v_active) < ltm.pipeline.MIN_ROWS:
+        dropped = rows.get(index, geometry.v_active) < ltm.pipeline.MIN_ROWS
+        if index in expect.get("black", []):
             modes.append("B")
-        elif index in lost or index in expect.get("skip", []):
+        elif dropped or index in lost or index in expect.get("skip", []):
             modes.append("S")
         elif index in optional:
             modes.append("O")
@@ -223,7 +226,9 @@ def finish_steps(case, variant):
         last = max(i for i, m in enumerate(modes) if m in "EO")
         steps.append(f"wait_frame {camera} {last}")
     # a value may be a range such as 0001-ffff
-    for register, value in case.get("registers_at_end", {}).items():
+    registers = dict(case.get("registers_at_end", {}))
+    registers.update(case.get(f"registers_at_end_{variant}", {}))
+    for register, value in registers.items():
         if "-" in value:
             low, high = value.split("-")
             steps.append(f"spi_range {register} {low} {high}")

@@ -12,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "verif"
+RTL = ROOT / "rtl"
 TB = ROOT / "tb" / "top"
 sys.path.insert(0, str(TB))
 
@@ -37,7 +38,7 @@ def bench_sources():
     return files
 
 
-def build(variant, dut_files, jobs):
+def build(variant, dut_files, jobs, coverage=False):
     if shutil.which("verilator") is None:
         raise RuntimeError("verilator not found on PATH")
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
@@ -49,7 +50,7 @@ def build(variant, dut_files, jobs):
     if missing:
         raise RuntimeError(f"missing sources: {missing}")
 
-    folder = BUILD / ("obj_" + variant + ("_dut" if dut_files else ""))
+    folder = BUILD / ("obj_" + variant + ("_dut" if dut_files else "") + ("_cov" if coverage else ""))
     include = sorted({str(f.parent) for f in files})
     command = [
         "verilator", "--binary", "--timing", "--top-module", "tb_top",
@@ -57,7 +58,7 @@ def build(variant, dut_files, jobs):
         "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--x-assign", "unique", "--x-initial", "unique",
         "-O3", "--build-jobs", str(jobs), "-Mdir", str(folder), "-o", "sim",
-    ] + [f"-I{d}" for d in include] + [str(f) for f in files]
+    ] + (["--coverage-line"] if coverage else []) + [f"-I{d}" for d in include] + [str(f) for f in files]
 
     digest = hashlib.sha256(" ".join(command).encode())
     for f in files:
@@ -119,7 +120,7 @@ def run_one(case, variant, binary, args):
     from gen_vectors import generate
 
     name = case.stem + ("_full" if args.full else "")
-    out = BUILD / "cases" / name / variant
+    out = BUILD / ("cases_cov" if args.coverage else "cases") / name / variant
     if out.exists():
         shutil.rmtree(out)
     generate(case, variant, out, args.full, args.model_dir)
@@ -146,6 +147,8 @@ def run_one(case, variant, binary, args):
     text = log_path.read_text()
     problems = [] if code == 0 else (["wall-clock time-out"] if code is None else [f"simulator exit code {code}"])
     problems += check_log(text, variant, json.loads(case.read_text()).get("video", True))
+    if args.coverage and not (out / "coverage.dat").exists():
+        problems.append("no coverage.dat written")
     for line in text.splitlines():
         if line.startswith(("MISMATCH", "ERROR", "CAPTURE", "LATENCY", "RETURN", "TB_RESULT", "TIMEOUT", "[")):
             if args.verbose or not line.startswith(("MISMATCH", "ERROR", "[")) or problems:
@@ -153,7 +156,70 @@ def run_one(case, variant, binary, args):
     return problems, seconds, log_path, lines
 
 
+# LINE COVERAGE
+def merge_coverage(data_files, folder):
+    if shutil.which("verilator_coverage") is None:
+        raise RuntimeError("verilator_coverage not found on PATH")
+    folder.mkdir(parents=True, exist_ok=True)
+    info = folder / "coverage.info"
+    annotated = folder / "annotated"
+    if annotated.exists():
+        shutil.rmtree(annotated)
+    command = ["verilator_coverage", "--write", str(folder / "merged.dat"), "--write-info", str(info),
+               "--annotate", str(annotated), "--annotate-min", "1"] + [str(f) for f in data_files]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0 or not info.exists():
+        raise RuntimeError("verilator_coverage failed:\n" + result.stdout + result.stderr)
+    return info
+
+
+def line_coverage(info):
+    # Lines are counted per source line over every instance and both
+    # variants, so a line is covered once any run reaches it.
+    lines = {}
+    source = None
+    for text in info.read_text().splitlines():
+        if text.startswith("SF:"):
+            source = Path(text[3:]).resolve()
+        elif text.startswith("DA:") and source is not None:
+            number, count = text[3:].split(",")[:2]
+            key = (source, int(number))
+            lines[key] = lines.get(key, 0) + int(count)
+        elif text == "end_of_record":
+            source = None
+        elif not text.startswith(("TN:", "BRDA:", "BRF:", "BRH:", "LF:", "LH:", "FN:", "FNDA:", "FNF:", "FNH:")):
+            raise RuntimeError(f"unparsed line in {info}: {text!r}")
+    files = {}
+    for (source, number), count in lines.items():
+        if RTL not in source.parents:
+            continue
+        hit, total = files.get(source, (0, 0))
+        files[source] = (hit + (count > 0), total + 1)
+    if not files:
+        raise RuntimeError(f"no line of rtl/ in {info}")
+    return files
+
+
+def report_coverage(files, folder, minimum):
+    rows = sorted(files.items(), key=lambda item: item[1][0] / item[1][1])
+    hit = sum(h for h, _ in files.values())
+    total = sum(t for _, t in files.values())
+    text = [f"{'file':40s} {'lines':>6s} {'hit':>6s} {'cover':>7s}"]
+    for source, (h, t) in rows:
+        text.append(f"{str(source.relative_to(ROOT)):40s} {t:6d} {h:6d} {100.0 * h / t:6.1f}%")
+    text.append(f"{'total rtl/':40s} {total:6d} {hit:6d} {100.0 * hit / total:6.1f}%")
+    (folder / "line_coverage.txt").write_text("\n".join(text) + "\n")
+    print()
+    print("\n".join(text))
+    print(f"annotated sources in {folder / 'annotated'}")
+    if minimum is not None and 100.0 * hit / total < minimum:
+        print(f"FAIL line coverage {100.0 * hit / total:.1f}% is under {minimum:g}%")
+        return False
+    return True
+
+
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Run top-level testbench cases against ltm_top.")
     parser.add_argument("cases", nargs="*", type=Path)
     parser.add_argument("--all-short", action="store_true", help="every short-frame case in tests/cases")
@@ -169,7 +235,14 @@ def main():
     parser.add_argument("--dut", type=Path, nargs="*", help="design sources replacing the RTL tree")
     parser.add_argument("--spoil-expected", action="store_true", help="flip one expected pixel; the run must fail")
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with --coverage-line and report the merged line coverage of rtl/")
+    parser.add_argument("--coverage-min", type=float, help="fail when the rtl/ line coverage is under this percent")
+    parser.add_argument("--build-dir", type=Path, default=BUILD, help="folder for builds and case outputs")
     args = parser.parse_args()
+    BUILD = args.build_dir.resolve()
+    if args.coverage and (args.full or args.all_full):
+        parser.error("coverage is collected over short cases only")
     if args.dut:
         args.dut = [f.resolve() for f in args.dut]
     if args.all_short or args.all_full:
@@ -204,7 +277,7 @@ def main():
     binaries = {}
     for variant in sorted({variant for _, variant in runs}):
         try:
-            binaries[variant] = build(variant, args.dut, args.jobs)
+            binaries[variant] = build(variant, args.dut, args.jobs, args.coverage)
         except Exception as error:  # a variant that cannot build fails all its cases
             binaries[variant] = error
 
@@ -238,6 +311,21 @@ def main():
     if not rows:
         print("no case was run")
         return 1
+
+    if args.coverage:
+        data = sorted((BUILD / "cases_cov").glob("*/*/coverage.dat"))
+        expected = {(case.stem, variant) for case, variant in runs}
+        found = {(f.parent.parent.name, f.parent.name) for f in data}
+        if expected - found:
+            print(f"FAIL no coverage data from {sorted(expected - found)}")
+            failures += 1
+        data = [f for f in data if (f.parent.parent.name, f.parent.name) in expected]
+        try:
+            files = line_coverage(merge_coverage(data, BUILD / "coverage"))
+            failures += not report_coverage(files, BUILD / "coverage", args.coverage_min)
+        except Exception as error:
+            print(f"FAIL coverage: {error}")
+            failures += 1
     return 1 if failures else 0
 
 

@@ -222,8 +222,13 @@ module sensor_lvds #(
       return;
     end
     while ($fgets(text, fd) > 0) begin
+      // Verilator returns -1 from $sscanf when a line has fewer fields than
+      // the format, although the fields it found are assigned, so such a
+      // line is taken as complete and checked by its command below.
+      command = "";
       count = $sscanf(text, "%s %d %d %d %d %d", command, frame, line, code, mode, lanes);
-      if (count < 1 || command.substr(0, 0) == "#") continue;
+      if (command == "" || command.substr(0, 0) == "#") continue;
+      if (count < 0) count = 6;
       if (command == "corrupt" && count == 6) begin
         corrupt_mode[corrupt_key(frame, line, code)] = mode;
         corrupt_lanes[corrupt_key(frame, line, code)] = lanes;
