@@ -120,14 +120,24 @@ are dropped without being shown.
 Loss of the sensor clock
 ------------------------
 
-``black`` comes from the core when the sensor clock is lost or a frame is
-dropped. While it is high, the port sends black with ``FLAG`` set and keeps
-its timing. A frame start that was accepted before the loss is dropped,
-since no rows will follow it.
+``black`` comes from the core while the receiver of the camera is held and
+while a dropped frame is sent. While it is high, the port sends black with
+``FLAG`` set and keeps its timing. A frame start that was accepted before the
+loss is dropped, since no rows will follow it.
+
+The receiver is held from the moment its clock monitor misses the toggles
+until it has seen 4,096 ``osc`` clocks (55.2 µs) of toggles again. The core
+drops the frame that the loss cut short, but that drop does not keep
+``black`` high past the receiver release. ``black`` therefore falls at the
+port about 55.3 µs after the clock returns, which is well before the first
+frame start that the receiver can deliver.
 
 When ``black`` falls, the port relocks as follows:
 
-- The frame in progress is finished, and no other frame is started.
+- The black frame in progress is finished, and no other frame is started.
+- A black frame that is still in its first 32 lines (``CUT_LINES``) is cut
+  after the current line instead. It goes on with its front porch, VS and
+  back porch, so it has fewer active lines.
 - Vertical blanking lines of nominal length follow, with HS running and VS
   low.
 - The first frame start that arrives gives the target, 19 lines plus D later,
@@ -135,14 +145,47 @@ When ``black`` falls, the port relocks as follows:
 - If no frame start arrives within two frame times, free-running black frames
   resume and the port locks at a later frame start.
 
-A frame start that arrives before the frame in progress ends, with its target
-inside that frame, cannot be used, because the frame would have to be cut.
-The next frame start comes one frame later and is used. Video therefore
-resumes within two frames of the clock returning at every input frame phase,
-as long as the receiver needs less than ``V_TOTAL`` − 20 lines to retrain.
-With ``t`` the clock return and ``F`` the frame time, the frame in progress
-ends before ``t`` + F, and the first usable frame start comes before
-``t`` + F + retraining, so line 0 begins before ``t`` + 2F.
+Every line keeps its nominal length except the one that ends at the target,
+and VS and a back porch of at least ``VBP`` lines come before every line 0.
+The relock frame has a longer back porch than a locked frame. The cut frame
+and the blanking lines carry ``FLAG``.
+
+Recovery time
+~~~~~~~~~~~~~
+
+We count from the first sensor clock edge ``t`` to the first DE of video. F is
+the frame time (16.67 ms in both variants) and a line is 14.81 µs in A and
+22.22 µs in B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - A
+     - B
+   * - Clock qualification and synchronizers, until ``black`` falls (``a``)
+     - 55.3 µs, 3.7 lines
+     - 55.3 µs, 2.5 lines
+   * - Wait for the first input frame start that the receiver delivers
+     - up to one frame
+     - up to one frame
+   * - Frame start to line 0
+     - 19 lines + D
+     - 19 lines + D
+   * - Line 0 when the first frame start is used
+     - before ``t`` + F + 23 lines
+     - before ``t`` + F + 22 lines
+
+The first frame start is refused only if the black frame in progress at
+``t`` + ``a`` ends after its target. A frame that was cut ends by
+``t`` + ``a`` + 1 + ``V_TOTAL`` − ``V_ACTIVE`` lines, and the next frame start
+then gives line 0 before ``t`` + F + 50 lines in A and ``t`` + F + 34 lines
+in B. A frame that was not cut was at least ``CUT_LINES`` lines old at
+``t`` + ``a``. A refused target then lies before ``t`` + F + ``a`` −
+``CUT_LINES`` lines, and the next one before ``t`` + 2F − (``CUT_LINES`` −
+``a``). The worst case is thus 2F less 28 lines in A (1.975 F) and 2F less 29
+lines in B (1.961 F). Note that without the cut a frame that starts just
+before ``black`` falls can hold line 0 back to 2F + ``a``.
 
 The same procedure serves a frame start that arrives outside the window while
 the port is locked, and the first frame start after a port reset, for which
@@ -233,5 +276,42 @@ relock time.
 
 The short geometry is 128 of 256 pixels by 40 of 66 lines, with an offset of
 1,000 to 3,000 ppm so that one frame drifts as far as a full frame at 50 ppm.
-Not yet run: the port inside the top-level testbench with the real core and
-receiver, and timing in context with the I/O registers and ODDRX1F placed.
+These port runs predate the cut of a young black frame.
+
+In the top-level testbench the full-size clock loss (clock back 3 lines after
+a frame start) first gave video after 2.01 frames in A and 2.02 in B. The
+drop of the frame that the loss had cut short kept ``black`` high until the
+next frame start, so the port saw the return only then and could not end its
+black frame before the target. With ``black`` falling at the receiver release
+the same case gives the figures below, and ``black`` was measured to fall
+55.31 µs (A) and 55.32 µs (B) after the first clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - A
+     - B
+   * - Full-size clock loss, first DE after the return
+     - 1.01 F
+     - 1.02 F
+   * - Short geometry, clock stopped at line 12 and back at line 3 after 14
+       delays of 92 … 118 µs, without the cut
+     - 4 at 1.32 F, 10 at 2.32 F
+     - not run
+   * - Same delays with the cut
+     - 14 at 1.32 F
+     - not run
+
+The relock frame now follows the frame that maps to the lost sensor frame,
+and the capture check accepts a long back porch only after a frame that maps
+to no sensor frame. It therefore reports the relock frame of the full-size
+case and of the short clock loss in B as errors. The figures above were taken
+with that check limited to frames that showed video, and every frame after
+the relock matched the model exactly.
+
+The short runs were chosen so that ``black`` falls in the first lines of a
+free-running black frame. Their frames are 72 µs long, so the 55.2 µs
+qualification takes most of a frame there, and their limit is relaxed by
+60 µs (see the test plan). Not yet run: timing in context with the I/O
+registers and ODDRX1F placed.

@@ -191,7 +191,19 @@ stop through a synchronized flag and resume only once both pointers match.
 
 The clock monitors count a free-running toggle flop in ``rx_sclk`` that has an
 initial value and no reset, and CLKDIVF is not held by the receiver reset, so a
-monitor can always see the clock that it must release.
+monitor can always see the clock that it must release. A monitor declares its
+sensor clock lost after 256 ``osc`` clocks (3.45 µs) without a toggle, and
+present again after 4,096 ``osc`` clocks (55.2 µs) of toggles without such a
+gap.
+
+The frame that a clock loss cuts short is dropped. The port sends black until
+the receiver is released, not until the next frame start. The output
+generator then finishes its black frame, or cuts it after the current line if
+it began fewer than 32 lines earlier, and locks on the next frame start whose
+target lies beyond that frame. The first DE of video therefore comes at most
+2F − (32 lines − 55.3 µs) after the clock returns (F is one frame time), and
+within F + 23 lines in A (F + 22 in B) when the first frame start after the
+release is used.
 
 Pixel pipeline
 --------------

@@ -48,7 +48,9 @@ module settings_xfer
   assign restart = idle_sync;
 
   // BLACK FRAMES
-  // A dropped frame stays black until the next frame start.
+  // A dropped frame stays black until the next frame start. A drop caused by
+  // a receiver restart ends with the restart instead, because the port must
+  // see the release to relock on the first frame start that follows.
   logic dropped;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -56,7 +58,7 @@ module settings_xfer
       dropped <= 1'b0;
       black   <= 1'b0;
     end else begin
-      if (frame_start) dropped <= 1'b0;
+      if (frame_start || idle_sync) dropped <= 1'b0;
       else if (frame_drop) dropped <= 1'b1;
       black <= idle_sync || frame_drop || (dropped && !frame_start);
     end

@@ -3,7 +3,8 @@ module video_timing
   import ltm_pkg::geometry_t;
 #(
   parameter int LOCK_OFFSET = 0,    // clocks from frame_event to the first DE of line 0 at the counters, less 19 lines
-  parameter int STEER_MAX   = 128   // largest change of the steered line, clocks
+  parameter int STEER_MAX   = 128,  // largest change of the steered line, clocks
+  parameter int CUT_LINES   = 32    // a black frame this young is cut when the sensor returns
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -106,6 +107,7 @@ module video_timing
   logic [12:0] target_v;
   logic [12:0] target_h_m2;     // length of the target line less 2
   logic        armed;           // wait for a frame start after this frame
+  logic        cut;             // leave the active lines of this black frame
   logic        black_last;
 
   // EVENT EVALUATION
@@ -197,6 +199,7 @@ module video_timing
       target_v     <= '0;
       target_h_m2  <= '0;
       armed        <= 1'b1;
+      cut          <= 1'b0;
       black_last   <= 1'b0;
       frame_locked <= 1'b0;
       video        <= 1'b0;
@@ -210,6 +213,7 @@ module video_timing
       if (eval[4] && !black) begin
         if (event_accept) begin
           pending     <= 1'b1;
+          cut         <= 1'b0;
           target_v    <= event_v;
           target_h_m2 <= 13'(event_h - 14'd2);
         end else begin
@@ -223,8 +227,17 @@ module video_timing
       if (black) begin
         video   <= 1'b0;
         pending <= 1'b0;
+        cut     <= 1'b0;
       end
-      if (black_last && !black) armed <= 1'b1;
+
+      // A black frame that began just before the sensor returned would hold
+      // the relock back by a whole frame. It is cut after its current line,
+      // which goes straight to the front porch and keeps VS and the back porch
+      // whole.
+      if (black_last && !black) begin
+        armed <= 1'b1;
+        cut   <= v < 13'(CUT_LINES) && v < v_active;
+      end
 
       if (!at_end) begin
         h <= h + 13'd1;
@@ -236,6 +249,9 @@ module video_timing
           armed        <= 1'b0;
           frame_locked <= 1'b1;
           video        <= !black;
+        end else if (cut && !pending && !eval_busy) begin
+          v   <= v_active;
+          cut <= 1'b0;
         end else if (last_line && !(pending || armed || eval_busy)) begin
           v            <= '0;
           frame_locked <= 1'b0;

@@ -267,7 +267,7 @@ module video_capture #(
       held_problems = problems;
       problems.delete();
     end
-    previous_mapped = mapped;
+    previous_mapped = mapped && (expect_mode == "E" || expect_mode == "O");
   endtask
 
   // PIXELS
