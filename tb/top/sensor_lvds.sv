@@ -222,7 +222,7 @@ module sensor_lvds #(
       return;
     end
     while ($fgets(text, fd) > 0) begin
-      // Verilator returns -1 from $sscanf when a line has fewer fields than
+      // $sscanf returns -1 under Verilator when a line has fewer fields than
       // the format, although the fields it found are assigned, so such a
       // line is taken as complete and checked by its command below.
       command = "";
