@@ -281,13 +281,24 @@ module video_out
   end
 
   // I/O-cell registers, driven low while the port is in reset
+  // The port reset is synchronized again here because the supervisor sits by
+  // the host pins, and its release would otherwise cross the device to reach
+  // every output register within one 148.5 MHz period.
+  logic pin_rst;
+
+  sync_reset u_pin_rst (
+    .clk     (port_clk),
+    .rst_in  (port_rst),
+    .rst_out (pin_rst)
+  );
+
   (* syn_useioff *) logic [23:0] data_pin;
   (* syn_useioff *) logic        hs_pin;
   (* syn_useioff *) logic        vs_pin;
   (* syn_useioff *) logic        de_pin;
 
-  always_ff @(posedge port_clk or posedge port_rst) begin
-    if (port_rst) begin
+  always_ff @(posedge port_clk or posedge pin_rst) begin
+    if (pin_rst) begin
       data_pin <= '0;
       hs_pin   <= 1'b0;
       vs_pin   <= 1'b0;
