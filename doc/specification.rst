@@ -687,3 +687,97 @@ steps after the one marked ``last`` as its flush and emits its last ``R``
 rows in them. Each stage latches the host settings at the first beat of the
 step that brings row 0 into it, so every row that it emits for a frame uses
 one set, and rows that it still owes the previous frame use the previous set.
+
+Resource budget
+---------------
+
+The device has 83,640 LUTs, 208 DP16KD, 156 MULT18X18D and 205 I/O. The
+customer's estimates are 43,500 LUTs and 112 block RAMs for A, 46,200 LUTs and
+110 block RAMs for B, and 80 multipliers. We neither pad nor cut the design
+to meet them. The table gives the estimate and the synthesized figure per
+unit, both cameras together in B. LUTs are Yosys LUT4 cells plus two per
+CCU2C carry cell, from synthesis of commit 6b2eb0a (84-term weight fit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate LUTs A / B
+     - LUTs A / B
+     - RAM A / B
+     - MULT A / B
+   * - Receivers
+     - 1,000 / 2,000
+     - 1,536 / 1,596
+     - 0 / 0
+     - 0 / 0
+   * - Defect correction, raw store, two color reconstructions, sequencer
+     - 7,000 (front end)
+     - 14,433 / 20,144
+     - 46 / 58
+     - 48 / 48
+   * - Luminance and log2
+     - 1,400
+     - 1,396 / 1,402
+     - 0 / 0
+     - 2 / 2
+   * - Surround bank and line store
+     - 22,000
+     - 15,178 / 21,041
+     - 64 / 80
+     - 0 / 0
+   * - Scale selection
+     - 3,600
+     - 4,916 / 4,934
+     - 0 / 0
+     - 0 / 0
+   * - Compression
+     - 5,200
+     - 2,124 / 2,118
+     - 0 / 0
+     - 10 / 10
+   * - Frame statistics and key
+     - 900 / 1,800
+     - 910 / 1,424
+     - 0 / 0
+     - 0 / 0
+   * - Gamma, output port, fallback timing
+     - 800 / 1,600
+     - 1,233 / 2,220
+     - 5 / 6
+     - 0 / 0
+   * - Host, I2C, clocks, reset and glue
+     - 1,600
+     - 596 / 2,266
+     - 0 / 0
+     - 0 / 0
+   * - Total
+     - 43,500 / 46,200
+     - 42,322 / 57,145
+     - 115 / 144
+     - 60 / 60
+
+nextpnr counts 46,007 logic cells (TRELLIS_COMB) in A and 61,336 in B for the
+same netlists, because carry cells and LUT RAM take a whole cell each.
+
+The differences have these causes:
+
+- The color path needs the RGB of a pixel 16 rows after its luminance entered
+  the line store. Keeping three 20-bit channels for 17 rows would take more
+  block RAM than B has, so the raw store keeps 19 corrected raw rows and a
+  second color reconstruction runs on the center row. That doubles the front
+  end (about 6,500 LUTs and 24 multipliers per instance in A) and adds 46 or
+  58 block RAMs. Each lane also needs three decompanders and nine shifted
+  products in the color matrix.
+- B's line stores use four rows in five block RAMs with a 5:1 read and a 4:1
+  write multiplexer per row, and its raw stores the same scheme (about 4,300
+  LUTs for both raw stores).
+- Scale selection forms ``EPS_MANT · (S + β)`` and the ``EPS_SHIFT`` barrel
+  shift for each of six pairs per lane.
+- The surround bank came in under its estimate only after the weight fit was
+  limited to 84 power-of-two terms per filter. With 184 terms it took about
+  25,000 LUTs in A and 34,000 in B and B could not be placed.
+
+Block RAM use is 64 + 46 + 3 + 2 = 115 in A and 80 + 58 + 4 + 2 = 144 in B,
+against the customer's 112 and 110. The overrun is the raw store of the second
+color reconstruction.

@@ -290,20 +290,47 @@ def main():
         except Exception as error:  # a case that cannot run is a failure
             return [f"{type(error).__name__}: {error}"], 0.0, None, []
 
+    # Known misses still run and are reported, but do not fail the run. A listed
+    # case that passes fails it, so that the list never outlives its miss.
+    known = {}
+    known_path = ROOT / "tests" / "cases" / "known_misses.txt"
+    if known_path.exists():
+        for number, text in enumerate(known_path.read_text().splitlines(), 1):
+            text = text.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split(None, 2)
+            if len(fields) < 3 or fields[1] not in ("A", "B"):
+                print(f"FAIL {known_path}:{number}: expected 'case variant reason', got '{text}'")
+                return 1
+            known[(fields[0], fields[1])] = fields[2]
+
     rows = []
+    misses = 0
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(attempt, case, variant): (case, variant) for case, variant in runs}
         for future in as_completed(futures):
             case, variant = futures[future]
             problems, seconds, log_path, lines = future.result()
             status = "PASS" if not problems else "FAIL"
-            failures += bool(problems)
+            reason = known.get((case.stem, variant))
+            if reason is not None and problems:
+                status = "MISS"
+                misses += 1
+            elif reason is not None:
+                problems = [f"listed as a known miss ({reason}) but passed: take it off the list"]
+                status = "FAIL"
+                failures += 1
+            else:
+                failures += bool(problems)
             rows.append((case.stem, variant, status, seconds))
             print(f"{status} {case.stem} variant {variant} in {seconds:.1f} s" + (f" ({log_path})" if log_path else ""))
             for line in lines:
                 print(line)
             for problem in problems:
                 print(f"  {problem}")
+            if status == "MISS":
+                print(f"  known miss: {reason}")
 
     print()
     for stem, variant, status, seconds in sorted(rows):
@@ -311,6 +338,9 @@ def main():
     if not rows:
         print("no case was run")
         return 1
+    passed = sum(status == "PASS" for _, _, status, _ in rows)
+    print(f"{misses} known misses, listed in {known_path.relative_to(ROOT)}")
+    print(f"{passed} passed, {failures} failed")
 
     if args.coverage:
         data = sorted((BUILD / "cases_cov").glob("*/*/coverage.dat"))

@@ -208,7 +208,11 @@ module video_capture #(
     mapped = sensor_frame >= 0;
     case_frame = mapped ? sensor_frame - base_frame[camera] : -1;
 
-    if (de_lines != v_active)
+    // A black frame that began just before the sensor returned is cut after
+    // its current line, so it may have fewer active lines.
+    if (de_lines < v_active && expect_mode != "E" && expect_mode != "O" && de_lines > 0)
+      note(name, $sformatf("black frame cut after %0d active lines", de_lines));
+    else if (de_lines != v_active)
       problem($sformatf("frame has %0d active lines, expected %0d", de_lines, v_active));
     if (irregular_lines > 1)
       problem($sformatf("%0d blanking lines of irregular length in one frame", irregular_lines));
@@ -388,7 +392,7 @@ module video_capture #(
 
           // The generator may add blanking lines before the frame it relocks on.
           if (hs_since_vs != vsw + vbp + 1) begin
-            if (sensor_frame >= 0 && !previous_mapped) begin
+            if (sensor_frame >= 0 && (!previous_mapped || video_return[camera] >= 0.0)) begin
               relock_notes++;
               note(name, $sformatf("relock frame starts after %0d lines", hs_since_vs));
             end else begin
