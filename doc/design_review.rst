@@ -154,3 +154,63 @@ it. The status column says what has run so far.
        line, found by the L flag or by the line count, whether or not the end
        code arrives.
      - Testbench frame with a corrupted end-of-frame code.
+
+Status
+------
+
+What has run against each row, on the RTL of commit bdcd11b unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - ID
+     - Status
+   * - R1
+     - Every output pixel of the short top-level cases matches the model in
+       both variants (43 of 45 runs pass, the two misses are ``tb_gaps``).
+       ``tb_full`` matched every pixel at full size in both variants on an
+       earlier state of the RTL.
+   * - R2
+     - ``tb_eof_lost``, ``tb_height_odd``, ``tb_height_tall`` and
+       ``tb_short_frames`` pass in both variants. The model tests check the
+       19-row and 19-column flush against reflection.
+   * - R3
+     - ``tb_reset_core``, ``tb_reset_rx0``, ``tb_reset_rx1`` and
+       ``tb_reset_n`` pass in both variants. SPI cannot reach a register in
+       the first core clock after a reset ends, so the testbench logs the
+       FIFO and settings state in that cycle instead (test plan).
+   * - R4
+     - ``tb_clock_loss``, ``tb_clock_loss_high`` and ``tb_reset_n`` pass. The
+       four-state run is not yet in the repository.
+   * - R5
+     - ``tb_commit_edge`` and ``tb_commit_early`` pass in both variants.
+   * - R6
+     - ``tb_spi`` passes: 121 transfers over 32 SCK phases, worst MISO setup
+       slack 42.6 ns against the assumed 10 ns.
+   * - R7
+     - Synthesis gives 60 MULT18X18D in each variant (resource budget of the
+       specification), and the PSNR check passes with these widths.
+   * - R8
+     - B's raw stores take about 4,300 LUTs and its surround banks 21,041
+       (resource budget of the specification).
+   * - R9
+     - ``line_store_a`` and ``line_store_b`` pass against a row-delay model.
+   * - R10
+     - The resource budget of the specification gives the arithmetic. The
+       overrun is in the known issues.
+   * - R11
+     - ``tb_drift_fast`` and ``tb_drift_slow`` pass in both variants.
+   * - R12
+     - The report of every full run checks each gray pointer bit against its
+       bound. In the A run without floorplan the worst bit took 1.38 ns
+       (``runs/pnr-a.rst``).
+   * - R13
+     - ``tb_clock_loss`` and ``tb_clock_loss_high`` pass. At full size the
+       return took 2.01 frames in A and 2.02 in B before the fix, and 1.01
+       and 1.02 after it in a run with the final RTL and a relaxed capture
+       check; the full case is rerun on the committed state (test plan).
+   * - R14
+     - ``tb_commit_apart`` (B) and ``tb_commit_refused`` pass.
+   * - R15
+     - ``tb_eof_lost`` passes in both variants.

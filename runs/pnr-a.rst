@@ -1,0 +1,64 @@
+Full-size place and route of A
+==============================
+
+Commit: 6b2eb0a for the two runs in the first table (84-term weight fit), and
+bdcd11b for the runs in the second table.
+
+All runs use ``flow/pnr.sh`` in its CI mode (``--timing-allow-fail``, so that
+a failing clock still gives figures), ``--placer static``, seed 1 unless
+noted. Figures are from ``flow/report.py``.
+
+Floorplan and pixel clock
+-------------------------
+
+The first run with the shell floorplan did not get past strict legalisation
+in 25 minutes, and neither did a rerun with wider regions. A run without the
+floorplan passed it, so the regions were the cause. The pre-place script bound
+single cells by name, and the packer keeps a flip-flop together with the LUT
+on its data input and carry and LUT RAM cells in groups. A group with members
+in two regions can never be legalised. The script now binds whole groups, or
+none where the members disagree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - No floorplan
+     - Group floorplan
+   * - core (74.25)
+     - 99.9
+     - 98.5
+   * - rx_sclk (111.38)
+     - 151.9
+     - 150.1
+   * - osc (74.25)
+     - 104.0
+     - 102.7
+   * - pix (148.50)
+     - 142.1, fails
+     - 117.2, fails
+   * - TRELLIS_COMB
+     - 46,007
+     - 46,007
+   * - Route time
+     - about 20 min
+     - about 20 min
+
+Without the floorplan the pixel clock is limited by the output generator's
+frame-event arithmetic (``event_h`` through a carry chain into ``ready``,
+5.6 ns of 6.73 ns before the last stages). With the floorplan the worst path
+was the port reset::
+
+    clk-to-q  0.40  0.40 Source u_reset.u_pix_rst.rst_out_TRELLIS_FF_Q.Q
+    routing   8.04  8.44 Net pix_rst
+                         Sink v0_data[23]$tr_io$IOL.LSR
+
+The reset supervisor sits in the host region by bank 8 at the bottom of the
+device, and the output registers are in the I/O cells of the top banks. The
+port reset is now synchronized again inside the video port, and the video
+region reaches down to block RAM row 22, where the port FIFO is placed.
+
+Every gray pointer bit stays far inside its bound in both runs (worst 1.53 ns
+against 8.98 ns for ``rx_sclk`` and 1.38 ns against 6.73 ns for ``pix``).
+
+Not checked: hold (this nextpnr reports none), seeds other than 1.
