@@ -85,9 +85,11 @@ synth-%:
 	  -- flow/synth.sh $(call vnum,$*) $(BUILD)/synth/$* $(RTL_SRC)
 
 # PLACE, ROUTE AND PACK
-# CI places and routes one seed to prove that both images pack. Timing
-# closure is judged by the release run below, which allows no failing clock.
-pack: $(foreach v,$(VARIANTS),pack-$(v))
+# CI places and routes one seed of A to prove that the image packs. B's routing
+# at 73 % of the LUTs took longer than a CI run can, so B is synthesized in CI
+# and placed, routed and packed by the release target. Timing closure is
+# judged by the release run, which allows no failing clock.
+pack: pack-A
 .PHONY: pack
 
 pack-%: synth-%
@@ -107,7 +109,7 @@ pnr-%: synth-%
 	flow/pnr_seeds.sh $* "$(SEEDS)"
 
 full-report:
-	python3 flow/report.py $(BUILD)/pnr
+	python3 flow/report.py --strict $(BUILD)/pnr
 .PHONY: full-report
 
 # Full-size release run from a clean checkout
@@ -120,7 +122,7 @@ mutants: venv
 .PHONY: mutants
 
 # CI ENTRY
-test: lint model-test psnr unit-test tb-short pack mutants
+test: lint model-test psnr unit-test tb-short synth pack mutants
 .PHONY: test
 
 clean:
