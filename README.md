@@ -9,8 +9,8 @@ grade 8, CABGA381):
 
 The pipeline is the photographic local operator with shift-add surrounds,
 described in `doc/specification.rst`. Ports, pins and registers are in
-`doc/interface.rst`, and the review findings with their coverage in
-`doc/design_review.rst`.
+`doc/interface.rst`, the review findings with their coverage in
+`doc/design_review.rst`, and the top-level cases in `doc/test_plan.rst`.
 
 ## Test command
 
@@ -18,34 +18,85 @@ described in `doc/specification.rst`. Ports, pins and registers are in
 make test
 ```
 
-It lints the RTL, runs the model tests, the unit testbenches and the
-short-frame top-level testbench of both variants, synthesizes and packs both
-images, and runs the fault-injection check. `.ci/run` installs what it needs
-and calls it.
+It lints the RTL and checks the pinout, runs the model tests, the full-size
+PSNR check, the unit testbenches and the short-frame top-level testbench of
+both variants, synthesizes and packs both images, and runs the fault-injection
+check. `.ci/run` installs what it needs and calls it. Place and route in this
+target allows failing timing, because it only has to prove that both images
+pack; closure is judged by the release run.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
-for A and B, ecppack):
+for A and B, ecppack, and the report that fails on any missed clock):
 
 ```
 make full
 ```
 
-The PSNR check of the model against the floating-point reference at full
-size is `make psnr`.
-
 ## Layout
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, review table, test plan |
+| `doc/` | specification, interface, notes on the receiver and the output timing, review table, test plan |
 | `model/` | bit-exact model, float reference, PSNR check |
 | `rtl/` | design (`core/` pixel path, `shell/` receivers, ports, host, `top/`) |
-| `rtl/gen/` | generated surround weights |
-| `tb/` | cell models, unit and top-level testbenches |
-| `tests/` | model tests, generated cases |
-| `flow/` | synthesis, place and route, floorplan, pinout check |
+| `rtl/gen/` | generated surround weights and gamma table, with their generators |
+| `tb/` | cell models, unit and top-level testbenches, gate-level runs |
+| `tests/` | model tests, cases, scenes, fault table |
+| `flow/` | synthesis, place and route, floorplan, pinout check, reports |
 | `runs/` | records of runs that decided something |
 
 ## Status
 
-This section is kept current with every landing.
+Figures name the commit and run that made them. The RTL last changed in
+commit 84dcd6c, and the results below on 84dcd6c or later are on that RTL.
+
+### Met
+
+| Item | Figure | Run |
+|---|---|---|
+| PSNR of the model against the float reference, 1920x1080 | mean 47.32 dB, worst scene 44.42 dB (target 35 and 32) | `runs/psnr.rst`, 445c33f |
+| PSNR, 1280x720 | mean 46.79 dB, worst scene 44.18 dB | `runs/psnr.rst`, 445c33f |
+| Model unit tests | 22 passed | `make model-test` |
+| RTL unit testbenches | 16 passed (line store in both layouts against a row-delay model, surround bank of A and B, selection, compression, gamma, statistics and key, defect correction, raw store, color, luminance) | `make unit-test` |
+| Short-frame top-level testbench, both variants, every pixel against the model | 43 passed, 2 known misses (`tb_gaps` in A and B) | `make tb-short`, bdcd11b |
+| Line coverage of `rtl/` by the short cases | 95.3 % | `make tb-coverage`, `doc/test_plan.rst` |
+| Fault injection | 5 of 5 planted faults caught, one of them in the LPF | `make mutants`, `tests/cases/mutants.csv` |
+| Pinout | 81 ports on 91 balls, checked against the Trellis package database | `flow/pinout.py` |
+| Gray pointer bits in the routed A design | worst 1.53 ns against 8.98 ns, 1.38 ns against 6.73 ns | `runs/pnr-a.rst` |
+| A: core, rx_sclk and osc clocks after routing | 98.5, 150.1 and 102.7 MHz against 74.25, 111.38 and 74.25 | `runs/pnr-a.rst`, 6b2eb0a |
+
+### Open
+
+| Item | Best figure | Limit |
+|---|---|---|
+| A's 148.5 MHz port clock | 142.1 MHz without floorplan, 117.2 MHz with it (6b2eb0a) | frame-event arithmetic of the output generator, and the port reset routed across the device (now synchronized locally, rerun in `runs/pnr-a.rst`) |
+| B's timing closure | placement estimate core 54 MHz against 74.25 | routing at 73 % of the LUTs did not finish in this session (`runs/pnr-b.rst`) |
+| B placed, routed and packed in CI | not in CI | B's routing outlasts a CI run, so it runs in `make full` only |
+| Release runs (four seeds per variant without failing timing) | not run | timing not yet closed |
+| Full-size Verilator runs on the final RTL | `tb_full` passed bit-exact in A and B on an earlier RTL (latency 19.18 and 19.15 lines) | rerun pending |
+| Gate-level smoke test and four-state run | not in the repository yet | |
+| Hold check | not run | this nextpnr reports no hold analysis |
+| CI run time | about an hour, against an aim of twenty minutes | synthesis and place and route of A |
+
+## Known issues
+
+- LUT use is above the customer's estimates (43,500 in A, 46,200 in B): 42,322
+  LUT4 equivalents in A and 57,145 in B after synthesis, 46,007 and 61,336
+  logic cells in nextpnr. The second color reconstruction, B's rotated raw
+  stores and scale selection carry most of the overrun (resource budget of the
+  specification).
+- Block RAM use is 115 in A and 144 in B against the customer's 112 and 110,
+  because of the raw store for the second color reconstruction.
+- A's pixel clock misses 148.5 MHz (see Open).
+- B does not close timing and was not routed to completion (see Open).
+- `tb_gaps` fails in both variants. It first ran once the sensor model parsed
+  its gap lines; the port then reports steering and latency errors, and the
+  cause is not yet found (`tests/cases/known_misses.txt`).
+- The shell floorplan binds whole packer groups by instance name. Groups whose
+  members belong to different regions stay unbound.
+- The geometry bus crosses from `osc` into `core` and `pix` through logic. It
+  is static and changes only while the core is held in reset. The held
+  settings set is read by `core` through a handshake and is stable while a
+  copy is pending.
+- `/usr/bin/verilator` (5.032) is older than the one on PATH and fails to
+  build the RTL; the runners use the one on PATH.
