@@ -157,8 +157,10 @@ between whole and half words as at full size.
 
 The status columns give the result of the last run of every short case
 (``--all-short --jobs 4``), on the RTL of commit 8a95d19 with an uncommitted
-change to ``rtl/shell/video_timing.sv``. The two full-size cases were not run
-again on this RTL, and their columns give the last known result.
+change to ``rtl/shell/video_timing.sv``. The short cases were run again on
+commit bdcd11b (43 passed, the two known misses of ``tb_gaps``). The two
+full-size cases were not run again on this RTL, and their columns give the
+last known result.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +197,8 @@ again on this RTL, and their columns give the last known result.
        and 31 lines dropped and not compared, the frames after them exact.
        ``SYNC_ERRn`` counts exactly 2 per camera.
      - R2
-     - fails
-     - fails
+     - passes
+     - passes
    * - ``tb_eof_lost``
      - L flag lost on the last line, end code broken, flag word invalid.
      - R2, R15
@@ -213,8 +215,8 @@ again on this RTL, and their columns give the last known result.
      - Lines that start up to 12 words late, a sensor at -50 ppm, the
        receive FIFO run near empty.
      - R11
-     - passes
-     - passes
+     - fails (known miss)
+     - fails (known miss)
    * - ``tb_reset_core``
      - ``CORE_RESET`` alone in mid-line, pins low while held, not-ready
        reads, a commit during the reset loaded as the core leaves it.
@@ -311,26 +313,29 @@ and in full by the line store unit testbench.
 Known misses
 ------------
 
-* ``tb_short_frames`` fails in both variants for three reasons.
+Known misses are listed in ``tests/cases/known_misses.txt``. The runner still
+runs them and prints their problems, counts them apart, and fails if a listed
+case passes, so the list cannot outlive its miss.
 
-  - A frame with an early L flag does not match the model from row
-    ``H' − 18`` on (1,840 of 6,144 pixels wrong at 40 rows, first at row 22).
-    The reflection at row ``H' − 1`` appears to be missing.
-  - The frame after a dropped frame differs from the model (6,077 pixels in
-    camera 0 of A, 6,066 in camera 1 of B), and the frame after that is exact
-    again in camera 1. The key of that frame is therefore not the one kept
-    from the last frame that closed its statistics.
-  - ``SYNC_ERR0`` and ``SYNC_ERR1`` read 0 instead of 2.
-
-  Each of the mismatches printed is one code off in one channel.
-* ``tb_full_clock_loss``: with the clock back 3 lines after a frame start,
-  the first frame start comes too late for a VS before it, so video resumes
-  with the frame after it. Its first DE is 2.01 frames after the return in A
-  (2.02 in B), and its VS 1.98 frames after it (1.99 in B). The requirement
-  does not say which of the two counts.
+* ``tb_gaps`` fails in both variants. Its input gaps were never applied until
+  the sensor model's command parser was fixed (``$sscanf`` under Verilator
+  returns -1 for a line shorter than its format, and such lines were
+  skipped). With the gaps applied, A reports a locked frame steered by 32
+  clocks and a latency spread of 219 ns, and B shows no video on port 1 and
+  steering and latency errors on port 0. The cause is not yet found.
 * A clock loss or a receiver reset in mid-line counts one FIFO error. The
   cases do not check ``FIFO_ERR`` of the affected camera, because the
   specification does not say whether it should.
+
+The same parser fault had also kept the early L flags of ``tb_short_frames``
+from being sent. Once they were sent, the case found that an early-ended frame
+left its last lines without rows at the port. The core now sends them as black
+rows, and the case passes in both variants.
+
+``tb_full_clock_loss`` took 2.01 frames in A and 2.02 in B to show video again
+before the relock fix. The fix ends black at the receiver release and cuts a
+black frame that began just before it; the full case is being rerun on the
+committed RTL.
 
 Not covered yet
 ---------------
