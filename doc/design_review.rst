@@ -208,8 +208,7 @@ What has run against each row, on the RTL of commit bdcd11b unless noted.
    * - R13
      - ``tb_clock_loss`` and ``tb_clock_loss_high`` pass. At full size the
        return took 2.01 frames in A and 2.02 in B before the fix, and 1.01
-       and 1.02 after it in a run with the final RTL and a relaxed capture
-       check; the full case is rerun on the committed state (test plan).
+       and 1.02 after it (``runs/tb-full.rst``).
    * - R14
      - ``tb_commit_apart`` (B) and ``tb_commit_refused`` pass.
    * - R15

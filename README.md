@@ -63,6 +63,7 @@ commit 84dcd6c, and the results below on 84dcd6c or later are on that RTL.
 | Fault injection | 5 of 5 planted faults caught, one of them in the LPF | `make mutants`, `tests/cases/mutants.csv` |
 | Pinout | 81 ports on 91 balls, checked against the Trellis package database | `flow/pinout.py` |
 | Gray pointer bits in the routed A design | worst 1.53 ns against 8.98 ns, 1.38 ns against 6.73 ns | `runs/pnr-a.rst` |
+| Full frames in Verilator, both variants, every pixel against the model, with a clock loss | latency 19.18 lines (A), 19.15 (B), constant within 100 ps; video back 1.01 frames (A) and 1.02 (B) after the clock returns | `runs/tb-full.rst`, bdcd11b |
 | A: core, rx_sclk and osc clocks after routing | 98.5, 150.1 and 102.7 MHz against 74.25, 111.38 and 74.25 | `runs/pnr-a.rst`, 6b2eb0a |
 
 ### Open
@@ -73,7 +74,6 @@ commit 84dcd6c, and the results below on 84dcd6c or later are on that RTL.
 | B's timing closure | placement estimate core 54 MHz against 74.25 | routing at 73 % of the LUTs did not finish in this session (`runs/pnr-b.rst`) |
 | B placed, routed and packed in CI | not in CI | B's routing outlasts a CI run, so it runs in `make full` only |
 | Release runs (four seeds per variant without failing timing) | not run | timing not yet closed |
-| Full-size Verilator runs on the final RTL | `tb_full` passed bit-exact in A and B on an earlier RTL (latency 19.18 and 19.15 lines) | rerun pending |
 | Gate-level smoke test and four-state run | not in the repository yet | |
 | Hold check | not run | this nextpnr reports no hold analysis |
 | CI run time | about an hour, against an aim of twenty minutes | synthesis and place and route of A |
