@@ -61,4 +61,52 @@ region reaches down to block RAM row 22, where the port FIFO is placed.
 Every gray pointer bit stays far inside its bound in both runs (worst 1.53 ns
 against 8.98 ns for ``rx_sclk`` and 1.38 ns against 6.73 ns for ``pix``).
 
+Final RTL
+---------
+
+With the port reset synchronized beside the pins and the wider video region
+(commit bdcd11b, seed 1, group floorplan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Before (6b2eb0a)
+     - After (bdcd11b)
+   * - core (74.25)
+     - 98.5
+     - 97.8
+   * - rx_sclk (111.38)
+     - 150.1
+     - 139.9
+   * - osc (74.25)
+     - 102.7
+     - 103.0
+   * - pix (148.50)
+     - 117.2, fails
+     - 122.4, fails
+   * - TRELLIS_COMB
+     - 46,007
+     - 46,455
+
+The pixel clock is still limited by the reset of the supervisor, now at the
+forwarded clock's output register::
+
+    clk-to-q  0.40  0.40 Source u_reset.u_pix_rst.rst_out_TRELLIS_FF_Q.Q
+    routing   7.68  8.07 Net pix_rst (10,84)
+    setup     0.10  8.17 Source v0_clk$tr_io$IOL.LSR
+
+The ODDRX1F that forwards the pixel clock had kept the supervisor's reset. It
+now takes the local one as well (commit after bdcd11b), which has not been
+placed and routed yet. The next limit is the output generator's frame-event
+arithmetic at about 142 MHz (run without floorplan above), which needs one
+more pipeline stage.
+
+Gray pointer bits: worst 1.43 ns against 8.98 ns (``rx_sclk``) and 1.39 ns
+against 6.73 ns (``pix``).
+
+The placement picture ``placement-a.png`` shows the core in grey, receiver 0
+in blue, the video port in green, the host block in orange, block RAMs in red
+and multipliers in purple; row 0 is at the top.
+
 Not checked: hold (this nextpnr reports none), seeds other than 1.

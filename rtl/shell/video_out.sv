@@ -322,7 +322,7 @@ module video_out
     .D0   (1'b0),
     .D1   (1'b1),
     .SCLK (port_clk),
-    .RST  (port_rst),
+    .RST  (pin_rst),
     .Q    (v_clk)
   );
 

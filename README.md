@@ -47,8 +47,9 @@ make full
 
 ## Status
 
-Figures name the commit and run that made them. The RTL last changed in
-commit 84dcd6c, and the results below on 84dcd6c or later are on that RTL.
+Figures name the commit and run that made them. The RTL changed last in
+the commit after bdcd11b (the forwarded clock's reset); results on bdcd11b
+or earlier predate that change.
 
 ### Met
 
@@ -64,13 +65,13 @@ commit 84dcd6c, and the results below on 84dcd6c or later are on that RTL.
 | Pinout | 81 ports on 91 balls, checked against the Trellis package database | `flow/pinout.py` |
 | Gray pointer bits in the routed A design | worst 1.53 ns against 8.98 ns, 1.38 ns against 6.73 ns | `runs/pnr-a.rst` |
 | Full frames in Verilator, both variants, every pixel against the model, with a clock loss | latency 19.18 lines (A), 19.15 (B), constant within 100 ps; video back 1.01 frames (A) and 1.02 (B) after the clock returns | `runs/tb-full.rst`, bdcd11b |
-| A: core, rx_sclk and osc clocks after routing | 98.5, 150.1 and 102.7 MHz against 74.25, 111.38 and 74.25 | `runs/pnr-a.rst`, 6b2eb0a |
+| A: core, rx_sclk and osc clocks after routing | 97.8, 139.9 and 103.0 MHz against 74.25, 111.38 and 74.25 | `runs/pnr-a.rst`, bdcd11b |
 
 ### Open
 
 | Item | Best figure | Limit |
 |---|---|---|
-| A's 148.5 MHz port clock | 142.1 MHz without floorplan, 117.2 MHz with it (6b2eb0a) | frame-event arithmetic of the output generator, and the port reset routed across the device (now synchronized locally, rerun in `runs/pnr-a.rst`) |
+| A's 148.5 MHz port clock | 122.4 MHz with the floorplan (bdcd11b), 142.1 MHz without it (6b2eb0a) | the supervisor's reset routed across the device to the forwarded clock's output register (now synchronized locally, not yet placed), then the frame-event arithmetic of the output generator (`runs/pnr-a.rst`) |
 | B's timing closure | placement estimate core 54 MHz against 74.25 | routing at 73 % of the LUTs did not finish in this session (`runs/pnr-b.rst`) |
 | B placed, routed and packed in CI | not in CI | B's routing outlasts a CI run, so it runs in `make full` only |
 | Release runs (four seeds per variant without failing timing) | not run | timing not yet closed |
