@@ -36,6 +36,10 @@ finished routing in this session.
      - stalled at about 190,000 arcs after 25 minutes (79 s per 1,000 arcs),
        stopped by hand
 
+A third run with the group floorplan and ``--threads 6`` placed with a core
+estimate of 44.7 MHz and stalled in routing at 82,000 arcs after 15 minutes
+(139 s per 1,000 arcs). It was also stopped by hand.
+
 Some lines from the router log of the floorplanned run::
 
     Info:     181000 |   146993 |  3.88   864.39

@@ -77,7 +77,7 @@ or earlier predate that change.
 | Release runs (four seeds per variant without failing timing) | not run | timing not yet closed |
 | Gate-level smoke test and four-state run | not in the repository yet | |
 | Hold check | not run | this nextpnr reports no hold analysis |
-| CI run time | about an hour, against an aim of twenty minutes | synthesis and place and route of A |
+| CI run time | 40 minutes in a rehearsal on a clean clone of 278eb63, against an aim of twenty minutes | synthesis and place and route of A |
 
 ## Known issues
 
