@@ -81,11 +81,11 @@ or earlier predate that change.
 
 ## Known issues
 
-- LUT use is above the customer's estimates (43,500 in A, 46,200 in B): 42,322
-  LUT4 equivalents in A and 57,145 in B after synthesis, 46,007 and 61,336
-  logic cells in nextpnr. The second color reconstruction, B's rotated raw
-  stores and scale selection carry most of the overrun (resource budget of the
-  specification).
+- LUT use against the customer's estimates (43,500 in A, 46,200 in B): after
+  synthesis A has 42,322 LUT4 equivalents and B 57,145, and nextpnr counts
+  46,455 and 61,336 logic cells, so B is over in both counts and A in
+  nextpnr's. The second color reconstruction, B's rotated raw stores and
+  scale selection carry most of it (resource budget of the specification).
 - Block RAM use is 115 in A and 144 in B against the customer's 112 and 110,
   because of the raw store for the second color reconstruction.
 - A's pixel clock misses 148.5 MHz (see Open).
