@@ -70,6 +70,18 @@ tb-coverage: venv
 	$(PY) tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
 .PHONY: tb-coverage
 
+gate-ram: venv
+	$(PY) tb/gate/run_gate.py ram-model
+.PHONY: gate-ram
+
+gate-smoke: venv synth
+	$(PY) tb/gate/run_gate.py smoke
+.PHONY: gate-smoke
+
+gate-reset: venv synth
+	$(PY) tb/gate/run_gate.py reset-x
+.PHONY: gate-reset
+
 tb-full: venv
 	$(PY) tb/top/run_case.py --all-full
 .PHONY: tb-full

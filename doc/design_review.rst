@@ -182,7 +182,8 @@ What has run against each row, on the RTL of commit bdcd11b unless noted.
        FIFO and settings state in that cycle instead (test plan).
    * - R4
      - ``tb_clock_loss``, ``tb_clock_loss_high`` and ``tb_reset_n`` pass. The
-       four-state run is not yet in the repository.
+       Icarus four-state run on the synthesized netlists passes in A and B
+       (no unknown control output after reset).
    * - R5
      - ``tb_commit_edge`` and ``tb_commit_early`` pass in both variants.
    * - R6

@@ -62,6 +62,7 @@ or earlier predate that change.
 | Short-frame top-level testbench, both variants, every pixel against the model | 43 passed, 2 known misses (`tb_gaps` in A and B) | `make tb-short`, bdcd11b |
 | Line coverage of `rtl/` by the short cases | 95.3 % | `make tb-coverage`, `doc/test_plan.rst` |
 | Fault injection | 5 of 5 planted faults caught, one of them in the LPF | `make mutants`, `tests/cases/mutants.csv` |
+| Gate-level smoke test on the synthesized netlist (`tb_scenes`) and Icarus four-state run after reset | both pass in A and B, each seen to fail on a planted error; netlists synthesized from the working tree between bdcd11b and 03ff51b; not in CI (30 to 45 min per variant) | `make gate-smoke`, `make gate-reset` |
 | Pinout | 81 ports on 91 balls, checked against the Trellis package database | `flow/pinout.py` |
 | Gray pointer bits in the routed A design | worst 1.53 ns against 8.98 ns, 1.38 ns against 6.73 ns | `runs/pnr-a.rst` |
 | Full frames in Verilator, both variants, every pixel against the model, with a clock loss | latency 19.18 lines (A), 19.15 (B), constant within 100 ps; video back 1.01 frames (A) and 1.02 (B) after the clock returns | `runs/tb-full.rst`, bdcd11b |
@@ -75,7 +76,6 @@ or earlier predate that change.
 | B's timing closure | placement estimate core 54 MHz against 74.25 | routing at 73 % of the LUTs did not finish in this session (`runs/pnr-b.rst`) |
 | B placed, routed and packed in CI | not in CI | B's routing outlasts a CI run, so it runs in `make full` only |
 | Release runs (four seeds per variant without failing timing) | not run | timing not yet closed |
-| Gate-level smoke test and four-state run | not in the repository yet | |
 | Hold check | not run | this nextpnr reports no hold analysis |
 | CI run time | 40 minutes in a rehearsal on a clean clone of 278eb63, against an aim of twenty minutes | synthesis and place and route of A |
 
