@@ -286,6 +286,11 @@ it. The host must keep the knees in order, and the curve is not specified
 otherwise. The default curve has knees 1024, 2048 and 3072 and shifts 0, 3,
 6 and 9, which reaches 598,528 at ``x`` = 4095.
 
+The shift is taken as a product, ``Yi + (x − Xi) · 2^Si``, in one MULT18X18D
+per decompander. The offset is 13-bit signed and ``2^Si`` at most 2^15, so the
+product is exact. Each lane decompands three rows per clock, so this costs
+three multipliers per lane and saves a barrel shifter each.
+
 Demosaic
 ~~~~~~~~
 
@@ -321,13 +326,16 @@ Products with 20-bit values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Multiplier operands are 18-bit signed, so a 20-bit value enters a product as
-a 17-bit mantissa with its own exponent::
+a 17-bit mantissa and an exponent::
 
     e = max(0, bitlen(x) − 17)
     m = x >> e
 
 and the product ``m · c`` is shifted left by ``e`` after the multiplier.
-Values below 2^17 pass exactly. The relative truncation is below 2^−16.
+Values below 2^17 pass exactly. White balance gives each channel its own
+exponent, and the relative truncation is below 2^−16. The color matrix uses
+one exponent per pixel, that of its largest channel, so a smaller channel
+loses less than ``2^e``, which is below 2^−16 of the largest channel.
 
 White balance
 ~~~~~~~~~~~~~
@@ -341,11 +349,19 @@ Color matrix
 ~~~~~~~~~~~~
 
 Nine signed Q3.12 coefficients (``CCM_00`` … ``CCM_22``, 16-bit two's
-complement, row-major, default identity). For each output channel ``i``::
+complement, row-major, default identity). The balanced channels ``x_j`` of a
+pixel share one exponent::
 
-    y_i = clamp((Σ_j ((m_j · C_ij) << e_j) + 2048) >> 12, 0, 2^20 − 1)
+    e   = max(0, bitlen(max(x_0, x_1, x_2)) − 17)
+    m_j = x_j >> e
 
-The sum uses arithmetic (floor) shifts on a signed accumulator.
+and for each output channel ``i``::
+
+    y_i = clamp((((Σ_j m_j · C_ij) << e) + 2048) >> 12, 0, 2^20 − 1)
+
+The sum is signed and the shift right is a floor shift. The three products of
+a row are added before the one shift, which the RTL forms as
+``(Σ + (2048 >> e)) >> (12 − e)``.
 
 Luminance
 ~~~~~~~~~
@@ -715,7 +731,7 @@ CCU2C carry cell, from synthesis of commit 6b2eb0a (84-term weight fit).
      - 7,000 (front end)
      - 14,433 / 20,144
      - 46 / 58
-     - 48 / 48
+     - 60 / 60
    * - Luminance and log2
      - 1,400
      - 1,396 / 1,402
@@ -755,10 +771,17 @@ CCU2C carry cell, from synthesis of commit 6b2eb0a (84-term weight fit).
      - 43,500 / 46,200
      - 42,322 / 57,145
      - 115 / 144
-     - 60 / 60
+     - 72 / 72
 
 nextpnr counts 46,007 logic cells (TRELLIS_COMB) in A and 61,336 in B for the
 same netlists, because carry cells and LUT RAM take a whole cell each.
+
+The color reconstruction was reduced after that synthesis, and the front-end
+row still shows its earlier LUT figure. Synthesized alone, one instance now
+takes 4,118 LUTs and 30 multipliers in A and 2,394 LUTs and 15 multipliers in
+B, against 6,636 and 3,654 LUTs before. That is about 5,000 LUTs less for the
+front end of either variant. The multiplier column already counts the three
+decompanding products per lane.
 
 The differences have these causes:
 
@@ -766,9 +789,8 @@ The differences have these causes:
   the line store. Keeping three 20-bit channels for 17 rows would take more
   block RAM than B has, so the raw store keeps 19 corrected raw rows and a
   second color reconstruction runs on the center row. That doubles the front
-  end (about 6,500 LUTs and 24 multipliers per instance in A) and adds 46 or
-  58 block RAMs. Each lane also needs three decompanders and nine shifted
-  products in the color matrix.
+  end and adds 46 or 58 block RAMs. Each lane also needs three decompanders
+  and nine products in the color matrix.
 - B's line stores use four rows in five block RAMs with a 5:1 read and a 4:1
   write multiplexer per row, and its raw stores the same scheme (about 4,300
   LUTs for both raw stores).

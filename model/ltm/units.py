@@ -118,13 +118,15 @@ def white_balance(r, g, b, s):
 # COLOR MATRIX
 def color_matrix(r, g, b, s):
     coefficients = [_signed16(c) for c in s.ccm]
-    parts = [_block(channel) for channel in (r, g, b)]
+    channels = [_int(channel) for channel in (r, g, b)]
+    _, e = _block(np.maximum.reduce(channels))    # one exponent per pixel, from its largest channel
+    mantissas = [channel >> e for channel in channels]
     out = []
     for i in range(3):
         total = np.zeros(np.shape(r), dtype=np.int64)
-        for j, (m, e) in enumerate(parts):
-            total += (m * coefficients[3 * i + j]) << e
-        out.append(np.clip((total + 2048) >> 12, 0, LIN_MAX))
+        for j, m in enumerate(mantissas):
+            total += m * coefficients[3 * i + j]
+        out.append(np.clip(((total << e) + 2048) >> 12, 0, LIN_MAX))
     return tuple(out)
 
 

@@ -118,7 +118,7 @@ module color_recon
     rise_3 <= 29'(signed'({1'b0, settings.decomp_x3}) - signed'({1'b0, settings.decomp_x2})) <<< settings.decomp_s2;
     base_1 <= 31'(rise_1);
     base_2 <= 31'(rise_1) + 31'(rise_2);
-    base_3 <= 31'(rise_1) + 31'(rise_2) + 31'(rise_3);
+    base_3 <= base_2 + 31'(rise_3);
   end
 
   logic               latch;   // first beat of row 0, one clock late
@@ -168,11 +168,15 @@ module color_recon
   // DECOMPANDING
   // The segment is the number of knees at or below x, so knees out of order
   // give a negative offset that the clamp absorbs.
+  // The offset is shifted by a product with the segment's power of two, which
+  // takes a MULT18X18D in place of a barrel shifter.
   // The decompanded beat enters a window of three beats, centered on window[1].
-  linear_t            window    [3][PPC][3];
-  logic signed [12:0] dc_offset [PPC][3];
-  logic [3:0]         dc_shift  [PPC][3];
-  logic signed [30:0] dc_base   [PPC][3];
+  linear_t            window     [3][PPC][3];
+  logic signed [12:0] dc_offset  [PPC][3];
+  logic [3:0]         dc_shift   [PPC][3];
+  logic signed [30:0] dc_base    [PPC][3];
+  logic signed [29:0] dc_product [PPC][3];
+  logic signed [30:0] dc_base2   [PPC][3];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < PPC; l++) begin
@@ -189,11 +193,20 @@ module color_recon
   always_ff @(posedge clk) begin
     for (int l = 0; l < PPC; l++) begin
       for (int r = 0; r < 3; r++) begin
+        dc_product[l][r] <= dc_offset[l][r] * signed'({1'b0, 16'd1 << dc_shift[l][r]});
+        dc_base2[l][r]   <= dc_base[l][r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      for (int r = 0; r < 3; r++) begin
         logic signed [31:0] value;
-        value = 32'(dc_base[l][r]) + (32'(dc_offset[l][r]) <<< dc_shift[l][r]);
-        if (value < 0)                   window[0][l][r] <= '0;
-        else if (value > 32'(LIN_MAX))   window[0][l][r] <= LIN_MAX[LIN_W-1:0];
-        else                             window[0][l][r] <= value[LIN_W-1:0];
+        value = 32'(dc_base2[l][r]) + 32'(dc_product[l][r]);
+        if (value[31])            window[0][l][r] <= '0;
+        else if (|value[30:20])   window[0][l][r] <= LIN_MAX[LIN_W-1:0];
+        else                      window[0][l][r] <= value[LIN_W-1:0];
       end
     end
   end
@@ -204,9 +217,11 @@ module color_recon
   end
 
   // DEMOSAIC
-  // Neighbour sums first, then the site picks its averages.
-  localparam int AT_WINDOW = 4;   // frame_pipe entry that lines up with window[1]
-  localparam int AT_SUMS   = 5;
+  // Neighbour sums first, then the site picks its averages. Each pair sum
+  // carries a 1, which rounds the pair average and, two pairs together, the
+  // four-neighbour average.
+  localparam int AT_WINDOW = 5;   // frame_pipe entry that lines up with window[1]
+  localparam int AT_SUMS   = 6;
 
   logic [LIN_W:0] sum_ns [PPC], sum_ew [PPC], sum_up [PPC], sum_down [PPC];
   linear_t        centre [PPC];
@@ -227,10 +242,10 @@ module color_recon
       if (at_left)  column[0] = column[2];
       if (at_right) column[2] = column[0];
 
-      sum_ns[l]   <= {1'b0, column[1][0]} + {1'b0, column[1][2]};
-      sum_ew[l]   <= {1'b0, column[0][1]} + {1'b0, column[2][1]};
-      sum_up[l]   <= {1'b0, column[0][0]} + {1'b0, column[2][0]};
-      sum_down[l] <= {1'b0, column[0][2]} + {1'b0, column[2][2]};
+      sum_ns[l]   <= {1'b0, column[1][0]} + {1'b0, column[1][2]} + 21'd1;
+      sum_ew[l]   <= {1'b0, column[0][1]} + {1'b0, column[2][1]} + 21'd1;
+      sum_up[l]   <= {1'b0, column[0][0]} + {1'b0, column[2][0]} + 21'd1;
+      sum_down[l] <= {1'b0, column[0][2]} + {1'b0, column[2][2]} + 21'd1;
       centre[l]   <= column[1][1];
     end
   end
@@ -242,10 +257,10 @@ module color_recon
       linear_t          sides, corners, horizontal, vertical;
       logic             row_odd, col_odd_here;
 
-      sides      = LIN_W'(({1'b0, sum_ns[l]} + {1'b0, sum_ew[l]} + 22'd2) >> 2);
-      corners    = LIN_W'(({1'b0, sum_up[l]} + {1'b0, sum_down[l]} + 22'd2) >> 2);
-      horizontal = LIN_W'((sum_ew[l] + 21'd1) >> 1);
-      vertical   = LIN_W'((sum_ns[l] + 21'd1) >> 1);
+      sides      = LIN_W'(({1'b0, sum_ns[l]} + {1'b0, sum_ew[l]}) >> 2);
+      corners    = LIN_W'(({1'b0, sum_up[l]} + {1'b0, sum_down[l]}) >> 2);
+      horizontal = sum_ew[l][LIN_W:1];
+      vertical   = sum_ns[l][LIN_W:1];
 
       row_odd      = frame_pipe[AT_SUMS][1];
       col_odd_here = (PPC == 1) ? frame_pipe[AT_SUMS][0] : (l == 1);
@@ -268,21 +283,19 @@ module color_recon
     else             return 2'd0;
   endfunction
 
-  function automatic linear_t clamp_linear(logic signed [39:0] x);
-    if (x < 0)                    return '0;
-    else if (x > 40'(LIN_MAX))  return LIN_MAX[LIN_W-1:0];
-    else                          return x[LIN_W-1:0];
+  function automatic linear_t clamp_linear(logic signed [25:0] x);
+    if (x[25])              return '0;
+    else if (|x[24:20])     return LIN_MAX[LIN_W-1:0];
+    else                    return x[LIN_W-1:0];
   endfunction
 
   // WHITE BALANCE
-  // ((p << e) + 2048) >> 12 is taken as (p + (2048 >> e)) >> (12 - e), which
-  // is the same value and needs no left shift of the product.
-  logic signed [17:0] wb_mant  [PPC][3];
-  logic [1:0]         wb_exp   [PPC][3];
-  logic [32:0]        wb_prod  [PPC][3];
-  logic [1:0]         wb_exp2  [PPC][3];
-  logic [32:0]        wb_round [PPC][3];
-  logic [1:0]         wb_exp3  [PPC][3];
+  // ((p << e) + 2048) >> 12 is taken as ((p >> (11 - e)) + 1) >> 1, which is
+  // the same value and needs only an incrementer after the shift.
+  logic signed [17:0] wb_mant [PPC][3];
+  logic [1:0]         wb_exp  [PPC][3];
+  logic [32:0]        wb_prod [PPC][3];
+  logic [1:0]         wb_exp2 [PPC][3];
   linear_t            balanced [PPC][3];
 
   always_ff @(posedge clk) begin
@@ -293,7 +306,8 @@ module color_recon
         /* verilator lint_off UNUSEDSIGNAL */
         logic signed [35:0] product;
         /* verilator lint_on UNUSEDSIGNAL */
-        logic [32:0]        scaled;
+        logic [24:0]        halves;
+        logic [24:0]        rounded;
         e = exponent_of(demosaic[l][c][19:17]);
         wb_mant[l][c] <= signed'({1'b0, 17'(demosaic[l][c] >> e)});
         wb_exp[l][c]  <= e;
@@ -302,44 +316,51 @@ module color_recon
         wb_prod[l][c] <= 33'(product);
         wb_exp2[l][c] <= wb_exp[l][c];
 
-        wb_round[l][c] <= wb_prod[l][c] + (33'd2048 >> wb_exp2[l][c]);
-        wb_exp3[l][c]  <= wb_exp2[l][c];
-
-        scaled = wb_round[l][c] >> (4'd12 - 4'(wb_exp3[l][c]));
-        balanced[l][c] <= (scaled > 33'(LIN_MAX)) ? LIN_MAX[LIN_W-1:0] : scaled[LIN_W-1:0];
+        halves  = 25'(wb_prod[l][c] >> (4'd11 - 4'(wb_exp2[l][c])));
+        rounded = 25'(({1'b0, halves} + 26'd1) >> 1);
+        balanced[l][c] <= (|rounded[24:20]) ? LIN_MAX[LIN_W-1:0] : rounded[LIN_W-1:0];
       end
     end
   end
 
   // COLOR MATRIX
+  // One exponent, that of the largest channel, serves the whole pixel, so the
+  // three products of a row add unshifted and only their sum is scaled.
   logic signed [17:0] cm_mant [PPC][3];
-  logic [1:0]         cm_exp  [PPC][3];
-  logic signed [35:0] cm_prod [PPC][3][3];
-  logic [1:0]         cm_exp2 [PPC][3];
-  logic signed [39:0] cm_pair [PPC][3];
-  logic signed [39:0] cm_last [PPC][3];
+  logic [1:0]         cm_exp  [PPC];
+  logic signed [32:0] cm_prod [PPC][3][3];
+  logic [1:0]         cm_exp2 [PPC];
+  logic signed [33:0] cm_pair [PPC][3];
+  logic signed [33:0] cm_last [PPC][3];
+  logic [1:0]         cm_exp3 [PPC];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < PPC; l++) begin
-      for (int c = 0; c < 3; c++) begin
-        logic [1:0] e;
-        e = exponent_of(balanced[l][c][19:17]);
-        cm_mant[l][c] <= signed'({1'b0, 17'(balanced[l][c] >> e)});
-        cm_exp[l][c]  <= e;
-        cm_exp2[l][c] <= cm_exp[l][c];
-      end
+      logic [1:0] e;
+      e = exponent_of(balanced[l][0][19:17] | balanced[l][1][19:17] | balanced[l][2][19:17]);
+      for (int c = 0; c < 3; c++) cm_mant[l][c] <= signed'({1'b0, 17'(balanced[l][c] >> e)});
+      cm_exp[l] <= e;
 
       for (int i = 0; i < 3; i++)
         for (int j = 0; j < 3; j++)
-          cm_prod[l][i][j] <= cm_mant[l][j] * 18'(signed'(matrix[3 * i + j]));
+          cm_prod[l][i][j] <= 33'(cm_mant[l][j] * 18'(signed'(matrix[3 * i + j])));
+      cm_exp2[l] <= cm_exp[l];
+
+      // ((s << e) + 2048) >> 12 is taken as (s + (2048 >> e)) >> (12 - e). The
+  // rounding term lies at bit 8 or above, so the low byte passes by.
+      for (int i = 0; i < 3; i++) begin
+        logic signed [25:0] upper;
+        upper          = 26'(cm_prod[l][i][2] >>> 8) + signed'(26'(4'd8 >> cm_exp2[l]));
+        cm_pair[l][i] <= 34'(cm_prod[l][i][0]) + 34'(cm_prod[l][i][1]);
+        cm_last[l][i] <= {upper, cm_prod[l][i][2][7:0]};
+      end
+      cm_exp3[l] <= cm_exp2[l];
 
       for (int i = 0; i < 3; i++) begin
-        cm_pair[l][i] <= (40'(cm_prod[l][i][0]) <<< cm_exp2[l][0]) + (40'(cm_prod[l][i][1]) <<< cm_exp2[l][1]);
-        cm_last[l][i] <= 40'(cm_prod[l][i][2]) <<< cm_exp2[l][2];
+        logic signed [34:0] total;
+        total = 35'(cm_pair[l][i]) + 35'(cm_last[l][i]);
+        out_rgb[l][2-i] <= clamp_linear(26'(total >>> (4'd12 - 4'(cm_exp3[l]))));
       end
-
-      for (int i = 0; i < 3; i++)
-        out_rgb[l][2-i] <= clamp_linear((cm_pair[l][i] + cm_last[l][i] + 40'sd2048) >>> 12);
     end
   end
 
