@@ -140,14 +140,22 @@ module video_out
   // HEAD BUFFER
   // The RAM output goes straight into a landing register, because the block
   // RAM clock-to-out alone takes most of a pixel clock. Up to three words wait
-  // behind it in fabric registers, which keeps one read per clock going.
+  // behind it in a ring of fabric registers, which keeps one read per clock
+  // going. Words stay where they land and only the ring positions move, so a
+  // pop reaches a few flops and not every held bit.
   logic [1:0]              reserved;   // words held or landing
   logic [1:0]              held;
   logic                    landing_valid;
   logic [WORD_W-1:0]       landing;
   logic [2:0][WORD_W-1:0]  slot;
+  logic [1:0]              head;       // slot of the oldest word
+  logic [1:0]              tail;       // slot that the landing word goes to
   logic                    take;
   logic                    pop;
+
+  function automatic logic [1:0] ring_next(logic [1:0] position);
+    return (position == 2'd2) ? 2'd0 : position + 2'd1;
+  endfunction
 
   assign rd_en = reserved != 2'd3;
   assign take  = rd_en && rd_valid;
@@ -157,18 +165,30 @@ module video_out
       reserved      <= '0;
       held          <= '0;
       landing_valid <= 1'b0;
+      head          <= '0;
+      tail          <= '0;
     end else begin
       reserved      <= reserved + 2'(take) - 2'(pop);
       held          <= held + 2'(landing_valid) - 2'(pop);
       landing_valid <= take;
+      if (pop) head <= ring_next(head);
+      if (landing_valid) tail <= ring_next(tail);
     end
   end
 
-  // The stale mark of the head is formed a clock ahead, so the discard
-  // decision reads only registers.
-  logic [2:0][WORD_W-1:0] slot_next;
-  logic                   head_stale;
-  logic [INDEX_W-1:0]     next_row;
+  always_ff @(posedge port_clk) begin
+    landing <= rd_data;
+    if (landing_valid) slot[tail] <= landing;
+  end
+
+  // The stale mark of the next head is formed a clock ahead for both
+  // outcomes of this clock's pop, so the discard decision reads only
+  // registers and a last select.
+  logic               head_stale;
+  logic               stale_if_pop;
+  logic               stale_if_stay;
+  logic               popped;
+  logic [INDEX_W-1:0] next_row;
 
   // A row is stale once its line has passed, and every row is while no
   // locked frame or accepted frame start is ahead.
@@ -184,28 +204,25 @@ module video_out
     return 1'b1;
   endfunction
 
+  // The candidates for the next head are tested side by side. A pop needs a
+  // held word, so the landing word follows a pop to the head only when one
+  // word is held.
+  logic       stale_landing;
+  logic [2:0] stale_slot;
+
+  assign stale_landing = stale_word(landing, expect_frame, frame_locked, next_row);
+
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      if (landing_valid && 2'(i) == held - 2'(pop)) slot_next[i] = landing;
-      else if (pop && i < 2) slot_next[i] = slot[(i < 2) ? i + 1 : 2];
-      else slot_next[i] = slot[i];
-    end
+    for (int i = 0; i < 3; i++) stale_slot[i] = stale_word(slot[i], expect_frame, frame_locked, next_row);
   end
-
-  // The three candidates for the next head are tested side by side.
-  logic landing_to_head;
-  logic stale_landing, stale_second, stale_head;
-
-  assign landing_to_head = landing_valid && (held == 2'd0 || (held == 2'd1 && pop));
-  assign stale_landing   = stale_word(landing, expect_frame, frame_locked, next_row);
-  assign stale_second    = stale_word(slot[1], expect_frame, frame_locked, next_row);
-  assign stale_head      = stale_word(slot[0], expect_frame, frame_locked, next_row);
 
   always_ff @(posedge port_clk) begin
-    landing    <= rd_data;
-    slot       <= slot_next;
-    head_stale <= landing_to_head ? stale_landing : (pop ? stale_second : stale_head);
+    stale_if_pop  <= (landing_valid && held == 2'd1) ? stale_landing : stale_slot[ring_next(head)];
+    stale_if_stay <= (landing_valid && held == 2'd0) ? stale_landing : stale_slot[head];
+    popped        <= pop;
   end
+
+  assign head_stale = popped ? stale_if_pop : stale_if_stay;
 
   logic                    head_valid;
   logic [INDEX_W-1:0]      head_index;
@@ -213,7 +230,7 @@ module video_out
   logic [PPC-1:0][23:0]    head_pixels;
 
   assign head_valid = held != '0;
-  assign {head_index, head_sol, head_pixels} = slot[0];
+  assign {head_index, head_sol, head_pixels} = slot[head];
 
   // READER
   logic               line_ok;       // the row of this line is at the head

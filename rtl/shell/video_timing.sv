@@ -111,58 +111,125 @@ module video_timing
   logic        black_last;
 
   // EVENT EVALUATION
+  // The target is formed in four steps: capture, add the distance, carry a
+  // whole line, pull a target close after a line start back by a line. Each
+  // step only selects between sums that the step before formed from its own
+  // registers, and its compare is made a step early, so no carry chain feeds
+  // another one within a pix clock.
   logic [4:0]  eval;            // one bit per step
-  logic [12:0] event_v;
-  logic [13:0] event_h;
-  logic        eval_busy;
-
+  logic        eval_busy;       // eval != 0, kept as a flop
   logic        usable_event;
 
-  assign eval_busy    = eval != '0;
   assign usable_event = frame_event && ready && !black && !pending && !eval_busy;
 
+  // distance terms, static once ready
+  logic [12:0] lines_plus;      // lines_ahead + 1
+  logic [12:0] lines_minus;     // lines_ahead - 1
+  logic [13:0] pixels;
+  logic [13:0] pixels_less;     // pixels_ahead - h_total
+  logic [13:0] pixels_more;     // pixels_ahead + h_total
+  logic [13:0] carry_from;      // a captured h at or above this passes the line end
+  logic [13:0] window_more;     // window + h_total
+
+  always_ff @(posedge clk) begin
+    lines_plus  <= 13'(lines_ahead) + 13'd1;
+    lines_minus <= 13'(lines_ahead) - 13'd1;
+    pixels      <= 14'(pixels_ahead[13:0]);
+    pixels_less <= 14'(pixels_ahead[13:0]) - 14'(h_total);
+    pixels_more <= 14'(pixels_ahead[13:0]) + 14'(h_total);
+    carry_from  <= 14'(h_total) - 14'(pixels_ahead[13:0]);
+    window_more <= 14'(window) + 14'(h_total);
+  end
+
+  logic [12:0] capture_v;
+  logic [13:0] capture_h;
+  logic [12:0] sum_v, sum_v_plus, sum_v_minus;
+  logic [13:0] sum_h, sum_h_less, sum_h_more;
+  logic        over;            // sum_h reaches the next line
+  logic [12:0] carried_v, carried_v_minus;
+  logic [13:0] carried_h, carried_h_more;
+  logic        close;           // carried_h within the window after a line start
+  logic [12:0] event_v;
+  logic [13:0] event_h;
+  logic [12:0] event_h_m2;
+
+  // Once ready, pixels_ahead is below h_total and h stays below 2**13, so the
+  // sum never wraps and the carry test can be made on the captured h.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      eval    <= '0;
-      event_v <= '0;
-      event_h <= '0;
+      eval            <= '0;
+      eval_busy       <= 1'b0;
+      capture_v       <= '0;
+      capture_h       <= '0;
+      sum_v           <= '0;
+      sum_v_plus      <= '0;
+      sum_v_minus     <= '0;
+      sum_h           <= '0;
+      sum_h_less      <= '0;
+      sum_h_more      <= '0;
+      over            <= 1'b0;
+      carried_v       <= '0;
+      carried_v_minus <= '0;
+      carried_h       <= '0;
+      carried_h_more  <= '0;
+      close           <= 1'b0;
+      event_v         <= '0;
+      event_h         <= '0;
+      event_h_m2      <= '0;
     end else begin
-      eval <= {eval[3:0], usable_event};
+      eval      <= {eval[3:0], usable_event};
+      eval_busy <= usable_event || eval[3:0] != '0;
 
       // position of the event
-      if (usable_event) begin
-        event_v <= v;
-        event_h <= 14'(h);
-      end
+      capture_v <= v;
+      capture_h <= 14'(h);
 
       // add the distance
-      if (eval[0]) begin
-        event_v <= event_v + 13'(lines_ahead);
-        event_h <= event_h + 14'(pixels_ahead[13:0]);
-      end
+      sum_v       <= capture_v + 13'(lines_ahead);
+      sum_v_plus  <= capture_v + lines_plus;
+      sum_v_minus <= capture_v + lines_minus;
+      sum_h       <= capture_h + pixels;
+      sum_h_less  <= capture_h + pixels_less;
+      sum_h_more  <= capture_h + pixels_more;
+      over        <= capture_h >= carry_from;
 
       // carry a whole line
-      if (eval[1] && event_h >= 14'(h_total)) begin
-        event_v <= event_v + 13'd1;
-        event_h <= event_h - 14'(h_total);
-      end
+      carried_v       <= over ? sum_v_plus : sum_v;
+      carried_v_minus <= over ? sum_v : sum_v_minus;
+      carried_h       <= over ? sum_h_less : sum_h;
+      carried_h_more  <= over ? sum_h : sum_h_more;
+      close           <= over ? (sum_h <= window_more) : (sum_h <= 14'(window));
 
       // A target close after a line start lengthens the line before it
       // instead, so that no line is cut to a few clocks.
-      if (eval[2] && event_h <= 14'(window)) begin
-        event_v <= event_v - 13'd1;
-        event_h <= event_h + 14'(h_total);
+      if (eval[2]) begin
+        event_v <= close ? carried_v_minus : carried_v;
+        event_h <= close ? carried_h_more : carried_h;
       end
+
+      event_h_m2 <= 13'(event_h - 14'd2);
     end
   end
 
   // accept a target at the end of this frame, within the window, or later
   logic event_accept;
+  logic at_frame_end;
+  logic in_window;
+  logic after_frame;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) event_accept <= 1'b0;
-    else event_accept <= (event_v == v_last && event_h >= window_low) || event_v >= v_total;
+    if (rst) begin
+      at_frame_end <= 1'b0;
+      in_window    <= 1'b0;
+      after_frame  <= 1'b0;
+    end else begin
+      at_frame_end <= event_v == v_last;
+      in_window    <= event_h >= window_low;
+      after_frame  <= event_v >= v_total;
+    end
   end
+
+  assign event_accept = (at_frame_end && in_window) || after_frame;
 
   // COUNTERS AND FRAME SEQUENCE
   logic start_here;
@@ -215,7 +282,7 @@ module video_timing
           pending     <= 1'b1;
           cut         <= 1'b0;
           target_v    <= event_v;
-          target_h_m2 <= 13'(event_h - 14'd2);
+          target_h_m2 <= event_h_m2;
         end else begin
           armed <= 1'b1;
         end
