@@ -67,11 +67,18 @@ module sensor_lvds #(
     return frame - base_frame[CAMERA];
   endfunction
 
+  // Gaps, damaged codes and short frames wait for the base. Before it every
+  // frame would count from zero, and a line that took a gap could lose it
+  // while the lanes are still sending it.
+  function automatic int event_frame(int frame);
+    return base_set[CAMERA] ? case_frame(frame) : -1;
+  endfunction
+
   // An input gap delays one line and is taken back from the last blanking
   // line, so the frame keeps its length.
   function automatic int line_gap(int frame, int line);
     longint key;
-    key = (longint'(case_frame(frame)) << 16) | longint'(line);
+    key = (longint'(event_frame(frame)) << 16) | longint'(line);
     if (gap_words.exists(key)) return gap_words[key];
     return 0;
   endfunction
@@ -79,12 +86,12 @@ module sensor_lvds #(
   function automatic int line_words(int frame, int line);
     int words;
     words = ((line + 1) * h_total) / 4 - (line * h_total) / 4 + line_gap(frame, line);
-    if (line == v_total - 1 && gap_total.exists(case_frame(frame))) words -= gap_total[case_frame(frame)];
+    if (line == v_total - 1 && gap_total.exists(event_frame(frame))) words -= gap_total[event_frame(frame)];
     return words;
   endfunction
 
   function automatic int active_rows(int frame);
-    if (frame_rows.exists(case_frame(frame))) return frame_rows[case_frame(frame)];
+    if (frame_rows.exists(event_frame(frame))) return frame_rows[event_frame(frame)];
     return v_active;
   endfunction
 
@@ -120,7 +127,7 @@ module sensor_lvds #(
       default: word = {1'b1, line == 0, line == rows - 1, eav[0], 8'h00};
     endcase
 
-    key = corrupt_key(case_frame(frame), line, eav);
+    key = corrupt_key(event_frame(frame), line, eav);
     if (corrupt_mode.exists(key) && corrupt_lanes[key][lane]) begin
       case (corrupt_mode[key])
         1: if (index == 3) word[9] = 1'b0;              // L flag lost
@@ -161,13 +168,16 @@ module sensor_lvds #(
         position_word = lane_word[0];
         position_time = step_time + lane_offset_ps[0];
         position = stream_key(position_frame, position_line, position_word);
-        if (position_line == 0 && position_word == 0) begin
+        if (position_line == 0 && position_word == line_gap(position_frame, 0)) begin
           frame_start[CAMERA][position_frame] = position_time;
           frames_started++;
         end
       end
       lane_word[lane]++;
-      if (lane_word[lane] == line_words(lane_frame[lane], lane_line[lane])) begin
+      if (lane_word[lane] > line_words(lane_frame[lane], lane_line[lane]))
+        fail(name, $sformatf("lane %0d passed the end of frame %0d line %0d, whose length changed under it",
+                             lane, case_frame(lane_frame[lane]), lane_line[lane]));
+      if (lane_word[lane] >= line_words(lane_frame[lane], lane_line[lane])) begin
         lane_word[lane] = 0;
         lane_line[lane]++;
         if (lane_line[lane] == v_total) begin

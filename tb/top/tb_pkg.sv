@@ -10,6 +10,7 @@ package tb_pkg;
 
   // first frame of the case per sensor; script and tables count from it
   int base_frame [2];
+  bit base_set [2];
 
   // clock return or receiver release, ps; negative when none
   real video_return [2] = '{-1.0, -1.0};

@@ -339,8 +339,10 @@ module tb_top #(
         end
         "set_base": begin
           // the first frame that starts from now on becomes frame 0
-          for (int camera = 0; camera < 2; camera++)
+          for (int camera = 0; camera < 2; camera++) begin
             base_frame[camera] = current_frame(camera) + 1;
+            base_set[camera] = 1'b1;
+          end
           $display("STEP %0.3f us base frames %0d %0d", $realtime / 1.0e6, base_frame[0], base_frame[1]);
         end
         "spi_write": begin

@@ -51,6 +51,7 @@ module video_capture #(
   byte    expect_mode;
   real    first_de_time;
   bit     previous_mapped;
+  int     previous_frame;      // sensor frame of the last mapped video frame
   longint frame_mismatch [MAX_ALTS];
   longint frame_black_mismatch;
   int     flag_wrong;
@@ -172,6 +173,16 @@ module video_capture #(
     return -1;
   endfunction
 
+  // The generator follows the input frame start, so a locked frame is
+  // steered by the lateness of that start against the previous one plus a
+  // nominal frame. A stall before line 0 makes this lateness.
+  function automatic int input_frame_excess(int frame);
+    real interval;
+    if (frame - 1 != previous_frame || !frame_start[camera].exists(frame - 1)) return 0;
+    interval = frame_start[camera][frame] - frame_start[camera][frame - 1];
+    return int'((interval - v_total * line_ps) * h_total / line_ps);
+  endfunction
+
   task automatic load_row(int row);
     int status;
     longint offset;
@@ -216,9 +227,13 @@ module video_capture #(
       problem($sformatf("frame has %0d active lines, expected %0d", de_lines, v_active));
     if (irregular_lines > 1)
       problem($sformatf("%0d blanking lines of irregular length in one frame", irregular_lines));
-    if (mapped && previous_mapped && irregular_lines == 1
-        && (irregular_deviation > steer_tolerance || irregular_deviation < -steer_tolerance))
-      problem($sformatf("locked frame steered by %0d clocks", irregular_deviation));
+    if (mapped && previous_mapped && irregular_lines == 1) begin
+      int steer_error;
+      steer_error = irregular_deviation - input_frame_excess(sensor_frame);
+      if (steer_error > steer_tolerance || steer_error < -steer_tolerance)
+        problem($sformatf("locked frame steered by %0d clocks, input frame start %0d clocks late",
+                          irregular_deviation, input_frame_excess(sensor_frame)));
+    end
     if (frame_black_mismatch > 0)
       problem($sformatf("black frame carries data in %0d pixels", frame_black_mismatch));
     if (flag_wrong > 0)
@@ -272,6 +287,7 @@ module video_capture #(
       problems.delete();
     end
     previous_mapped = mapped && (expect_mode == "E" || expect_mode == "O");
+    previous_frame = sensor_frame;
   endtask
 
   // PIXELS
