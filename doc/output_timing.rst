@@ -76,9 +76,12 @@ holds:
    * - Guard for jitter and synchronizer uncertainty
      - 16
      - 16
+   * - Stall allowance inside one frame
+     - 128
+     - 128
    * - D
-     - 2 · ``CORE_LATENCY`` + 149
-     - ``CORE_LATENCY`` + 86
+     - 2 · ``CORE_LATENCY`` + 277
+     - ``CORE_LATENCY`` + 214
 
 The drift term follows from the frame length. A frame is 2,475,000 pixel times
 in A and 1,237,500 in B, and 50 ppm of that is 124 and 62. Because the
@@ -87,15 +90,15 @@ more than one frame.
 
 The latency limit needs 19 lines + D + the receive offset (from the first
 SAV bit of line 0 to ``frame_start``) to stay under 20 lines. That leaves
-2,051 pixel times in A for 2 · ``CORE_LATENCY`` and the receive offset, and
-1,564 in B for ``CORE_LATENCY`` and the receive offset. ``CORE_LATENCY`` must
+1,923 pixel times in A for 2 · ``CORE_LATENCY`` and the receive offset, and
+1,436 in B for ``CORE_LATENCY`` and the receive offset. ``CORE_LATENCY`` must
 be the exact figure of the core, because a lead that is too short gives black
 lines without ``FLAG``.
 
 The FIFO has 512 words of one beat each, so it holds 1,024 pixels in A and
-512 in B. Its fill is the lead, which is 140 pixels in A and 78 in B at line
+512 in B. Its fill is the lead, which is 268 pixels in A and 206 in B at line
 0. A fast sensor adds up to one frame of drift by the last line, so the fill
-peaks at about 264 pixels (132 words) in A and 140 words in B.
+peaks at about 392 pixels (196 words) in A and 268 words in B.
 
 Steering
 --------
@@ -258,12 +261,13 @@ relock time.
      - A
      - B
    * - D measured against 2 · ``CORE_LATENCY`` + 149 or ``CORE_LATENCY`` + 86
+       (before the stall allowance)
      - equal
      - equal
    * - Steered line at +50 and −50 ppm, full geometry
      - +124, −124 clocks
      - +62, −62 clocks
-   * - Lead at line 0, no drift
+   * - Lead at line 0, no drift (before the stall allowance)
      - 140
      - 78
    * - Rows 150 pixel times later than the lead allows

@@ -672,6 +672,28 @@ generator steers by changing the length of one vertical blanking line at each
 input frame start, and ``D`` and the output FIFO carry a margin of 124 pixel
 times in A and 62 in B for the drift in between.
 
+Sensor stalls
+-------------
+
+The latency above holds for a sensor that keeps its line time. A line may
+still start late, for example when the sensor stalls its readout. The output
+timing does not follow such a line. It keeps its nominal line, and only the
+next input frame start moves it, by the steered blanking line as for an
+offset. A stall before row 0 therefore moves the whole output frame, and the
+latency from the SAV of line 0 stays constant. If that frame start falls
+outside the steering window, the port relocks as after a clock loss.
+
+A stall after row 0 delays every later row of the frame, the flush included.
+``D`` holds a stall allowance of 128 pixel times in both variants on top of
+the drift margin, so pixels stay exact while the stalls of one frame after
+its row 0 add up to at most 128 pixel times (32 sensor words).
+A row that reaches the port after its line has started is not shown. That
+line is sent black with ``FLAG`` low, one underrun is counted in
+``FIFO_ERRn`` (``IRQ_STATUS`` bit 5), and the row is dropped. The next frame
+start restores the lock. A line that starts more than 1.5 nominal line times
+after the previous real step drops the frame (see `Latency`_), so a single
+stall must stay under half a line.
+
 Core stream
 -----------
 

@@ -93,8 +93,10 @@ The timing of every armed frame is checked against the geometry registers:
 ``H_TOTAL`` clocks in every active line, ``HSW`` and ``HFP``, ``VSW`` lines
 of VS, ``VFP`` lines before VS and ``VSW + VBP + 1`` HS edges from VS to the
 first DE. At most one blanking line per frame may have another length.
-While locked it may differ by at most the drift of one frame at the sensor's
-offset plus 1 ppm, and 4 port clocks more (131 clocks in A at 50 ppm). The
+While locked, its difference from the lateness of the input frame start (the
+SAV time of line 0 less the previous one's, less one nominal frame) may be at
+most the drift of one frame at the sensor's offset plus 1 ppm, and 4 port
+clocks more (131 clocks in A at 50 ppm). The
 line time of an active line must be within 20 ppm plus the oscillator
 offset. No output may change within 1 ns of the sampling edge.
 
@@ -158,9 +160,10 @@ between whole and half words as at full size.
 The status columns give the result of the last run of every short case
 (``--all-short --jobs 4``), on the RTL of commit 8a95d19 with an uncommitted
 change to ``rtl/shell/video_timing.sv``. The short cases were run again on
-commit bdcd11b (43 passed, the two known misses of ``tb_gaps``). The two
-full-size cases were not run again on this RTL, and their columns give the
-last known result.
+commit bdcd11b (43 passed, the two known misses of ``tb_gaps``) and on the
+working tree that became the stall allowance commit, where all 45 passed. The
+two full-size cases were not run again on this RTL, and their columns give
+the last known result.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +218,8 @@ last known result.
      - Lines that start up to 12 words late, a sensor at -50 ppm, the
        receive FIFO run near empty.
      - R11
-     - fails (known miss)
-     - fails (known miss)
+     - passes
+     - passes
    * - ``tb_reset_core``
      - ``CORE_RESET`` alone in mid-line, pins low while held, not-ready
        reads, a commit during the reset loaded as the core leaves it.
@@ -317,12 +320,17 @@ Known misses are listed in ``tests/cases/known_misses.txt``. The runner still
 runs them and prints their problems, counts them apart, and fails if a listed
 case passes, so the list cannot outlive its miss.
 
-* ``tb_gaps`` fails in both variants. Its input gaps were never applied until
-  the sensor model's command parser was fixed (``$sscanf`` under Verilator
-  returns -1 for a line shorter than its format, and such lines were
-  skipped). With the gaps applied, A reports a locked frame steered by 32
-  clocks and a latency spread of 219 ns, and B shows no video on port 1 and
-  steering and latency errors on port 0. The cause is not yet found.
+* No case is listed at present. ``tb_gaps`` was listed in both variants
+  until its three causes were found. The sensor model recorded a frame start
+  at word 0 of line 0 instead of the SAV, so a gap before line 0 read as a
+  latency spread. The steering check expected drift only, while a stall
+  before line 0 rightly moves the whole output frame. The sensor model also
+  applied gaps before its base frame was set, and a line that grew under a
+  running lane left that lane sending blanking for good. Once these were
+  fixed, B still sent frame 1 black, because its 24 words of stall after row
+  0 exceeded the lead of 78 pixel times, which held drift only. The lead now
+  holds a stall allowance of 128 pixel times (see the specification, Sensor
+  stalls).
 * A clock loss or a receiver reset in mid-line counts one FIFO error. The
   cases do not check ``FIFO_ERR`` of the affected camera, because the
   specification does not say whether it should.

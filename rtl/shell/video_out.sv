@@ -35,8 +35,10 @@ module video_out
   // LOCK DISTANCE
   // D is in pixel times from frame_start to DE of output line 0, less 19
   // lines. It is the core latency plus this port's own latency plus the lead
-  // that the FIFO must hold against a sensor offset of 50 ppm.
-  localparam int LEAD         = (VARIANT == VARIANT_A) ? 124 + 16 : 62 + 16;
+  // that the FIFO must hold against a sensor offset of 50 ppm and a stall of
+  // the sensor inside one frame.
+  localparam int STALL        = 128;
+  localparam int LEAD         = ((VARIANT == VARIANT_A) ? 124 + 16 : 62 + 16) + STALL;
   localparam int PORT_LATENCY = (VARIANT == VARIANT_A) ? 9 : 8;
   localparam int D            = PPC * CORE_LATENCY + PORT_LATENCY + LEAD;
   localparam int EVENT_TO_DE  = 7;
