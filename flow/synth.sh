@@ -13,8 +13,11 @@ for cell in EHXPLLL IDDRX2F DELAYF ECLKSYNCB CLKDIVF ODDRX1F; do
   blackboxes="$blackboxes --blackboxed-module $cell"
 done
 
+# Registers named *_copy are fan-out copies of one value, kept apart so that
+# each drives only its own group of cells.
 yosys -q -l "$out/synth.log" -p "
 read_slang --top ltm_top -G VARIANT=$variant $blackboxes $cells $*
+setattr -set keep 1 w:*_copy %ci1 c:* %i
 synth_ecp5 -top ltm_top -nowidelut -json $out/ltm_top.json
 tee -q -o $out/utilization.txt stat
 "

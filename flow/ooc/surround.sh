@@ -20,6 +20,7 @@ sources="rtl/core/ltm_pkg.sv rtl/gen/ltm_weights_pkg.sv rtl/core/surround_pkg.sv
 # SYNTHESIS
 yosys -q -l "$out/yosys.log" \
   -p "read_slang --top surround_bank $params $sources" \
+  -p "setattr -set keep 1 w:*_copy %ci1 c:* %i" \
   -p "synth_ecp5 -top surround_bank -nowidelut -json $out/surround.json" \
   -p "tee -o $out/utilization.txt stat"
 

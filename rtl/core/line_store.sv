@@ -88,7 +88,7 @@ module line_store #(
 
     // READ ADDRESSES
     logic [4:0][9:0] rd_addr;
-    logic [2:0]      rd_block_q [2];
+    logic [2:0]      rd_block_q [3];
 
     always_comb
       for (int ram = 0; ram < 5; ram++) rd_addr[ram] = {ram_row(3'(ram), rd_col[10:8])[1:0], rd_col[7:0]};
@@ -96,7 +96,38 @@ module line_store #(
     always_ff @(posedge clk) begin
       rd_block_q[0] <= rd_col[10:8];
       rd_block_q[1] <= rd_block_q[0];
+      rd_block_q[2] <= rd_block_q[1];
     end
+
+    // SELECT COPIES
+    // Every group has its own registered row and RAM choices, formed a clock
+    // ahead, so that no select net spans the whole store. Synthesis keeps
+    // registers named *_copy apart. The write choice comes from the read
+    // side, because a shift of column c follows its read by exactly four
+    // clocks.
+    logic [GROUPS-1:0][3:0][2:0] pick_copy;   // RAM of each row for the read mux
+    logic [GROUPS-1:0][4:0][2:0] row_copy;    // row of each RAM for the write
+
+    always_ff @(posedge clk) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int j = 0; j < 4; j++)   pick_copy[group][j] <= row_ram(3'(j), rd_block_q[0]);
+        for (int ram = 0; ram < 5; ram++) row_copy[group][ram] <= ram_row(3'(ram), rd_block_q[2]);
+      end
+    end
+
+`ifndef SYNTHESIS
+    logic [2:0] shift_block_expected;
+    int         settle;
+
+    initial settle = 0;
+
+    always_ff @(posedge clk) begin
+      shift_block_expected <= rd_block_q[2];
+      if (settle < 8) settle <= settle + 1;
+      if (settle == 8 && shift_en && shift_col[10:8] != shift_block_expected)
+        $error("line_store: shift of block %0d does not follow its read by four clocks", shift_col[10:8]);
+    end
+`endif
 
     // WRITE CONTROL PER RAM INDEX
     logic [4:0][9:0] wr_addr_q;
@@ -133,14 +164,14 @@ module line_store #(
 
         // shift_in lands in row 1 and in the copy row
         always_comb begin
-          if (group == 0) take_in[ram] = shift_row[ram] == 2'd0;
+          if (group == 0) take_in[ram] = row_copy[group][ram] == 3'd0;
           else take_in[ram] = 1'b0;
-          if (copy_en && copy_row == ROW_W'(4 * group + 1) + ROW_W'(shift_row[ram])) take_in[ram] = 1'b1;
+          if (copy_en && copy_row == ROW_W'(4 * group + 1) + ROW_W'(row_copy[group][ram][1:0])) take_in[ram] = 1'b1;
         end
 
         always_ff @(posedge clk) begin
           if (take_in[ram]) wr_word[ram] <= shift_in;
-          else if (shift_row[ram] == 2'd0) wr_word[ram] <= moved[1][group > 0 ? group - 1 : 0][ABOVE];
+          else if (row_copy[group][ram] == 3'd0) wr_word[ram] <= moved[1][group > 0 ? group - 1 : 0][ABOVE];
           else wr_word[ram] <= moved[1][group][LEFT];
         end
 
@@ -157,7 +188,7 @@ module line_store #(
 
       // READ MUX
       for (genvar j = 0; j < 4; j++) begin : g_read
-        always_ff @(posedge clk) rd_data[4 * group + 1 + j] <= ram_q_reg[group][row_ram(3'(j), rd_block_q[1])];
+        always_ff @(posedge clk) rd_data[4 * group + 1 + j] <= ram_q_reg[group][pick_copy[group][j]];
       end
     end
 
