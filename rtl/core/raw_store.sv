@@ -426,15 +426,17 @@ module raw_store
       end
 
       // read side: RAM of each row, three clocks after the request
+      // Every row keeps its own copy of the choice, so that no select net
+      // spans the store.
       for (genvar j = 0; j < N - 1; j++) begin : g_pick
         localparam int R = group_row(g, j);
-        logic [2:0] ram_d [3];
+        logic [2:0][2:0] pick_copy;   // three stages
 
         always_ff @(posedge clk) begin
-          ram_d[0] <= 3'((j + int'(ra[R][10:8])) % N);
-          ram_d[1] <= ram_d[0];
-          ram_d[2] <= ram_d[1];
-          rd[R][0] <= q1[ram_d[2][$clog2(N)-1:0]];
+          pick_copy[0] <= 3'((j + int'(ra[R][10:8])) % N);
+          pick_copy[1] <= pick_copy[0];
+          pick_copy[2] <= pick_copy[1];
+          rd[R][0] <= q1[pick_copy[2][$clog2(N)-1:0]];
         end
       end
     end
