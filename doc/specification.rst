@@ -734,7 +734,10 @@ customer's estimates are 43,500 LUTs and 112 block RAMs for A, 46,200 LUTs and
 110 block RAMs for B, and 80 multipliers. We neither pad nor cut the design
 to meet them. The table gives the estimate and the synthesized figure per
 unit, both cameras together in B. LUTs are Yosys LUT4 cells plus two per
-CCU2C carry cell, from synthesis of commit 6b2eb0a (84-term weight fit).
+CCU2C carry cell. A was synthesized from commit cb07538 and B from 4049ef0,
+which differ only in the raw store's select registers. Cells are assigned to
+units by their instance path, and anything outside the pixel path counts as
+host and glue.
 
 .. list-table::
    :header-rows: 1
@@ -746,64 +749,64 @@ CCU2C carry cell, from synthesis of commit 6b2eb0a (84-term weight fit).
      - MULT A / B
    * - Receivers
      - 1,000 / 2,000
-     - 1,536 / 1,596
+     - 1,056 / 1,828
      - 0 / 0
      - 0 / 0
    * - Defect correction, raw store, two color reconstructions, sequencer
      - 7,000 (front end)
-     - 14,433 / 20,144
+     - 9,522 / 15,034
      - 46 / 58
      - 60 / 60
    * - Luminance and log2
      - 1,400
-     - 1,396 / 1,402
+     - 1,390 / 1,391
      - 0 / 0
      - 2 / 2
    * - Surround bank and line store
      - 22,000
-     - 15,178 / 21,041
+     - 15,162 / 21,137
      - 64 / 80
      - 0 / 0
    * - Scale selection
      - 3,600
-     - 4,916 / 4,934
+     - 4,914 / 4,935
      - 0 / 0
      - 0 / 0
    * - Compression
      - 5,200
-     - 2,124 / 2,118
+     - 2,127 / 2,111
      - 0 / 0
      - 10 / 10
    * - Frame statistics and key
      - 900 / 1,800
-     - 910 / 1,424
+     - 841 / 1,718
      - 0 / 0
      - 0 / 0
    * - Gamma, output port, fallback timing
      - 800 / 1,600
-     - 1,233 / 2,220
+     - 1,552 / 2,763
      - 5 / 6
      - 0 / 0
    * - Host, I2C, clocks, reset and glue
      - 1,600
-     - 596 / 2,266
+     - 1,264 / 1,965
      - 0 / 0
      - 0 / 0
    * - Total
      - 43,500 / 46,200
-     - 42,322 / 57,145
+     - 37,828 / 52,882
      - 115 / 144
      - 72 / 72
 
-nextpnr counts 46,007 logic cells (TRELLIS_COMB) in A and 61,336 in B for the
-same netlists, because carry cells and LUT RAM take a whole cell each.
+nextpnr counts 41,423 logic cells (TRELLIS_COMB) in A and 57,107 in B,
+because carry cells and LUT RAM take a whole cell each. A is under the
+customer's LUT estimate and B is 6,700 LUTs over it.
 
-The color reconstruction was reduced after that synthesis, and the front-end
-row still shows its earlier LUT figure. Synthesized alone, one instance now
-takes 4,118 LUTs and 30 multipliers in A and 2,394 LUTs and 15 multipliers in
-B, against 6,636 and 3,654 LUTs before. That is about 5,000 LUTs less for the
-front end of either variant. The multiplier column already counts the three
-decompanding products per lane.
+Before the color reconstruction was cut (commit 6b2eb0a) the totals were
+42,322 and 57,145 LUTs with 60 multipliers. One instance now takes 4,118 LUTs
+and 30 multipliers in A and 2,394 LUTs and 15 multipliers in B, against 6,636
+and 3,654 LUTs before. The multiplier column counts the three decompanding
+products per lane.
 
 The differences have these causes:
 
@@ -813,9 +816,11 @@ The differences have these causes:
   second color reconstruction runs on the center row. That doubles the front
   end and adds 46 or 58 block RAMs. Each lane also needs three decompanders
   and nine products in the color matrix.
-- B's line stores use four rows in five block RAMs with a 5:1 read and a 4:1
-  write multiplexer per row, and its raw stores the same scheme (about 4,300
-  LUTs for both raw stores).
+- B's line stores use four rows in five block RAMs with a 5:1 read
+  multiplexer per row and a 3:1 write choice per RAM (about 3,200 LUTs per
+  camera), and its raw stores the same scheme (about 4,300 LUTs for both raw
+  stores). Every row group keeps its own registered copy of the selects, so
+  no select net spans a store.
 - Scale selection forms ``EPS_MANT · (S + β)`` and the ``EPS_SHIFT`` barrel
   shift for each of six pairs per lane.
 - The surround bank came in under its estimate only after the weight fit was
