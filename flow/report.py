@@ -101,11 +101,16 @@ def summarize(run_dir, strict):
             misses.append(f"{name}: gray bit {item['net']} {item['delay']:.2f} ns against {item['bound']:.2f} ns")
     lines.append("")
 
+    # nextpnr-ecp5 0.11 runs no hold analysis, so a release cannot show hold
+    # as met from its reports.
     log = os.path.join(run_dir, "pnr.log")
-    if strict and os.path.isfile(log):
-        text = open(log).read()
-        if re.search(r"hold (time )?violation", text, re.I):
-            misses.append(f"{name}: hold violation reported in the log")
+    if not os.path.isfile(log):
+        raise SystemExit(f"report: {log} missing")
+    text = open(log).read()
+    if re.search(r"hold (time )?violation", text, re.I):
+        misses.append(f"{name}: hold violation reported in the log")
+    elif not re.search(r"hold", text, re.I):
+        misses.append(f"{name}: hold not analysed, the log has no hold report")
     return lines, misses
 
 
