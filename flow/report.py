@@ -109,7 +109,7 @@ def summarize(run_dir, strict):
     text = open(log).read()
     if re.search(r"hold (time )?violation", text, re.I):
         misses.append(f"{name}: hold violation reported in the log")
-    elif not re.search(r"hold", text, re.I):
+    elif not re.search(r"^\w+: .*\bhold (slack|time|check|analysis)", text, re.I | re.M):
         misses.append(f"{name}: hold not analysed, the log has no hold report")
     return lines, misses
 
