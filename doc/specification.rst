@@ -830,3 +830,47 @@ The differences have these causes:
 Block RAM use is 64 + 46 + 3 + 2 = 115 in A and 80 + 58 + 4 + 2 = 144 in B,
 against the customer's 112 and 110. The overrun is the raw store of the second
 color reconstruction.
+
+Floorplan
+---------
+
+The shell keeps the same regions in both variants. They are created by the
+pre-place script of nextpnr (``flow/floorplan.py``), which binds every fabric
+cell of a region's instances to it. The script binds whole packer groups (a
+flip-flop with the LUT on its data input, carry chains, LUT RAM), because a
+group split across two regions can never be legalised. I/O, PLL and clock
+cells sit at their fixed sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles (x0, y0, x1, y1)
+     - Instances
+   * - Receiver 0
+     - 1, 20, 16, 74
+     - ``g_camera[0].g_live.u_rx``
+   * - Receiver 1
+     - 110, 20, 125, 74
+     - ``g_camera[1].g_live.u_rx`` (B)
+   * - Video ports
+     - 8, 1, 118, 23
+     - ``g_camera[n].g_live.u_video``
+   * - Host
+     - 8, 84, 56, 94
+     - SPI, registers, I2C, reset supervisor, clock monitors
+   * - Pipeline 0 (B only)
+     - 1, 1, 62, 94
+     - ``g_camera[0].g_live.u_core``, ``u_xfer``, with their block RAMs and
+       multipliers
+   * - Pipeline 1 (B only)
+     - 64, 1, 125, 94
+     - the same for camera 1
+
+The receiver strips are centered on row 46, where the edge clock dividers
+sit. The video strip reaches down to block RAM row 22, which holds the port
+FIFO, so that the 148.5 MHz read path stays short. The core of A takes the
+whole device outside these regions. In B each pipeline is kept to the half
+beside its receiver. Without that, the router's congestion maps showed both
+line stores in hot spots in the middle of the device, where routing did not
+converge.

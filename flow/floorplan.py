@@ -1,4 +1,5 @@
 # Shell regions shared by both variants; the core takes the rest of the device.
+import os
 
 # REGIONS
 # Tile grid of the LFE5U-85F is 0..126 by 0..95. Block RAM rows are 22, 46,
@@ -20,6 +21,17 @@ MEMBERS = {
     "shell_video": ("g_camera[0].g_live.u_video.", "g_camera[1].g_live.u_video."),
     "shell_host": ("u_spi.", "u_regs.", "u_i2c.", "u_reset.", "g_monitor["),
 }
+
+# B's two pipelines are kept to the halves beside their receivers. Left
+# free, the placer put both line stores in the middle of the device, where
+# routing did not converge. Pipeline 0 stays above the host block, which it
+# would otherwise crowd.
+if os.environ.get("LTM_VARIANT") == "B":
+    REGIONS.update({"core_0": (1, 1, 62, 83), "core_1": (64, 1, 125, 94)})
+    MEMBERS.update({
+        "core_0": ("g_camera[0].g_live.u_core.",),
+        "core_1": ("g_camera[1].g_live.u_core.",),
+    })
 
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -83,6 +95,16 @@ for name, cell in ctx.cells:
         clusters.setdefault(find(name), []).append((name, cell))
 
 counts = {region: 0 for region in REGIONS}
+
+# Block RAMs and multipliers of a pipeline go with its half.
+BLOCKS = {"DP16KD", "MULT18X18D"}
+for name, cell in ctx.cells:
+    if cell.type in BLOCKS:
+        region = region_of(name, cell)
+        if region is not None and region.startswith("core_"):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] += 1
+
 for root, members in clusters.items():
     regions = {region_of(name, cell) for name, cell in members}
     if len(regions) != 1 or None in regions:

@@ -9,6 +9,7 @@ WIDTH, HEIGHT = 127, 96
 
 COLORS = {
     "core": (150, 150, 150),
+    "g_camera[1].g_live.u_core.": (95, 95, 95),
     "g_camera[0].g_live.u_rx.": (40, 90, 220),
     "g_camera[1].g_live.u_rx.": (40, 190, 220),
     "g_camera[0].g_live.u_video.": (40, 170, 60),
@@ -52,7 +53,7 @@ def main(source, target):
             key = (int(row["x"]), int(row["y"]))
             color = color_of(row["type"], row["name"])
             # Hard blocks and shell cells win over core cells in a shared tile.
-            if key not in tiles or tiles[key] == COLORS["core"]:
+            if key not in tiles or tiles[key] in (COLORS["core"], COLORS["g_camera[1].g_live.u_core."]):
                 tiles[key] = color
     if not tiles:
         sys.exit(f"placement_png: no placed cells in {source}")

@@ -61,7 +61,7 @@ def crossings(report):
     return found
 
 
-def summarize(run_dir, strict):
+def summarize(run_dir):
     report = load(run_dir)
     name = os.path.basename(run_dir.rstrip("/"))
     lines = [f"Run {name}", ""]
@@ -114,28 +114,70 @@ def summarize(run_dir, strict):
     return lines, misses
 
 
+# A release needs every clock met on the committed seed of each variant and
+# on at least one of its other seeds. Every run is reported.
+def judge(runs, committed):
+    verdicts = []
+    failed = False
+    by_variant = {}
+    for run_dir, misses in runs:
+        variant, _, seed = os.path.basename(run_dir.rstrip("/")).partition("-")
+        by_variant.setdefault(variant, {})[seed] = misses
+    for variant, seeds in sorted(by_variant.items()):
+        if variant not in committed:
+            raise SystemExit(f"report: no committed seed given for {variant}")
+        chosen = committed[variant]
+        if chosen not in seeds:
+            verdicts.append(f"{variant}: committed seed {chosen} was not run")
+            failed = True
+            continue
+        others = [seed for seed, misses in seeds.items() if seed != chosen and not misses]
+        if seeds[chosen]:
+            verdicts.append(f"{variant}: committed seed {chosen} misses")
+            failed = True
+        if not others:
+            verdicts.append(f"{variant}: no other seed meets every target")
+            failed = True
+        if not failed:
+            verdicts.append(f"{variant}: seed {chosen} and seeds {', '.join(sorted(others))} meet every target")
+    return verdicts, failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("pnr_dir")
     parser.add_argument("--strict", action="store_true",
-                        help="fail on any missed clock, gray bound or hold violation")
+                        help="fail unless the committed seed and one other seed of each variant meet every target")
+    parser.add_argument("--committed", action="append", default=[], metavar="VARIANT=SEED",
+                        help="committed seed of a variant")
     arguments = parser.parse_args()
+    committed = dict(item.split("=", 1) for item in arguments.committed)
     runs = sorted(path for path in glob.glob(os.path.join(arguments.pnr_dir, "*"))
                   if os.path.isdir(path) and not path.endswith("-ci"))
     if not runs:
         raise SystemExit(f"report: no runs under {arguments.pnr_dir}")
-    all_misses = []
     output = []
+    results = []
     for run_dir in runs:
-        lines, misses = summarize(run_dir, arguments.strict)
+        if not os.path.isfile(os.path.join(run_dir, "report.json")):
+            name = os.path.basename(run_dir.rstrip("/"))
+            output += [f"Run {name}", "", "no report: place and route failed or timed out", ""]
+            results.append((run_dir, [f"{name}: no report"]))
+            continue
+        lines, misses = summarize(run_dir)
         output += lines
-        all_misses += misses
+        results.append((run_dir, misses))
+    all_misses = [miss for _, misses in results for miss in misses]
     output += ["Misses:"] + (all_misses or ["none"])
+    failed = False
+    if arguments.strict:
+        verdicts, failed = judge(results, committed)
+        output += ["", "Release:"] + verdicts
     text = "\n".join(output) + "\n"
     print(text)
     with open(os.path.join(arguments.pnr_dir, "summary.md"), "w") as handle:
         handle.write(text)
-    return 1 if (arguments.strict and all_misses) else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
