@@ -1,8 +1,9 @@
 Full-size place and route of A
 ==============================
 
-Commit: 6b2eb0a for the two runs in the first table (84-term weight fit), and
-bdcd11b for the runs in the second table.
+Commit: 6b2eb0a for the two runs in the first table (84-term weight fit),
+bdcd11b for the runs in the second table, and cb07538 for the seed runs at
+the end.
 
 All runs use ``flow/pnr.sh`` in its CI mode (``--timing-allow-fail``, so that
 a failing clock still gives figures), ``--placer static``, seed 1 unless
@@ -105,8 +106,62 @@ more pipeline stage.
 Gray pointer bits: worst 1.43 ns against 8.98 ns (``rx_sclk``) and 1.39 ns
 against 6.73 ns (``pix``).
 
-The placement picture ``placement-a.png`` shows the core in grey, receiver 0
-in blue, the video port in green, the host block in orange, block RAMs in red
-and multipliers in purple; row 0 is at the top.
+Not checked on bdcd11b: hold (this nextpnr reports none), seeds other than 1.
 
-Not checked: hold (this nextpnr reports none), seeds other than 1.
+Output port pipeline and seeds
+------------------------------
+
+The output generator's frame-event arithmetic now has one register stage per
+step, and the head buffer of the port is a ring, which took A's pix logic
+alone from 164.5 to 190.8 MHz out of context (``flow/ooc/video_out.sh``,
+seed 1). The color reconstruction was cut at the same time (41,423 logic
+cells instead of 46,455, 72 multipliers instead of 60). Commit cb07538, CI
+mode, group floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - core (74.25)
+     - not routed
+     - 92.0
+     - 94.6
+   * - rx_sclk (111.38)
+     - not routed
+     - 139.7
+     - 138.6
+   * - osc (74.25)
+     - not routed
+     - 99.5
+     - 105.7
+   * - pix (148.50)
+     - not routed
+     - 152.6
+     - 159.0
+   * - Placement, routing time
+     - 5 min, stopped after 32 min
+     - 6 min, 33 min
+     - 5 min, 17 min
+
+Seed 1 placed with a longer wire length (426,000 against 399,000 for seed 3)
+and router1 slowed to 369 s per 1,000 arcs with 105,000 arcs left, so it was
+stopped. A router2 run of the same placement held about 2,500 overused wires
+from iteration 20 on and was stopped as well. Its congestion map showed a band
+across the middle block RAM row and a spot beside receiver 0, with no single
+net in the lead. Seeds 2 and 3 meet every clock, so the committed seed of A is
+3. The pixel clock is now limited by the port FIFO's read side
+(``wr_gray_sync`` through ``rd_bin_next`` to the RAM address).
+
+Gray pointer bits, seed 3: worst 1.26 ns and 1.21 ns against 8.98 ns
+(``rx_sclk``), 1.31 ns and 1.14 ns against 6.73 ns (``pix``). Seed 2: worst
+1.57 ns and 1.58 ns.
+
+The placement picture ``placement-a.png`` (seed 3) shows the core in grey,
+receiver 0 in blue, the video port in green, the host block in orange, block
+RAMs in red and multipliers in purple; row 0 is at the top.
+
+Not checked: hold (this nextpnr reports none), seed 4, and release mode
+without ``--timing-allow-fail``.
