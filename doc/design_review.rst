@@ -78,7 +78,8 @@ it. The status column says what has run so far.
        color instances need 96 cells and the total passes the device's 156.
      - serious
      - Luminance by shift-add, 20-bit values enter every product as a 17-bit
-       mantissa with its own exponent, about 70 multipliers in all.
+       mantissa with an exponent (one per pixel in the color matrix), 72
+       multipliers in all with the decompanding products.
      - Synthesis utilization of both variants, and the PSNR check accepting
        the operand widths.
    * - R8
@@ -158,7 +159,7 @@ it. The status column says what has run so far.
 Status
 ------
 
-What has run against each row, on the RTL of commit bdcd11b unless noted.
+What has run against each row, on the RTL of commit 9259ba2 unless noted.
 
 .. list-table::
    :header-rows: 1
@@ -168,9 +169,9 @@ What has run against each row, on the RTL of commit bdcd11b unless noted.
      - Status
    * - R1
      - Every output pixel of the short top-level cases matches the model in
-       both variants (43 of 45 runs pass, the two misses are ``tb_gaps``).
-       ``tb_full`` matched every pixel at full size in both variants on an
-       earlier state of the RTL.
+       both variants (45 of 45 runs pass). ``tb_full`` and
+       ``tb_full_clock_loss`` match every pixel at full size in both variants
+       (``runs/tb-full.rst``).
    * - R2
      - ``tb_eof_lost``, ``tb_height_odd``, ``tb_height_tall`` and
        ``tb_short_frames`` pass in both variants. The model tests check the
@@ -190,10 +191,10 @@ What has run against each row, on the RTL of commit bdcd11b unless noted.
      - ``tb_spi`` passes: 121 transfers over 32 SCK phases, worst MISO setup
        slack 42.6 ns against the assumed 10 ns.
    * - R7
-     - Synthesis gives 60 MULT18X18D in each variant (resource budget of the
+     - Synthesis gives 72 MULT18X18D in each variant (resource budget of the
        specification), and the PSNR check passes with these widths.
    * - R8
-     - B's raw stores take about 4,300 LUTs and its surround banks 21,041
+     - B's raw stores take about 4,300 LUTs and its surround banks 21,137
        (resource budget of the specification).
    * - R9
      - ``line_store_a`` and ``line_store_b`` pass against a row-delay model.
@@ -202,10 +203,12 @@ What has run against each row, on the RTL of commit bdcd11b unless noted.
        overrun is in the known issues.
    * - R11
      - ``tb_drift_fast`` and ``tb_drift_slow`` pass in both variants.
+       ``tb_gaps`` passes in both variants once the lead also holds a stall
+       allowance of 128 pixel times (specification, Sensor stalls).
    * - R12
      - The report of every full run checks each gray pointer bit against its
-       bound. In the A run without floorplan the worst bit took 1.38 ns
-       (``runs/pnr-a.rst``).
+       bound. On cb07538, seed 3, the worst bit of A took 1.31 ns against
+       6.73 ns (``runs/pnr-a.rst``).
    * - R13
      - ``tb_clock_loss`` and ``tb_clock_loss_high`` pass. At full size the
        return took 2.01 frames in A and 2.02 in B before the fix, and 1.01
