@@ -636,10 +636,11 @@ A at column ``c`` and written on port B with row ``j − 1``'s word at column
      - 32, 18 bits
    * - Line store layout
      - one DP16KD (1K × 18) per row and lane
-     - four rows in five DP16KD, rotated every 256 columns
+     - columns 0 … 1023 in one DP16KD per row, columns 1024 … 1279 of two
+       rows in one DP16KD (256 × 36)
    * - Line store block RAMs
      - 64
-     - 80
+     - 96
    * - Raw store rows, word
      - 23 (4 uncorrected, 19 corrected), 12 bits
      - 23, 12 bits
@@ -647,9 +648,11 @@ A at column ``c`` and written on port B with row ``j − 1``'s word at column
      - 46
      - 58
 
-In B's layout, row ``j`` of a group of four is held in RAM ``(j + b) mod 5``
-for column block ``b`` (256 columns each), so no RAM needs more than one read
-and one write in a cycle.
+In B's line store every RAM sees at most one read and one write in a cycle
+without any rotation. A row's word comes from its own RAM below column 1024
+and from its half of the shared RAM above it, so a stored row costs one 2:1
+multiplexer, and the write side needs none. Each row keeps its own registered
+copy of that select.
 
 The raw store shifts rows like the line store. The four uncorrected rows
 shift with the raw stream and corrected rows 1 … 17 with the corrected stream.

@@ -1,7 +1,7 @@
 // Shifting row store of the surround bank, in one of two block RAM layouts
 module line_store #(
   parameter int COLS   = 960,
-  parameter int LAYOUT = 0,   // 0: one RAM per row, 1: four rows in five RAMs
+  parameter int LAYOUT = 0,   // 0: one RAM per row, 1: 1024 columns per row and two rows of the rest in one RAM
   parameter int ROWS   = 32,
   parameter int WIDTH  = 18,
   localparam int COL_W = $clog2(COLS),
@@ -56,140 +56,79 @@ module line_store #(
       always_ff @(posedge clk) rd_data[row] <= ram_q;
     end
 
-  end else begin : g_rotated
+  end else begin : g_split
 
     if (COLS > 1280 || COL_W != 11) begin : g_bad_cols
       $error("line_store: layout 1 holds 1025 to 1280 columns");
     end
-    if (ROWS % 4 != 0) begin : g_bad_rows
-      $error("line_store: layout 1 needs a multiple of four rows");
+    if (ROWS % 2 != 0) begin : g_bad_rows
+      $error("line_store: layout 1 needs an even number of rows");
     end
 
-    // Row j of a group sits in RAM (j + b) mod 5 for column block b, at
-    // address {j, column[7:0]}. Block b leaves RAM (b + 4) mod 5 free.
-    // A shift writes row j - 1 of the same column into row j, which is
-    // always RAM k - 1 into RAM k, or for j = 0 RAM k + 3 of the group
-    // above, so the write side needs no rotation mux.
-    localparam int GROUPS = ROWS / 4;
+    // Columns 0 to 1023 of a row sit in its own RAM, and columns 1024 to
+    // 1279 of two rows share one RAM of 256 words by 36 bits. Every RAM then
+    // sees at most one read and one write a cycle without any rotation, and
+    // a row's word comes from one of two places.
+    localparam int PAIRS = ROWS / 2;
 
-    // Block numbers are kept to four bits here, because int arithmetic on
-    // them would be synthesized as a 32-bit modulo.
-    function automatic logic [2:0] ram_row(logic [2:0] ram, logic [2:0] block);
-      logic [3:0] sum;
-      sum = {1'b0, ram} + 4'd5 - {1'b0, block};
-      return sum >= 4'd5 ? 3'(sum - 4'd5) : 3'(sum);
-    endfunction
-
-    function automatic logic [2:0] row_ram(logic [2:0] row, logic [2:0] block);
-      logic [3:0] sum;
-      sum = {1'b0, row} + {1'b0, block};
-      return sum >= 4'd5 ? 3'(sum - 4'd5) : 3'(sum);
-    endfunction
-
-    // READ ADDRESSES
-    logic [4:0][9:0] rd_addr;
-    logic [2:0]      rd_block_q [3];
-
-    always_comb
-      for (int ram = 0; ram < 5; ram++) rd_addr[ram] = {ram_row(3'(ram), rd_col[10:8])[1:0], rd_col[7:0]};
+    // READ
+    logic [ROWS-1:0][WIDTH-1:0]      low_q, low_q_reg;
+    logic [PAIRS-1:0][2*WIDTH-1:0]   high_q, high_q_reg;
+    logic                            rd_high_q;
 
     always_ff @(posedge clk) begin
-      rd_block_q[0] <= rd_col[10:8];
-      rd_block_q[1] <= rd_block_q[0];
-      rd_block_q[2] <= rd_block_q[1];
+      low_q_reg  <= low_q;
+      high_q_reg <= high_q;
+      rd_high_q  <= rd_col[10];
     end
 
-    // SELECT COPIES
-    // Every group has its own registered row and RAM choices, formed a clock
-    // ahead, so that no select net spans the whole store. Synthesis keeps
-    // registers named *_copy apart. The write choice comes from the read
-    // side, because a shift of column c follows its read by exactly four
-    // clocks.
-    logic [GROUPS-1:0][3:0][2:0] pick_copy;   // RAM of each row for the read mux
-    logic [GROUPS-1:0][4:0][2:0] row_copy;    // row of each RAM for the write
+    // Every row has its own copy of the select, kept apart in synthesis, so
+    // that no select net spans the store.
+    for (genvar row = 1; row <= ROWS; row++) begin : g_read
+      logic high_copy;
 
-    always_ff @(posedge clk) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        for (int j = 0; j < 4; j++)   pick_copy[group][j] <= row_ram(3'(j), rd_block_q[0]);
-        for (int ram = 0; ram < 5; ram++) row_copy[group][ram] <= ram_row(3'(ram), rd_block_q[2]);
+      always_ff @(posedge clk) begin
+        high_copy     <= rd_high_q;
+        rd_data[row] <= high_copy ? high_q_reg[(row-1)/2][((row-1)%2)*WIDTH +: WIDTH] : low_q_reg[row-1];
       end
     end
 
-`ifndef SYNTHESIS
-    logic [2:0] shift_block_expected;
-    int         settle;
+    // WRITE
+    // Row j takes the word that row j - 1 held at the same column.
+    logic [ROWS-1:1][WIDTH-1:0] rd_data_q;
+    logic [ROWS-1:0][WIDTH-1:0] word;
 
-    initial settle = 0;
+    always_ff @(posedge clk) rd_data_q <= rd_data[ROWS-1:1];
 
-    always_ff @(posedge clk) begin
-      shift_block_expected <= rd_block_q[2];
-      if (settle < 8) settle <= settle + 1;
-      if (settle == 8 && shift_en && shift_col[10:8] != shift_block_expected)
-        $error("line_store: shift of block %0d does not follow its read by four clocks", shift_col[10:8]);
-    end
-`endif
-
-    // WRITE CONTROL PER RAM INDEX
-    logic [4:0][9:0] wr_addr_q;
-    logic [4:0]      wr_en_q;
-    logic [4:0][1:0] shift_row;
-
-    always_comb
-      for (int ram = 0; ram < 5; ram++) shift_row[ram] = ram_row(3'(ram), shift_col[10:8])[1:0];
-
-    always_ff @(posedge clk) begin
-      for (int ram = 0; ram < 5; ram++) begin
-        wr_addr_q[ram] <= {shift_row[ram], shift_col[7:0]};
-        wr_en_q[ram]   <= shift_en && ram_row(3'(ram), shift_col[10:8]) != 3'd4;
-      end
+    always_comb begin
+      word[0] = shift_in;
+      for (int row = 2; row <= ROWS; row++)
+        word[row-1] = copy_en && copy_row == ROW_W'(row) ? shift_in : rd_data_q[row-1];
     end
 
     // RAMS
-    logic [GROUPS-1:0][4:0][WIDTH-1:0] ram_q, ram_q_reg;
-    logic [GROUPS-1:0][4:0][WIDTH-1:0] moved [2];   // read words aligned to the shift
-
-    always_ff @(posedge clk) begin
-      ram_q_reg <= ram_q;
-      moved[0]  <= ram_q_reg;
-      moved[1]  <= moved[0];
+    for (genvar row = 0; row < ROWS; row++) begin : g_low
+      sdp_ram #(.WIDTH(WIDTH), .DEPTH(1024)) u_ram (
+        .clk,
+        .wr_en   (shift_en && !shift_col[10]),
+        .wr_addr (shift_col[9:0]),
+        .wr_data (word[row]),
+        .rd_en,
+        .rd_addr (rd_col[9:0]),
+        .rd_data (low_q[row])
+      );
     end
 
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      logic [4:0][WIDTH-1:0] wr_word;
-      logic [4:0]            take_in;
-
-      for (genvar ram = 0; ram < 5; ram++) begin : g_ram
-        localparam int LEFT  = (ram + 4) % 5;
-        localparam int ABOVE = (ram + 3) % 5;
-
-        // shift_in lands in row 1 and in the copy row
-        always_comb begin
-          if (group == 0) take_in[ram] = row_copy[group][ram] == 3'd0;
-          else take_in[ram] = 1'b0;
-          if (copy_en && copy_row == ROW_W'(4 * group + 1) + ROW_W'(row_copy[group][ram][1:0])) take_in[ram] = 1'b1;
-        end
-
-        always_ff @(posedge clk) begin
-          if (take_in[ram]) wr_word[ram] <= shift_in;
-          else if (row_copy[group][ram] == 3'd0) wr_word[ram] <= moved[1][group > 0 ? group - 1 : 0][ABOVE];
-          else wr_word[ram] <= moved[1][group][LEFT];
-        end
-
-        sdp_ram #(.WIDTH(WIDTH), .DEPTH(1024)) u_ram (
-          .clk,
-          .wr_en   (wr_en_q[ram]),
-          .wr_addr (wr_addr_q[ram]),
-          .wr_data (wr_word[ram]),
-          .rd_en,
-          .rd_addr (rd_addr[ram]),
-          .rd_data (ram_q[group][ram])
-        );
-      end
-
-      // READ MUX
-      for (genvar j = 0; j < 4; j++) begin : g_read
-        always_ff @(posedge clk) rd_data[4 * group + 1 + j] <= ram_q_reg[group][pick_copy[group][j]];
-      end
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_high
+      sdp_ram #(.WIDTH(2 * WIDTH), .DEPTH(256)) u_ram (
+        .clk,
+        .wr_en   (shift_en && shift_col[10]),
+        .wr_addr (shift_col[7:0]),
+        .wr_data ({word[2*pair+1], word[2*pair]}),
+        .rd_en,
+        .rd_addr (rd_col[7:0]),
+        .rd_data (high_q[pair])
+      );
     end
 
   end
