@@ -737,8 +737,8 @@ customer's estimates are 43,500 LUTs and 112 block RAMs for A, 46,200 LUTs and
 110 block RAMs for B, and 80 multipliers. We neither pad nor cut the design
 to meet them. The table gives the estimate and the synthesized figure per
 unit, both cameras together in B. LUTs are Yosys LUT4 cells plus two per
-CCU2C carry cell. A was synthesized from commit cb07538 and B from 4049ef0,
-which differ only in the raw store's select registers. Cells are assigned to
+CCU2C carry cell. A was synthesized from commit cb07538 and B from f3f32b6
+(B's split line store). Cells are assigned to
 units by their instance path, and anything outside the pixel path counts as
 host and glue.
 
@@ -752,58 +752,58 @@ host and glue.
      - MULT A / B
    * - Receivers
      - 1,000 / 2,000
-     - 1,056 / 1,828
+     - 1,056 / 2,074
      - 0 / 0
      - 0 / 0
    * - Defect correction, raw store, two color reconstructions, sequencer
      - 7,000 (front end)
-     - 9,522 / 15,034
+     - 9,522 / 15,112
      - 46 / 58
      - 60 / 60
    * - Luminance and log2
      - 1,400
-     - 1,390 / 1,391
+     - 1,390 / 1,393
      - 0 / 0
      - 2 / 2
    * - Surround bank and line store
      - 22,000
-     - 15,162 / 21,137
-     - 64 / 80
+     - 15,162 / 16,380
+     - 64 / 96
      - 0 / 0
    * - Scale selection
      - 3,600
-     - 4,914 / 4,935
+     - 4,914 / 4,932
      - 0 / 0
      - 0 / 0
    * - Compression
      - 5,200
-     - 2,127 / 2,111
+     - 2,127 / 2,119
      - 0 / 0
      - 10 / 10
    * - Frame statistics and key
      - 900 / 1,800
-     - 841 / 1,718
+     - 841 / 1,419
      - 0 / 0
      - 0 / 0
    * - Gamma, output port, fallback timing
      - 800 / 1,600
-     - 1,552 / 2,763
+     - 1,552 / 2,748
      - 5 / 6
      - 0 / 0
    * - Host, I2C, clocks, reset and glue
      - 1,600
-     - 1,264 / 1,965
+     - 1,264 / 1,958
      - 0 / 0
      - 0 / 0
    * - Total
      - 43,500 / 46,200
-     - 37,828 / 52,882
-     - 115 / 144
+     - 37,828 / 48,135
+     - 115 / 160
      - 72 / 72
 
-nextpnr counts 41,423 logic cells (TRELLIS_COMB) in A and 57,107 in B,
-because carry cells and LUT RAM take a whole cell each. A is under the
-customer's LUT estimate and B is 6,700 LUTs over it.
+nextpnr counts 41,423 logic cells (TRELLIS_COMB) in A, because carry cells
+and LUT RAM take a whole cell each. A is under the customer's LUT estimate
+and B is 1,900 LUTs over it.
 
 Before the color reconstruction was cut (commit 6b2eb0a) the totals were
 42,322 and 57,145 LUTs with 60 multipliers. One instance now takes 4,118 LUTs
@@ -819,20 +819,20 @@ The differences have these causes:
   second color reconstruction runs on the center row. That doubles the front
   end and adds 46 or 58 block RAMs. Each lane also needs three decompanders
   and nine products in the color matrix.
-- B's line stores use four rows in five block RAMs with a 5:1 read
-  multiplexer per row and a 3:1 write choice per RAM (about 3,200 LUTs per
-  camera), and its raw stores the same scheme (about 4,300 LUTs for both raw
-  stores). Every row group keeps its own registered copy of the selects, so
-  no select net spans a store.
+- B's raw stores keep four rows in five block RAMs rotated every 256
+  columns (about 4,300 LUTs for both). Its line stores first used the same
+  scheme (about 3,200 LUTs per camera) and now split each row at column 1024
+  (870 LUTs per camera for 8 more block RAMs).
 - Scale selection forms ``EPS_MANT · (S + β)`` and the ``EPS_SHIFT`` barrel
   shift for each of six pairs per lane.
 - The surround bank came in under its estimate only after the weight fit was
   limited to 84 power-of-two terms per filter. With 184 terms it took about
   25,000 LUTs in A and 34,000 in B and B could not be placed.
 
-Block RAM use is 64 + 46 + 3 + 2 = 115 in A and 80 + 58 + 4 + 2 = 144 in B,
-against the customer's 112 and 110. The overrun is the raw store of the second
-color reconstruction.
+Block RAM use is 64 + 46 + 3 + 2 = 115 in A and 96 + 58 + 4 + 2 = 160 in B,
+against the customer's 112 and 110 and below the limit of 170 for B. The
+overrun is the raw store of the second color reconstruction and, in B, the
+split line store.
 
 Floorplan
 ---------
