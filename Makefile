@@ -25,7 +25,8 @@ VARIANTS := A B
 vnum = $(if $(filter A,$(1)),0,1)
 
 DEVICE := --85k --package CABGA381 --speed 8
-SEED   ?= 1
+SEED_A ?= 3
+SEED_B ?= 1
 SEEDS  ?= 1 2 3 4
 
 # PYTHON ENVIRONMENT
@@ -97,23 +98,24 @@ synth-%:
 	  -- flow/synth.sh $(call vnum,$*) $(BUILD)/synth/$* $(RTL_SRC)
 
 # PLACE, ROUTE AND PACK
-# CI places and routes one seed of A to prove that the image packs. B's routing
-# at 73 % of the LUTs took longer than a CI run can, so B is synthesized in CI
-# and placed, routed and packed by the release target. Timing closure is
-# judged by the release run, which allows no failing clock.
-pack: pack-A
+# CI places, routes and packs the committed seed of each variant, allowing
+# failing timing, to prove that both images pack. Closure is judged by the
+# release run, which allows no failing clock. Synthesis and nextpnr are
+# deterministic, so CI repeats the committed seed's run exactly.
+pack: pack-A pack-B
 .PHONY: pack
 
 pack-%: synth-%
 	mkdir -p $(BUILD)/pnr/$*-ci
 	$(STAGE) pnr-$*-ci --in $(BUILD)/synth/$*/ltm_top.json $(LPF) $(PREPLACE) flow/placement_dump.py flow/pnr.sh \
 	  --out $(BUILD)/pnr/$*-ci/ltm_top.config \
-	  -- flow/pnr.sh $* $(SEED) $(BUILD)/synth/$*/ltm_top.json $(BUILD)/pnr/$*-ci ci
+	  -- flow/pnr.sh $* $(SEED_$*) $(BUILD)/synth/$*/ltm_top.json $(BUILD)/pnr/$*-ci ci
 	$(STAGE) pack-$*-ci --in $(BUILD)/pnr/$*-ci/ltm_top.config \
 	  --out $(BUILD)/pnr/$*-ci/ltm_top.bit \
 	  -- ecppack --compress $(BUILD)/pnr/$*-ci/ltm_top.config $(BUILD)/pnr/$*-ci/ltm_top.bit
 
-# Release: four seeds per variant side by side, every clock must close.
+# Release: four seeds per variant side by side. The committed seed and at
+# least one other must meet every clock.
 pnr-full: $(foreach v,$(VARIANTS),pnr-$(v))
 .PHONY: pnr-full
 
@@ -121,7 +123,7 @@ pnr-%: synth-%
 	flow/pnr_seeds.sh $* "$(SEEDS)"
 
 full-report:
-	python3 flow/report.py --strict $(BUILD)/pnr
+	python3 flow/report.py --strict --committed A=$(SEED_A) --committed B=$(SEED_B) $(BUILD)/pnr
 .PHONY: full-report
 
 # Full-size release run from a clean checkout

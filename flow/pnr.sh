@@ -13,8 +13,16 @@ if [ "$mode" = ci ]; then
   timing=(--timing-allow-fail)
 fi
 
+# B's routing converges only with router2, whose negotiation clears the
+# line stores' overuse; router1 stalled on every B placement. A routes with
+# router1, and router2 stalled on A's seed 1.
+router=router1
+if [ "$variant" = B ]; then
+  router=router2
+fi
+
 LTM_VARIANT=$variant LTM_PNR_OUT=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf flow/ltm.lpf --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
-  --placer static --seed "$seed" "${timing[@]}" \
+  --placer static --router "$router" --seed "$seed" "${timing[@]}" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/ltm_top.config" --log "$out/pnr.log"
