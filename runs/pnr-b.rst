@@ -1,64 +1,103 @@
 Full-size place and route of B
 ==============================
 
-Commit: 6b2eb0a (84-term weight fit).
-
-B was placed with ``flow/pnr.sh`` in its CI mode (``--timing-allow-fail``,
-``--placer static``, seed 1), with and without the shell floorplan. No run
-finished routing in this session.
+B was placed and routed at full size for the first time on commit f3f32b6,
+with ``flow/pnr.sh`` in its CI mode (``--timing-allow-fail``), ``--placer
+static``, ``--router router2``, seed 1 and the floorplan with one half of the
+device per pipeline. Placement took 15 minutes and routing 7 minutes.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - No floorplan
-     - Group floorplan
-   * - TRELLIS_COMB
-     - 61,336 (73 %)
-     - 61,336 (73 %)
-   * - TRELLIS_FF
-     - 54,486 (65 %)
-     - 54,486 (65 %)
-   * - DP16KD, MULT18X18D
-     - 144, 60
-     - 144, 60
-   * - core, placement estimate (74.25)
-     - 59.5 MHz
-     - 54.3 MHz
-   * - osc, placement estimate (74.25)
-     - 61.0 MHz
-     - 49.0 MHz
-   * - rx_sclk 0 and 1, placement estimate (111.38)
-     - 152.7 and 143.9 MHz
-     - 123.4 and 110.6 MHz
-   * - Routing
-     - 175,000 of 251,703 arcs after 23 minutes, stopped by hand
-     - stalled at about 190,000 arcs after 25 minutes (79 s per 1,000 arcs),
-       stopped by hand
+     - B, seed 1 (f3f32b6)
+     - Target
+   * - core
+     - 51.6 MHz, fails
+     - 74.25 MHz
+   * - osc
+     - 52.0 MHz, fails
+     - 74.25 MHz
+   * - rx_sclk 0 and 1
+     - 119.6 and 121.3 MHz
+     - 111.38 MHz
+   * - TRELLIS_COMB, TRELLIS_FF
+     - 52,342, 52,251
+     - 83,640
+   * - DP16KD, MULT18X18D, I/O
+     - 160, 72, 81
+     -
+   * - Gray pointer bits, worst
+     - 1.90 ns
+     - 8.98 ns
 
-A third run with the group floorplan and ``--threads 6`` placed with a core
-estimate of 44.7 MHz and stalled in routing at 82,000 arcs after 15 minutes
-(139 s per 1,000 arcs). It was also stopped by hand.
+The worst core path starts at a geometry register of port 1's timing
+generator, goes through the row sequencer of pipeline 0 and the receive ports
+of both cameras, and crosses the device three times::
 
-Some lines from the router log of the floorplanned run::
+    clk-to-q  0.40  0.40 Source g_camera[1].g_live.u_video.u_timing.h_total_m2
+    routing   2.68  7.36 Net ...u_sequencer.out_last...C[3] (55,13) -> (12,20)
+    routing   3.72 11.91 Net ...u_rx.u_port.fifo_sol...    (12,20) -> (110,20)
+    routing   2.70 19.39 Net ...u_sequencer.out_last...    (58,21) -> (111,20)
+    2.78 ns logic, 16.62 ns routing
 
-    Info:     181000 |   146993 |  3.88   864.39
-    Info:     191000 |   141489 | 79.29   979.65
+Yosys merges logic that both pipelines derive from the same static geometry,
+and the merged cells serve both halves of the device. The worst osc path has
+the same cause: the DELAYF load flip-flop of both receivers is one cell
+(``g_camera[0].g_live.u_rx.delay_loadn`` drives receiver 1 as well), and the
+register file's write path runs through both receiver strips (17.1 ns of
+routing).
 
-Cause and next step
+How B came to route
 -------------------
 
-B uses 73 % of the logic cells and 65 % of the flip-flops, above the static
-placer's density target of 70 %, so the placer could not spread the design
-and the router works in congested regions. The placement estimates put the
-core clock at 54 to 60 MHz, so B does not close either. The largest blocks are
-the two surround banks (21,041 LUTs), the four color reconstructions (about
-28,000) and the rotated raw stores (4,269), per the resource budget of the
-specification.
+.. list-table::
+   :header-rows: 1
 
-B's place and route was taken out of the CI target, because a CI run could not
-finish it. The next step is to cut the largest blocks (the four color
-reconstructions and the two surround banks) and to place again with room for
-the router.
+   * - Netlist and flow
+     - Router
+     - Result
+   * - 6b2eb0a, no core floorplan
+     - router1
+     - stalled at 175,000 of 252,000 arcs
+   * - 6b2eb0a
+     - router2
+     - about 8,000 overused wires from iteration 12 on
+   * - 8761a8b (color cut, 57,107 logic cells)
+     - router2, static and heap placer
+     - 5,700 and 10,200 overused wires, stopped
+   * - 4049ef0 (select copies of the rotated line store)
+     - router1, router2
+     - stalled at 80,000 arcs, 8,500 overused wires
+   * - 4049ef0, pipelines on halves
+     - router1, router2
+     - stalled at 212,000 arcs, 610 overused wires in the host block
+   * - 4049ef0, pipeline 0 above the host block
+     - router2
+     - down to 141 overused wires at iteration 65, then up to 800
+   * - f3f32b6 (split line store)
+     - router2
+     - routed after 65 iterations
+   * - f3f32b6
+     - router1
+     - 35 s per 1,000 arcs at 38,000 arcs, stopped
 
-Not checked: timing after routing, hold, crossings, other seeds.
+The router2 congestion maps decided each step. With the color cut alone, the
+select nets of pipeline 0's rotated line store led the map (100, 92 and 88
+overused wires for the three decoded block bits) in one spot in the middle
+of the device. With a registered select per row group the map had no single
+net in the lead, but both line stores sat in two spots in the middle. With
+the pipelines on their halves, the host block at the bottom left was the last
+spot, and keeping pipeline 0 above it left both line stores by block RAM row
+22. Splitting each row at column 1024 instead of rotating four rows through
+five RAMs removed the line store's 5:1 read and 3:1 write multiplexers (870
+instead of about 3,200 LUTs per camera, 8 more block RAMs), and routing then
+converged.
+
+The placement picture ``placement-b.png`` shows pipeline 0 in light grey,
+pipeline 1 in dark grey, receivers in blue and cyan, video ports in green, the
+host block in orange, block RAMs in red and multipliers in purple. Both video
+ports sit on the left of the video strip, so port 1 is far from its pipeline.
+
+Not checked: hold (this nextpnr reports none), other seeds to completion, and
+release mode.
