@@ -33,11 +33,12 @@ device per pipeline. Placement took 15 minutes and routing 7 minutes.
 
 The worst core path starts at a geometry register of port 1's timing
 generator, goes through the row sequencer of pipeline 0 and the receive ports
-of both cameras, and crosses the device three times::
+of both cameras, and crosses the device four times::
 
     clk-to-q  0.40  0.40 Source g_camera[1].g_live.u_video.u_timing.h_total_m2
     routing   2.68  7.36 Net ...u_sequencer.out_last...C[3] (55,13) -> (12,20)
-    routing   3.72 11.91 Net ...u_rx.u_port.fifo_sol...    (12,20) -> (110,20)
+    routing   3.72 11.91 Net ...u_rx.u_port.fifo_sol...    (12,20) -> (96,20)
+    routing   2.78 14.87 Net ...u_rx.u_port.fifo_sol...    (96,20) -> (35,20)
     routing   2.70 19.39 Net ...u_sequencer.out_last...    (58,21) -> (111,20)
     2.78 ns logic, 16.62 ns routing
 
