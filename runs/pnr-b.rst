@@ -49,6 +49,13 @@ the same cause: the DELAYF load flip-flop of both receivers is one cell
 register file's write path runs through both receiver strips (17.1 ns of
 routing).
 
+A registered copy of the geometry per camera, kept apart in synthesis, was
+tried next to stop that sharing. It passed all 45 short cases, but the same
+seed then held 737 overused wires at iteration 27 and rose to 1,803 by
+iteration 40, so routing did not converge and the change was withdrawn. It
+also changed A's netlist, whose seed 4 then met every clock (pix 150.4 MHz)
+while seeds 2 and 3 were stopped unfinished. The sharing stays a known issue.
+
 How B came to route
 -------------------
 
