@@ -156,6 +156,65 @@ it. The status column says what has run so far.
        code arrives.
      - Testbench frame with a corrupted end-of-frame code.
 
+Later changes to the plan (the split line store of B, the stall allowance,
+the shared color matrix exponent with decompanding by multiplier, and the
+pipeline halves of B's floorplan) were reviewed in the same way from the
+requirements and the changed sections only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - As the raw store is described, rows 17 to 19 of B sit in RAM
+       (j + b) mod 4. With a write lag of 2 and the second color instance
+       100 columns behind, the row 17 write at column 256, the row 18 read at
+       column 158 and the row 18 write at column 156 all land in RAM 2, three
+       accesses on two ports.
+     - serious
+     - Rotate the late group the other way, RAM (b − j) mod 4, with the
+       reader less than 256 columns behind, or document the order that the
+       RTL uses and show that it never needs a third port.
+     - Open. The raw store unit testbench and every B case, short and full,
+       pass bit-exact on the RTL, which has not yet been checked against this
+       case.
+   * - R17
+     - A stall of 128 pixel times after row 0 that also delays the next frame
+       start, plus 62 pixel times of drift, puts that start 190 clocks off
+       its target in B, outside the steering window of 96, so the port
+       relocks and sends flagged black frames (252 against 192 in A).
+     - serious
+     - Widen the steering window to the stall allowance plus drift plus
+       guard (268 in A, 206 in B, both under a quarter of ``H_TOTAL``), or
+       cut the allowance to 68 and 34.
+     - Open. ``tb_gaps`` stalls inside frames whose period the sensor model
+       keeps, so it does not reach this case.
+   * - R18
+     - Counted outside the shell strips, each half of B offers about 64
+       block RAM sites against about 80 that its pipeline needs.
+     - minor
+     - The regions are not exclusive. A region holds its own cells, and core
+       cells may also be placed inside it, which the specification now says.
+     - B placed with 160 block RAMs (``runs/pnr-b.rst``).
+   * - R19
+     - The floorplan table gave pipeline 0 as tiles 1 … 94 high, overlapping
+       the host block, and named a 256 × 36 mode that DP16KD does not have.
+     - minor
+     - The table gives rows 1 … 83, and the shared RAM is the 512 × 36
+       pseudo-dual-port mode (PDPW16KD, mapped onto a DP16KD), half used.
+     - Document.
+
+No fault was found in the shared color matrix exponent or in decompanding by
+multiplier: the offset fits 13 bits signed, ``2^15`` fits an 18-bit signed
+operand, the product stays below 2^28, and the rounding form
+``(Σ + (2048 >> e)) >> (12 − e)`` equals ``((Σ << e) + 2048) >> 12`` for
+``e ≤ 3``.
+
 Status
 ------
 

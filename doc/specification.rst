@@ -637,7 +637,7 @@ A at column ``c`` and written on port B with row ``j − 1``'s word at column
    * - Line store layout
      - one DP16KD (1K × 18) per row and lane
      - columns 0 … 1023 in one DP16KD per row, columns 1024 … 1279 of two
-       rows in one DP16KD (256 × 36)
+       rows in one block RAM in its 512 × 36 mode (PDPW16KD), half used
    * - Line store block RAMs
      - 64
      - 96
@@ -863,7 +863,7 @@ cells sit at their fixed sites.
      - 8, 84, 56, 94
      - SPI, registers, I2C, reset supervisor, clock monitors
    * - Pipeline 0 (B only)
-     - 1, 1, 62, 94
+     - 1, 1, 62, 83
      - ``g_camera[0].g_live.u_core``, ``u_xfer``, with their block RAMs and
        multipliers
    * - Pipeline 1 (B only)
@@ -872,8 +872,10 @@ cells sit at their fixed sites.
 
 The receiver strips are centered on row 46, where the edge clock dividers
 sit. The video strip reaches down to block RAM row 22, which holds the port
-FIFO, so that the 148.5 MHz read path stays short. The core of A takes the
-whole device outside these regions. In B each pipeline is kept to the half
-beside its receiver. Without that, the router's congestion maps showed both
+FIFO, so that the 148.5 MHz read path stays short. The regions are not
+exclusive. A region holds its own cells, and core cells may also be placed
+inside it, which the block RAM rows under the strips need. The core of A is
+not bound. In B each pipeline is kept to the half beside its receiver and
+pipeline 0 to the rows above the host block. Without that, the router's congestion maps showed both
 line stores in hot spots in the middle of the device, where routing did not
 converge.
