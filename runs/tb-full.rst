@@ -56,9 +56,12 @@ latency is constant within 2 ns and below the limit of 20 lines. It is 0.058
 lines (A) and 0.078 lines (B) longer than on bdcd11b, which is the stall
 allowance of 128 pixel times.
 
-Not run on this RTL: the later select copies of B's line and raw stores
-(4049ef0, cb07538), which the unit testbenches of both stores and of the
-surround bank compare against the model.
+B was run again on a144fbe, the final RTL of its split line store and raw
+store select copies (``--all-full --variant B``). Both cases passed with the
+same figures: every pixel exact, latency 19.226 lines on both ports (spread
+1.9 ns and 66 ps), video back after 1.02 frames, wall times 474 s and 811 s.
+A was not run again, because every RTL change after 9259ba2 lies in the
+store layouts that only B builds.
 
 Earlier runs
 ------------
