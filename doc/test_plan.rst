@@ -161,9 +161,9 @@ The status columns give the result of the last run of every short case
 (``--all-short --jobs 4``), on the RTL of commit 8a95d19 with an uncommitted
 change to ``rtl/shell/video_timing.sv``. The short cases were run again on
 commit bdcd11b (43 passed, the two known misses of ``tb_gaps``) and on the
-working tree that became the stall allowance commit, where all 45 passed. The
-two full-size cases were not run again on this RTL, and their columns give
-the last known result.
+working tree that became the stall allowance commit, where all 45 passed, and
+in a clean-clone CI run of a144fbe (45 passed). The two full-size cases passed
+on 9259ba2 in both variants and on a144fbe in B.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +300,14 @@ the last known result.
      - Full-size frames at +50 ppm (B's camera 1 at -50 ppm), line time and
        latency under 20 lines.
      - R1, R2, R11
-     - passed, not rerun
-     - passed, not rerun
+     - passes
+     - passes
    * - ``tb_full_clock_loss``
      - Full-size clock return just after a frame start, video back within
        two frames.
      - R4, R13
-     - failed, not rerun
-     - failed, not rerun
+     - passes (1.01 frames)
+     - passes (1.02 frames)
 
 Findings R7, R8, R10 and R12 are shown by synthesis and routing reports, not
 by this testbench. R9 is covered here only through the bit-exact comparison,
