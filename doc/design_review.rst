@@ -180,9 +180,11 @@ requirements and the changed sections only.
      - Rotate the late group the other way, RAM (b − j) mod 4, with the
        reader less than 256 columns behind, or document the order that the
        RTL uses and show that it never needs a third port.
-     - Open. The raw store unit testbench and every B case, short and full,
-       pass bit-exact on the RTL, which has not yet been checked against this
-       case.
+     - Open in the specification's wording. A simulation check in the raw
+       store flags any two late-group writes in one RAM; it stayed silent in
+       the raw store unit testbench, the 23 short B cases and ``tb_full`` at
+       full size, all bit-exact, so the RTL's order avoids the case at the
+       tested timings. The specification does not yet give that order.
    * - R17
      - A stall of 128 pixel times after row 0 that also delays the next frame
        start, plus 62 pixel times of drift, puts that start 190 clocks off

@@ -425,6 +425,23 @@ module raw_store
         always_ff @(posedge clk) q1[k] <= q[k];
       end
 
+`ifndef SYNTHESIS
+      // The late group's rows write at their own columns, so two of them
+      // must never meet in one RAM.
+      if (g == GROUPS - 1) begin : g_write_check
+        always_ff @(posedge clk) begin
+          for (int k = 0; k < N; k++) begin
+            int writers;
+            writers = 0;
+            for (int r = 0; r < N - 1; r++)
+              if (we[group_row(g, r)] && (r + int'(wa[group_row(g, r)][10:8])) % N == k) writers++;
+            if (writers > 1)
+              $error("raw_store: %0d writes meet in RAM %0d of the late group", writers, k);
+          end
+        end
+      end
+`endif
+
       // read side: RAM of each row, three clocks after the request
       // Every row keeps its own copy of the choice, so that no select net
       // spans the store.
