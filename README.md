@@ -48,8 +48,10 @@ make full
 
 ## Status
 
-Figures name the commit and run that made them. The RTL last changed in
-f3f32b6 (B's split line store); eb8a1ae and later commits change only the
+Figures name the commit and run that made them. The synthesized RTL last
+changed in f3f32b6 (B's split line store). 46daf4c adds a simulation-only
+check to the raw store, and B's netlist from it equals that of a144fbe apart
+from source line attributes. The other commits after f3f32b6 change only the
 flow and the documents.
 
 ### Met
