@@ -177,16 +177,15 @@ requirements and the changed sections only.
        column 158 and the row 18 write at column 156 all land in RAM 2, three
        accesses on two ports.
      - serious
-     - The specification (Line store and raw store) gives the RTL's order,
-       rows 18, 19 and 17 as ``j`` = 0, 1 and 2, the lags of 82 and 4 clocks
-       and every case of the two write columns. At the product geometry no
-       RAM needs a third access for any gap between steps. For 256 <
-       ``H_ACTIVE`` < 820 in B and a gap of at most 81 clocks, two writes
-       meet in RAM 2 and one word is lost. The RTL is unchanged, and short
-       geometries of B must keep ``H_ACTIVE`` ≤ 256 or ≥ 820 until the late
-       group is changed.
-     - The raw store's simulation check, which the top-level runner counts
-       as a failed assertion, in every top-level case of B.
+     - The rotation kept rows 18, 19 and 17 in four RAMs, and for 256 <
+       ``H_ACTIVE`` < 820 in B with a gap of at most 81 clocks two writes met
+       in RAM 2 and one word was lost. B's raw store is now split at column
+       1024 like its line store, and rows with another read or write column
+       never share a tail word (specification, Line store and raw store), so
+       no RAM takes more than one read and one write per clock at any
+       geometry or lag.
+     - ``tb_raw_store_512`` (B), the raw store unit testbench at every write
+       lag, and the tail-word check in every run of B.
    * - R17
      - A stall of 128 pixel times after row 0 that also delays the next frame
        start, plus 62 pixel times of drift, puts that start 190 clocks off
@@ -267,6 +266,71 @@ requirements and the changed sections only.
      - In B each half is also checked against every fabric cell named for
        its camera.
      - ``make pack``, seen to fail on a half cut to rows 1 … 55.
+   * - R25
+     - The split raw store as planned (32 RAMs per camera) puts corrected row
+       17 in a tail word with rows 16 or 15 and 16. Row 17 is read at the
+       late column, 82 clocks behind the corrected column, so at corrected
+       column 1200 the word is read at 1200 for row 16 and at 1118 for row
+       17 in one clock, and a 512 × 36 RAM has one read port.
+     - serious
+     - Row 17 has a tail word of its own: 33 RAMs per camera and 168 in B,
+       under the limit of 170.
+     - The tail-word check counts reads as well as writes. B's synthesis
+       report gives the block RAM count.
+   * - L1
+     - Release 1.1 must keep the LPF and the I/O-cell placement of release
+       1.0, and the plan's pin table moves the 26 sensor pins to the other
+       sides.
+     - serious as raised
+     - None. The sides were exchanged before release 1.0, so release 1.1 is
+       compared with a shell that already has them. The plan's pin table was
+       out of date and now gives video port 0 on bank 1 and port 1 on bank 0.
+     - The shell comparison of the 1.1 release report against the record of
+       release 1.0.
+   * - L2
+     - Uncorrected rows of B's split raw store are written at the arriving
+       column minus the write lag, corrected rows p ≥ 2 columns further back.
+       Twenty such rows in seven three-row tail words force one word to hold
+       both kinds. With lag 2, p = 4 and column 1100 it must be written at
+       1098 for one field and at 1094 for another in one clock, and a 12-bit
+       field straddles two 9-bit byte enables, so it cannot be written alone.
+     - serious
+     - Rows with different write columns never share a tail word
+       (specification, Line store and raw store).
+     - The tail-word check of R16 and R25.
+   * - L3
+     - B goes over 170 block RAMs with the split raw store. The plan counted
+       80 line-store RAMs from before the split and 14 for luminance,
+       statistics and output, 168 before the raw store change.
+     - serious as raised
+     - None. The synthesized B has 96 + 58 + 6 = 160, and the split raw store
+       with R25 adds 8 (168). The plan's budget table now has the measured
+       figures.
+     - B's synthesis report against the budget.
+   * - L4
+     - In B, sensor 1's clock is lost at input line 400 and returns before
+       the watchdog flush at line 721 closes the frame. Its statistics close
+       over 400 lines while the smoothed key is not valid, so a partial mean
+       seeds ``S``, and the first frame after the return runs on it instead
+       of ``DEFAULT_LOG``. With K = 3 a seed three stops off is still 0.3 stop
+       off after 18 frames. A receiver reset in mid-frame does the same.
+     - serious
+     - A frame cut by a clock loss, a receiver reset or a core reset closes
+       no statistics, even when its flush runs to the end, and the valid flag
+       is cleared again at the first frame start after the receiver's release
+       (specification, Smoothed frame key).
+     - Model test ``test_smoothed_key_events``. Top-level cases of B with a
+       clock loss that returns before the flush and with a receiver reset in
+       mid-frame, each followed by frames compared with the model at K = 3.
+   * - L5
+     - Sharing the key unit's adder for the update saves nothing. The
+       dedicated update is two 20-bit carry chains and a seed multiplexer,
+       about 60 LUTs, and sharing needs a 20-bit multiplexer on each operand
+       (about 40 LUTs) and sequencing.
+     - minor
+     - A dedicated update.
+     - The LUTs of the statistics and key units in release 1.1 against
+       release 1.0, at most a tenth more.
 
 No fault was found in the shared color matrix exponent or in decompanding by
 multiplier: the offset fits 13 bits signed, ``2^15`` fits an 18-bit signed
@@ -410,3 +474,17 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
    * - R24
      - ``make pack`` checks each half of B against its camera's cells. A
        copy with ``core_0`` cut to rows 1 … 55 failed on its flip-flops.
+   * - L1
+     - Not run. The comparison needs the record of release 1.0 and a routed
+       release 1.1.
+   * - L2
+     - No run of its own. The tail-word check of R16 and R25 covers it.
+   * - L3
+     - Rests on B's synthesis with the split raw store (specification,
+       Resource budget).
+   * - L4
+     - ``test_smoothed_key_events`` passes on the model in
+       ``make model-test``. The RTL does not smooth yet, and its top-level
+       cases are still to be written.
+   * - L5
+     - Not run. The RTL does not smooth yet.

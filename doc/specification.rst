@@ -607,9 +607,13 @@ A at column ``c`` and written on port B with row ``j − 1``'s word at column
    * - Raw store rows, word
      - 23 (4 uncorrected, 19 corrected), 12 bits
      - 23, 12 bits
+   * - Raw store layout
+     - one DP16KD (1K × 18) per row and lane
+     - columns 0 … 1023 in one DP16KD per row, columns 1024 … 1279 of up to
+       three rows in one block RAM in its 512 × 36 mode
    * - Raw store block RAMs
      - 46
-     - 58
+     - 66
 
 In B's line store every RAM sees at most one read and one write in a cycle
 without any rotation. A row's word comes from its own RAM below column 1024
@@ -628,133 +632,73 @@ are written at the column of this late view, so the store has two write
 columns.
 
 In A every row has its own RAM, which takes one read and one write per clock.
-In B, the uncorrected rows and corrected rows 1 … 16 form five groups of four
-rows in five DP16KD each, and corrected rows 17 … 19 form a late group of
-three rows in four DP16KD. That is 29 RAMs per camera. Column ``c`` lies in
-block ``b = c >> 8`` (0 … 4), and row ``j`` of a group sits in RAM
-``(j + b) mod N`` at address ``256 j + (c mod 256)``, with ``N`` = 5, or 4 in
-the late group. In the late group ``j`` = 0 is corrected row 18, ``j`` = 1 is
-row 19 and ``j`` = 2 is row 17, and block 4 goes to address
-``768 + (c mod 256)`` of RAM ``j``, the quarter that no row uses.
+B's raw store is split at column 1024 like its line store. Columns 0 … 1023
+of each row sit in one DP16KD of their own, and columns 1024 … 1279 of up to
+three rows share one DP16KD in its 512 × 36 mode, 256 words used. A 12-bit
+field straddles two of the word's 9-bit byte enables, so a tail word is
+always written whole. Rows therefore share a tail word only when they are
+read at one column and written at one column:
 
-Port use of the rotated groups
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each RAM of B's raw store has one read and one write port, so it can take
-one read and one write per clock. A group of five RAMs reads all its rows at
-one column and writes them all at one column ``RD_LAT`` = 4 clocks later, so
-its rows never share a port. The late group writes at two columns:
-
-.. list-table:: Late group in one clock (RAM numbers mod 4)
+.. list-table:: Tail words of B's raw store
    :header-rows: 1
 
-   * - Port
-     - Rows
-     - Column
-     - RAMs
-   * - read
-     - 18, 19, 17
-     - late column, block ``b_L``
-     - ``b_L``, ``b_L + 1``, ``b_L + 2``
-   * - write
-     - 18, 19
-     - late column 4 clocks earlier, ``y`` in block ``b_W``
-     - ``b_W``, ``b_W + 1``
-   * - write
-     - 17
-     - corrected column 4 clocks earlier, ``x`` in block ``b_C``
-     - ``b_C + 2``
-
-The reads never meet. Two writes meet when ``(b_C − b_W) mod 4`` is 2 or 3.
-
-Neither lag depends on the sensor. The late view is the corrected stream's
-framing delayed by exactly ``LATE`` = 82 clocks, and every row of B is
-written 4 clocks after its read (the registers after the rotation add one
-clock to every RAM port alike). So ``x`` and ``y`` are always 82 clocks of one
-stream apart. The sensor only sets the idle gap ``G`` between steps of
-``W = H_ACTIVE`` gapless beats. The sequencer leaves at least 32 clocks after
-every step, flush steps come ``H_TOTAL − H_ACTIVE`` clocks after the step
-before, and real steps follow the sensor lines, so ``G`` is about
-``H_TOTAL − H_ACTIVE`` within a frame. Drift changes a line by less than 0.1
-clock, and a stall only lengthens the gap in front of the stalled line. A gap
-of 32 clocks can occur between the last flush step of a frame and row 0 of
-the next when that line arrives just as the flush ends.
-
-.. list-table:: Writes of the late group
-   :header-rows: 1
-
-   * - Row 17 writes in
-     - Columns
-     - Blocks
-     - RAMs of rows 18, 19, 17
-     - Writes in one RAM
-   * - the same step
-     - ``x = y + 82``
-     - ``b_C = b_W = b``
-     - ``b``, ``b + 1``, ``b + 2``
+   * - Rows
+     - Read at
+     - Written at
+     - Tail RAMs
+   * - uncorrected 1 … 3, 4
+     - raw column
+     - raw column ``RD_LAT`` later
+     - 2
+   * - corrected 1 … 3, 4 … 6, 7 … 9, 10 … 12, 13 … 15, 16
+     - corrected column
+     - corrected column ``RD_LAT`` later
+     - 6
+   * - corrected 17
+     - late column
+     - corrected column ``RD_LAT`` later
      - 1
-   * - the same step, past a block edge
-     - ``x = y + 82``
-     - ``b_C = b_W + 1``
-     - ``b_W``, ``b_W + 1``, ``b_W + 3``
+   * - corrected 18, 19
+     - late column
+     - late column ``RD_LAT`` later
      - 1
-   * - the next step
-     - ``x + W − y = 82 − G``, so ``x ≤ 49`` and ``y ≥ W − 50``
-     - ``b_C = 0``, ``b_W`` = 0, 3 or 4
-     - (0, 1, 2) or (3, 0, 2)
-     - 1
-   * - the next step
-     - as above
-     - ``b_C = 0``, ``b_W = 1``
-     - 1, 2, 2
-     - 2 (rows 19 and 17)
-   * - the next step
-     - as above
-     - ``b_C = 0``, ``b_W = 2``
-     - 2, 3, 2
-     - 2 (rows 18 and 17)
-   * - two steps ahead
-     - needs ``W + 2G ≤ 82``
-     - none
-     - none
-     - never, since ``W ≥ 64`` and ``G ≥ 32``
 
-The order of the rows matters in the second row of the table. With rows 17,
-18 and 19 as ``j`` = 0, 1 and 2, row 17 would write into the RAM of row 18
-whenever ``x`` has passed a block edge that ``y`` has not.
+That is 23 heads and 10 tails, 33 RAMs per camera and 8 more in B than the
+rotated groups that it replaces. Row 17 cannot share the word of rows 15 and
+16, which are read at the corrected column, because one PDPW16KD has a
+single read port. A row's word comes from its head below column 1024 and
+from its field of the tail above, so a row costs one 2:1 multiplexer with
+its own registered select, and the write side needs none.
 
-At the product geometry (``W`` = 1280) the columns ``y ≥ 1230`` of the next
-step case lie in block 4, which maps like block 0, so no RAM ever needs a
-second read or a second write, for any gap. The same holds for any
-``W ≤ 256`` or ``W ≥ 820``. It fails when one of the last ``82 − G`` columns
-of a step lies in block 1 or 2, which is possible for 256 < ``W`` < 820 and
-``G ≤ 81``. The row 17 write of the first columns of the next step then meets
-the row 19 or row 18 write of those columns in RAM 2. The RTL keeps the row
-17 write and loses the other one. This is the open part of review finding
-R16, and the RTL has not been changed:
+Every RAM port of B's raw store is registered (``PORT_REG`` = 1), because
+the 33 RAMs of a camera spread over three block RAM rows. The write lag is
+then ``RD_LAT`` = 2 + ``LAYOUT`` + ``PORT_REG``, 2 in A and 4 in B, which
+keeps the pipeline latency of the rotated layout. With ``PORT_REG`` the
+other way round the lag is 3 in both variants, and the unit testbench runs
+all four.
 
-* Within a frame ``G`` is about ``H_TOTAL − H_ACTIVE``. With 512 of 576
-  pixels, row 19 loses columns 494 … 511 in every step. In a top-level run of
-  three noise frames on 30a003b, the second color instance read a stale
-  row, 1,124 and 1,119 output pixels of the two ports differed from the
-  model at columns 493 … 511 of two compared frames, and the check below
-  fired 5,418 times.
-* Between frames ``G`` can be 32 for any blanking. The lost words then
-  belong to the first two steps of the new frame, which the late view reads
-  as fill, so no pixel changes, but the check fires. This follows from the
-  count above and has not been run.
+Port use
+~~~~~~~~
 
-With the rotation ``(j + b) mod 4`` every order of the three rows has at
-least two blocks ``b_W`` in which a row 18 or row 19 write meets a row 17
-write in block 0, so a fix needs another layout or timing of the late group.
-Until then a short geometry of B must have ``H_ACTIVE`` ≤ 256 or
-``H_ACTIVE`` ≥ 820. The short cases of the testbench are 128 to 256 pixels
-wide.
+In one clock each head and each tail RAM sees at most the read of one column
+and the write of one column, whatever the lag, the line length ``W`` and the
+gap ``G`` between steps, because all rows of a RAM belong to one read stream
+and one write stream. A read and a write at the same address in one clock
+would need a column read ``LATE − RD_LAT`` = 78 clocks after its write in the
+previous step (row 17 of B), so ``W + G`` = 78. The sequencer keeps ``W ≥
+64`` and ``G ≥ 32``, so it never happens.
 
-A simulation check in the raw store (left out of synthesis) reports every
-clock in which two late-group writes meet in one RAM. Verilator prints it as
-``%Error: raw_store.sv:…: Assertion failed``, and the top-level runner counts
-each such line as a failed design assertion, so the run fails.
+The rotated layout that B used before had a late group of rows
+17, 18 and 19 in four RAMs. There, row 17's write of the first columns of a
+step met a row 18 or 19 write of the previous step in one RAM whenever one
+of the last ``82 − G`` columns of a step lay in block 1 or 2, which happened
+for 256 < ``W`` < 820 with ``G`` ≤ 81, and one word was lost (review finding
+R16, case ``tb_raw_store_512``). The split layout has no such case.
+
+A simulation check in B's raw store (left out of synthesis) reports every
+clock in which two rows of one tail word are written, or read, at two
+columns. Verilator prints it as ``%Error: raw_store.sv:…``, and both the unit
+and the top-level runners fail on such a line.
 
 Sensor offset
 -------------

@@ -4,7 +4,8 @@ module raw_store
 #(
   parameter int PPC    = 2,
   parameter int COLS   = 960,   // columns per lane
-  parameter int LAYOUT = 0,     // 0 one RAM per row and lane, 1 rotated groups
+  parameter int LAYOUT = 0,     // 0 one RAM per row and lane, 1 rows split at column 1024
+  parameter int PORT_REG = LAYOUT,  // registered RAM ports, one more clock of write lag
   parameter int LATE   = 24     // late view behind the corrected stream, clocks
 ) (
   input  logic                           clk,
@@ -53,7 +54,7 @@ module raw_store
   output logic [PPC-1:0][2:0][RAW_W-1:0] ld_rows    // rows r + 1, r, r - 1
 );
 
-  localparam int RD_LAT   = (LAYOUT == 1) ? 4 : 2;
+  localparam int RD_LAT   = 2 + LAYOUT + PORT_REG;   // write lag
   localparam int ROWS     = 23;
   localparam int U_FIRST  = 0;    // u1 .. u4
   localparam int C_FIRST  = 4;    // c1 .. c16 shift with the corrected stream
@@ -288,26 +289,15 @@ module raw_store
     end
   end
 
-  // ROTATED GROUPS
-  localparam int GROUPS = 6;
+  // TAIL WORDS OF THE SPLIT LAYOUT
+  localparam int TAILS = 10;
+  localparam int TAIL_FIRST [TAILS] = '{0, 3, 4, 7, 10, 13, 16, 19, 20, 21};
+  localparam int TAIL_ROWS  [TAILS] = '{3, 1, 3, 3, 3, 3, 3, 1, 1, 2};
 
-  function automatic int group_rams(int g);
-    return (g == GROUPS - 1) ? 4 : 5;
-  endfunction
-
-  function automatic int group_row(int g, int j);
-    if (g < GROUPS - 1) return 4 * g + j;
-    case (j)
-      0:       return C18;
-      1:       return C19;
-      default: return C17;
-    endcase
-  endfunction
-
-  // The three-row group has a fifth block, which goes to the free quarter
-  // of the RAM that holds the row in block 0.
-  function automatic logic [1:0] slot(int rams, logic [1:0] j, logic [2:0] block);
-    return (rams == 4 && block == 3'd4) ? 2'd3 : j;
+  function automatic int tail_of(int r);
+    for (int t = 0; t < TAILS; t++)
+      if (r >= TAIL_FIRST[t] && r < TAIL_FIRST[t] + TAIL_ROWS[t]) return t;
+    return 0;
   endfunction
 
   // RAMS
@@ -317,17 +307,47 @@ module raw_store
 
   if (LAYOUT == 0) begin : g_direct
 
+    localparam int ADDR_W = $clog2(COLS);
+
     for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic              we_port, re_port;
+      logic [ADDR_W-1:0] wa_port, ra_port;
+      beat_t             wd_port;
+
+      if (PORT_REG != 0) begin : g_port_reg
+        always_ff @(posedge clk or posedge rst) begin
+          if (rst) begin
+            we_port <= 1'b0;
+            re_port <= 1'b0;
+          end else begin
+            we_port <= we[r];
+            re_port <= re[r];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          wa_port <= wa[r][ADDR_W-1:0];
+          ra_port <= ra[r][ADDR_W-1:0];
+          wd_port <= wd[r];
+        end
+      end else begin : g_port_wire
+        assign we_port = we[r];
+        assign re_port = re[r];
+        assign wa_port = wa[r][ADDR_W-1:0];
+        assign ra_port = ra[r][ADDR_W-1:0];
+        assign wd_port = wd[r];
+      end
+
       for (genvar l = 0; l < PPC; l++) begin : g_lane
         logic [RAW_W-1:0] q;
 
         sdp_ram #(.WIDTH(RAW_W), .DEPTH(COLS)) u_ram (
           .clk     (clk),
-          .wr_en   (we[r]),
-          .wr_addr (wa[r][$clog2(COLS)-1:0]),
-          .wr_data (wd[r][l]),
-          .rd_en   (re[r]),
-          .rd_addr (ra[r][$clog2(COLS)-1:0]),
+          .wr_en   (we_port),
+          .wr_addr (wa_port),
+          .wr_data (wd_port[l]),
+          .rd_en   (re_port),
+          .rd_addr (ra_port),
           .rd_data (q)
         );
 
@@ -335,128 +355,148 @@ module raw_store
       end
     end
 
-  end else begin : g_rotated
+  end else begin : g_split
 
-    // Four rows share five RAMs and the late rows three share four. Row j of
-    // a group sits in RAM (j + b) mod N for 256-column block b, so rows read at
-    // one column never meet, and writes lagging by up to a block never meet.
-    // In the late group c17 (j = 2) is written with the corrected stream while
-    // c18 and c19 are written up to one block behind, which the order keeps apart.
-    if (PPC != 1 || COLS != 1280) begin : g_check_size
-      $error("rotated raw store is laid out for one lane of 1280 columns");
+    if (PPC != 1 || COLS <= 1024 || COLS > 1280) begin : g_check_size
+      $error("split raw store holds one lane of 1025 to 1280 columns");
     end
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      localparam int N = group_rams(g);
+    // Columns 0 to 1023 of a row sit in a RAM of its own, and columns 1024 to
+    // 1279 of up to three rows share one 256 x 36 RAM. A 12-bit field straddles
+    // two byte enables, so a tail word is always written whole, and only rows
+    // that are read at one column and written at one column share a word:
+    // u1-u4 with each other, c1-c16 with each other, c18 with c19. Row c17 is
+    // written with the corrected stream and read with the late view, so its
+    // tail word is its own.
 
-      logic [RAW_W-1:0] q  [N];
-      logic [RAW_W-1:0] q1 [N];
+    // HEADS
+    logic [RAW_W-1:0] head_q [ROWS];
 
-      for (genvar k = 0; k < N; k++) begin : g_ram
-        logic             ram_we, ram_re;
-        logic [9:0]       ram_wa, ram_ra;
-        logic [RAW_W-1:0] ram_wd;
+    for (genvar r = 0; r < ROWS; r++) begin : g_head
+      logic       we_port_copy, re_port_copy;
+      logic [9:0] wa_port_copy, ra_port_copy;
+      beat_t      wd_port;
 
-        // Rows of a group share their read column, and all but the late
-        // group share their write column as well.
-        always_comb begin
-          logic [2:0] block;
-          int         j;
-
-          block  = ra[group_row(g, 0)][10:8];
-          j      = (k + 2 * N - int'(block)) % N;
-          ram_re = re[group_row(g, 0)] && j != N - 1;
-          ram_ra = {slot(N, 2'(j), block), ra[group_row(g, 0)][7:0]};
-
-          ram_we = 1'b0;
-          ram_wa = '0;
-          ram_wd = '0;
-          if (g < GROUPS - 1) begin
-            block  = wa[group_row(g, 0)][10:8];
-            j      = (k + 2 * N - int'(block)) % N;
-            ram_we = we[group_row(g, 0)] && j != N - 1;
-            ram_wa = {slot(N, 2'(j), block), wa[group_row(g, 0)][7:0]};
-            for (int r = 0; r < N - 1; r++)
-              if (j == r) ram_wd = wd[group_row(g, r)][0];
-          end else begin
-            for (int r = 0; r < N - 1; r++) begin
-              block = wa[group_row(g, r)][10:8];
-              if (we[group_row(g, r)] && (r + int'(block)) % N == k) begin
-                ram_we = 1'b1;
-                ram_wa = {slot(N, 2'(r), block), wa[group_row(g, r)][7:0]};
-                ram_wd = wd[group_row(g, r)][0];
-              end
-            end
-          end
-        end
-
-        // The RAMs of a group are spread over the device, so their ports
-        // are registered after the rotation.
-        logic             ram_we_q, ram_re_q;
-        logic [9:0]       ram_wa_q, ram_ra_q;
-        logic [RAW_W-1:0] ram_wd_q;
-
+      if (PORT_REG != 0) begin : g_port_reg
         always_ff @(posedge clk or posedge rst) begin
           if (rst) begin
-            ram_we_q <= 1'b0;
-            ram_re_q <= 1'b0;
+            we_port_copy <= 1'b0;
+            re_port_copy <= 1'b0;
           end else begin
-            ram_we_q <= ram_we;
-            ram_re_q <= ram_re;
+            we_port_copy <= we[r] && !wa[r][10];
+            re_port_copy <= re[r] && !ra[r][10];
           end
         end
 
         always_ff @(posedge clk) begin
-          ram_wa_q <= ram_wa;
-          ram_ra_q <= ram_ra;
-          ram_wd_q <= ram_wd;
+          wa_port_copy <= wa[r][9:0];
+          ra_port_copy <= ra[r][9:0];
+          wd_port      <= wd[r];
         end
-
-        sdp_ram #(.WIDTH(RAW_W), .DEPTH(1024)) u_ram (
-          .clk     (clk),
-          .wr_en   (ram_we_q),
-          .wr_addr (ram_wa_q),
-          .wr_data (ram_wd_q),
-          .rd_en   (ram_re_q),
-          .rd_addr (ram_ra_q),
-          .rd_data (q[k])
-        );
-
-        always_ff @(posedge clk) q1[k] <= q[k];
+      end else begin : g_port_wire
+        assign we_port_copy = we[r] && !wa[r][10];
+        assign re_port_copy = re[r] && !ra[r][10];
+        assign wa_port_copy = wa[r][9:0];
+        assign ra_port_copy = ra[r][9:0];
+        assign wd_port      = wd[r];
       end
 
-`ifndef SYNTHESIS
-      // The late group's rows write at their own columns, so two of them
-      // must never meet in one RAM.
-      if (g == GROUPS - 1) begin : g_write_check
-        always_ff @(posedge clk) begin
-          for (int k = 0; k < N; k++) begin
-            int writers;
-            writers = 0;
-            for (int r = 0; r < N - 1; r++)
-              if (we[group_row(g, r)] && (r + int'(wa[group_row(g, r)][10:8])) % N == k) writers++;
-            if (writers > 1)
-              $error("raw_store: %0d writes meet in RAM %0d of the late group", writers, k);
+      sdp_ram #(.WIDTH(RAW_W), .DEPTH(1024)) u_ram (
+        .clk     (clk),
+        .wr_en   (we_port_copy),
+        .wr_addr (wa_port_copy),
+        .wr_data (wd_port[0]),
+        .rd_en   (re_port_copy),
+        .rd_addr (ra_port_copy),
+        .rd_data (head_q[r])
+      );
+    end
+
+    // TAILS
+    logic [3*RAW_W-1:0] tail_q [TAILS];
+
+    for (genvar t = 0; t < TAILS; t++) begin : g_tail
+      localparam int FIRST = TAIL_FIRST[t];
+      localparam int WIDTH = TAIL_ROWS[t] * RAW_W;
+
+      logic             we_port_copy, re_port_copy;
+      logic [7:0]       wa_port_copy, ra_port_copy;
+      logic [WIDTH-1:0] wd_word, wd_port, q;
+
+      always_comb
+        for (int j = 0; j < TAIL_ROWS[t]; j++) wd_word[j*RAW_W +: RAW_W] = wd[FIRST+j][0];
+
+      if (PORT_REG != 0) begin : g_port_reg
+        always_ff @(posedge clk or posedge rst) begin
+          if (rst) begin
+            we_port_copy <= 1'b0;
+            re_port_copy <= 1'b0;
+          end else begin
+            we_port_copy <= we[FIRST] && wa[FIRST][10];
+            re_port_copy <= re[FIRST] && ra[FIRST][10];
           end
         end
-      end
-`endif
-
-      // read side: RAM of each row, three clocks after the request
-      // Every row keeps its own copy of the choice, so that no select net
-      // spans the store.
-      for (genvar j = 0; j < N - 1; j++) begin : g_pick
-        localparam int R = group_row(g, j);
-        logic [2:0][2:0] pick_copy;   // three stages
 
         always_ff @(posedge clk) begin
-          pick_copy[0] <= 3'((j + int'(ra[R][10:8])) % N);
-          pick_copy[1] <= pick_copy[0];
-          pick_copy[2] <= pick_copy[1];
-          rd[R][0] <= q1[pick_copy[2][$clog2(N)-1:0]];
+          wa_port_copy <= wa[FIRST][7:0];
+          ra_port_copy <= ra[FIRST][7:0];
+          wd_port      <= wd_word;
         end
+      end else begin : g_port_wire
+        assign we_port_copy = we[FIRST] && wa[FIRST][10];
+        assign re_port_copy = re[FIRST] && ra[FIRST][10];
+        assign wa_port_copy = wa[FIRST][7:0];
+        assign ra_port_copy = ra[FIRST][7:0];
+        assign wd_port      = wd_word;
+      end
+
+      sdp_ram #(.WIDTH(WIDTH), .DEPTH(256)) u_ram (
+        .clk     (clk),
+        .wr_en   (we_port_copy),
+        .wr_addr (wa_port_copy),
+        .wr_data (wd_port),
+        .rd_en   (re_port_copy),
+        .rd_addr (ra_port_copy),
+        .rd_data (q)
+      );
+
+      assign tail_q[t] = (3 * RAW_W)'(q);
+    end
+
+    // READ SELECT
+    // Every row keeps its own copy of the head or tail choice, so that no
+    // select net spans the store.
+    for (genvar r = 0; r < ROWS; r++) begin : g_pick
+      localparam int T = tail_of(r);
+      localparam int J = r - TAIL_FIRST[T];
+
+      logic [PORT_REG+1:0] high_copy;
+      logic [RAW_W-1:0]    head_q_reg, tail_q_reg;
+
+      always_ff @(posedge clk) begin
+        high_copy  <= {high_copy[PORT_REG:0], ra[r][10]};
+        head_q_reg <= head_q[r];
+        tail_q_reg <= tail_q[T][J*RAW_W +: RAW_W];
+        rd[r][0]   <= high_copy[PORT_REG+1] ? tail_q_reg : head_q_reg;
       end
     end
+
+`ifndef SYNTHESIS
+    // Rows of one tail word must be read at one column and written at one
+    // column in every clock, or a word is lost.
+    always_ff @(posedge clk) begin
+      for (int t = 0; t < TAILS; t++)
+        for (int j = 1; j < TAIL_ROWS[t]; j++) begin
+          int r0, r1;
+          r0 = TAIL_FIRST[t];
+          r1 = r0 + j;
+          if (we[r0] != we[r1] || (we[r0] && wa[r0] != wa[r1]))
+            $error("raw_store: rows %0d and %0d write tail RAM %0d at two columns", r0, r1, t);
+          if (re[r0] != re[r1] || (re[r0] && ra[r0] != ra[r1]))
+            $error("raw_store: rows %0d and %0d read tail RAM %0d at two columns", r0, r1, t);
+        end
+    end
+`endif
 
   end
 

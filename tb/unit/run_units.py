@@ -100,11 +100,17 @@ BENCHES = [
     Bench("defect_correct_b", "tb_defect_correct", PACKAGES + [CORE / "defect_correct.sv"],
           lambda folder, rng: vectors_frontend.defect_correct(folder, rng, 1), params={"PPC": 1}, checked=flag_row),
     Bench("raw_store_a", "tb_raw_store", PACKAGES + RAW_STORE,
-          lambda folder, rng: vectors_frontend.raw_store(folder, rng, 2, 960),
-          params=A, checked=rows_known, timeout=180, weight=2),
+          lambda folder, rng: vectors_frontend.raw_store(folder, rng, 2, 0, 0),
+          params=A | {"PORT_REG": 0}, checked=rows_known, timeout=180, weight=2),
+    Bench("raw_store_a_lag3", "tb_raw_store", PACKAGES + RAW_STORE,
+          lambda folder, rng: vectors_frontend.raw_store(folder, rng, 2, 0, 1),
+          params=A | {"PORT_REG": 1}, checked=rows_known, timeout=180, weight=2),
+    Bench("raw_store_b_lag3", "tb_raw_store", PACKAGES + RAW_STORE,
+          lambda folder, rng: vectors_frontend.raw_store(folder, rng, 1, 1, 0),
+          params=B | {"PORT_REG": 0}, checked=rows_known, timeout=180, weight=4),
     Bench("raw_store_b", "tb_raw_store", PACKAGES + RAW_STORE,
-          lambda folder, rng: vectors_frontend.raw_store(folder, rng, 1, 1280),
-          params=B, checked=rows_known, timeout=180, weight=4),
+          lambda folder, rng: vectors_frontend.raw_store(folder, rng, 1, 1, 1),
+          params=B | {"PORT_REG": 1}, checked=rows_known, timeout=180, weight=4),
     Bench("color_recon_a", "tb_color_recon", PACKAGES + [CORE / "color_recon.sv"],
           lambda folder, rng: vectors_frontend.color_recon(folder, rng, 2), params={"PPC": 2}, checked=flag_row),
     Bench("color_recon_b", "tb_color_recon", PACKAGES + [CORE / "color_recon.sv"],
@@ -182,7 +188,7 @@ class Outcome:
     seconds: float
 
 
-def run_bench(bench, build_dir, seed, plant):
+def run_bench(bench, build_dir, seed, plant, split_row=None):
     start = time.monotonic()
     folder = build_dir / bench.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -202,6 +208,8 @@ def run_bench(bench, build_dir, seed, plant):
 
         command = [str(obj / "sim"), f"+stim={folder / 'stim.txt'}", f"+expect={folder / 'expect.txt'}",
                    "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+        if split_row is not None:
+            command.append(f"+split_tail={split_row}")
         try:
             result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=bench.timeout)
         except subprocess.TimeoutExpired:
@@ -211,9 +219,12 @@ def run_bench(bench, build_dir, seed, plant):
 
         details += [line for line in log.splitlines() if line.startswith(("MISMATCH", "ERROR"))][:PRINT_MISMATCHES]
         verdict = re.findall(r"^RESULT compared=(\d+) mismatches=(\d+)$", log, re.MULTILINE)
+        problem = [line for line in log.splitlines() if "%Error" in line or line.startswith("ERROR")]
         if result.returncode != 0:
-            problem = [line for line in log.splitlines() if "%Error" in line or line.startswith("ERROR")]
             raise RuntimeError(f"simulation exit {result.returncode}" + (f": {problem[0]}" if problem else ""))
+        # a design $error fails the bench also when the error limit lets the run go on
+        if problem:
+            raise RuntimeError(problem[0])
         if len(verdict) != 1:
             raise RuntimeError("no RESULT line in the simulation log")
         compared, mismatches = (int(v) for v in verdict[0])
@@ -251,6 +262,10 @@ def main():
     parser.add_argument("--only", nargs="*", help="testbench names (default every one)")
     parser.add_argument("--plant-error", action="store_true",
                         help="flip one compared value in every expected file; every testbench must then fail")
+    parser.add_argument("--split-tail", type=int, metavar="ROW",
+                        help="run only the raw store benches of the split layout, forcing the first tail write of "
+                             "raw store row ROW (0 to 22, e.g. 22 for c19, which shares its tail word with c18) "
+                             "to another column for one clock; the store's two-columns check must then fail them")
     args = parser.parse_args()
 
     benches = BENCHES
@@ -259,6 +274,10 @@ def main():
         if unknown:
             parser.error("unknown testbench " + ", ".join(sorted(unknown)))
         benches = [b for b in BENCHES if b.name in args.only]
+    if args.split_tail is not None:
+        benches = [b for b in benches if b.top == "tb_raw_store" and b.params["LAYOUT"] == 1]
+        if not benches:
+            parser.error("--split-tail needs a raw store bench of the split layout")
 
     build_dir = Path(args.build_dir).resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
@@ -270,7 +289,7 @@ def main():
     else:
         jobs = max(1, min(args.jobs, MAX_JOBS))
         with ThreadPoolExecutor(max_workers=jobs) as pool:
-            futures = {b.name: pool.submit(run_bench, b, build_dir, args.seed, args.plant_error)
+            futures = {b.name: pool.submit(run_bench, b, build_dir, args.seed, args.plant_error, args.split_tail)
                        for b in sorted(benches, key=lambda b: -b.weight)}
             outcomes = [futures[b.name].result() for b in benches]
 

@@ -1,16 +1,18 @@
 // Raw store with its three row views compared with a row-delay model
 module tb_raw_store #(
-  parameter int PPC    = 2,
-  parameter int COLS   = 960,
-  parameter int LAYOUT = 0
+  parameter int PPC      = 2,
+  parameter int COLS     = 960,
+  parameter int LAYOUT   = 0,
+  parameter int PORT_REG = LAYOUT
 );
   import ltm_pkg::RAW_W;
   import tb_unit_pkg::*;
 
   // same late offset as the core
-  localparam int LATE   = 7 + surround_pkg::latency(PPC, LAYOUT) + 6;
+  localparam int LATE   = 7 + surround_pkg::latency(PPC, LAYOUT) + 5;
   localparam int BEAT_W = PPC * RAW_W;
   localparam int VIEW_W = PPC * 3 * RAW_W;
+  localparam int ROWS   = 23;   // u1 .. u4, c1 .. c19
 
   logic clk = 1'b0;
   always #5 clk = ~clk;
@@ -28,7 +30,35 @@ module tb_raw_store #(
   logic                           ld_valid, ld_sol, ld_eol, ld_row, ld_first, ld_last;
   logic [PPC-1:0][2:0][RAW_W-1:0] ld_rows;
 
-  raw_store #(.PPC(PPC), .COLS(COLS), .LAYOUT(LAYOUT), .LATE(LATE)) dut (.*);
+  raw_store #(.PPC(PPC), .COLS(COLS), .LAYOUT(LAYOUT), .PORT_REG(PORT_REG), .LATE(LATE)) dut (.*);
+
+  // SPLIT TAIL WRITE
+  // With +split_tail=<row>, the first tail write of that row is forced to
+  // another column for one clock. The store's own two-columns check must then
+  // stop the run, which shows that the check counts as a failure.
+  function automatic int split_request();
+    int row = -1;
+    void'($value$plusargs("split_tail=%d", row));
+    return row;
+  endfunction
+
+  int split_row = split_request();
+  bit split_done = 1'b0;
+  logic [10:0] split_column;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_split
+    initial begin
+      if (split_row == r) begin
+        do @(negedge clk); while (!(dut.we[r] && dut.wa[r][10]));
+        split_column = dut.wa[r] ^ 11'd1;
+        $display("forcing row %0d to write column %0d instead of %0d", r, split_column, dut.wa[r]);
+        force dut.wa[r] = split_column;
+        split_done = 1'b1;
+        @(negedge clk);
+        release dut.wa[r];
+      end
+    end
+  end
 
   // CHECK
   // Views are told apart by the first field of an expected line: 0 for the
@@ -118,9 +148,27 @@ module tb_raw_store #(
       while (fields == 6 && tag != view);
       if (fields == 6) fail($sformatf("%s view step %0d col %0d never came out", view_name[view], step, col));
     end
+    if (split_row >= 0 && !split_done) fail($sformatf("row %0d never wrote a tail word to split", split_row));
 
     report();
     $finish;
   end
 
 endmodule
+
+// Read and write of one address in one clock, which the RAM leaves undefined
+module tb_raw_store_collision #(
+  parameter int ADDR_W = 10
+) (
+  input logic              clk,
+  input logic              wr_en,
+  input logic [ADDR_W-1:0] wr_addr,
+  input logic              rd_en,
+  input logic [ADDR_W-1:0] rd_addr
+);
+  always_ff @(posedge clk)
+    if (wr_en && rd_en && wr_addr == rd_addr)
+      tb_unit_pkg::fail($sformatf("%m: address %0d read and written in one clock", wr_addr));
+endmodule
+
+bind sdp_ram tb_raw_store_collision #(.ADDR_W(ADDR_W)) u_collision (.*);

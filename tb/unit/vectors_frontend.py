@@ -218,39 +218,69 @@ def luma_log(folder, rng, ppc):
 
 
 # RAW STORE
-def raw_store(folder, rng, ppc, cols):
-    """Raw and corrected streams with their own data, each view against a row-delay model."""
-    defect_latency = (1 if ppc == 2 else 2) + 4
-    flush = 19
-    plan = [(64, 32), (128, 33), (cols * ppc, 32), (64, 32)]
+STORE_LEAST_GAP = 32    # idle clocks the row sequencer leaves after every step
+STORE_FLUSH = 19
 
-    # step list: width, u flags (row, first, last), c flags
+# Line lengths in pixels. B's list crosses the split at column 1024 and holds
+# the lengths from 257 to 819 at which the rotated layout lost words, with the
+# odd lengths 257, 819 and 1025 beside the multiples of 4 that the registers take.
+STORE_WIDTHS = {
+    2: [64, 128, 516, 1000, 1920, 64, 1916, 960],
+    1: [64, 260, 257, 300, 512, 700, 816, 819, 1024, 1025, 1028, 1100, 1276, 1280, 64, 1280],
+}
+
+
+def store_gaps(rng, kind, steps):
+    """Idle clocks before each step of a frame."""
+    if kind == "least":
+        return [STORE_LEAST_GAP] * steps
+    if kind == "blanking":
+        # Within a frame the gap is the horizontal blanking, moved by one clock
+        # where a line alternates between whole and half words. Blankings under
+        # B's late offset of 82 clocks put the end of the late view of a step
+        # after the start of the next corrected step.
+        blank = int(rng.integers(STORE_LEAST_GAP, 82))
+        return [blank + (n & 1) for n in range(steps)]
+    return [int(g) for g in rng.integers(STORE_LEAST_GAP, 100, size=steps)]
+
+
+def raw_store(folder, rng, ppc, layout, port_reg):
+    """Raw and corrected streams with their own data, each view against a row-delay model."""
+    # The corrected stream is the defect window delayed by defect correction,
+    # as in the core, so it trails the raw stream by the store's read latency
+    # and the correction's latency.
+    defect_delay = (2 + layout + port_reg) + (1 if ppc == 2 else 2) + 5
+    height = 32
+
+    # step list: width, gap, u flags (row, first, last), c flags
     steps = []
-    for width, height in plan:
-        for n in range(height + flush):
+    for number, width in enumerate(STORE_WIDTHS[ppc]):
+        kind = ["least", "blanking", "random"][number % 3]
+        gaps = store_gaps(rng, kind, height + STORE_FLUSH)
+        gaps[0] = STORE_LEAST_GAP if number % 2 else int(rng.integers(STORE_LEAST_GAP, 400))
+        for n in range(height + STORE_FLUSH):
             u_flags = (1, int(n == 0), int(n == height - 1)) if n < height else (0, 0, 0)
             m = n - 2
             c_flags = (1, int(m == 0), int(m == height - 1)) if 0 <= m < height else (0, 0, 0)
-            steps.append((width, u_flags, c_flags))
+            steps.append((width, gaps[n], u_flags, c_flags))
 
-    # clock by clock, the corrected stream trails by the defect latency
+    # clock by clock, the corrected stream a fixed delay behind the raw stream
+    lane_shift = RAW_W * np.arange(ppc)
     u_cycles, c_cycles = [], []
     u_words, c_words = [], []
-    for width, u_flags, c_flags in steps:
-        gap = int(rng.integers(32, 49))
+    for width, gap, u_flags, c_flags in steps:
         u_cycles += [(0, 0)] * gap
         c_cycles += [(0, 0)] * gap
         beats = width // ppc
-        u_data = rng.integers(0, 4096, size=width)
-        c_data = rng.integers(0, 4096, size=width)
-        u_words.append(u_data)
-        c_words.append(c_data)
-        for b in range(beats):
-            edge = int(b == 0) << 4 | int(b == beats - 1) << 3
-            for cycles, data, (row, first, last) in ((u_cycles, u_data, u_flags), (c_cycles, c_data, c_flags)):
-                cycles.append((32 | edge | row << 2 | first << 1 | last, pack(data[b * ppc:(b + 1) * ppc], RAW_W)))
-    c_cycles = [(0, 0)] * defect_latency + c_cycles
-    u_cycles += [(0, 0)] * defect_latency
+        edges = [16] + [0] * (beats - 2) + [8] if beats > 1 else [24]
+        for cycles, words, (row, first, last) in ((u_cycles, u_words, u_flags), (c_cycles, c_words, c_flags)):
+            data = rng.integers(0, 4096, size=width)
+            words.append(data)
+            beat_data = (data[:beats * ppc].reshape(beats, ppc) << lane_shift).sum(axis=1)
+            framing = 32 | row << 2 | first << 1 | last
+            cycles += [(framing | edge, int(value)) for edge, value in zip(edges, beat_data)]
+    c_cycles = [(0, 0)] * defect_delay + c_cycles
+    u_cycles += [(0, 0)] * defect_delay
 
     stim = RunWriter(folder / "stim.txt")
     stim.put(1, 0, 0, 0, 0, repeat=8)
@@ -261,27 +291,33 @@ def raw_store(folder, rng, ppc, cols):
 
     # views: defect window rows n, n-2, n-4; color window n, n-1, n-2; late view
     # n-16 .. n-18 with the framing of the corrected step 16 steps back
-    widths = [width for width, _, _ in steps]
-    expect = LineWriter(folder / "expect.txt")
-    views = [(0, u_words, (0, 2, 4), lambda s: steps[s][1]),
-             (1, c_words, (0, 1, 2), lambda s: steps[s][2]),
-             (2, c_words, (16, 17, 18), lambda s: steps[s - 16][2] if s >= 16 else (0, 0, 0))]
-    for tag, words, offsets, framing in views:
-        for s, width in enumerate(widths):
-            row, first, last = framing(s)
-            beats = width // ppc
-            rows = np.zeros((3, width), dtype=np.int64)
-            reach = []
-            for k, offset in enumerate(offsets):
-                # a column holds the word of offset steps back only if every step since wrote it
-                source = s - offset
-                reach.append(min(widths[source:s + 1]) if source >= 0 else 0)
-                if reach[k]:
-                    rows[k, :reach[k]] = words[source][:reach[k]]
-            for b in range(beats):
-                known = sum(1 << k for k in range(3) if b * ppc < reach[k])
-                values = [rows[k, b * ppc + lane] for lane in range(ppc) for k in range(3)]
-                flags = int(b == 0) << 4 | int(b == beats - 1) << 3 | row << 2 | first << 1 | last
-                expect.put(tag, s, b * ppc, f"{flags:x}", f"{known:x}", f"{pack(values, RAW_W):x}")
-    expect.close()
-    return expect.lines
+    widths = [width for width, _, _, _ in steps]
+    views = [(0, u_words, (0, 2, 4), lambda s: steps[s][2]),
+             (1, c_words, (0, 1, 2), lambda s: steps[s][3]),
+             (2, c_words, (16, 17, 18), lambda s: steps[s - 16][3] if s >= 16 else (0, 0, 0))]
+    hex_word = np.array([f"{v:03x}" for v in range(1 << RAW_W)], dtype=object)
+    lines = 0
+    with open(folder / "expect.txt", "w") as expect:
+        for tag, words, offsets, framing in views:
+            for s, width in enumerate(widths):
+                row, first, last = framing(s)
+                beats = width // ppc
+                columns = np.arange(beats) * ppc
+                rows = np.zeros((3, beats * ppc), dtype=np.int64)
+                known = np.zeros(beats, dtype=np.int64)
+                for k, offset in enumerate(offsets):
+                    # a column holds the word of offset steps back only if every step since wrote it
+                    source = s - offset
+                    reach = min(widths[source:s + 1]) if source >= 0 else 0
+                    rows[k, :reach] = words[source][:reach]
+                    known |= (columns < reach).astype(np.int64) << k
+                flags = np.full(beats, row << 2 | first << 1 | last)
+                flags[0] |= 16
+                flags[-1] |= 8
+                # view word lane * 3 + k, the last one first in hex
+                fields = [hex_word[rows[k, lane::ppc]] for lane in reversed(range(ppc)) for k in (2, 1, 0)]
+                data = ["".join(word) for word in zip(*fields)]
+                expect.write("".join(f"{tag} {s} {column} {flag:x} {mask:x} {value}\n"
+                                     for column, flag, mask, value in zip(columns, flags, known, data)))
+                lines += beats
+    return lines
