@@ -58,6 +58,11 @@ psnr: venv
 	$(PY) model/psnr_check.py --jobs 4
 .PHONY: psnr
 
+# Model study of the smoothed frame key, outside CI (about 10 minutes)
+smoothing-study: venv
+	$(PY) model/smoothing_study.py --jobs 4 --json $(BUILD)/smoothing/study.json
+.PHONY: smoothing-study
+
 # SIMULATION
 unit-test: venv
 	$(PY) tb/unit/run_units.py

@@ -874,3 +874,130 @@ Floorplan
 The shell regions, their tiles and the instances bound to them, B's pipeline
 halves and the capacity of each region against its cells are given in the
 Floorplan document.
+
+Smoothed frame key (release 1.1)
+--------------------------------
+
+Release 1.1 smooths the frame key over several frames, so that headlights
+passing through the picture do not pump the brightness of the rest of it.
+The RTL does not implement this yet. Until it does, the key is formed as in
+`Frame key`_, and the bit-exact model does the same unless it is given a
+smoothing shift. The change is confined to the frame key unit of each camera.
+
+Each camera keeps a state ``S`` of 17 + K bits, unsigned, and a valid flag.
+When a frame closes its statistics with ``mean`` (``m``, Q5.12)::
+
+    S = m << K                  if the state is not valid (the state becomes valid)
+    S = S − (S >> K) + m        otherwise
+    s = S >> K                  (Q5.12)
+
+The key unit forms ``Lw``, ``A`` and ``β`` from ``s`` at the next frame
+start, exactly as it forms them from ``mean`` in `Frame key`_. The shift is
+K = 3 in both variants. It is a parameter of the core, not a host register,
+because the register file is part of the shell, which stays as released.
+
+Every quantity is unsigned, and nothing is rounded except by the floor shift.
+Since ``m`` ≤ 81,920 (20.0), ``S`` stays within ``min(m) · 2^K`` …
+``max(m) · 2^K + 2^K − 1``, so it fits 17 + K bits (20 at K = 3), and
+``S − (S >> K)`` is never negative. Every ``S`` with ``S >> K = m`` is a fixed
+point, so a still scene settles at ``s = m`` exactly and there is no dead
+band. With K = 3 the state moves an eighth of the way to each new mean, which
+is a time constant of 7.5 frames, and the error after a step of the log mean
+falls to a tenth in 18 frames (0.3 s). K = 0 gives ``S = m`` after every frame,
+which is the key of release 1.0.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Event
+     - State
+     - Key of the next frame
+   * - A frame closes its statistics (whole, or ended early with ``H'`` ≥ 32
+       rows)
+     - updated, or seeded if not valid
+     - from ``s``
+   * - A frame of fewer than 32 lines
+     - unchanged
+     - as before that frame
+   * - Core reset (both cameras)
+     - valid cleared
+     - ``DEFAULT_LOG << 1``, and that frame seeds ``S``
+   * - Receiver reset or sensor clock loss of one camera
+     - valid cleared while the receiver is in reset, and again at the first
+       frame start after its release
+     - ``DEFAULT_LOG << 1`` for the first whole frame after the release,
+       which seeds ``S``
+   * - A frame cut by a clock loss, a receiver reset or a core reset
+     - unchanged; the frame closes no statistics, even when its flush runs to
+       the end
+     - as in the two rows above
+   * - Settings commit that takes effect at a frame start
+     - unchanged
+     - ``KEY_RECIP`` of the new set, and its ``DEFAULT_LOG`` when the state is
+       not valid
+   * - Any event of the other camera in B
+     - unchanged
+     - unchanged
+
+A frame cut short must not close its statistics, because its partial mean
+would seed ``S`` and stay in the key for many frames. With K = 3 a seed three
+stops off would still be 0.3 stop off after 18 frames. ``LOG_MEAN0`` and
+``LOG_MEAN1`` keep reporting the frame's own mean, not ``s``.
+
+Timing and cost
+~~~~~~~~~~~~~~~
+
+The update runs once per frame, when the divider delivers the mean. The last
+front-end row leaves in the third flush step and the divider takes 18 clocks,
+so ``S`` is updated within 5 line times of the start of the last line. At the
+shortest vertical blanking that the geometry registers allow (24 lines), the
+next frame start comes 25 line times after the start of the last line, and
+the key unit reads ``s`` 16 clocks after that start. At least 20 line times
+are therefore left for an update of one or two clocks, which is 1,280 core
+clocks at the shortest line of A (``H_TOTAL`` = 128 pixels, 64 clocks) and
+2,560 in B.
+
+The update is one subtract and one add of 17 + K bits, a wired shift and a
+seed multiplexer, about 60 LUTs per camera and no block RAM or multiplier. A
+tenth of the synthesized statistics and key units (see `Resource budget`_) is
+84 LUTs in A and 141 in B, against about 60 and 120.
+
+Targets
+~~~~~~~
+
+K was chosen with the model on two full-size sequences of
+``tests/cases/sequences.json`` (run record of the smoothed key study). In
+``headlights`` an oncoming car turns its headlights toward the camera over
+four frames, approaches for 16 frames and passes out at the bottom edge
+over the static night road. The background is the set of pixels whose
+noise-free radiance stays within 2 % or 0.5 DN of frame 0 in every frame
+(26.6 % of the picture). In ``tunnel_step`` the whole tunnel exit scene
+becomes three stops brighter at frame 8. Output codes are averaged over the
+three channels of the 8-bit output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Figure at K = 3
+     - Bound
+     - Model, A / B
+   * - Largest change of the background's mean output code between two
+       consecutive frames of ``headlights``, frames 1 … 47
+     - 2.0 codes
+     - 1.64 / 1.65 codes
+   * - Frames after frame 8 of ``tunnel_step`` until the whole picture's mean
+       output code stays within 1 code of its final value (the mean output
+       of frame 159 with K = 0)
+     - 36 frames
+     - 33 / 33 frames
+
+Frame 0 runs on ``DEFAULT_LOG``, so the first change counted is that from
+frame 1 to frame 2. The tunnel figure is taken on a run of 160 frames, the
+headlight figure on the 48 frames of the description. The RTL of release 1.1
+must meet both bounds in the top-level testbench, where it is compared with
+the model at K = 3 pixel for pixel.

@@ -14,7 +14,7 @@ CASES = ROOT / "tests" / "cases"
 MEAN_TARGET = 35.0         # dB, mean over the scenes of one frame size
 SCENE_TARGET = 32.0        # dB, every scene
 FRAME_SIZES = {"A": (1920, 1080), "B": (1280, 720)}
-SCORED_FRAME = 1           # frame 0 runs on the default key
+SCORED_FRAME = 1           # frame 0 runs on the default key; a sequence scores its last frame
 
 
 def psnr(test, reference):
@@ -39,23 +39,33 @@ def import_model(model_dir):
 
 def check_scene(job):
     started = time.time()
-    result = dict(scene=job["scene"], variant=job["variant"], psnr=None, error=None)
+    result = dict(scene=job["scene"], variant=job["variant"], sequence=job["sequence"], psnr=None, error=None)
     try:
         float_ref, params, pipeline, weights = import_model(job["model_dir"])
         import scene_gen
 
         width, height = job["size"]
-        raw = scene_gen.generate(job["scene"], width, height)
-        if raw.shape != (2, height, width) or raw.min() < 1 or raw.max() > 4094:
+        if job["sequence"]:
+            # Only the scored frame is tone-mapped, the others set the smoothed key.
+            sequence = scene_gen.Sequence(job["scene"], width, height)
+            raw = np.stack([sequence.raw(k) for k in range(len(sequence))])
+            scored = len(sequence) - 1
+            shift = params.KEY_SHIFT
+            result["scene"] = f"{job['scene']}@{scored}"
+        else:
+            raw = scene_gen.generate(job["scene"], width, height)
+            scored, shift = SCORED_FRAME, 0
+        if raw.shape[1:] != (height, width) or len(raw) <= scored or raw.min() < 1 or raw.max() > 4094:
             raise ValueError(f"scene generator gave shape {raw.shape}, range {raw.min()}..{raw.max()}")
 
         settings = params.Settings()
-        frames = [raw[k].astype(np.int64) for k in range(raw.shape[0])]
-        model = pipeline.run(frames, settings, job["variant"])
-        reference = float_ref.run(frames, settings, list(weights.SIGMA), keep=True)
+        frames = list(raw)
+        model = pipeline.run(frames, settings, job["variant"], smoothing=shift, pixels=[scored])
+        reference = float_ref.run(frames, settings, list(weights.SIGMA), keep=True, smoothing=shift,
+                                  pixels=[scored])
 
-        model_rgb = np.asarray(model[SCORED_FRAME]["rgb"])
-        reference_rgb = reference[SCORED_FRAME]["rgb"]
+        model_rgb = np.asarray(model[scored]["rgb"])
+        reference_rgb = reference[scored]["rgb"]
         if model_rgb.shape != reference_rgb.shape or model_rgb.dtype != np.uint8:
             raise ValueError(f"model output is {model_rgb.dtype} {model_rgb.shape}, "
                              f"expected uint8 {reference_rgb.shape}")
@@ -67,11 +77,11 @@ def check_scene(job):
             model_rgb = np.clip(model_rgb.astype(np.int64) + noise, 0, 255).astype(np.uint8)
 
         result["psnr"] = psnr(model_rgb, reference_rgb)
-        result["key_model"] = model[SCORED_FRAME]["A"] / 4.0
-        result["key_reference"] = reference[SCORED_FRAME]["A"]
-        selected = np.asarray(model[SCORED_FRAME].get("sel", []))
-        if selected.shape == reference[SCORED_FRAME]["sel"].shape:
-            result["sel_agree"] = float(np.mean(selected == reference[SCORED_FRAME]["sel"]))
+        result["key_model"] = model[scored]["A"] / 4.0
+        result["key_reference"] = reference[scored]["A"]
+        selected = np.asarray(model[scored].get("sel", []))
+        if selected.shape == reference[scored]["sel"].shape:
+            result["sel_agree"] = float(np.mean(selected == reference[scored]["sel"]))
     except Exception:
         result["error"] = traceback.format_exc().strip().splitlines()[-1]
         result["trace"] = traceback.format_exc()
@@ -79,11 +89,12 @@ def check_scene(job):
     return result
 
 
-def report(results, variants):
+def report(results, variants, shift):
     misses = []
     for variant, (width, height) in variants:
-        rows = [r for r in results if r["variant"] == variant]
-        print(f"\nVariant {variant}, {width}x{height}, frame {SCORED_FRAME} of each scene")
+        rows = sorted((r for r in results if r["variant"] == variant), key=lambda r: r["sequence"])
+        print(f"\nVariant {variant}, {width}x{height}, frame {SCORED_FRAME} of each scene, "
+              f"last frame of each sequence with K = {shift}")
         print(f"  {'scene':14s} {'PSNR dB':>8s} {'A model':>9s} {'A float':>9s} {'sel agree':>9s} {'time s':>7s}")
         figures = []
         for r in rows:
@@ -114,6 +125,8 @@ def main():
     parser.add_argument("--variant", action="append", choices=sorted(FRAME_SIZES),
                         help="frame size to check (default: both)")
     parser.add_argument("--scene", action="append", help="scene to check (default: all in the catalog)")
+    parser.add_argument("--sequence", action="append",
+                        help="sequence to check (default: all, unless --scene is given)")
     parser.add_argument("--size", help="WIDTHxHEIGHT instead of the variant's full size")
     parser.add_argument("--model-dir", type=Path, default=ROOT / "model", help="folder that holds ltm")
     parser.add_argument("--jobs", type=int, default=2)
@@ -124,9 +137,11 @@ def main():
     args = parser.parse_args()
 
     try:
-        import_model(args.model_dir)
+        _, params, _, _ = import_model(args.model_dir)
         import scene_gen
-        names = args.scene or scene_gen.scene_names()
+        chosen = args.scene or args.sequence
+        names = [(name, False) for name in (args.scene or ([] if chosen else scene_gen.scene_names()))]
+        names += [(name, True) for name in (args.sequence or ([] if chosen else scene_gen.sequence_names()))]
     except Exception:
         traceback.print_exc()
         print("FAIL: the model, the float reference or the scene generator cannot be loaded")
@@ -139,8 +154,11 @@ def main():
             size = tuple(int(n) for n in args.size.lower().split("x"))
         variants.append((variant, size))
 
-    jobs = [dict(scene=name, variant=variant, size=size, model_dir=str(args.model_dir), bad=args.selftest_bad)
-            for variant, size in variants for name in names]
+    # Sequences go first because they take longest.
+    jobs = [dict(scene=name, sequence=sequence, variant=variant, size=size, model_dir=str(args.model_dir),
+                 bad=args.selftest_bad)
+            for sequence in (True, False) for variant, size in variants
+            for name, is_sequence in names if is_sequence == sequence]
 
     started = time.time()
     pool = multiprocessing.Pool(max(1, args.jobs))
@@ -151,10 +169,10 @@ def main():
         try:
             results.append(future.get(remaining))
         except multiprocessing.TimeoutError:
-            results.append(dict(scene=job["scene"], variant=job["variant"], psnr=None,
+            results.append(dict(scene=job["scene"], variant=job["variant"], sequence=job["sequence"], psnr=None,
                                 error=f"timed out after {args.timeout:.0f} s", seconds=0.0))
         except Exception as failure:
-            results.append(dict(scene=job["scene"], variant=job["variant"], psnr=None,
+            results.append(dict(scene=job["scene"], variant=job["variant"], sequence=job["sequence"], psnr=None,
                                 error=f"worker failed: {failure!r}", seconds=0.0))
     pool.terminate()
     pool.join()
@@ -163,7 +181,7 @@ def main():
         if r.get("trace"):
             print(f"\n{r['variant']} {r['scene']}:\n{r['trace']}", file=sys.stderr)
 
-    misses = report(results, variants)
+    misses = report(results, variants, params.KEY_SHIFT)
     elapsed = time.time() - started
     if args.json:
         args.json.write_text(json.dumps(dict(results=[{k: v for k, v in r.items() if k != "trace"}

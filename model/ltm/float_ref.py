@@ -176,14 +176,24 @@ def process_frame(raw, settings, sigmas, mean_log):
                 beta=beta, sel=selected, L=lum, V=chosen)
 
 
-def run(raw_frames, settings, sigmas, keep=False):
-    mean_log = settings.default_log / 2048.0
+def run(raw_frames, settings, sigmas, keep=False, smoothing=0, pixels=None):
+    """Whole frames of one camera. The smoothed log mean moves by 2^-K of each frame's step."""
+    weight = 2.0 ** -smoothing
+    smoothed = None
     results = []
-    for raw in raw_frames:
-        frame = process_frame(raw, settings, sigmas, mean_log)
+    for index, raw in enumerate(raw_frames):
+        key_log = smoothed if smoothed is not None else settings.default_log / 2048.0
+        if pixels is None or index in pixels:
+            frame = process_frame(raw, settings, sigmas, key_log)
+        else:
+            frame = dict(mean_log=log_mean(front_end(raw, settings)[1]), key_log=key_log)
+
+        # For K = 0 this gives exactly the frame's own mean.
         mean_log = frame["mean_log"]
+        smoothed = mean_log if smoothed is None else (1.0 - weight) * smoothed + weight * mean_log
+        frame["smoothed_log"] = smoothed
         if not keep:
             for name in ("sel", "L", "V"):
-                del frame[name]
+                frame.pop(name, None)
         results.append(frame)
     return results

@@ -6,6 +6,7 @@ from . import units
 from .params import Settings, geometry_default
 
 MIN_ROWS = 32
+MAX_SMOOTHING = 8
 
 
 def color(raw, s):
@@ -15,20 +16,29 @@ def color(raw, s):
     return units.color_matrix(r, g, b, s)
 
 
-def process_frame(raw, s, key):
-    """One frame of H' >= 32 rows with the key (Lw, A, beta) formed before it."""
-    _, a, beta = key
+def front_end(raw, s):
+    """Color channels, luminance and log mean of one frame, none of which depends on the key."""
     corrected = units.raw_store(units.defect_correct(raw, s.defect_thr))
 
     # the surround path and the delayed color path see the same corrected rows
     r, g, b = color(corrected, s)
     L = units.luminance(r, g, b)
     _, _, mean = units.frame_statistics(units.log2_table(L))
+    return (r, g, b), L, mean
 
-    S = units.surround_bank(L)
-    V, selected = units.scale_selection(S, beta, s)
-    display = units.compression(r, g, b, V, a)
+
+def tone_map(channels, surround, s, key):
+    _, a, beta = key
+    V, selected = units.scale_selection(surround, beta, s)
+    display = units.compression(*channels, V, a)
     rgb = np.stack([units.gamma(c) for c in display], axis=-1)
+    return rgb, selected
+
+
+def process_frame(raw, s, key):
+    """One frame of H' >= 32 rows with the key (Lw, A, beta) formed before it."""
+    channels, L, mean = front_end(raw, s)
+    rgb, selected = tone_map(channels, units.surround_bank(L), s, key)
     return rgb, mean, selected
 
 
@@ -49,20 +59,33 @@ def frame_geometry(frames, variant, geometry):
     return geometry
 
 
-def lost_mask(lost, count):
+def lost_mask(lost, count, what="lost"):
+    """One flag per frame from a list of flags or of frame indices."""
     if lost is None:
         return [False] * count
     lost = list(lost)
     if lost and all(isinstance(x, (bool, np.bool_)) for x in lost):
         if len(lost) != count:
-            raise ValueError("lost mask must have one entry per frame")
+            raise ValueError(f"{what} mask must have one entry per frame")
         return [bool(x) for x in lost]
     indices = {int(x) for x in lost}
     return [i in indices for i in range(count)]
 
 
-def run(raw_frames, settings=None, variant="A", lost=None, geometry=None):
-    frames = [np.asarray(f, dtype=np.int64) for f in raw_frames]
+def run(raw_frames, settings=None, variant="A", lost=None, geometry=None, smoothing=0, cleared=None,
+        pixels=None):
+    """Frames of one camera in order, with its key state carried from frame to frame.
+
+    lost: frames cut short or missed by a clock loss, a receiver reset or a
+    core reset. They are black, close no statistics and clear the key state.
+    cleared: frames whose start follows such an event that cut no frame, for
+    example a core reset in vertical blanking. Their key comes from
+    DEFAULT_LOG and their mean seeds the state.
+    smoothing: the shift K of the smoothed key, 0 for the frame-by-frame key.
+    pixels: frames whose output is formed (default all). The others still
+    close their statistics and carry the state, and their rgb and sel are None.
+    """
+    frames = [np.asarray(f) for f in raw_frames]
     if not frames:
         return []
     if settings is None:
@@ -71,38 +94,49 @@ def run(raw_frames, settings=None, variant="A", lost=None, geometry=None):
         settings = [settings] * len(frames)
     if len(settings) != len(frames):
         raise ValueError("settings must be one Settings or one per frame")
+    if not 0 <= smoothing <= MAX_SMOOTHING:
+        raise ValueError(f"smoothing shift {smoothing} outside 0 .. {MAX_SMOOTHING}")
 
     geometry = frame_geometry(frames, variant, geometry)
     height, width = geometry.v_active, geometry.h_active
     lost = lost_mask(lost, len(frames))
+    cleared = lost_mask(cleared, len(frames), "cleared")
+    formed = lost_mask(pixels, len(frames), "pixels") if pixels is not None else [True] * len(frames)
 
     results = []
-    last_mean = None  # None until a frame closes its statistics
-    for raw, s, is_lost in zip(frames, settings, lost):
+    state = None  # S, None while not valid
+    for raw, s, is_lost, is_cleared, is_formed in zip(frames, settings, lost, cleared, formed):
+        raw = raw.astype(np.int64)
         rows = raw.shape[0]
         result = dict(rgb=units.black_frame(height, width), mean=None, A=None, beta=None, lw=None,
-                      key_mean=None, sel=np.zeros((height, width), dtype=np.int64), rows=0,
+                      key_mean=None, state=None, sel=np.zeros((height, width), dtype=np.int64), rows=0,
                       flag=False, sync_error=False)
         results.append(result)
+        if is_cleared:
+            state = None
 
         # lost frame, default key next
         if is_lost:
             result["flag"] = True
-            last_mean = None
+            state = None
             continue
 
         # dropped frame keeps the key
         if rows < MIN_ROWS:
-            result.update(flag=True, sync_error=True)
+            result.update(flag=True, sync_error=True, state=state)
             continue
 
-        key_mean = last_mean if last_mean is not None else s.default_log << 1
+        key_mean = units.smooth_mean(state, smoothing) if state is not None else s.default_log << 1
         key = units.frame_key(key_mean, s)
-        rgb, mean, selected = process_frame(raw, s, key)
+        if is_formed:
+            rgb, mean, selected = process_frame(raw, s, key)
+            result["rgb"][:rows] = rgb
+            result["sel"][:rows] = selected
+        else:
+            _, _, mean = front_end(raw, s)
+            result.update(rgb=None, sel=None)
 
-        result["rgb"][:rows] = rgb
-        result["sel"][:rows] = selected
-        result.update(mean=mean, lw=key[0], A=key[1], beta=key[2], key_mean=key_mean, rows=rows,
+        state = units.smooth_update(state, mean, smoothing)
+        result.update(mean=mean, lw=key[0], A=key[1], beta=key[2], key_mean=key_mean, state=state, rows=rows,
                       sync_error=rows < height)
-        last_mean = mean
     return results

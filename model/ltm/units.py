@@ -7,6 +7,8 @@ from . import weights
 LIN_MAX = (1 << 20) - 1
 SUR_MAX = (1 << 22) - 1
 DISP_MAX = 4095
+LOG_BITS = 17             # Q5.12
+LOG_MAX = 20 << 12        # log2(2^20) in Q5.12
 
 
 # HELPERS
@@ -230,6 +232,27 @@ def frame_key(mean, s):
     a = min(max((lw * int(s.key_recip) + 2048) >> 12, 1), SUR_MAX)
     beta = [min(max((lw * c + 128) >> 8, 0), SUR_MAX) for c in weights.C_BETA]
     return lw, a, beta
+
+
+# KEY SMOOTHING
+def smooth_update(state, mean, shift):
+    """State S after a frame closes with this mean, from S or None when not valid."""
+    mean = int(mean)
+    if not 0 <= mean <= LOG_MAX:
+        raise ValueError(f"mean {mean} outside 0 .. {LOG_MAX}")
+    if state is None:
+        state = mean << shift
+    else:
+        state = state - (state >> shift) + mean
+
+    # The update keeps S inside [min m, max m + 1) * 2^K, so 17 + K bits hold it.
+    if not 0 <= state < 1 << (LOG_BITS + shift):
+        raise ValueError(f"state {state} does not fit {LOG_BITS + shift} bits")
+    return state
+
+
+def smooth_mean(state, shift):
+    return state >> shift
 
 
 # SCALE SELECTION

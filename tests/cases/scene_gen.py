@@ -7,6 +7,7 @@ from pathlib import Path
 import numpy as np
 
 CATALOG = Path(__file__).with_name("scenes.json")
+SEQUENCES = Path(__file__).with_name("sequences.json")
 REFERENCE_LINES = 1080     # shifts in scenes.json are pixels of a 1080-line frame
 FRAMES = 2
 
@@ -207,7 +208,7 @@ def street_lamps(c):
         light(c, center_u, center_v, radius, c.peak, tint)
 
 
-def night_road(c):
+def night_road_static(c):
     grain = c.fractal([0.0025, 0.008, 0.03])
     horizon, vanish_u = 0.42, 0.05
 
@@ -238,18 +239,27 @@ def night_road(c):
     c.paint(c.floor * 2.0, (1, 1, 1), box(c, ahead_u, ahead_v - 0.012, 0.03, 0.014))
     for side in (-1, 1):
         light(c, ahead_u + side * 0.022, ahead_v - 0.016, 0.0035, 4.0e4, (1.0, 0.06, 0.04))
+    return dict(grain=grain, road=road, horizon=horizon, vanish_u=vanish_u)
 
-    # oncoming car moves closer in frame 1
-    near = 0.2 + 0.01 * c.frame
-    car_u = vanish_u - 0.5 * 0.8 * near
-    car_v = horizon + near * (1.0 - horizon)
+
+def oncoming_car(c, road, near, level=1.0, glow=1.5):
+    """Oncoming car on the left lane, near = 0 at the horizon, 1 at the bottom edge."""
+    car_u = road["vanish_u"] - 0.5 * 0.8 * near
+    car_v = road["horizon"] + near * (1.0 - road["horizon"])
     separation = 0.22 * 0.8 * near
-    lit_road = road & (c.v > car_v)
+    lit_road = road["road"] & (c.v > car_v)
     wash = 1800.0 * np.exp(-((c.u - car_u) / (0.2 + (c.v - car_v))) ** 2 - (c.v - car_v) / 0.12)
-    c.add(wash * (0.6 + 0.8 * grain), LED, lit_road)
+    c.add(level * wash * (0.6 + 0.8 * road["grain"]), LED, lit_road)
     c.paint(c.floor * 3.0, (1, 1, 1), box(c, car_u, car_v - 0.015, separation * 0.75, 0.02))
     for side in (-1, 1):
-        light(c, car_u + side * separation / 2, car_v - 0.012, 0.006, c.peak, LED, glow=1.5)
+        light(c, car_u + side * separation / 2, car_v - 0.012, 0.006, level * c.peak, LED, glow=glow)
+
+
+def night_road(c):
+    road = night_road_static(c)
+
+    # oncoming car moves closer in frame 1
+    oncoming_car(c, road, 0.2 + 0.01 * c.frame)
 
 
 def dark_foliage(c):
@@ -388,10 +398,15 @@ def compand(linear, curve, raw_range):
 
 
 def sensor_frame(catalog, entry, width, height, frame):
-    linear = mosaic(radiance(entry, width, height, frame))
+    return sensor_raw(catalog, radiance(entry, width, height, frame), entry["seed"], frame)
+
+
+def sensor_raw(catalog, image, seed, frame):
+    height, width, _ = image.shape
+    linear = mosaic(image)
 
     noise = catalog["noise"]
-    rng = np.random.default_rng([entry["seed"], 1, frame])
+    rng = np.random.default_rng([seed, 1, frame])
     sigma = np.sqrt(noise["read_dn"] ** 2 + noise["shot_dn_per_dn"] * linear)
     linear = linear + sigma * rng.standard_normal(linear.shape)
 
@@ -399,7 +414,7 @@ def sensor_frame(catalog, entry, width, height, frame):
 
     # fixed defects, the same in every frame
     defects = catalog["defects_per_megapixel"]
-    rng = np.random.default_rng([entry["seed"], 2])
+    rng = np.random.default_rng([seed, 2])
     pixels = width * height / 1e6
     hot = rng.integers(0, width * height, int(round(defects["hot"] * pixels)))
     dead = rng.integers(0, width * height, int(round(defects["dead"] * pixels)))
@@ -429,16 +444,103 @@ def dynamic_range(name, width, height, catalog=None):
     return dark, bright, 20.0 * np.log10(bright / dark)
 
 
+# SEQUENCES
+
+def load_sequences(path=SEQUENCES):
+    return json.loads(Path(path).read_text())
+
+
+def sequence_entry(sequences, name):
+    for entry in sequences["sequences"]:
+        if entry["name"] == name:
+            return entry
+    raise KeyError(f"no sequence named {name!r} in {SEQUENCES.name}")
+
+
+def sequence_names(sequences=None):
+    sequences = sequences or load_sequences()
+    return [entry["name"] for entry in sequences["sequences"]]
+
+
+def keyframe(keys, frame):
+    """Values of [frame, value, ...] keys at frame, linear between keys and held beyond them."""
+    frames = [key[0] for key in keys]
+    return [float(np.interp(frame, frames, [key[i] for key in keys])) for i in range(1, len(keys[0]))]
+
+
+def step(steps, frame):
+    value = steps[0][1]
+    for start, level in steps:
+        if frame >= start:
+            value = level
+    return value
+
+
+class Sequence:
+    # The static picture is drawn once and each frame adds only what moves,
+    # so a full-size sequence costs little more than its sensor noise. A
+    # longer run than the description's holds its last keys.
+    def __init__(self, name, width, height, catalog=None, sequences=None, frames=None):
+        self.catalog = catalog or load_catalog()
+        self.entry = sequence_entry(sequences or load_sequences(), name)
+        self.scene = scene_entry(self.catalog, self.entry["scene"])
+        self.frames = frames or self.entry["frames"]
+
+        self.canvas = Canvas(self.scene, width, height, 0)
+        kind = self.entry["kind"]
+        if kind == "oncoming":
+            if self.scene["name"] != "night_road":
+                raise ValueError("an oncoming car needs the night_road scene")
+            self.road = night_road_static(self.canvas)
+        elif kind == "gain":
+            SCENES[self.scene["name"]](self.canvas)
+        else:
+            raise ValueError(f"unknown sequence kind {kind!r}")
+        self.static = self.canvas.image.copy()
+
+    def __len__(self):
+        return self.frames
+
+    def radiance(self, frame):
+        if not 0 <= frame < self.frames:
+            raise IndexError(f"frame {frame} outside 0 .. {self.frames - 1}")
+        if self.entry["kind"] == "gain":
+            image = self.static * step(self.entry["gain"], frame)
+        else:
+            near, level = keyframe(self.entry["oncoming"], frame)
+            self.canvas.image = self.static.copy()
+            if level > 0.0:
+                oncoming_car(self.canvas, self.road, near, level, self.entry["glow"])
+            image = self.canvas.image
+        return np.maximum(image, 0.0).transpose(1, 2, 0)
+
+    def raw(self, frame):
+        return sensor_raw(self.catalog, self.radiance(frame), self.entry["seed"], frame)
+
+    def __iter__(self):
+        return (self.raw(frame) for frame in range(self.frames))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw the synthetic HDR scenes as 12-bit RGGB raw.")
     parser.add_argument("--size", default="1920x1080", help="WIDTHxHEIGHT")
     parser.add_argument("--scene", action="append", help="scene name (default: all)")
+    parser.add_argument("--sequence", action="append", help="draw this sequence instead of the scenes")
     parser.add_argument("--out", type=Path, help="write NAME_WxH.raw (uint16 LE, frame-major)")
     parser.add_argument("--stats", action="store_true", help="print the dynamic range of each scene")
     args = parser.parse_args()
 
     width, height = (int(n) for n in args.size.lower().split("x"))
     catalog = load_catalog()
+    for name in args.sequence or []:
+        sequence = Sequence(name, width, height, catalog)
+        raw = np.stack(list(sequence))
+        print(f"{name:14s} {width}x{height} {len(sequence)} frames raw {int(raw.min())}..{int(raw.max())}")
+        if args.out:
+            args.out.mkdir(parents=True, exist_ok=True)
+            raw.astype("<u2").tofile(args.out / f"{name}_{width}x{height}.raw")
+    if args.sequence:
+        return 0
     names = args.scene or scene_names(catalog)
     for name in names:
         raw = generate(name, width, height, catalog)

@@ -192,3 +192,116 @@ def test_defect_clamps_hot_pixel():
 def test_luminance_weights_sum_to_one():
     value = np.array([(1 << 20) - 1])
     assert units.luminance(value, value, value)[0] == (1 << 20) - 1
+
+
+# SMOOTHED KEY
+def test_smoothing_update_fixed_points():
+    for shift in range(6):
+        for mean in (0, 1, 20400, units.LOG_MAX):
+            state = mean << shift
+            for extra in range(1 << shift):
+                # every S with S >> K = m is a fixed point
+                assert units.smooth_update(state + extra, mean, shift) == state + extra
+            for start in (0, units.LOG_MAX << shift, (units.LOG_MAX << shift) + (1 << shift) - 1):
+                state = start
+                for _ in range(40 << shift):
+                    state = units.smooth_update(state, mean, shift)
+                assert units.smooth_mean(state, shift) == mean
+
+
+def test_smoothing_state_width():
+    for shift in range(9):
+        top = (units.LOG_MAX << shift) + (1 << shift) - 1
+        state = units.smooth_update(None, units.LOG_MAX, shift)
+        for mean in [units.LOG_MAX] * 600 + [0] * 600 + list(RNG.integers(0, units.LOG_MAX + 1, 600)):
+            state = units.smooth_update(state, mean, shift)
+            assert 0 <= state <= top < 1 << (units.LOG_BITS + shift)
+        assert units.smooth_update(top, units.LOG_MAX, shift) == top
+    with pytest.raises(ValueError):
+        units.smooth_update(None, units.LOG_MAX + 1, 3)
+
+
+def test_smoothing_step_response():
+    # A step of three stops in Q5.12 decays by 1 - 2^-K per frame.
+    for shift, within_tenth in ((1, 4), (2, 9), (3, 18), (4, 36)):
+        low, high = 8 << 12, 11 << 12
+        state = units.smooth_update(None, low, shift)
+        frames = 0
+        while high - units.smooth_mean(state, shift) > (high - low) // 10:
+            state = units.smooth_update(state, high, shift)
+            frames += 1
+        assert frames == within_tenth
+
+
+def frame_means(frames, settings):
+    return [pipeline.front_end(f, settings)[2] for f in frames]
+
+
+def test_no_smoothing_is_frame_key():
+    settings = params.Settings()
+    frames = [random_raw(36, 64, 100 + 200 * k, 3000 - 150 * k) for k in range(6)]
+    frames[3] = frames[3][:20]
+    means = frame_means(frames, settings)
+    results = pipeline.run(frames, settings, "A", lost=[1])
+    default = settings.default_log << 1
+    assert [r["key_mean"] for r in results] == [default, None, default, None, means[2], means[4]]
+    assert [r["state"] for r in results] == [means[0], None, means[2], means[2], means[4], means[5]]
+
+
+def test_smoothed_key_events():
+    shift = 3
+    settings = params.Settings()
+    committed = params.Settings(key_recip=18204, default_log=18000)
+    frames = [random_raw(36, 64, 100 + 100 * k, 2000 + 200 * k) for k in range(9)]
+    frames[4] = frames[4][:31]
+    per_frame = [settings] * 6 + [committed] * 3
+    means = frame_means(frames, settings)
+    results = pipeline.run(frames, per_frame, "A", smoothing=shift, lost=[2], cleared=[7])
+
+    # seeded by the first whole frame, after a start and after a lost frame
+    assert results[0]["key_mean"] == settings.default_log << 1
+    assert results[0]["state"] == means[0] << shift
+    assert results[1]["key_mean"] == means[0]
+    assert results[2]["state"] is None and not results[2]["rgb"].any()
+    assert results[3]["key_mean"] == settings.default_log << 1
+    assert results[3]["state"] == means[3] << shift
+
+    # a frame under 32 lines leaves S as it was
+    assert results[4]["mean"] is None and results[4]["state"] == results[3]["state"]
+    assert results[5]["key_mean"] == means[3]
+    state = (means[3] << shift) - means[3] + means[5]
+    assert results[5]["state"] == state
+
+    # a commit changes KEY_RECIP at its frame start, not the state
+    assert results[6]["key_mean"] == state >> shift
+    assert results[6]["A"] == units.frame_key(state >> shift, committed)[1]
+
+    # a reset between frames restarts from the committed DEFAULT_LOG
+    assert results[7]["key_mean"] == committed.default_log << 1
+    assert results[8]["key_mean"] == means[7]
+
+
+def test_smoothed_key_pixels_option():
+    settings = params.Settings()
+    frames = [random_raw(40, 64, 50 + 300 * k, 4000 - 300 * k) for k in range(5)]
+    full = pipeline.run(frames, settings, "A", smoothing=2)
+    last = pipeline.run(frames, settings, "A", smoothing=2, pixels=[4])
+    assert [r["state"] for r in full] == [r["state"] for r in last]
+    assert last[0]["rgb"] is None
+    assert np.array_equal(full[4]["rgb"], last[4]["rgb"])
+
+
+def test_float_reference_smoothing():
+    from ltm import float_ref
+    settings = params.Settings()
+    frames = [random_raw(40, 64, 50 + 300 * k, 4000 - 300 * k) for k in range(4)]
+    plain = float_ref.run(frames, settings, list(weights.SIGMA))
+    smoothed = float_ref.run(frames, settings, list(weights.SIGMA), smoothing=2, pixels=[3])
+    assert [f["key_log"] for f in float_ref.run(frames, settings, list(weights.SIGMA), smoothing=0)] == \
+        [f["key_log"] for f in plain]
+    means = [f["mean_log"] for f in plain]
+    expected = means[0]
+    for mean in means[1:3]:
+        expected += (mean - expected) / 4
+    assert smoothed[3]["key_log"] == pytest.approx(expected, rel=1e-12)
+    assert "rgb" not in smoothed[2] and "rgb" in smoothed[3]
