@@ -330,10 +330,15 @@ first 32 clocks, the least gap between two lines.
    * - video port, HS
      - 7 on
      - runs once the timing generator has taken the geometry (clock 7 to 9
-       in the cases)
-   * - video port, VS and DE
+       in the cases), starting with the last front porch line
+   * - video port, VS
+     - one line after the first HS
+     - rises, followed by ``VBP`` back porch lines and then blanking lines
+       until the first target
+   * - video port, DE
      - later
-     - wait for the first frame start or two frame times (Output timing)
+     - line 0 at the target of the first frame start, black if that target
+       falls inside the back porch (Output timing)
    * - ``FLAG``
      - all
      - high until the port shows video
@@ -346,14 +351,14 @@ the next frame, and a commit made while the core was held applies from it.
 The FIFO then holds 8 of its 16 entries in A, and no FIFO error is counted.
 
 The port holds its flag high through its own reset, so ``FLAG`` stays high
-across the release (``tb_reset_core_flag``). One outcome at the video port
-differs from Output timing, and the case that shows it is listed as a known
-miss. Line 0 of the first frame after the port reset has no VS before it,
-because the generator waits in blanking lines past ``V_TOTAL`` and goes to
-line 0 at the first frame start. A sink sees its first VS at the end of that
-frame. The lead from the frame start to line 0 is 19 lines, shorter than VS
-and the back porch, so a VS in front of that frame would delay video by one
-frame (``tb_reset_core_vs``).
+across the release (``tb_reset_core_flag``). Every frame after the release
+has VS and a back porch before line 0 (``tb_reset_core_vs``). The lead from a
+frame start to line 0 is only 19 lines, so a frame that starts too soon after
+the release for a whole back porch is sent black with ``FLAG`` high and a
+shorter back porch. It locks the port, and the next frame shows video with
+nominal timing. A frame that starts later is shown at once after a longer
+back porch. Output timing gives the limits and the bound on the first DE of
+video (Start after a port reset).
 
 Release of a receiver reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -252,8 +252,46 @@ lines in B (1.961 F). Note that without the cut a frame that starts just
 before ``black`` falls can hold line 0 back to 2F + ``a``.
 
 The same procedure serves a frame start that arrives outside the window while
-the port is locked, and the first frame start after a port reset, for which
-the generator starts in blanking lines.
+the port is locked.
+
+Start after a port reset
+------------------------
+
+The port is reset with the core (in A together with ``pix``). The generator
+takes the geometry and begins in port clock 7 to 9 with the last front porch
+line, so a sink sees one whole HS period before the first VS. VS and a back
+porch of ``VBP`` lines follow, and then blanking lines as in a relock. We call
+the span up to the end of that back porch the opening. It lasts 1 + ``VSW`` +
+``VBP`` lines, which is 42 lines in A and 26 in B.
+
+Line 0 comes 19 lines plus D after its frame start, so a frame start that
+arrives less than about 23 lines (A) or 7 lines (B) after the release cannot
+give a whole frame. The first frame start is used as follows:
+
+- A target at or after the end of the opening, or in its last line within the
+  window, is met as in a relock. Line 0 begins at the target and shows video.
+- A target inside the opening still locks the generator. Line 0 begins at the
+  target after a back porch shorter than ``VBP``, and the frame is sent black
+  with ``FLAG`` set and ``locked`` high. Its rows are read from the FIFO and
+  dropped. The next frame start then lands in the window at the end of that
+  frame, so the next frame has a nominal VS and back porch and shows video.
+- While ``black`` is high (at power-up until the receiver is released), or if
+  no frame start arrives within two frame times after the opening, the port
+  follows the rules of `Loss of the sensor clock`_.
+
+VS comes before every line 0, and the black frame is the only one with a back
+porch shorter than ``VBP``. Video therefore starts at the first or the second
+frame start after the release. With frame starts one frame time apart, its
+first DE comes less than F + 42 lines after the release in A and F + 26 lines
+in B.
+
+In ``tb_reset_core_vs`` the core reset ends 1 µs before the SAV of a frame.
+The short geometry has ``VSW`` = 2 and ``VBP`` = 20, so the opening is 23
+lines, and its latency from the sensor to line 0 is 21.7 lines in A and 20.9
+in B. Line 0 of that frame fell inside the opening, so the frame was sent black
+after a back porch of 19 lines in A and 18 in B, and the next frame was video.
+Port 1 of B, whose sensor runs 3.3 lines behind sensor 0, showed its first
+frame after one blanking line past the opening.
 
 Port
 ----
@@ -296,7 +334,8 @@ Port
    * - ``flag``
      - out
      - port
-     - the current frame is black (not locked, or ``black`` seen)
+     - the current frame is black (not locked, ``black`` seen, or the black
+       frame after a port reset)
    * - ``locked``
      - out
      - port

@@ -109,6 +109,8 @@ module video_timing
   logic        armed;           // wait for a frame start after this frame
   logic        cut;             // leave the active lines of this black frame
   logic        black_last;
+  logic        opening;         // first back porch after reset
+  logic        blank_target;    // the pending target starts a black frame
 
   // EVENT EVALUATION
   // The target is formed in four steps: capture, add the distance, carry a
@@ -268,33 +270,44 @@ module video_timing
       armed        <= 1'b1;
       cut          <= 1'b0;
       black_last   <= 1'b0;
+      opening      <= 1'b1;
+      blank_target <= 1'b0;
       frame_locked <= 1'b0;
       video        <= 1'b0;
     end else if (!ready) begin
-      // after reset, wait for the first frame start
-      v <= v_total;
+      // Begin one line ahead of VS, so that a sink sees a whole HS period
+      // before the first VS and every line 0 after reset has VS in front.
+      v <= v_sync_start - 13'd1;
     end else begin
       black_last <= black;
       at_end     <= !at_end && h == line_last_m1;
 
+      // The lead of 19 lines is shorter than VS and the back porch, so a
+      // target inside the first back porch cannot start a whole frame. It
+      // still locks the timing, and its frame is sent black, so the next
+      // frame start lands in the window with a nominal VS and back porch.
       if (eval[4] && !black) begin
-        if (event_accept) begin
-          pending     <= 1'b1;
-          cut         <= 1'b0;
-          target_v    <= event_v;
-          target_h_m2 <= event_h_m2;
+        if (event_accept || opening) begin
+          pending      <= 1'b1;
+          cut          <= 1'b0;
+          blank_target <= !event_accept;
+          target_v     <= event_v;
+          target_h_m2  <= event_h_m2;
         end else begin
           armed <= 1'b1;
         end
       end
 
+      if (black || wait_line) opening <= 1'b0;
+
       // A frame start accepted before the sensor was lost has no rows behind
       // it, so only one that comes after the loss can lock. A returning clock
       // ends the free run at the end of this frame.
       if (black) begin
-        video   <= 1'b0;
-        pending <= 1'b0;
-        cut     <= 1'b0;
+        video        <= 1'b0;
+        pending      <= 1'b0;
+        cut          <= 1'b0;
+        blank_target <= 1'b0;
       end
 
       // A black frame that began just before the sensor returned would hold
@@ -314,8 +327,10 @@ module video_timing
           v            <= '0;
           pending      <= 1'b0;
           armed        <= 1'b0;
+          opening      <= 1'b0;
+          blank_target <= 1'b0;
           frame_locked <= 1'b1;
-          video        <= !black;
+          video        <= !black && !blank_target;
         end else if (cut && !pending && !eval_busy) begin
           v   <= v_active;
           cut <= 1'b0;
