@@ -29,6 +29,12 @@ SEED_A ?= 3
 SEED_B ?= 2
 SEEDS  ?= 1 2 3 4
 
+# Shell as released. SHELL_RECORD names the record of the release that the
+# shell must still equal; release 1.0 writes the first one.
+RELEASE      ?= 1.0
+SHELL_RECORD ?=
+ROUTED        = $(foreach v,$(VARIANTS),$(v)=$(BUILD)/pnr/$(v)-$(SEED_$(v))/routed.json)
+
 # PYTHON ENVIRONMENT
 $(VENV)/ok: requirements.txt
 	python3 -m venv $(VENV)
@@ -93,6 +99,11 @@ tb-full: venv
 .PHONY: tb-full
 
 # SYNTHESIS
+# Resources per row of the specification's budget table, both variants
+units:
+	python3 flow/unit_budget.py --out $(BUILD)/units $(RTL_SRC)
+.PHONY: units
+
 synth: $(foreach v,$(VARIANTS),synth-$(v))
 .PHONY: synth
 
@@ -133,12 +144,21 @@ shared-cells: synth-B
 pnr-full: $(foreach v,$(VARIANTS),pnr-$(v))
 .PHONY: pnr-full
 
+# A seed that fails or times out leaves its record, and the report judges it.
 pnr-%: synth-%
-	flow/pnr_seeds.sh $* "$(SEEDS)"
+	flow/pnr_seeds.sh $* "$(SEEDS)" || echo "pnr-$*: a seed did not finish, see the report"
 
 full-report: pnr-full
 	python3 flow/report.py --strict --committed A=$(SEED_A) --committed B=$(SEED_B) --synth $(BUILD)/synth $(BUILD)/pnr
+	if [ -n "$(SHELL_RECORD)" ]; then python3 flow/shell_record.py compare $(SHELL_RECORD) $(ROUTED); \
+	else echo "shell: release $(RELEASE) has no earlier record to compare with"; fi
 .PHONY: full-report
+
+# Sites of the shell's I/O and clock cells in the committed seeds, shell
+# regions and shell sources
+shell-record: pnr-full
+	python3 flow/shell_record.py record --release $(RELEASE) --output runs/shell-release-$(RELEASE).json $(ROUTED)
+.PHONY: shell-record
 
 # Checks of the release report, each on cases built to fail it
 flow-test: venv
@@ -146,7 +166,7 @@ flow-test: venv
 .PHONY: flow-test
 
 # Full-size release run from a clean checkout
-full: tb-full full-report
+full: tb-full full-report shell-record units
 .PHONY: full
 
 # FAULT INJECTION

@@ -243,3 +243,63 @@ against the sites of that camera's half, and prints both counts. On a copy
 with ``core_0`` cut to rows 1 … 55 it failed on 25,767 flip-flops against
 24,400 sites, where the bound flip-flops (22,797) alone would have passed.
 Every place and route run then places the design under the regions.
+
+Shell as released
+-----------------
+
+The shell (receivers, video ports, host block, clocks and reset) must keep
+its regions and its I/O-cell placement in both variants, and a later release
+may change only the core. We keep a record of the shell at each release in
+``runs/shell-release-<release>.json``. ``flow/shell_record.py record`` writes
+it from the routed netlists of the committed seeds of both variants, which
+nextpnr writes with ``--write``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Content
+     - Read from
+   * - ``variants``
+     - The site (BEL) of every TRELLIS_IO, IOLOGIC, SIOLOGIC, DELAYF,
+       ECLKSYNCB, TRELLIS_ECLKBUF, CLKDIVF, EHXPLLL and DCCA cell of each
+       variant, keyed by cell name
+     - ``NEXTPNR_BEL`` of each cell in the routed netlist
+   * - ``regions``
+     - Corners and instance prefixes of every shell region
+     - ``REGIONS`` and ``MEMBERS`` in ``flow/floorplan.py``
+   * - ``files``
+     - SHA-256 of every file under ``rtl/shell/`` and of ``flow/ltm.lpf``
+     - the checkout
+
+The file has sorted keys and one entry per line, so that a change reads as a
+short diff, and its ``generator`` field names the script. The ``source``
+field of a variant gives the routed netlist it came from and is not
+compared.
+
+- nextpnr folds each DELAYF into the IOLOGIC of its pad, so a sensor lane's
+  delay shows as that IOLOGIC site. The edge clock buffers and global
+  buffers that nextpnr inserts are named after their nets
+  (``$gbuf$core_clk``) and are recorded as well.
+- The floorplan is a nextpnr script, so the two literals are parsed and the
+  script is not run. ``core_0`` and ``core_1`` are left out because the
+  core may change. A shell region set anywhere outside the literal cannot be
+  known without running nextpnr, so the script refuses such a floorplan.
+
+``flow/shell_record.py compare`` takes the record and the routed netlist of
+every recorded variant. It prints each moved, added or missing cell, each
+changed region and each changed, added or missing file. It exits with 1 on
+any difference and with 2 when an input is missing or cannot be read, so a
+compare that cannot run never passes. ``make full-report`` runs it against
+the committed record after the release report, which covers the later
+release with the smoothed frame key.
+
+The tests in ``tests/flow/test_shell_record.py`` write small routed netlists
+in the form that nextpnr 0.11 writes and check that a moved I/O cell, a
+missing clock divider, a widened receiver strip, a changed shell file, an
+unplaced cell and a missing routed netlist each fail the compare, while a
+changed core region passes.
+
+No record is committed yet. The release run of 3cf7bc7 kept no routed
+netlist, so the first record needs a release run whose run folders hold
+one.

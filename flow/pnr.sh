@@ -33,4 +33,4 @@ LTM_VARIANT=$variant LTM_NETLIST=$netlist LTM_PNR_OUT=$out nextpnr-ecp5 --85k --
   --json "$netlist" --lpf flow/ltm.lpf --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
   "${placer[@]}" --router "$router" --seed "$seed" "${timing[@]}" \
   --report "$out/report.json" --detailed-timing-report --sdf "$out/pnr.sdf" \
-  --textcfg "$out/ltm_top.config" --log "$out/pnr.log"
+  --write "$out/routed.json" --textcfg "$out/ltm_top.config" --log "$out/pnr.log"

@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+import argparse
+import ast
+import hashlib
+import json
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+GENERATOR = "flow/shell_record.py"
+
+# Cells with fixed sites in the shell. nextpnr folds DELAYF into the IOLOGIC
+# of its pad, and adds TRELLIS_ECLKBUF and DCCA cells of its own for the edge
+# and global clocks.
+SITED = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYF", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF", "EHXPLLL", "DCCA"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ROUTED NETLIST
+# nextpnr writes the routed design as one module named top, whatever the
+# name of the synthesized top.
+def routed_cells(path):
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        modules = design["modules"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path}: cannot read a routed netlist ({error})")
+    tops = [module for module in modules.values()
+            if str(module.get("attributes", {}).get("top", "0")).strip("0") == "1"]
+    if len(tops) != 1 and len(modules) == 1:
+        tops = list(modules.values())
+    if len(tops) != 1:
+        raise Unreadable(f"{path}: expected one top module, found {len(tops)}")
+
+    cells = {}
+    for name, cell in tops[0].get("cells", {}).items():
+        if cell.get("type") not in SITED:
+            continue
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if not bel:
+            raise Unreadable(f"{path}: {cell['type']} {name} has no site, the netlist is not placed")
+        cells[name] = {"type": cell["type"], "bel": bel}
+    if not any(cell["type"] == "TRELLIS_IO" for cell in cells.values()):
+        raise Unreadable(f"{path}: no placed TRELLIS_IO cell")
+    return cells
+
+
+# FLOORPLAN
+# The floorplan is a nextpnr script, so it is parsed rather than run. Only
+# the REGIONS and MEMBERS literals are read. A shell region set anywhere
+# else in the file cannot be judged without running it, so it is refused.
+def shell_regions(path):
+    try:
+        with open(path) as handle:
+            tree = ast.parse(handle.read(), path)
+    except (OSError, SyntaxError, ValueError) as error:
+        raise Unreadable(f"{path}: cannot parse ({error})")
+
+    literals = {}
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
+            name = node.targets[0].id
+            if name in ("REGIONS", "MEMBERS"):
+                if name in literals:
+                    raise Unreadable(f"{path}: {name} is assigned twice")
+                try:
+                    literals[name] = ast.literal_eval(node.value)
+                except ValueError:
+                    raise Unreadable(f"{path}: {name} is not a literal")
+    if "REGIONS" not in literals:
+        raise Unreadable(f"{path}: no REGIONS literal")
+
+    for node in ast.walk(tree):
+        call = node.func if isinstance(node, ast.Call) and isinstance(node.func, ast.Attribute) else None
+        if call is not None and isinstance(call.value, ast.Name) and call.value.id in ("REGIONS", "MEMBERS") \
+                and call.attr in ("update", "setdefault", "pop", "popitem", "clear"):
+            keys = None
+            try:
+                if call.attr == "update" and len(node.args) == 1 and not node.keywords:
+                    keys = list(ast.literal_eval(node.args[0]))
+                elif call.attr in ("setdefault", "pop") and node.args:
+                    keys = [ast.literal_eval(node.args[0])]
+            except ValueError:
+                pass
+            if keys is None or any(not str(key).startswith("core_") for key in keys):
+                raise Unreadable(f"{path}: line {node.lineno} changes {call.value.id} outside its literal")
+        targets = []
+        if isinstance(node, ast.Assign):
+            targets = node.targets
+        elif isinstance(node, (ast.AugAssign, ast.AnnAssign, ast.Delete)):
+            targets = node.targets if isinstance(node, ast.Delete) else [node.target]
+        for target in targets:
+            if isinstance(target, ast.Subscript) and isinstance(target.value, ast.Name) and target.value.id in ("REGIONS", "MEMBERS"):
+                raise Unreadable(f"{path}: line {node.lineno} changes {target.value.id} outside its literal")
+
+    members = literals.get("MEMBERS", {})
+    regions = {}
+    for name, corners in literals["REGIONS"].items():
+        if name.startswith("core_"):
+            continue
+        regions[name] = {"tiles": list(corners), "members": sorted(members.get(name, ()))}
+    if not regions:
+        raise Unreadable(f"{path}: no shell region")
+    return regions
+
+
+# SOURCES
+def shell_files(root):
+    paths = []
+    for folder, _, names in os.walk(os.path.join(root, "rtl", "shell")):
+        paths += [os.path.join(folder, name) for name in names]
+    if not paths:
+        raise Unreadable(f"{root}: no file under rtl/shell")
+    paths.append(os.path.join(root, "flow", "ltm.lpf"))
+
+    hashes = {}
+    for path in paths:
+        try:
+            with open(path, "rb") as handle:
+                digest = hashlib.sha256(handle.read()).hexdigest()
+        except OSError as error:
+            raise Unreadable(f"{path}: cannot read ({error})")
+        hashes[os.path.relpath(path, root).replace(os.sep, "/")] = digest
+    return hashes
+
+
+def variant_runs(items):
+    runs = {}
+    for item in items:
+        variant, separator, path = item.partition("=")
+        if not separator or not variant or not path:
+            raise Unreadable(f"expected VARIANT=ROUTED_JSON, got {item}")
+        if variant in runs:
+            raise Unreadable(f"variant {variant} given twice")
+        runs[variant] = path
+    if not runs:
+        raise Unreadable("no routed netlist given")
+    return runs
+
+
+def collect(root, runs):
+    return {
+        "files": shell_files(root),
+        "regions": shell_regions(os.path.join(root, "flow", "floorplan.py")),
+        "variants": {variant: {"source": path, "cells": routed_cells(path)} for variant, path in runs.items()},
+    }
+
+
+# One entry per line, so that a change to the record reads as a short diff
+def layout(value, depth=0):
+    if isinstance(value, dict) and value and (depth <= 1 or any(isinstance(item, dict) for item in value.values())):
+        pad = " " * (depth + 1)
+        lines = [f"{pad}{json.dumps(key)}: {layout(value[key], depth + 1)}" for key in sorted(value)]
+        return "{\n" + ",\n".join(lines) + "\n" + " " * depth + "}"
+    return json.dumps(value, sort_keys=True)
+
+
+# COMPARE
+def differences(recorded, current):
+    found = []
+
+    for path in sorted(set(recorded["files"]) | set(current["files"])):
+        before, after = recorded["files"].get(path), current["files"].get(path)
+        if before is None:
+            found.append(f"file {path}: added")
+        elif after is None:
+            found.append(f"file {path}: missing")
+        elif before != after:
+            found.append(f"file {path}: changed")
+
+    for name in sorted(set(recorded["regions"]) | set(current["regions"])):
+        before, after = recorded["regions"].get(name), current["regions"].get(name)
+        if before is None:
+            found.append(f"region {name}: added, tiles {after['tiles']}")
+        elif after is None:
+            found.append(f"region {name}: missing, was tiles {before['tiles']}")
+        else:
+            for key in ("tiles", "members"):
+                if before.get(key) != after.get(key):
+                    found.append(f"region {name}: {key} {before.get(key)} now {after.get(key)}")
+
+    for variant in sorted(set(recorded["variants"]) | set(current["variants"])):
+        if variant not in current["variants"]:
+            found.append(f"variant {variant}: recorded but no routed netlist given")
+            continue
+        if variant not in recorded["variants"]:
+            found.append(f"variant {variant}: not in the record")
+            continue
+        before, after = recorded["variants"][variant]["cells"], current["variants"][variant]["cells"]
+        for name in sorted(set(before) | set(after)):
+            old, new = before.get(name), after.get(name)
+            if old is None:
+                found.append(f"{variant} cell {name}: added, {new['type']} at {new['bel']}")
+            elif new is None:
+                found.append(f"{variant} cell {name}: missing, was {old['type']} at {old['bel']}")
+            elif old["type"] != new["type"]:
+                found.append(f"{variant} cell {name}: type {old['type']} now {new['type']}")
+            elif old["bel"] != new["bel"]:
+                found.append(f"{variant} cell {name}: moved from {old['bel']} to {new['bel']}")
+    return found
+
+
+def load_record(path):
+    try:
+        with open(path) as handle:
+            record = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"{path}: cannot read the record ({error})")
+    if not isinstance(record, dict) or record.get("generator") != GENERATOR:
+        raise Unreadable(f"{path}: not a record written by {GENERATOR}")
+    for key in ("files", "regions", "variants"):
+        if not isinstance(record.get(key), dict) or not record[key]:
+            raise Unreadable(f"{path}: record has no {key}")
+    for variant, entry in record["variants"].items():
+        if not isinstance(entry, dict) or not isinstance(entry.get("cells"), dict):
+            raise Unreadable(f"{path}: variant {variant} has no cells")
+    return record
+
+
+def main(argv):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=ROOT, help="checkout whose floorplan, rtl/shell and LPF are read")
+    modes = parser.add_subparsers(dest="mode", required=True)
+    record_mode = modes.add_parser("record")
+    record_mode.add_argument("--release", required=True)
+    record_mode.add_argument("--output", required=True)
+    record_mode.add_argument("runs", nargs="+", metavar="VARIANT=ROUTED_JSON")
+    compare_mode = modes.add_parser("compare")
+    compare_mode.add_argument("record")
+    compare_mode.add_argument("runs", nargs="+", metavar="VARIANT=ROUTED_JSON")
+    arguments = parser.parse_args(argv)
+
+    try:
+        runs = variant_runs(arguments.runs)
+        if arguments.mode == "compare":
+            recorded = load_record(arguments.record)
+        current = collect(arguments.root, runs)
+    except Unreadable as error:
+        print(f"shell_record: {error}", file=sys.stderr)
+        return 2
+
+    if arguments.mode == "record":
+        record = dict(current, generator=GENERATOR, release=arguments.release)
+        with open(arguments.output, "w") as handle:
+            handle.write(layout(record) + "\n")
+        counts = ", ".join(f"{variant} {len(entry['cells'])} cells" for variant, entry in sorted(record["variants"].items()))
+        print(f"shell_record: wrote {arguments.output} ({counts}, {len(record['regions'])} regions, "
+              f"{len(record['files'])} files)")
+        return 0
+
+    found = differences(recorded, current)
+    for line in found:
+        print(line)
+    release = recorded.get("release", "?")
+    if found:
+        print(f"shell_record: shell differs from release {release} ({len(found)} found)")
+        return 1
+    print(f"shell_record: shell identical to release {release}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

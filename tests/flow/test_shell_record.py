@@ -1,0 +1,209 @@
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SCRIPT = os.path.join(ROOT, "flow", "shell_record.py")
+
+FLOORPLAN = '''import os
+
+REGIONS = {
+    "shell_rx0": (110, 20, 125, 74),
+    "shell_host": (8, 84, 100, 94),
+}
+
+MEMBERS = {
+    "shell_rx0": ("g_camera[0].g_live.u_rx.",),
+    "shell_host": ("u_spi.", "u_regs."),
+}
+
+if os.environ.get("LTM_VARIANT") == "B":
+    REGIONS.update({"core_0": (64, 1, 125, 83), "core_1": (1, 1, 62, 83)})
+
+for region, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+'''
+
+# Sited cells as nextpnr-ecp5 0.11 writes them with --write, one fabric cell
+# that the record leaves out
+CELLS = {
+    "osc_clk$tr_io": ("TRELLIS_IO", "X4/Y0/PIOA"),
+    "s0_d[0]$tr_io": ("TRELLIS_IO", "X126/Y44/PIOA"),
+    "s0_d[0]$tr_io$IOL": ("IOLOGIC", "X126/Y44/IOLOGICA"),
+    "v0_hs$tr_io": ("TRELLIS_IO", "X119/Y0/PIOA"),
+    "v0_hs$tr_io$IOL": ("SIOLOGIC", "X119/Y0/SIOLOGICA"),
+    "g_camera[0].g_live.u_rx.u_eclksync": ("ECLKSYNCB", "X126/Y46/ECLKSYNC0_BK2"),
+    "g_camera[0].g_live.u_rx.u_clkdiv": ("CLKDIVF", "X126/Y46/CLKDIV0"),
+    "u_clocks.u_pll": ("EHXPLLL", "X1/Y4/EHXPLL_UL"),
+    "$gbuf$core_clk": ("DCCA", "X67/Y0/TDCC0"),
+    "u_regs.count_TRELLIS_FF_Q": ("TRELLIS_FF", "X20/Y90/SLICEA.FF0"),
+}
+
+
+def routed(cells):
+    module = {"settings": {}, "attributes": {"top": "00000000000000000000000000000001"}, "ports": {}, "netnames": {},
+              "cells": {}}
+    for name, (kind, bel) in cells.items():
+        attributes = {"NEXTPNR_BEL": bel, "BEL_STRENGTH": "00000000000000000000000000000001"}
+        if kind == "TRELLIS_IO":
+            attributes["LOC"] = "A6"
+        module["cells"][name] = {"hide_name": 0, "type": kind, "parameters": {}, "attributes": attributes,
+                                 "port_directions": {}, "connections": {}}
+    return {"creator": "Next Generation Place and Route (Version nextpnr-0.11.1)", "modules": {"top": module}}
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# A checkout with the files the record reads, and one routed run per variant
+def checkout(tmp_path):
+    root = tmp_path / "checkout"
+    write(str(root / "flow" / "floorplan.py"), FLOORPLAN)
+    write(str(root / "flow" / "ltm.lpf"), 'LOCATE COMP "osc_clk" SITE "A6";\n')
+    write(str(root / "rtl" / "shell" / "clocks.sv"), "module clocks;\nendmodule\n")
+    write(str(root / "rtl" / "shell" / "lvds_rx.sv"), "module lvds_rx;\nendmodule\n")
+    for variant in ("A", "B"):
+        write(str(tmp_path / variant / "routed.json"), json.dumps(routed(CELLS)))
+    return root
+
+
+def run(root, *arguments):
+    return subprocess.run([sys.executable, SCRIPT, "--root", str(root), *arguments], capture_output=True, text=True)
+
+
+def runs(tmp_path):
+    return [f"{variant}={tmp_path / variant / 'routed.json'}" for variant in ("A", "B")]
+
+
+def recorded(tmp_path):
+    root = checkout(tmp_path)
+    record = tmp_path / "shell-release-1.0.json"
+    result = run(root, "record", "--release", "1.0", "--output", str(record), *runs(tmp_path))
+    assert result.returncode == 0, result.stderr
+    return root, record
+
+
+def compare(tmp_path, root, record):
+    return run(root, "compare", str(record), *runs(tmp_path))
+
+
+def move(tmp_path, variant, name, bel):
+    path = tmp_path / variant / "routed.json"
+    design = json.loads(path.read_text())
+    cells = design["modules"]["top"]["cells"]
+    if bel is None:
+        del cells[name]
+    else:
+        cells[name]["attributes"]["NEXTPNR_BEL"] = bel
+    path.write_text(json.dumps(design))
+
+
+# RECORD
+def test_record_then_compare_passes(tmp_path):
+    root, record = recorded(tmp_path)
+    content = json.loads(record.read_text())
+    assert content["generator"] == "flow/shell_record.py"
+    assert set(content["regions"]) == {"shell_rx0", "shell_host"}
+    assert content["regions"]["shell_host"] == {"tiles": [8, 84, 100, 94], "members": ["u_regs.", "u_spi."]}
+    assert set(content["files"]) == {"flow/ltm.lpf", "rtl/shell/clocks.sv", "rtl/shell/lvds_rx.sv"}
+    assert len(content["variants"]["A"]["cells"]) == len(CELLS) - 1
+    assert '"u_clocks.u_pll": {"bel": "X1/Y4/EHXPLL_UL", "type": "EHXPLLL"}' in record.read_text()
+
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "identical to release 1.0" in result.stdout
+
+
+# Core regions may change between releases
+def test_core_region_change_passes(tmp_path):
+    root, record = recorded(tmp_path)
+    floorplan = root / "flow" / "floorplan.py"
+    floorplan.write_text(floorplan.read_text().replace('"core_0": (64, 1, 125, 83)', '"core_0": (64, 1, 125, 80)'))
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+# DIFFERENCES
+def test_moved_io_cell_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    move(tmp_path, "B", "s0_d[0]$tr_io", "X126/Y44/PIOB")
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "B cell s0_d[0]$tr_io: moved from X126/Y44/PIOA to X126/Y44/PIOB" in result.stdout
+
+
+def test_changed_shell_region_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    floorplan = root / "flow" / "floorplan.py"
+    floorplan.write_text(floorplan.read_text().replace("(110, 20, 125, 74)", "(108, 20, 125, 74)"))
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "region shell_rx0: tiles [110, 20, 125, 74] now [108, 20, 125, 74]" in result.stdout
+
+
+def test_missing_cell_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    move(tmp_path, "A", "g_camera[0].g_live.u_rx.u_clkdiv", None)
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "A cell g_camera[0].g_live.u_rx.u_clkdiv: missing, was CLKDIVF at X126/Y46/CLKDIV0" in result.stdout
+
+
+def test_changed_shell_file_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    (root / "rtl" / "shell" / "clocks.sv").write_text("module clocks;\n  logic spare;\nendmodule\n")
+    (root / "rtl" / "shell" / "rx_extra.sv").write_text("module rx_extra;\nendmodule\n")
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "file rtl/shell/clocks.sv: changed" in result.stdout
+    assert "file rtl/shell/rx_extra.sv: added" in result.stdout
+
+
+# CHECKS THAT CANNOT RUN
+def test_missing_routed_json_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    (tmp_path / "B" / "routed.json").unlink()
+    result = compare(tmp_path, root, record)
+    assert result.returncode != 0
+    assert "cannot read a routed netlist" in result.stderr
+
+
+def test_variant_left_out_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    result = run(root, "compare", str(record), runs(tmp_path)[0])
+    assert result.returncode == 1
+    assert "variant B: recorded but no routed netlist given" in result.stdout
+
+
+def test_unplaced_cell_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    path = tmp_path / "A" / "routed.json"
+    design = json.loads(path.read_text())
+    del design["modules"]["top"]["cells"]["u_clocks.u_pll"]["attributes"]["NEXTPNR_BEL"]
+    path.write_text(json.dumps(design))
+    result = compare(tmp_path, root, record)
+    assert result.returncode != 0
+    assert "EHXPLLL u_clocks.u_pll has no site" in result.stderr
+
+
+# A shell region set outside the literal is refused, because the script is
+# never run to find its value.
+def test_shell_region_outside_literal_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    floorplan = root / "flow" / "floorplan.py"
+    floorplan.write_text(floorplan.read_text().replace('"core_1": (1, 1, 62, 83)', '"shell_host": (8, 80, 100, 94)'))
+    result = compare(tmp_path, root, record)
+    assert result.returncode != 0
+    assert "changes REGIONS outside its literal" in result.stderr
+
+
+def test_unreadable_record_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    record.write_text(record.read_text()[:200])
+    result = compare(tmp_path, root, record)
+    assert result.returncode != 0
+    assert "cannot read the record" in result.stderr
