@@ -474,6 +474,10 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
    * - R24
      - ``make pack`` checks each half of B against its camera's cells. A
        copy with ``core_0`` cut to rows 1 … 55 failed on its flip-flops.
+       Since the floorplan gives unnamed pipeline cells the half of their
+       neighbours, 21,246 of pipeline 0's 21,278 logic cells named for it
+       are bound on the netlist of 2c4d001, against 11,172 before
+       (``tests/flow/test_floorplan_owners.py``).
    * - L1
      - Not run. The comparison needs the record of release 1.0 and a routed
        release 1.1.

@@ -79,6 +79,14 @@ Regions
      - (1, 1) … (62, 83)
      - ``g_camera[1].g_live.u_core``
      - its DP16KD and MULT18X18D
+   * - ``core_0_link`` (B only)
+     - (74, 48) … (114, 83)
+     - the settings registers of ``g_camera[0].g_live.u_xfer``
+     - none
+   * - ``core_1_link`` (B only)
+     - (10, 48) … (50, 83)
+     - the settings registers of ``g_camera[1].g_live.u_xfer``
+     - none
 
 A cell belongs to a region when one of the nets it drives carries an RTL name
 under the region's instance prefixes. The script reads these names from the
@@ -87,6 +95,16 @@ from any net around the cell. Binding by cell name put register-file logic
 named after a receiver net into the receiver strip at the far side of the
 device, which gave ``osc`` paths across the die (66.9 MHz in A) and a
 congested spot by the right strip in B (Full-size place and route of B).
+
+In B about half of a pipeline's logic cells drive only made-up net names,
+and LUTs carry no RTL source file. Such a cell takes the half of its
+pipeline from its neighbours when every owned neighbour belongs to one camera,
+repeated until no cell changes. A cell qualifies by its source file under
+``rtl/core/``, or without one when every register that it feeds through
+other logic lies in the core, so the strips and the host band never gain a
+cell this way. The settings registers of ``u_xfer`` drive nets that the core
+and the register file also name, so they are bound to their link region by
+their source file and the camera in their name.
 
 The script binds whole packer groups (a flip-flop with the LUT on its data
 input, a carry chain, a LUT RAM with its write port), because a group split
@@ -126,6 +144,15 @@ Reasons
   the device, where routing did not converge (Full-size place and route of
   B). Each pipeline is therefore held to its half, and both halves stop at
   row 83, above the host band.
+- The settings registers of each camera in B are kept to a link region in
+  the lower outer part of its half. Left free, the placer put both copies
+  beside the register file at the middle of the host band, and the colour,
+  luminance, statistics and key units that read the 264 settings bits of
+  their camera followed them to the boundary of the halves. In the placement
+  of seed 3 on the split raw store, 70 % of camera 1's scale selection and
+  most of both colour units sat in columns 40 … 71, rows 16 … 39, the spot
+  where router2 found its overuse. A link region of 21 by 22 tiles could not
+  be legalized by the heap placer, so each one is 41 by 36.
 
 Left free
 ---------
@@ -137,19 +164,20 @@ Left free
   the geometry copy and 60 output cells of the pipeline. The copy's source
   and load enable sit in the host band, so each bit is an ``osc`` path of at
   least 61 tile rows, and ``osc`` still met on A's seeds 1 to 3 of 3cf7bc7.
-- The settings handshake (``g_camera[n].g_live.u_xfer``) and, in B, the
-  geometry copies (``g_camera[n].g_live.geometry_copy``) are not bound and
-  may be placed anywhere.
+- In A the settings handshake (``g_camera[0].g_live.u_xfer``) is not bound.
+  In B its settings registers are, and its control logic and the geometry
+  copies (``g_camera[n].g_live.geometry_copy``) are free.
 - Column 63 belongs to neither half and to no video region. It holds
   multiplier sites and no block RAM.
-- Logic cells that drive no RTL-named net and are not in a bound packer
-  group stay free.
+- In A, logic cells that drive no RTL-named net and are not in a bound
+  packer group stay free. In B about 50 such cells per camera stay free,
+  because they feed the strips or the host as well as the core.
 
 Capacity and use
 ----------------
 
 Bound cells per region, as ``flow/floorplan_check.py`` counts them on the
-netlists of 2c4d001 (logic cells, flip-flops and blocks together):
+netlists of the RTL of 8a2c78c (logic cells, flip-flops and blocks together):
 
 .. list-table::
    :header-rows: 1
@@ -159,34 +187,36 @@ netlists of 2c4d001 (logic cells, flip-flops and blocks together):
      - B
    * - ``shell_rx0``
      - 868
-     - 866
+     - 865
    * - ``shell_rx1``
      - 0
      - 866
    * - ``shell_video0``
      - 1,254
-     - 1,181
+     - 1,176
    * - ``shell_video1``
      - 0
-     - 1,177
+     - 1,179
    * - ``shell_host``
      - 857
-     - 911
+     - 912
    * - ``core_0``
      - not a region
-     - 35,292
+     - 45,511
    * - ``core_1``
      - not a region
-     - 35,293
+     - 45,509
+   * - ``core_0_link``, ``core_1_link``
+     - not a region
+     - 385 each
 
-The site counts below come from nextpnr's packer on the netlists of
-2c4d001, counted by the location of each site inside the half. A logic cell is
-a TRELLIS_COMB, which holds one LUT4, one half of a carry cell or one LUT RAM
-part. A camera's cells are those whose names carry its prefix
-(``g_camera[n].``), counted where B's seed 2 placed them on 3cf7bc7, so they
-include the camera's receiver, port and settings handshake.
+The site counts below come from nextpnr's packer, counted by the location of
+each site inside the half. A logic cell is a TRELLIS_COMB, which holds one
+LUT4, one half of a carry cell or one LUT RAM part. A camera's cells are
+those whose names carry its prefix (``g_camera[n].``), so they include the
+camera's receiver, port and settings handshake.
 
-.. list-table:: B, camera against its half (2c4d001 netlist)
+.. list-table:: B, camera against its half (RTL of 8a2c78c)
    :header-rows: 1
 
    * - Half
@@ -195,24 +225,19 @@ include the camera's receiver, port and settings handshake.
      - DP16KD
      - MULT18X18D
    * - right, ``core_0``, camera 0
-     - 23,765 of 36,600 (65 %)
-     - 25,767 of 36,600 (70 %)
-     - 80 of 100
+     - 22,088 of 36,600 (60 %)
+     - 26,209 of 36,600 (72 %)
+     - 84 of 100
      - 36 of 72
    * - left, ``core_1``, camera 1
-     - 24,465 of 36,600 (67 %)
-     - 25,915 of 36,600 (71 %)
-     - 80 of 108
+     - 22,018 of 36,600 (60 %)
+     - 26,209 of 36,600 (72 %)
+     - 84 of 108
      - 36 of 81
-
-Only about 12,400 logic cells of each pipeline are bound to its half. The
-rest are carry chains whose sums feed a LUT rather than a flip-flop, and LUTs
-that drive only made-up net names, so they stay free. In seed 2 the placer
-put 107 logic cells of camera 0 and 557 of camera 1 on the other half.
 
 A video port needs two block RAMs in A and one in B, against 24 sites in row
 22 under ``shell_video0`` and 25 under ``shell_video1``. A camera's block
-RAMs are those of its pipeline (79) and its port (1, held to row 22).
+RAMs are those of its pipeline (83) and its port (1, held to row 22).
 
 Placement pictures
 ------------------

@@ -30,8 +30,16 @@ MEMBERS = {
 # free, the placer put both line stores in the middle of the device, where
 # routing did not converge. Both stay above the host band, through which the
 # register file reaches the two halves.
+#
+# Each camera's settings copy is kept to the lower outer part of its half.
+# Left free, the heap placer put both copies beside the register file at the
+# middle of the host band, and the colour, luminance, statistics and key units
+# that read them followed to the boundary of the halves, where routing ran out
+# in every seed. A region of 21 by 22 tiles could not be legalized by the heap
+# placer, so each one is 41 by 36.
 if os.environ.get("LTM_VARIANT") == "B":
-    REGIONS.update({"core_0": (64, 1, 125, 83), "core_1": (1, 1, 62, 83)})
+    REGIONS.update({"core_0": (64, 1, 125, 83), "core_1": (1, 1, 62, 83),
+                    "core_0_link": (74, 48, 114, 83), "core_1_link": (10, 48, 50, 83)})
     MEMBERS.update({
         "core_0": ("g_camera[0].g_live.u_core.",),
         "core_1": ("g_camera[1].g_live.u_core.",),
@@ -46,7 +54,7 @@ for region, (x0, y0, x1, y1) in REGIONS.items():
 # under one of the region's prefixes. Synthesis names a logic cell after any
 # net around it, so a cell name alone can put register-file logic into a
 # receiver strip at the far side of the device. The RTL names are read from
-# the netlist, and cells without one are bound only through their cluster.
+# the netlist.
 MADE_UP = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4|PFUMX|L6MUX21|DELAYF|IDDRX2F)_|_[ZQ]$")
 
 with open(os.environ["LTM_NETLIST"]) as handle:
@@ -74,10 +82,131 @@ for cell_name, cell in design["cells"].items():
     if len(regions) == 1:
         owner[cell_name] = regions.pop()
 
+# The settings registers of a camera's link drive nets that the core and
+# the register file name too, so they are owned by their source file and the
+# camera in their name. Status registers that a strip or the host already
+# owns stay there.
+LINK_SOURCE = "rtl/shell/settings_xfer.sv"
+if "core_0_link" in REGIONS:
+    for cell_name, cell in design["cells"].items():
+        match = re.match(r"g_camera\[(\d+)\]\.", cell_name)
+        if (match and LINK_SOURCE in cell.get("attributes", {}).get("src", "")
+                and owner.get(cell_name, "core_").startswith("core_")):
+            owner[cell_name] = f"core_{match.group(1)}_link"
 
-def region_of(name):
-    # packed cells keep the netlist name, a carry half adds a suffix
-    return owner.get(name, owner.get(name.split("$")[0]))
+
+# PIPELINE OWNERS
+# Nearly half of a pipeline's logic cells drive only made-up net names, and
+# its LUTs carry no RTL source file either. In B such a cell takes the half
+# of its pipeline from its neighbours when every owned neighbour belongs to
+# the same camera, repeated until no cell changes. A cell qualifies through
+# its source file, or without one when every register that it feeds through
+# other logic lies in the core. Logic that feeds a strip or the host stays
+# free, so the strips and the host band never gain a cell this way.
+CORE_SOURCES = ("rtl/core/", "rtl/gen/")
+SHELL_SOURCES = ("rtl/shell/", "rtl/top/")
+CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK"}
+LOGIC = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4"}
+
+
+def spread_owners(module, labels, cameras, halves):
+    cells = module["cells"]
+
+    # data nets only
+    inputs = {}
+    outputs = {}
+    drivers = {}
+    loads = {}
+    for name, cell in cells.items():
+        inputs[name] = set()
+        outputs[name] = set()
+        for port, bits in cell["connections"].items():
+            if port in CLOCK_PORTS:
+                continue
+            driven = cell["port_directions"].get(port) == "output"
+            for bit in bits:
+                if isinstance(bit, int):
+                    (outputs if driven else inputs)[name].add(bit)
+                    (drivers if driven else loads).setdefault(bit, set()).add(name)
+    pins = {bit for port in module["ports"].values() if port["direction"] != "input" for bit in port["bits"]}
+
+    def neighbours(name):
+        found = set()
+        for bit in inputs[name]:
+            found |= drivers.get(bit, set())
+        for bit in outputs[name]:
+            found |= loads.get(bit, set())
+        found.discard(name)
+        return found
+
+    # core or shell by source file, else by owner
+    cores = set(halves.values())
+    side = {}
+    for name, cell in cells.items():
+        files = [part for part in cell.get("attributes", {}).get("src", "").split("|")
+                 if part.startswith(CORE_SOURCES + SHELL_SOURCES)]
+        if files:
+            side[name] = {"core" if part.startswith(CORE_SOURCES) else "shell" for part in files}
+        elif name in labels:
+            side[name] = {"core" if labels[name] in cores else "shell"}
+
+    # sides that a cell without one feeds
+    feeds = {}
+    for name in cells:
+        if name not in side:
+            feeds[name] = {"shell"} if outputs[name] & pins else set()
+            for bit in outputs[name]:
+                for load in loads.get(bit, ()):
+                    feeds[name] |= side.get(load, set())
+    work = list(feeds)
+    while work:
+        name = work.pop()
+        for bit in inputs[name]:
+            for driver in drivers.get(bit, ()):
+                if driver in feeds and not feeds[name] <= feeds[driver]:
+                    feeds[driver] |= feeds[name]
+                    work.append(driver)
+
+    candidates = {name for name, cell in cells.items() if cell["type"] in LOGIC and name not in labels
+                  and side.get(name, feeds.get(name)) == {"core"}}
+
+    def seen(name, owners):
+        return {cameras[owners[other]] for other in neighbours(name) if owners.get(other) in cameras}
+
+    # Every cell of a round sees only the owners of the rounds before, so the
+    # result does not depend on the order of the cells.
+    owners = dict(labels)
+    spread = {}
+    front = {other for name in labels for other in neighbours(name)} & candidates
+    while front:
+        found = {}
+        for name in front:
+            camera = seen(name, owners)
+            if len(camera) == 1:
+                found[name] = halves[camera.pop()]
+        owners.update(found)
+        spread.update(found)
+        front = {other for name in found for other in neighbours(name) if other not in owners} & candidates
+
+    # A cell reached first from one camera may also touch the other
+    for name in [name for name in spread if len(seen(name, owners)) > 1]:
+        del spread[name]
+    return spread
+
+
+CAMERA = re.compile(r"g_camera\[(\d+)\]\.")
+cameras = {}
+for region, prefixes in MEMBERS.items():
+    match = CAMERA.match(prefixes[0])
+    if match:
+        cameras[region] = match.group(1)
+halves = {cameras[region]: region for region in MEMBERS if re.fullmatch(r"core_\d+", region)}
+spread = spread_owners(design, owner, cameras, halves) if halves else {}
+
+
+def region_of(name, owners=owner):
+    # packed cells keep the netlist name, a carry half or LUT RAM part adds one suffix
+    return owners.get(name, owners.get(name.rsplit("$", 1)[0]))
 
 
 # CONSTRAINTS
@@ -134,8 +263,13 @@ for name, cell in ctx.cells:
             ctx.constrainCellToRegion(name, region)
             counts[region] += 1
 
+# RTL names decide a cluster's region wherever a member has one, so the
+# strips and the host band keep exactly their clusters. Owners found through
+# neighbours bind only the clusters without any.
 for root, members in clusters.items():
     regions = {region_of(name) for name, _ in members} - {None}
+    if not regions:
+        regions = {region_of(name, spread) for name, _ in members} - {None}
     if len(regions) != 1:
         continue
     region = regions.pop()
@@ -145,3 +279,5 @@ for root, members in clusters.items():
 
 for region, count in counts.items():
     print(f"floorplan: {count} cells bound to {region}")
+if halves:
+    print(f"floorplan: {len(spread)} netlist cells owned through their neighbours")

@@ -1,0 +1,112 @@
+import ast
+import os
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+FLOORPLAN = os.path.join(ROOT, "flow", "floorplan.py")
+
+CAMERAS = {"shell_rx0": "0", "core_0": "0", "shell_rx1": "1", "core_1": "1"}
+HALVES = {"0": "core_0", "1": "core_1"}
+CORE = "rtl/core/line_store.sv:12.3-14.5"
+HOST = "rtl/shell/host_regs.sv:160.3"
+OUTPUTS = {"Z", "Q", "F"}
+
+
+# The floorplan is a nextpnr script, so only its imports, literal constants
+# and the owner function are run here.
+def spread_owners():
+    with open(FLOORPLAN) as handle:
+        tree = ast.parse(handle.read(), FLOORPLAN)
+    kept = []
+    for node in tree.body:
+        if isinstance(node, (ast.Import, ast.ImportFrom)):
+            kept.append(node)
+        elif isinstance(node, ast.FunctionDef) and node.name == "spread_owners":
+            kept.append(node)
+        elif isinstance(node, ast.Assign) and all(isinstance(target, ast.Name) and target.id.isupper() for target in node.targets):
+            try:
+                ast.literal_eval(node.value)
+            except ValueError:
+                continue
+            kept.append(node)
+    scope = {}
+    exec(compile(ast.Module(body=kept, type_ignores=[]), FLOORPLAN, "exec"), scope)
+    return scope["spread_owners"]
+
+
+def cell(kind, src="", **connections):
+    return {"type": kind, "attributes": {"src": src} if src else {},
+            "port_directions": {port: "output" if port in OUTPUTS else "input" for port in connections},
+            "connections": {port: bits for port, bits in connections.items()}}
+
+
+def netlist(cells, pins=()):
+    return {"cells": cells, "ports": {f"pin{bit}": {"direction": "output", "bits": [bit]} for bit in pins}}
+
+
+def test_logic_between_registers_takes_their_half():
+    cells = {
+        "reg0": cell("TRELLIS_FF", CORE, CLK=[1], DI=[2], Q=[3]),
+        "lut_a": cell("LUT4", A=[3], Z=[4]),
+        "lut_b": cell("LUT4", A=[4], B=[3], Z=[5]),
+        "reg1": cell("TRELLIS_FF", CORE, CLK=[1], DI=[5], Q=[6]),
+        "reg2": cell("TRELLIS_FF", CORE, CLK=[1], DI=[7], Q=[8]),
+        "lut_c": cell("LUT4", A=[8], Z=[9]),
+        "reg3": cell("TRELLIS_FF", CORE, CLK=[1], DI=[9], Q=[10]),
+    }
+    spread = spread_owners()(netlist(cells), {"reg0": "core_0", "reg2": "core_1"}, CAMERAS, HALVES)
+    assert spread == {"lut_a": "core_0", "lut_b": "core_0", "reg1": "core_0", "lut_c": "core_1", "reg3": "core_1"}
+
+
+def test_logic_of_both_cameras_stays_free():
+    cells = {
+        "reg0": cell("TRELLIS_FF", CORE, DI=[1], Q=[2]),
+        "reg1": cell("TRELLIS_FF", CORE, DI=[1], Q=[3]),
+        "lut": cell("LUT4", A=[2], B=[3], Z=[4]),
+        "reg2": cell("TRELLIS_FF", CORE, DI=[4], Q=[5]),
+    }
+    spread = spread_owners()(netlist(cells), {"reg0": "core_0", "reg1": "core_1"}, CAMERAS, HALVES)
+    assert spread == {}
+
+
+def test_logic_into_the_shell_stays_free():
+    cells = {
+        "reg0": cell("TRELLIS_FF", CORE, DI=[1], Q=[2]),
+        "lut_a": cell("LUT4", A=[2], Z=[3]),
+        "lut_b": cell("LUT4", A=[3], Z=[4]),
+        "host": cell("TRELLIS_FF", HOST, DI=[4], Q=[5]),
+        "lut_pin": cell("LUT4", A=[2], Z=[6]),
+        "strip": cell("TRELLIS_FF", DI=[2], Q=[7]),
+    }
+    labels = {"reg0": "core_0", "strip": "shell_rx0"}
+    spread = spread_owners()(netlist(cells, pins=[6]), labels, CAMERAS, HALVES)
+    assert spread == {}
+
+
+def test_clock_is_no_neighbour():
+    cells = {
+        "reg0": cell("TRELLIS_FF", CORE, DI=[1], Q=[2]),
+        "lut": cell("LUT4", A=[2], Z=[3]),
+        "reg1": cell("TRELLIS_FF", CORE, CLK=[3], DI=[4], Q=[5]),
+        "reg2": cell("TRELLIS_FF", CORE, DI=[3], Q=[6]),
+    }
+    spread = spread_owners()(netlist(cells), {"reg0": "core_0", "reg1": "core_1"}, CAMERAS, HALVES)
+    assert spread == {"lut": "core_0", "reg2": "core_0"}
+
+
+def test_cells_met_from_both_sides_stay_free_in_any_order():
+    cells = {
+        "reg0": cell("TRELLIS_FF", CORE, DI=[1], Q=[2]),
+        "lut_a": cell("LUT4", A=[2], Z=[3]),
+        "lut_b": cell("LUT4", A=[3], Z=[4]),
+        "lut_c": cell("LUT4", A=[4], B=[6], Z=[7]),
+        "lut_d": cell("LUT4", A=[5], Z=[6]),
+        "reg1": cell("TRELLIS_FF", CORE, DI=[1], Q=[5]),
+        "reg2": cell("TRELLIS_FF", CORE, DI=[7], Q=[8]),
+    }
+    labels = {"reg0": "core_0", "reg1": "core_1"}
+    function = spread_owners()
+    forward = function(netlist(cells), labels, CAMERAS, HALVES)
+    backward = function(netlist(dict(reversed(list(cells.items())))), labels, CAMERAS, HALVES)
+    assert forward == backward
+    assert forward["lut_a"] == "core_0" and forward["lut_d"] == "core_1"
+    assert "lut_b" not in forward and "lut_c" not in forward
