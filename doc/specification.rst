@@ -771,10 +771,13 @@ customer's estimates are 43,500 LUTs and 112 block RAMs for A, 46,200 LUTs and
 110 block RAMs for B, and 80 multipliers. We neither pad nor cut the design
 to meet them. The table gives the estimate and the synthesized figure per
 unit, both cameras together in B. LUTs are Yosys LUT4 cells plus two per
-CCU2C carry cell. A was synthesized from commit cb07538 and B from f3f32b6
-(B's split line store). Cells are assigned to
-units by their instance path, and anything outside the pixel path counts as
-host and glue.
+CCU2C carry cell. Both variants were synthesized from commit eb86b6c, the RTL
+of release 1.0, by ``make units`` (``flow/unit_budget.py``). It splits the
+flat netlist of ``flow/synth.sh`` by instance: a cell that drives an RTL-named
+net goes to that instance's row, and any other cell to the row of the nearest
+named cell it feeds or, failing that, that feeds it. The rows add up exactly
+to the flat totals. Anything outside the pixel path counts as host and glue,
+and the settings handshake and geometry copies count there too.
 
 .. list-table::
    :header-rows: 1
@@ -786,58 +789,58 @@ host and glue.
      - MULT A / B
    * - Receivers
      - 1,000 / 2,000
-     - 1,056 / 2,074
+     - 740 / 1,483
      - 0 / 0
      - 0 / 0
    * - Defect correction, raw store, two color reconstructions, sequencer
      - 7,000 (front end)
-     - 9,522 / 15,112
-     - 46 / 58
+     - 9,557 / 11,900
+     - 46 / 66
      - 60 / 60
    * - Luminance and log2
      - 1,400
-     - 1,390 / 1,393
+     - 1,393 / 1,400
      - 0 / 0
      - 2 / 2
    * - Surround bank and line store
      - 22,000
-     - 15,162 / 16,380
+     - 15,200 / 16,502
      - 64 / 96
      - 0 / 0
    * - Scale selection
      - 3,600
-     - 4,914 / 4,932
+     - 4,911 / 4,941
      - 0 / 0
      - 0 / 0
    * - Compression
      - 5,200
-     - 2,127 / 2,119
+     - 1,911 / 1,909
      - 0 / 0
      - 10 / 10
    * - Frame statistics and key
      - 900 / 1,800
-     - 841 / 1,419
+     - 1,012 / 2,001
      - 0 / 0
      - 0 / 0
    * - Gamma, output port, fallback timing
      - 800 / 1,600
-     - 1,552 / 2,748
+     - 1,829 / 3,341
      - 5 / 6
      - 0 / 0
    * - Host, I2C, clocks, reset and glue
      - 1,600
-     - 1,264 / 1,958
+     - 1,248 / 1,696
      - 0 / 0
      - 0 / 0
    * - Total
      - 43,500 / 46,200
-     - 37,828 / 48,135
-     - 115 / 160
+     - 37,801 / 45,173
+     - 115 / 168
      - 72 / 72
 
-nextpnr counts 41,423 logic cells (TRELLIS_COMB) in A, because carry cells
-and LUT RAM take a whole cell each. A is under the customer's LUT estimate
-and B is 1,900 LUTs over it.
+A is 5,700 LUTs under the customer's estimate and B 1,000 under it. With the
+hierarchy kept in synthesis the totals are 41,199 and 48,569 LUTs, because
+the surround bank then shares no adder or register between its scales.
 
 Before the color reconstruction was cut (commit 6b2eb0a) the totals were
 42,322 and 57,145 LUTs with 60 multipliers. One instance now takes 4,118 LUTs
@@ -851,22 +854,23 @@ The differences have these causes:
   the line store. Keeping three 20-bit channels for 17 rows would take more
   block RAM than B has, so the raw store keeps 19 corrected raw rows and a
   second color reconstruction runs on the center row. That doubles the front
-  end and adds 46 or 58 block RAMs. Each lane also needs three decompanders
+  end and adds 46 or 66 block RAMs. Each lane also needs three decompanders
   and nine products in the color matrix.
-- B's raw stores keep four rows in five block RAMs rotated every 256
-  columns (about 4,300 LUTs for both). Its line stores first used the same
-  scheme (about 3,200 LUTs per camera) and now split each row at column 1024
-  (870 LUTs per camera for 8 more block RAMs).
+- B's raw stores and line stores split each row at column 1024, which needs
+  a 2:1 read multiplexer per row instead of the rotation of four rows through
+  five block RAMs. For the line stores that saved about 2,300 LUTs per camera
+  for 8 more block RAMs, and for the raw stores about 3,500 LUTs for both
+  cameras for 8 more block RAMs in all.
 - Scale selection forms ``EPS_MANT · (S + β)`` and the ``EPS_SHIFT`` barrel
   shift for each of six pairs per lane.
 - The surround bank came in under its estimate only after the weight fit was
   limited to 84 power-of-two terms per filter. With 184 terms it took about
   25,000 LUTs in A and 34,000 in B and B could not be placed.
 
-Block RAM use is 64 + 46 + 3 + 2 = 115 in A and 96 + 58 + 4 + 2 = 160 in B,
+Block RAM use is 64 + 46 + 3 + 2 = 115 in A and 96 + 66 + 4 + 2 = 168 in B,
 against the customer's 112 and 110 and below the limit of 170 for B. The
 overrun is the raw store of the second color reconstruction and, in B, the
-split line store.
+split line and raw stores.
 
 Floorplan
 ---------

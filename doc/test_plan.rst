@@ -376,20 +376,28 @@ Not covered yet
   I2C reads of sensor registers.
 * Clock loss of both cameras at different times in B, and loss during a
   pending commit.
-* The smoke test on the synthesized netlist has not been run with this
-  testbench.
+* The smoke test on the synthesized netlist (``make gate-smoke``, case
+  ``tb_scenes``) compares every pixel and passes in A and B on the RTL of
+  8a2c78c, but its build (``GATE_LEVEL``) leaves out the checks that read nets
+  inside the RTL: the receive FIFO read port and row sequencer at a core or
+  receiver release, ``geometry_static`` with its poke, and host transfers
+  timed before the first ``osc`` clock out of reset. Synthesis renames or
+  removes those nets (the FIFO read flags, the power-on count and 34 of the
+  92 geometry copy bits), so these checks run on the RTL only, and a case
+  that needs one fails at gate level.
 
 Line coverage
 -------------
 
 Verilator counts a line when it holds a procedural statement or a branch.
 Continuous assignments and instances carry no count, so a file such as
-``ltm_top.sv`` has few counted lines. The figures below merge the 45 short
-runs of both variants on the same RTL as the case table, made with::
+``ltm_top.sv`` has few counted lines. The figures below merge the 58 short
+runs of both variants on the RTL of 8a2c78c (all passed, no known miss),
+made from a clean clone with::
 
     build/venv/bin/python tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
 
-The total over ``rtl/`` is 2,032 of 2,132 lines (95.3 %), above the 90 % the
+The total over ``rtl/`` is 2,080 of 2,164 lines (96.1 %), above the 90 % the
 release needs. Every file not listed reaches 100 %. ``clocks.sv`` and the
 packages have no counted line.
 
@@ -400,10 +408,6 @@ packages have no counted line.
      - Lines
      - Covered
      - Coverage
-   * - ``rtl/shell/rx_delay.sv``
-     - 21
-     - 13
-     - 61.9 %
    * - ``rtl/shell/i2c_master.sv``
      - 112
      - 84
@@ -411,10 +415,6 @@ packages have no counted line.
    * - ``rtl/core/compress.sv``
      - 63
      - 56
-     - 88.9 %
-   * - ``rtl/core/ltm_core.sv``
-     - 45
-     - 40
      - 88.9 %
    * - ``rtl/core/luma_log.sv``
      - 55
@@ -433,51 +433,47 @@ packages have no counted line.
      - 71
      - 94.7 %
    * - ``rtl/core/color_recon.sv``
-     - 167
-     - 160
-     - 95.8 %
-   * - ``rtl/shell/host_regs.sv``
-     - 180
-     - 173
-     - 96.1 %
-   * - ``rtl/shell/video_out.sv``
-     - 90
-     - 87
-     - 96.7 %
-   * - ``rtl/core/raw_store.sv``
-     - 175
-     - 170
-     - 97.1 %
-   * - ``rtl/shell/video_timing.sv``
+     - 176
      - 169
+     - 96.0 %
+   * - ``rtl/shell/video_out.sv``
+     - 97
+     - 94
+     - 96.9 %
+   * - ``rtl/shell/host_regs.sv``
+     - 177
+     - 172
+     - 97.2 %
+   * - ``rtl/core/raw_store.sv``
      - 165
+     - 161
      - 97.6 %
+   * - ``rtl/shell/video_timing.sv``
+     - 213
+     - 209
+     - 98.1 %
    * - Total ``rtl/``
-     - 2,132
-     - 2,032
-     - 95.3 %
+     - 2,164
+     - 2,080
+     - 96.1 %
 
-The lines not reached fall into these groups:
+The lines not reached fall into these groups. The groups were worked out on
+the RTL of bdcd11b and not recounted line by line since.
 
-* The tap stepping of ``rx_delay`` (8 lines), because ``RXn_DELAY`` is never
-  moved.
 * The repeated start, the read byte and the byte end of ``i2c_master`` (28
   lines), because no case reads a sensor register.
 * Function bodies in ``compress``, ``luma_log``, ``frame_key``,
-  ``color_recon`` and ``raw_store`` (34 lines). They carry no count even
-  where the function runs on every pixel (``clamp_linear`` in
-  ``color_recon``), so we take them as a limit of the coverage build. Their
-  results are checked by the pixel comparison.
+  ``color_recon`` and ``raw_store``. They carry no count even where the
+  function runs on every pixel (``clamp_linear`` in ``color_recon``), so we
+  take them as a limit of the coverage build. Their results are checked by
+  the pixel comparison.
 * Row sequencer paths for a frame start inside a frame and a one-line frame
   with both F and L (7 lines).
-* The start of a black row for an early-ended frame in ``ltm_core`` (5
-  lines). It reads as not reached, although the busy phase that only it can
-  begin counts 23 clocks. We have not found why.
 * A wrong second or third word of a code on one lane in ``rx_lane``, a row
   that runs dry in ``video_out`` (``FIFO_ERR``) and the give-up of a wait
   for a frame in ``video_timing``.
-* Register reads of ``FRAME_CNT1``, ``LOG_MEAN0``, ``LOG_MEAN1``, ``WB_G``,
-  ``RX0_DELAY`` and ``RX1_DELAY``, and the I2C read data register.
+* Register reads of ``FRAME_CNT1``, ``LOG_MEAN0``, ``LOG_MEAN1``, ``WB_G``
+  and the I2C read data register.
 
 The coverage build and the annotated sources reflect the RTL at build time.
 They must be made again after a change to ``rtl/``.

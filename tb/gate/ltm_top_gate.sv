@@ -1,9 +1,7 @@
 // Synthesized netlist under the name ltm_top, with the internal nets the top-level testbench probes.
 module ltm_top #(
   parameter int VARIANT    = 0,
-  /* verilator lint_off UNUSEDPARAM */
   parameter int POR_CYCLES = 65536   // fixed in the netlist at synthesis
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic        osc_clk,
   input  logic        reset_n,
@@ -38,11 +36,10 @@ module ltm_top #(
   ltm_top_netlist netlist (.*);
 
   // PROBES
-  wire       osc_rst  = netlist.osc_rst;
-  wire       core_rst = netlist.core_rst;
-  wire       core_clk = netlist.core_clk;
-  wire [1:0] load_request = netlist.load_request;
-  wire [1:0] load_done    = netlist.load_done;
+  wire osc_rst  = netlist.osc_rst;
+  wire core_rst = netlist.core_rst;
+  wire core_clk = netlist.core_clk;
+  wire miso_oe  = netlist.miso_oe;
 
   // Nets that exist in one netlist only are chosen by a define (GATE_B for
   // the netlist of B) instead of by VARIANT, because a hierarchical name is
@@ -50,21 +47,21 @@ module ltm_top #(
   // domain left after synthesis, and its pix reset never releases here.
 `ifdef GATE_B
   localparam bit NETLIST_B = 1'b1;
+  wire           pix_clk   = 1'b0;
   wire           pix_rst   = 1'b1;
 `else
   localparam bit NETLIST_B = 1'b0;
+  wire           pix_clk   = netlist.pix_clk;
   wire           pix_rst   = netlist.pix_rst;
 `endif
 
   initial begin
     if ((VARIANT == 1) != NETLIST_B) $fatal(1, "ltm_top: netlist and VARIANT %0d disagree", VARIANT);
+    if (POR_CYCLES != 65536) $fatal(1, "ltm_top: the netlist counts 65536 power-on clocks, not %0d", POR_CYCLES);
   end
 
-  // The FIFO valid flag is a LUT output that loses its name in synthesis. It
-  // is only printed at the core release, so it is tied to X here.
   for (genvar n = 0; n < 2; n++) begin : g_camera
     if (n == 0) begin : g_live
-      wire rxq_valid   = 1'bx;
       wire frame_start = netlist.\g_camera[0].g_live.frame_start ;
 
       gate_rx_probe u_rx (
@@ -73,7 +70,6 @@ module ltm_top #(
       );
 `ifdef GATE_B
     end else begin : g_live
-      wire rxq_valid   = 1'bx;
       wire frame_start = netlist.\g_camera[1].g_live.frame_start ;
 
       gate_rx_probe u_rx (

@@ -22,8 +22,9 @@ VARIANT_NUMBER = {"A": 0, "B": 1}
 SMOKE_CASE = ROOT / "tests" / "cases" / "tb_scenes.json"
 
 # The netlist keeps the power-on count of reset_sup, 65536 osc clocks
-# (883 us), where the RTL runs use 64. Host steps that wait for the PLL
-# status are given that time on top.
+# (883 us), where the RTL runs use 64. The testbench is told the count, and
+# host steps that wait for the PLL status are given that time on top.
+POR_CYCLES = 65536
 POR_MARGIN_US = 1000.0
 
 
@@ -74,7 +75,7 @@ def cell_library(simulator="icarus"):
 # uses if, so an unknown enable or reset gives X instead of holding.
 FANOUT_LIMIT = 64
 LOGIC_CELLS = ("TRELLIS_FF", "LUT4", "LUT2", "CCU2C", "TRELLIS_DPR16X4")
-PROBES = ("osc_rst", "core_rst", "pix_rst", "core_clk", "load_request", "load_done",
+PROBES = ("osc_rst", "core_rst", "pix_clk", "pix_rst", "core_clk", "miso_oe",
           "g_camera[*].g_live.frame_start", "g_camera[*].g_live.u_rx.rx_rst",
           "g_camera[*].g_live.u_rx.rx_sclk", "u_reset.por_done")
 
@@ -133,7 +134,7 @@ def check_probes(design, variant):
         if port["direction"] == "input":
             driven.update(port["bits"])
     cameras = 2 if variant == "B" else 1
-    names = [p for p in PROBES if "[*]" not in p and not (p == "pix_rst" and variant == "B")]
+    names = [p for p in PROBES if "[*]" not in p and not (p.startswith("pix_") and variant == "B")]
     names += [p.replace("[*]", f"[{n}]") for p in PROBES if "[*]" in p for n in range(cameras)]
     for name in names:
         bits = top["netnames"].get(name, {}).get("bits")
@@ -250,13 +251,13 @@ def build_verilator(variant, verilog, folder, jobs):
     files = [GATE / "ltm_top_gate.sv", verilog] + library + run_case.bench_sources()
     command = [
         tool("verilator"), "--binary", "--timing", "--top-module", "tb_top",
-        f"-GVARIANT={VARIANT_NUMBER[variant]}", "--timescale", "1ps/1ps",
+        f"-GVARIANT={VARIANT_NUMBER[variant]}", f"-GPOR_CYCLES={POR_CYCLES}", "--timescale", "1ps/1ps",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
         "--x-assign", "unique", "--x-initial", "unique",
         "--output-groups", "0", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0",
         "--build-jobs", str(jobs), "-Mdir", str(folder), "-o", "sim",
         f"-I{ecp5}", f"-I{ROOT / 'tb' / 'top'}",
-    ] + (["+define+GATE_B"] if variant == "B" else []) + [str(f) for f in files]
+    ] + ["+define+GATE_LEVEL"] + (["+define+GATE_B"] if variant == "B" else []) + [str(f) for f in files]
 
     key = digest(files, " ".join(command))
     stamp = folder / "sources.sha256"

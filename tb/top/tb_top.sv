@@ -160,7 +160,11 @@ module tb_top #(
       @(negedge dut.osc_rst);
       repeat (cycle - 1) @(posedge osc_clk);
     end else begin
+`ifdef GATE_LEVEL
+      fail("script", "a release clock before the first needs the power-on count of the RTL");
+`else
       wait (dut.u_reset.osc_rst && dut.u_reset.por_count == POR_CYCLES + cycle);
+`endif
     end
   endtask
 
@@ -168,6 +172,11 @@ module tb_top #(
   // The copy that each camera feeds to its core and port must not move while
   // those domains run. The check compares it with its value at the previous
   // edge of the same clock.
+`ifdef GATE_LEVEL
+  initial begin
+    if (arg_int("geometry_poke", 0) != 0) fail("geometry poke", "the netlist has no whole geometry copy");
+  end
+`else
   initial begin
     if (arg_int("geometry_poke", 0) != 0) begin
       ltm_pkg::geometry_t poked;
@@ -182,6 +191,7 @@ module tb_top #(
       release dut.g_camera[0].g_live.geometry_copy;
     end
   end
+`endif
 
   // SENSOR AT A RELEASE
   // A sensor in vertical blanking begins its next frame at once, so the
@@ -250,6 +260,20 @@ module tb_top #(
   bit  rx_first_taken [2];     // and started a line instead of being dropped
 
   for (genvar n = 0; n < CAMERAS; n++) begin : g_watch
+    assign rx_reset[n] = dut.g_camera[n].g_live.u_rx.rx_rst;
+    assign rx_sclk[n]  = dut.g_camera[n].g_live.u_rx.rx_sclk;
+
+    always @(negedge rx_reset[n]) begin
+      rx_waiting[n] = 1'b1;
+      @(posedge rx_sclk[n]);
+      $display("RELEASE rx%0d at %0.3f us: sensor %0d at frame %0d line %0d word %0d", n, $realtime / 1.0e6, n,
+               current_frame(n) - base_frame[n], current_line(n),
+               n == 0 ? sensor0.position_word : sensor1.position_word);
+    end
+
+    // The FIFO read port, the sequencer and most of the geometry copy lose
+    // their names or bits in synthesis, so these checks run on the RTL only.
+`ifndef GATE_LEVEL
     logic       rd, valid, sol, first, last, restart, take;
     logic [5:0] level;
     logic [4:0] wr_pointer, rd_pointer;
@@ -266,8 +290,6 @@ module tb_top #(
     assign take       = dut.g_camera[n].g_live.u_core.u_sequencer.take;
     assign wr_pointer = dut.g_camera[n].g_live.u_rx.u_fifo.wr_bin;
     assign rd_pointer = dut.g_camera[n].g_live.u_rx.u_fifo.rd_bin;
-    assign rx_reset[n] = dut.g_camera[n].g_live.u_rx.rx_rst;
-    assign rx_sclk[n]  = dut.g_camera[n].g_live.u_rx.rx_sclk;
 
     // sampled before the reset clears the read pointer
     always @(posedge dut.core_rst) fifo_held[n] = int'(5'(wr_pointer - rd_pointer));
@@ -299,14 +321,6 @@ module tb_top #(
           if (!take && !last) fail(where, "the first beat after the core reset was dropped");
         end
       end
-    end
-
-    always @(negedge rx_reset[n]) begin
-      rx_waiting[n] = 1'b1;
-      @(posedge rx_sclk[n]);
-      $display("RELEASE rx%0d at %0.3f us: sensor %0d at frame %0d line %0d word %0d", n, $realtime / 1.0e6, n,
-               current_frame(n) - base_frame[n], current_line(n),
-               n == 0 ? sensor0.position_word : sensor1.position_word);
     end
 
     always @(posedge dut.core_clk) begin
@@ -342,6 +356,7 @@ module tb_top #(
         port_last = dut.g_camera[n].g_live.geometry_copy;
       end
     end
+`endif
   end
 
   if (VARIANT == 0) begin : g_absent
@@ -753,6 +768,9 @@ module tb_top #(
         "expect_vs_release": begin
           vs_check = 1'b1;
         end
+`ifdef GATE_LEVEL
+        "expect_fifo_held", "expect_rx_first": fail(where, "needs the receive FIFO probes of the RTL");
+`else
         "expect_fifo_held": begin
           // entries left in the receive FIFO by the last core reset
           fields(where, text, $sscanf(text, "%s %d", command, a), 2);
@@ -767,6 +785,7 @@ module tb_top #(
                                   rx_first_taken[a] ? string'("taken") : string'("dropped"), rx_first_frame[a],
                                   rx_first_line[a], b));
         end
+`endif
         "spi_read_now": begin
           fields(where, text, $sscanf(text, "%s %h %h %h", command, a, value, mask), 4);
           host.transfer(1'b1, a[6:0], 16'h0000, data, $realtime + 23.5 * host.period_ps);
