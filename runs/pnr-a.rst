@@ -165,3 +165,56 @@ RAMs in red and multipliers in purple; row 0 is at the top.
 
 Not checked: hold (this nextpnr reports none), seed 4, and release mode
 without ``--timing-allow-fail``.
+
+Release 1.0
+-----------
+
+Release run of eb86b6c from a clean clone (``make -k -j3 full``, build folder
+empty), ``flow/pnr.sh`` in release mode: static placer, router1, no
+allow-fail option. The RTL of A differs from that of 3cf7bc7 only in the
+video timing generator (whole frames after a port reset). All four seeds
+routed, met every clock and hold, and were packed by ecppack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3 (committed)
+     - Seed 4
+   * - core (74.25)
+     - 97.2
+     - 82.0
+     - 89.3
+     - 85.8
+   * - osc (74.25)
+     - 105.1
+     - 109.8
+     - 105.4
+     - 97.9
+   * - pix (148.50)
+     - 161.5
+     - 161.1
+     - 166.6
+     - 157.9
+   * - rx_sclk (111.38)
+     - 144.8
+     - 134.7
+     - 140.5
+     - 141.9
+   * - Router1 time
+     - 23 min
+     - 23 min
+     - 23 min
+     - 31 min
+
+Hold, each seed: no hold line from nextpnr, and 53,658 register inputs met in
+the routed SDF, worst 0.36 ns (``u_color_luma``, on CLKOP). Every crossing of
+the Clock and reset plan met its bound on every seed, and every video and
+sensor pin uses its I/O register. On seed 1 the closest crossings were the
+core reset to the receive FIFO's write side (5.60 ns against 8.98 ns) and the
+geometry to the port timing (5.08 ns against 13.47 ns).
+
+Utilization of every seed: 41,486 logic cells and 38,435 flip-flops of
+83,640, 115 of 208 block RAMs, 72 of 156 multipliers, 81 I/O.

@@ -198,3 +198,113 @@ Clock and reset plan, and every video and sensor pin uses its I/O register.
 Only the committed seed meets, so B misses the rule of the committed seed
 and one other. The channel between the halves routed two of three seeds but
 missed core on both, and it was not taken into the release.
+
+Release 1.0: split raw store, pipeline binding and link regions
+----------------------------------------------------------------
+
+Release 1.0 changed B's netlist twice. The raw store is split at column 1024
+(review finding R16), which cut B from 48,491 to 45,173 LUTs and raised it
+from 160 to 168 block RAMs, 84 of the 100 and 108 sites of each half. The
+floorplan binds nearly every pipeline cell to its half (R24). Every run below
+is release mode, heap placer, router2, on the RTL of c502e22 (first row) or of
+8a2c78c, which is the RTL of the release. The figure is the lowest count of
+overused wires, with its iteration, and the count when the run was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - split raw store alone
+     - 2,359 (20), 4,432 at 32
+     - 4,185 (16), 5,488 at 23
+     - 586 (38), 4,704 at 58
+     - 1,891 (24), 2,726 at 32
+   * - and every pipeline cell bound to its half
+     - not run
+     - not run
+     - 2,262 (18), 9,948 at 39
+     - not run
+   * - and link regions of 21 by 22 tiles
+     - stalled in the legalizer
+     - stalled in the legalizer
+     - stalled in the legalizer
+     - no legal placement
+   * - and link regions of 41 by 36 tiles (release run of eb86b6c)
+     - 2,918 (19), 9,603 at 34
+     - 2,514 (19), 12,951 at 41
+     - 2,789 (18), 11,996 at 37
+     - 2,242 (19), 15,216 at 42
+   * - and seven free columns between the halves (trial)
+     - routed in 57 iterations, core 72.2, osc 69.7 MHz
+     - 527 (33), 6,128 at 63
+     - 350 (29), 3,898 at 69
+     - 649 (31), 6,208 at 55
+
+The congestion map of the bound seed 3 at iteration 12 held 7,248 overused
+wires, most of them in columns 40 … 71 and rows 16 … 39, across the boundary
+of the halves below the video strips. A placement of the same inputs put
+1,724 of camera 1's 2,465 scale selection logic cells, 1,356 of its surround
+flip-flops, 542 of port 0's logic cells and large parts of both colour units
+there. Among the nets that touch that spot, the held settings (197 nets,
+13 % of their half-perimeter wire length) and each camera's copy of them led
+after camera 1's surround bank, and the nets with the most overuse were
+settings and enables (``scale_select`` frame parameters, the ``latch`` of
+both colour units, ``u_xfer.take``, ``core_rst``). Both cameras' settings
+copies sat beside the register file at the middle of the host band, and the
+colour, luminance, statistics and key units followed them to the boundary.
+The link regions move each copy to the outer part of its half. That did not
+lower the overuse at its lowest point, and every seed diverged again.
+
+In the release run the four seeds of B were stopped after about 57 minutes,
+when their overuse had risen for 15 to 23 iterations, instead of at the
+100-minute limit of ``flow/pnr_seeds.sh``. None routed, so B has no seed that
+meets, and the release report fails B on the committed seed and on the
+rule of one other seed.
+
+The trial with seven free columns between the halves (``core_1`` to column
+59, ``core_0`` from column 67, everything else as in eb86b6c) routed seed 1,
+the only routed B on the release RTL. Its figures from ``flow/report.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B, channel trial, seed 1
+     - Target
+   * - core
+     - 72.2 MHz, fails
+     - 74.25 MHz
+   * - osc
+     - 69.7 MHz, fails
+     - 74.25 MHz
+   * - rx_sclk 0 and 1
+     - 133.2 and 129.5 MHz
+     - 111.38 MHz
+   * - Hold
+     - no nextpnr line, 78,797 SDF endpoints met, worst 0.32 ns
+     -
+   * - Logic cells, FF, DP16KD, MULT18X18D
+     - 49,404, 53,584, 168, 72
+     - 83,640, 83,640, 208, 156
+
+Its worst core path is camera 0's frame key rounding again: from a register
+of the key sequence at (89, 33) to the rounding carry chain at row 4 (2.67 ns)
+and from ``round_out[20]`` to the β register beside scale selection at
+(110, 5) (4.48 ns), 13.86 ns with 10.94 ns of routing. The worst ``osc`` path
+runs from the SPI chip select synchronizer through the register file's write
+decode, which the placer spread out of the host band into the free columns
+(rows 76 to 80), with one 4.98 ns hop of two tiles, 14.05 ns in all. The next
+changes that these paths point to are a register after the key unit's
+rounding, so that each β and key register is written one clock later, and a
+register stage in the write decode of the host, and the free columns; none
+of them is in release 1.0. ``runs/placement-b.png`` is the placement of this
+trial, the only routed B of the release RTL.
+
+In the trial every crossing met its bound in the Clock and reset plan, every
+video and sensor pin of both cameras used its I/O register, and ecppack
+packed its configuration (1.58 MB). These figures come from a trial
+floorplan, not from the release run.

@@ -24,14 +24,20 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
+A run of `.ci/run` on a clean clone of ba32116, with an empty HOME and an
+empty build folder, passed in 8 min 10 s.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
-for A and B, ecppack, and the report that fails unless the committed seed
-and one other seed of each variant meet every clock and hold):
+for A and B, ecppack, the report that fails unless the committed seed and one
+other seed of each variant meet every clock and hold, the shell record of
+the release and the per-unit resource table):
 
 ```
 make full
 ```
+
+Other targets outside CI: `make tb-coverage`, `make gate-smoke`, `make
+gate-reset`, `make units` and `make smoothing-study`.
 
 ## Layout
 
@@ -48,43 +54,51 @@ make full
 
 ## Release 1.0 status
 
-Figures come from commit 3cf7bc7 unless noted. Its release run (`make -j3
-full` from a clean clone, build folder empty) is recorded in
-`runs/pnr-a.rst` and `runs/pnr-b.rst`. Later commits change only the
-floorplan check, the documents and the records. The RTL is that of 2c4d001.
+Release 1.0 is commit eb86b6c. Its release run (`make -k -j3 full` from a
+clean clone, build folder empty) is recorded in `runs/pnr-a.rst` and
+`runs/pnr-b.rst`. The later commits up to this one change the gate-level
+testbench wrapper, the documents and the records, not the RTL or the flow.
+The RTL of release 1.0 is that of 8a2c78c. The smoothed frame key of
+release 1.1 exists in the specification and the model only.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | PSNR of the model against the float reference | mean 47.32 dB, worst scene 44.42 dB at 1080p, 46.79 and 44.18 dB at 720p (target 35 and 32) | `runs/psnr.rst`, 445c33f |
-| Short-frame top-level testbench, both variants | 55 passed, 3 listed misses (`tests/cases/known_misses.txt`) | `make tb-coverage`, a4404e3 (RTL of 2c4d001) |
-| Line coverage of `rtl/` by the short cases | 96.1 % (2,089 of 2,174 lines) | same run |
-| Full frames in Verilator | `tb_full`, `tb_full_clock_loss` and both `tb_stall_frame` cases pass in A and B, latency 19.226 lines in B | release run, 3cf7bc7 |
-| A: every clock and hold, release mode | seeds 1, 2 and 3 meet (committed seed 3: core 89.27, osc 96.54, pix 164.10, rx_sclk 130.79 MHz against 74.25, 74.25, 148.5 and 111.38); seed 4 routed in a run of the same inputs with pix 152.46 and core 96.24 | release run, 3cf7bc7 |
-| B: every clock and hold on the committed seed 2 | core 74.83, osc 76.73, rx_sclk 128.78 and 133.94 MHz; no hold violation from nextpnr, 77,309 endpoints met in the routed SDF (worst 0.33 ns); every crossing within its bound; every video and sensor pin in its I/O register | release run, 3cf7bc7, `runs/pnr-b.rst` |
+| Short-frame top-level testbench, both variants | 58 passed, no known miss | `make tb-coverage`, clean clone of 8a2c78c |
+| Line coverage of `rtl/` by the short cases | 96.1 % (2,080 of 2,164 lines) | same run |
+| Full frames in Verilator | `tb_full`, `tb_full_clock_loss` and both `tb_stall_frame` cases pass in A and B, latency 19.236 lines in A and 19.226 in B | release run, eb86b6c |
+| Gate-level smoke test on both synthesized netlists | `tb_scenes` matches the model on every pixel in A and B | `make gate-smoke` (run_gate.py on the netlists of 8a2c78c), ba32116 |
+| Icarus four-state run after reset | no unknown control output in A and B | `make gate-reset`, clean clone of 8a2c78c |
+| A: every clock and hold, release mode | all four seeds meet; committed seed 3: core 89.3, osc 105.4, pix 166.6, rx_sclk 140.5 MHz against 74.25, 74.25, 148.5 and 111.38; 53,658 SDF hold endpoints met (worst 0.36 ns); every crossing and I/O register met; four bitstreams packed | release run, eb86b6c |
+| Shell as released | sites of 121 (A) and 156 (B) shell I/O and clock cells, the five shell regions and the digests of `rtl/shell/` and the LPF in `runs/shell-release-1.0.json` | A from the release run, B from the channel trial (see Open) |
 | Pinout | 81 ports on 91 balls, checked against the Trellis package database | `flow/pinout.py` |
 | Fault injection | 5 of 5 planted faults caught, one in the LPF | `make mutants` |
+| Resources | A 37,801 LUTs, 115 block RAMs, 72 multipliers; B 45,173 LUTs, 168 block RAMs, 72 multipliers (B under its LUT estimate now) | `make units`, release run |
 
 ### Open
 
 | Item | Best figure | Limit |
 |---|---|---|
-| B on a second seed | only seed 2 of four routes; seeds 1, 3 and 4 diverge in router2 (lowest 182 overused wires, seed 4) | congestion in a band across the top middle where both pipelines meet; five placement and floorplan attempts are in `runs/pnr-b.rst` |
-| Gate-level smoke test and four-state run after reset on the final netlists | started on the 2c4d001 netlists, no result recorded | not finished in this release |
-| CI run time on a clean clone | not measured since place and route left CI (33 min before) | |
+| B: every clock on the committed seed and one other | no seed of the release run routed (lowest overuse 2,242 wires, seed 4); a trial with seven free columns between the halves routed seed 1 with core 72.2 and osc 69.7 MHz against 74.25 | routing demand where both pipelines meet at the top middle of the device; seven placement, floorplan and netlist attempts in `runs/pnr-b.rst` |
 
 ## Known issues
 
-- B meets every clock on its committed seed only (see Open).
-- R16: in B, 256 < `H_ACTIVE` < 820 with gaps under 82 clocks loses a raw
-  store word (listed miss `tb_raw_store_512`).
-- The first frame after a port reset has no VS before line 0 (listed miss
-  `tb_reset_core_vs`, A and B).
-- LUT and block RAM use against the customer's estimates: A 37,791 LUT4
-  equivalents and 115 block RAMs, B 48,491 and 160 (estimates 43,500 / 112
-  and 46,200 / 110); `make full-report` prints the table.
-- About half of each pipeline's logic cells are left unbound by the
-  floorplan (review finding R24); the check now counts them against the half.
+- B meets no clock target on a routed release seed (see Open). The failing
+  paths of the one routed trial are the frame key's rounding chain (10.94 ns
+  of routing) and the host's SPI write decode spread out of the host band.
+  Release 1.0 of B therefore has no bitstream that meets timing.
+- The shell record of B comes from the channel trial, because no release seed
+  of B routed. Its shell regions and I/O cells are those of the release, and
+  the compare of A's seeds 1, 2 and 4 against the record found no
+  difference.
+- LUT and block RAM use against the customer's estimates: A 115 block RAMs
+  against 112, B 168 against 110 (below the limit of 170); `make units`
+  prints the table.
+- At gate level the smoke test leaves out the checks that read nets synthesis
+  removes (test plan, Not covered yet).
+- In the release run B's four seeds were stopped after about 57 minutes of
+  rising overuse instead of at the flow's 100-minute limit.
 - `/usr/bin/verilator` (5.032) is older than the one on PATH and fails to
   build the RTL; the runners use the one on PATH.
