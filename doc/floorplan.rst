@@ -246,8 +246,9 @@ Placement pictures
 square: the core or pipeline 0 in light grey, pipeline 1 in dark grey, the
 receivers in blue (camera 0) and cyan (camera 1), the video ports in green
 (camera 0) and light green (camera 1), the host block in orange, block RAMs
-in red, multipliers in purple and I/O in black. The pictures come from the
-release runs recorded in ``runs/``.
+in red, multipliers in purple and I/O in black. A's picture comes from seed 3
+of the release run of eb86b6c, B's from the routed trial with free columns
+between the halves.
 
 .. figure:: ../runs/placement-a.png
 
@@ -325,6 +326,10 @@ missing clock divider, a widened receiver strip, a changed shell file, an
 unplaced cell and a missing routed netlist each fail the compare, while a
 changed core region passes.
 
-No record is committed yet. The release run of 3cf7bc7 kept no routed
-netlist, so the first record needs a release run whose run folders hold
-one.
+The record of release 1.0 (``runs/shell-release-1.0.json``) holds 121 cells
+of A from seed 3 of the release run of eb86b6c and 156 cells of B from the
+routed trial with free columns between the halves, because no release seed of
+B routed (Full-size place and route of B). The shell regions, the LPF and
+``rtl/shell/`` of that trial are those of the release. A's seeds 1, 2 and 4
+compare equal to the record, so the I/O and clock cell sites did not depend
+on the seed.
