@@ -157,9 +157,14 @@ it. The status column says what has run so far.
      - Testbench frame with a corrupted end-of-frame code.
 
 Later changes to the plan (the split line store of B, the stall allowance,
-the shared color matrix exponent with decompanding by multiplier, and the
-pipeline halves of B's floorplan) were reviewed in the same way from the
-requirements and the changed sections only.
+the shared color matrix exponent with decompanding by multiplier, the
+pipeline halves of B's floorplan, the split raw store of B and the smoothed
+frame key of release 1.1) were reviewed in the same way from the requirements
+and the changed sections only. For the split raw store the cases worked were
+the ports of each RAM per clock at write lags 3 and 4 (one read and one write
+column per RAM, since every row of a RAM belongs to one read and one write
+stream), the RAM count (23 heads and 10 tails per camera) and the LUTs
+(45,173 in B against 48,491 with the rotation); they gave R25.
 
 .. list-table::
    :header-rows: 1
@@ -441,14 +446,17 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
    * - R15
      - ``tb_eof_lost`` passes in both variants.
    * - R16
-     - Open for 256 < ``H_ACTIVE`` < 820 in B. A top-level run of B at 512 of
-       576 pixels (three noise frames) on 30a003b fired the check 5,418
-       times, the runner counted them as failed assertions, and 1,124 and
-       1,119 pixels of the two ports differed from the model at columns
-       493 … 511. The check
-       stayed silent in ``tb_gaps``, ``tb_drift_fast``, ``tb_drift_slow`` and
-       both ``tb_stall_frame`` cases of B, short and at full size, on the
-       same commit. The gap of 32 clocks between frames has not been run.
+     - Closed by the split raw store (c502e22). ``tb_raw_store_512`` (B, 512
+       of 576 pixels, three noise frames) passes, where on 30a003b the check
+       fired 5,418 times and 1,124 and 1,119 pixels differed. The raw store
+       unit benches run B at widths 64 to 1,280 with gaps of 32 to 99 clocks
+       at write lags 3 and 4 without a tail-word conflict, and the rotated
+       layout of HEAD before the change failed the same bench (3,956 check
+       errors). All 58 short cases pass on 8a2c78c.
+   * - R25
+     - The tail-word check counts reads, and ``run_units.py --split-tail``
+       forces one row's tail write to another column, which fails the
+       benches of the split layout. B's synthesis gives 168 block RAMs.
    * - R17
      - ``tb_stall_frame_slow`` and ``tb_stall_frame_fast`` pass in A and B,
        short and at full size, on 30a003b, whose window equals the lead. At full size the moved frames were steered
