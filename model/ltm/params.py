@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 VARIANTS = ("A", "B")
-KEY_SHIFT = 3   # smoothing shift K of release 1.1, not yet in the RTL
+KEY_SHIFT = 3   # smoothing shift K of release 1.1, as in ltm_core
 
 
 @dataclass

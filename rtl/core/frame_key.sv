@@ -1,15 +1,17 @@
-// Frame key: Lw, A and beta from the previous frame's log mean.
+// Frame key: Lw, A and beta from the smoothed log mean of the closed frames.
 module frame_key
   import ltm_pkg::LOG_W;
   import ltm_pkg::SUR_W;
   import ltm_weights_pkg::NS;
   import ltm_weights_pkg::C_BETA;
-(
+#(
+  parameter int KEY_SHIFT = 3                     // smoothing shift K, 0 keeps each frame's own mean
+) (
   input  logic                     clk,
   input  logic                     rst,
 
   input  logic                     frame_start,   // a run starts START_DELAY clocks later
-  input  logic                     lost,          // sensor clock lost, level
+  input  logic                     lost,          // receiver held, level
   input  logic [LOG_W-1:0]         stats_mean,
   input  logic                     stats_valid,
   input  logic [15:0]              key_recip,     // Q4.12
@@ -48,21 +50,40 @@ module frame_key
   localparam logic [63:0][15:0] POWER_BASE = power_base();
   localparam logic [63:0][8:0]  POWER_STEP = power_step();
 
-  // MEAN FOR THE NEXT FRAME
-  // A closed frame leaves its mean for the next run. A lost clock or a reset
-  // drops it, so the next frame falls back to the default.
-  logic [LOG_W-1:0] mean_kept;
-  logic             mean_known;
+  // SMOOTHED MEAN
+  // S = S + (m - (S >> K)), seeded with m << K. The difference may wrap, but
+  // S stays below (max m + 1) << K, so LOG_W + K bits hold the sum. Written
+  // as S - (S >> K) + m, synthesis built a carry-save stage of about 20 LUTs.
+  localparam int STATE_W = LOG_W + KEY_SHIFT;
 
+  logic [STATE_W-1:0] smoothed;        // S
+  logic [STATE_W-1:0] smoothed_next;
+  logic [LOG_W-1:0]   mean_kept;       // S >> K
+  logic               mean_known;
+  logic               restarted;       // receiver held since the last frame start
+
+  assign mean_kept     = smoothed[STATE_W-1:KEY_SHIFT];
+  assign smoothed_next = mean_known ? smoothed + (STATE_W'(stats_mean) - STATE_W'(mean_kept))
+                                    : STATE_W'(stats_mean) << KEY_SHIFT;
+
+  // The receiver hold can end before the frame in flight closes its
+  // statistics, so the state is dropped again at the first frame start after
+  // the release.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      mean_kept  <= '0;
+      smoothed   <= '0;
       mean_known <= 1'b0;
-    end else if (lost) begin
-      mean_known <= 1'b0;
-    end else if (stats_valid) begin
-      mean_kept  <= stats_mean;
-      mean_known <= 1'b1;
+      restarted  <= 1'b0;
+    end else begin
+      if (lost) restarted <= 1'b1;
+      else if (frame_start) restarted <= 1'b0;
+
+      if (lost || (frame_start && restarted)) begin
+        mean_known <= 1'b0;
+      end else if (stats_valid) begin
+        smoothed   <= smoothed_next;
+        mean_known <= 1'b1;
+      end
     end
   end
 

@@ -3,9 +3,10 @@ module ltm_core
   import ltm_pkg::*;
   import ltm_weights_pkg::NS;
 #(
-  parameter int VARIANT = VARIANT_A,
-  parameter int PPC     = ppc_of(VARIANT),
-  parameter int COLS    = lane_cols_of(VARIANT)   // columns per lane
+  parameter int VARIANT   = VARIANT_A,
+  parameter int PPC       = ppc_of(VARIANT),
+  parameter int COLS      = lane_cols_of(VARIANT),  // columns per lane
+  parameter int KEY_SHIFT = 3                       // smoothing shift K of the frame key
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -229,7 +230,8 @@ module ltm_core
   logic [SUR_W-1:0]                key_a;
   logic [NS-1:0][SUR_W-1:0]        key_beta;
 
-  // A dropped frame still runs to its last row but leaves the key as it was.
+  // A dropped frame still runs to its last row but closes no statistics, so
+  // the smoothed key never takes a partial mean.
   logic dropped;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -260,7 +262,7 @@ module ltm_core
   assign frame_done = stats_valid;
   assign log_mean   = stats_mean;
 
-  frame_key u_frame_key (
+  frame_key #(.KEY_SHIFT(KEY_SHIFT)) u_frame_key (
     .clk         (clk),
     .rst         (rst),
     .frame_start (frame_start),

@@ -112,16 +112,17 @@ def make_frames(scene, camera, count, geometry):
 
 
 # EXPECTATIONS OF ONE CAMERA
-def camera_expectation(case, camera):
-    # either one set of expectations for every camera or one per camera
-    expect = case.get("expect", {})
+def camera_expectation(case, camera, variant):
+    # either one set of expectations for every camera or one per camera,
+    # and expect_A or expect_B in place of expect for one variant
+    expect = case.get(f"expect_{variant}", case.get("expect", {}))
     if any(key.isdigit() for key in expect):
         return expect.get(str(camera), {})
     return expect
 
 
 def expected_outputs(case, camera, variant, geometry, frames, base_settings):
-    expect = camera_expectation(case, camera)
+    expect = camera_expectation(case, camera, variant)
     rows = {int(k): v for k, v in case.get("rows", {}).get(str(camera), {}).items()}
     lost = set(expect.get("lost", []))
 
@@ -139,11 +140,15 @@ def expected_outputs(case, camera, variant, geometry, frames, base_settings):
                 current = make_settings(current, changes[index])
             per_frame.append(current)
 
-        # a dropped frame keeps the key, a lost one restarts from the default key
+        # A dropped frame keeps the key state, a lost one clears it, and so
+        # does an event before a cleared frame's start. The key is smoothed
+        # with the core's shift.
         dropped = set(alternative.get("dropped", []))
         model_lost = (lost - dropped) | set(alternative.get("lost", []))
+        cleared = set(expect.get("cleared", [])) | set(alternative.get("cleared", []))
         model_frames = [f[:0 if i in dropped else rows.get(i, geometry.v_active)] for i, f in enumerate(frames)]
-        results = ltm.pipeline.run(model_frames, per_frame, variant, lost=sorted(model_lost), geometry=geometry)
+        results = ltm.pipeline.run(model_frames, per_frame, variant, lost=sorted(model_lost), geometry=geometry,
+                                   smoothing=ltm.params.KEY_SHIFT, cleared=sorted(cleared))
         outputs.append(np.stack([r["rgb"] for r in results]).astype(np.uint8))
 
     # The first frame after a start or a relock is optional, because the

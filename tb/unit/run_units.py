@@ -25,6 +25,7 @@ import vectors_backend  # noqa: E402
 import vectors_frontend  # noqa: E402
 import vectors_store  # noqa: E402
 import vectors_surround  # noqa: E402
+from ltm.params import KEY_SHIFT  # noqa: E402
 
 CORE = ROOT / "rtl" / "core"
 GEN = ROOT / "rtl" / "gen"
@@ -91,8 +92,8 @@ BENCHES = [
     Bench("gamma_lut_a", "tb_gamma_lut", PACKAGES + [GEN / "gamma_pkg.sv", CORE / "gamma_lut.sv"],
           lambda folder, rng: vectors_backend.gamma(folder, rng, 2), params={"PPC": 2}, checked=pixel),
     Bench("stats_key_a", "tb_stats_key", PACKAGES + [CORE / "frame_stats.sv", CORE / "frame_key.sv"],
-          lambda folder, rng: vectors_backend.stats_key(folder, rng, 2, (1080, 1920)), params={"PPC": 2},
-          checked=lambda f: f[0] == "1", timeout=180),
+          lambda folder, rng: vectors_backend.stats_key(folder, rng, 2, (1080, 1920), KEY_SHIFT),
+          params={"PPC": 2, "KEY_SHIFT": KEY_SHIFT}, checked=lambda f: f[0] == "1", timeout=180),
 
     # FRONT END
     Bench("defect_correct_a", "tb_defect_correct", PACKAGES + [CORE / "defect_correct.sv"],

@@ -1,6 +1,7 @@
 // Frame statistics feeding the frame key, means and keys against the bit-exact model
 module tb_stats_key #(
-  parameter int PPC = 2
+  parameter int PPC       = 2,
+  parameter int KEY_SHIFT = 3
 );
   import ltm_pkg::*;
   import ltm_weights_pkg::NS;
@@ -28,7 +29,7 @@ module tb_stats_key #(
     .mean, .mean_valid, .busy (stats_busy)
   );
 
-  frame_key u_key (
+  frame_key #(.KEY_SHIFT(KEY_SHIFT)) u_key (
     .clk, .rst, .frame_start, .lost, .stats_mean (mean), .stats_valid (mean_valid),
     .key_recip, .default_log, .lw, .a_key, .beta, .key_default, .busy (key_busy)
   );

@@ -201,13 +201,14 @@ def gamma(folder, rng, ppc):
 
 # FRAME STATISTICS AND KEY
 class StatsKeyStream:
-    def __init__(self, folder, ppc):
+    def __init__(self, folder, ppc, shift):
         self.stim = RunWriter(folder / "stim.txt")
         self.expect = LineWriter(folder / "expect.txt")
         self.ppc = ppc
+        self.shift = shift
         self.events = 0
-        self.known = None            # mean kept by the key unit
-        self.closed = None           # mean of the last closed frame
+        self.state = None            # smoothed state S, None while not valid
+        self.restarted = False       # receiver held since the last frame start
         self.settings = Settings()
 
     def put(self, repeat=1, rst=0, flags=0, log=0, close=0, start=0, lost=0):
@@ -220,15 +221,29 @@ class StatsKeyStream:
     def reset(self):
         self.put(repeat=4, rst=1)
         self.idle(8)
-        self.known = None
+        self.state = None
+        self.restarted = False
 
     def lose(self):
         self.put(repeat=6, lost=1)
         self.idle(4)
-        self.known = None
+        self.state = None
+        self.restarted = True
 
-    def frame(self, logs, close=True):
-        """Rows of log values, then the close pulse and the mean."""
+    def closed(self, mean):
+        # The luminance log never passes 20.0, so the model refuses a larger
+        # mean. The key unit still takes any 17-bit mean, and a seed is a shift.
+        if mean > LOG_MAX and self.state is None:
+            self.state = mean << self.shift
+        else:
+            self.state = units.smooth_update(self.state, mean, self.shift)
+
+    def frame(self, logs, close=True, held=False):
+        """Rows of log values, then the close pulse and the mean.
+
+        held: the receiver is held from the close until the mean is out, so
+        the mean is reported but leaves no state.
+        """
         rows, width = logs.shape
         for y in range(rows):
             self.idle(32)
@@ -238,16 +253,24 @@ class StatsKeyStream:
                 self.put(flags=flags, log=pack(logs[y, b * self.ppc:(b + 1) * self.ppc], LOG_W))
         if not close:
             return
-        self.put(close=1)
-        self.idle(60)
+        self.put(close=1, lost=int(held))
+        self.put(repeat=60, lost=int(held))
         total, count, mean = units.frame_statistics(logs)
         self.expect.put(0, self.events, f"{mean:x}", 0, 0, 0)
         self.events += 1
-        self.known = mean
+        if held:
+            self.state = None
+            self.restarted = True
+            self.idle(4)
+        else:
+            self.closed(mean)
 
     def start(self):
-        default = self.known is None
-        mean = (self.settings.default_log << 1) if default else self.known
+        if self.restarted:
+            self.state = None
+            self.restarted = False
+        default = self.state is None
+        mean = (self.settings.default_log << 1) if default else units.smooth_mean(self.state, self.shift)
         self.put(start=1)
         self.idle(400)
         lw, a_key, beta = units.frame_key(mean, self.settings)
@@ -261,8 +284,8 @@ class StatsKeyStream:
         return self.expect.lines
 
 
-def stats_key(folder, rng, ppc, full_size):
-    stream = StatsKeyStream(folder, ppc)
+def stats_key(folder, rng, ppc, full_size, shift):
+    stream = StatsKeyStream(folder, ppc, shift)
     stream.reset()
     stream.start()
 
@@ -271,13 +294,26 @@ def stats_key(folder, rng, ppc, full_size):
         stream.frame(rng.integers(0, LOG_MAX + 1, size=(height, width)))
         stream.start()
 
-    # constant frames reach any mean, each with other settings
+    # constant frames reach any mean, each with other settings and its own seed
     means = [0, 1, 63, 64, 4095, 4096, 4097, LOG_MAX, LOG_MAX - 1, (1 << LOG_W) - 1, 65536 + 2047, 31 << 12]
     means += [int(m) for m in rng.integers(0, LOG_MAX + 1, size=6)]
     recips = [0, 1, 65535, 22756, 4096] + [int(r) for r in rng.integers(0, 1 << 16, size=13)]
     for mean, recip in zip(means, recips):
         stream.settings = Settings(key_recip=recip, default_log=int(rng.integers(0, 1 << 16)))
+        stream.reset()
         stream.frame(np.full((2, 4 * ppc), mean, dtype=np.int64))
+        stream.start()
+
+    # smoothing: steps to both ends of the range and back, then scattered means
+    stream.settings = Settings()
+    stream.reset()
+    means = [40000] * 3 + [60000] * 12 + [LOG_MAX] * 12 + [0] * 12 + [LOG_MAX, 0, LOG_MAX, 1, 2, 3]
+    means += [int(m) for m in rng.integers(0, LOG_MAX + 1, size=8)]
+    for mean in means:
+        stream.frame(np.full((2, 4 * ppc), mean, dtype=np.int64))
+        stream.start()
+    for _ in range(4):
+        stream.frame(rng.integers(0, LOG_MAX + 1, size=(3, 16 * ppc)))
         stream.start()
 
     # a lost clock, then a reset, fall back to the default
@@ -289,9 +325,25 @@ def stats_key(folder, rng, ppc, full_size):
         else:
             stream.lose()
         stream.start()
+        stream.frame(rng.integers(0, LOG_MAX + 1, size=(4, 8 * ppc)))
+        stream.start()
+
+    # A close after the receiver's release still leaves the default for the
+    # next frame, and so does a close while the receiver is held.
+    stream.settings = Settings()
+    stream.frame(rng.integers(0, LOG_MAX + 1, size=(4, 8 * ppc)))
+    stream.start()
+    stream.lose()
+    stream.frame(rng.integers(0, LOG_MAX + 1, size=(4, 8 * ppc)))
+    stream.start()
+    stream.frame(rng.integers(0, LOG_MAX + 1, size=(4, 8 * ppc)))
+    stream.start()
+    stream.frame(rng.integers(0, LOG_MAX + 1, size=(4, 8 * ppc)), held=True)
+    stream.start()
+    stream.frame(rng.integers(0, LOG_MAX + 1, size=(4, 8 * ppc)))
+    stream.start()
 
     # a frame without a close leaves nothing behind
-    stream.settings = Settings()
     stream.frame(np.full((3, 8 * ppc), LOG_MAX, dtype=np.int64), close=False)
     stream.frame(rng.integers(0, 4096, size=(5, 8 * ppc)))
     stream.start()
