@@ -105,6 +105,12 @@ def make_frames(scene, camera, count, geometry):
         entry = scene_gen.scene_entry(catalog, names[camera % len(names)])
         for frame in range(count):
             frames.append(scene_gen.sensor_frame(catalog, entry, width, height, frame).astype(np.int64))
+    elif kind == "sequence":
+        # a changing scene, entered at frame "first" of the sequence
+        names = scene["names"]
+        first = scene.get("first", 0)
+        sequence = scene_gen.Sequence(names[camera % len(names)], width, height, frames=first + count)
+        frames = [sequence.raw(first + frame).astype(np.int64) for frame in range(count)]
     else:
         raise ValueError(f"unknown scene kind {kind!r}")
     frames = [np.clip(f, 1, 4094).astype(np.int64) for f in frames]
