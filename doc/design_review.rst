@@ -488,7 +488,13 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
        Resource budget).
    * - L4
      - ``test_smoothed_key_events`` passes on the model in
-       ``make model-test``. The RTL does not smooth yet, and its top-level
-       cases are still to be written.
+       ``make model-test``. ``tb_key_clock_loss`` and ``tb_key_reset_rx``
+       release the receiver before the flush of the cut frame closes, and
+       pass in A and B at K = 3 (run record of the smoothed key in the RTL).
+       With the frame allowed to close its statistics and the clear at the
+       next frame start removed, ``tb_key_reset_rx`` fails in A and B and
+       ``tb_key_clock_loss`` in B. In A that cut frame closes while the
+       receiver is still held.
    * - L5
-     - Not run. The RTL does not smooth yet.
+     - The dedicated update adds 64 LUTs in A and 109 in B to the statistics
+       and key units (1,076 and 2,110), against 101 and 200 allowed.

@@ -884,9 +884,9 @@ Smoothed frame key (release 1.1)
 
 Release 1.1 smooths the frame key over several frames, so that headlights
 passing through the picture do not pump the brightness of the rest of it.
-The RTL does not implement this yet. Until it does, the key is formed as in
-`Frame key`_, and the bit-exact model does the same unless it is given a
-smoothing shift. The change is confined to the frame key unit of each camera.
+The change is confined to the frame key unit of each camera. The bit-exact
+model forms the key as in `Frame key`_ unless it is given a smoothing shift,
+and the top-level testbench gives it the core's shift.
 
 Each camera keeps a state ``S`` of 17 + K bits, unsigned, and a valid flag.
 When a frame closes its statistics with ``mean`` (``m``, Q5.12)::
@@ -897,8 +897,9 @@ When a frame closes its statistics with ``mean`` (``m``, Q5.12)::
 
 The key unit forms ``Lw``, ``A`` and ``β`` from ``s`` at the next frame
 start, exactly as it forms them from ``mean`` in `Frame key`_. The shift is
-K = 3 in both variants. It is a parameter of the core, not a host register,
-because the register file is part of the shell, which stays as released.
+K = 3 in both variants. It is a parameter of the core (``KEY_SHIFT`` of
+``ltm_core``), not a host register, because the register file is part of the
+shell, which stays as released.
 
 Every quantity is unsigned, and nothing is rounded except by the floor shift.
 Since ``m`` ≤ 81,920 (20.0), ``S`` stays within ``min(m) · 2^K`` …
@@ -967,8 +968,10 @@ clocks at the shortest line of A (``H_TOTAL`` = 128 pixels, 64 clocks) and
 
 The update is one subtract and one add of 17 + K bits, a wired shift and a
 seed multiplexer, about 60 LUTs per camera and no block RAM or multiplier. A
-tenth of the synthesized statistics and key units (see `Resource budget`_) is
-84 LUTs in A and 141 in B, against about 60 and 120.
+tenth of the synthesized statistics and key units of release 1.0 (1,012 and
+2,001 LUTs, see `Resource budget`_) is 101 LUTs in A and 200 in B. The same
+split of the smoothed RTL gives 1,076 and 2,110 LUTs, which is 64 more in A
+and 109 more in B, with no block RAM or multiplier.
 
 Targets
 ~~~~~~~

@@ -6,9 +6,9 @@ The top-level testbench runs ``ltm_top`` in Verilator 5 (``--binary
 time-accurate models of the board around it. One testbench serves both
 variants, and ``VARIANT`` is set when it is built. A case is a JSON file
 ``tests/cases/tb_*.json``. ``tb/top/gen_vectors.py`` turns it into raw sensor
-frames, the expected output of the bit-exact model (``ltm.pipeline.run``), a
-frame table and a command script, and ``tb/top/run_case.py`` builds, runs and
-judges it.
+frames, the expected output of the bit-exact model (``ltm.pipeline.run`` with
+the core's smoothing shift ``KEY_SHIFT``, K = 3), a frame table and a command
+script, and ``tb/top/run_case.py`` builds, runs and judges it.
 
 Testbench
 ---------
@@ -82,8 +82,24 @@ Each sensor frame has a mode in the frame table:
 
 A sensor frame of fewer than 32 lines is skipped. Rows of it may already have
 left the core when the drop is known, so its output frame is not specified.
-The frames after it are exact, and the model keeps the key of the last frame
-that closed its statistics.
+The frames after it are exact, and the model leaves its smoothed key state as
+it was.
+
+The smoothed key carries every closed frame into the frames after it, so the
+model must see the same events as the core. A case names them per camera:
+
+* ``lost``: frames cut or missed by a clock loss, a receiver reset or a core
+  reset. They close no statistics and clear the key state.
+* ``dropped`` (in an alternative): frames that the core drops, for example
+  after a lost start code. They close no statistics and leave the state as
+  it was.
+* ``cleared``: frames whose start follows a receiver or core reset that cut
+  no frame. They run on ``DEFAULT_LOG`` and seed the state.
+
+``expect_A`` or ``expect_B`` replaces ``expect`` for one variant. A scene of
+kind ``sequence`` takes its frames from a sequence of
+``tests/cases/sequences.json``, starting at its frame ``first``, so the log
+mean changes from frame to frame.
 
 An output frame that no sensor frame maps to must be black with ``FLAG``
 high. A case may give several expected sequences (alternatives), for example
@@ -165,7 +181,10 @@ change to ``rtl/shell/video_timing.sv``. The short cases were run again on
 commit bdcd11b (43 passed, the two known misses of ``tb_gaps``) and on the
 working tree that became the stall allowance commit, where all 45 passed, and
 in a clean-clone CI run of a144fbe (45 passed). The two full-size cases passed
-on 9259ba2 in both variants and on a144fbe in B.
+on 9259ba2 in both variants and on a144fbe in B. With the smoothed key in the
+RTL and in the expected frames, all 70 short runs passed (``--all-short --jobs
+8``), the six ``tb_key`` cases included. The full-size cases were not run
+again.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +231,8 @@ on 9259ba2 in both variants and on a144fbe in B.
    * - ``tb_sync_errors``
      - A start code lost inside a frame, an invalid flag word on one lane, an
        E flag flipped on one lane. Video exact two frames later, sync errors
-       counted, no FIFO error.
+       counted, no FIFO error. The two frames with a lost start of line are
+       dropped and close no statistics.
      - receiver
      - passes
      - passes
@@ -323,6 +343,51 @@ on 9259ba2 in both variants and on a144fbe in B.
      - R4, R13
      - passes (1.01 frames)
      - passes (1.02 frames)
+   * - ``tb_key_clock_loss``
+     - Sensor 0 clock stopped for 6 µs in line 12 of a frame of
+       ``tunnel_step``. The receiver is released before the flush of the cut
+       frame closes, and that frame closes no statistics. The next frame runs
+       on ``DEFAULT_LOG`` and seeds the state, and the step to daylight at
+       frame 4 is smoothed. Lines of 256 pixels and 40 blanking lines.
+     - L4
+     - passes
+     - passes
+   * - ``tb_key_reset_rx``
+     - ``RX0_RESET`` from line 12 to line 20 of a frame of ``headlights``,
+       released before the flush of the cut frame closes. Camera 1 keeps its
+       own state on ``tunnel_step`` (B).
+     - L4
+     - passes
+     - passes
+   * - ``tb_key_reset_rx_blank``
+     - ``RX0_RESET`` held for the first blanking line after a whole frame and
+       released before that frame closes its statistics. The next frame
+       still runs on ``DEFAULT_LOG`` (``cleared``). The port cuts the output
+       of the whole frame, which is not compared.
+     - L4
+     - passes
+     - passes
+   * - ``tb_key_reset_core``
+     - ``CORE_RESET`` in line 12 of frame 3 of ``tunnel_step`` (both cameras
+       in B), with ``KEY_RECIP`` and ``DEFAULT_LOG`` committed while held. The
+       next frame runs on the new ``DEFAULT_LOG`` and seeds the state.
+     - smoothed key
+     - passes
+     - passes
+   * - ``tb_key_short_frame``
+     - A frame of 20 lines (24 on camera 1) between whole frames of a
+       changing scene leaves the state as it was. ``SYNC_ERRn`` counts 1.
+     - smoothed key
+     - passes
+     - passes
+   * - ``tb_key_commit``
+     - ``KEY_RECIP``, ``DEFAULT_LOG`` and ``WB_R`` committed within one
+       handshake of a frame start. The new ``KEY_RECIP`` applies to the
+       state, which the commit leaves as it was, and ``DEFAULT_LOG`` is not
+       used.
+     - smoothed key, R5
+     - passes
+     - passes
 
 Findings R7, R8, R10 and R12 are shown by synthesis and routing reports, not
 by this testbench. R9 is covered here only through the bit-exact comparison,
@@ -348,7 +413,15 @@ case passes, so the list cannot outlive its miss.
   stalls).
 * A clock loss or a receiver reset in mid-line counts one FIFO error. The
   cases do not check ``FIFO_ERR`` of the affected camera, because the
-  specification does not say whether it should.
+  specification does not say whether it should. ``tb_key_reset_rx_blank``
+  ends with 6,397 (A) and 13,309 (B) counted on camera 0 after a reset in
+  blanking.
+* In B the ``RX0_DELAY`` move of ``tb_rx_delay`` damages words of frame 2
+  without dropping it. That frame closes its statistics with a mean of
+  63,560 where the model, which sees the words as sent, has 63,492, and the
+  smoothed key carries the difference into every later frame. Camera 0's
+  frames 2 to 5 are therefore skipped in B (``expect_B``). In A the same move
+  drops frame 2, which the model follows.
 
 The same parser fault had also kept the early L flags of ``tb_short_frames``
 from being sent. Once they were sent, the case found that an early-ended frame
@@ -546,6 +619,21 @@ intended reason.
        from a line of 276 words
      - ``must be taken back in a later frame`` from the generator, and
        ``frame 2 cannot take back 300 words from one line`` from the sensor
+   * - Smoothed key cases
+     - The six ``tb_key`` cases on the ``frame_key`` and ``ltm_core`` of
+       release 1.0 (``--dut``)
+     - All 12 runs fail on pixel mismatches
+   * - Cut frame in the key state
+     - ``--dut`` copies whose ``ltm_core`` lets a dropped frame close its
+       statistics, and whose ``frame_key`` also keeps the state past the
+       first frame start after a receiver release
+     - With the first change alone ``tb_key_short_frame`` fails in A and B.
+       With both, ``tb_key_reset_rx`` fails in A and B and
+       ``tb_key_clock_loss`` in B
+   * - State cleared at the frame start after a release
+     - ``--dut`` copy whose ``frame_key`` keeps the state past the first
+       frame start after a receiver release
+     - ``tb_key_reset_rx_blank`` fails in A and B (24,576 mismatches)
    * - Line coverage limit
      - ``--coverage-min 96`` on the merged data
      - ``FAIL line coverage 95.3% is under 96%``
