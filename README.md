@@ -83,6 +83,15 @@ release 1.1 exists in the specification and the model only.
 |---|---|---|
 | B: every clock on the committed seed and one other | no seed of the release run routed (lowest overuse 2,242 wires, seed 4); a trial with seven free columns between the halves routed seed 1 with core 72.2 and osc 69.7 MHz against 74.25 | routing demand where both pipelines meet at the top middle of the device; seven placement, floorplan and netlist attempts in `runs/pnr-b.rst` |
 
+## Since release 1.0
+
+Commit fdd544b adds the smoothed frame key of release 1.1 to the RTL (K = 3,
+`runs/smoothing-rtl.rst`). All short top-level cases pass against the model
+at K = 3, six new multi-frame cases included, and the statistics and key
+units grow by 64 LUTs in A and 109 in B against a tenth of 101 and 200. Place
+and route, the full-size cases, coverage and the gate-level runs have not
+been run on it, so the figures above remain those of release 1.0.
+
 ## Known issues
 
 - B meets no clock target on a routed release seed (see Open). The failing
@@ -100,5 +109,14 @@ release 1.1 exists in the specification and the model only.
   removes (test plan, Not covered yet).
 - In the release run B's four seeds were stopped after about 57 minutes of
   rising overuse instead of at the flow's 100-minute limit.
+- In B's `tb_rx_delay` the delay move damages words of frame 2 without
+  dropping it, that frame closes its statistics with a mean the model does
+  not reproduce, and with the smoothed key the difference reaches every later
+  frame, so camera 0 skips frames 2 to 5 there. The specification does not
+  yet say whether a damaged frame that is not dropped closes its statistics.
+- `tb_key_reset_rx_blank` ends with 6,397 (A) and 13,309 (B) receive FIFO
+  errors on camera 0 after a receiver reset in blanking. They are not
+  checked, as in the other receiver reset cases, and their cause has not
+  been looked at.
 - `/usr/bin/verilator` (5.032) is older than the one on PATH and fails to
   build the RTL; the runners use the one on PATH.
