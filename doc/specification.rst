@@ -970,8 +970,16 @@ The update is one subtract and one add of 17 + K bits, a wired shift and a
 seed multiplexer, about 60 LUTs per camera and no block RAM or multiplier. A
 tenth of the synthesized statistics and key units of release 1.0 (1,012 and
 2,001 LUTs, see `Resource budget`_) is 101 LUTs in A and 200 in B. The same
-split of the smoothed RTL gives 1,076 and 2,110 LUTs, which is 64 more in A
-and 109 more in B, with no block RAM or multiplier.
+split of the smoothed RTL with the registered rounding below gives 1,053 and
+2,085 LUTs, which is 41 more in A and 84 more in B, with no block RAM or
+multiplier. ``make units`` prints these figures and fails when either
+variant grows past its tenth or gains a block RAM or multiplier.
+
+The key unit registers the result of its rounding before it writes ``Lw``,
+``A`` or a ``β``, because in B the rounding chain and the β registers beside
+scale selection could not be reached in one core clock. Each write takes one
+clock more, so the key sequence ends 9 clocks later, far inside the
+blanking. The values are the same.
 
 Targets
 ~~~~~~~

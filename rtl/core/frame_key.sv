@@ -139,6 +139,7 @@ module frame_key
   logic               round_wide;   // k = 12
   logic               round_low;    // low = 1
   logic [SUR_W-1:0]   round_out;
+  logic [SUR_W-1:0]   rounded;      // round_out one clock later
 
   always_comb begin
     logic [VALUE_W-1:0] total;
@@ -150,8 +151,13 @@ module frame_key
     else round_out = shifted[SUR_W-1:0];
   end
 
+  // The rounding chain reaches the key registers beside the scale select
+  // only after a full clock in B, so its result is registered and every
+  // write of Lw, A or beta waits one clock in a state of its own.
+  always_ff @(posedge clk) rounded <= round_out;
+
   // SEQUENCE
-  typedef enum logic [2:0] {IDLE, POWER_RUN, SCALE_RUN, KEY_RUN, BETA_RUN} state_t;
+  typedef enum logic [2:0] {IDLE, POWER_RUN, SCALE_RUN, LW_TAKE, KEY_RUN, KEY_TAKE, BETA_RUN, BETA_TAKE} state_t;
 
   state_t                state;
   logic [LOG_W-1:0]      mean_select;
@@ -180,17 +186,17 @@ module frame_key
         load_a   = SUR_W'(POWER_STEP[mean_select[11:6]]);
         load_b   = 16'(mean_select[5:0]);
       end
-      SCALE_RUN: if (exponent == '0) begin
+      LW_TAKE: begin
         mul_load = 1'b1;
-        load_a   = round_out;
+        load_a   = rounded;
         load_b   = key_recip;
       end
-      KEY_RUN: if (mul_done) begin
+      KEY_TAKE: begin
         mul_load = 1'b1;
         load_a   = lw;
         load_b   = 16'(C_BETA[0]);
       end
-      BETA_RUN: if (mul_done && scale != $bits(scale)'(NS - 1)) begin
+      BETA_TAKE: if (scale != $bits(scale)'(NS - 1)) begin
         mul_load = 1'b1;
         load_a   = lw;
         load_b   = 16'(C_BETA[scale + 1'b1]);
@@ -233,23 +239,32 @@ module frame_key
             scaled   <= scaled << 1;
             exponent <= exponent - 5'd1;
           end else begin
-            state <= KEY_RUN;
-            lw    <= round_out;
+            state <= LW_TAKE;
           end
         end
 
-        KEY_RUN: if (mul_done) begin
-          state <= BETA_RUN;
-          scale <= '0;
-          a_key <= round_out;
+        LW_TAKE: begin
+          state <= KEY_RUN;
+          lw    <= rounded;
         end
 
-        BETA_RUN: if (mul_done) begin
-          beta[scale] <= round_out;
+        KEY_RUN: if (mul_done) state <= KEY_TAKE;
+
+        KEY_TAKE: begin
+          state <= BETA_RUN;
+          scale <= '0;
+          a_key <= rounded;
+        end
+
+        BETA_RUN: if (mul_done) state <= BETA_TAKE;
+
+        BETA_TAKE: begin
+          beta[scale] <= rounded;
           if (scale == $bits(scale)'(NS - 1)) begin
             state       <= IDLE;
             key_default <= run_default;
           end else begin
+            state <= BETA_RUN;
             scale <= scale + 1'b1;
           end
         end
