@@ -99,9 +99,12 @@ tb-full: venv
 .PHONY: tb-full
 
 # SYNTHESIS
-# Resources per row of the specification's budget table, both variants
+# Resources per row of the specification's budget table, both variants, and
+# the growth of the statistics and key units since UNIT_RECORD
+UNIT_RECORD ?= runs/units-release-1.0.json
+
 units:
-	python3 flow/unit_budget.py --out $(BUILD)/units $(RTL_SRC)
+	python3 flow/unit_budget.py --out $(BUILD)/units --against $(UNIT_RECORD) $(RTL_SRC)
 .PHONY: units
 
 synth: $(foreach v,$(VARIANTS),synth-$(v))

@@ -641,6 +641,19 @@ intended reason.
      - A missing ``coverage.dat`` given to the merge, and a merged file
        with an unknown line
      - ``verilator_coverage`` fails, and the line is reported as unparsed
+   * - Growth of the statistics and key units against release 1.0
+       (``make units``)
+     - Unit figures of release 1.0 with 202 LUTs added in B and a DP16KD
+       in A, and a record that does not exist
+     - ``A adds 1 DP16KD; B grows by 202 LUTs, over its allowance of 200``
+       and ``runs/units-release-9.9.json missing``, exit code 1 for both
+   * - Fault table rows M006 and M007 in the smoothed mean of
+       ``frame_key``, drawn with seed 11 from lines 53 to 88
+     - The clear condition of the state inverted (M006), and ``restarted``
+       set to ``1'b10`` (M007)
+     - ``stats_key_a`` reports 825 mismatches of 1,000 for M006. M007 is
+       caught by the Verilator build (too many digits for a 1-bit number),
+       not by the bench's comparison
 
 Run times
 ---------

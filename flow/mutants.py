@@ -130,8 +130,24 @@ def is_code(line, path):
 
 
 # DRAW
+# A line range limits the draw to one part of a single file, and the row's
+# note keeps the range and the seed.
+def line_range(arguments):
+    if not arguments.lines:
+        return None
+    match = re.fullmatch(r"(\d+)-(\d+)", arguments.lines)
+    if not match or len(arguments.files) != 1:
+        sys.exit("mutants: --lines takes FIRST-LAST and exactly one file")
+    first, last = int(match.group(1)), int(match.group(2))
+    length = len(open(arguments.files[0]).read().splitlines())
+    if not 1 <= first <= last <= length:
+        sys.exit(f"mutants: lines {first}-{last} are not within the {length} lines of {arguments.files[0]}")
+    return first, last
+
+
 def draw(arguments):
     rows = read_table()
+    bounds = line_range(arguments)
     generator = random.Random(arguments.seed)
     used = {(row["file"], row["anchor"]) for row in rows}
     next_id = max((int(row["id"][1:]) for row in rows), default=0) + 1
@@ -141,7 +157,7 @@ def draw(arguments):
         attempts += 1
         path = generator.choice(arguments.files)
         lines = open(path).read().splitlines()
-        index = generator.randrange(len(lines))
+        index = generator.randrange(bounds[0] - 1, bounds[1]) if bounds else generator.randrange(len(lines))
         line = lines[index]
         if not is_code(line, path) or (path, line.strip()) in used:
             continue
@@ -153,7 +169,8 @@ def draw(arguments):
         occurrence = sum(1 for other in lines[:index] if other.strip() == line.strip()) + 1
         rows.append({"id": f"M{next_id:03d}", "file": path, "anchor": line.strip(),
                      "occurrence": str(occurrence), "operator": operator,
-                     "check": arguments.check, "status": "live", "note": ""})
+                     "check": arguments.check, "status": "live",
+                     "note": f"drawn from lines {bounds[0]}-{bounds[1]}, seed {arguments.seed}" if bounds else ""})
         used.add((path, line.strip()))
         next_id += 1
         drawn += 1
@@ -195,7 +212,7 @@ def tracked_files(root):
 
 
 # RUN
-def run_one(row, source_root, keep):
+def run_one(row, source_root, keep, log_dir):
     work = tempfile.mkdtemp(prefix=f"mutant_{row['id']}_", dir="/tmp")
     try:
         for name in tracked_files(source_root):
@@ -221,8 +238,8 @@ def run_one(row, source_root, keep):
         lines[index] = faulty
         open(path, "w").write("\n".join(lines))
 
-        log = os.path.join(source_root, "build", "mutants", f"{row['id']}.log")
-        os.makedirs(os.path.dirname(log), exist_ok=True)
+        log = os.path.join(log_dir, f"{row['id']}.log")
+        os.makedirs(log_dir, exist_ok=True)
         with open(log, "w") as handle:
             handle.write(f"{name}:{index + 1} ({how})\n{faulty}\n")
             handle.flush()
@@ -240,15 +257,24 @@ def run_one(row, source_root, keep):
 
 def run(arguments):
     rows = [row for row in read_table() if row["status"] == "live"]
+
+    # The table as a whole needs three live rows and one in the constraints
+    # or flow settings. A run of chosen rows needs each of them live.
     if arguments.only:
+        missing = sorted(set(arguments.only) - {row["id"] for row in rows})
+        if missing:
+            sys.exit(f"mutants: no live row {', '.join(missing)}")
         rows = [row for row in rows if row["id"] in arguments.only]
-    if len(rows) < 3:
-        sys.exit(f"mutants: {len(rows)} live rows, at least 3 are required")
-    if not any(row["file"].endswith(".lpf") or row["file"].startswith("flow/") for row in rows):
-        sys.exit("mutants: no live row in the constraints or flow settings")
+    else:
+        if len(rows) < 3:
+            sys.exit(f"mutants: {len(rows)} live rows, at least 3 are required")
+        if not any(row["file"].endswith(".lpf") or row["file"].startswith("flow/") for row in rows):
+            sys.exit("mutants: no live row in the constraints or flow settings")
+
     root = os.getcwd()
+    log_dir = os.path.abspath(arguments.log_dir or os.path.join(root, "build", "mutants"))
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda row: run_one(row, root, arguments.keep), rows))
+        results = list(pool.map(lambda row: run_one(row, root, arguments.keep, log_dir), rows))
     failures = 0
     for row, outcome, detail in results:
         print(f"{row['id']} {row['operator']:20s} {outcome:9s} {detail}")
@@ -264,11 +290,13 @@ def main():
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--check", required=True)
+    draw_parser.add_argument("--lines", metavar="FIRST-LAST", help="draw only from these lines of a single file")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--keep", action="store_true")
-    run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--only", nargs="+")
+    run_parser.add_argument("--log-dir", help="folder of the logs, build/mutants by default")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)

@@ -356,6 +356,99 @@ def specification_table(results, estimate):
     return lines + [""]
 
 
+# UNITS OF A RUN
+# Every counted kind is written, also where it is zero, so that a missing
+# count in a units file or record is an error and not a zero.
+def counts_of(counts):
+    return {**{kind: counts[kind] if kind in counts else 0 for kind in COUNTED}, **counts}
+
+
+def plain(results):
+    return {variant: {key: ({row: counts_of(counts) for row, counts in value.items()}
+                            if key in ("rows", "hierarchy") else
+                            counts_of(value) if key in ("total", "hierarchy_total") else dict(value))
+                      for key, value in result.items()}
+            for variant, result in results.items()}
+
+
+def read_counts(entry, where):
+    if not isinstance(entry, dict):
+        raise SystemExit(f"unit_budget: {where} holds no counts")
+    missing = [kind for kind in COUNTED if type(entry.get(kind)) is not int]
+    if missing:
+        raise SystemExit(f"unit_budget: {where} has no count of {missing[0]}")
+    counts = {kind: entry[kind] for kind in COUNTED}
+    if "LUTs" in entry and entry["LUTs"] != lut_total(counts):
+        raise SystemExit(f"unit_budget: {where} gives {entry['LUTs']} LUTs for "
+                         f"{counts['LUT4']} LUT4 and {counts['CCU2C']} CCU2C")
+    return counts
+
+
+# RELEASE RECORD
+# The flat rows of every variant at a release, which a later release is
+# checked against.
+def make_record(units, release, path, state):
+    return {
+        "generator": f"flow/unit_budget.py --release {release} --record {path}",
+        "release": release,
+        "sources": state,
+        "variants": {variant: {row: {**{kind: result["rows"][row][kind] for kind in COUNTED},
+                                     "LUTs": lut_total(result["rows"][row])}
+                               for row in ROWS}
+                     for variant, result in sorted(units.items())},
+    }
+
+
+def load_record(path):
+    record = load(path)
+    if not isinstance(record, dict) or not str(record.get("generator", "")).startswith("flow/unit_budget.py"):
+        raise SystemExit(f"unit_budget: {path} is no record written by flow/unit_budget.py")
+    if not isinstance(record.get("release"), str) or not isinstance(record.get("variants"), dict):
+        raise SystemExit(f"unit_budget: {path} has no release or no variants")
+    for variant in VARIANTS:
+        rows = record["variants"].get(variant)
+        if not isinstance(rows, dict):
+            raise SystemExit(f"unit_budget: {path} has no variant {variant}")
+        if STATISTICS not in rows:
+            raise SystemExit(f"unit_budget: {path} has no row {STATISTICS} in {variant}")
+        read_counts(rows[STATISTICS], f"{path}, {variant} row {STATISTICS}")
+    return record
+
+
+# GROWTH AGAINST A RELEASE
+# The statistics and key units may grow by a tenth of their LUTs at the
+# release, rounded down, and by no block RAM or multiplier.
+def growth(record, units, path):
+    release = record["release"]
+    lines = [f"{STATISTICS} against release {release} ({path})", "",
+             f"| Variant | LUTs {release} | LUTs now | Growth | Allowance | DP16KD growth | MULT18X18D growth |",
+             "|---|---|---|---|---|---|---|"]
+    excess = []
+    for variant in sorted(VARIANTS):
+        before = read_counts(record["variants"][variant][STATISTICS], f"{path}, {variant} row {STATISTICS}")
+        result = units.get(variant) if isinstance(units, dict) else None
+        if not isinstance(result, dict) or not isinstance(result.get("rows"), dict):
+            raise SystemExit(f"unit_budget: no rows of {variant} to compare with release {release}")
+        if STATISTICS not in result["rows"]:
+            raise SystemExit(f"unit_budget: {variant} has no row {STATISTICS}")
+        after = read_counts(result["rows"][STATISTICS], f"{variant} row {STATISTICS}")
+
+        luts = lut_total(after) - lut_total(before)
+        allowance = lut_total(before) // 10
+        rams = after["DP16KD"] - before["DP16KD"]
+        multipliers = after["MULT18X18D"] - before["MULT18X18D"]
+        lines.append(f"| {variant} | {lut_total(before):,} | {lut_total(after):,} | {luts:+,} | {allowance:,} "
+                     f"| {rams:+} | {multipliers:+} |")
+        if luts > allowance:
+            excess.append(f"{variant} grows by {luts:,} LUTs, over its allowance of {allowance:,}")
+        if rams > 0:
+            excess.append(f"{variant} adds {rams} DP16KD")
+        if multipliers > 0:
+            excess.append(f"{variant} adds {multipliers} MULT18X18D")
+    verdict = "; ".join(excess) if excess else f"within the allowance in {' and '.join(sorted(VARIANTS))}"
+    return lines + ["", f"{STATISTICS}: {verdict}", ""], excess
+
+
 # SOURCES
 # The Makefile's order: ltm_pkg first, then the generated and other packages.
 def default_sources():
@@ -424,17 +517,36 @@ def load(path):
         raise SystemExit(f"unit_budget: {path} cannot be read: {error}")
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description="Resources per row of the specification's budget table")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "units"))
     parser.add_argument("--variant", action="append", choices=sorted(VARIANTS))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per synthesis")
     parser.add_argument("--no-synth", action="store_true", help="tabulate the netlists already in --out")
+    parser.add_argument("--against", metavar="RECORD",
+                        help="check the growth of the statistics and key units against a release record")
+    parser.add_argument("--units", metavar="UNITS_JSON",
+                        help="with --against, check the units.json of an earlier run and read no netlist")
+    parser.add_argument("--record", metavar="RECORD", help="write the rows of this run as a release record")
+    parser.add_argument("--release", help="release named in --record")
     parser.add_argument("sources", nargs="*", help="RTL sources relative to the repository, in read order")
-    args = parser.parse_args()
+    args = parser.parse_args(argv)
 
     variants = sorted(set(args.variant or VARIANTS))
+    if args.record and (not args.release or variants != sorted(VARIANTS)):
+        parser.error("--record needs --release and both variants")
+    if args.units and (not args.against or args.record):
+        parser.error("--units needs --against and makes no record")
+    record = load_record(args.against) if args.against else None
+
+    if args.units:
+        lines, excess = growth(record, load(args.units), args.against)
+        print("\n".join(lines))
+        if excess:
+            raise SystemExit("unit_budget: " + "; ".join(excess))
+        return
+
     sources = args.sources or default_sources()
     out = os.path.abspath(args.out)
     source = os.path.join(out, "source")
@@ -508,16 +620,29 @@ def main():
 
     if set(variants) == set(VARIANTS):
         report += ["Specification table", ""] + specification_table(results, estimate)
+    units = plain(results)
+    excess = []
+    if record:
+        lines, excess = growth(record, units, args.against)
+        report += lines
     report.append(f"Run time {time.monotonic() - start:.0f} s")
 
     print("\n".join(report))
     with open(os.path.join(out, "units.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     with open(os.path.join(out, "units.json"), "w") as handle:
-        json.dump({variant: {key: ({row: dict(counts) for row, counts in value.items()}
-                                   if key in ("rows", "hierarchy") else dict(value))
-                             for key, value in result.items()}
-                   for variant, result in results.items()}, handle, indent=1)
+        json.dump(units, handle, indent=1)
+
+    if args.record:
+        path = os.path.relpath(os.path.abspath(args.record), ROOT)
+        if path.startswith(".."):
+            path = os.path.abspath(args.record)
+        with open(args.record, "w") as handle:
+            json.dump(make_record(units, args.release, path, state), handle, indent=1)
+            handle.write("\n")
+        print(f"unit_budget: wrote {args.record}")
+    if excess:
+        raise SystemExit("unit_budget: " + "; ".join(excess))
 
 
 if __name__ == "__main__":

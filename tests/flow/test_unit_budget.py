@@ -1,3 +1,5 @@
+import collections
+import json
 import os
 import sys
 
@@ -263,3 +265,125 @@ def test_hierarchy_script_differs_from_synth_in_two_options(tmp_path):
     assert len(original) == len(derived) and len(changed) == 2
     assert changed[0][1] == changed[0][0].replace("read_slang", "read_slang --keep-hierarchy")
     assert changed[1][1] == changed[1][0].replace("synth_ecp5", "synth_ecp5 -noflatten")
+
+
+# GROWTH AGAINST A RELEASE
+def counts(luts, rams=0, multipliers=0):
+    return {"LUT4": luts - 2 * 100, "CCU2C": 100, "DP16KD": rams, "MULT18X18D": multipliers}
+
+
+def write_record(path, rows_a, rows_b):
+    record = {"generator": "flow/unit_budget.py --release 1.0 --record runs/units-release-1.0.json",
+              "release": "1.0", "sources": "sources of commit eb86b6c",
+              "variants": {"A": rows_a, "B": rows_b}}
+    path.write_text(json.dumps(record))
+    return str(path)
+
+
+def write_units(path, statistics_a, statistics_b):
+    units = {variant: {"rows": {unit_budget.SURROUND: counts(15000, 64)} | (
+                 {unit_budget.STATISTICS: statistics} if statistics else {})}
+             for variant, statistics in (("A", statistics_a), ("B", statistics_b))}
+    path.write_text(json.dumps(units))
+    return str(path)
+
+
+@pytest.fixture
+def record(tmp_path):
+    return write_record(tmp_path / "record.json", {unit_budget.STATISTICS: counts(1012)},
+                        {unit_budget.STATISTICS: counts(2001)})
+
+
+def check(record, units):
+    unit_budget.main(["--against", record, "--units", units])
+
+
+def test_growth_up_to_a_tenth_passes(tmp_path, record, capsys):
+    check(record, write_units(tmp_path / "units.json", counts(1113), counts(1990)))
+    table = capsys.readouterr().out
+    assert "| A | 1,012 | 1,113 | +101 | 101 | +0 | +0 |" in table
+    assert "| B | 2,001 | 1,990 | -11 | 200 | +0 | +0 |" in table
+    assert "within the allowance in A and B" in table
+
+
+def test_growth_over_a_tenth_fails(tmp_path, record, capsys):
+    units = write_units(tmp_path / "units.json", counts(1076), counts(2202))
+    with pytest.raises(SystemExit, match="B grows by 201 LUTs, over its allowance of 200"):
+        check(record, units)
+    assert "| B | 2,001 | 2,202 | +201 | 200 | +0 | +0 |" in capsys.readouterr().out
+
+
+def test_added_block_ram_fails(tmp_path, record):
+    units = write_units(tmp_path / "units.json", counts(1076, rams=1), counts(2110))
+    with pytest.raises(SystemExit, match="A adds 1 DP16KD"):
+        check(record, units)
+
+
+def test_added_multiplier_fails(tmp_path, record):
+    units = write_units(tmp_path / "units.json", counts(1076), counts(2110, multipliers=2))
+    with pytest.raises(SystemExit, match="B adds 2 MULT18X18D"):
+        check(record, units)
+
+
+def test_missing_record_fails(tmp_path):
+    units = write_units(tmp_path / "units.json", counts(1076), counts(2110))
+    with pytest.raises(SystemExit, match="units-release-0.9.json missing"):
+        check(str(tmp_path / "units-release-0.9.json"), units)
+
+
+def test_record_without_the_statistics_row_fails(tmp_path):
+    path = write_record(tmp_path / "record.json", {unit_budget.STATISTICS: counts(1012)},
+                        {unit_budget.SURROUND: counts(16502, 96)})
+    with pytest.raises(SystemExit, match="has no row Frame statistics and key in B"):
+        check(path, write_units(tmp_path / "units.json", counts(1076), counts(2110)))
+
+
+def test_record_with_a_count_missing_fails(tmp_path):
+    statistics = counts(2001)
+    del statistics["DP16KD"]
+    path = write_record(tmp_path / "record.json", {unit_budget.STATISTICS: counts(1012)},
+                        {unit_budget.STATISTICS: statistics})
+    with pytest.raises(SystemExit, match="no count of DP16KD"):
+        check(path, write_units(tmp_path / "units.json", counts(1076), counts(2110)))
+
+
+def test_units_without_the_statistics_row_fail(tmp_path, record):
+    with pytest.raises(SystemExit, match="A has no row Frame statistics and key"):
+        check(record, write_units(tmp_path / "units.json", None, counts(2110)))
+
+
+def test_units_without_a_variant_fail(tmp_path, record):
+    path = tmp_path / "units.json"
+    path.write_text(json.dumps({"A": {"rows": {unit_budget.STATISTICS: counts(1076)}}}))
+    with pytest.raises(SystemExit, match="no rows of B to compare with release 1.0"):
+        check(record, str(path))
+
+
+def test_units_of_an_unreadable_file_fail(tmp_path, record):
+    path = tmp_path / "units.json"
+    path.write_text('{"A": ')
+    with pytest.raises(SystemExit, match="cannot be read"):
+        check(record, str(path))
+
+
+def test_record_round_trip(tmp_path):
+    results = {variant: {"rows": {row: collections.Counter({"LUT4": 10, "CCU2C": 2}) for row in unit_budget.ROWS},
+                         "total": collections.Counter({"LUT4": 90})}
+               for variant in ("A", "B")}
+    units = unit_budget.plain(results)
+    assert units["A"]["rows"][unit_budget.STATISTICS] == {"LUT4": 10, "CCU2C": 2, "DP16KD": 0, "MULT18X18D": 0}
+    path = tmp_path / "record.json"
+    path.write_text(json.dumps(unit_budget.make_record(units, "1.1", "runs/units-release-1.1.json", "sources")))
+    record = unit_budget.load_record(str(path))
+    assert record["variants"]["B"][unit_budget.STATISTICS]["LUTs"] == 14
+    lines, excess = unit_budget.growth(record, units, str(path))
+    assert not excess and "| A | 14 | 14 | +0 | 1 | +0 | +0 |" in lines
+
+
+def test_committed_record_of_release_1_0():
+    path = os.path.join(ROOT, "runs", "units-release-1.0.json")
+    record = unit_budget.load_record(path)
+    assert record["release"] == "1.0" and record["sources"] == "sources of commit eb86b6c"
+    figures = {variant: record["variants"][variant][unit_budget.STATISTICS] for variant in ("A", "B")}
+    assert [figures[variant]["LUTs"] for variant in ("A", "B")] == [1012, 2001]
+    assert all(figures[variant][kind] == 0 for variant in ("A", "B") for kind in ("DP16KD", "MULT18X18D"))
