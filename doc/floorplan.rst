@@ -153,6 +153,12 @@ Reasons
   most of both colour units sat in columns 40 … 71, rows 16 … 39, the spot
   where router2 found its overuse. A link region of 21 by 22 tiles could not
   be legalized by the heap placer, so each one is 41 by 36.
+- In B the host band also holds the shell logic that drives no RTL-named net
+  when every owned cell around it lies in the band. The rule is the one that
+  gives unnamed pipeline logic its half, applied to shell cells. In a trial
+  with free columns between the halves, the SPI command decode of the
+  register file was placed below the band among the settings wires and
+  ``osc`` missed by 4.5 ns. The region itself is unchanged.
 
 Left free
 ---------

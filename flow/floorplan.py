@@ -102,14 +102,20 @@ if "core_0_link" in REGIONS:
 # the same camera, repeated until no cell changes. A cell qualifies through
 # its source file, or without one when every register that it feeds through
 # other logic lies in the core. Logic that feeds a strip or the host stays
-# free, so the strips and the host band never gain a cell this way.
+# free in this pass, so the strips never gain a cell this way.
+#
+# The host band gains its own unnamed logic by the same rule, for shell cells
+# whose owned neighbours all lie in the band. Left free in a trial with a
+# channel between the halves, the SPI command decode of the register file
+# was placed below the band among the settings wires and missed the
+# oscillator clock.
 CORE_SOURCES = ("rtl/core/", "rtl/gen/")
 SHELL_SOURCES = ("rtl/shell/", "rtl/top/")
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK"}
 LOGIC = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4"}
 
 
-def spread_owners(module, labels, cameras, halves):
+def spread_owners(module, labels, cameras, halves, wanted="core"):
     cells = module["cells"]
 
     # data nets only
@@ -140,7 +146,7 @@ def spread_owners(module, labels, cameras, halves):
         return found
 
     # core or shell by source file, else by owner
-    cores = set(halves.values())
+    cores = {region for region in set(labels.values()) if re.fullmatch(r"core_\d+", region)}
     side = {}
     for name, cell in cells.items():
         files = [part for part in cell.get("attributes", {}).get("src", "").split("|")
@@ -168,7 +174,7 @@ def spread_owners(module, labels, cameras, halves):
                     work.append(driver)
 
     candidates = {name for name, cell in cells.items() if cell["type"] in LOGIC and name not in labels
-                  and side.get(name, feeds.get(name)) == {"core"}}
+                  and side.get(name, feeds.get(name)) == {wanted}}
 
     def seen(name, owners):
         return {cameras[owners[other]] for other in neighbours(name) if owners.get(other) in cameras}
@@ -182,7 +188,7 @@ def spread_owners(module, labels, cameras, halves):
         found = {}
         for name in front:
             camera = seen(name, owners)
-            if len(camera) == 1:
+            if len(camera) == 1 and next(iter(camera)) in halves:
                 found[name] = halves[camera.pop()]
         owners.update(found)
         spread.update(found)
@@ -202,6 +208,11 @@ for region, prefixes in MEMBERS.items():
         cameras[region] = match.group(1)
 halves = {cameras[region]: region for region in MEMBERS if re.fullmatch(r"core_\d+", region)}
 spread = spread_owners(design, owner, cameras, halves) if halves else {}
+host_spread = {}
+if halves:
+    host_spread = spread_owners(design, owner, {region: region for region in REGIONS},
+                                {"shell_host": "shell_host"}, wanted="shell")
+    spread.update({name: region for name, region in host_spread.items() if name not in spread})
 
 
 def region_of(name, owners=owner):
@@ -280,4 +291,5 @@ for root, members in clusters.items():
 for region, count in counts.items():
     print(f"floorplan: {count} cells bound to {region}")
 if halves:
-    print(f"floorplan: {len(spread)} netlist cells owned through their neighbours")
+    print(f"floorplan: {len(spread) - len(host_spread)} netlist cells owned through their neighbours in the halves,"
+          f" {len(host_spread)} in the host band")
