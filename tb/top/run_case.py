@@ -161,6 +161,13 @@ def run_one(case, variant, binary, args):
         if line.startswith(("MISMATCH", "ERROR", "CAPTURE", "LATENCY", "RETURN", "TB_RESULT", "TIMEOUT", "[")):
             if args.verbose or not line.startswith(("MISMATCH", "ERROR", "[")) or problems:
                 lines.append(f"  {line}")
+
+    # figures of the smoothed key, taken from the captured frames
+    if "key_figures" in json.loads(case.read_text()) and not args.geometry_poke:
+        from key_figures import check_figures
+        found, text = check_figures(out, args.background_bound)
+        problems += found
+        lines += text
     return problems, seconds, log_path, lines
 
 
@@ -244,6 +251,8 @@ def main():
     parser.add_argument("--spoil-expected", action="store_true", help="flip one expected pixel; the run must fail")
     parser.add_argument("--geometry-poke", action="store_true",
                         help="change the camera 0 geometry copy while the core runs; passes only if geometry_static fails")
+    parser.add_argument("--background-bound", type=float,
+                        help="largest background change of a key figure in codes, instead of the case's")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--coverage", action="store_true",
                         help="build with --coverage-line and report the merged line coverage of rtl/")

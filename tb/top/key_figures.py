@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "cases"))
+
+import scene_gen  # noqa: E402
+
+FRAME_LINE = re.compile(r"^FRAME port(\d) case_frame=(-?\d+) mode=(\w) latency_ps=(-?\d+) lines=(\d+)", re.M)
+
+
+# CAPTURED FRAMES
+def captured_frames(out, camera, width, height):
+    # The capture dumps every pixel of each frame that maps to a sensor
+    # frame, in the order of the FRAME lines of the log, so the log is needed
+    # to cut the dump into frames. Unmapped frames print a latency of -1.
+    log = (out / "sim.log").read_text()
+    dump = (out / f"captured_cam{camera}.bin").read_bytes()
+    frame_bytes = width * height * 3
+    frames = {}
+    position = 0
+    for port, case_frame, _, latency, lines in FRAME_LINE.findall(log):
+        if int(port) != camera or int(latency) == -1:
+            continue
+        size = min(int(lines), height) * width * 3
+        if int(case_frame) in frames:
+            raise ValueError(f"case frame {case_frame} captured twice on port {camera}")
+        if size == frame_bytes and position + size <= len(dump):
+            frames[int(case_frame)] = np.frombuffer(dump, np.uint8, size, position).reshape(height, width, 3)
+        position += size
+
+    # only the frame open when the run ended may follow the last FRAME line
+    if position > len(dump) or len(dump) - position >= frame_bytes:
+        raise ValueError(f"captured_cam{camera}.bin holds {len(dump)} bytes, the log accounts for {position}")
+    return frames
+
+
+# FIGURES OF ONE CAMERA
+def background_mask(name, width, height):
+    # the study's own mask, over the study's frames of the sequence
+    if str(ROOT / "model") not in sys.path:
+        sys.path.append(str(ROOT / "model"))
+    import smoothing_study
+    length = scene_gen.sequence_entry(scene_gen.load_sequences(), name)["study_frames"]
+    return smoothing_study.background_mask(scene_gen.Sequence(name, width, height, frames=length))
+
+
+def camera_figures(out, case, camera, bound):
+    figure = case["key_figures"][str(camera)]
+    geometry = case["geometry_resolved"]
+    width, height = geometry["h_active"], geometry["v_active"]
+    count = case["frames_generated"]
+    scene = case["scene"]
+    if scene.get("kind") != "sequence":
+        raise ValueError("key figures need a scene of kind sequence")
+    name = scene["names"][camera % len(scene["names"])]
+    first = scene.get("first", 0)
+    problems = []
+
+    # Frame 0 runs on DEFAULT_LOG, so the figures start at frame 1, and every
+    # frame from there on must be compared and captured.
+    frames = list(range(1, count))
+    modes = case["modes"][str(camera)]
+    if len(frames) < 2:
+        raise ValueError(f"{count} frames give no change between frames 1 and later")
+    not_exact = [f for f in frames if modes[f] != "E"]
+    if not_exact:
+        raise ValueError(f"camera {camera} frames {not_exact} are not compared exactly")
+    captured = captured_frames(out, camera, width, height)
+    missing = [f for f in frames if f not in captured]
+    if missing:
+        raise ValueError(f"camera {camera} frames {missing} missing from the capture")
+    expected = np.fromfile(out / f"expected_cam{camera}_alt0.bin", np.uint8)
+    if expected.size != count * height * width * 3:
+        raise ValueError(f"expected_cam{camera}_alt0.bin holds {expected.size} bytes, not {count} frames")
+    expected = expected.reshape(count, height, width, 3)
+
+    if figure["figure"] == "background":
+        mask = background_mask(name, width, height)
+        if not mask.any():
+            raise ValueError(f"{name} has no background at {width}x{height}")
+        title = f"background ({100 * mask.mean():.1f} % of the frame)"
+    elif figure["figure"] == "picture":
+        mask = np.ones((height, width), dtype=bool)
+        title = "whole picture"
+    else:
+        raise ValueError(f"unknown key figure {figure['figure']!r}")
+    rtl = [float(captured[f][mask].mean()) for f in frames]
+    model = [float(expected[f][mask].mean()) for f in frames]
+    if not all(np.isfinite(rtl)):
+        raise ValueError("mean output code not finite")
+
+    # TABLE
+    steps = [None] + [b - a for a, b in zip(rtl, rtl[1:])]
+    lines = [f"  KEY camera {camera}, {name} from frame {first}, mean output code of the {title}",
+             f"  KEY {'frame':>5s} {'sequence':>8s} {'RTL':>7s} {'model':>7s} {'change':>7s}"]
+    for frame, value, reference, step in zip(frames, rtl, model, steps):
+        change = "" if step is None else f"{step:+7.2f}"
+        lines.append(f"  KEY {frame:5d} {first + frame:8d} {value:7.2f} {reference:7.2f} {change:>7s}")
+
+    differing = [f for f, a, b in zip(frames, rtl, model) if a != b]
+    if differing:
+        problems.append(f"camera {camera} mean output code differs from the model in frames {differing}")
+    if figure["figure"] == "background":
+        limit = figure["bound"] if bound is None else bound
+        changes = np.abs(np.diff(rtl))
+        at = int(np.argmax(changes))
+        largest = float(changes[at])
+        lines.append(f"  KEY camera {camera} largest change {largest:.2f} codes into frame {frames[at + 1]} "
+                     f"(sequence frame {first + frames[at + 1]}), bound {limit:g} codes")
+        if not largest <= limit:
+            problems.append(f"camera {camera} background changes by {largest:.2f} codes into frame "
+                            f"{frames[at + 1]} (sequence frame {first + frames[at + 1]}), over the bound of {limit:g}")
+    return problems, lines
+
+
+def check_figures(out, bound=None):
+    out = Path(out)
+    case = json.loads((out / "case.json").read_text())
+    cameras = {"A": 1, "B": 2}[case["variant"]]
+    problems, lines = [], []
+    for camera in sorted(int(c) for c in case.get("key_figures", {})):
+        if camera >= cameras:
+            continue
+        try:
+            found, text = camera_figures(out, case, camera, bound)
+        except Exception as error:  # a figure that cannot be computed fails
+            found, text = [f"camera {camera} key figure not computed: {type(error).__name__}: {error}"], []
+        problems += found
+        lines += text
+    if not lines and not problems:
+        problems.append("no key figure computed")
+    return problems, lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Key figures of a finished run from its captured output frames.")
+    parser.add_argument("out", type=Path, help="case folder of one variant (holds case.json and sim.log)")
+    parser.add_argument("--bound", type=float, help="largest background change allowed, instead of the case's")
+    args = parser.parse_args()
+    problems, lines = check_figures(args.out, args.bound)
+    for line in lines:
+        print(line)
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if not problems:
+        print("PASS")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
