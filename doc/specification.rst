@@ -936,7 +936,8 @@ Events
        frame start after its release
      - ``DEFAULT_LOG << 1`` for the first whole frame after the release,
        which seeds ``S``
-   * - A frame cut by a clock loss, a receiver reset or a core reset
+   * - A frame cut by a core reset, or by a clock loss or a receiver reset
+       before the core starts its last line
      - unchanged; the frame closes no statistics, even when its flush runs to
        the end
      - as in the two rows above
@@ -952,6 +953,46 @@ A frame cut short must not close its statistics, because its partial mean
 would seed ``S`` and stay in the key for many frames. With K = 3 a seed three
 stops off would still be 0.3 stop off after 18 frames. ``LOG_MEAN0`` and
 ``LOG_MEAN1`` keep reporting the frame's own mean, not ``s``.
+
+Frames that close their statistics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame closes its statistics when its last row (the line with L set, or line
+``V_ACTIVE − 1`` by count) has left the front end and the row sequencer has
+not dropped the frame. Damage that leaves the frame standing does not stop
+the close, and the mean then covers the words as the core took them:
+
+- a damaged end code, a lost L flag, or an L flag that ends the frame at
+  ``H'`` ≥ 32 lines
+- stray words between lines or after a long line, which are discarded
+- a start of line inside a step, which sets the rest of the step to 0, or a
+  word missing inside a step, which is replaced by 0 (a line cut short by a
+  receive FIFO overflow or by a lane that leaves the deskew ends this way)
+- words changed on the link while every start code still arrives, for
+  example while ``RXn_DELAY`` moves
+
+A frame closes no statistics when:
+
+- it has fewer than 32 lines
+- it loses a line, which is usually a damaged start code on any lane or a
+  start of line that found the receive FIFO full
+- a frame start arrives inside it
+- its receiver is held (``RXn_RESET`` or a lost sensor clock) before the core
+  starts its last line
+- a core reset comes before it closes
+
+A receiver hold that begins after the core has started the last line does
+not drop the frame. Its statistics close and ``LOG_MEANn`` and ``FRAME_CNTn``
+take its mean, in which any words of the last row still to come at the hold
+are 0. The state is cleared at the first frame start after the release, so
+that mean never reaches a key. Overflows and underruns of the output port
+come after the statistics and never change them.
+
+The bit-exact model follows the same rule. It closes every frame of 32 rows
+or more over the words that it is given, keeps the state over a dropped frame
+and clears it for a lost one. It is given the words as the sensor sent them,
+so for a frame whose words the link changed its mean differs from the core's,
+and the difference stays in ``S`` for the frames after it.
 
 Timing and cost
 ~~~~~~~~~~~~~~~
