@@ -158,7 +158,10 @@ Reasons
   gives unnamed pipeline logic its half, applied to shell cells. In a trial
   with free columns between the halves, the SPI command decode of the
   register file was placed below the band among the settings wires and
-  ``osc`` missed by 4.5 ns. The region itself is unchanged.
+  ``osc`` missed by 4.5 ns. Only registers of the oscillator clock, and
+  logic that feeds no register of another clock, are taken, so the core
+  clock's event counters beside the register file stay free. The region
+  itself is unchanged.
 
 Left free
 ---------

@@ -108,14 +108,16 @@ if "core_0_link" in REGIONS:
 # whose owned neighbours all lie in the band. Left free in a trial with a
 # channel between the halves, the SPI command decode of the register file
 # was placed below the band among the settings wires and missed the
-# oscillator clock.
+# oscillator clock. Only logic of the band's own clock is taken, because the
+# core clock's event counters beside the register file start in the strips
+# and halves.
 CORE_SOURCES = ("rtl/core/", "rtl/gen/")
 SHELL_SOURCES = ("rtl/shell/", "rtl/top/")
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK"}
 LOGIC = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4"}
 
 
-def spread_owners(module, labels, cameras, halves, wanted="core"):
+def spread_owners(module, labels, cameras, halves, wanted="core", one_clock=False):
     cells = module["cells"]
 
     # data nets only
@@ -176,6 +178,32 @@ def spread_owners(module, labels, cameras, halves, wanted="core"):
     candidates = {name for name, cell in cells.items() if cell["type"] in LOGIC and name not in labels
                   and side.get(name, feeds.get(name)) == {wanted}}
 
+    # With one_clock, a candidate register must share the clock of most
+    # owned registers, and other logic must feed no register of another clock.
+    if one_clock:
+        clock_of = {name: cell["connections"]["CLK"][0] for name, cell in cells.items()
+                    if cell["type"] == "TRELLIS_FF" and cell["connections"].get("CLK")}
+        owned = [clock_of[name] for name in labels if name in clock_of and labels[name] in halves.values()]
+        clock = max(set(owned), key=owned.count) if owned else None
+        clocks_fed = {name: set() for name in cells}
+        work = []
+        for name in cells:
+            if name in clock_of:
+                for bit in inputs[name]:
+                    for driver in drivers.get(bit, ()):
+                        if driver not in clock_of and clock_of[name] not in clocks_fed[driver]:
+                            clocks_fed[driver].add(clock_of[name])
+                            work.append(driver)
+        while work:
+            name = work.pop()
+            for bit in inputs[name]:
+                for driver in drivers.get(bit, ()):
+                    if driver not in clock_of and not clocks_fed[name] <= clocks_fed[driver]:
+                        clocks_fed[driver] |= clocks_fed[name]
+                        work.append(driver)
+        candidates = {name for name in candidates
+                      if (clock_of[name] == clock if name in clock_of else clocks_fed[name] <= {clock})}
+
     def seen(name, owners):
         return {cameras[owners[other]] for other in neighbours(name) if owners.get(other) in cameras}
 
@@ -211,7 +239,7 @@ spread = spread_owners(design, owner, cameras, halves) if halves else {}
 host_spread = {}
 if halves:
     host_spread = spread_owners(design, owner, {region: region for region in REGIONS},
-                                {"shell_host": "shell_host"}, wanted="shell")
+                                {"shell_host": "shell_host"}, wanted="shell", one_clock=True)
     spread.update({name: region for name, region in host_spread.items() if name not in spread})
 
 

@@ -308,3 +308,61 @@ In the trial every crossing met its bound in the Clock and reset plan, every
 video and sensor pin of both cameras used its I/O register, and ecppack
 packed its configuration (1.58 MB). These figures come from a trial
 floorplan, not from the release run.
+
+Smoothed key RTL: key rounding register, host band binding, channel
+-------------------------------------------------------------------
+
+The channel trial above pointed at three changes, which we made on the
+smoothed key RTL (release 1.1 work) and ran as trials with four seeds each:
+
+- The key unit registers its rounding result, so the rounding chain no
+  longer reaches the β registers in the same clock (79cc865).
+- B's host band takes the unnamed shell logic around the register file
+  (c63a212). The first form of the rule also took 26 core-clock registers of
+  the event counters and settings handshakes beside the register file. The
+  rule now takes only registers of the band's own clock and logic that feeds
+  no other clock (447 flip-flops, 1,276 logic cells).
+- Seven free columns between the halves (``core_1`` to column 59,
+  ``core_0`` from column 67), as in the trial.
+
+Placement estimates and the lowest overuse of router2 (its iteration in
+parentheses), with the netlists of 79cc865 (first row) and 79cc865 with the
+receiver-hold fix of the core's output (other rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - channel, host band rule with core-clock registers
+     - core 65.7, osc 94.7 MHz, rising overuse at 30, stopped
+     - core 58.1, osc 95.2 MHz, rising at 44, stopped
+     - core 65.5, osc 92.5 MHz, rising at 52, stopped
+     - core 59.0, osc 88.9 MHz, 228 (186), 755 at 263, stopped
+   * - channel, host band rule of one clock
+     - core 56.8, osc 95.2 MHz, 2,310 (23)
+     - core 56.4, osc 93.0 MHz, 859 (32)
+     - core 75.4, osc 95.8 MHz, 946 (34)
+     - core 68.0, osc 92.0 MHz, 3,089 (18)
+   * - channel, no host band rule
+     - core 66.7, osc 86.0 MHz, 1,894 (22)
+     - core 67.9, osc 89.4 MHz, 2,900 (19)
+     - core 68.7, osc 84.7 MHz, 2,779 (21)
+     - core 70.7, osc 83.4 MHz, 1,623 (21)
+
+The eight runs of the last two rows were stopped after 28 to 61 iterations
+of rising overuse (5,404 to 9,838 at the stop). The trial with four seeds of
+the first form was stopped as soon as the rule's core-clock registers were
+found. The wider channel of eleven columns (``core_1`` to 57, ``core_0``
+from 69) was started with the first form and stopped in placement.
+
+The host band rule raised the placer's estimate for ``osc`` by about
+8 MHz in every seed, which is the path that missed in the channel trial.
+Neither form of the channel routed a seed of the smoothed RTL, where the
+trial of release 1.0 routed one of four, so the channel is not kept and
+``core_0`` and ``core_1`` stay as released. The core estimates spread from
+56 to 75 MHz across the seeds, and without a routed seed the paths behind
+the low ones could not be read (the placer's own report holds no path).

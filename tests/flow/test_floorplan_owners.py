@@ -123,11 +123,13 @@ TOP = "rtl/top/ltm_top.sv:240.3"
 STRIP = "rtl/shell/rx_port.sv:61.3"
 VIDEO = "rtl/shell/video_out.sv:52.3"
 LINK = "rtl/shell/settings_xfer.sv:74.3"
+OSC_CLOCK = [90]
+CORE_CLOCK = [91]
 
 
 def host_spread(cells, labels, pins=(), function=None):
     function = function or spread_owners()
-    return function(netlist(cells, pins), labels, HOST_CAMERAS, HOST_HALVES, wanted="shell")
+    return function(netlist(cells, pins), labels, HOST_CAMERAS, HOST_HALVES, wanted="shell", one_clock=True)
 
 
 def test_shell_logic_between_host_registers_joins_the_band():
@@ -238,3 +240,82 @@ def test_cells_met_from_host_and_strip_in_any_order():
     backward = host_spread(dict(reversed(list(cells.items()))), labels, pins=[11], function=function)
     assert forward == backward
     assert forward == {"lut_a": "shell_host", "lut_b": "shell_host", "lut_c": "shell_host", "lut_g": "shell_host"}
+
+
+# HOST BAND CLOCK
+def test_logic_of_the_band_clock_joins_the_band():
+    cells = {
+        "host0": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[1], Q=[2]),
+        "lut_a": cell("LUT4", A=[2], Z=[3]),
+        "lut_b": cell("LUT4", A=[3], B=[2], Z=[4]),
+        "lut_c": cell("LUT4", A=[4], Z=[5]),
+        "host1": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[5], Q=[6]),
+        "host2": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[6], Q=[7]),
+    }
+    labels = {"host0": "shell_host", "host1": "shell_host", "host2": "shell_host"}
+    spread = host_spread(cells, labels)
+    assert spread == {"lut_a": "shell_host", "lut_b": "shell_host", "lut_c": "shell_host"}
+
+
+def test_register_of_another_clock_between_host_registers_stays_free():
+    cells = {
+        "host0": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[1], Q=[2]),
+        "lut_data": cell("LUT4", A=[2], Z=[3]),
+        "lut_enable": cell("LUT4", A=[2], Z=[4]),
+        "counter": cell("TRELLIS_FF", CLK=CORE_CLOCK, DI=[3], CE=[4], LSR=[2], Q=[5]),
+        "lut_read": cell("LUT4", A=[5], B=[2], Z=[6]),
+        "host1": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[5], Q=[7]),
+        "host2": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[6], Q=[8]),
+    }
+    labels = {"host0": "shell_host", "host1": "shell_host", "host2": "shell_host"}
+    spread = host_spread(cells, labels)
+    assert spread == {"lut_read": "shell_host"}
+
+
+def test_logic_feeding_another_clock_through_logic_stays_free():
+    cells = {
+        "host0": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[1], Q=[2]),
+        "lut_a": cell("LUT4", A=[2], Z=[3]),
+        "lut_b": cell("LUT4", A=[3], Z=[4]),
+        "counter": cell("TRELLIS_FF", HOST, CLK=CORE_CLOCK, DI=[4], Q=[5]),
+        "host1": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[5], Q=[6]),
+        "lut_c": cell("LUT4", A=[2], Z=[7]),
+        "lut_d": cell("LUT4", A=[7], Z=[8]),
+        "host2": cell("TRELLIS_FF", HOST, CLK=OSC_CLOCK, DI=[8], Q=[9]),
+    }
+    labels = {"host0": "shell_host", "host1": "shell_host", "host2": "shell_host"}
+    spread = host_spread(cells, labels)
+    assert spread == {"lut_c": "shell_host", "lut_d": "shell_host"}
+
+
+# Only the band's own registers vote on its clock
+@pytest.mark.parametrize("majority, minority", [(OSC_CLOCK, CORE_CLOCK), (CORE_CLOCK, OSC_CLOCK)])
+def test_candidate_register_takes_the_clock_of_most_host_registers(majority, minority):
+    cells = {
+        "host0": cell("TRELLIS_FF", HOST, CLK=majority, DI=[1], Q=[2]),
+        "stage_major": cell("TRELLIS_FF", CLK=majority, DI=[2], Q=[3]),
+        "host1": cell("TRELLIS_FF", HOST, CLK=majority, DI=[3], Q=[4]),
+        "host2": cell("TRELLIS_FF", HOST, CLK=majority, DI=[4], Q=[5]),
+        "host3": cell("TRELLIS_FF", HOST, CLK=minority, DI=[5], Q=[6]),
+        "stage_minor": cell("TRELLIS_FF", CLK=minority, DI=[6], Q=[1]),
+    }
+    labels = {name: "shell_host" for name in ("host0", "host1", "host2", "host3")}
+    for index in range(5):
+        cells[f"strip{index}"] = cell("TRELLIS_FF", STRIP, CLK=minority, DI=[20 + index], Q=[30 + index])
+        labels[f"strip{index}"] = "shell_rx0"
+    spread = host_spread(cells, labels)
+    assert spread == {"stage_major": "shell_host"}
+
+
+def test_core_pass_keeps_registers_of_another_clock():
+    cells = {
+        "reg0": cell("TRELLIS_FF", CORE, CLK=OSC_CLOCK, DI=[1], Q=[2]),
+        "lut_a": cell("LUT4", A=[2], Z=[3]),
+        "reg1": cell("TRELLIS_FF", CORE, CLK=CORE_CLOCK, DI=[3], Q=[4]),
+        "lut_b": cell("LUT4", A=[4], Z=[5]),
+        "reg2": cell("TRELLIS_FF", CORE, CLK=OSC_CLOCK, DI=[5], Q=[6]),
+        "reg3": cell("TRELLIS_FF", CORE, CLK=OSC_CLOCK, DI=[6], Q=[7]),
+    }
+    labels = {"reg0": "core_0", "reg2": "core_0", "reg3": "core_0"}
+    spread = spread_owners()(netlist(cells), labels, CAMERAS, HALVES)
+    assert spread == {"lut_a": "core_0", "reg1": "core_0", "lut_b": "core_0"}
