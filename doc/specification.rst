@@ -168,6 +168,14 @@ target lies beyond that frame. The first DE of video therefore comes at most
 within F + 23 lines in A (F + 22 in B) when the first frame start after the
 release is used.
 
+From a receiver hold (a clock loss or ``RXn_RESET``) to the next frame start,
+the core passes no row to its port. A row step that begins in that time is
+held back whole, and one begun earlier runs to its end. The port shows none
+of these rows, and it would otherwise wait for the rows of the frame it had
+locked before the hold, with no line left to show them, until its FIFO
+overflowed. A hold therefore counts no port overflow. A hold in mid-line
+still counts the one underflow of the step that it cuts.
+
 Pixel pipeline
 --------------
 

@@ -250,18 +250,27 @@ again.
      - passes
    * - ``tb_reset_rx0``
      - ``RX0_RESET`` alone in mid-line, words dropped until the next frame
-       start, video back within two frames.
+       start, video back within two frames. ``FIFO_ERR0`` must read 1, the underflow of the step that the hold cuts, and no more.
+     - R3, R4
+     - passes
+     - passes
+   * - ``tb_reset_rx0_line``
+     - ``RX0_RESET`` alone, released in mid-line. The rest of the frame is
+       dropped and the next frame is taken from its first line.
+       ``FIFO_ERR0`` must read 1, the underflow of the step that the hold cuts, and no more.
      - R3, R4
      - passes
      - passes
    * - ``tb_reset_rx1``
      - ``RX1_RESET`` alone, camera 0 untouched (no effect in A).
+       ``FIFO_ERR1`` must stay 0 in B.
      - R3, R4
      - passes
      - passes
    * - ``tb_reset_n``
      - ``RESET_N`` in mid-line, a write during the reset ignored, a read in
-       the first ``osc`` cycle after it, full restart.
+       the first ``osc`` cycle after it, full restart. ``FIFO_ERR0`` and
+       ``FIFO_ERR1`` (B) must stay 0.
      - R4
      - passes
      - passes
@@ -298,19 +307,20 @@ again.
      - passes
    * - ``tb_commit_apart``
      - Cameras half a frame apart, pending bits per camera, a commit taken at
-       once by a camera without clock (B only).
+       once by a camera without clock (B only). ``FIFO_ERR1`` must stay 0
+       through the clock loss of camera 1.
      - R14
      - (B only)
      - passes
    * - ``tb_clock_loss``
      - Clock stopped low in mid-line, black flagged frames, return in
-       mid-line.
+       mid-line. ``FIFO_ERR0`` must read 1, the underflow of the step that the hold cuts, and no more.
      - R4, R13
      - passes
      - passes
    * - ``tb_clock_loss_high``
      - Clock stopped high in vertical blanking, return in the next blanking
-       (both cameras in B).
+       (both cameras in B). ``FIFO_ERR0`` and ``FIFO_ERR1`` (B) must stay 0.
      - R4, R13
      - passes
      - passes
@@ -339,23 +349,40 @@ again.
      - passes
    * - ``tb_full_clock_loss``
      - Full-size clock return just after a frame start, video back within
-       two frames.
+       two frames. ``FIFO_ERR0`` must read 1, the underflow of the step that the hold cuts, and no more.
      - R4, R13
-     - passes (1.01 frames)
-     - passes (1.02 frames)
+     - passes (video after 1.01 frames)
+     - passes (video after 1.02 frames)
+   * - ``tb_full_sequence``
+     - Full-size frames 4 to 13 of ``headlights``, with B's camera 1 on
+       ``tunnel_step`` across its step at frame 8, every pixel compared with
+       the model. Frame 4 runs on ``DEFAULT_LOG`` and seeds the state, and
+       the largest background changes of the model study (into frames 10
+       and 12) lie inside the run. From the captured frames, the runner
+       takes the background's mean output code of frames 5 to 13 with the
+       study's mask (``key_figures`` of the case). It fails when a change
+       between two frames exceeds the specification's bound, when a code
+       differs from the model's, or when a frame is missing or the capture
+       cannot be read. Camera 1's mean output code of the whole picture
+       must equal the model's in every frame. Simulation took 22 minutes in
+       A and 28 in B, run side by side on the RTL of 79cc865.
+     - smoothed key, R1
+     - passes, largest change 1.64 codes into frame 10
+     - passes, 1.65 codes into frame 10
    * - ``tb_key_clock_loss``
      - Sensor 0 clock stopped for 6 µs in line 12 of a frame of
        ``tunnel_step``. The receiver is released before the flush of the cut
        frame closes, and that frame closes no statistics. The next frame runs
        on ``DEFAULT_LOG`` and seeds the state, and the step to daylight at
        frame 4 is smoothed. Lines of 256 pixels and 40 blanking lines.
+       ``FIFO_ERR0`` must read 1, the underflow of the step that the hold cuts, and no more.
      - L4
      - passes
      - passes
    * - ``tb_key_reset_rx``
      - ``RX0_RESET`` from line 12 to line 20 of a frame of ``headlights``,
        released before the flush of the cut frame closes. Camera 1 keeps its
-       own state on ``tunnel_step`` (B).
+       own state on ``tunnel_step`` (B). ``FIFO_ERR0`` must read 1, the underflow of the step that the hold cuts, and no more.
      - L4
      - passes
      - passes
@@ -363,7 +390,7 @@ again.
      - ``RX0_RESET`` held for the first blanking line after a whole frame and
        released before that frame closes its statistics. The next frame
        still runs on ``DEFAULT_LOG`` (``cleared``). The port cuts the output
-       of the whole frame, which is not compared.
+       of the whole frame, which is not compared. ``FIFO_ERR0`` must stay 0.
      - L4
      - passes
      - passes
@@ -411,17 +438,28 @@ case passes, so the list cannot outlive its miss.
   0 exceeded the lead of 78 pixel times, which held drift only. The lead now
   holds a stall allowance of 128 pixel times (see the specification, Sensor
   stalls).
-* A clock loss or a receiver reset in mid-line counts one FIFO error. The
-  cases do not check ``FIFO_ERR`` of the affected camera, because the
-  specification does not say whether it should. ``tb_key_reset_rx_blank``
-  ends with 6,397 (A) and 13,309 (B) counted on camera 0 after a reset in
-  blanking.
-* In B the ``RX0_DELAY`` move of ``tb_rx_delay`` damages words of frame 2
-  without dropping it. That frame closes its statistics with a mean of
-  63,560 where the model, which sees the words as sent, has 63,492, and the
-  smoothed key carries the difference into every later frame. Camera 0's
-  frames 2 to 5 are therefore skipped in B (``expect_B``). In A the same move
-  drops frame 2, which the model follows.
+* Until the core held back the rows of a cut frame, ``tb_key_reset_rx_blank``
+  ended with 6,397 (A) and 13,309 (B) FIFO errors on camera 0. They were
+  overflows of the output port, which still waited for the rows of the frame
+  it had locked before the reset, while no line was left to show them. The
+  held camera's count is now checked in every case that holds a receiver.
+  A hold in blanking counts none, and a hold in mid-line counts exactly the
+  one underflow of the step that it cuts, as Row sequencing and flush in the
+  specification gives. On the earlier core the new check reads 18fd (A) and
+  33fd (B) in ``tb_key_reset_rx_blank``.
+* In B the ``RX0_DELAY`` move of ``tb_rx_delay`` changes 92 words of row 11 of
+  frame 2 without dropping the frame. The receiver reports two code errors,
+  each on all four lanes, and the core one sync error, and no FIFO error is
+  counted. That frame closes its statistics with a mean of 63,560 where the
+  model, which sees the words as sent, has 63,492, and the smoothed key
+  carries the difference into every later frame. Camera 0's frames 2 to 5 are
+  therefore skipped in B (``expect_B``). In A the same move drops frame 2,
+  which the model follows. The core and the model both keep the
+  specification's rule for a damaged frame (Smoothed frame key, Frames that
+  close their statistics). Given the words that the core took, the model gives
+  63,560 and every pixel of the core's output rows in frames 2 to 5. To
+  compare those frames, the testbench would have to record the words that the
+  core takes and form the expected frames from them after the run.
 
 The same parser fault had also kept the early L flags of ``tb_short_frames``
 from being sent. Once they were sent, the case found that an early-ended frame
@@ -458,6 +496,17 @@ Not covered yet
   removes those nets (the FIFO read flags, the power-on count and 34 of the
   92 geometry copy bits), so these checks run on the RTL only, and a case
   that needs one fails at gate level.
+* The RTL meets the headlight bound of the smoothed key on frames 5 to 13
+  only, where its figures equal the model study's to two decimals (1.64
+  codes in A, 1.65 in B), although the state is seeded at frame 4 and not
+  at frame 0. Frames 14 to 47 of ``headlights`` (changes of up to 1.17
+  codes in A and 1.32 in B in the study) and the tunnel settling of 36
+  frames are checked on the model only. A full frame takes about 2 minutes
+  of simulation in A and 2.5 in B, so 48 frames would take 1.6 and 2
+  hours, and 160 frames 5.4 and 6.8 hours. In the six frames after the
+  tunnel step, the RTL's mean output code equals the model's frame for
+  frame, as bit-exact pixels imply, but no settling figure is taken from
+  it.
 
 Line coverage
 -------------
@@ -634,6 +683,16 @@ intended reason.
      - ``--dut`` copy whose ``frame_key`` keeps the state past the first
        frame start after a receiver release
      - ``tb_key_reset_rx_blank`` fails in A and B (24,576 mismatches)
+   * - Background change of the smoothed key
+     - ``--background-bound 0.1``, and ``tb/top/key_figures.py`` on copies
+       of B's run folder of ``tb_full_sequence``: frame 6 of camera 0
+       raised by 3 codes, frame 6 left out of the log and the capture,
+       camera 1's capture cut to 1 MB
+     - ``background changes by 1.64 codes into frame 6 (sequence frame
+       10), over the bound of 0.1`` (A), then 4.16 codes with a code that
+       differs from the model in frame 6, ``frames [6] missing from the
+       capture`` and ``the log accounts for 27648000`` bytes, each with
+       exit code 1
    * - Line coverage limit
      - ``--coverage-min 96`` on the merged data
      - ``FAIL line coverage 95.3% is under 96%``

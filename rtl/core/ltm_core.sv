@@ -485,10 +485,37 @@ module ltm_core
     end
   end
 
-  assign out_valid = coded_frame.valid || black_busy;
-  assign out_sol   = coded_frame.valid ? coded_frame.sol : black_busy && black_beat == '0;
+  // ROWS HELD BACK AFTER A RECEIVER HOLD
+  // The port shows black from a receiver hold until it locks again, but a
+  // frame that it had locked before the hold still takes rows, and with no
+  // line left to show them its FIFO overflows. Rows that start between the
+  // hold and the next frame start are therefore not passed on. The choice is
+  // made at the first beat of each step and kept to its end.
+  logic step_valid, step_sol, step_row;
+  logic muted;          // receiver held since the last frame start
+  logic step_muted;     // the current row step is not passed on
+  logic mute_now;
+
+  assign step_valid = coded_frame.valid || black_busy;
+  assign step_sol   = coded_frame.valid ? coded_frame.sol : black_busy && black_beat == '0;
+  assign step_row   = coded_frame.valid ? coded_frame.row : black_busy;
+  assign mute_now   = step_sol ? (muted || rx_restart) && step_row : step_muted;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      muted      <= 1'b0;
+      step_muted <= 1'b0;
+    end else begin
+      if (rx_restart) muted <= 1'b1;
+      else if (frame_start) muted <= 1'b0;
+      if (step_valid && step_sol) step_muted <= mute_now;
+    end
+  end
+
+  assign out_valid = step_valid && !mute_now;
+  assign out_sol   = step_sol;
   assign out_eol   = coded_frame.valid ? coded_frame.eol : black_busy && black_beat == black_beats - 12'd1;
-  assign out_row   = coded_frame.valid ? coded_frame.row : black_busy;
+  assign out_row   = step_row;
   assign out_first = coded_frame.valid && coded_frame.first;
   assign out_last  = coded_frame.valid && coded_frame.last;
   assign out_rgb   = coded_frame.valid ? coded : '0;
