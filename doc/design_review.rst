@@ -282,6 +282,17 @@ stream), the RAM count (23 heads and 10 tails per camera) and the LUTs
        under the limit of 170.
      - The tail-word check counts reads as well as writes. B's synthesis
        report gives the block RAM count.
+   * - R26
+     - After a receiver hold the output port cuts the black frame that it
+       had locked, but the core still sends the rest of that frame's rows.
+       The port keeps waiting for them with no line left to show them, and
+       its FIFO overflows once per refused beat (6,397 counts in A and
+       13,309 in B after a reset in blanking), with a FIFO error interrupt.
+     - minor
+     - The core passes no row step that begins between a receiver hold and
+       the next frame start. The shell, which must stay as released, is
+       unchanged.
+     - The held camera's ``FIFO_ERRn`` in every case that holds a receiver.
    * - L1
      - Release 1.1 must keep the LPF and the I/O-cell placement of release
        1.0, and the plan's pin table moves the 26 sensor pins to the other
@@ -503,6 +514,12 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
        next frame start removed, ``tb_key_reset_rx`` fails in A and B and
        ``tb_key_clock_loss`` in B. In A that cut frame closes while the
        receiver is still held.
+   * - R26
+     - ``tb_key_reset_rx_blank`` reads ``FIFO_ERR0`` as 0 in A and B, where
+       the core of 3615317 gives 18fd and 33fd. The mid-line holds count the
+       one underflow of the cut step (6a874f2).
    * - L5
-     - The dedicated update adds 64 LUTs in A and 109 in B to the statistics
-       and key units (1,076 and 2,110), against 101 and 200 allowed.
+     - With the registered rounding of the key unit, the update adds 41 LUTs
+       in A and 84 in B to the statistics and key units (1,053 and 2,085),
+       against 101 and 200 allowed. ``make units`` checks this against the
+       committed record of release 1.0 (a478aba) and fails past a tenth.
