@@ -79,14 +79,6 @@ Regions
      - (1, 1) … (62, 83)
      - ``g_camera[1].g_live.u_core``
      - its DP16KD and MULT18X18D
-   * - ``core_0_link`` (B only)
-     - (74, 48) … (114, 83)
-     - the settings registers of ``g_camera[0].g_live.u_xfer``
-     - none
-   * - ``core_1_link`` (B only)
-     - (10, 48) … (50, 83)
-     - the settings registers of ``g_camera[1].g_live.u_xfer``
-     - none
 
 A cell belongs to a region when one of the nets it drives carries an RTL name
 under the region's instance prefixes. The script reads these names from the
@@ -97,14 +89,11 @@ device, which gave ``osc`` paths across the die (66.9 MHz in A) and a
 congested spot by the right strip in B (Full-size place and route of B).
 
 In B about half of a pipeline's logic cells drive only made-up net names,
-and LUTs carry no RTL source file. Such a cell takes the half of its
-pipeline from its neighbours when every owned neighbour belongs to one camera,
-repeated until no cell changes. A cell qualifies by its source file under
-``rtl/core/``, or without one when every register that it feeds through
-other logic lies in the core, so the strips and the host band never gain a
-cell this way. The settings registers of ``u_xfer`` drive nets that the core
-and the register file also name, so they are bound to their link region by
-their source file and the camera in their name.
+and LUTs carry no RTL source file. These cells are not bound. The script
+holds a rule that gives such a cell the half of its pipeline from its
+neighbours, and the same rule for the host band, but both are switched off
+(``NEIGHBOUR_BINDING``) since the trials of the smoothed key RTL described
+below.
 
 The script binds whole packer groups (a flip-flop with the LUT on its data
 input, a carry chain, a LUT RAM with its write port), because a group split
@@ -144,24 +133,22 @@ Reasons
   the device, where routing did not converge (Full-size place and route of
   B). Each pipeline is therefore held to its half, and both halves stop at
   row 83, above the host band.
-- The settings registers of each camera in B are kept to a link region in
-  the lower outer part of its half. Left free, the placer put both copies
-  beside the register file at the middle of the host band, and the colour,
-  luminance, statistics and key units that read the 264 settings bits of
-  their camera followed them to the boundary of the halves. In the placement
-  of seed 3 on the split raw store, 70 % of camera 1's scale selection and
-  most of both colour units sat in columns 40 … 71, rows 16 … 39, the spot
-  where router2 found its overuse. A link region of 21 by 22 tiles could not
-  be legalized by the heap placer, so each one is 41 by 36.
-- In B the host band also holds the shell logic that drives no RTL-named net
-  when every owned cell around it lies in the band. The rule is the one that
-  gives unnamed pipeline logic its half, applied to shell cells. In a trial
-  with free columns between the halves, the SPI command decode of the
-  register file was placed below the band among the settings wires and
-  ``osc`` missed by 4.5 ns. Only registers of the oscillator clock, and
-  logic that feeds no register of another clock, are taken, so the core
-  clock's event counters beside the register file stay free. The region
-  itself is unchanged.
+- Release 1.0 bound B's unnamed pipeline logic through its neighbours and
+  kept each camera's settings registers to a link region in the outer part
+  of its half, against the congestion at the boundary of the halves. On the
+  smoothed key RTL no seed of twelve routed with these rules (four with the
+  release regions, eight with seven free columns between the halves, four
+  of those also with the host band rule below), while the named cells alone,
+  the binding of 3cf7bc7, routed seeds 2 and 3 of four on the same netlist.
+  The trials cannot tell which of the rules did the harm, so all of them are
+  off, and the link regions are gone.
+- The host band rule gives the band the shell logic that drives no RTL-named
+  net when every owned cell around it lies in the band, for registers of the
+  oscillator clock and logic that feeds no other clock. In a trial with free
+  columns between the halves, the SPI command decode of the register file was
+  placed below the band among the settings wires and ``osc`` missed by
+  4.5 ns. It is off with the neighbour rule. ``osc`` met on both routed
+  seeds without it (86.7 and 82.9 MHz).
 
 Left free
 ---------
@@ -186,7 +173,7 @@ Capacity and use
 ----------------
 
 Bound cells per region, as ``flow/floorplan_check.py`` counts them on the
-netlists of the RTL of 8a2c78c (logic cells, flip-flops and blocks together):
+netlists of the RTL of 6a874f2 (logic cells, flip-flops and blocks together):
 
 .. list-table::
    :header-rows: 1
@@ -195,29 +182,26 @@ netlists of the RTL of 8a2c78c (logic cells, flip-flops and blocks together):
      - A
      - B
    * - ``shell_rx0``
-     - 868
+     - 867
      - 865
    * - ``shell_rx1``
      - 0
-     - 866
+     - 867
    * - ``shell_video0``
-     - 1,254
-     - 1,176
+     - 1,253
+     - 1,178
    * - ``shell_video1``
      - 0
-     - 1,179
+     - 1,178
    * - ``shell_host``
      - 857
      - 912
    * - ``core_0``
      - not a region
-     - 45,511
+     - 35,329
    * - ``core_1``
      - not a region
-     - 45,509
-   * - ``core_0_link``, ``core_1_link``
-     - not a region
-     - 385 each
+     - 35,329
 
 The site counts below come from nextpnr's packer, counted by the location of
 each site inside the half. A logic cell is a TRELLIS_COMB, which holds one
@@ -225,7 +209,7 @@ LUT4, one half of a carry cell or one LUT RAM part. A camera's cells are
 those whose names carry its prefix (``g_camera[n].``), so they include the
 camera's receiver, port and settings handshake.
 
-.. list-table:: B, camera against its half (RTL of 8a2c78c)
+.. list-table:: B, camera against its half (RTL of 6a874f2)
    :header-rows: 1
 
    * - Half
@@ -234,13 +218,13 @@ camera's receiver, port and settings handshake.
      - DP16KD
      - MULT18X18D
    * - right, ``core_0``, camera 0
-     - 22,088 of 36,600 (60 %)
-     - 26,209 of 36,600 (72 %)
+     - 22,107 of 36,600 (60 %)
+     - 26,240 of 36,600 (72 %)
      - 84 of 100
      - 36 of 72
    * - left, ``core_1``, camera 1
-     - 22,018 of 36,600 (60 %)
-     - 26,209 of 36,600 (72 %)
+     - 22,098 of 36,600 (60 %)
+     - 26,246 of 36,600 (72 %)
      - 84 of 108
      - 36 of 81
 
@@ -256,8 +240,8 @@ square: the core or pipeline 0 in light grey, pipeline 1 in dark grey, the
 receivers in blue (camera 0) and cyan (camera 1), the video ports in green
 (camera 0) and light green (camera 1), the host block in orange, block RAMs
 in red, multipliers in purple and I/O in black. A's picture comes from seed 3
-of the release run of eb86b6c, B's from the routed trial with free columns
-between the halves.
+of the full run of 6a874f2, B's from seed 3 of the trial of the same netlist
+with the named cells alone bound to the halves.
 
 .. figure:: ../runs/placement-a.png
 

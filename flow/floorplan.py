@@ -30,16 +30,8 @@ MEMBERS = {
 # free, the placer put both line stores in the middle of the device, where
 # routing did not converge. Both stay above the host band, through which the
 # register file reaches the two halves.
-#
-# Each camera's settings copy is kept to the lower outer part of its half.
-# Left free, the heap placer put both copies beside the register file at the
-# middle of the host band, and the colour, luminance, statistics and key units
-# that read them followed to the boundary of the halves, where routing ran out
-# in every seed. A region of 21 by 22 tiles could not be legalized by the heap
-# placer, so each one is 41 by 36.
 if os.environ.get("LTM_VARIANT") == "B":
-    REGIONS.update({"core_0": (64, 1, 125, 83), "core_1": (1, 1, 62, 83),
-                    "core_0_link": (74, 48, 114, 83), "core_1_link": (10, 48, 50, 83)})
+    REGIONS.update({"core_0": (64, 1, 125, 83), "core_1": (1, 1, 62, 83)})
     MEMBERS.update({
         "core_0": ("g_camera[0].g_live.u_core.",),
         "core_1": ("g_camera[1].g_live.u_core.",),
@@ -81,19 +73,6 @@ for cell_name, cell in design["cells"].items():
                         regions.add(region)
     if len(regions) == 1:
         owner[cell_name] = regions.pop()
-
-# The settings registers of a camera's link drive nets that the core and
-# the register file name too, so they are owned by their source file and the
-# camera in their name. Status registers that a strip or the host already
-# owns stay there.
-LINK_SOURCE = "rtl/shell/settings_xfer.sv"
-if "core_0_link" in REGIONS:
-    for cell_name, cell in design["cells"].items():
-        match = re.match(r"g_camera\[(\d+)\]\.", cell_name)
-        if (match and LINK_SOURCE in cell.get("attributes", {}).get("src", "")
-                and owner.get(cell_name, "core_").startswith("core_")):
-            owner[cell_name] = f"core_{match.group(1)}_link"
-
 
 # PIPELINE OWNERS
 # Nearly half of a pipeline's logic cells drive only made-up net names, and
@@ -235,9 +214,15 @@ for region, prefixes in MEMBERS.items():
     if match:
         cameras[region] = match.group(1)
 halves = {cameras[region]: region for region in MEMBERS if re.fullmatch(r"core_\d+", region)}
-spread = spread_owners(design, owner, cameras, halves) if halves else {}
+# In B only the RTL-named cells are bound to the halves. With the unnamed
+# logic bound through its neighbours as well, and the settings registers in
+# link regions, no seed of twelve routed on the smoothed key RTL, while the
+# named cells alone routed two of four on the same netlist.
+NEIGHBOUR_BINDING = False
+
+spread = spread_owners(design, owner, cameras, halves) if halves and NEIGHBOUR_BINDING else {}
 host_spread = {}
-if halves:
+if halves and NEIGHBOUR_BINDING:
     host_spread = spread_owners(design, owner, {region: region for region in REGIONS},
                                 {"shell_host": "shell_host"}, wanted="shell", one_clock=True)
     spread.update({name: region for name, region in host_spread.items() if name not in spread})

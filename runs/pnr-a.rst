@@ -218,3 +218,71 @@ geometry to the port timing (5.08 ns against 13.47 ns).
 
 Utilization of every seed: 41,486 logic cells and 38,435 flip-flops of
 83,640, 115 of 208 block RAMs, 72 of 156 multipliers, 81 I/O.
+
+Smoothed key RTL (6a874f2)
+--------------------------
+
+Full run of 6a874f2 from a clean clone (``make -k -j3 full``, build folder
+empty), as for release 1.0. The RTL adds the smoothed frame key, the
+registered rounding of the key unit and the row hold after a receiver hold.
+A's floorplan is that of release 1.0. Seeds 1, 2 and 4 met every clock and
+hold and were packed. The committed seed 3 missed ``pix`` by 0.17 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3 (committed)
+     - Seed 4
+   * - core (74.25)
+     - 90.2
+     - 94.8
+     - 95.5
+     - 83.4
+   * - osc (74.25)
+     - 97.6
+     - 100.4
+     - 95.0
+     - 96.1
+   * - pix (148.50)
+     - 160.0
+     - 162.6
+     - 145.0, fails
+     - 149.1
+   * - rx_sclk (111.38)
+     - 133.7
+     - 149.7
+     - 145.5
+     - 142.7
+   * - Router1 time
+     - 29 min
+     - 34 min
+     - 25 min
+     - 30 min
+
+The run shared the machine with B's four seeds, the full-size cases and
+other runs, so the router times are longer than those of release 1.0.
+
+Seed 3's ``pix`` path is the read address of the port FIFO, from the
+read-settle register through ``take`` and ``rd_bin_next`` at (84, 4) to the
+block RAM at (78, 22), 6.90 ns against 6.73 ns with 5.07 ns of routing
+(1.72 ns on the last net). The logic sits beside the pins at the bottom of
+the video strip and the RAM in the row above the strip's top. This is shell
+logic that release 1.1 keeps as released, so a fix can only come from the
+floorplan. Release 1.0 met ``pix`` on every seed with 0.4 ns or more to
+spare. In this run seed 4 met it with 0.02 ns on a path from the same
+register.
+
+Hold, each seed: no hold line from nextpnr, and 53,723 register inputs met in
+the routed SDF, worst 0.32 ns (seed 4) and 0.36 ns (the others). Every
+crossing of the Clock and reset plan met its bound on every seed, and every
+video and sensor pin uses its I/O register. The release report fails A,
+because its rule asks for the committed seed. The sites of A's shell I/O and
+clock cells on seed 3 equal the record of release 1.0 (``flow/shell_record.py
+compare``, which also reports that no routed B was given).
+``runs/placement-a.png`` is seed 3 of this run.
+
+Utilization of every seed: 41,579 logic cells and 38,465 flip-flops of
+83,640, 115 of 208 block RAMs, 72 of 156 multipliers, 81 I/O.
