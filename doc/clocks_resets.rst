@@ -111,6 +111,13 @@ toggle flop that the clock monitor counts has an initial value and no reset.
 Each side of a gray-pointer FIFO also sees the other side's reset through a
 reset synchronizer of its own clock (``u_wr_down``, ``u_rd_down``).
 
+Inside each pipeline the core reset passes a DCCA onto a global line
+(``u_core.u_reset_line``), which reaches about 2,900 flip-flops per camera.
+Through the fabric the net took 13.57 ns in one routed seed of B. The
+DCCA has a timing arc in nextpnr, so the path from the reset synchronizer
+through the global line to each register is still timed as a ``core`` path.
+The loads of the core reset in the shell stay on the fabric net.
+
 Crossing bounds
 ---------------
 

@@ -9,7 +9,7 @@ shift 2
 # their parameters reach the netlist; it is referenced in place, never copied.
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 blackboxes=""
-for cell in EHXPLLL IDDRX2F DELAYF ECLKSYNCB CLKDIVF ODDRX1F; do
+for cell in EHXPLLL IDDRX2F DELAYF ECLKSYNCB CLKDIVF ODDRX1F DCCA; do
   blackboxes="$blackboxes --blackboxed-module $cell"
 done
 

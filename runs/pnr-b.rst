@@ -366,3 +366,56 @@ trial of release 1.0 routed one of four, so the channel is not kept and
 ``core_0`` and ``core_1`` stay as released. The core estimates spread from
 56 to 75 MHz across the seeds, and without a routed seed the paths behind
 the low ones could not be read (the placer's own report holds no path).
+
+Full run of 6a874f2 and the binding of 3cf7bc7
+----------------------------------------------
+
+The full run of 6a874f2 from a clean clone (``make -k -j3 full``) placed B
+with the floorplan of that commit: the release regions, the settings link
+regions, the neighbour binding and the host band rule. No seed routed. The
+four seeds were stopped after about 31 minutes, when their overuse had risen
+for 10 to 33 iterations past its lowest point.
+
+We then ran the same netlist (the same file, checked by its digest) with the
+floorplan file of 3cf7bc7, the last commit on which a B seed met every
+clock. It binds only the cells that carry an RTL name to the halves (35,329
+per half, against 45,570 with the neighbour binding), with no link regions
+and no host band rule. Two seeds of four routed, in 236 s and 436 s of
+router2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Full run of 6a874f2
+     - Binding of 3cf7bc7, same netlist
+   * - 1
+     - lowest 5,751 (13), 13,370 at 31, stopped
+     - lowest 972 (28), 3,942 at 46, stopped
+   * - 2
+     - lowest 1,389 (24), 9,838 at 57, stopped
+     - routed in 53 iterations: core 70.2, osc 86.7, rx 120.1 and 123.0 MHz
+   * - 3
+     - lowest 4,260 (18), 11,424 at 34, stopped
+     - routed in 91 iterations: core 72.5, osc 82.9, rx 127.7 and 133.1 MHz
+   * - 4
+     - lowest 2,146 (25), 4,753 at 40, stopped
+     - lowest 3,451 (19), 5,377 at 27, stopped
+
+On both routed seeds hold was met (no nextpnr hold line, 78,927 SDF endpoints
+met, worst 0.32 ns), every crossing of the Clock and reset plan met its
+bound, every video and sensor pin used its I/O register, and the sites of
+the shell's I/O and clock cells of seed 3, with A's seed 3 of the full run,
+equal the record of release 1.0. Only ``core`` missed, by 0.88 and 0.33 ns:
+
+- Seed 2: camera 1's core reset, from its synchronizer in the host band at
+  (49, 75) to a scale selection register at (58, 14), 13.57 ns of routing
+  on one net with 3,795 loads.
+- Seed 3: camera 0's decompanding in ``u_color_out``, from the knee compare
+  through the segment choice to the offset register, 13.79 ns with 11.21 ns
+  of routing and hops of 4.29 and 3.80 ns across about six tiles.
+
+Both are routing delays in the congested part of the device, not logic
+depth. The floorplan of 3cf7bc7 is now the committed one for B (920ae2b).
+These seeds ran from the main checkout at a lower priority beside the full
+run, not from a clean clone.

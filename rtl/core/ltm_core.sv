@@ -62,6 +62,19 @@ module ltm_core
     logic last;
   } frame_t;
 
+  // CORE RESET ON A GLOBAL LINE
+  // The reset reaches about 3,800 flip-flops across a half of B. Routed
+  // through the fabric it took more than a core clock in a congested
+  // placement, so it is driven onto a global line, which leaves the fabric
+  // for data.
+  logic reset;
+
+  DCCA u_reset_line (
+    .CLKI (rst),
+    .CE   (1'b1),
+    .CLKO (reset)
+  );
+
   // ROW SEQUENCER
   frame_t                    raw_frame;
   logic [PPC-1:0][RAW_W-1:0] raw_data;
@@ -69,7 +82,7 @@ module ltm_core
 
   row_sequencer #(.PPC(PPC)) u_sequencer (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (reset),
     .h_active    (geometry.h_active),
     .h_total     (geometry.h_total),
     .v_active    (geometry.v_active),
@@ -113,7 +126,7 @@ module ltm_core
     .LATE   (LATE)
   ) u_raw_store (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (reset),
     .u_valid  (raw_frame.valid),
     .u_sol    (raw_frame.sol),
     .u_eol    (raw_frame.eol),
@@ -154,7 +167,7 @@ module ltm_core
   // DEFECT CORRECTION
   defect_correct #(.PPC(PPC)) u_defect (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (reset),
     .defect_thr (settings.defect_thr),
     .in_valid   (defect_in.valid),
     .in_sol     (defect_in.sol),
@@ -177,7 +190,7 @@ module ltm_core
 
   color_recon #(.PPC(PPC)) u_color_luma (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .settings  (settings),
     .in_valid  (color_in.valid),
     .in_sol    (color_in.sol),
@@ -201,7 +214,7 @@ module ltm_core
 
   luma_log #(.PPC(PPC)) u_luma_log (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .in_valid  (rgb_frame.valid),
     .in_sol    (rgb_frame.sol),
     .in_eol    (rgb_frame.eol),
@@ -234,8 +247,8 @@ module ltm_core
   // the smoothed key never takes a partial mean.
   logic dropped;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       dropped     <= 1'b0;
       stats_close <= 1'b0;
     end else begin
@@ -247,7 +260,7 @@ module ltm_core
 
   frame_stats #(.PPC(PPC)) u_frame_stats (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (reset),
     .in_valid   (luma_frame.valid),
     .in_sol     (luma_frame.sol),
     .in_row     (luma_frame.row),
@@ -264,7 +277,7 @@ module ltm_core
 
   frame_key #(.KEY_SHIFT(KEY_SHIFT)) u_frame_key (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (reset),
     .frame_start (frame_start),
     .lost        (rx_restart),
     .stats_mean  (stats_mean),
@@ -288,7 +301,7 @@ module ltm_core
     .LAYOUT (LAYOUT)
   ) u_surround (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .h_active  (geometry.h_active),
     .in_valid  (luma_frame.valid),
     .in_sol    (luma_frame.sol),
@@ -315,7 +328,7 @@ module ltm_core
 
   scale_select #(.PPC(PPC)) u_scale_select (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .eps_mant  (settings.eps_mant),
     .eps_shift (settings.eps_shift),
     .beta      (key_beta),
@@ -344,7 +357,7 @@ module ltm_core
 
   color_recon #(.PPC(PPC)) u_color_out (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .settings  (settings),
     .in_valid  (late_in.valid),
     .in_sol    (late_in.sol),
@@ -366,8 +379,8 @@ module ltm_core
   // The check starts once every stage has flushed its reset state.
   int settle;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) settle <= 0;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) settle <= 0;
     else if (settle < 1024) settle <= settle + 1;
   end
 
@@ -384,7 +397,7 @@ module ltm_core
 
   compress #(.PPC(PPC)) u_compress (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .a_key     (key_a),
     .in_valid  (select_frame.valid),
     .in_sol    (select_frame.sol),
@@ -408,7 +421,7 @@ module ltm_core
 
   gamma_lut #(.PPC(PPC)) u_gamma (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .in_valid  (display_frame.valid),
     .in_sol    (display_frame.sol),
     .in_eol    (display_frame.eol),
@@ -452,8 +465,8 @@ module ltm_core
   assign black_start = black_left != '0 && black_timer == black_period - 12'd2 &&
                        !black_busy && !coded_frame.valid;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       coded_index <= '0;
       black_left  <= '0;
       black_timer <= '0;
@@ -501,8 +514,8 @@ module ltm_core
   assign step_row   = coded_frame.valid ? coded_frame.row : black_busy;
   assign mute_now   = step_sol ? (muted || rx_restart) && step_row : step_muted;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       muted      <= 1'b0;
       step_muted <= 1'b0;
     end else begin
