@@ -233,6 +233,39 @@ def region_of(name, owners=owner):
     return owners.get(name, owners.get(name.rsplit("$", 1)[0]))
 
 
+# GLOBAL BUFFERS
+# nextpnr promotes the core's reset lines before the clocks, so their DCCAs
+# take the sites that the clock buffers of the shell hold without them. Each
+# shell buffer is put back on its site of release 1.0, and a core DCCA found
+# there takes the site that the buffer had.
+RELEASED_BUFFERS = {
+    "$gbuf$core_clk": "X67/Y0/TDCC0",
+    "$gbuf$pix_clk": "X67/Y0/TDCC3",
+    "$gbuf$osc_clk$TRELLIS_IO_IN": "X3/Y46/LDCC0",
+    "$gbuf$g_camera[0].g_live.u_rx.rx_sclk": "X123/Y46/RDCC4",
+    "$gbuf$g_camera[1].g_live.u_rx.rx_sclk": "X3/Y46/LDCC4",
+}
+
+buffers = {}
+for name, cell in ctx.cells:
+    if cell.type == "DCCA":
+        buffers[name] = cell
+for name, site in RELEASED_BUFFERS.items():
+    if name not in buffers or buffers[name].bel == site:
+        continue
+    held = [other for other, cell in buffers.items() if cell.bel == site]
+    if held and held[0] in RELEASED_BUFFERS:
+        raise RuntimeError(f"floorplan: {site} of {name} is held by {held[0]}")
+    own_site = buffers[name].bel
+    ctx.unbindBel(own_site)
+    if held:
+        ctx.unbindBel(site)
+        ctx.bindBel(own_site, buffers[held[0]], STRENGTH_LOCKED)
+        print(f"floorplan: {held[0]} moved to {own_site}")
+    ctx.bindBel(site, buffers[name], STRENGTH_LOCKED)
+    print(f"floorplan: {name} put back on {site}")
+
+
 # CONSTRAINTS
 # Only fabric cells are bound to a region. I/O, PLL and clock cells keep
 # their fixed sites. A cluster (carry chain, LUT and flip-flop pair, LUT RAM)

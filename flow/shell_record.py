@@ -4,6 +4,7 @@ import ast
 import hashlib
 import json
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -13,6 +14,9 @@ GENERATOR = "flow/shell_record.py"
 # of its pad, and adds TRELLIS_ECLKBUF and DCCA cells of its own for the edge
 # and global clocks.
 SITED = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYF", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF", "EHXPLLL", "DCCA"}
+
+# A pipeline's own DCCA (its reset line) belongs to the core, not the shell.
+CORE = re.compile(r"g_camera\[\d+\]\.g_live\.u_core\.")
 
 
 class Unreadable(Exception):
@@ -38,7 +42,7 @@ def routed_cells(path):
 
     cells = {}
     for name, cell in tops[0].get("cells", {}).items():
-        if cell.get("type") not in SITED:
+        if cell.get("type") not in SITED or CORE.match(name):
             continue
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
