@@ -419,3 +419,57 @@ Both are routing delays in the congested part of the device, not logic
 depth. The floorplan of 3cf7bc7 is now the committed one for B (920ae2b).
 These seeds ran from the main checkout at a lower priority beside the full
 run, not from a clean clone.
+
+Core reset on a global line
+---------------------------
+
+The first routed seed of the binding of 3cf7bc7 missed ``core`` on camera 1's
+core reset, a fabric net of 3,795 loads (13.57 ns). Each pipeline now passes
+its core reset through a DCCA onto a global line (9aee7cf), which leaves
+2,939 loads per camera off the fabric. The same binding, run from the main
+checkout on the netlist of 9aee7cf, gave placement estimates for ``core`` of
+77.6 to 83.7 MHz, where the netlist without the DCCA had 65.9 to 74.1 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - core
+     - osc
+     - rx_sclk 0 and 1
+     - Result
+   * - 1
+     - 78.7 (estimate)
+     - 89.4 (estimate)
+     -
+     - lowest 1,533 (20), stopped at 26 minutes
+   * - 2
+     - 84.35
+     - 89.90
+     - 126.7, 122.6
+     - routed in 88 iterations, every clock met
+   * - 3
+     - 82.29
+     - 73.95, fails
+     - 118.5, 132.1
+     - routed in 79 iterations
+   * - 4
+     - 72.18, fails
+     - 85.29
+     - 128.3, 126.6
+     - routed in 66 iterations
+
+Hold was met on the three routed seeds (78,953 SDF endpoints, worst
+0.32 ns). Seed 3's ``osc`` path is the SPI command decode feeding MISO,
+spread from the host band at row 84 down to rows 76 to 79 (11.33 ns of
+routing). Seed 4's ``core`` path is camera 0's decompanding in
+``u_color_luma`` (knee compare, segment choice, offset), 13.85 ns with hops
+of 4.51 and 4.67 ns.
+
+The shell compare failed on seed 2: nextpnr promotes the core's reset lines
+before the clocks, so their DCCAs took the core clock buffer's site (TDCC0)
+and the buffer moved to TDCC2, in A as well. The floorplan now puts each
+shell clock buffer back on its site of release 1.0 and moves the core DCCA
+to the freed site, and the shell record leaves out the pipelines' own DCCAs
+(ea30271). Moving the buffers changes the placement, so these seeds do not
+predict the run of ea30271.

@@ -60,14 +60,14 @@ def write(path, text):
 
 
 # A checkout with the files the record reads, and one routed run per variant
-def checkout(tmp_path):
+def checkout(tmp_path, cells=CELLS):
     root = tmp_path / "checkout"
     write(str(root / "flow" / "floorplan.py"), FLOORPLAN)
     write(str(root / "flow" / "ltm.lpf"), 'LOCATE COMP "osc_clk" SITE "A6";\n')
     write(str(root / "rtl" / "shell" / "clocks.sv"), "module clocks;\nendmodule\n")
     write(str(root / "rtl" / "shell" / "lvds_rx.sv"), "module lvds_rx;\nendmodule\n")
     for variant in ("A", "B"):
-        write(str(tmp_path / variant / "routed.json"), json.dumps(routed(CELLS)))
+        write(str(tmp_path / variant / "routed.json"), json.dumps(routed(cells)))
     return root
 
 
@@ -79,8 +79,8 @@ def runs(tmp_path):
     return [f"{variant}={tmp_path / variant / 'routed.json'}" for variant in ("A", "B")]
 
 
-def recorded(tmp_path):
-    root = checkout(tmp_path)
+def recorded(tmp_path, cells=CELLS):
+    root = checkout(tmp_path, cells)
     record = tmp_path / "shell-release-1.0.json"
     result = run(root, "record", "--release", "1.0", "--output", str(record), *runs(tmp_path))
     assert result.returncode == 0, result.stderr
@@ -99,6 +99,13 @@ def move(tmp_path, variant, name, bel):
         del cells[name]
     else:
         cells[name]["attributes"]["NEXTPNR_BEL"] = bel
+    path.write_text(json.dumps(design))
+
+
+def add(tmp_path, variant, name, kind, bel):
+    path = tmp_path / variant / "routed.json"
+    design = json.loads(path.read_text())
+    design["modules"]["top"]["cells"].update(routed({name: (kind, bel)})["modules"]["top"]["cells"])
     path.write_text(json.dumps(design))
 
 
@@ -161,6 +168,39 @@ def test_changed_shell_file_fails(tmp_path):
     assert result.returncode == 1
     assert "file rtl/shell/clocks.sv: changed" in result.stdout
     assert "file rtl/shell/rx_extra.sv: added" in result.stdout
+
+
+# PIPELINE RESET LINES
+def test_core_dcca_left_out(tmp_path):
+    root, record = recorded(tmp_path)
+    add(tmp_path, "A", "g_camera[0].g_live.u_core.u_reset_line", "DCCA", "X67/Y0/TDCC1")
+    add(tmp_path, "B", "g_camera[0].g_live.u_core.u_reset_line", "DCCA", "X67/Y0/TDCC1")
+    add(tmp_path, "B", "g_camera[1].g_live.u_core.u_reset_line", "DCCA", "X67/Y0/TDCC2")
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "identical to release 1.0" in result.stdout
+
+
+def test_shell_dcca_moved_by_core_dcca_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    add(tmp_path, "A", "g_camera[0].g_live.u_core.u_reset_line", "DCCA", "X67/Y0/TDCC0")
+    move(tmp_path, "A", "$gbuf$core_clk", "X67/Y0/TDCC2")
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[:-1] == ["A cell $gbuf$core_clk: moved from X67/Y0/TDCC0 to X67/Y0/TDCC2"]
+
+
+def test_dcca_outside_core_recorded(tmp_path):
+    name = "g_camera[0].g_live.u_rx.u_reset_line"
+    root, record = recorded(tmp_path, dict(CELLS, **{name: ("DCCA", "X123/Y46/RDCC5")}))
+    for variant in ("A", "B"):
+        assert json.loads(record.read_text())["variants"][variant]["cells"][name] == {"bel": "X123/Y46/RDCC5",
+                                                                                        "type": "DCCA"}
+
+    move(tmp_path, "B", name, "X123/Y46/RDCC6")
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert f"B cell {name}: moved from X123/Y46/RDCC5 to X123/Y46/RDCC6" in result.stdout
 
 
 # CHECKS THAT CANNOT RUN
