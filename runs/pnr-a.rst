@@ -286,3 +286,63 @@ compare``, which also reports that no routed B was given).
 
 Utilization of every seed: 41,579 logic cells and 38,465 flip-flops of
 83,640, 115 of 208 block RAMs, 72 of 156 multipliers, 81 I/O.
+
+Core reset on a global line (ea30271)
+-------------------------------------
+
+Full run of ea30271 from a clean clone (``make -k -j3 full``, build folder
+empty). Against 6a874f2 the core reset of the pipeline now runs on a global
+line, and the floorplan puts the shell's clock buffers back on their sites of
+release 1.0. Seeds 1 and 4 met every clock and hold and were packed. Seeds 2
+and 3 missed ``pix``, the committed seed 3 by 6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3 (committed)
+     - Seed 4
+   * - core (74.25)
+     - 77.4
+     - 87.7
+     - 87.7
+     - 92.7
+   * - osc (74.25)
+     - 106.4
+     - 103.5
+     - 101.7
+     - 98.6
+   * - pix (148.50)
+     - 148.8
+     - 143.4, fails
+     - 148.4, fails
+     - 160.4
+   * - rx_sclk (111.38)
+     - 147.5
+     - 141.6
+     - 129.2
+     - 120.8
+   * - Router1 time
+     - 22 min
+     - 31 min
+     - 26 min
+     - 37 min
+
+Seed 3's ``pix`` path is the same as in the run of 6a874f2: the port FIFO's
+read address, from ``rd_settle`` through ``take`` to ``rd_bin_next`` at
+(85, 8) and on to the block RAM at (87, 22), 6.74 ns against 6.73 ns with
+5.09 ns of routing (1.43 ns on the last net). In two full runs the committed
+seed has now missed on this path by 0.17 ns and 6 ps, and three of eight
+seeds have missed ``pix``. The read side sits by the pins at the bottom of
+the video strip and its RAM in row 22, so the next step is a floorplan rule
+that keeps the read address logic beside the RAM, since the shell RTL stays
+as released.
+
+Hold, each seed: no hold line from nextpnr, and 53,724 register inputs met in
+the routed SDF, worst 0.32 to 0.36 ns. Every crossing of the Clock and reset
+plan met its bound on every seed, and every video and sensor pin uses its
+I/O register. The sites of A's shell I/O and clock cells equal the record of
+release 1.0 on seeds 1, 3 and 4 (``flow/shell_record.py compare``). The
+release report fails A on its committed seed.

@@ -473,3 +473,60 @@ shell clock buffer back on its site of release 1.0 and moves the core DCCA
 to the freed site, and the shell record leaves out the pipelines' own DCCAs
 (ea30271). Moving the buffers changes the placement, so these seeds do not
 predict the run of ea30271.
+
+Full run of ea30271
+-------------------
+
+Full run of ea30271 from a clean clone (``make -k -j3 full``, build folder
+empty): the binding of 3cf7bc7, the core reset on a global line and the
+shell's clock buffers on their sites of release 1.0. The committed seed 2 and
+seed 4 met every clock and hold and were packed, which is B's release rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2 (committed)
+     - Seed 3
+     - Seed 4
+   * - core (74.25)
+     - 78.7 (estimate)
+     - 80.5
+     - 80.0
+     - 79.6
+   * - osc (74.25)
+     - 89.4 (estimate)
+     - 85.2
+     - 90.7
+     - 85.9
+   * - rx_sclk 0 (111.38)
+     -
+     - 125.4
+     - 110.4, fails
+     - 132.6
+   * - rx_sclk 1 (111.38)
+     -
+     - 123.4
+     - 124.7
+     - 112.2
+   * - Router2
+     - lowest 1,775 (18), 4,184 at 34, stopped
+     - 78 iterations, 246 s
+     - 73 iterations
+     - 87 iterations, 240 s
+
+Seed 1 was stopped after 16 iterations of rising overuse, about 40 minutes
+into its run, as in the earlier runs. Hold was met on the three routed seeds
+(no nextpnr hold line, 78,953 SDF endpoints, worst 0.32 to 0.36 ns), every
+crossing of the Clock and reset plan met its bound, and every video and
+sensor pin used its I/O register. With A's seed 3 the shell compare of seed
+2 against the record of release 1.0 found no difference, and so did seed 4.
+
+The placement estimates of seeds 1, 3 and 4 equal those of the trial of
+9aee7cf, so moving the clock buffers back did not change the placement of
+those seeds. Their routes differ, and seed 3 now misses ``rx_sclk`` 0 by
+0.08 ns where the trial missed ``osc``.
+
+Utilization: 49,417 logic cells and 53,670 flip-flops of 83,640, 168 of 208
+block RAMs, 72 of 156 multipliers.
