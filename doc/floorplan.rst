@@ -239,9 +239,8 @@ Placement pictures
 square: the core or pipeline 0 in light grey, pipeline 1 in dark grey, the
 receivers in blue (camera 0) and cyan (camera 1), the video ports in green
 (camera 0) and light green (camera 1), the host block in orange, block RAMs
-in red, multipliers in purple and I/O in black. A's picture comes from seed 3
-of the full run of 6a874f2, B's from seed 3 of the trial of the same netlist
-with the named cells alone bound to the halves.
+in red, multipliers in purple and I/O in black. Both come from the full run
+of ea30271, A's from seed 3 and B's from seed 2.
 
 .. figure:: ../runs/placement-a.png
 
