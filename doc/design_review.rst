@@ -498,8 +498,11 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
        are bound on the netlist of 2c4d001, against 11,172 before
        (``tests/flow/test_floorplan_owners.py``).
    * - L1
-     - Not run. The comparison needs the record of release 1.0 and a routed
-       release 1.1.
+     - ``flow/shell_record.py compare`` against the record of release 1.0
+       found no difference on A's seeds 1, 3 and 4 and B's seeds 2 and 4 of
+       the full run of ea30271. It was seen to fail on a moved I/O cell, a
+       changed shell region and the core clock buffer moved by the core's
+       DCCAs (trial of 9aee7cf).
    * - L2
      - No run of its own. The tail-word check of R16 and R25 covers it.
    * - L3
