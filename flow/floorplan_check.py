@@ -28,7 +28,7 @@ class Recorder:
 
 
 with open(os.environ["LTM_FLOORPLAN"]) as handle:
-    exec(compile(handle.read(), "floorplan.py", "exec"), {"ctx": Recorder(ctx), "__name__": "floorplan"})
+    exec(compile(handle.read(), "floorplan.py", "exec"), {"ctx": Recorder(ctx), "__name__": "floorplan", "STRENGTH_LOCKED": STRENGTH_LOCKED})
 
 sites = collections.defaultdict(collections.Counter)
 for bel in ctx.getBels():
