@@ -24,9 +24,9 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of fdd544b, with an empty HOME and an
-empty build folder, passed in 8 min 42 s (8 min 10 s on ba32116, the RTL of
-release 1.0).
+A run of `.ci/run` on a clean clone of 88b4cd1, with an empty HOME and an
+empty build folder, passed in 7 min 42 s. The same run on a6bfecd failed in
+the floorplan check of `make pack`, which 88b4cd1 fixed.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless the committed seed and one
