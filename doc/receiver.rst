@@ -64,9 +64,10 @@ and between 63 and 90 taps in B.
 
 ``tb_rx_delay`` sets ``RX0_DELAY`` to 100 taps (2.5 ns, more than a bit in A)
 while the core is held and moves it to 20 during video. Every lane slips on
-the way down and relocks at the next codes. The frame in progress and the
-next one, whose key comes from it, differ from the model, and the video is
-exact again after them. In B the case also moves ``RX1_DELAY`` from 20 to 45
+the way down and relocks at the next codes. In A the core drops the frame in
+progress, and the next one, whose key comes from it, is not compared. In B the
+frame stands with the damaged words, and the model is given the words that
+the core took (test plan), so every frame is compared. B's case also moves ``RX1_DELAY`` from 20 to 45
 during video. No lane of sensor 1 slips, and its video stays exact with no
 sync error.
 

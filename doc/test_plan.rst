@@ -95,6 +95,17 @@ model must see the same events as the core. A case names them per camera:
   it was.
 * ``cleared``: frames whose start follows a receiver or core reset that cut
   no frame. They run on ``DEFAULT_LOG`` and seed the state.
+* ``taken``: frames that the model runs on the words that the core took
+  instead of those the sensor sent, for damage that leaves a frame standing.
+
+A case with ``taken`` frames runs twice with the same stimulus. In the first
+run the testbench records the rows that the row sequencer issues to the
+pipeline (``+taken<n>`` names the file, ``taken_cam<n>.txt``), damaged words
+and zero fills included. The model then forms the expected frames with those
+rows in place of the listed frames, and the second run is the one judged. A
+listed frame must close its statistics in both runs, with the same words.
+The first run is kept in ``recording`` in the case folder. The recording
+reads core nets, so it is not available at gate level.
 
 ``expect_A`` or ``expect_B`` replaces ``expect`` for one variant. A scene of
 kind ``sequence`` takes its frames from a sequence of
@@ -450,16 +461,13 @@ case passes, so the list cannot outlive its miss.
 * In B the ``RX0_DELAY`` move of ``tb_rx_delay`` changes 92 words of row 11 of
   frame 2 without dropping the frame. The receiver reports two code errors,
   each on all four lanes, and the core one sync error, and no FIFO error is
-  counted. That frame closes its statistics with a mean of 63,560 where the
-  model, which sees the words as sent, has 63,492, and the smoothed key
-  carries the difference into every later frame. Camera 0's frames 2 to 5 are
-  therefore skipped in B (``expect_B``). In A the same move drops frame 2,
-  which the model follows. The core and the model both keep the
-  specification's rule for a damaged frame (Smoothed frame key, Frames that
-  close their statistics). Given the words that the core took, the model gives
-  63,560 and every pixel of the core's output rows in frames 2 to 5. To
-  compare those frames, the testbench would have to record the words that the
-  core takes and form the expected frames from them after the run.
+  counted. The core and the model both keep the specification's rule for a
+  damaged frame (Smoothed frame key, Frames that close their statistics), so
+  the frame closes its statistics over the words that the core took, with a
+  mean of 63,560. On the words as sent the model has 63,492, and the smoothed
+  key carries the difference into every later frame. Camera 0's frame 2 is
+  therefore a ``taken`` frame in B, and frames 2 to 5 are compared like the
+  others. In A the same move drops frame 2, which the model follows.
 
 The same parser fault had also kept the early L flags of ``tb_short_frames``
 from being sent. Once they were sent, the case found that an early-ended frame
@@ -668,6 +676,13 @@ intended reason.
        from a line of 276 words
      - ``must be taken back in a later frame`` from the generator, and
        ``frame 2 cannot take back 300 words from one line`` from the sensor
+   * - Frames on the taken words
+     - B's ``tb_rx_delay`` with frame 2 skipped and modelled on the words as
+       sent, and with one recorded word of frame 2 changed (row 20, column
+       50, 0x593 to 0xfff)
+     - 535, 541 and 413 mismatches in frames 3 to 5, and 291, 203, 216 and
+       224 in frames 2 to 5 with ``the core took other words than in the
+       recording run``, runner exit code 1 each
    * - Smoothed key cases
      - The six ``tb_key`` cases on the ``frame_key`` and ``ltm_core`` of
        release 1.0 (``--dut``)

@@ -127,6 +127,56 @@ def camera_expectation(case, camera, variant):
     return expect
 
 
+def taken_frames(case, variant):
+    """Frames per camera that the model runs on the words the core took."""
+    listed = {}
+    for camera in range(CAMERAS[variant]):
+        frames = camera_expectation(case, camera, variant).get("taken", [])
+        if any(not 0 <= frame < case["frames"] for frame in frames):
+            raise ValueError(f"taken frames {frames} of camera {camera} outside the case")
+        if frames:
+            listed[camera] = sorted(frames)
+    return listed
+
+
+# WORDS TAKEN BY THE CORE
+def load_taken(path, frames, width, height):
+    rows = {}
+    closed = set()
+    dropped = set()
+    garbled = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        frame = int(words[1])
+        if words[0] == "row":
+            row = int(words[2])
+            if row == 0 and frame in rows:
+                garbled.add(frame)
+            if row == 0:
+                rows[frame] = []
+            if frame not in rows or row != len(rows[frame]):
+                garbled.add(frame)
+            else:
+                rows[frame].append([int(word, 16) for word in words[3:]])
+        elif words[0] == "last":
+            closed.add(frame)
+        elif words[0] == "drop":
+            dropped.add(frame)
+
+    # only a frame that closes its statistics carries its words into the key
+    taken = {}
+    for frame in frames:
+        if frame in garbled:
+            raise ValueError(f"{path}: frame {frame} taken more than once or with rows out of order")
+        if frame not in rows or frame not in closed or frame in dropped:
+            raise ValueError(f"{path}: the core closed no frame {frame}")
+        widths = {len(row) for row in rows[frame]}
+        if not ltm.pipeline.MIN_ROWS <= len(rows[frame]) <= height or widths != {width}:
+            raise ValueError(f"{path}: frame {frame} has {len(rows[frame])} rows of {sorted(widths)} words")
+        taken[frame] = np.array(rows[frame], dtype=np.int64)
+    return taken
+
+
 def expected_outputs(case, camera, variant, geometry, frames, base_settings):
     expect = camera_expectation(case, camera, variant)
     rows = {int(k): v for k, v in case.get("rows", {}).get(str(camera), {}).items()}
@@ -355,7 +405,7 @@ def write_corruptions(case, camera, path):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def generate(case_path, variant, out, full=False, model_dir=ROOT / "model"):
+def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", taken=None):
     if ltm is None:
         load_model(model_dir)
     case = json.loads(Path(case_path).read_text())
@@ -376,10 +426,22 @@ def generate(case_path, variant, out, full=False, model_dir=ROOT / "model"):
     count = case["frames_full"] if full else case["frames"]
     plusargs = {"osc_ppm": case.get("osc_ppm", 0.0)}
     case["_modes"] = {}
+    listed = taken_frames(case, variant)
     for camera in range(CAMERAS[variant]):
         frames = make_frames(case.get("scene", {}), camera, count, geometry)
         np.stack(frames).astype("<u2").tofile(out / f"raw_cam{camera}.bin")
-        outputs, modes = expected_outputs(case, camera, variant, geometry, frames, base_settings)
+
+        # The sensor still sends its own frames, and the model takes the
+        # recorded words in their place once a first run has recorded them.
+        model_frames = list(frames)
+        if camera in listed:
+            plusargs[f"taken{camera}"] = out / f"taken_cam{camera}.txt"
+            if taken is not None:
+                recorded = load_taken(Path(taken) / f"taken_cam{camera}.txt", listed[camera], geometry.h_active,
+                                      geometry.v_active)
+                for frame, data in recorded.items():
+                    model_frames[frame] = data
+        outputs, modes = expected_outputs(case, camera, variant, geometry, model_frames, base_settings)
         for index, data in enumerate(outputs):
             data.tofile(out / f"expected_cam{camera}_alt{index}.bin")
         (out / f"frames_cam{camera}.txt").write_text(

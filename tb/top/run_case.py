@@ -10,6 +10,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "verif"
 RTL = ROOT / "rtl"
@@ -116,18 +118,7 @@ def check_log(text, variant, video):
     return problems
 
 
-def run_one(case, variant, binary, args):
-    from gen_vectors import generate
-
-    name = case.stem + ("_full" if args.full else "")
-    out = BUILD / ("cases_cov" if args.coverage else "cases") / name / variant
-    if out.exists():
-        shutil.rmtree(out)
-    generate(case, variant, out, args.full, args.model_dir)
-    lines = []
-    if args.spoil_expected:
-        lines.append(f"expected output spoiled at byte {spoil_expected(out)}")
-
+def simulate(binary, out, args):
     plusargs = (out / "plusargs.txt").read_text().split()
     if args.geometry_poke:
         plusargs.append("+geometry_poke=1")
@@ -144,10 +135,59 @@ def run_one(case, variant, binary, args):
         code = result.returncode
     except subprocess.TimeoutExpired:
         code = None
-    seconds = time.time() - started
+    return code, log_path, time.time() - started
+
+
+def same_words(out, recording, listed):
+    from gen_vectors import load_taken
+
+    geometry = json.loads((out / "case.json").read_text())["geometry_resolved"]
+    problems = []
+    for camera, frames in listed.items():
+        try:
+            first = load_taken(recording / f"taken_cam{camera}.txt", frames, geometry["h_active"], geometry["v_active"])
+            again = load_taken(out / f"taken_cam{camera}.txt", frames, geometry["h_active"], geometry["v_active"])
+        except ValueError as error:
+            problems.append(str(error))
+            continue
+        for frame in frames:
+            if not np.array_equal(again[frame], first[frame]):
+                problems.append(f"camera {camera} frame {frame}: the core took other words than in the recording run")
+    return problems
+
+
+def run_one(case, variant, binary, args):
+    from gen_vectors import generate, taken_frames
+
+    name = case.stem + ("_full" if args.full else "")
+    out = BUILD / ("cases_cov" if args.coverage else "cases") / name / variant
+    if out.exists():
+        shutil.rmtree(out)
+    lines = []
+
+    # A frame that the model runs on the words the core took needs a first
+    # run that records them. The judged run repeats its stimulus exactly.
+    listed = taken_frames(json.loads(case.read_text()), variant)
+    recording = out / "recording"
+    seconds = 0.0
+    if listed:
+        generate(case, variant, recording, args.full, args.model_dir)
+        code, log_path, seconds = simulate(binary, recording, args)
+        if code is None:
+            raise RuntimeError(f"wall-clock time-out in the recording run ({log_path})")
+    generate(case, variant, out, args.full, args.model_dir, recording if listed else None)
+    for camera, frames in listed.items():
+        lines.append(f"  camera {camera} frames {', '.join(map(str, frames))} modelled on the words the core took")
+    if args.spoil_expected:
+        lines.append(f"expected output spoiled at byte {spoil_expected(out)}")
+
+    code, log_path, judged = simulate(binary, out, args)
+    seconds += judged
 
     text = log_path.read_text()
     problems = [] if code == 0 else (["wall-clock time-out"] if code is None else [f"simulator exit code {code}"])
+    if listed:
+        problems += same_words(out, recording, listed)
     problems += check_log(text, variant, json.loads(case.read_text()).get("video", True))
     if args.coverage and not (out / "coverage.dat").exists():
         problems.append("no coverage.dat written")

@@ -357,6 +357,71 @@ module tb_top #(
       end
     end
 `endif
+
+    // TAKEN WORDS
+    // Rows as the row sequencer issues them, which is what the pipeline and
+    // the frame statistics see. Damaged words and the zeros put in for a
+    // missing word are in them, stray words between lines are not.
+`ifdef GATE_LEVEL
+    initial begin
+      if (arg_string($sformatf("taken%0d", n), "") != "")
+        fail("taken words", "the netlist has no row sequencer outputs");
+    end
+`else
+    localparam int PPC = ltm_pkg::ppc_of(VARIANT);
+
+    logic                 step_valid, step_sol, step_eol, step_row, step_first, step_last, step_drop;
+    logic [PPC-1:0][11:0] step_data;
+    int                   taken_fd;
+    int                   taken_frame;
+    int                   taken_row;
+    logic [11:0]          taken_words [$];
+
+    assign step_valid = dut.g_camera[n].g_live.u_core.raw_frame.valid;
+    assign step_sol   = dut.g_camera[n].g_live.u_core.raw_frame.sol;
+    assign step_eol   = dut.g_camera[n].g_live.u_core.raw_frame.eol;
+    assign step_row   = dut.g_camera[n].g_live.u_core.raw_frame.row;
+    assign step_first = dut.g_camera[n].g_live.u_core.raw_frame.first;
+    assign step_last  = dut.g_camera[n].g_live.u_core.raw_frame.last;
+    assign step_data  = dut.g_camera[n].g_live.u_core.raw_data;
+    assign step_drop  = dut.g_camera[n].g_live.frame_drop;
+
+    initial begin
+      string path;
+      path = arg_string($sformatf("taken%0d", n), "");
+      if (path != "") begin
+        taken_fd = $fopen(path, "w");
+        if (taken_fd == 0) fail("taken words", {"cannot open ", path});
+      end
+    end
+
+    // A frame takes the number of the sensor frame in progress when its
+    // first row starts, which is while line 0 still arrives. Frames before
+    // the base frame is set are all numbered -1.
+    always @(posedge dut.core_clk) begin
+      if (taken_fd != 0 && step_valid && step_row) begin
+        if (step_sol) begin
+          if (step_first) begin
+            taken_frame = base_set[n] ? current_frame(n) - base_frame[n] : -1;
+            taken_row = 0;
+          end
+          taken_words.delete();
+        end
+        for (int p = 0; p < PPC; p++) taken_words.push_back(step_data[p]);
+        if (step_eol) begin
+          $fwrite(taken_fd, "row %0d %0d", taken_frame, taken_row);
+          foreach (taken_words[column]) $fwrite(taken_fd, " %03h", taken_words[column]);
+          $fwrite(taken_fd, "\n");
+          taken_row++;
+          if (step_last) begin
+            $fwrite(taken_fd, "last %0d\n", taken_frame);
+            $fflush(taken_fd);
+          end
+        end
+      end
+      if (taken_fd != 0 && step_drop) $fwrite(taken_fd, "drop %0d\n", taken_frame);
+    end
+`endif
   end
 
   if (VARIANT == 0) begin : g_absent

@@ -141,10 +141,6 @@ those of release 1.0 and are kept as its record.
   prints the table.
 - At gate level the smoke test leaves out the checks that read nets synthesis
   removes (test plan, Not covered yet).
-- In B's `tb_rx_delay` the delay move changes words of frame 2 without
-  dropping it. The core closes that frame's statistics over the words it
-  took, as the specification now says, but the model is given the words as
-  sent, so camera 0 skips frames 2 to 5 there.
 - Fault-table row M007 (`1'b10` in the smoothed mean) is caught only because
   Verilator refuses to build it, not by a comparison.
 - The tunnel settling of 36 frames is checked on the model only, and the
