@@ -6,8 +6,9 @@ the rest of the device. Each camera keeps to one side: camera 0 has its
 receiver strip on the right edge and its video region under the right half of
 the top edge, and camera 1 has the same on the left (Pin and bank plan). The
 host block is a band along the bottom edge that starts beside bank 8, and
-the PLL sits in the top left corner beside the oscillator ball. In B each pipeline is also held to the
-half of the device on its camera's side.
+the PLL sits in the top left corner beside the oscillator ball. In B each
+pipeline is also held to the half of the device on its camera's side, and in
+A the pipeline is held below block RAM row 22.
 
 The regions are created by ``flow/floorplan.py``, which nextpnr runs as its
 pre-place script in every place and route run of both variants.
@@ -71,7 +72,11 @@ Regions
      - (8, 84) … (100, 94)
      - ``u_spi``, ``u_regs``, ``u_i2c``, ``u_reset``, ``g_monitor[n]``
      - none
-   * - ``core_0`` (B only)
+   * - ``core_0`` (A)
+     - (1, 24) … (125, 94)
+     - ``g_camera[0].g_live.u_core``
+     - its DP16KD and MULT18X18D
+   * - ``core_0`` (B)
      - (64, 1) … (125, 83)
      - ``g_camera[0].g_live.u_core``
      - its DP16KD and MULT18X18D
@@ -100,7 +105,7 @@ input, a carry chain, a LUT RAM with its write port), because a group split
 across two regions can never be legalized. A group is bound to the one
 region that its members name, and members without an RTL name follow it. A
 group that names two regions stays unbound. Block RAMs and multipliers are
-bound only for B's pipelines and for the video ports, by their RTL names or
+bound only for the pipelines and for the video ports, by their RTL names or
 else by their cell names, which come from the memory or product they hold.
 I/O cells with their I/O registers, the PLL, the edge clock cells and the
 global buffers sit at fixed sites.
@@ -142,6 +147,19 @@ Reasons
   the binding of 3cf7bc7, routed seeds 2 and 3 of four on the same netlist.
   The trials cannot tell which of the rules did the harm, so all of them are
   off, and the link regions are gone.
+- A's pipeline is held to rows 24 to 94, below the video strip and block RAM
+  row 22. Free to use every tile, it placed about 5,000 cells and 13 block
+  RAMs inside ``shell_video0`` on the committed seed of the full run of
+  ea30271. The port FIFO's read side was pushed against the pads in rows 2
+  to 9, so the FIFO address took 1.43 ns of routing from row 8 to its RAM in
+  row 22 and missed 148.5 MHz by 6 ps. On seed 2 the FIFO's RAM was placed
+  22 columns from its read side (143.4 MHz). With the pipeline below row 22
+  the read side sits in rows 13 to 20 next to its RAM, and seeds 1 to 3 of a
+  trial met ``pix`` at 158.9 to 171.1 MHz (Full-size place and route of A). A keeps 156 block RAM sites in rows 46, 70 and 82 for its 115 and 104
+  multiplier sites in rows 34 and 58 for its 72. The same rule for the strip
+  alone (every tile outside ``shell_video0``) lowered ``core`` and missed
+  ``pix`` on seed 3 of the trial, so the whole band of rows 1 to 23 is left
+  to the shell.
 - The host band rule gives the band the shell logic that drives no RTL-named
   net when every owned cell around it lies in the band, for registers of the
   oscillator clock and logic that feeds no other clock. In a trial with free
@@ -153,8 +171,8 @@ Reasons
 Left free
 ---------
 
-- A has no core region. Its single pipeline may use every tile, the strips
-  included, and ``shell_rx1`` and ``shell_video1`` stay empty. A cell whose
+- In A ``shell_rx1`` and ``shell_video1`` stay empty, and the pipeline may
+  use the tiles of ``shell_rx0`` and of the host band. A cell whose
   output net also carries a port name of ``u_video`` is still bound to
   ``shell_video0``, which in A's netlist of 2c4d001 holds the 58 flip-flops of
   the geometry copy and 60 output cells of the pipeline. The copy's source
@@ -197,7 +215,7 @@ netlists of the RTL of 6a874f2 (logic cells, flip-flops and blocks together):
      - 857
      - 912
    * - ``core_0``
-     - not a region
+     - 56,172 (RTL of ea30271)
      - 35,329
    * - ``core_1``
      - not a region
@@ -228,6 +246,20 @@ camera's receiver, port and settings handshake.
      - 84 of 108
      - 36 of 81
 
+.. list-table:: A, camera 0 against ``core_0`` (RTL of ea30271)
+   :header-rows: 1
+
+   * - Region
+     - Logic cells
+     - FF
+     - DP16KD
+     - MULT18X18D
+   * - ``core_0``, rows 24 … 94
+     - 37,066 of 63,960 (58 %)
+     - 37,398 of 63,960 (58 %)
+     - 115 of 156
+     - 72 of 104
+
 A video port needs two block RAMs in A and one in B, against 24 sites in row
 22 under ``shell_video0`` and 25 under ``shell_video1``. A camera's block
 RAMs are those of its pipeline (83) and its port (1, held to row 22).
@@ -256,8 +288,9 @@ Checks
 ``flow/floorplan_check.py`` packs each image in CI, applies the script and
 fails when a region of the variant binds no cell, when a region of camera 1
 binds a cell in A, or when a region binds more cells of a kind than it has
-sites. In B it also sets every fabric cell named for a camera, bound or not,
-against the sites of that camera's half, and prints both counts. On a copy
+sites. It also sets every fabric cell named for a camera, bound or not,
+against the sites of that camera's core region (B's half, A's rows below the
+strip), and prints both counts. On a copy
 with ``core_0`` cut to rows 1 … 55 it failed on 25,767 flip-flops against
 24,400 sites, where the bound flip-flops (22,797) alone would have passed.
 Every place and route run then places the design under the regions.

@@ -37,6 +37,13 @@ if os.environ.get("LTM_VARIANT") == "B":
         "core_1": ("g_camera[1].g_live.u_core.",),
     })
 
+# A's pipeline stays below block RAM row 22. Placed among the port logic, it
+# pushed the port FIFO's read side against the pads, 14 rows from the FIFO,
+# and that address path missed 148.5 MHz on two seeds of four.
+if os.environ.get("LTM_VARIANT") == "A":
+    REGIONS.update({"core_0": (1, 24, 125, 94)})
+    MEMBERS.update({"core_0": ("g_camera[0].g_live.u_core.",)})
+
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 

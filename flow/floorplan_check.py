@@ -54,9 +54,9 @@ for region in rectangles:
             errors.append(f"{region} binds {count} {kind} cells on {sites[region][kind]} sites")
 
 # CAMERA AGAINST ITS HALF
-# A camera's strips and its few unbound cells draw on the sites of its half
-# as well, so each half of B is also checked against every fabric cell named
-# for its camera.
+# A camera's strips and its few unbound cells draw on the sites of its core
+# region as well, so each core region is also checked against every fabric
+# cell named for its camera.
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 demand = collections.defaultdict(collections.Counter)
 for name, cell in ctx.cells:

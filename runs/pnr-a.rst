@@ -346,3 +346,46 @@ plan met its bound on every seed, and every video and sensor pin uses its
 I/O register. The sites of A's shell I/O and clock cells equal the record of
 release 1.0 on seeds 1, 3 and 4 (``flow/shell_record.py compare``). The
 release report fails A on its committed seed.
+
+Pipeline below the port strip (trial)
+-------------------------------------
+
+On the committed seed of the full run of ea30271, about 5,000 pipeline cells
+and 13 of the pipeline's block RAMs sat inside ``shell_video0``, among the
+port logic. The port FIFO's read side was placed by the pads in rows 2 to 9,
+14 rows from its RAM in row 22. On seed 2 the FIFO's second RAM went to
+column 64, 22 columns from its read side, because the pipeline's RAMs held
+the sites between.
+
+Two core regions for A were tried on the netlist of that run, with seeds 1
+to 4 each (nextpnr run by hand with a copy of the floorplan script, release
+mode). Neither touches a shell region. ``rows`` holds the pipeline to rows
+24 to 94, below the strip and block RAM row 22. ``strip`` holds it to every
+tile outside ``shell_video0``, which leaves it the rest of row 22.
+
+.. list-table:: Routed MHz (core, osc, pix, rx_sclk against 74.25, 74.25, 148.5, 111.38)
+   :header-rows: 1
+
+   * - Seed
+     - ``rows``
+     - ``strip``
+   * - 1
+     - 84.1, 110.1, 162.2, 131.4
+     - 79.7, 101.4, 156.7, 142.1
+   * - 2
+     - 85.1, 114.4, 171.1, 138.7
+     - 74.5, 109.8, 157.2, 141.6
+   * - 3
+     - 82.4, 104.8, 158.9, 136.1
+     - 66.8 fails, 106.6, 125.8 fails, 148.4
+   * - 4
+     - still routing when the full run began
+     - 77.5, 106.5, 159.2, 127.9
+
+With ``rows`` the FIFO read side sits in rows 13 to 20 next to its RAMs, and
+seed 3's ``pix`` path is the same FIFO address with 1.18 ns on its last net
+from (85, 19) to (91, 22), 6.30 ns in all. ``strip`` gave a lower ``core`` on
+every seed. We did not trace why. The static placer applies regions only when
+it legalises, so pipeline cells that its analytic step puts in the strip are
+moved out afterwards, and the L-shaped rest of row 22 is one likely reason. ``rows`` is taken into
+``flow/floorplan.py``. Hold and the crossings were not checked in the trial.
