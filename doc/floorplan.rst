@@ -154,7 +154,7 @@ Reasons
   to 9, so the FIFO address took 1.43 ns of routing from row 8 to its RAM in
   row 22 and missed 148.5 MHz by 6 ps. On seed 2 the FIFO's RAM was placed
   22 columns from its read side (143.4 MHz). With the pipeline below row 22
-  the read side sits in rows 13 to 20 next to its RAM, and seeds 1 to 3 of a
+  the read side sits in rows 13 to 20 next to its RAM, and the four seeds of a
   trial met ``pix`` at 158.9 to 171.1 MHz (Full-size place and route of A). A keeps 156 block RAM sites in rows 46, 70 and 82 for its 115 and 104
   multiplier sites in rows 34 and 58 for its 72. The same rule for the strip
   alone (every tile outside ``shell_video0``) lowered ``core`` and missed

@@ -379,7 +379,7 @@ tile outside ``shell_video0``, which leaves it the rest of row 22.
      - 82.4, 104.8, 158.9, 136.1
      - 66.8 fails, 106.6, 125.8 fails, 148.4
    * - 4
-     - still routing when the full run began
+     - 79.0, 113.1, 169.2, 135.9
      - 77.5, 106.5, 159.2, 127.9
 
 With ``rows`` the FIFO read side sits in rows 13 to 20 next to its RAMs, and
