@@ -98,6 +98,11 @@ tb-full: venv
 	$(PY) tb/top/run_case.py --all-full
 .PHONY: tb-full
 
+# Tunnel settling on 48 full frames, outside the release set (about 2 hours)
+tb-tunnel: venv
+	$(PY) tb/top/run_case.py --full --jobs 2 tests/cases/tb_full_tunnel.json
+.PHONY: tb-tunnel
+
 # SYNTHESIS
 # Resources per row of the specification's budget table, both variants, and
 # the growth of the statistics and key units since UNIT_RECORD

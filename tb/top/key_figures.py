@@ -41,17 +41,83 @@ def captured_frames(out, camera, width, height):
     return frames
 
 
-# FIGURES OF ONE CAMERA
-def background_mask(name, width, height):
-    # the study's own mask, over the study's frames of the sequence
+# MODEL STUDY
+STUDIES = {}
+
+
+def study_module():
     if str(ROOT / "model") not in sys.path:
         sys.path.append(str(ROOT / "model"))
     import smoothing_study
+    return smoothing_study
+
+
+def background_mask(name, width, height):
+    # the study's own mask, over the study's frames of the sequence
+    smoothing_study = study_module()
     length = scene_gen.sequence_entry(scene_gen.load_sequences(), name)["study_frames"]
     return smoothing_study.background_mask(scene_gen.Sequence(name, width, height, frames=length))
 
 
-def camera_figures(out, case, camera, bound):
+def tunnel_study(name, variant, width, height):
+    # The final value and the model's settling need the study's whole run of
+    # the sequence, so B's two cameras share one.
+    smoothing_study = study_module()
+    from ltm.params import KEY_SHIFT
+    if (name, width, height) not in STUDIES:
+        job = dict(sequence=name, variant=variant, size=(width, height), shifts=[0, KEY_SHIFT])
+        STUDIES[name, width, height] = smoothing_study.study(job)
+    return smoothing_study, KEY_SHIFT, STUDIES[name, width, height]
+
+
+# FIGURES OF ONE CAMERA
+def settling_figure(case, camera, name, first, frames, rtl, model, limit):
+    geometry = case["geometry_resolved"]
+    smoothing_study, shift, result = tunnel_study(name, case["variant"], geometry["h_active"], geometry["v_active"])
+    tolerance = smoothing_study.SETTLE_CODES
+    rows = result["frames"]
+    step = result["step_frame"] - first
+    if step < frames[0]:
+        raise ValueError(f"the step at sequence frame {result['step_frame']} is not inside the run")
+    if first + frames[-1] >= len(rows):
+        raise ValueError(f"the run goes past the study's {len(rows)} frames of {name}")
+    final = rows[-1]["output"][0]
+    problems = []
+
+    # the study must run the same frames as the case's model
+    study = [rows[first + f]["output"][shift] for f in frames]
+    other = [f for f, a, b in zip(frames, study, model) if abs(a - b) > 1e-6]
+    if other:
+        problems.append(f"camera {camera} model study differs from the case's model in frames {other}")
+
+    # last frame outside the tolerance, from the step on
+    outside = [f for f, value in zip(frames, rtl) if f >= step and abs(value - final) > tolerance]
+    settled = outside[-1] + 1 - step if outside else 0
+    seen = frames[-1] - step
+    model_settled = smoothing_study.settling(result, shift)
+    model_text = f"{model_settled} frames" if model_settled is not None else "no settling"
+    distances = [value - final for value in rtl]
+
+    lines = [f"  KEY camera {camera} final value {final:.2f} (model, frame {len(rows) - 1} at K = 0), "
+             f"tolerance {tolerance:g} code"]
+    if outside and outside[-1] == frames[-1]:
+        lines.append(f"  KEY camera {camera} not settled by frame {frames[-1]}, bound {limit} frames")
+        problems.append(f"camera {camera} still {abs(distances[-1]):.2f} codes from the final value in the last "
+                        f"frame {frames[-1]}")
+    else:
+        lines.append(f"  KEY camera {camera} settles {settled} frames after the step at frame {step} (within "
+                     f"tolerance from frame {step + settled} through {frames[-1]}), bound {limit} frames, "
+                     f"model study {model_text} over {len(rows)} frames at K = {shift}")
+        if settled > limit:
+            problems.append(f"camera {camera} settles {settled} frames after the step (frame {step + settled}), "
+                            f"over the bound of {limit}")
+    if seen < limit + 3:
+        problems.append(f"camera {camera} run ends {seen} frames after the step, too few to see the bound of "
+                        f"{limit} frames and 3 more")
+    return problems, lines, distances
+
+
+def camera_figures(out, case, camera, bound, settle_bound=None):
     figure = case["key_figures"][str(camera)]
     geometry = case["geometry_resolved"]
     width, height = geometry["h_active"], geometry["v_active"]
@@ -86,7 +152,7 @@ def camera_figures(out, case, camera, bound):
         if not mask.any():
             raise ValueError(f"{name} has no background at {width}x{height}")
         title = f"background ({100 * mask.mean():.1f} % of the frame)"
-    elif figure["figure"] == "picture":
+    elif figure["figure"] in ("picture", "settling"):
         mask = np.ones((height, width), dtype=bool)
         title = "whole picture"
     else:
@@ -96,13 +162,22 @@ def camera_figures(out, case, camera, bound):
     if not all(np.isfinite(rtl)):
         raise ValueError("mean output code not finite")
 
+    settle_problems, settle_lines, distances = [], [], None
+    if figure["figure"] == "settling":
+        limit = figure["bound"] if settle_bound is None else settle_bound
+        settle_problems, settle_lines, distances = settling_figure(case, camera, name, first, frames, rtl, model,
+                                                                   limit)
+
     # TABLE
     steps = [None] + [b - a for a, b in zip(rtl, rtl[1:])]
     lines = [f"  KEY camera {camera}, {name} from frame {first}, mean output code of the {title}",
-             f"  KEY {'frame':>5s} {'sequence':>8s} {'RTL':>7s} {'model':>7s} {'change':>7s}"]
-    for frame, value, reference, step in zip(frames, rtl, model, steps):
+             f"  KEY {'frame':>5s} {'sequence':>8s} {'RTL':>7s} {'model':>7s} {'change':>7s}"
+             + (f" {'to final':>8s}" if distances else "")]
+    for index, (frame, value, reference, step) in enumerate(zip(frames, rtl, model, steps)):
         change = "" if step is None else f"{step:+7.2f}"
-        lines.append(f"  KEY {frame:5d} {first + frame:8d} {value:7.2f} {reference:7.2f} {change:>7s}")
+        distance = f" {distances[index]:+8.2f}" if distances else ""
+        lines.append(f"  KEY {frame:5d} {first + frame:8d} {value:7.2f} {reference:7.2f} {change:>7s}{distance}")
+    lines += settle_lines
 
     differing = [f for f, a, b in zip(frames, rtl, model) if a != b]
     if differing:
@@ -117,10 +192,10 @@ def camera_figures(out, case, camera, bound):
         if not largest <= limit:
             problems.append(f"camera {camera} background changes by {largest:.2f} codes into frame "
                             f"{frames[at + 1]} (sequence frame {first + frames[at + 1]}), over the bound of {limit:g}")
-    return problems, lines
+    return problems + settle_problems, lines
 
 
-def check_figures(out, bound=None):
+def check_figures(out, bound=None, settle_bound=None):
     out = Path(out)
     case = json.loads((out / "case.json").read_text())
     cameras = {"A": 1, "B": 2}[case["variant"]]
@@ -129,7 +204,7 @@ def check_figures(out, bound=None):
         if camera >= cameras:
             continue
         try:
-            found, text = camera_figures(out, case, camera, bound)
+            found, text = camera_figures(out, case, camera, bound, settle_bound)
         except Exception as error:  # a figure that cannot be computed fails
             found, text = [f"camera {camera} key figure not computed: {type(error).__name__}: {error}"], []
         problems += found
@@ -143,8 +218,9 @@ def main():
     parser = argparse.ArgumentParser(description="Key figures of a finished run from its captured output frames.")
     parser.add_argument("out", type=Path, help="case folder of one variant (holds case.json and sim.log)")
     parser.add_argument("--bound", type=float, help="largest background change allowed, instead of the case's")
+    parser.add_argument("--settle-bound", type=int, help="most frames to settle after the tunnel step, instead of the case's")
     args = parser.parse_args()
-    problems, lines = check_figures(args.out, args.bound)
+    problems, lines = check_figures(args.out, args.bound, args.settle_bound)
     for line in lines:
         print(line)
     for problem in problems:

@@ -205,7 +205,7 @@ def run_one(case, variant, binary, args):
     # figures of the smoothed key, taken from the captured frames
     if "key_figures" in json.loads(case.read_text()) and not args.geometry_poke:
         from key_figures import check_figures
-        found, text = check_figures(out, args.background_bound)
+        found, text = check_figures(out, args.background_bound, args.settle_bound)
         problems += found
         lines += text
     return problems, seconds, log_path, lines
@@ -293,6 +293,9 @@ def main():
                         help="change the camera 0 geometry copy while the core runs; passes only if geometry_static fails")
     parser.add_argument("--background-bound", type=float,
                         help="largest background change of a key figure in codes, instead of the case's")
+    parser.add_argument("--settle-bound", type=int,
+                        help="most frames of a key figure to settle after the tunnel step, instead of the case's")
+    parser.add_argument("--list", action="store_true", help="print the runs that would be made and stop")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--coverage", action="store_true",
                         help="build with --coverage-line and report the merged line coverage of rtl/")
@@ -307,7 +310,9 @@ def main():
     if args.all_short or args.all_full:
         for case in sorted((ROOT / "tests" / "cases").glob("tb_*.json")):
             spec = json.loads(case.read_text())
-            if (args.all_full and "frames_full" in spec) or (args.all_short and not spec.get("full_only")):
+            # a case marked all_full false is too long for the release set and has its own target
+            full = "frames_full" in spec and spec.get("all_full", True)
+            if (args.all_full and full) or (args.all_short and not spec.get("full_only")):
                 args.cases.append(case)
         args.full = args.full or args.all_full
     if not args.cases:
@@ -325,6 +330,10 @@ def main():
         for variant in ("A", "B") if args.variant == "both" else (args.variant,):
             if variant in json.loads(case.read_text()).get("variants", "AB"):
                 runs.append((case, variant))
+    if args.list:
+        for case, variant in runs:
+            print(f"{case.stem} {variant}" + (" full" if args.full else ""))
+        return 1 if failures or not runs else 0
 
     import gen_vectors
     try:
