@@ -499,7 +499,8 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
        (``tests/flow/test_floorplan_owners.py``).
    * - L1
      - ``flow/shell_record.py compare`` against the record of release 1.0
-       found no difference on A's seeds 1, 3 and 4 and B's seeds 2 and 4 of
+       found no difference on A's seed 3 and B's seed 2 of the release 1.1
+       run of b698628, nor on A's seeds 1, 3 and 4 and B's seeds 2 and 4 of
        the full run of ea30271. It was seen to fail on a moved I/O cell, a
        changed shell region and the core clock buffer moved by the core's
        DCCAs (trial of 9aee7cf).
@@ -522,7 +523,8 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
        the core of 3615317 gives 18fd and 33fd. The mid-line holds count the
        one underflow of the cut step (6a874f2).
    * - L5
-     - With the registered rounding of the key unit, the update adds 41 LUTs
-       in A and 84 in B to the statistics and key units (1,053 and 2,085),
-       against 101 and 200 allowed. ``make units`` checks this against the
+     - In the release 1.1 run of b698628 the statistics and key units have
+       39 LUTs more in A and 74 more in B than at release 1.0 (1,051 and
+       2,075), against 101 and 200 allowed, and no added block RAM or
+       multiplier. ``make units`` checks this against the
        committed record of release 1.0 (a478aba) and fails past a tenth.

@@ -154,9 +154,11 @@ Reasons
   to 9, so the FIFO address took 1.43 ns of routing from row 8 to its RAM in
   row 22 and missed 148.5 MHz by 6 ps. On seed 2 the FIFO's RAM was placed
   22 columns from its read side (143.4 MHz). With the pipeline below row 22
-  the read side sits in rows 13 to 20 next to its RAM, and the four seeds of a
-  trial met ``pix`` at 158.9 to 171.1 MHz (Full-size place and route of A). A keeps 156 block RAM sites in rows 46, 70 and 82 for its 115 and 104
-  multiplier sites in rows 34 and 58 for its 72. The same rule for the strip
+  the read side sits in rows 13 to 20 next to its RAM, and the four seeds of
+  a trial and of the release 1.1 run of b698628 met ``pix`` at 158.9 to
+  171.1 MHz (Full-size place and route of A). A keeps 156 block RAM sites in
+  rows 46, 70 and 82 for its 115 and 104 multiplier sites in rows 34 and 58
+  for its 72. The same rule for the strip
   alone (every tile outside ``shell_video0``) lowered ``core`` and missed
   ``pix`` on seed 3 of the trial, so the whole band of rows 1 to 23 is left
   to the shell.
@@ -271,8 +273,8 @@ Placement pictures
 square: the core or pipeline 0 in light grey, pipeline 1 in dark grey, the
 receivers in blue (camera 0) and cyan (camera 1), the video ports in green
 (camera 0) and light green (camera 1), the host block in orange, block RAMs
-in red, multipliers in purple and I/O in black. Both come from the full run
-of ea30271, A's from seed 3 and B's from seed 2.
+in red, multipliers in purple and I/O in black. Both come from the release
+1.1 run of b698628, A's from seed 3 and B's from seed 2.
 
 .. figure:: ../runs/placement-a.png
 

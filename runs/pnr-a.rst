@@ -389,3 +389,62 @@ every seed. We did not trace why. The static placer applies regions only when
 it legalises, so pipeline cells that its analytic step puts in the strip are
 moved out afterwards, and the L-shaped rest of row 22 is one likely reason. ``rows`` is taken into
 ``flow/floorplan.py``. Hold and the crossings were not checked in the trial.
+
+Release 1.1 (b698628)
+---------------------
+
+Release run of b698628 from a clean clone (``make -k -j3 full``, build folder
+empty), with the pipeline held to rows 24 to 94 as in the ``rows`` trial. All
+four seeds met every clock and hold and were packed. The figures equal those
+of the trial on every seed, so the static placer and router1 gave the same
+result on the same netlist and floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3 (committed)
+     - Seed 4
+   * - core (74.25)
+     - 84.1
+     - 85.1
+     - 82.4
+     - 79.0
+   * - osc (74.25)
+     - 110.1
+     - 114.4
+     - 104.8
+     - 113.1
+   * - pix (148.50)
+     - 162.2
+     - 171.1
+     - 158.9
+     - 169.2
+   * - rx_sclk (111.38)
+     - 131.4
+     - 138.7
+     - 136.1
+     - 135.9
+   * - Router1 time
+     - 22 min
+     - 16 min
+     - 14 min
+     - 32 min
+
+Against the full run of ea30271 the committed seed's ``pix`` went from 148.4
+to 158.9 MHz and seed 2's from 143.4 to 171.1 MHz. ``core`` is lower on three
+seeds (82.4 against 87.7 on seed 3) but keeps at least 4.7 MHz of margin.
+
+Hold, each seed: no hold line from nextpnr, and 53,724 register inputs met in
+the routed SDF, worst 0.36 ns. Every crossing of the Clock and reset plan met
+its bound on every seed, and every video and sensor pin uses its I/O
+register. On seed 1 the crossings nearest their bounds were the core reset
+to the port's read side (4.20 ns against 6.73 ns) and the geometry to the
+port timing (7.92 ns against 13.47 ns). The shell compare of seed 3 against the
+record of release 1.0 found no difference. ``runs/placement-a.png`` is seed 3
+of this run. Excerpts of the report are in ``runs/release-1.1.rst``.
+
+Utilization of every seed: 41,569 logic cells and 38,466 flip-flops of
+83,640, 115 of 208 block RAMs, 72 of 156 multipliers, 81 I/O.

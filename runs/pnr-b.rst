@@ -530,3 +530,59 @@ those seeds. Their routes differ, and seed 3 now misses ``rx_sclk`` 0 by
 
 Utilization: 49,417 logic cells and 53,670 flip-flops of 83,640, 168 of 208
 block RAMs, 72 of 156 multipliers.
+
+Release 1.1 (b698628)
+---------------------
+
+Release run of b698628 from a clean clone (``make -k -j3 full``, build folder
+empty). B's netlist and floorplan are those of ea30271, and every seed gave
+the figures of that run. The committed seed 2 and seed 4 met every clock and
+hold and were packed, which is B's release rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2 (committed)
+     - Seed 3
+     - Seed 4
+   * - core (74.25)
+     - 78.7 (estimate)
+     - 80.5
+     - 80.0
+     - 79.6
+   * - osc (74.25)
+     - 89.4 (estimate)
+     - 85.2
+     - 90.7
+     - 85.9
+   * - rx_sclk 0 (111.38)
+     -
+     - 125.4
+     - 110.4, fails
+     - 132.6
+   * - rx_sclk 1 (111.38)
+     -
+     - 123.4
+     - 124.7
+     - 112.2
+   * - Router2
+     - lowest 1,775 (18), 16,436 at 46, time limit
+     - 78 iterations
+     - 73 iterations
+     - 87 iterations
+
+Seed 1 ran into the 100-minute limit of ``flow/pnr_seeds.sh`` (exit 124)
+with its overuse rising since iteration 18, as in every run since 6a874f2.
+Seed 3 routed and missed ``rx_sclk`` 0 by 0.08 ns, so no bitstream was packed
+for it. Neither seed is needed by the rule, and neither was worked on.
+
+Hold was met on the three routed seeds (no nextpnr hold line, 78,953 SDF
+endpoints, worst 0.32 to 0.36 ns), every crossing of the Clock and reset plan
+met its bound, and every video and sensor pin used its I/O register. The
+shell compare of seed 2, with A's seed 3, against the record of release 1.0
+found no difference. ``runs/placement-b.png`` is seed 2 of this run.
+
+Utilization: 49,417 logic cells and 53,670 flip-flops of 83,640, 168 of 208
+block RAMs, 72 of 156 multipliers.
