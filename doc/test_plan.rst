@@ -521,15 +521,16 @@ Line coverage
 
 Verilator counts a line when it holds a procedural statement or a branch.
 Continuous assignments and instances carry no count, so a file such as
-``ltm_top.sv`` has few counted lines. The figures below merge the 58 short
-runs of both variants on the RTL of 8a2c78c (all passed, no known miss),
-made from a clean clone with::
+``ltm_top.sv`` has few counted lines. The figures below merge the 70 short
+runs of both variants on the RTL of release 1.1 (b698628, all passed, no
+known miss), made from a clean clone with ``make tb-coverage``, which runs::
 
     build/venv/bin/python tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
 
-The total over ``rtl/`` is 2,080 of 2,164 lines (96.1 %), above the 90 % the
+The total over ``rtl/`` is 2,101 of 2,185 lines (96.2 %), above the 90 % the
 release needs. Every file not listed reaches 100 %. ``clocks.sv`` and the
-packages have no counted line.
+packages have no counted line. At release 1.0 (RTL of 8a2c78c, 58 runs) the
+total was 2,080 of 2,164 lines (96.1 %).
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +552,8 @@ packages have no counted line.
      - 50
      - 90.9 %
    * - ``rtl/core/frame_key.sv``
-     - 120
-     - 110
+     - 132
+     - 121
      - 91.7 %
    * - ``rtl/core/row_sequencer.sv``
      - 128
@@ -566,10 +567,6 @@ packages have no counted line.
      - 176
      - 169
      - 96.0 %
-   * - ``rtl/shell/video_out.sv``
-     - 97
-     - 94
-     - 96.9 %
    * - ``rtl/shell/host_regs.sv``
      - 177
      - 172
@@ -578,14 +575,18 @@ packages have no counted line.
      - 165
      - 161
      - 97.6 %
+   * - ``rtl/shell/video_out.sv``
+     - 97
+     - 95
+     - 97.9 %
    * - ``rtl/shell/video_timing.sv``
      - 213
      - 209
      - 98.1 %
    * - Total ``rtl/``
-     - 2,164
-     - 2,080
-     - 96.1 %
+     - 2,185
+     - 2,101
+     - 96.2 %
 
 The lines not reached fall into these groups. The groups were worked out on
 the RTL of bdcd11b and not recounted line by line since.
