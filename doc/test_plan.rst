@@ -145,7 +145,11 @@ Running
 -------
 
 ``make tb-short`` runs every short-frame case on both variants and
-``make tb-full`` every case with a full-size form. Single cases are run with::
+``make tb-full`` every case with a full-size form except those marked
+``"all_full": false``. The only such case is ``tb_full_tunnel``, which takes
+about two hours and has its own target (``make tb-tunnel``). ``--list``
+prints the runs of a selection without running them. Single cases are run
+with::
 
     build/venv/bin/python tb/top/run_case.py tests/cases/tb_basic.json --variant A
     build/venv/bin/python tb/top/run_case.py tests/cases/tb_full.json --full
@@ -380,6 +384,20 @@ again.
      - smoothed key, R1
      - passes, largest change 1.64 codes into frame 10
      - passes, 1.65 codes into frame 10
+   * - ``tb_full_tunnel``
+     - Full-size frames 0 to 47 of ``tunnel_step`` on every camera, across
+       the step at frame 8, every pixel compared with the model. From the
+       captured frames the runner counts the frames after frame 8 until the
+       whole picture's mean output code stays within 1 code of the model
+       study's final value (frame 159 at K = 0). It fails over the
+       specification's 36 frames, when the code is still outside in frame
+       47, when the run ends fewer than 3 frames after the bound, when a
+       code differs from the model's or when the study and the case's model
+       differ. Simulation took 96 minutes in A and 125 in B, run side by
+       side on 09a5f8f (``make tb-tunnel``).
+     - smoothed key, R1
+     - passes, 33 frames
+     - passes, 33 frames on each camera
    * - ``tb_key_clock_loss``
      - Sensor 0 clock stopped for 6 µs in line 12 of a frame of
        ``tunnel_step``. The receiver is released before the flush of the cut
@@ -508,13 +526,14 @@ Not covered yet
   only, where its figures equal the model study's to two decimals (1.64
   codes in A, 1.65 in B), although the state is seeded at frame 4 and not
   at frame 0. Frames 14 to 47 of ``headlights`` (changes of up to 1.17
-  codes in A and 1.32 in B in the study) and the tunnel settling of 36
-  frames are checked on the model only. A full frame takes about 2 minutes
-  of simulation in A and 2.5 in B, so 48 frames would take 1.6 and 2
-  hours, and 160 frames 5.4 and 6.8 hours. In the six frames after the
-  tunnel step, the RTL's mean output code equals the model's frame for
-  frame, as bit-exact pixels imply, but no settling figure is taken from
-  it.
+  codes in A and 1.32 in B in the study) are checked on the model only. A
+  full frame takes about 2 minutes of simulation in A and 2.6 in B, so the
+  48 frames of ``headlights`` would take 1.6 and 2.1 hours.
+* The tunnel settling is taken on the RTL over frames 0 to 47
+  (``tb_full_tunnel``, 33 frames against 36). That the mean output code
+  stays within the tolerance after frame 47 rests on the 160 frames of the
+  model study, which would take about 5.3 and 6.9 hours to simulate. B's
+  two cameras get the same frames in this case.
 
 Line coverage
 -------------
@@ -709,6 +728,18 @@ intended reason.
        differs from the model in frame 6, ``frames [6] missing from the
        capture`` and ``the log accounts for 27648000`` bytes, each with
        exit code 1
+   * - Tunnel settling of the smoothed key
+     - ``tb/top/key_figures.py`` on the run folders of ``tb_full_tunnel``
+       with ``--settle-bound 30`` (A and B) and ``--settle-bound 37`` (B),
+       and on copies of B's folder: camera 0's frame 47 raised by 2 codes,
+       and one code of camera 1's frame 20 raised in both the capture and
+       the expected frames
+     - ``settles 33 frames after the step (frame 41), over the bound of
+       30`` on every camera, ``run ends 39 frames after the step, too few
+       to see the bound of 37 frames and 3 more``, then ``still 2.34 codes
+       from the final value in the last frame 47`` with a code that differs
+       from the model, and ``model study differs from the case's model in
+       frames [20]``, each with exit code 1
    * - Line coverage limit
      - ``--coverage-min 96`` on the merged data
      - ``FAIL line coverage 95.3% is under 96%``

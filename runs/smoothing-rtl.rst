@@ -151,3 +151,96 @@ Not checked
 - A frame whose words are damaged but which the core does not drop closes
   its statistics, and its mean stays in the state (B's ``tb_rx_delay``). The
   specification does not say whether such a frame should close them.
+
+Tunnel settling at full size
+----------------------------
+
+``make tb-tunnel`` runs ``tb_full_tunnel``, which is frames 0 to 47 of
+``tunnel_step`` at full size, with A and B side by side on the tree of
+09a5f8f. Every pixel of frames 1 to 47 matched the model at K = 3, in A and
+on both cameras of B. The runner then takes the whole picture's mean output
+code from the captured frames and counts the frames after the step at frame
+8 until it stays within 1 code of the model study's final value (frame 159
+at K = 0), which is the rule of the study. It runs the study's 160 frames
+again for that value and for the study's own figure, and it fails when the
+study and the case's model differ in any frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B, camera 0
+     - B, camera 1
+   * - Settling frames after frame 8 (bound 36)
+     - 33
+     - 33
+     - 33
+   * - Model study, 160 frames at K = 3
+     - 33
+     - 33
+     - 33
+   * - Final value (model, frame 159 at K = 0)
+     - 100.40
+     - 100.21
+     - 100.21
+   * - Frame 47, distance to the final value
+     - 0.42
+     - 0.42
+     - 0.42
+   * - Simulation time
+     - 5,778 s
+     - 7,499 s
+     - (same run)
+
+The last frame outside the tolerance is frame 40 in every camera (1.03
+codes above the final value), and frames 41 to 47 lie within it. B's two cameras get the
+same frames, because the sequence draws its own noise, and their figures are
+equal. The target took 131.6 minutes of wall time, builds included (51 s
+for A and 111 s for B), while another full-size run held about ten of the
+machine's 15 cores.
+
+From the report of B::
+
+    PASS tb_full_tunnel variant B in 7498.8 s
+      TB_RESULT PASS errors=0 time_us=816618.4
+      KEY    40       40  101.24  101.24   -0.14    +1.03
+      KEY    41       41  101.10  101.10   -0.13    +0.89
+      KEY camera 1 settles 33 frames after the step at frame 8 (within tolerance
+      from frame 41 through 47), bound 36 frames, model study 33 frames over 160
+      frames at K = 3
+
+The finished run folders were judged again by ``tb/top/key_figures.py``
+without simulating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - ``--settle-bound 30`` on A and B, ``--settle-bound 32`` on B
+     - ``settles 33 frames after the step (frame 41), over the bound of 30``
+       (32 in B) for every camera, exit code 1
+   * - ``--settle-bound 37`` on B
+     - ``run ends 39 frames after the step, too few to see the bound of 37
+       frames and 3 more`` for both cameras, exit code 1
+   * - Copy of B's folder with every captured code of camera 0, frame 47,
+       raised by 2
+     - ``mean output code differs from the model in frames [47]`` and
+       ``still 2.34 codes from the final value in the last frame 47``, exit
+       code 1
+   * - Copy of B's folder with one code of camera 1, frame 20, raised by 9 in
+       both the capture and the expected frames
+     - ``model study differs from the case's model in frames [20]``, exit
+       code 1
+
+Each judgement reruns the study, which took 367 s at A's size and 168 s at
+B's on the loaded machine.
+
+Not checked:
+
+- Frames 48 to 159 were not simulated, so staying within the tolerance
+  after frame 47 rests on the model study.
+- Only the default settings, seed 1 and random register start were run, and
+  B's cameras saw one input.
+- The run was made in a working checkout, not a clean clone.
