@@ -194,9 +194,9 @@ study and the case's model differ in any frame.
      - (same run)
 
 The last frame outside the tolerance is frame 40 in every camera (1.03
-codes above the final value), and frames 41 to 47 lie within it. B's two cameras get the
-same frames, because the sequence draws its own noise, and their figures are
-equal. The target took 131.6 minutes of wall time, builds included (51 s
+codes above the final value), and frames 41 to 47 lie within it. B's two
+cameras get the same frames, because the sequence draws its own noise, and
+their figures are equal. The target took 131.6 minutes of wall time, builds included (51 s
 for A and 111 s for B), while another full-size run held about ten of the
 machine's 15 cores.
 
@@ -241,6 +241,8 @@ Not checked:
 
 - Frames 48 to 159 were not simulated, so staying within the tolerance
   after frame 47 rests on the model study.
-- Only the default settings, seed 1 and random register start were run, and
-  B's cameras saw one input.
-- The run was made in a working checkout, not a clean clone.
+- Only the default settings were run, and B's cameras saw one input.
+- The run was made in a checkout of 09a5f8f with no uncommitted change and
+  an empty build folder, not in a fresh clone. Its RTL is that of release
+  1.1 (b698628), but ``make full`` leaves the case out, so the release run
+  did not make this figure.
