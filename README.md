@@ -24,9 +24,9 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of 88b4cd1, with an empty HOME and an
-empty build folder, passed in 7 min 42 s. The same run on a6bfecd failed in
-the floorplan check of `make pack`, which 88b4cd1 fixed.
+A run of `.ci/run` on a clean clone of 44a81f6, with an empty HOME and an
+empty build folder, passed in 10 min 17 s while a gate-level run shared the
+machine. Later commits change only README.md.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless the committed seed and one
@@ -37,8 +37,8 @@ the release and the per-unit resource table):
 make full
 ```
 
-Other targets outside CI: `make tb-coverage`, `make gate-smoke`, `make
-gate-reset`, `make units` and `make smoothing-study`.
+Other targets outside CI: `make tb-coverage`, `make tb-tunnel`, `make
+gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 
 ## Layout
 
@@ -55,42 +55,48 @@ gate-reset`, `make units` and `make smoothing-study`.
 
 ## Status of main
 
-Main carries the release 1.1 work: the smoothed frame key (K = 3), the
-registered rounding of the key unit, the core's row hold after a receiver
-hold, each pipeline's core reset on a global line, and B's floorplan back to
-the binding of 3cf7bc7. The figures below come from `make -k -j3 full` on a
-clean clone of ea30271 with an empty build folder (the full run, recorded in
-`runs/pnr-a.rst` and `runs/pnr-b.rst`), unless a row
-names another run. Later commits change only tests, records and documents.
+Release 1.1 is made: both variants meet every clock and hold on their
+committed seed and at least one other seed, the shell equals that of release
+1.0, and the smoothed key matches the bit-exact model at full size. The
+commits after the release commit change records and documents, and add
+the full-size tunnel case with its runner options and its target `make
+tb-tunnel`. They change neither the RTL nor the synthesis and place and
+route flow.
 
-Release 1.1 is not made. B meets its release rule on this run (committed
-seed 2 and seed 4), but A's committed seed 3 misses the 148.5 MHz port clock
-by 6 ps, so the release report fails A.
+## Release 1.1 status
+
+Release 1.1 is commit b698628. Its RTL and flow are those of 1a2a94e, whose
+last change held A's pipeline below block RAM row 22. The release run is
+`make -k -j3 full` on a clean clone of b698628 with an empty build folder
+(107 min 46 s), recorded in `runs/release-1.1.rst`, `runs/pnr-a.rst` and
+`runs/pnr-b.rst`. Every figure below comes from that run unless a row names
+another.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Smoothed key against the bit-exact model, short frames | 70 short cases pass in A and B, six multi-frame key cases among them; no known miss | `run_case.py --all-short`, RTL of 9aee7cf |
-| Line coverage of `rtl/` by the short cases | 96.2 % (2,101 of 2,185 lines) | `make tb-coverage`, RTL of 6a874f2 |
-| Full frames in Verilator | `tb_full`, `tb_full_clock_loss`, `tb_full_sequence` and both `tb_stall_frame` cases pass in A and B, latency 19.236 lines in A and 19.226 in B | full run, ea30271 |
-| Headlight bound on the RTL (specification, 2.0 codes) | largest frame-to-frame change of the background's mean output code 1.64 codes (A) and 1.65 codes (B) over frames 5 to 13 of the sequence | `tb_full_sequence`, full run |
-| Growth of the statistics and key units (a tenth of release 1.0) | A +39 LUTs (1,051 against 1,012, allowance 101), B +74 (2,075 against 2,001, allowance 200), no block RAM or multiplier added | `make units`, full run |
-| Fault table | 7 of 7 rows caught; M006 and M007 lie in the smoothed mean | `make mutants`, RTL of ea30271 |
-| Gate-level smoke test and four-state run after reset | pass in A and B | `make gate-smoke`, `make gate-reset`, RTL of 9aee7cf |
-| B: every clock and hold, release mode | committed seed 2: core 80.5, osc 85.2, rx_sclk 125.4 and 123.4 MHz; seed 4: core 79.6, osc 85.9, rx_sclk 132.6 and 112.2 MHz; 78,953 SDF hold endpoints met (worst 0.32 ns); every crossing and I/O register met; both packed | full run, ea30271 |
-| A: seeds 1 and 4, every clock and hold | seed 1: core 77.4, osc 106.4, pix 148.8, rx_sclk 147.5 MHz; seed 4: core 92.7, osc 98.6, pix 160.4, rx_sclk 120.8 MHz; 53,724 SDF hold endpoints met on every seed | full run, ea30271 |
-| Shell as released | A's seed 3 and B's seeds 2 and 4 equal `runs/shell-release-1.0.json` (I/O and clock cell sites, shell regions, digests of `rtl/shell/` and the LPF) | `flow/shell_record.py compare`, full run |
-| Resources | A 37,876 LUTs, 115 block RAMs, 72 multipliers; B 45,166 LUTs, 168 block RAMs, 72 multipliers | full run |
+| A: every clock and hold, release mode | all four seeds meet; committed seed 3: core 82.4, osc 104.8, pix 158.9, rx_sclk 136.1 MHz against 74.25, 74.25, 148.5 and 111.38; the other seeds pix 162.2 to 171.1 MHz, core 79.0 to 85.1 MHz; 53,724 SDF hold endpoints met on every seed (worst 0.36 ns); four bitstreams packed | release run |
+| B: every clock and hold, release mode | committed seed 2: core 80.5, osc 85.2, rx_sclk 125.4 and 123.4 MHz; seed 4: core 79.6, osc 85.9, rx_sclk 132.6 and 112.2 MHz; 78,953 SDF hold endpoints met (worst 0.32 ns); both packed | release run |
+| Clock crossings and I/O registers | every crossing of the Clock and reset plan within its routed bound, every video and sensor pin on its I/O register, on every routed seed | release run |
+| Shell as released | `flow/shell_record.py compare` finds A's seed 3 and B's seed 2 identical to `runs/shell-release-1.0.json` (I/O and clock cell sites, shell regions, digests of `rtl/shell/` and the LPF); `runs/shell-release-1.1.json` is written from the same seeds | release run |
+| Full frames in Verilator | `tb_full`, `tb_full_clock_loss`, `tb_full_sequence` and both `tb_stall_frame` cases pass in A and B (10 of 10), latency 19.236 lines in A and 19.226 in B, video back 1.01 and 1.02 frames after a clock loss | release run |
+| Headlight bound on the RTL (specification, 2.0 codes) | largest frame-to-frame change of the background's mean output code 1.64 codes (A) and 1.65 codes (B) over frames 5 to 13 of the sequence | `tb_full_sequence`, release run |
+| Tunnel settling on the RTL (specification, 36 frames) | 33 frames after the step in A and on both cameras of B, as in the model study; every pixel of 48 full frames matches the model | `make tb-tunnel` in a checkout of 09a5f8f (RTL of the release commit), outside the release run |
+| Growth of the statistics and key units (a tenth of release 1.0) | A +39 LUTs (1,051 against 1,012, allowance 101), B +74 (2,075 against 2,001, allowance 200), no block RAM or multiplier added | `make units`, release run |
+| Resources | A 37,876 LUTs, 115 block RAMs, 72 multipliers; B 45,166 LUTs, 168 block RAMs, 72 multipliers | release run |
+| Short-frame top-level testbench, both variants | 70 of 70 short cases pass in A and B, no known miss | `.ci/run` on a clean clone of 44a81f6 |
+| Line coverage of `rtl/` by the short cases | 96.2 % (2,101 of 2,185 lines), 90 % needed | `make tb-coverage`, clean clone of b698628 |
+| Fault table | 7 of 7 rows caught; M006 and M007 lie in the smoothed mean | `make mutants` in `.ci/run`, 44a81f6 |
+| Gate-level smoke test and four-state run after reset | `tb_scenes` matches the model on every pixel of the synthesized netlists of A and B; the Icarus four-state run after reset shows no unknown control output in A and B | `make gate-smoke`, `make gate-reset`, clean clone of b698628 |
 | PSNR of the model against the float reference | mean 47.32 dB, worst scene 44.42 dB at 1080p, 46.79 and 44.18 dB at 720p (target 35 and 32), and the last frame of each sequence | `runs/psnr.rst`, `runs/smoothing.rst` |
+| Pinout | 81 ports on 91 balls, checked against the Trellis package database | `flow/pinout.py` in `make lint` |
 
 ### Open
 
 | Item | Best figure | Limit |
 |---|---|---|
-| A: committed seed 3 | pix 148.4 MHz against 148.5 (6 ps); seed 2 misses pix at 143.4 | port FIFO read address from the pins to the block RAM in row 22 (5.09 ns of routing), shell logic; a floorplan rule is the next step (`runs/pnr-a.rst`) |
-| Release 1.1 | not made | A above; B's seed 3 misses rx_sclk 0 by 0.08 ns and seed 1 did not route (neither is needed by the rule) |
-| Tunnel settling (specification, 36 frames) on the RTL | checked on the model only; on the RTL, camera 1 of `tb_full_sequence` follows the model over frames 4 to 13 | 48 full frames take about 2 h in Verilator |
+| B's seeds 1 and 3 (not needed by the rule) | seed 1 stopped by the 100-minute limit with router2 overuse rising after 1,775 wires at iteration 18; seed 3 routed, rx_sclk 0 at 110.4 MHz against 111.38 | routing demand in the middle of the device where both pipelines meet (`runs/pnr-b.rst`) |
 
 ## Release 1.0 status
 
@@ -125,17 +131,19 @@ those of release 1.0 and are kept as its record.
 
 ## Known issues
 
-- A's committed seed misses the port clock by 6 ps (see Open). Seeds 1 and 4
-  of the same run meet and were packed.
 - B's floorplan binds only the RTL-named cells to its halves, as at 3cf7bc7.
   The neighbour binding, the link regions and the host band rule are off,
   because no seed of twelve routed with them on the smoothed key RTL. The
   trials cannot tell which rule did the harm (`runs/pnr-b.rst`).
-- B's routed seeds that miss do so on routing in the congested middle of the
-  device: camera 0's colour decompanding (knee compare, segment choice,
-  offset, up to 13.85 ns) and the SPI decode spread out of the host band
-  (trial of 9aee7cf). A register after the segment choice is the RTL step
-  that would remove the first.
+- B's seed 1 has not routed in any run since 6a874f2, and B's seeds that
+  route and miss do so in the congested middle of the device: seed 3 of the
+  release run on `rx_sclk` 0 by 0.08 ns, and in the trial of 9aee7cf camera
+  0's colour decompanding (knee compare, segment choice, offset, up to
+  13.85 ns) and the SPI decode spread out of the host band. A register after
+  the segment choice is the RTL step that would remove the first.
+- A's `core` clock lost margin when its pipeline was held below row 22
+  (82.4 MHz on the committed seed, 87.7 MHz before), while `pix` gained
+  10.5 MHz. The lowest seed keeps 4.7 MHz.
 - LUT and block RAM use against the customer's estimates: A 115 block RAMs
   against 112, B 168 against 110 (below the limit of 170); `make units`
   prints the table.
@@ -143,8 +151,12 @@ those of release 1.0 and are kept as its record.
   removes (test plan, Not covered yet).
 - Fault-table row M007 (`1'b10` in the smoothed mean) is caught only because
   Verilator refuses to build it, not by a comparison.
-- The tunnel settling of 36 frames is checked on the model only, and the
-  headlight bound on the RTL over frames 5 to 13 only.
+- `make full` leaves out `tb_full_tunnel` (48 full frames, 2 h 12 min of
+  Verilator), so the tunnel figure comes from `make tb-tunnel` and not from
+  the release run. The headlight bound on the RTL is taken over frames 5 to
+  13 only. Frames 14 to 47 of the headlight sequence and the tunnel frames
+  after frame 47 rest on the model study, and B's two cameras get the same
+  frames in the tunnel case.
 - The core DCCAs take the global line sites next to the core clock buffer;
   the floorplan puts the shell's buffers back on their released sites by a
   table of those sites.
