@@ -761,6 +761,161 @@ the master sends ACK unless bit 3 asked for NACK.
   clocks (883 µs) per bit, and then carries on.
 - Arbitration and bus recovery are not supported.
 
+Bring-up
+--------
+
+The host brings the link up from power-on with register accesses alone. The
+core takes the geometry only when a core reset ends, and it counts sync errors
+only while it runs, so the geometry is written while ``CORE_RESET`` holds the
+core and the core is released before the delay search. A search on the
+default geometry would count a sync error on every line of a smaller sensor
+format and find no clean setting. In B both cameras can be brought up at
+once, since each has its own registers, and the table gives the accesses of
+camera ``n``.
+
+.. list-table:: Bring-up sequence
+   :header-rows: 1
+
+   * - Step
+     - Accesses
+     - Wait before the next step, and its reason
+   * - 1. Reset
+     - RESET_N high
+     - ``POR_CYCLES`` + 4 ``osc`` clocks (882.8 µs), because SPI transfers
+       are ignored during the ``osc`` reset
+   * - 2. Identity
+     - read ``ID`` (0x4C54) and ``VARIANT``
+     -
+   * - 3. PLL
+     - poll ``STATUS`` bit 0
+     - until the PLL locks (lock time of the device, assumed). The core is
+       held while the PLL is unlocked.
+   * - 4. Hold
+     - write ``CONTROL`` = 0x0007 (A: 0x0003)
+     - core and receivers held
+   * - 5. Sensor reset
+     - write ``XCLR`` = 0, then ``XCLR`` = 0x0003 (A: 0x0001)
+     - XCLR low time and start-up time of the sensor (sensor data sheet,
+       assumed). The sensor answers I2C only after its start-up.
+   * - 6. Sensor set-up
+     - I2C reads of the sensor's model ID, I2C writes of its format
+       registers, I2C reads of the same registers to compare, and last the
+       write that starts streaming (Sensor I2C, accesses of one register)
+     - each byte until ``I2C_STATUS`` bit 0 clears, 23.5 µs at the default
+       divider; a byte without ``I2C_STATUS`` bit 1 after a written byte is
+       a NACK and stops the bring-up of that sensor
+   * - 7. Geometry
+     - write ``H_ACTIVE`` … ``VSW`` for the sensor's format
+     - the core is still held, so it takes them at its release
+   * - 8. Core release
+     - write ``CONTROL`` = 0x0006 (A: 0x0002), poll ``STATUS`` bit 1
+     - ``STATUS`` bit 1 sets a few ``osc`` clocks after the write
+   * - 9. Sensor clock
+     - poll ``STATUS`` bit 2 + n
+     - 4,096 ``osc`` clocks (55.2 µs) after the sensor clock starts, the time
+       that the clock monitor needs to see it present
+   * - 10. Receiver release
+     - write ``CONTROL`` = 0x0000, poll ``STATUS`` bit 4 + n
+     - up to ``V_TOTAL`` − ``V_ACTIVE`` + 2 line times, because the lanes lock
+       on the next codes and the aligned bit needs a whole line with every
+       lane locked
+   * - 11. Delay search
+     - Delay search below, then write the chosen ``RXn_DELAY``
+     - ``V_TOTAL`` − ``V_ACTIVE`` + 2 line times for the lanes to relock
+   * - 12. Settings
+     - write 0x20 … 0x33, then ``COMMIT`` = 0x0001
+     - until ``STATUS`` bit 6 + n clears, at the next frame start of the
+       camera, because a commit is taken only there
+   * - 13. Video
+     - write 0xFFFF to ``IRQ_STATUS`` and any value to ``SYNC_ERRn`` and
+       ``FIFO_ERRn``, poll ``STATUS`` bits 8 + n clear and 10 + n set
+     - up to two frame times, until the port has locked and shows the first
+       frame without ``FLAG``
+
+A line time is ``H_TOTAL`` pixel times of the sensor (14.81 µs in A and
+22.22 µs in B at full size). The host knows it from the format that it wrote
+in step 6.
+
+Delay search
+~~~~~~~~~~~~
+
+Data words carry no check, so the only error figure of the link is
+``SYNC_ERRn``, the count of the receiver's code errors. Every active line
+carries an SAV and an EAV of four words on each lane, 96 code bits per lane,
+and vertical blanking lines carry none. A sampling point near a data
+transition therefore shows as code errors within a few lines, while a
+sampling point that has moved by a whole bit only slips the lane, which
+relocks at the next code.
+
+The search measures 33 settings of ``RXn_DELAY``, 0, 4, 8 … 124 and 127. A
+step of 4 taps (0.1 ns) is a sixth of the IDDRX2F setup and hold window of
+the budget, so every transition zone covers at least six settings. For each
+setting the host does the following.
+
+#. Write ``RXn_DELAY``. The DELAYF moves one tap every three ``osc`` clocks,
+   so a step of 4 taps is done in 0.16 µs, within the write itself.
+#. Wait ``V_TOTAL`` − ``V_ACTIVE`` + 2 line times. A lane that slipped relocks
+   at its next code, which can be the first SAV after vertical blanking, and
+   the aligned bit needs the line after it.
+#. Write 0x0009 (camera 0) or 0x0012 (camera 1) to ``IRQ_STATUS``, which
+   clears the camera's clock-lost and sync-error bits, and any value to
+   ``SYNC_ERRn``.
+#. Wait ``V_TOTAL`` − ``V_ACTIVE`` + 8 line times, which holds at least 8
+   active lines (3,072 code bits over the four lanes). A setting at which
+   one code bit in a thousand is wrong then shows an error with a
+   probability of 95 %.
+#. Read ``SYNC_ERRn``, ``STATUS`` and ``IRQ_STATUS``.
+
+A window counts only if the sensor clock was present throughout it
+(``IRQ_STATUS`` bit n clear and ``STATUS`` bit 2 + n set), because a receiver
+held by a clock loss counts no errors, and after its release counts none
+before its first aligned line. A window that does not count is repeated once
+``STATUS`` bits 2 + n and 4 + n are set again. A counted window is clean if
+``SYNC_ERRn`` reads 0 and ``STATUS`` bit 4 + n (aligned) is set at its end.
+Every other counted window is errored, including one with no count that ends
+unaligned. After three repeats of one setting without a counted window the
+search stops and reports a lost sensor clock.
+
+The search takes 33 windows of 100 line times in A (49 ms at full size) and
+70 in B (51 ms).
+
+Choice rule
+~~~~~~~~~~~
+
+The bit is 89.8 taps long in A and 179.6 in B, against a range of 127 taps.
+A's range therefore always holds at least one whole open eye, while B's
+holds at most one transition zone, and with the sensor clock in the middle of
+the bit that zone falls in the middle of the range, with clean runs at both
+ends. The rule works from the clean runs, the runs of consecutive clean
+settings, and from the open eye, which is the bit length less the widest
+errored run that has clean settings on both sides (less the step). Where no
+errored run has clean settings on both sides, the closed part of the eye from
+the budget (1.37 ns, 55 taps) stands in for it.
+
+- A clean run with errored settings on both sides offers its middle.
+- A clean run that reaches an end of the range and has errored settings on
+  its other side offers the setting half an open eye away from its first
+  errored setting, held within the range. In B that is the end of the range.
+- A search without an errored setting takes 64.
+
+The host takes the setting farthest from the nearest errored setting, and the
+lower one of two at the same distance. Taking the middle of a run that ends
+at a limit of the range would place the sampling point nearer to the seen
+errors than needed, and in A the end of the range can lie near a transition
+zone that the search cannot see, so the half eye is used instead. With the
+default sensor of the testbench B takes 0, 1.25 ns from the first errored
+setting, where the middle of the same run lies 0.64 ns from it.
+
+The chosen setting must leave a margin, its distance from the nearest
+transition zone, within 8 taps (0.2 ns) of the best margin that any setting
+of the range reaches, which is the step plus the uncertainty of each edge of
+a run.
+
+If no window is clean, the link of that sensor cannot be used. The host
+holds the receiver with ``RXn_RESET``, so the port sends flagged black
+frames, and reports a link fault. It can repeat the bring-up of the sensor
+from step 5. In B the other camera is not affected.
+
 Timing budgets
 --------------
 
@@ -812,11 +967,20 @@ the eye.
    * - Margin, split on both sides
      - 0.88 ns
      - 3.12 ns
+   * - Margin per side at the ideal sampling point
+     - 0.44 ns
+     - 1.56 ns
+   * - Margin per side that the 127 taps reach at the worst sensor phase
+     - 0.44 ns
+     - 0.90 ns
 
-The 128 DELAYF steps span 3.2 ns (assumed), more than the 1.37 ns closed part
-of the eye, so some setting places the sampling point in the open part at
-either rate. Lane skew beyond the eye is whole bits and is removed by the
-receiver's word deskew.
+The 127 DELAYF steps span 3.175 ns (assumed), more than the 1.37 ns closed
+part of the eye, so some setting places the sampling point in the open part
+at either rate. In A the range is longer than the 2.245 ns bit, so the middle
+of an open eye always lies within it. In B the worst sensor phase puts the
+closed part in the middle of the range, and the best setting at either end
+then lies (3.175 − 1.37) / 2 = 0.90 ns from it. Lane skew beyond the eye is
+whole bits and is removed by the receiver's word deskew.
 
 Video output
 ~~~~~~~~~~~~
