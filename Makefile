@@ -19,6 +19,7 @@ TOP_SRC   := rtl/top/ltm_top.sv
 RTL_SRC   := $(PKG_SRC) $(CORE_SRC) $(SHELL_SRC) $(TOP_SRC)
 CELL_SRC  := $(sort $(wildcard tb/cells/*.v))
 LPF       := flow/ltm.lpf
+clocks     = flow/clocks-$(1).lpf
 PREPLACE  := flow/floorplan.py
 
 VARIANTS := A B
@@ -48,7 +49,7 @@ venv: $(VENV)/ok
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-TIMESCALEMOD --timing -y tb/cells --top-module ltm_top -GVARIANT=0 $(RTL_SRC)
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-TIMESCALEMOD --timing -y tb/cells --top-module ltm_top -GVARIANT=1 $(RTL_SRC)
-	python3 flow/pinout.py $(LPF)
+	python3 flow/pinout.py $(LPF) $(foreach v,$(VARIANTS),--clocks $(v)=$(call clocks,$(v)))
 .PHONY: lint
 
 # MODEL
@@ -131,14 +132,14 @@ pack: pack-A pack-B
 
 pack-%: synth-%
 	mkdir -p $(BUILD)/pack/$*
-	$(STAGE) pack-$* --in $(BUILD)/synth/$*/ltm_top.json $(LPF) \
+	$(STAGE) pack-$* --in $(BUILD)/synth/$*/ltm_top.json $(LPF) $(call clocks,$*) \
 	  --out $(BUILD)/pack/$*/report.json \
-	  -- nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$*/ltm_top.json --lpf $(LPF) --pack-only \
+	  -- nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$*/ltm_top.json --lpf $(LPF) --lpf $(call clocks,$*) --pack-only \
 	  --report $(BUILD)/pack/$*/report.json --log $(BUILD)/pack/$*/pack.log --quiet
-	$(STAGE) floorplan-$* --in $(BUILD)/synth/$*/ltm_top.json $(LPF) $(PREPLACE) flow/floorplan_check.py \
+	$(STAGE) floorplan-$* --in $(BUILD)/synth/$*/ltm_top.json $(LPF) $(call clocks,$*) $(PREPLACE) flow/floorplan_check.py \
 	  --out $(BUILD)/pack/$*/floorplan.log \
 	  -- bash -c "LTM_VARIANT=$* LTM_FLOORPLAN=$(PREPLACE) LTM_NETLIST=$(BUILD)/synth/$*/ltm_top.json \
-	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$*/ltm_top.json --lpf $(LPF) --run flow/floorplan_check.py \
+	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$*/ltm_top.json --lpf $(LPF) --lpf $(call clocks,$*) --run flow/floorplan_check.py \
 	  --quiet > $(BUILD)/pack/$*/floorplan.log"
 
 # Cells whose loads lie in both of B's pipelines

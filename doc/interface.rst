@@ -18,9 +18,9 @@ Pins and banks
 
 Every port of ``ltm_top`` is listed below with its ball, bank, VCCIO, I/O
 standard and direction. An LVDS port names its true ball first and its
-complement second. The table, ``flow/ltm.lpf`` and the port list of
-``ltm_top`` are compared by ``flow/pinout.py``, which also checks them against
-the Trellis I/O database of the LFE5U-85F in CABGA381.
+complement second. The table, the pin file ``flow/ltm.lpf`` and the port list
+of ``ltm_top`` are compared by ``flow/pinout.py``, which also checks them
+against the Trellis I/O database of the LFE5U-85F in CABGA381.
 
 .. csv-table:: Pinout of A and B
    :header: "Port", "Ball", "Bank", "VCCIO", "Standard", "Direction"
@@ -155,8 +155,11 @@ The pin assignment follows from the device and the board.
 - a sensor clock that is not on a PCLKT ball, or an oscillator that is not on a
   GPLL true input
 - an I2C port without ``OPENDRAIN=ON``
-- a FREQUENCY constraint on ``osc_clk``, ``s0_clk`` or ``s1_clk`` that is
-  missing or differs from the table below
+- a clock file in which the FREQUENCY of ``osc_clk``, ``s0_clk`` or
+  ``s1_clk`` is missing, given twice or differs from its variant's column of
+  the table below, or which holds a FREQUENCY for another port or any other
+  command
+- a FREQUENCY line in the pin file
 - a row of the table above that disagrees with the LPF, the database or the
   port list, or a port missing from it
 
@@ -169,15 +172,15 @@ Clocks at the pins
    * - Pin
      - A
      - B
-     - LPF constraint
+     - Constraint
    * - ``osc_clk``
      - 74.25 MHz ±50 ppm (assumed)
      - 74.25 MHz ±50 ppm (assumed)
-     - 74.25 MHz
+     - 74.25 MHz in both clock files
    * - ``s0_clk``, ``s1_clk``
      - 222.75 MHz, DDR
      - 111.375 MHz, DDR
-     - 222.75 MHz
+     - the variant's own rate in its clock file
    * - ``v0_clk``, ``v1_clk``
      - 148.5 MHz (port 0 only)
      - 74.25 MHz
@@ -191,8 +194,12 @@ Clocks at the pins
      - 100 or 400 kHz
      - none, generated on ``osc``
 
-One LPF serves both images, so the sensor clocks are constrained at A's rate,
-and B is checked against the faster figure. The PLL takes the oscillator with
+The pins and their buffer settings are in ``flow/ltm.lpf``, which both images
+share. The clock frequencies of each image are in a clock file of its own
+(``flow/clocks-A.lpf``, ``flow/clocks-B.lpf``), and every nextpnr run of a
+variant reads the pin file and that variant's clock file. nextpnr derives
+``rx_sclk`` at half the sensor clock, 111.375 MHz in A and 55.6875 MHz in B.
+The PLL takes the oscillator with
 CLKI_DIV 1, feeds back from CLKOP with CLKFB_DIV 1 and runs its VCO at 594 MHz,
 so CLKOP (``core``) divides by 8 and CLKOS (``pix``) by 4.
 

@@ -265,16 +265,37 @@ Checks
 ------
 
 ``flow/pinout.py`` checks the plan in ``make lint``, which is part of ``make
-test``. It reads the LPF, the port list of ``ltm_top``, the Trellis I/O
-database of the LFE5U-85F (``iodb.json`` of the installed Trellis) and the
-Pinout table of the interface specification, and it fails on every fault
-listed in that specification's section "Pins and banks".
+test``. It reads the pin file ``flow/ltm.lpf``, the clock file of each
+variant (``flow/clocks-A.lpf``, ``flow/clocks-B.lpf``), the port list of
+``ltm_top``, the Trellis I/O database of the LFE5U-85F (``iodb.json`` of the
+installed Trellis) and the Pinout table of the interface specification. It
+fails on every fault listed in that specification's section "Pins and
+banks", and when the clock file of either variant is not given.
 ``python3 flow/pinout.py --table`` prints each port with its ball,
 complement, bank, side and ball function.
 
-On the current LPF it reports 81 ports on 91 balls and no error. With
+The clock tables it holds are these, in MHz at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - A
+     - B
+   * - ``osc_clk``
+     - 74.25
+     - 74.25
+   * - ``s0_clk``, ``s1_clk``
+     - 222.75
+     - 111.375
+
+On the current files it reports 81 ports on 91 balls and no error. With
 ``s0_clk`` moved to F2 it fails with 9 errors, and with ``s0_d[2]`` moved to
 L20 in bank 3 it fails with 3 (a data pair outside its clock's bank and two
-table mismatches). nextpnr's packer (``make pack``) applies the same LPF. On
+table mismatches). It fails with 2 errors when B's clock file holds A's
+222.75 MHz, with 1 when A's clock file lacks ``s1_clk``, with 1 when a
+FREQUENCY line is added to the pin file and with 1 when a LOCATE is added to
+a clock file. nextpnr's packer (``make pack``) applies the pin file and the
+variant's clock file. On
 the netlists of a144fbe it placed the PLL at ``EHXPLL_UL`` and promoted the
 sensor clocks to bank 2 ECLK0 (A and B) and bank 7 ECLK0 (B).

@@ -1,13 +1,6 @@
 # CONFIGURATION
 SYSCONFIG CONFIG_IOVOLTAGE=3.3 MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE SLAVE_PARALLEL_PORT=DISABLE;
 
-# CLOCKS
-# Both sensor clocks are held to A's DDR rate of 222.75 MHz. B runs them at
-# 111.375 MHz, so B is checked against the faster figure.
-FREQUENCY PORT "osc_clk" 74.25 MHZ;
-FREQUENCY PORT "s0_clk" 222.75 MHZ;
-FREQUENCY PORT "s1_clk" 222.75 MHZ;
-
 # OSCILLATOR, BANK 0
 # A6 is ULC_GPLL1T_IN, the dedicated input of the upper-left PLL.
 LOCATE COMP "osc_clk" SITE "A6";

@@ -14,7 +14,12 @@ SIDE_OF_BANK = {0: "top", 1: "top", 2: "right", 3: "right", 4: "bottom", 5: "bot
 LVDS_BANKS = {2, 3, 6, 7}
 VCCIO_OF_TYPE = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
 FLASH_FUNCTIONS = {"CSSPIN", "MOSI", "MISO", "IO0", "IO1", "IO2", "IO3"}
-CLOCKS = {"osc_clk": 74.25, "s0_clk": 222.75, "s1_clk": 222.75}
+
+# Clock table of each variant, in MHz at the pins
+CLOCKS = {
+    "A": {"osc_clk": 74.25, "s0_clk": 222.75, "s1_clk": 222.75},
+    "B": {"osc_clk": 74.25, "s0_clk": 111.375, "s1_clk": 111.375},
+}
 
 # Port groups: name pattern, allowed banks, I/O standard, role
 GROUPS = [
@@ -38,6 +43,7 @@ class Lpf:
         self.locate = {}
         self.iobuf = {}
         self.frequency = {}
+        self.commands = []
         self.errors = []
 
 
@@ -57,6 +63,7 @@ def read_lpf(path):
             if not words:
                 continue
             verb = words[0]
+            lpf.commands.append((verb, number))
             if verb == "LOCATE" and len(words) == 5 and words[1] == "COMP" and words[3] == "SITE":
                 port = strip_quotes(words[2])
                 if port in lpf.locate:
@@ -76,7 +83,10 @@ def read_lpf(path):
                 if scale is None:
                     lpf.errors.append(f"line {number}: unknown unit {words[4]}")
                     continue
-                lpf.frequency[strip_quotes(words[2])] = float(words[3]) * scale
+                port = strip_quotes(words[2])
+                if port in lpf.frequency:
+                    lpf.errors.append(f"line {number}: second FREQUENCY for {port}")
+                lpf.frequency[port] = float(words[3]) * scale
             elif verb == "SYSCONFIG":
                 pass
             else:
@@ -151,11 +161,9 @@ def check(lpf, ports, balls, by_site):
         errors.append(f"{name}: no IOBUF")
     for name in sorted(set(lpf.iobuf) - names):
         errors.append(f"{name}: IOBUF for a port that ltm_top does not have")
-    for clock, rate in CLOCKS.items():
-        if clock not in lpf.frequency:
-            errors.append(f"{clock}: no FREQUENCY constraint")
-        elif abs(lpf.frequency[clock] - rate) > 1e-3:
-            errors.append(f"{clock}: FREQUENCY {lpf.frequency[clock]} MHz, expected {rate} MHz")
+    for verb, number in lpf.commands:
+        if verb == "FREQUENCY":
+            errors.append(f"line {number}: FREQUENCY in the pin file, clocks belong in each variant's clock file")
 
     # EACH PLACED PORT
     bank_vccio = {}
@@ -230,6 +238,37 @@ def check(lpf, ports, balls, by_site):
     return errors, rows
 
 
+# CLOCK FILES
+# A clock file holds the FREQUENCY lines of one variant and nothing else.
+def check_clocks(path, variant):
+    lpf = read_lpf(path)
+    errors = [f"{path.name} {error}" for error in lpf.errors]
+    for verb, number in lpf.commands:
+        if verb != "FREQUENCY":
+            errors.append(f"{path.name} line {number}: {verb} in a clock file, pins belong in the pin file")
+    for clock, rate in CLOCKS[variant].items():
+        if clock not in lpf.frequency:
+            errors.append(f"{path.name}: no FREQUENCY for {clock}, {variant} needs {rate} MHz")
+        elif abs(lpf.frequency[clock] - rate) > 1e-3:
+            errors.append(f"{path.name}: {clock} at {lpf.frequency[clock]:g} MHz, {variant} needs {rate} MHz")
+    for clock in sorted(set(lpf.frequency) - set(CLOCKS[variant])):
+        errors.append(f"{path.name}: FREQUENCY for {clock}, which is not a clock of {variant}")
+    return errors
+
+
+def clock_files(items):
+    files = {}
+    for item in items:
+        variant, separator, path = item.partition("=")
+        if not separator or variant not in CLOCKS or variant in files:
+            return None, f"--clocks {item}: expected one VARIANT=FILE for each of {', '.join(CLOCKS)}"
+        files[variant] = Path(path)
+    missing = sorted(set(CLOCKS) - set(files))
+    if missing:
+        return None, f"no clock file for {', '.join(missing)}"
+    return files, None
+
+
 def check_doc(path, rows):
     errors = []
     lines = path.read_text().splitlines()
@@ -274,14 +313,23 @@ def check_doc(path, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("lpf", type=Path, nargs="?", default=ROOT / "flow" / "ltm.lpf")
+    parser.add_argument("lpf", type=Path, nargs="?", default=ROOT / "flow" / "ltm.lpf", help="pin file")
+    parser.add_argument("--clocks", action="append", metavar="VARIANT=FILE",
+                        help="clock file of a variant, one for each variant (flow/clocks-A.lpf and "
+                             "flow/clocks-B.lpf by default)")
     parser.add_argument("--top", type=Path, default=ROOT / "rtl" / "top" / "ltm_top.sv")
     parser.add_argument("--iodb", type=Path, default=IODB)
     parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "interface.rst")
     parser.add_argument("--table", action="store_true", help="print the pin table")
     args = parser.parse_args()
 
-    for path in (args.lpf, args.top, args.iodb, args.doc):
+    default = [f"{variant}={ROOT / 'flow' / f'clocks-{variant}.lpf'}" for variant in CLOCKS]
+    clocks, problem = clock_files(args.clocks or default)
+    if problem:
+        print(f"FAIL: {problem}")
+        return 1
+
+    for path in (args.lpf, *clocks.values(), args.top, args.iodb, args.doc):
         if not path.is_file():
             print(f"FAIL: {path} not found")
             return 1
@@ -295,6 +343,8 @@ def main():
         return 1
 
     errors, rows = check(read_lpf(args.lpf), ports, balls, by_site)
+    for variant, path in clocks.items():
+        errors += check_clocks(path, variant)
     errors += check_doc(args.doc, rows)
     if args.table:
         for row in rows:
@@ -306,7 +356,8 @@ def main():
     if errors:
         print(f"pinout: {len(errors)} errors")
         return 1
-    print(f"pinout: {len(rows)} ports on {used} balls checked against {PACKAGE}, no errors")
+    print(f"pinout: {len(rows)} ports on {used} balls checked against {PACKAGE}, "
+          f"clocks of {' and '.join(clocks)} checked, no errors")
     return 0
 
 

@@ -30,7 +30,7 @@ if [ "$variant" = B ]; then
 fi
 
 LTM_VARIANT=$variant LTM_NETLIST=$netlist LTM_PNR_OUT=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json "$netlist" --lpf flow/ltm.lpf --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
+  --json "$netlist" --lpf flow/ltm.lpf --lpf "flow/clocks-$variant.lpf" --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
   "${placer[@]}" --router "$router" --seed "$seed" "${timing[@]}" \
   --report "$out/report.json" --detailed-timing-report --sdf "$out/pnr.sdf" \
   --write "$out/routed.json" --textcfg "$out/ltm_top.config" --log "$out/pnr.log"

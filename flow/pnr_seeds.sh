@@ -12,7 +12,7 @@ pids=()
 for seed in $seeds; do
   out=build/pnr/$variant-$seed
   mkdir -p "$out"
-  ( python3 flow/stage.py "pnr-$variant-$seed" --in "$netlist" flow/ltm.lpf flow/floorplan.py flow/placement_dump.py flow/pnr.sh \
+  ( python3 flow/stage.py "pnr-$variant-$seed" --in "$netlist" flow/ltm.lpf "flow/clocks-$variant.lpf" flow/floorplan.py flow/placement_dump.py flow/pnr.sh \
       --out "$out/ltm_top.config" "$out/routed.json" \
       -- timeout 100m flow/pnr.sh "$variant" "$seed" "$netlist" "$out" release \
     && python3 flow/stage.py "pack-$variant-$seed" --in "$out/ltm_top.config" --out "$out/ltm_top.bit" \
