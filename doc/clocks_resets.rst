@@ -53,12 +53,37 @@ The transfer from ``rx_eclk`` to ``rx_sclk`` happens inside the IDDRX2F, so
 ``rx_eclk`` clocks no fabric register. CLKDIVF is outside the receiver reset
 and runs whenever the sensor clock runs.
 
-The bounds below are taken from the periods that the place and route run
-constrains: 13.47 ns for ``osc`` and ``core``, 6.73 ns for ``pix`` and
-8.98 ns for ``rx_sclk``. The constraint file holds both sensor clocks at A's
-rate, so ``rx_sclk`` is checked at 8.98 ns in B as well. ``core`` and ``pix``
-come from one PLL with aligned edges, but every pair of clocks is treated as
-unrelated.
+Each variant is constrained at its own rates. The pin file
+``flow/ltm.lpf`` is shared, and the clock file of the variant
+(``flow/clocks-A.lpf``, ``flow/clocks-B.lpf``) sets the oscillator and the
+sensor clocks. nextpnr derives ``rx_eclk`` and ``rx_sclk`` from the sensor
+clock and ``core`` and ``pix`` from the PLL. ``core`` and ``pix`` come from
+one PLL with aligned edges, but every pair of clocks is treated as unrelated.
+
+The crossing bounds below are taken from the periods of the table above, each
+variant from its own column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in A
+     - Period in B
+   * - ``osc``, ``core``
+     - 13.47 ns
+     - 13.47 ns
+   * - ``pix``
+     - 6.73 ns
+     - not used
+   * - ``rx_sclk``
+     - 8.98 ns
+     - 17.96 ns
+
+The release report holds the same frequencies per variant in
+``flow/route_checks.py`` and computes every bound from them, never from the
+constraints of the run. A run whose constraint of any clock differs from
+its variant's figure by more than 0.02 % is a miss, as is a clock that the
+run does not constrain or one that the variant does not have.
 
 Resets
 ------
@@ -195,6 +220,17 @@ those of the release report, which appends the camera to the rows of one
 camera. Hierarchy names are relative to ``g_camera[n].g_live`` unless they
 start with ``u_reset``, ``u_regs``, ``u_spi``, ``u_i2c`` or ``g_monitor``.
 
+The rule of a row is one of those in the section above. Its figures in the
+columns A and B are that rule applied to the variant's own periods, and a
+test of the release report (``tests/flow/test_route_checks.py``) compares
+both columns with the bounds the report applies. Four bounds of B differ
+from A because ``rx_sclk`` runs at 55.6875 MHz there:
+
+- the receive write and read pointers take the ``core`` period of 13.47 ns,
+  now the shorter of the two, in place of 8.98 ns
+- the core reset to the FIFO write side and the receiver reset request end
+  in ``rx_sclk`` and take its period of 17.96 ns
+
 .. list-table::
    :header-rows: 1
 
@@ -202,180 +238,248 @@ start with ``u_reset``, ``u_regs``, ``u_spi``, ``u_i2c`` or ``g_monitor``.
      - Clocks
      - Source and first destination register
      - Synchronizer
-     - Bound
+     - Rule
+     - A
+     - B
    * - receive write pointer
      - ``rx_sclk`` to ``core``
      - ``u_rx.u_fifo.wr_gray`` (5 bits) to ``u_rx.u_fifo.u_wr_gray_sync.meta``
      - gray pointer, two flops
+     - shorter period
      - 8.98 ns
+     - 13.47 ns
    * - receive read pointer
      - ``core`` to ``rx_sclk``
      - ``u_rx.u_fifo.rd_gray`` (5 bits) to ``u_rx.u_fifo.u_rd_gray_sync.meta``
      - gray pointer, two flops
+     - shorter period
      - 8.98 ns
+     - 13.47 ns
    * - receive FIFO word
      - ``rx_sclk`` to ``core``
      - ``u_rx.u_fifo.mem`` (TRELLIS_DPR16X4) to ``u_rx.u_fifo.rd_data``
      - read behind the write pointer
+     - none
+     - inside the RAM
      - inside the RAM
    * - receiver reset to FIFO read side
      - ``rx_sclk`` to ``core``
      - ``u_rx.u_rx_rst.rst_out`` to ``u_rx.u_fifo.u_wr_down``
      - reset synchronizer
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - core reset to FIFO write side
      - ``core`` to ``rx_sclk``
      - ``u_reset.g_core_rst[n].u_core_rst.rst_out`` to
        ``u_rx.u_fifo.u_rd_down``
      - reset synchronizer
+     - one destination period
      - 8.98 ns
+     - 17.96 ns
    * - receiver reset request
      - ``osc`` to ``rx_sclk``
      - ``u_reset.rx_hold[n]`` to ``u_rx.u_rx_rst``
      - reset synchronizer
+     - one destination period
      - 8.98 ns
+     - 17.96 ns
    * - sync error event
      - ``rx_sclk`` to ``core``
      - ``u_rx.u_sync_err.src_toggle`` to ``u_rx.u_sync_err.u_sync.meta``
      - toggle, two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - overflow event
      - ``rx_sclk`` to ``core``
      - ``u_rx.u_overflow.src_toggle`` to ``u_rx.u_overflow.u_sync.meta``
      - toggle, two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - alignment status
      - ``rx_sclk`` to ``osc``
      - ``u_rx.aligned_rx`` to ``u_rx.u_aligned.meta``
      - level, two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - clock monitor toggle
      - ``rx_sclk`` to ``osc``
      - ``u_rx.toggle`` to ``g_monitor[n].u_monitor.u_sync.meta``
      - free-running toggle, two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - DELAYF control
      - ``osc`` to the DELAYF (reported as ``rx_sclk``)
      - ``u_rx.u_delay.loadn_copy``, ``move``, ``direction`` to the IOLOGIC
        of each ``s<n>_d`` pin
      - DIRECTION settled one clock before MOVE
+     - one source period
+     - 13.47 ns
      - 13.47 ns
    * - settings request and receiver idle
      - ``osc`` to ``core``
      - ``u_regs.load_request[n]`` and ``u_reset.rx_hold[n]`` to
        ``u_xfer.u_request.meta``
      - toggle and level, two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - held settings
      - ``osc`` to ``core``
      - ``u_regs.held`` (296 bits) to ``u_xfer.settings``
      - handshake data under the request toggle
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - frame log mean
      - ``core`` to ``osc``
      - ``u_xfer.log_mean_hold`` (16 bits) to ``u_regs.log_means``
      - handshake data under the frame count
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - geometry to pipeline
      - ``osc`` to ``core``
      - ``geometry_copy`` through logic to registers in ``u_core``
      - static while ``core`` is held
+     - two destination periods
+     - 26.94 ns
      - 26.94 ns
    * - geometry to port timing
      - ``osc`` to the port clock
      - ``geometry_copy`` through logic to registers in ``u_video.u_timing``
      - static while the port is held
-     - 13.47 ns in A, 26.94 ns in B
+     - two destination periods
+     - 13.47 ns
+     - 26.94 ns
    * - event counts
      - ``core`` to ``osc``
      - ``u_xfer.frame_count``, ``sync_count``, ``fifo_count`` of both
        cameras (3 bits each) to ``u_regs.u_counts.meta``
      - gray count, two flops
+     - shorter period
+     - 13.47 ns
      - 13.47 ns
    * - load done, port flag and lock
      - ``core`` and, in A, ``pix`` to ``osc``
      - ``u_xfer.load_done``, ``u_video.flag``, ``u_video.locked`` of both
        cameras to ``u_regs.u_levels.meta``
      - toggle answer and levels, two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - port write pointer
      - ``core`` to ``pix``
      - ``u_video.u_fifo.wr_gray`` (10 bits) to
        ``u_video.u_fifo.u_wr_gray_sync.meta``
      - gray pointer, two flops
+     - shorter period
      - 6.73 ns
+     - absent
    * - port read pointer
      - ``pix`` to ``core``
      - ``u_video.u_fifo.rd_gray`` (10 bits) to
        ``u_video.u_fifo.u_rd_gray_sync.meta``
      - gray pointer, two flops
+     - shorter period
      - 6.73 ns
+     - absent
    * - port FIFO word
      - ``core`` to ``pix``
      - ``u_video.u_fifo.mem`` (DP16KD) to its read port
      - read behind the write pointer
+     - none
      - inside the RAM
+     - absent
    * - core reset to port read side
      - ``core`` to ``pix``
      - ``u_reset.g_core_rst[0].u_core_rst.rst_out`` to
        ``u_video.u_fifo.u_wr_down``
      - reset synchronizer
+     - one destination period
      - 6.73 ns
+     - absent
    * - port reset to write side
      - ``pix`` to ``core``
      - ``u_reset.u_pix_rst.rst_out`` to ``u_video.u_fifo.u_rd_down``
      - reset synchronizer
+     - one destination period
      - 13.47 ns
+     - absent
    * - frame start event
      - ``core`` to ``pix``
      - ``u_video.u_frame_event.src_toggle`` to
        ``u_video.u_frame_event.u_sync.meta``
      - toggle, two flops, fixed latency
+     - one destination period
      - 6.73 ns
+     - absent
    * - black frame
      - ``core`` to ``pix``
      - ``u_xfer.black`` to ``u_video.u_black.meta``
      - level, two flops
+     - one destination period
      - 6.73 ns
+     - absent
    * - underrun event
      - ``pix`` to ``core``
      - ``u_underrun.src_toggle`` to ``u_underrun.u_sync.meta``
      - toggle, two flops
+     - one destination period
      - 13.47 ns
+     - absent
    * - core reset release
      - ``osc`` to ``core``
      - ``u_reset.core_hold`` to ``u_reset.g_core_rst[n].u_core_rst``
      - reset synchronizer
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - pix reset release
      - ``osc`` to ``pix``
      - ``u_reset.core_hold`` to ``u_reset.u_pix_rst``
      - reset synchronizer
+     - one destination period
      - 6.73 ns
+     - absent
    * - core running flag
      - ``core`` to ``osc``
      - ``u_reset.core_running`` to ``u_reset.u_core_running.meta``
      - level, two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - PLL lock
      - PLL to ``osc``
      - LOCK of ``u_clocks.u_pll`` to ``u_reset.u_locked.meta``
      - level, two flops
+     - none
+     - not timed
      - not timed
    * - reset pin
      - pin to ``osc``
      - ``RESET_N`` to ``u_reset.u_pin_rst``
      - reset synchronizer
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - SPI pins
      - pin to ``osc``
      - SCK, CS_N and MOSI to ``u_spi.u_pins.meta``
      - two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
    * - I2C lines
      - pin to ``osc``
      - SCL and SDA of both buses to ``u_i2c.u_lines.meta``
      - two flops
+     - one destination period
+     - 13.47 ns
      - 13.47 ns
 
 The LOCK output of the PLL has no timing arc in nextpnr, so its routed delay

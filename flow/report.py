@@ -80,15 +80,15 @@ def load(run_dir):
 # arrive within the shorter of the two periods, because two pointer steps
 # arriving out of order can otherwise be sampled as a pointer that moved
 # backwards. The plan rows in route_checks cover every other crossing and
-# the pointer bits that synthesis renamed.
-def crossings(report):
-    periods = {clock_name(name): 1000.0 / value["constraint"]
-               for name, value in report["fmax"].items() if value.get("constraint")}
+# the pointer bits that synthesis renamed. Periods are those of the variant's
+# clock plan.
+def crossings(report, variant):
+    periods = route_checks.periods_of(variant) if variant in route_checks.FREQUENCIES else {}
     found = []
     for net in report["detailed_net_timings"]:
-        source = clock_name(net.get("event", ""))
+        source = route_checks.clock_of(net.get("event", ""))
         for endpoint in net.get("endpoints", []):
-            sink = clock_name(endpoint.get("event", ""))
+            sink = route_checks.clock_of(endpoint.get("event", ""))
             if not source or not sink or source == sink:
                 continue
             delay = max(endpoint["delay"]) if isinstance(endpoint["delay"], list) else endpoint["delay"]
@@ -118,23 +118,28 @@ def summarize(run_dir, synth_dir=None):
         lines.append(f"| {label} | {entry['used']} | {entry['available']} |")
     lines.append("")
 
-    lines.append("| Clock | Achieved MHz | Target MHz | Met |")
-    lines.append("|---|---|---|---|")
+    variant = name.partition("-")[0]
+    plan = route_checks.FREQUENCIES.get(variant, {})
+    lines.append("| Clock | Achieved MHz | Target MHz | Plan MHz | Met |")
+    lines.append("|---|---|---|---|---|")
     for clock, value in sorted(report["fmax"].items()):
         met = value["achieved"] >= value["constraint"]
-        lines.append(f"| {clock_name(clock)} | {value['achieved']:.1f} | {value['constraint']:.2f} | {'yes' if met else 'no'} |")
+        planned = plan.get(route_checks.clock_of(clock))
+        planned = f"{planned:.2f}" if planned else "-"
+        lines.append(f"| {clock_name(clock)} | {value['achieved']:.1f} | {value['constraint']:.2f} | {planned} "
+                     f"| {'yes' if met else 'no'} |")
         if not met:
             misses.append(f"{name}: {clock_name(clock)} at {value['achieved']:.1f} MHz against {value['constraint']:.2f}")
     lines.append("")
 
-    for item in crossings(report):
+    for item in crossings(report, variant):
         if item["gray"] and item["delay"] >= item["bound"]:
             misses.append(f"{name}: gray bit {item['net']} {item['delay']:.2f} ns against {item['bound']:.2f} ns")
 
-    # Every crossing against its row of the clock and reset plan, and the
-    # I/O cells of the video and sensor pins. The variant is the first part
-    # of the run folder's name.
-    plan_lines, plan_misses = route_checks.check_run(run_dir, report, name.partition("-")[0])
+    # Every clock against the variant's plan, every crossing against its row
+    # of the clock and reset plan, and the I/O cells of the video and sensor
+    # pins. The variant is the first part of the run folder's name.
+    plan_lines, plan_misses = route_checks.check_run(run_dir, report, variant)
     lines += plan_lines
     misses += [f"{name}: {miss}" for miss in plan_misses]
 

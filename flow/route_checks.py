@@ -8,6 +8,19 @@ import sys
 
 CAMERAS = {"A": (0,), "B": (0, 1)}
 
+# CLOCK PLAN
+# Frequencies in MHz of every clock that a variant times, from the clock and
+# reset plan. The bounds of a variant come from its own periods, never from
+# the constraints of the run, so a run constrained at another rate cannot
+# move them. The run's constraints are checked against this table instead.
+FREQUENCIES = {
+    "A": {"osc": 74.25, "core": 74.25, "pix": 148.5, "rx_sclk0": 111.375},
+    "B": {"osc": 74.25, "core": 74.25, "rx_sclk0": 55.6875, "rx_sclk1": 55.6875},
+}
+
+# nextpnr keeps a period in whole picoseconds, so 111.375 MHz reads 111.3834
+TOLERANCE = 2e-4
+
 
 # CLOCK NAMES
 # The report names a clock by its global net, for example
@@ -24,9 +37,24 @@ def clock_of(event):
     return {"osc_clk": "osc", "core_clk": "core", "pix_clk": "pix"}.get(name, name)
 
 
-def periods_of(report):
-    return {clock_of(name): 1000.0 / value["constraint"]
-            for name, value in report["fmax"].items() if value.get("constraint")}
+def periods_of(variant):
+    return {clock: 1000.0 / frequency for clock, frequency in FREQUENCIES[variant].items()}
+
+
+def check_clocks(report, variant):
+    if variant not in FREQUENCIES:
+        return [f"clocks: cannot judge, unknown variant {variant!r}"]
+    constrained = {clock_of(name): value.get("constraint") for name, value in report["fmax"].items()}
+    problems = []
+    for clock, frequency in FREQUENCIES[variant].items():
+        found = constrained.get(clock)
+        if not found:
+            problems.append(f"clock {clock}: not constrained in the run, {variant} runs it at {frequency:g} MHz")
+        elif abs(found / frequency - 1) > TOLERANCE:
+            problems.append(f"clock {clock}: constrained at {found:.2f} MHz, {variant} runs it at {frequency:g} MHz")
+    for clock in sorted(set(constrained) - set(FREQUENCIES[variant])):
+        problems.append(f"clock {clock}: timed in the run but not a clock of {variant}")
+    return problems
 
 
 # PLAN
@@ -176,7 +204,7 @@ def bound_of(plan_row, periods, source):
 def check_crossings(report, variant):
     if variant not in CAMERAS:
         return [], [f"crossings: cannot judge, unknown variant {variant!r}"]
-    periods = periods_of(report)
+    periods = periods_of(variant)
     rows = plan(variant)
     matched = {plan_row["name"]: [] for plan_row in rows}
     problems = []
@@ -224,7 +252,7 @@ def check_crossings(report, variant):
         result.update(worst=worst["delay"], worst_net=worst["net"], bound=bound)
         if bound is None:
             result["met"] = False
-            result["note"] = "no clock period in the report"
+            result["note"] = "no clock period in the plan"
             problems.append(f"crossing {plan_row['name']}: cannot judge, no period for its clocks")
             continue
         late = [item for item in items if item["delay"] >= bound]
@@ -315,7 +343,9 @@ def io_lines(results):
 
 # RUN FOLDER
 def check_run(run_dir, report, variant):
-    results, problems = check_crossings(report, variant)
+    problems = check_clocks(report, variant)
+    results, crossing_problems = check_crossings(report, variant)
+    problems += crossing_problems
     lines = crossing_lines(results) + [""]
     path = os.path.join(run_dir, "io_cells.csv")
     if os.path.isfile(path):

@@ -53,8 +53,17 @@ CROSSINGS_A = [
 ]
 
 
+# B's clocks at its own rates, as nextpnr reports them
+CLOCKS_B = {
+    "osc": ("$glbnet$osc_clk$TRELLIS_IO_IN", 74.25),
+    "core": ("$glbnet$core_clk", 74.25),
+    "rx_sclk0": ("$glbnet$g_camera[0].g_live.u_rx.rx_sclk", 55.69),
+    "rx_sclk1": ("$glbnet$g_camera[1].g_live.u_rx.rx_sclk", 55.69),
+}
+
+
 def event(clock):
-    return "<async>" if clock == "pin" else f"posedge {CLOCKS[clock][0]}"
+    return "<async>" if clock == "pin" else f"posedge {dict(CLOCKS, **CLOCKS_B)[clock][0]}"
 
 
 def net(name, launch, cell, port, capture, delay):
@@ -67,6 +76,30 @@ def report_a():
         "fmax": {name: {"achieved": target * 1.2, "constraint": target} for name, target in CLOCKS.values()},
         "utilization": {},
         "detailed_net_timings": [net(*crossing) for crossing in CROSSINGS_A],
+    }
+
+
+# B has no pix clock, its ports run on core, and every camera row is there
+# twice
+def crossings_b():
+    crossings = []
+    for name, launch, cell, port, capture, delay in CROSSINGS_A:
+        if "pix" in (launch, capture) and "u_timing" not in cell and name != "port_black[0]":
+            continue
+        launch, capture = ("core" if clock == "pix" else clock for clock in (launch, capture))
+        crossings.append((name, launch, cell, port, capture, delay))
+        if "[0]" in cell or cell.startswith("s0_") or name.startswith("g_camera[0]"):
+            other = [text.replace("[0]", "[1]").replace("s0_d", "s1_d") for text in (name, cell)]
+            clocks = [clock.replace("rx_sclk0", "rx_sclk1") for clock in (launch, capture)]
+            crossings.append((other[0], clocks[0], other[1], port, clocks[1], delay))
+    return crossings
+
+
+def report_b(clocks=CLOCKS_B):
+    return {
+        "fmax": {name: {"achieved": target * 1.2, "constraint": target} for name, target in clocks.values()},
+        "utilization": {},
+        "detailed_net_timings": [net(*crossing) for crossing in crossings_b()],
     }
 
 
@@ -159,6 +192,65 @@ def test_late_gray_bit_uses_shorter_period():
     _, problems = route_checks.check_crossings(report, "A")
     assert problems == ["crossing receive write pointer 0: g_camera[0].g_live.u_rx.u_fifo.wr_gray[0] 9.10 ns "
                         "against 8.98 ns (1 endpoints late)"]
+
+
+# B AT ITS OWN RATES
+def test_hand_made_report_of_b_meets_every_row():
+    report = report_b()
+    assert route_checks.check_clocks(report, "B") == []
+    results, problems = route_checks.check_crossings(report, "B")
+    assert problems == []
+    assert result(results, "port write pointer")["note"] == "absent in B"
+    assert result(results, "receive write pointer 1")["met"] is True
+
+
+# The gray bound is the shorter of the two periods, core's 13.47 ns in B, and
+# a bound into rx_sclk is B's own 17.96 ns
+def test_bounds_of_b_come_from_b_periods():
+    results, _ = route_checks.check_crossings(report_b(), "B")
+    bounds = {name: round(result(results, name)["bound"], 2) for name in
+              ("receive write pointer 0", "receive read pointer 1", "core reset to FIFO write side 0",
+               "receiver reset request 1", "sync error event 1", "geometry to port timing 0")}
+    assert bounds == {"receive write pointer 0": 13.47, "receive read pointer 1": 13.47,
+                      "core reset to FIFO write side 0": 17.96, "receiver reset request 1": 17.96,
+                      "sync error event 1": 13.47, "geometry to port timing 0": 26.94}
+
+
+def test_reset_request_late_for_a_meets_b():
+    report = report_b()
+    find(report, "rx_hold[1]")["endpoints"][0]["delay"] = [11.9, 12.0]
+    assert route_checks.check_crossings(report, "B")[1] == []
+    report = report_a()
+    find(report, "rx_hold[0]")["endpoints"][0]["delay"] = [11.9, 12.0]
+    assert route_checks.check_crossings(report, "A")[1] == [
+        "crossing receiver reset request 0: rx_hold[0] 12.00 ns against 8.98 ns (1 endpoints late)"]
+
+
+def test_late_gray_bit_of_b_fails():
+    report = report_b()
+    find(report, "g_camera[1].g_live.u_rx.u_fifo.wr_gray[1]")["endpoints"][0]["delay"] = [13.0, 13.6]
+    assert route_checks.check_crossings(report, "B")[1] == [
+        "crossing receive write pointer 1: g_camera[1].g_live.u_rx.u_fifo.wr_gray[1] 13.60 ns against 13.47 ns "
+        "(1 endpoints late)"]
+
+
+# A run of B constrained at A's sensor rate has bounds that are too tight
+# and a target that is too high. Neither hides a fault, but the run is not
+# the one the plan describes, so it fails.
+def test_b_constrained_at_a_rate_fails():
+    clocks = dict(CLOCKS_B, rx_sclk0=(CLOCKS_B["rx_sclk0"][0], 111.38), rx_sclk1=(CLOCKS_B["rx_sclk1"][0], 111.38))
+    assert route_checks.check_clocks(report_b(clocks), "B") == [
+        "clock rx_sclk0: constrained at 111.38 MHz, B runs it at 55.6875 MHz",
+        "clock rx_sclk1: constrained at 111.38 MHz, B runs it at 55.6875 MHz"]
+
+
+def test_missing_and_foreign_clocks_fail():
+    report = report_a()
+    del report["fmax"]["$glbnet$pix_clk"]
+    report["fmax"]["$glbnet$g_camera[1].g_live.u_rx.rx_sclk"] = {"achieved": 140.0, "constraint": 111.38}
+    assert route_checks.check_clocks(report, "A") == [
+        "clock pix: not constrained in the run, A runs it at 148.5 MHz",
+        "clock rx_sclk1: timed in the run but not a clock of A"]
 
 
 # I/O CELLS
@@ -257,6 +349,22 @@ def test_release_report_lists_plan_misses(tmp_path):
     assert "| held settings 0 | osc to core | 1 | held[169] | 13.60 | 13.47 | no, 1 endpoints late |" in run.stdout
 
 
+def test_release_report_judges_b_at_b_rates(tmp_path):
+    clocks = dict(CLOCKS_B, rx_sclk1=(CLOCKS_B["rx_sclk1"][0], 111.38))
+    report = report_b(clocks)
+    report["utilization"] = {key: {"used": 1, "available": 2}
+                             for key in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL")}
+    find(report, "g_camera[0].g_live.u_rx.u_fifo.wr_gray[0]")["endpoints"][0]["delay"] = [13.0, 13.6]
+    (tmp_path / "B-2").mkdir()
+    (tmp_path / "B-2" / "report.json").write_text(json.dumps(report))
+    run = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "report.py"), str(tmp_path)],
+                         capture_output=True, text=True)
+    misses = run.stdout.split("Misses:")[1]
+    assert "B-2: clock rx_sclk1: constrained at 111.38 MHz, B runs it at 55.6875 MHz" in misses
+    assert "B-2: gray bit g_camera[0].g_live.u_rx.u_fifo.wr_gray[0] 13.60 ns against 13.47 ns" in misses
+    assert "| g_camera[0].g_live.u_rx.rx_sclk | 66.8 | 55.69 | 55.69 | yes |" in run.stdout
+
+
 # ROUTED RUN
 # Runs only when LTM_ROUTED_RUN names a place and route folder, for example
 # LTM_ROUTED_RUN=build/pnr/A-3. A folder without its report fails.
@@ -268,3 +376,49 @@ if ROUTED_RUN:
                              capture_output=True, text=True)
         assert run.returncode == 0, run.stdout + run.stderr
 
+
+
+# CLOCK AND RESET PLAN
+# The bounds that the plan document states for each variant must be those
+# that the release report applies.
+def plan_document_bounds():
+    lines = open(os.path.join(ROOT, "doc", "clocks_resets.rst")).read().split("\n")
+    start = lines.index("Crossings")
+    rows, cells = [], None
+    for line in lines[start:]:
+        if line.startswith("   * - "):
+            cells = [line[7:]]
+            rows.append(cells)
+        elif line.startswith("     - ") and cells is not None:
+            cells.append(line[7:])
+        elif line.startswith("       ") and cells:
+            cells[-1] += " " + line.strip()
+        elif line and not line.startswith(" ") and rows:
+            break
+    header = rows[0]
+    assert header[-3:] == ["Rule", "A", "B"], header
+    return {row[0]: {"A": row[-2], "B": row[-1]} for row in rows[1:]}
+
+
+def test_plan_document_states_the_report_bounds():
+    stated = plan_document_bounds()
+    for variant in ("A", "B"):
+        periods = route_checks.periods_of(variant)
+        seen = set()
+        for plan_row in route_checks.plan(variant):
+            # a row of camera 1 is absent in A, the document's row of
+            # camera n stands for camera 0 there
+            name = plan_row["name"].rstrip(" 01")
+            seen.add(name)
+            if plan_row["name"].endswith(" 1") and variant not in plan_row["variants"]:
+                continue
+            assert name in stated, name
+            text = stated[name][variant]
+            if variant not in plan_row["variants"]:
+                assert text == "absent", (variant, name, text)
+            elif plan_row["unreported"]:
+                assert text in ("inside the RAM", "not timed"), (variant, name, text)
+            else:
+                bound = route_checks.bound_of(plan_row, periods, plan_row["sources"][0])
+                assert text == f"{bound:.2f} ns", (variant, name, text)
+        assert seen == set(stated), set(stated) ^ seen
