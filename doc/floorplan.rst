@@ -318,11 +318,21 @@ nextpnr writes with ``--write``.
        ECLKSYNCB, TRELLIS_ECLKBUF, CLKDIVF, EHXPLLL and DCCA cell of each
        variant, keyed by cell name
      - ``NEXTPNR_BEL`` of each cell in the routed netlist
+   * - ``buffers`` of each variant
+     - The buffer settings of every I/O cell, keyed by port: IO_TYPE, DRIVE,
+       SLEWRATE, PULLMODE, OPENDRAIN, DIFFRESISTOR, TERMINATION,
+       HYSTERESIS, CLAMP, DIFFDRIVE, VREF and any other attribute that an
+       IOBUF line of the pin file sets
+     - attributes of each TRELLIS_IO cell in the routed netlist
+   * - ``pins``
+     - SHA-256 of the commands of the pin file ``flow/ltm.lpf`` without its
+       FREQUENCY lines and comments, with white space collapsed
+     - the checkout
    * - ``regions``
      - Corners and instance prefixes of every shell region
      - ``REGIONS`` and ``MEMBERS`` in ``flow/floorplan.py``
    * - ``files``
-     - SHA-256 of every file under ``rtl/shell/`` and of ``flow/ltm.lpf``
+     - SHA-256 of every file under ``rtl/shell/``
      - the checkout
 
 The file has sorted keys and one entry per line, so that a change reads as a
@@ -339,11 +349,32 @@ compared.
   core may change. A shell region set anywhere outside the literal cannot be
   known without running nextpnr, so the script refuses such a floorplan.
 
+The clock frequencies of a variant are not part of the shell. They live in
+the variant's clock file, and a FREQUENCY line or a comment that moves
+leaves the ``pins`` digest unchanged. A dropped termination or a changed
+standard changes both the digest and the buffer settings.
+
 ``flow/shell_record.py compare`` takes the record and the routed netlist of
 every recorded variant. It prints each moved, added or missing cell, each
-changed region and each changed, added or missing file. It exits with 1 on
-any difference and with 2 when an input is missing or cannot be read, so a
-compare that cannot run never passes. ``make full-report`` runs it against
+changed buffer setting, a changed ``pins`` digest, each changed region and
+each changed, added or missing file. Before that it checks that the buffer
+settings of every routed I/O cell equal those of the checkout's pin file,
+because a routed design made from another pin file is not the shell of the
+checkout. ``record`` refuses to write a record in that case. The compare
+exits with 1 on any difference and with 2 when an input is missing or cannot
+be read, so a compare that cannot run never passes.
+
+The records of releases 1.0 and 1.1 hold the digest of the whole pin file,
+which then also held the FREQUENCY lines, and no buffer settings. For such a
+record the compare looks up the committed version of ``flow/ltm.lpf`` whose
+whole-file digest equals the recorded one (the checkout's file first, then
+``git log`` of that path) and takes its ``pins`` digest and its IOBUF
+settings as those of the release, for each recorded I/O cell. The compare
+prints a note naming that commit, and the change of the whole-file digest is
+not counted as a difference. A checkout without that history cannot judge
+an old record and exits with 2. Against ``runs/shell-release-1.0.json`` and
+``runs/shell-release-1.1.json`` the note names 7d78964, the last commit that
+changed the pin file before release 1.2. ``make full-report`` runs it against
 the committed record after the release report, which covers the later
 release with the smoothed frame key.
 
@@ -351,7 +382,12 @@ The tests in ``tests/flow/test_shell_record.py`` write small routed netlists
 in the form that nextpnr 0.11 writes and check that a moved I/O cell, a
 missing clock divider, a widened receiver strip, a changed shell file, an
 unplaced cell and a missing routed netlist each fail the compare, while a
-changed core region passes.
+changed core region passes. For the pin file they check that moved
+FREQUENCY lines and changed comments pass, that a dropped DIFFRESISTOR, a
+changed IO_TYPE, an added OPENDRAIN and an attribute outside the usual list
+fail, and that a routed design whose buffer settings differ from the pin file
+fails. The same cases run against a record in the form of release 1.0, and
+such a record without the committed pin file it digests cannot be judged.
 
 The record of release 1.0 (``runs/shell-release-1.0.json``) holds 121 cells
 of A from seed 3 of the release run of eb86b6c and 156 cells of B from the

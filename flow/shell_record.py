@@ -5,10 +5,17 @@ import hashlib
 import json
 import os
 import re
+import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GENERATOR = "flow/shell_record.py"
+PIN_FILE = "flow/ltm.lpf"
+
+# sysIO attributes that an IOBUF line can set. Any other attribute that the
+# pin file sets is compared as well.
+BUFFER_KEYS = {"IO_TYPE", "DRIVE", "SLEWRATE", "PULLMODE", "OPENDRAIN", "DIFFRESISTOR", "TERMINATION",
+               "HYSTERESIS", "CLAMP", "DIFFDRIVE", "VREF"}
 
 # Cells with fixed sites in the shell. nextpnr folds DELAYF into the IOLOGIC
 # of its pad, and adds TRELLIS_ECLKBUF and DCCA cells of its own for the edge
@@ -25,8 +32,9 @@ class Unreadable(Exception):
 
 # ROUTED NETLIST
 # nextpnr writes the routed design as one module named top, whatever the
-# name of the synthesized top.
-def routed_cells(path):
+# name of the synthesized top. It keeps the IOBUF settings as attributes of
+# each TRELLIS_IO cell, some with a trailing space.
+def routed_cells(path, keys):
     try:
         with open(path) as handle:
             design = json.load(handle)
@@ -41,16 +49,77 @@ def routed_cells(path):
         raise Unreadable(f"{path}: expected one top module, found {len(tops)}")
 
     cells = {}
+    buffers = {}
     for name, cell in tops[0].get("cells", {}).items():
         if cell.get("type") not in SITED or CORE.match(name):
             continue
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        attributes = cell.get("attributes", {})
+        bel = attributes.get("NEXTPNR_BEL")
         if not bel:
             raise Unreadable(f"{path}: {cell['type']} {name} has no site, the netlist is not placed")
         cells[name] = {"type": cell["type"], "bel": bel}
-    if not any(cell["type"] == "TRELLIS_IO" for cell in cells.values()):
+        if cell["type"] == "TRELLIS_IO":
+            port = name[:-len("$tr_io")] if name.endswith("$tr_io") else name
+            buffers[port] = {key: str(value).strip() for key, value in attributes.items() if key in keys}
+    if not buffers:
         raise Unreadable(f"{path}: no placed TRELLIS_IO cell")
-    return cells
+    return cells, buffers
+
+
+# PIN FILE
+# The shell depends on the pins and their buffer settings, not on the clock
+# frequencies or the comments, so the digest covers the other commands only,
+# each with its white space collapsed.
+def read_pins(text, where):
+    body = " ".join(line.split("#", 1)[0].split("//", 1)[0] for line in text.splitlines())
+    *parts, rest = body.split(";")
+    if rest.strip():
+        raise Unreadable(f"{where}: ends inside a command (missing ';')")
+    commands = [" ".join(part.split()) for part in parts if part.split()]
+    commands = [command for command in commands if command.split()[0].upper() != "FREQUENCY"]
+
+    buffers = {}
+    for command in commands:
+        words = command.split()
+        if words[0].upper() != "IOBUF":
+            continue
+        if len(words) < 4 or words[1].upper() != "PORT":
+            raise Unreadable(f"{where}: IOBUF not understood: {command}")
+        settings = buffers.setdefault(words[2].strip('"'), {})
+        for word in words[3:]:
+            key, separator, value = word.partition("=")
+            if not separator:
+                raise Unreadable(f"{where}: IOBUF setting without value: {word}")
+            settings[key] = value
+    return {"digest": hashlib.sha256("\n".join(commands).encode()).hexdigest(), "buffers": buffers}
+
+
+def pin_file(root):
+    path = os.path.join(root, PIN_FILE)
+    try:
+        with open(path) as handle:
+            return read_pins(handle.read(), path)
+    except OSError as error:
+        raise Unreadable(f"{path}: cannot read ({error})")
+
+
+# A record before release 1.2 holds the digest of the whole pin file, which
+# then also held the FREQUENCY lines. The committed version with that digest
+# is found in the history and read like the current one.
+def committed_pins(root, digest):
+    path = os.path.join(root, PIN_FILE)
+    if os.path.isfile(path):
+        with open(path, "rb") as handle:
+            if hashlib.sha256(handle.read()).hexdigest() == digest:
+                return pin_file(root), "the checkout"
+    log = subprocess.run(["git", "-C", root, "log", "--format=%H", "--", PIN_FILE], capture_output=True, text=True)
+    if log.returncode != 0:
+        raise Unreadable(f"{root}: no history to find the recorded {PIN_FILE} in ({log.stderr.strip()})")
+    for commit in log.stdout.split():
+        shown = subprocess.run(["git", "-C", root, "show", f"{commit}:{PIN_FILE}"], capture_output=True)
+        if shown.returncode == 0 and hashlib.sha256(shown.stdout).hexdigest() == digest:
+            return read_pins(shown.stdout.decode(), f"{commit[:7]}:{PIN_FILE}"), f"commit {commit[:7]}"
+    raise Unreadable(f"{root}: no committed version of {PIN_FILE} has the recorded digest {digest[:12]}")
 
 
 # FLOORPLAN
@@ -119,7 +188,6 @@ def shell_files(root):
         paths += [os.path.join(folder, name) for name in names]
     if not paths:
         raise Unreadable(f"{root}: no file under rtl/shell")
-    paths.append(os.path.join(root, "flow", "ltm.lpf"))
 
     hashes = {}
     for path in paths:
@@ -147,11 +215,43 @@ def variant_runs(items):
 
 
 def collect(root, runs):
+    pins = pin_file(root)
+    keys = BUFFER_KEYS | {key for settings in pins["buffers"].values() for key in settings}
+    variants = {}
+    for variant, path in runs.items():
+        cells, buffers = routed_cells(path, keys)
+        variants[variant] = {"source": path, "cells": cells, "buffers": buffers}
     return {
         "files": shell_files(root),
+        "pins": {"file": PIN_FILE, "digest": pins["digest"]},
         "regions": shell_regions(os.path.join(root, "flow", "floorplan.py")),
-        "variants": {variant: {"source": path, "cells": routed_cells(path)} for variant, path in runs.items()},
-    }
+        "variants": variants,
+    }, pins
+
+
+# A routed design made from another pin file is not the checkout's shell
+def routed_against_pins(current, pins):
+    found = []
+    for variant, entry in sorted(current["variants"].items()):
+        found += buffer_changes(f"{variant} port", pins["buffers"], entry["buffers"], "the pin file",
+                                "{key} {old} in the pin file, {new} in the routed design")
+    return found
+
+
+def buffer_changes(label, before, after, source, wording):
+    found = []
+    for port in sorted(set(before) | set(after)):
+        if port not in after:
+            found.append(f"{label} {port}: in {source} but no I/O cell in the routed design")
+            continue
+        if port not in before:
+            found.append(f"{label} {port}: I/O cell not in {source}")
+            continue
+        for key in sorted(set(before[port]) | set(after[port])):
+            old, new = before[port].get(key, "unset"), after[port].get(key, "unset")
+            if old != new:
+                found.append(f"{label} {port}: " + wording.format(key=key, old=old, new=new))
+    return found
 
 
 # One entry per line, so that a change to the record reads as a short diff
@@ -164,11 +264,41 @@ def layout(value, depth=0):
 
 
 # COMPARE
-def differences(recorded, current):
+# Returns the differences and the notes that explain an accepted change of
+# the record's form.
+def differences(recorded, current, root):
     found = []
+    notes = []
+    release = recorded.get("release", "?")
 
-    for path in sorted(set(recorded["files"]) | set(current["files"])):
-        before, after = recorded["files"].get(path), current["files"].get(path)
+    # PINS
+    recorded_files = dict(recorded["files"])
+    if "pins" in recorded:
+        recorded_digest = recorded["pins"].get("digest")
+        recorded_buffers = {variant: entry.get("buffers") for variant, entry in recorded["variants"].items()}
+    else:
+        whole = recorded_files.pop(PIN_FILE, None)
+        if whole is None:
+            raise Unreadable(f"the record of release {release} has neither pins nor a digest of {PIN_FILE}")
+        pins, where = committed_pins(root, whole)
+        notes.append(f"the record of release {release} digests the whole {PIN_FILE}; {where} has that digest "
+                     f"and is compared without its FREQUENCY lines and comments")
+        recorded_digest = pins["digest"]
+        recorded_buffers = {}
+        for variant, entry in recorded["variants"].items():
+            ports = {name[:-len("$tr_io")] for name, cell in entry["cells"].items()
+                     if cell.get("type") == "TRELLIS_IO" and name.endswith("$tr_io")}
+            recorded_buffers[variant] = {port: pins["buffers"].get(port, {}) for port in ports}
+    if recorded_digest != current["pins"]["digest"]:
+        found.append(f"pin file {PIN_FILE}: changed (digest without FREQUENCY lines and comments)")
+    for variant in sorted(set(recorded_buffers) & set(current["variants"])):
+        if not isinstance(recorded_buffers[variant], dict):
+            raise Unreadable(f"the record of release {release} has no buffer settings of {variant}")
+        found += buffer_changes(f"{variant} port", recorded_buffers[variant], current["variants"][variant]["buffers"],
+                                "the record", "{key} {old} now {new}")
+
+    for path in sorted(set(recorded_files) | set(current["files"])):
+        before, after = recorded_files.get(path), current["files"].get(path)
         if before is None:
             found.append(f"file {path}: added")
         elif after is None:
@@ -205,7 +335,7 @@ def differences(recorded, current):
                 found.append(f"{variant} cell {name}: type {old['type']} now {new['type']}")
             elif old["bel"] != new["bel"]:
                 found.append(f"{variant} cell {name}: moved from {old['bel']} to {new['bel']}")
-    return found
+    return found, notes
 
 
 def load_record(path):
@@ -227,7 +357,7 @@ def load_record(path):
 
 def main(argv):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--root", default=ROOT, help="checkout whose floorplan, rtl/shell and LPF are read")
+    parser.add_argument("--root", default=ROOT, help="checkout whose floorplan, rtl/shell and pin file are read")
     modes = parser.add_subparsers(dest="mode", required=True)
     record_mode = modes.add_parser("record")
     record_mode.add_argument("--release", required=True)
@@ -242,21 +372,32 @@ def main(argv):
         runs = variant_runs(arguments.runs)
         if arguments.mode == "compare":
             recorded = load_record(arguments.record)
-        current = collect(arguments.root, runs)
+        current, pins = collect(arguments.root, runs)
+        mismatches = routed_against_pins(current, pins)
+        if arguments.mode == "compare":
+            found, notes = differences(recorded, current, arguments.root)
     except Unreadable as error:
         print(f"shell_record: {error}", file=sys.stderr)
         return 2
 
     if arguments.mode == "record":
+        for line in mismatches:
+            print(line)
+        if mismatches:
+            print(f"shell_record: the routed designs do not carry the buffer settings of {PIN_FILE}, no record written")
+            return 1
         record = dict(current, generator=GENERATOR, release=arguments.release)
         with open(arguments.output, "w") as handle:
             handle.write(layout(record) + "\n")
-        counts = ", ".join(f"{variant} {len(entry['cells'])} cells" for variant, entry in sorted(record["variants"].items()))
+        counts = ", ".join(f"{variant} {len(entry['cells'])} cells and {len(entry['buffers'])} buffers"
+                           for variant, entry in sorted(record["variants"].items()))
         print(f"shell_record: wrote {arguments.output} ({counts}, {len(record['regions'])} regions, "
               f"{len(record['files'])} files)")
         return 0
 
-    found = differences(recorded, current)
+    for note in notes:
+        print(f"note: {note}")
+    found = mismatches + found
     for line in found:
         print(line)
     release = recorded.get("release", "?")

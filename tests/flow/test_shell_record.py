@@ -1,3 +1,4 @@
+import hashlib
 import json
 import os
 import subprocess
@@ -41,6 +42,47 @@ CELLS = {
 }
 
 
+# Pin file with the frequency lines of release 1.1, and the buffer settings
+# that nextpnr copies from it to each TRELLIS_IO cell
+PINS = '''# CLOCKS
+# Both sensor clocks at A's rate
+FREQUENCY PORT "osc_clk" 74.25 MHZ;
+FREQUENCY PORT "s0_clk" 222.75 MHZ;
+
+# OSCILLATOR
+LOCATE COMP "osc_clk" SITE "A6";
+IOBUF PORT "osc_clk" IO_TYPE=LVCMOS33;
+
+# SENSOR 0
+LOCATE COMP "s0_d[0]" SITE "J19";
+IOBUF PORT "s0_d[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+
+# VIDEO PORT 0
+LOCATE COMP "v0_hs" SITE "A18";
+IOBUF PORT "v0_hs" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+'''
+
+# The same pins after the frequency lines moved to the clock files
+PINS_MOVED = '''# OSCILLATOR, BANK 0
+LOCATE COMP "osc_clk" SITE "A6";
+IOBUF PORT "osc_clk" IO_TYPE=LVCMOS33;
+
+# SENSOR 0, BANK 2
+LOCATE COMP "s0_d[0]" SITE "J19";
+IOBUF PORT "s0_d[0]"  IO_TYPE=LVDS DIFFRESISTOR=100;
+
+# VIDEO PORT 0, BANK 1
+LOCATE COMP "v0_hs" SITE "A18";
+IOBUF PORT "v0_hs" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+'''
+
+BUFFERS = {
+    "osc_clk": {"IO_TYPE": "LVCMOS33"},
+    "s0_d[0]": {"IO_TYPE": "LVDS", "DIFFRESISTOR": "100 "},
+    "v0_hs": {"IO_TYPE": "LVCMOS33", "DRIVE": "8", "SLEWRATE": "FAST"},
+}
+
+
 def routed(cells):
     module = {"settings": {}, "attributes": {"top": "00000000000000000000000000000001"}, "ports": {}, "netnames": {},
               "cells": {}}
@@ -48,6 +90,7 @@ def routed(cells):
         attributes = {"NEXTPNR_BEL": bel, "BEL_STRENGTH": "00000000000000000000000000000001"}
         if kind == "TRELLIS_IO":
             attributes["LOC"] = "A6"
+            attributes.update(BUFFERS.get(name[:-len("$tr_io")], {}))
         module["cells"][name] = {"hide_name": 0, "type": kind, "parameters": {}, "attributes": attributes,
                                  "port_directions": {}, "connections": {}}
     return {"creator": "Next Generation Place and Route (Version nextpnr-0.11.1)", "modules": {"top": module}}
@@ -63,7 +106,7 @@ def write(path, text):
 def checkout(tmp_path, cells=CELLS):
     root = tmp_path / "checkout"
     write(str(root / "flow" / "floorplan.py"), FLOORPLAN)
-    write(str(root / "flow" / "ltm.lpf"), 'LOCATE COMP "osc_clk" SITE "A6";\n')
+    write(str(root / "flow" / "ltm.lpf"), PINS)
     write(str(root / "rtl" / "shell" / "clocks.sv"), "module clocks;\nendmodule\n")
     write(str(root / "rtl" / "shell" / "lvds_rx.sv"), "module lvds_rx;\nendmodule\n")
     for variant in ("A", "B"):
@@ -102,6 +145,17 @@ def move(tmp_path, variant, name, bel):
     path.write_text(json.dumps(design))
 
 
+def set_buffer(tmp_path, variant, port, key, value):
+    path = tmp_path / variant / "routed.json"
+    design = json.loads(path.read_text())
+    attributes = design["modules"]["top"]["cells"][port + "$tr_io"]["attributes"]
+    if value is None:
+        del attributes[key]
+    else:
+        attributes[key] = value
+    path.write_text(json.dumps(design))
+
+
 def add(tmp_path, variant, name, kind, bel):
     path = tmp_path / variant / "routed.json"
     design = json.loads(path.read_text())
@@ -116,8 +170,10 @@ def test_record_then_compare_passes(tmp_path):
     assert content["generator"] == "flow/shell_record.py"
     assert set(content["regions"]) == {"shell_rx0", "shell_host"}
     assert content["regions"]["shell_host"] == {"tiles": [8, 84, 100, 94], "members": ["u_regs.", "u_spi."]}
-    assert set(content["files"]) == {"flow/ltm.lpf", "rtl/shell/clocks.sv", "rtl/shell/lvds_rx.sv"}
+    assert set(content["files"]) == {"rtl/shell/clocks.sv", "rtl/shell/lvds_rx.sv"}
+    assert content["pins"]["file"] == "flow/ltm.lpf"
     assert len(content["variants"]["A"]["cells"]) == len(CELLS) - 1
+    assert content["variants"]["B"]["buffers"]["s0_d[0]"] == {"DIFFRESISTOR": "100", "IO_TYPE": "LVDS"}
     assert '"u_clocks.u_pll": {"bel": "X1/Y4/EHXPLL_UL", "type": "EHXPLLL"}' in record.read_text()
 
     result = compare(tmp_path, root, record)
@@ -201,6 +257,133 @@ def test_dcca_outside_core_recorded(tmp_path):
     result = compare(tmp_path, root, record)
     assert result.returncode == 1
     assert f"B cell {name}: moved from X123/Y46/RDCC5 to X123/Y46/RDCC6" in result.stdout
+
+
+# PIN FILE AND BUFFER SETTINGS
+# Frequency lines and comments are not part of the shell
+def test_moved_frequency_lines_pass(tmp_path):
+    root, record = recorded(tmp_path)
+    (root / "flow" / "ltm.lpf").write_text(PINS_MOVED)
+    write(str(root / "flow" / "clocks-B.lpf"), 'FREQUENCY PORT "s0_clk" 111.375 MHZ;\n')
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "identical to release 1.0" in result.stdout
+
+
+def test_dropped_termination_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    (root / "flow" / "ltm.lpf").write_text(PINS_MOVED.replace(" DIFFRESISTOR=100", ""))
+    for variant in ("A", "B"):
+        set_buffer(tmp_path, variant, "s0_d[0]", "DIFFRESISTOR", None)
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[:-1] == [
+        "pin file flow/ltm.lpf: changed (digest without FREQUENCY lines and comments)",
+        "A port s0_d[0]: DIFFRESISTOR 100 now unset",
+        "B port s0_d[0]: DIFFRESISTOR 100 now unset"]
+
+
+# A setting changed in the pin file alone leaves the routed design of
+# another pin file, which is not the shell of this checkout
+def test_routed_design_of_another_pin_file_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    (root / "flow" / "ltm.lpf").write_text(PINS.replace("SLEWRATE=FAST", "SLEWRATE=SLOW"))
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "A port v0_hs: SLEWRATE SLOW in the pin file, FAST in the routed design" in result.stdout
+    assert "pin file flow/ltm.lpf: changed (digest without FREQUENCY lines and comments)" in result.stdout
+
+
+def test_changed_standard_and_open_drain_fail(tmp_path):
+    root, record = recorded(tmp_path)
+    pins = PINS.replace('"v0_hs" IO_TYPE=LVCMOS33', '"v0_hs" IO_TYPE=LVCMOS25').replace(
+        '"osc_clk" IO_TYPE=LVCMOS33', '"osc_clk" IO_TYPE=LVCMOS33 OPENDRAIN=ON')
+    (root / "flow" / "ltm.lpf").write_text(pins)
+    set_buffer(tmp_path, "B", "v0_hs", "IO_TYPE", "LVCMOS25")
+    set_buffer(tmp_path, "B", "osc_clk", "OPENDRAIN", "ON")
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "B port v0_hs: IO_TYPE LVCMOS33 now LVCMOS25" in result.stdout
+    assert "B port osc_clk: OPENDRAIN unset now ON" in result.stdout
+
+
+# A buffer attribute outside the usual list is compared once the pin file
+# sets it
+def test_other_buffer_attribute_compared(tmp_path):
+    root = checkout(tmp_path)
+    (root / "flow" / "ltm.lpf").write_text(PINS.replace("DRIVE=8", "DRIVE=8 BANKREF=ON"))
+    for variant in ("A", "B"):
+        set_buffer(tmp_path, variant, "v0_hs", "BANKREF", "ON")
+    record = tmp_path / "shell-release-1.0.json"
+    assert run(root, "record", "--release", "1.0", "--output", str(record), *runs(tmp_path)).returncode == 0
+    set_buffer(tmp_path, "A", "v0_hs", "BANKREF", None)
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "A port v0_hs: BANKREF ON now unset" in result.stdout
+
+
+def test_record_refused_when_routed_design_disagrees(tmp_path):
+    root = checkout(tmp_path)
+    set_buffer(tmp_path, "B", "s0_d[0]", "DIFFRESISTOR", None)
+    record = tmp_path / "shell-release-1.2.json"
+    result = run(root, "record", "--release", "1.2", "--output", str(record), *runs(tmp_path))
+    assert result.returncode == 1
+    assert "B port s0_d[0]: DIFFRESISTOR 100 in the pin file, unset in the routed design" in result.stdout
+    assert not record.exists()
+
+
+# RECORDS BEFORE RELEASE 1.2
+# They digest the whole pin file and hold no buffer settings. The committed
+# pin file with that digest stands in for them.
+def old_record(tmp_path, root, record):
+    content = json.loads(record.read_text())
+    del content["pins"]
+    for entry in content["variants"].values():
+        del entry["buffers"]
+    content["files"]["flow/ltm.lpf"] = hashlib.sha256(PINS.encode()).hexdigest()
+    record.write_text(json.dumps(content))
+
+
+def commit_checkout(root):
+    git = ["git", "-C", str(root), "-c", "user.name=test", "-c", "user.email=test@localhost"]
+    subprocess.run(git + ["init", "-q"], check=True)
+    subprocess.run(git + ["add", "-A"], check=True)
+    subprocess.run(git + ["commit", "-q", "-m", "release"], check=True)
+
+
+def test_old_record_moved_frequency_lines_pass(tmp_path):
+    root, record = recorded(tmp_path)
+    old_record(tmp_path, root, record)
+    commit_checkout(root)
+    (root / "flow" / "ltm.lpf").write_text(PINS_MOVED)
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.startswith("note: the record of release 1.0 digests the whole flow/ltm.lpf; commit ")
+
+
+def test_old_record_dropped_termination_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    old_record(tmp_path, root, record)
+    commit_checkout(root)
+    (root / "flow" / "ltm.lpf").write_text(PINS_MOVED.replace(" DIFFRESISTOR=100", ""))
+    set_buffer(tmp_path, "B", "s0_d[0]", "DIFFRESISTOR", None)
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 1
+    assert "B port s0_d[0]: DIFFRESISTOR 100 now unset" in result.stdout
+    assert "A port s0_d[0]: DIFFRESISTOR unset in the pin file, 100 in the routed design" in result.stdout
+
+
+def test_old_record_without_its_pin_file_cannot_judge(tmp_path):
+    root, record = recorded(tmp_path)
+    old_record(tmp_path, root, record)
+    (root / "flow" / "ltm.lpf").write_text(PINS_MOVED)
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 2
+    assert "no history to find the recorded flow/ltm.lpf in" in result.stderr
+    commit_checkout(root)
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 2
+    assert "no committed version of flow/ltm.lpf has the recorded digest" in result.stderr
 
 
 # CHECKS THAT CANNOT RUN
