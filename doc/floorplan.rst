@@ -396,3 +396,19 @@ B routed (Full-size place and route of B). The shell regions, the LPF and
 ``rtl/shell/`` of that trial are those of the release. A's seeds 1, 2 and 4
 compare equal to the record, so the I/O and clock cell sites did not depend
 on the seed.
+
+On f95603c, with the pin file split from the clock files, ``flow/shell_record.py
+compare`` finds the routed netlists of the release 1.1 run of b698628 (A seed
+3, B seed 2, both routed with the single LPF of that release) identical to
+``runs/shell-release-1.0.json`` and to ``runs/shell-release-1.1.json``, each
+with the note that names 7d78964. With the termination of ``s0_d[1]``
+removed from a scratch copy of the pin file and from the I/O cell of B's
+netlist, it fails with three differences::
+
+    A port s0_d[1]: DIFFRESISTOR unset in the pin file, 100 in the routed design
+    pin file flow/ltm.lpf: changed (digest without FREQUENCY lines and comments)
+    B port s0_d[1]: DIFFRESISTOR 100 now unset
+
+A shallow clone (``git clone --depth 1``) has no 7d78964 and exits with 2
+against either old record. No routed netlist of release 1.2 has been
+compared yet.
