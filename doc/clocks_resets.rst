@@ -59,6 +59,9 @@ Each variant is constrained at its own rates. The pin file
 sensor clocks. nextpnr derives ``rx_eclk`` and ``rx_sclk`` from the sensor
 clock and ``core`` and ``pix`` from the PLL. ``core`` and ``pix`` come from
 one PLL with aligned edges, but every pair of clocks is treated as unrelated.
+In the place and route of B's seed 2 on c4f5b86 nextpnr timed both
+``rx_sclk`` at 55.69 MHz (Full-size place and route of B, B at its own clock
+rates).
 
 The crossing bounds below are taken from the periods of the table above, each
 variant from its own column.

@@ -586,3 +586,48 @@ found no difference. ``runs/placement-b.png`` is seed 2 of this run.
 
 Utilization: 49,417 logic cells and 53,670 flip-flops of 83,640, 168 of 208
 block RAMs, 72 of 156 multipliers.
+
+B at its own clock rates (c4f5b86)
+----------------------------------
+
+Until release 1.1 the one LPF held both sensor clocks at A's 222.75 MHz, so
+B's ``rx_sclk`` was timed at 111.38 MHz, twice its rate, and seed 3 missed on
+exactly that. From c4f5b86 the pins stay in ``flow/ltm.lpf`` and B's clocks
+are in ``flow/clocks-B.lpf`` with both sensor clocks at 111.375 MHz. We
+packed both variants (``make pack``) and placed and routed B's committed
+seed alone (``flow/pnr.sh B 2 build/synth/B/ltm_top.json build/pnr/B-2
+release``, 19 min 13 s) on the netlist of 15fa3bd, whose RTL is that of
+release 1.1. nextpnr derives the receiver clocks from the new figure::
+
+    Info: constraining clock net 's0_clk' to 111.38 MHz
+    Info:     Derived frequency constraint of 55.7 MHz for net g_camera[0].g_live.u_rx.rx_sclk
+    Info: Max frequency for clock '$glbnet$g_camera[0].g_live.u_rx.rx_sclk': 125.39 MHz (PASS at 55.69 MHz)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed 2
+     - Release 1.1 (target MHz)
+     - c4f5b86 (target MHz)
+   * - core
+     - 80.5 (74.25)
+     - 80.5 (74.25)
+   * - osc
+     - 85.2 (74.25)
+     - 85.2 (74.25)
+   * - rx_sclk 0
+     - 125.4 (111.38)
+     - 125.4 (55.69)
+   * - rx_sclk 1
+     - 123.4 (111.38)
+     - 123.4 (55.69)
+
+The placement is identical to that of release 1.1 (``placement.csv`` equal
+byte for byte), so the receiver paths did not steer the placer at either
+rate. ``flow/report.py`` of 621064c found no miss: every clock matched B's
+plan, every crossing met B's own bounds (receive pointers 1.74 ns at most
+against 13.47 ns, the bounds into ``rx_sclk`` 2.73 ns at most against
+17.96 ns), and hold was met (78,953 SDF endpoints, worst 0.36 ns). The shell
+compare of f95603c with A's seed 3 of release 1.1 against the record of
+release 1.0 found no difference. Seeds 1, 3 and 4 and A were not run at
+this commit, and no bitstream was packed.
