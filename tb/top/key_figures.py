@@ -70,6 +70,54 @@ def tunnel_study(name, variant, width, height):
     return smoothing_study, KEY_SHIFT, STUDIES[name, width, height]
 
 
+# FRAMES OF ONE CAMERA
+def codes(value):
+    return f"{value:g} code" + ("" if value == 1 else "s")
+
+
+def span(first, frames):
+    return (f"frames {frames[0]} to {frames[-1]} (sequence frames {first + frames[0]} to "
+            f"{first + frames[-1]})")
+
+
+def camera_frames(out, case, camera):
+    geometry = case["geometry_resolved"]
+    width, height = geometry["h_active"], geometry["v_active"]
+    count = case["frames_generated"]
+    scene = case["scene"]
+    if scene.get("kind") != "sequence":
+        raise ValueError("key figures need a scene of kind sequence")
+
+    # Frame 0 runs on DEFAULT_LOG, so the figures start at frame 1, and every
+    # frame from there on must be compared and captured.
+    frames = list(range(1, count))
+    modes = case["modes"][str(camera)]
+    if len(frames) < 2:
+        raise ValueError(f"{count} frames give no change between frames 1 and later")
+    not_exact = [f for f in frames if modes[f] != "E"]
+    if not_exact:
+        raise ValueError(f"camera {camera} frames {not_exact} are not compared exactly")
+    captured = captured_frames(out, camera, width, height)
+    missing = [f for f in frames if f not in captured]
+    if missing:
+        raise ValueError(f"camera {camera} frames {missing} missing from the capture")
+    expected = np.fromfile(out / f"expected_cam{camera}_alt0.bin", np.uint8)
+    if expected.size != count * height * width * 3:
+        raise ValueError(f"expected_cam{camera}_alt0.bin holds {expected.size} bytes, not {count} frames")
+    return dict(name=scene["names"][camera % len(scene["names"])], first=scene.get("first", 0), frames=frames,
+                captured=captured, expected=expected.reshape(count, height, width, 3), width=width,
+                height=height)
+
+
+def mean_codes(data, mask):
+    frames = data["frames"]
+    rtl = [float(data["captured"][f][mask].mean()) for f in frames]
+    model = [float(data["expected"][f][mask].mean()) for f in frames]
+    if not all(np.isfinite(rtl)):
+        raise ValueError("mean output code not finite")
+    return rtl, model
+
+
 # FIGURES OF ONE CAMERA
 def settling_figure(case, camera, name, first, frames, rtl, model, limit):
     geometry = case["geometry_resolved"]
@@ -101,13 +149,14 @@ def settling_figure(case, camera, name, first, frames, rtl, model, limit):
     lines = [f"  KEY camera {camera} final value {final:.2f} (model, frame {len(rows) - 1} at K = 0), "
              f"tolerance {tolerance:g} code"]
     if outside and outside[-1] == frames[-1]:
-        lines.append(f"  KEY camera {camera} not settled by frame {frames[-1]}, bound {limit} frames")
+        lines.append(f"  KEY camera {camera} not settled by frame {frames[-1]}, bound {limit} frames, "
+                     f"{span(first, frames)}")
         problems.append(f"camera {camera} still {abs(distances[-1]):.2f} codes from the final value in the last "
                         f"frame {frames[-1]}")
     else:
         lines.append(f"  KEY camera {camera} settles {settled} frames after the step at frame {step} (within "
                      f"tolerance from frame {step + settled} through {frames[-1]}), bound {limit} frames, "
-                     f"model study {model_text} over {len(rows)} frames at K = {shift}")
+                     f"model study {model_text} over {len(rows)} frames at K = {shift}, {span(first, frames)}")
         if settled > limit:
             problems.append(f"camera {camera} settles {settled} frames after the step (frame {step + settled}), "
                             f"over the bound of {limit}")
@@ -117,35 +166,54 @@ def settling_figure(case, camera, name, first, frames, rtl, model, limit):
     return problems, lines, distances
 
 
-def camera_figures(out, case, camera, bound, settle_bound=None):
-    figure = case["key_figures"][str(camera)]
-    geometry = case["geometry_resolved"]
-    width, height = geometry["h_active"], geometry["v_active"]
-    count = case["frames_generated"]
-    scene = case["scene"]
-    if scene.get("kind") != "sequence":
-        raise ValueError("key figures need a scene of kind sequence")
-    name = scene["names"][camera % len(scene["names"])]
-    first = scene.get("first", 0)
-    problems = []
+def apart_figure(case, camera, figure, loaded):
+    # Frames where this camera's whole picture moves by more than "moving"
+    # codes and by "ratio" times the change of every other camera. Cameras
+    # that shared or crossed their key states would move together.
+    others = [c for c in range({"A": 1, "B": 2}[case["variant"]]) if c != camera]
+    if not others:
+        raise ValueError("the apart figure needs a second camera")
+    whole = np.ones((loaded(camera)["height"], loaded(camera)["width"]), dtype=bool)
+    series = {c: mean_codes(loaded(c), whole) for c in [camera] + others}
+    frames, first = loaded(camera)["frames"], loaded(camera)["first"]
+    if any(loaded(c)["frames"] != frames for c in others):
+        raise ValueError("the cameras were captured over different frames")
+    moving, ratio = figure["moving"], figure["ratio"]
+    changes = {c: np.abs(np.diff(rtl)) for c, (rtl, _) in series.items()}
+    largest_other = np.max([changes[c] for c in others], axis=0)
+    apart = [i for i in range(len(frames) - 1)
+             if changes[camera][i] > moving and changes[camera][i] >= ratio * largest_other[i]]
 
-    # Frame 0 runs on DEFAULT_LOG, so the figures start at frame 1, and every
-    # frame from there on must be compared and captured.
-    frames = list(range(1, count))
-    modes = case["modes"][str(camera)]
-    if len(frames) < 2:
-        raise ValueError(f"{count} frames give no change between frames 1 and later")
-    not_exact = [f for f in frames if modes[f] != "E"]
-    if not_exact:
-        raise ValueError(f"camera {camera} frames {not_exact} are not compared exactly")
-    captured = captured_frames(out, camera, width, height)
-    missing = [f for f in frames if f not in captured]
-    if missing:
-        raise ValueError(f"camera {camera} frames {missing} missing from the capture")
-    expected = np.fromfile(out / f"expected_cam{camera}_alt0.bin", np.uint8)
-    if expected.size != count * height * width * 3:
-        raise ValueError(f"expected_cam{camera}_alt0.bin holds {expected.size} bytes, not {count} frames")
-    expected = expected.reshape(count, height, width, 3)
+    others_text = f"camera{'s' if len(others) > 1 else ''} {', '.join(map(str, others))}"
+    lines = [f"  KEY camera {camera} against {others_text}, change of the whole picture's mean output code",
+             f"  KEY {'frame':>5s} " + " ".join(f"{'camera ' + str(c):>9s}" for c in [camera] + others)]
+    for i, frame in enumerate(frames[1:]):
+        row = " ".join(f"{changes[c][i]:9.2f}" for c in [camera] + others)
+        lines.append(f"  KEY {frame:5d} {row}{'  apart' if i in apart else ''}")
+
+    problems = []
+    for c, (rtl, model) in series.items():
+        differing = [f for f, a, b in zip(frames, rtl, model) if a != b]
+        if differing:
+            problems.append(f"camera {c} whole picture differs from the model in frames {differing}")
+    condition = f"moves by more than {codes(moving)} and {ratio:g} times as much as {others_text}"
+    if apart:
+        largest = max(apart, key=lambda i: changes[camera][i])
+        lines.append(f"  KEY camera {camera} {condition} into frames {', '.join(str(frames[i + 1]) for i in apart)} "
+                     f"(largest {changes[camera][largest]:.2f} codes against {largest_other[largest]:.2f}), "
+                     f"{span(first, frames)}")
+    else:
+        problems.append(f"camera {camera} never {condition}, {span(first, frames)}")
+    return problems, lines
+
+
+def camera_figure(case, camera, figure, loaded, bound, settle_bound):
+    if figure["figure"] == "apart":
+        return apart_figure(case, camera, figure, loaded)
+    data = loaded(camera)
+    name, first, frames = data["name"], data["first"], data["frames"]
+    width, height = data["width"], data["height"]
+    problems = []
 
     if figure["figure"] == "background":
         mask = background_mask(name, width, height)
@@ -157,10 +225,7 @@ def camera_figures(out, case, camera, bound, settle_bound=None):
         title = "whole picture"
     else:
         raise ValueError(f"unknown key figure {figure['figure']!r}")
-    rtl = [float(captured[f][mask].mean()) for f in frames]
-    model = [float(expected[f][mask].mean()) for f in frames]
-    if not all(np.isfinite(rtl)):
-        raise ValueError("mean output code not finite")
+    rtl, model = mean_codes(data, mask)
 
     settle_problems, settle_lines, distances = [], [], None
     if figure["figure"] == "settling":
@@ -182,13 +247,15 @@ def camera_figures(out, case, camera, bound, settle_bound=None):
     differing = [f for f, a, b in zip(frames, rtl, model) if a != b]
     if differing:
         problems.append(f"camera {camera} mean output code differs from the model in frames {differing}")
+    if figure["figure"] == "picture":
+        lines.append(f"  KEY camera {camera} whole picture against the model, {span(first, frames)}")
     if figure["figure"] == "background":
         limit = figure["bound"] if bound is None else bound
         changes = np.abs(np.diff(rtl))
         at = int(np.argmax(changes))
         largest = float(changes[at])
         lines.append(f"  KEY camera {camera} largest change {largest:.2f} codes into frame {frames[at + 1]} "
-                     f"(sequence frame {first + frames[at + 1]}), bound {limit:g} codes")
+                     f"(sequence frame {first + frames[at + 1]}), bound {limit:g} codes, {span(first, frames)}")
         if not largest <= limit:
             problems.append(f"camera {camera} background changes by {largest:.2f} codes into frame "
                             f"{frames[at + 1]} (sequence frame {first + frames[at + 1]}), over the bound of {limit:g}")
@@ -199,16 +266,29 @@ def check_figures(out, bound=None, settle_bound=None):
     out = Path(out)
     case = json.loads((out / "case.json").read_text())
     cameras = {"A": 1, "B": 2}[case["variant"]]
+    frames = {}
+
+    def loaded(camera):
+        if camera not in frames:
+            frames[camera] = camera_frames(out, case, camera)
+        return frames[camera]
+
+    # one figure or a list of them per camera
     problems, lines = [], []
     for camera in sorted(int(c) for c in case.get("key_figures", {})):
         if camera >= cameras:
             continue
-        try:
-            found, text = camera_figures(out, case, camera, bound, settle_bound)
-        except Exception as error:  # a figure that cannot be computed fails
-            found, text = [f"camera {camera} key figure not computed: {type(error).__name__}: {error}"], []
-        problems += found
-        lines += text
+        figures = case["key_figures"][str(camera)]
+        for figure in figures if isinstance(figures, list) else [figures]:
+            if case["variant"] not in figure.get("variants", "AB"):
+                continue
+            try:
+                found, text = camera_figure(case, camera, figure, loaded, bound, settle_bound)
+            except Exception as error:  # a figure that cannot be computed fails
+                found, text = [f"camera {camera} {figure.get('figure')} figure not computed: "
+                               f"{type(error).__name__}: {error}"], []
+            problems += found
+            lines += text
     if not lines and not problems:
         problems.append("no key figure computed")
     return problems, lines
