@@ -94,11 +94,16 @@ gate-reset: venv synth
 	$(PY) tb/gate/run_gate.py reset-x
 .PHONY: gate-reset
 
+# Twelve full-size runs, the longest first. The release machine has 15 cores
+# and place and route holds 8 of them, so six simulations run beside it. The
+# tunnel case of B (about 2 hours) sets the length.
+TB_FULL_JOBS ?= 6
+
 tb-full: venv
-	$(PY) tb/top/run_case.py --all-full
+	$(PY) tb/top/run_case.py --all-full --jobs $(TB_FULL_JOBS)
 .PHONY: tb-full
 
-# Tunnel settling on 48 full frames, outside the release set (about 2 hours)
+# Tunnel case alone, A and B side by side
 tb-tunnel: venv
 	$(PY) tb/top/run_case.py --full --jobs 2 tests/cases/tb_full_tunnel.json
 .PHONY: tb-tunnel
@@ -173,7 +178,8 @@ flow-test: venv
 	$(PY) -m pytest -q tests/flow
 .PHONY: flow-test
 
-# Full-size release run from a clean checkout
+# Full-size release run from a clean checkout, with make -k -j4 so that
+# tb-full, pnr-A and pnr-B run side by side and units gets a slot of its own
 full: tb-full full-report shell-record units
 .PHONY: full
 

@@ -310,9 +310,7 @@ def main():
     if args.all_short or args.all_full:
         for case in sorted((ROOT / "tests" / "cases").glob("tb_*.json")):
             spec = json.loads(case.read_text())
-            # a case marked all_full false is too long for the release set and has its own target
-            full = "frames_full" in spec and spec.get("all_full", True)
-            if (args.all_full and full) or (args.all_short and not spec.get("full_only")):
+            if (args.all_full and "frames_full" in spec) or (args.all_short and not spec.get("full_only")):
                 args.cases.append(case)
         args.full = args.full or args.all_full
     if not args.cases:
@@ -330,6 +328,11 @@ def main():
         for variant in ("A", "B") if args.variant == "both" else (args.variant,):
             if variant in json.loads(case.read_text()).get("variants", "AB"):
                 runs.append((case, variant))
+
+    # Full-size runs start longest first, so that the tunnel case does not
+    # begin last. A full frame of B takes about a third longer than one of A.
+    if args.full:
+        runs.sort(key=lambda run: -json.loads(run[0].read_text()).get("frames_full", 0) * (1.3 if run[1] == "B" else 1.0))
     if args.list:
         for case, variant in runs:
             print(f"{case.stem} {variant}" + (" full" if args.full else ""))
