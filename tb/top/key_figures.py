@@ -291,7 +291,8 @@ def check_figures(out, bound=None, settle_bound=None):
             lines += text
     if not lines and not problems:
         problems.append("no key figure computed")
-    return problems, lines
+    # the apart figures of both cameras report the same model difference
+    return list(dict.fromkeys(problems)), lines
 
 
 def main():
