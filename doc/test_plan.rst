@@ -145,10 +145,14 @@ Running
 -------
 
 ``make tb-short`` runs every short-frame case on both variants and
-``make tb-full`` every case with a full-size form except those marked
-``"all_full": false``. The only such case is ``tb_full_tunnel``, which takes
-about two hours and has its own target (``make tb-tunnel``). ``--list``
-prints the runs of a selection without running them. Single cases are run
+``make tb-full`` every case with a full-size form, which is twelve runs.
+``make tb-tunnel`` runs ``tb_full_tunnel`` alone. Full-size runs start
+longest first, ordered by their frame count with a frame of B counted 1.3
+times, so the two tunnel runs start at once and the short ones fill the other
+jobs. ``make tb-full`` runs six simulations side by side
+(``TB_FULL_JOBS``), because in ``make full`` place and route holds 8 of the
+release machine's 15 cores. ``--list`` prints the runs of a selection in
+the order in which they start, without running them. Single cases are run
 with::
 
     build/venv/bin/python tb/top/run_case.py tests/cases/tb_basic.json --variant A
@@ -385,19 +389,24 @@ again.
      - passes, largest change 1.64 codes into frame 10
      - passes, 1.65 codes into frame 10
    * - ``tb_full_tunnel``
-     - Full-size frames 0 to 47 of ``tunnel_step`` on every camera, across
-       the step at frame 8, every pixel compared with the model. From the
-       captured frames the runner counts the frames after frame 8 until the
-       whole picture's mean output code stays within 1 code of the model
-       study's final value (frame 159 at K = 0). It fails over the
-       specification's 36 frames, when the code is still outside in frame
-       47, when the run ends fewer than 3 frames after the bound, when a
-       code differs from the model's or when the study and the case's model
-       differ. Simulation took 96 minutes in A and 125 in B, run side by
-       side on 09a5f8f (``make tb-tunnel``).
-     - smoothed key, R1
-     - passes, 33 frames
-     - passes, 33 frames on each camera
+     - Full-size frames 0 to 47 of ``tunnel_step`` on camera 0, across the
+       step at frame 8, and in B frames 0 to 47 of ``headlights`` on camera
+       1, every pixel compared with the model. Camera 0's settling figure
+       counts the frames after frame 8 until the whole picture's mean output
+       code stays within 1 code of the model study's final value (frame 159
+       at K = 0). It fails over the specification's 36 frames, when the code
+       is still outside in frame 47, when the run ends fewer than 3 frames
+       after the bound, when a code differs from the model's or when the
+       study and the case's model differ. Camera 1 carries the headlight
+       figure over the specification's frames 1 to 47. In B each camera also
+       has an apart figure (Key figures at full size). ``make full`` runs
+       the case in both variants. Simulation took 96 minutes in A and 125 in
+       B, run side by side on 09a5f8f, when both of B's cameras ran
+       ``tunnel_step``.
+     - smoothed key, key per camera, R1
+     - passes, 33 frames (09a5f8f)
+     - not run in this form; with ``tunnel_step`` on both cameras it passed
+       with 33 frames on each (09a5f8f)
    * - ``tb_key_clock_loss``
      - Sensor 0 clock stopped for 6 µs in line 12 of a frame of
        ``tunnel_step``. The receiver is released before the flush of the cut
@@ -448,6 +457,65 @@ again.
 Findings R7, R8, R10 and R12 are shown by synthesis and routing reports, not
 by this testbench. R9 is covered here only through the bit-exact comparison,
 and in full by the line store unit testbench.
+
+Key figures at full size
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The smoothed key's figures are taken from the captured frames of one camera,
+from case frame 1 on, because frame 0 runs on ``DEFAULT_LOG``. Every figure
+also fails when a mean output code differs from the model's or a frame is
+missing from the capture. The runner prints the case frames and sequence
+frames of each figure with its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 30 24
+
+   * - Case
+     - Camera
+     - Sequence frames
+     - Figure
+     - Bound
+   * - ``tb_full_sequence``
+     - 0
+     - ``headlights`` 4 to 13
+     - Largest change of the background between two frames, over the
+       changes into sequence frames 6 to 13
+     - 2.0 codes (specification)
+   * - ``tb_full_sequence``
+     - 1 (B)
+     - ``tunnel_step`` 4 to 13
+     - Whole picture equal to the model in sequence frames 5 to 13
+     - none
+   * - ``tb_full_tunnel``
+     - 0
+     - ``tunnel_step`` 0 to 47
+     - Settling after the step at frame 8, judged on frames 8 to 47, with
+       the final value from the model study's frame 159
+     - 36 frames (specification)
+   * - ``tb_full_tunnel``
+     - 1 (B)
+     - ``headlights`` 0 to 47
+     - Largest change of the background between two frames, over the
+       changes into frames 2 to 47
+     - 2.0 codes (specification)
+   * - ``tb_full_tunnel``
+     - 0 and 1 (B)
+     - both of the above
+     - Apart: the changes into frames 2 to 47 where this camera's whole
+       picture moves by more than 1 code and by at least five times the
+       other camera's change
+     - at least one such frame per camera
+
+The apart figure shows that the key states of B's cameras are kept apart.
+After frame 8 the tunnel picture is static, so camera 0's change comes from
+its key alone, and a camera 1 that took camera 0's key would move with it.
+In the model at B's size camera 0 is apart into frames 8 to 11, 13, 14, 16
+to 18 and 21 (9.85 codes against 0.93 into frame 9), and camera 1 into frames
+6, 7 and 36 (3.40 codes against 0.00 into frame 7, the first frame on a key
+that took the headlights). The pixel comparison with each camera's own model
+is the stronger check. The figure names the frames in which the two keys
+differ most plainly.
 
 Known misses
 ------------
@@ -522,18 +590,19 @@ Not covered yet
   removes those nets (the FIFO read flags, the power-on count and 34 of the
   92 geometry copy bits), so these checks run on the RTL only, and a case
   that needs one fails at gate level.
-* The RTL meets the headlight bound of the smoothed key on frames 5 to 13
-  only, where its figures equal the model study's to two decimals (1.64
-  codes in A, 1.65 in B), although the state is seeded at frame 4 and not
-  at frame 0. Frames 14 to 47 of ``headlights`` (changes of up to 1.17
-  codes in A and 1.32 in B in the study) are checked on the model only. A
-  full frame takes about 2 minutes of simulation in A and 2.6 in B, so the
-  48 frames of ``headlights`` would take 1.6 and 2.1 hours.
+* In A the RTL meets the headlight bound of the smoothed key on frames 5 to
+  13 only (``tb_full_sequence``), where its figure equals the model study's
+  to two decimals (1.64 codes), although the state is seeded at frame 4 and
+  not at frame 0. Frames 14 to 47 of ``headlights`` (changes of up to 1.17
+  codes in the study) are checked on the model only in A, because A has no
+  second camera to carry them beside the tunnel. In B camera 1 of
+  ``tb_full_tunnel`` carries the whole sequence, frames 1 to 47, but that
+  form of the case has not been run to its end yet.
 * The tunnel settling is taken on the RTL over frames 0 to 47
   (``tb_full_tunnel``, 33 frames against 36). That the mean output code
   stays within the tolerance after frame 47 rests on the 160 frames of the
-  model study, which would take about 5.3 and 6.9 hours to simulate. B's
-  two cameras get the same frames in this case.
+  model study, which would take about 5.3 and 6.9 hours to simulate. In B
+  only camera 0 has a tunnel step.
 
 Line coverage
 -------------
@@ -740,6 +809,15 @@ intended reason.
        from the final value in the last frame 47`` with a code that differs
        from the model, and ``model study differs from the case's model in
        frames [20]``, each with exit code 1
+   * - Apart figures of B's cameras
+     - ``tb/top/key_figures.py`` on copies of B's folder of the first 12
+       frames of ``tb_full_tunnel``: camera 1's frames replaced by camera
+       0's, and camera 1's frames 8 to 11 raised by camera 0's change since
+       frame 7
+     - ``camera 0 never moves by more than 1 code and 5 times as much as
+       camera 1``, the same for camera 1 in the first copy, and ``camera 1
+       whole picture differs from the model in frames [8, 9, 10, 11]`` in
+       the second, each with exit code 1
    * - Line coverage limit
      - ``--coverage-min 96`` on the merged data
      - ``FAIL line coverage 95.3% is under 96%``

@@ -172,6 +172,10 @@ study and the case's model differ in any frame.
      - A
      - B, camera 0
      - B, camera 1
+   * - Frames of the figure
+     - 1 to 47
+     - 1 to 47
+     - 1 to 47
    * - Settling frames after frame 8 (bound 36)
      - 33
      - 33
@@ -241,8 +245,30 @@ Not checked:
 
 - Frames 48 to 159 were not simulated, so staying within the tolerance
   after frame 47 rests on the model study.
-- Only the default settings were run, and B's cameras saw one input.
+- Only the default settings were run, and B's cameras saw one input, so a
+  key state shared or crossed between them would have passed.
 - The run was made in a checkout of 09a5f8f with no uncommitted change and
   an empty build folder, not in a fresh clone. Its RTL is that of release
   1.1 (b698628), but ``make full`` leaves the case out, so the release run
   did not make this figure.
+
+Tunnel case in the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.1 ``make full`` runs ``tb_full_tunnel`` with the other
+full-size cases, and B's camera 1 runs frames 0 to 47 of ``headlights`` in
+place of ``tunnel_step``. The figures of B's camera 1 above belong to the
+earlier form. A and camera 0 of B run the same frames as before. Camera 1
+now carries the specification's headlight figure over frames 1 to 47, and
+each camera of B has an apart figure, which lists the frames where its
+picture moves while the other's stays nearly still (test plan, Key figures
+at full size). We chose ``headlights`` over a second tunnel step because it
+gives the RTL the headlight figure over the frames that the specification
+names, which only the model had covered past frame 13, and because the two
+sequences change at different frames. A tunnel step of camera 1 at another
+frame would give a second settling figure only. It could not start later
+than frame 8 and still leave 39 frames after its step.
+
+The new form has been run over its first 12 frames only (Full-frame runs in
+Verilator, Release set with the tunnel case). The 48-frame run is left to
+the release run.

@@ -63,6 +63,173 @@ same figures: every pixel exact, latency 19.226 lines on both ports (spread
 A was not run again, because every RTL change after 9259ba2 lies in the
 store layouts that only B builds.
 
+Release set with the tunnel case
+--------------------------------
+
+Commit: aba9f0e (``tb_full_tunnel`` in ``make tb-full``, B's camera 1 on
+``headlights``, six jobs longest first). The RTL is that of release 1.1.
+
+``make full`` is made of ``tb-full``, ``full-report`` (after ``pnr-A`` and
+``pnr-B``, each after its synthesis), ``shell-record`` and ``units``.
+``tb-full`` now runs twelve runs with six simulations side by side, because
+the eight nextpnr seeds hold 8 of the release machine's 15 cores. The runner
+starts the runs in this order (``run_case.py --all-full --list``)::
+
+    tb_full_tunnel B full
+    tb_full_tunnel A full
+    tb_full_sequence B full
+    tb_full_sequence A full
+    tb_full_clock_loss B full
+    tb_stall_frame_fast B full
+    tb_full_clock_loss A full
+    tb_stall_frame_slow B full
+    tb_stall_frame_fast A full
+    tb_stall_frame_slow A full
+    tb_full B full
+    tb_full A full
+
+We checked the order of make's jobs with ``make -k -jN full
+SHELL=<script>``, where the script logged each recipe and slept a scaled
+time instead of running it. With ``-j4`` make starts both syntheses,
+``tb-full`` and ``units`` at once and each place and route as soon as its
+synthesis ends. With ``-j3`` ``pnr-B`` waits for ``units``, and with ``-j2``
+the two place and route targets run one after the other. The release run is
+therefore ``make -k -j4 full``.
+
+Expected length of each part, on figures already measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cores
+     - Expected wall time
+     - Source of the figure
+   * - ``synth-A``, ``synth-B``
+     - 1 each
+     - 133 s, 180 s
+     - ``make synth`` on aba9f0e's RTL, both side by side
+   * - ``units``
+     - 4
+     - 177 s
+     - ``make units``, same tree, alone
+   * - ``pnr-A``, four seeds
+     - 4
+     - 14 to 37 minutes a seed
+     - ``runs/pnr-a.rst``
+   * - ``pnr-B``, four seeds
+     - 4
+     - up to the 100-minute limit of a seed
+     - release run of b698628 (107 min 46 s in all)
+   * - ``tb-full``, ten shorter runs
+     - 4 of the 6 jobs
+     - done after about 39 minutes of simulation
+     - release run of b698628, spread over the jobs in the order above
+   * - ``tb-full``, ``tb_full_tunnel`` A
+     - 1
+     - about 100 minutes
+     - 5,778 s of simulation on 09a5f8f
+   * - ``tb-full``, ``tb_full_tunnel`` B
+     - 1
+     - about 130 minutes
+     - 7,499 s of simulation on 09a5f8f, plus builds, the expected frames
+       and the key figures
+
+``make full`` should therefore take about 2 h 10 min, set by the tunnel run
+of B, while B's synthesis and place and route end after at most 1 h 45 min.
+During the first 40 minutes 14 cores are busy, and ``units`` adds four more
+for its first three minutes. A frame of B took 137 s in the reduced run
+below, which gives 110 minutes for 48 frames. On 09a5f8f, with about ten
+cores busy, it was 156 s.
+
+The tunnel run of B is the longer part by about 25 minutes, and we keep it
+whole. It cannot be split by camera, because the apart figure needs both
+cameras in one simulation, and a later part of the 48 frames cannot be run
+alone, because the smoothed key carries every frame before it. A build with
+Verilator's ``--threads 2`` is no way out either. It ran the 12 frames of the
+reduced run of B in 2,449 s against 1,648 s single-threaded, with the same
+figures, on the same shared machine. If the release run must not outlast
+place and route, the 48 frames stay and the run must start earlier, for
+example by running ``make tb-tunnel`` ahead of ``make full`` on the same
+checkout.
+
+Reduced run
+~~~~~~~~~~~
+
+The tunnel case has no short form, so we ran its first 12 full frames
+through a temporary change of ``gen_vectors.py`` that replaced
+``frames_full`` by 12. The change was made in a scratch checkout of
+aba9f0e and was not committed::
+
+    TEMP_FRAMES=12 build/venv/bin/python tb/top/run_case.py --full --jobs 2 tests/cases/tb_full_tunnel.json
+
+Every pixel of the 12 frames matched the model, on A's port and on both
+ports of B, with a latency of 19.235 lines (A) and 19.226 lines (B). Both
+runs fail as a cut run must, because the settling figure sees only 3 frames
+after the step. The other figures of B pass, and their values are those of
+the model study at B's size:
+
+.. code-block:: text
+
+    KEY camera 0 moves by more than 1 code and 5 times as much as camera 1 into
+      frames 8, 9, 10, 11 (largest 84.64 codes against 1.48), frames 1 to 11
+      (sequence frames 1 to 11)
+    KEY camera 1 largest change 1.65 codes into frame 10 (sequence frame 10),
+      bound 2 codes, frames 1 to 11 (sequence frames 1 to 11)
+    KEY camera 1 moves by more than 1 code and 5 times as much as camera 0 into
+      frames 6, 7 (largest 9.89 codes against 0.00), frames 1 to 11 (sequence
+      frames 1 to 11)
+    camera 0 run ends 3 frames after the step, too few to see the bound of 36
+      frames and 3 more
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - Frames exact against the model, mismatches
+     - 12 of 12, 0
+     - 12 of 12, 0 on each port
+   * - Simulation time, 12 frames, two runs side by side
+     - 1,286 s
+     - 1,648 s
+   * - Wall time of the command, builds included
+     - 1,890 s for both
+     - (same command)
+
+The machine was shared with other full-size runs at the time.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``tb/top/key_figures.py`` of 782399c was run again on copies of B's folder
+of the reduced run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - Camera 1's captured and expected frames replaced by camera 0's, as
+       when both cameras ran ``tunnel_step``
+     - ``camera 0 never moves by more than 1 code and 5 times as much as
+       camera 1`` and the same for camera 1, each with ``frames 1 to 11``,
+       exit code 1
+   * - Camera 1's captured frames 8 to 11 raised by camera 0's change since
+       frame 7 (85 to 58 codes), as a camera 1 that followed camera 0's key
+       would show
+     - camera 0's apart figure fails as above, and camera 1's whole picture
+       differs from the model in frames 8 to 11, exit code 1
+
+Not run
+~~~~~~~
+
+- The 48 frames of the new form, in A and B, and ``make full`` with the
+  six jobs. The lengths above are estimates from earlier runs.
+- The headlight figure of camera 1 over frames 1 to 47 on the RTL. The
+  model study gives 1.65 codes into frame 10 at B's size.
+
 Earlier runs
 ------------
 

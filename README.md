@@ -34,8 +34,13 @@ other seed of each variant meet every clock and hold, the shell record of
 the release and the per-unit resource table):
 
 ```
-make full
+make -k -j4 full
 ```
+
+With `-j4` make runs the full-size simulations (six side by side, longest
+first) beside the place and route of both variants, whose eight seeds hold
+8 cores. The tunnel case of B, about 2 hours of simulation, sets the
+length of the run.
 
 Other targets outside CI: `make tb-coverage`, `make tb-tunnel`, `make
 gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
@@ -60,7 +65,8 @@ committed seed and at least one other seed, the shell equals that of release
 1.0, and the smoothed key matches the bit-exact model at full size. The
 commits after the release commit change records and documents, and add
 the full-size tunnel case with its runner options and its target `make
-tb-tunnel`. They change neither the RTL nor the synthesis and place and
+tb-tunnel`, and then put it into `make full` with B's camera 1 on the
+headlight sequence. They change neither the RTL nor the synthesis and place and
 route flow.
 
 ## Release 1.1 status
@@ -151,12 +157,14 @@ those of release 1.0 and are kept as its record.
   removes (test plan, Not covered yet).
 - Fault-table row M007 (`1'b10` in the smoothed mean) is caught only because
   Verilator refuses to build it, not by a comparison.
-- `make full` leaves out `tb_full_tunnel` (48 full frames, 2 h 12 min of
-  Verilator), so the tunnel figure comes from `make tb-tunnel` and not from
-  the release run. The headlight bound on the RTL is taken over frames 5 to
-  13 only. Frames 14 to 47 of the headlight sequence and the tunnel frames
-  after frame 47 rest on the model study, and B's two cameras get the same
-  frames in the tunnel case.
+- `make full` now runs `tb_full_tunnel`, so the release run
+  takes about as long as B's tunnel run (about 2 h 10 min), longer than
+  B's synthesis and place and route (about 1 h 45 min at the 100-minute
+  limit of a seed). In A the headlight bound on the RTL is
+  taken over frames 5 to 13 only, and frames 14 to 47 of the headlight
+  sequence rest on the model study. In B camera 1 of the tunnel case carries
+  the whole headlight sequence. The tunnel frames after frame 47 rest on the
+  model study in both variants.
 - The core DCCAs take the global line sites next to the core clock buffer;
   the floorplan puts the shell's buffers back on their released sites by a
   table of those sites.
