@@ -5,11 +5,15 @@ import difflib
 import os
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
 import tempfile
 from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from pinout import read_ports
 
 TABLE = "tests/cases/mutants.csv"
 FIELDS = ["id", "file", "anchor", "occurrence", "operator", "check", "status", "note"]
@@ -145,17 +149,15 @@ def line_range(arguments):
     return first, last
 
 
-def draw(arguments):
-    rows = read_table()
-    bounds = line_range(arguments)
-    generator = random.Random(arguments.seed)
+def draw_rows(rows, files, bounds, seed, count, check, note):
+    generator = random.Random(seed)
     used = {(row["file"], row["anchor"]) for row in rows}
     next_id = max((int(row["id"][1:]) for row in rows), default=0) + 1
-    drawn = 0
+    drawn = []
     attempts = 0
-    while drawn < arguments.count and attempts < 10000:
+    while len(drawn) < count and attempts < 10000:
         attempts += 1
-        path = generator.choice(arguments.files)
+        path = generator.choice(files)
         lines = open(path).read().splitlines()
         index = generator.randrange(bounds[0] - 1, bounds[1]) if bounds else generator.randrange(len(lines))
         line = lines[index]
@@ -167,17 +169,68 @@ def draw(arguments):
             continue
         operator = generator.choice(usable)
         occurrence = sum(1 for other in lines[:index] if other.strip() == line.strip()) + 1
-        rows.append({"id": f"M{next_id:03d}", "file": path, "anchor": line.strip(),
-                     "occurrence": str(occurrence), "operator": operator,
-                     "check": arguments.check, "status": "live",
-                     "note": f"drawn from lines {bounds[0]}-{bounds[1]}, seed {arguments.seed}" if bounds else ""})
+        drawn.append({"id": f"M{next_id:03d}", "file": path, "anchor": line.strip(),
+                      "occurrence": str(occurrence), "operator": operator,
+                      "check": check, "status": "live", "note": note})
         used.add((path, line.strip()))
         next_id += 1
-        drawn += 1
-    if drawn < arguments.count:
-        sys.exit(f"mutants: drew only {drawn} of {arguments.count}")
-    write_table(rows)
-    print(f"mutants: {drawn} rows added to {TABLE}")
+    if len(drawn) < count:
+        sys.exit(f"mutants: drew only {len(drawn)} of {count}")
+    return drawn
+
+
+def draw(arguments):
+    rows = read_table()
+    bounds = line_range(arguments)
+    note = f"drawn from lines {bounds[0]}-{bounds[1]}, seed {arguments.seed}" if bounds else ""
+    drawn = draw_rows(rows, arguments.files, bounds, arguments.seed, arguments.count, arguments.check, note)
+    write_table(rows + drawn)
+    print(f"mutants: {len(drawn)} rows added to {TABLE}")
+
+
+# REPLACE
+# A row that does not build or is equivalent gets one new row from its own
+# file, line range, seed and check. The seed restarts the draw and every line
+# already in the table is passed over, so a second replacement from the same
+# lines finds the next one.
+DRAWN = re.compile(r"drawn from (?:lines (\d+)-(\d+)|the whole file), seed (\d+)")
+
+
+def replace(arguments):
+    rows = read_table()
+    row = next((row for row in rows if row["id"] == arguments.id), None)
+    if row is None:
+        sys.exit(f"mutants: no row {arguments.id}")
+    if row["status"] not in ("not building", "equivalent"):
+        sys.exit(f"mutants: {row['id']} is {row['status']}, only a row that does not build or is "
+                 "equivalent is replaced")
+    if any(other["note"].startswith(f"replaces {row['id']},") for other in rows):
+        sys.exit(f"mutants: {row['id']} already has a replacement")
+
+    found = DRAWN.search(row["note"])
+    if found:
+        bounds = (int(found.group(1)), int(found.group(2))) if found.group(1) else None
+        seed = int(found.group(3))
+        if arguments.seed is not None and arguments.seed != seed:
+            sys.exit(f"mutants: {row['id']} was drawn with seed {seed}")
+    elif arguments.seed is None:
+        sys.exit(f"mutants: the note of {row['id']} gives no seed, so --seed is needed")
+    else:
+        bounds, seed = None, arguments.seed
+
+    # The range is only meaningful while the row still sits inside it.
+    lines = [line.strip() for line in open(row["file"]).read().splitlines()]
+    hits = [index + 1 for index, line in enumerate(lines) if line == row["anchor"]]
+    if not hits:
+        sys.exit(f"mutants: the line of {row['id']} is no longer in {row['file']}")
+    if bounds and not bounds[0] <= hits[min(int(row["occurrence"]), len(hits)) - 1] <= bounds[1]:
+        sys.exit(f"mutants: the line of {row['id']} has left lines {bounds[0]}-{bounds[1]} of {row['file']}")
+
+    where = f"lines {bounds[0]}-{bounds[1]}" if bounds else "the whole file"
+    note = f"replaces {row['id']}, drawn from {where}, seed {seed}"
+    drawn = draw_rows(rows, [row["file"]], bounds, seed, 1, row["check"], note)
+    write_table(rows + drawn)
+    print(f"mutants: {drawn[0]['id']} replaces {row['id']} in {TABLE}")
 
 
 # LOCATE
@@ -211,7 +264,84 @@ def tracked_files(root):
     return result.stdout.split()
 
 
+# BUILD
+# Each mutant is built the way the flow would take it before its check runs,
+# so a fault that the tools refuse is never counted as a catch. RTL is built
+# by the check's own Verilator builds, and a constraint file by nextpnr.
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+
+
+def build_step(row, name):
+    words = shlex.split(row["check"])
+    if name.endswith(".sv") and any(word.endswith("tb/unit/run_units.py") for word in words):
+        return words + ["--build-only"]
+    if name.endswith(".lpf"):
+        return "constraints"
+    return None
+
+
+# The constraint file is built on a stand-in with the ports of ltm_top and
+# only glue logic, which takes seconds against minutes for the real netlist.
+# nextpnr refuses a missing ball, two ports on one ball or an unknown I/O
+# standard while binding, routing and writing the configuration, and does so
+# for either design.
+def stand_in(ports):
+    widths = {}
+    for name, direction in ports:
+        base, _, index = name.partition("[")
+        width = int(index[:-1]) + 1 if index else 0
+        widths[base] = (direction, max(width, widths.get(base, (direction, 0))[1]))
+    declarations = [f"  {direction} wire {f'[{width - 1}:0] ' if width else ''}{base}"
+                    for base, (direction, width) in widths.items()]
+    inputs = [base for base, (direction, _) in widths.items() if direction == "input"]
+    body = ["  wire mix = ^{" + ", ".join(inputs) + "};"]
+    for base, (direction, width) in widths.items():
+        if direction == "output":
+            body.append(f"  assign {base} = {f'{{{width}{{mix}}}}' if width else 'mix'};")
+        elif direction == "inout":
+            body.append(f"  assign {base} = mix ? 1'bz : 1'b0;")
+    return "module ltm_top (\n" + ",\n".join(declarations) + "\n);\n" + "\n".join(body) + "\nendmodule\n"
+
+
+def build_constraints(work, name, handle):
+    ports = read_ports(Path(work) / "rtl" / "top" / "ltm_top.sv")
+    if not ports:
+        handle.write("ERROR: port list of ltm_top not parsed\n")
+        return 1
+    folder = os.path.join(work, "build", "stand_in")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "ltm_top.v"), "w") as source:
+        source.write(stand_in(ports))
+
+    commands = [["yosys", "-q", "-p", "read_verilog ltm_top.v; synth_ecp5 -top ltm_top -json ltm_top.json"],
+                ["nextpnr-ecp5"] + DEVICE + ["--json", "ltm_top.json", "--lpf", os.path.join(work, name),
+                                             "--textcfg", "ltm_top.config", "--quiet"]]
+    for command in commands:
+        handle.write("$ " + " ".join(command) + "\n")
+        handle.flush()
+        result = subprocess.run(command, cwd=folder, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
+        if result.returncode != 0:
+            return result.returncode
+    return 0
+
+
+def first_error(log, start):
+    with open(log) as handle:
+        handle.seek(start)
+        lines = handle.read().splitlines()
+    for line in lines:
+        if re.search(r"%Error|\bERROR\b|\bFAIL\b|error:", line):
+            return line.strip()
+    return lines[-1].strip() if lines else "no output"
+
+
 # RUN
+# A live row must build and be caught. A row listed as missed must build and
+# still be missed, and a row listed as not building must still fail to build.
+# Equivalent rows are only reported.
+STATUSES = ("live", "missed", "not building", "equivalent")
+
+
 def run_one(row, source_root, keep, log_dir):
     work = tempfile.mkdtemp(prefix=f"mutant_{row['id']}_", dir="/tmp")
     try:
@@ -237,49 +367,88 @@ def run_one(row, source_root, keep, log_dir):
             return row, "error", f"operator no longer applies to {name}:{index + 1}"
         lines[index] = faulty
         open(path, "w").write("\n".join(lines))
+        where = f"{name}:{index + 1}"
+
+        build = build_step(row, name)
+        if build is None:
+            return row, "error", f"no build step for {name} under the check {row['check']}"
 
         log = os.path.join(log_dir, f"{row['id']}.log")
         os.makedirs(log_dir, exist_ok=True)
         with open(log, "w") as handle:
-            handle.write(f"{name}:{index + 1} ({how})\n{faulty}\n")
+            handle.write(f"{where} ({how})\n{faulty}\n\nBUILD\n")
+            handle.flush()
+            start = handle.tell()
+            if build == "constraints":
+                built = build_constraints(work, name, handle)
+            else:
+                built = subprocess.run(build, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
+                                       timeout=3600).returncode
+            handle.flush()
+            if built != 0:
+                return row, "does not build", f"{where}: {first_error(log, start)}"
+            if row["status"] == "not building":
+                return row, "builds", where
+
+            handle.write("\nCHECK\n")
             handle.flush()
             result = subprocess.run(row["check"], shell=True, cwd=work, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=3600)
         if result.returncode == 0:
-            return row, "survived", f"{name}:{index + 1}"
-        return row, "killed", f"{name}:{index + 1} exit {result.returncode}"
+            return row, "missed", where
+        return row, "caught", f"{where}, check exit {result.returncode}"
     except subprocess.TimeoutExpired:
-        return row, "error", "check timed out"
+        return row, "error", "build or check timed out"
     finally:
         if not keep:
             shutil.rmtree(work, ignore_errors=True)
 
 
+EXPECTED = {"live": "caught", "missed": "missed", "not building": "does not build"}
+
+
 def run(arguments):
-    rows = [row for row in read_table() if row["status"] == "live"]
+    table = read_table()
+    unknown = sorted({row["status"] for row in table} - set(STATUSES))
+    if unknown:
+        sys.exit(f"mutants: unknown status {', '.join(unknown)} in {TABLE}")
+    live = [row for row in table if row["status"] == "live"]
 
     # The table as a whole needs three live rows and one in the constraints
-    # or flow settings. A run of chosen rows needs each of them live.
+    # or flow settings. A run of chosen rows runs exactly those.
     if arguments.only:
-        missing = sorted(set(arguments.only) - {row["id"] for row in rows})
+        missing = sorted(set(arguments.only) - {row["id"] for row in table})
         if missing:
-            sys.exit(f"mutants: no live row {', '.join(missing)}")
-        rows = [row for row in rows if row["id"] in arguments.only]
+            sys.exit(f"mutants: no row {', '.join(missing)}")
+        table = [row for row in table if row["id"] in arguments.only]
     else:
-        if len(rows) < 3:
-            sys.exit(f"mutants: {len(rows)} live rows, at least 3 are required")
-        if not any(row["file"].endswith(".lpf") or row["file"].startswith("flow/") for row in rows):
+        if len(live) < 3:
+            sys.exit(f"mutants: {len(live)} live rows, at least 3 are required")
+        if not any(row["file"].endswith(".lpf") or row["file"].startswith("flow/") for row in live):
             sys.exit("mutants: no live row in the constraints or flow settings")
 
+    rows = [row for row in table if row["status"] != "equivalent"]
     root = os.getcwd()
     log_dir = os.path.abspath(arguments.log_dir or os.path.join(root, "build", "mutants"))
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda row: run_one(row, root, arguments.keep, log_dir), rows))
+        results = {row["id"]: result for row, result in
+                   zip(rows, pool.map(lambda row: run_one(row, root, arguments.keep, log_dir), rows))}
+
+    counts = {}
     failures = 0
-    for row, outcome, detail in results:
-        print(f"{row['id']} {row['operator']:20s} {outcome:9s} {detail}")
-        failures += outcome != "killed"
-    print(f"{len(results) - failures} passed, {failures} failed")
+    for row in table:
+        if row["status"] == "equivalent":
+            outcome, detail = "equivalent", row["note"]
+        else:
+            _, outcome, detail = results[row["id"]]
+        good = outcome == EXPECTED.get(row["status"], "equivalent")
+        if row["status"] != "live" and good:
+            outcome, detail = outcome + " (listed)", row["note"]
+        failures += not good
+        counts[outcome] = counts.get(outcome, 0) + 1
+        print(f"{row['id']} {row['operator']:20s} {outcome:25s} {detail}"
+              + ("" if good else f"  FAIL, the table gives {row['status']}"))
+    print(", ".join(f"{count} {outcome}" for outcome, count in counts.items()) + f", {failures} failed")
     return 1 if failures else 0
 
 
@@ -292,6 +461,9 @@ def main():
     draw_parser.add_argument("--check", required=True)
     draw_parser.add_argument("--lines", metavar="FIRST-LAST", help="draw only from these lines of a single file")
     draw_parser.add_argument("files", nargs="+")
+    replace_parser = commands.add_parser("replace")
+    replace_parser.add_argument("id", help="a row that does not build or is equivalent")
+    replace_parser.add_argument("--seed", type=int, help="for a row whose note gives no seed")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--keep", action="store_true")
@@ -300,6 +472,9 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
+        return 0
+    if arguments.command == "replace":
+        replace(arguments)
         return 0
     return run(arguments)
 

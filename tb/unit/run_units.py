@@ -242,6 +242,29 @@ def run_bench(bench, build_dir, seed, plant, split_row=None):
     return Outcome(bench.name, passed, summary, details, time.monotonic() - start)
 
 
+# BUILD ONLY
+def build_models(benches, build_dir, jobs):
+    models = {}
+    for bench in benches:
+        models.setdefault(model_folder(bench, build_dir), bench)
+
+    def build_one(item):
+        obj, bench = item
+        try:
+            build(bench, obj)
+            return obj.name, None
+        except Exception as error:
+            return obj.name, str(error).splitlines()[0] if str(error) else type(error).__name__
+
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(build_one, models.items()))
+    for name, problem in results:
+        print(f"{'BUILT' if problem is None else 'FAIL '} {name}" + (f"  {problem}" if problem else ""))
+    failed = sum(problem is not None for _, problem in results)
+    print(f"{len(results) - failed} built, {failed} failed")
+    return 1 if failed else 0
+
+
 def tool_problem():
     if shutil.which("verilator") is None:
         return "verilator not found on PATH"
@@ -267,6 +290,8 @@ def main():
                         help="run only the raw store benches of the split layout, forcing the first tail write of "
                              "raw store row ROW (0 to 22, e.g. 22 for c19, which shares its tail word with c18) "
                              "to another column for one clock; the store's two-columns check must then fail them")
+    parser.add_argument("--build-only", action="store_true",
+                        help="build the model of every selected testbench and run none")
     args = parser.parse_args()
 
     benches = BENCHES
@@ -285,6 +310,11 @@ def main():
     start = time.monotonic()
 
     problem = tool_problem()
+    if args.build_only:
+        if problem:
+            print(f"FAIL  {problem}")
+            return 1
+        return build_models(benches, build_dir, max(1, min(args.jobs, MAX_JOBS)))
     if problem:
         outcomes = [Outcome(b.name, False, problem, [], 0.0) for b in benches]
     else:
