@@ -443,12 +443,12 @@ def run(arguments):
             _, outcome, detail = results[row["id"]]
         good = outcome == EXPECTED.get(row["status"], "equivalent")
         if row["status"] != "live" and good:
-            outcome, detail = outcome + " (listed)", row["note"]
+            outcome = outcome + " (listed)"
         failures += not good
         counts[outcome] = counts.get(outcome, 0) + 1
         print(f"{row['id']} {row['operator']:20s} {outcome:25s} {detail}"
               + ("" if good else f"  FAIL, the table gives {row['status']}"))
-    print(", ".join(f"{count} {outcome}" for outcome, count in counts.items()) + f", {failures} failed")
+    print(", ".join(f"{outcome} {count}" for outcome, count in counts.items()) + f", failed {failures}")
     return 1 if failures else 0
 
 
