@@ -628,6 +628,155 @@ the RTL of bdcd11b and not recounted line by line since.
 The coverage build and the annotated sources reflect the RTL at build time.
 They must be made again after a change to ``rtl/``.
 
+Fault injection
+---------------
+
+CI plants faults in copies of the design and its constraints and fails unless
+the checks catch each one. The fault table ``tests/cases/mutants.csv`` lists
+them. A row gives the file, the text of the line (and which of several equal
+lines), an operator from the fixed list in ``flow/mutants.py``, the check
+that must catch the fault, a status and a note. A row follows its line when
+the line moves or is rewritten, by its exact text first and by the closest
+line of its file otherwise.
+
+``make mutants`` copies the tree for each row, plants the fault and builds
+the copy before the check runs. A mutant that does not build is not a catch.
+
+* An RTL row is built by the Verilator builds of its own check
+  (``run_units.py --build-only`` with the check's arguments), so the check
+  that follows reuses them.
+* A constraint row is built by nextpnr-ecp5 on a stand-in design with the
+  ports of ``ltm_top`` and glue logic between them. nextpnr must bind every
+  port to its ball, route and write the configuration (``--textcfg``). At
+  these steps it refuses a ball that is not a user I/O of the package, two
+  ports on one ball, an unknown I/O standard and mixed I/O voltages in one
+  bank. The stand-in builds in about 2 s.
+* A row of any other kind has no build step, and the run fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Run
+     - Passes when
+   * - ``live``
+     - build, then check
+     - the mutant builds and the check fails
+   * - ``missed``
+     - build, then check
+     - the mutant builds and the check still passes
+   * - ``not building``
+     - build only
+     - the build still fails
+   * - ``equivalent``
+     - none
+     - always, the row is only reported
+
+The run also fails with fewer than three live rows or with no live row in the
+constraints or flow settings. A row that does not build or is shown to be
+equivalent stays in the table with its reason in the note, and one new row is
+drawn for it. Later draws only add rows.
+
+Draws
+~~~~~
+
+Rows are drawn by the script and committed before any run::
+
+   python3 flow/mutants.py draw --count N --seed S [--lines FIRST-LAST] --check CHECK FILE...
+   python3 flow/mutants.py replace ID [--seed S]
+
+``replace`` takes the file, line range, seed and check of the row it
+replaces and draws one row from them. The seed restarts the draw and every
+line already in the table is passed over, so the same command finds the next
+line when a replacement fails in turn. It refuses a live row and a row whose
+line has left its range. Every draw whose seed is known used seed 11. M006 and M007
+were drawn with ``draw --count 2 --seed 11 --lines 53-88`` on
+``rtl/core/frame_key.sv``, which is unchanged since. The note of M005 gives
+no seed, but ``draw --count 1 --seed 11`` on the LPF of 601efdd gives exactly
+M005. The command that drew M001 to M004 is not recorded.
+
+The replacements were drawn in order, each committed before its run:
+
+* M008 by ``replace M007``, from lines 53 to 88 of ``frame_key.sv``.
+* M009 by ``replace M005 --seed 11``, from the whole LPF.
+* M010 by ``replace M009`` and M011 by ``replace M010``, each after the row
+  before it was seen not to build.
+
+Results
+~~~~~~~
+
+``make mutants`` on a968ef4 took 267 s on four cores (``taskset -c 4-7``),
+against 276 s for the seven rows of 15fa3bd on the same cores. It gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 16 37
+
+   * - Row
+     - Fault
+     - Status
+     - Outcome
+   * - M001
+     - ``x0_hold[1]`` to ``x0_hold[2]`` in ``compress``
+     - live
+     - caught, ``compress_a`` 7,226 mismatches of 14,080
+   * - M002
+     - ``{1'b0, x0_hold[1]}`` to ``{1'b1, ...}`` in ``compress``
+     - live
+     - caught, ``compress_a`` 5,429 mismatches of 14,080
+   * - M003
+     - second ``mean_valid <= 1'b0`` to ``1'b1`` in ``frame_stats``
+     - live
+     - caught, ``stats_key_a`` reports 1,127,244 mismatches with 90
+       values compared
+   * - M004
+     - ``exponent - 5'd1`` to ``+`` in ``frame_key``
+     - live
+     - caught, ``stats_key_a`` 711 mismatches of 1,000
+   * - M005
+     - ``v1_hs`` from E11 to E12
+     - not building
+     - nextpnr cannot bind ``v1_hs`` to E12, which ``v0_data[2]`` holds
+   * - M006
+     - clear condition of the smoothed state inverted in ``frame_key``
+     - live
+     - caught, ``stats_key_a`` 825 mismatches of 1,000
+   * - M007
+     - ``restarted <= 1'b1`` to ``1'b10`` in ``frame_key``
+     - not building
+     - Verilator refuses ``1'b10`` (too many digits for a 1-bit number)
+   * - M008
+     - ``smoothed[STATE_W-1:KEY_SHIFT]`` to ``STATE_W-2`` in ``frame_key``
+       (the top bit of ``S >> K`` is lost)
+     - live
+     - caught, ``stats_key_a`` 432 mismatches of 1,000
+   * - M009
+     - ``v1_de`` from D11 to D12
+     - not building
+     - nextpnr cannot bind ``v1_de`` to D12, which ``v0_data[1]`` holds
+   * - M010
+     - ``v0_vs`` from LVCMOS33 to LVCMOS25
+     - not building
+     - nextpnr refuses 3.3 V and 2.5 V in bank 1
+   * - M011
+     - ``s1_d[2]`` from LVDS to LVCMOS25
+     - live
+     - caught, ``flow/pinout.py`` reports 3 errors
+
+Seven rows are caught, M011 among them in the LPF, and four are listed as not
+building. Three of the four LPF draws gave a conflict that nextpnr itself
+refuses, because the pins fill their banks densely.
+
+The builds leave two gaps:
+
+* Synthesis is not part of the build of an RTL row. M001 writes element 2
+  of a two-element array, which Verilator builds and ``read_slang`` refuses
+  (``-Windex-oob``), so M001 counts as caught although the image could not be
+  made with it.
+* The stand-in has no DDR input cells, edge clocks or PLL. A constraint that
+  only the real netlist makes illegal (a sensor pair outside the bank of its
+  edge clock, say) builds on the stand-in and is left to the pinout check.
+
 Checks seen to fail
 -------------------
 
@@ -757,9 +906,23 @@ intended reason.
        ``frame_key``, drawn with seed 11 from lines 53 to 88
      - The clear condition of the state inverted (M006), and ``restarted``
        set to ``1'b10`` (M007)
-     - ``stats_key_a`` reports 825 mismatches of 1,000 for M006. M007 is
-       caught by the Verilator build (too many digits for a 1-bit number),
-       not by the bench's comparison
+     - ``stats_key_a`` reports 825 mismatches of 1,000 for M006. M007 fails
+       in the Verilator build (too many digits for a 1-bit number), not in
+       the bench's comparison, and is now listed as not building
+   * - Build of each mutant before its check (``make mutants`` on 7e4f501)
+     - The table of 15fa3bd, with M005 and M007 live
+     - ``M005 site_shift does not build ... cannot be bound to bel
+       'X74/Y0/PIOB' since it is already bound to cell 'v0_data[2]$tr_io'``
+       and ``M007 constant_increment does not build ... Too many digits for
+       1 bit number``, each with ``FAIL, the table gives live``, and the
+       script exits with 1. The script of 15fa3bd had counted both as caught
+   * - A row listed as not building
+     - M008 marked ``not building`` in a scratch edit of the table
+     - ``M008 constant_increment builds ... FAIL, the table gives not
+       building``, exit code 1
+   * - Line range of ``mutants.py replace`` (``make flow-test``)
+     - A copy of the script without the range test
+     - ``test_row_that_left_its_lines_is_not_replaced`` fails
 
 Run times
 ---------

@@ -149,8 +149,11 @@ those of release 1.0 and are kept as its record.
   prints the table.
 - At gate level the smoke test leaves out the checks that read nets synthesis
   removes (test plan, Not covered yet).
-- Fault-table row M007 (`1'b10` in the smoothed mean) is caught only because
-  Verilator refuses to build it, not by a comparison.
+- Fault-table rows M005, M007, M009 and M010 do not build (nextpnr or
+  Verilator refuses them) and are listed as not building. M008 and M011
+  replace them and are caught. M001 builds in Verilator but not in
+  `read_slang`, because the build of an RTL row leaves out synthesis (test
+  plan, Fault injection).
 - `make full` leaves out `tb_full_tunnel` (48 full frames, 2 h 12 min of
   Verilator), so the tunnel figure comes from `make tb-tunnel` and not from
   the release run. The headlight bound on the RTL is taken over frames 5 to
