@@ -155,8 +155,11 @@ those of release 1.0 and are kept as its record.
   prints the table.
 - At gate level the smoke test leaves out the checks that read nets synthesis
   removes (test plan, Not covered yet).
-- Fault-table row M007 (`1'b10` in the smoothed mean) is caught only because
-  Verilator refuses to build it, not by a comparison.
+- Fault-table rows M005, M007, M009 and M010 do not build (nextpnr or
+  Verilator refuses them) and are listed as not building. M008 and M011
+  replace them and are caught. M001 builds in Verilator but not in
+  `read_slang`, because the build of an RTL row leaves out synthesis (test
+  plan, Fault injection).
 - `make full` now runs `tb_full_tunnel`, so the release run
   takes about as long as B's tunnel run (about 2 h 10 min), longer than
   B's synthesis and place and route (about 1 h 45 min at the 100-minute
