@@ -83,6 +83,14 @@ holds:
      - 2 · ``CORE_LATENCY`` + 277
      - ``CORE_LATENCY`` + 214
 
+``CORE_LATENCY`` is 96 core clocks in A and 126 in B. The top-level
+testbench measures it on every frame of every case run on the RTL and fails
+on any other figure (see the test plan, Output checks). On the RTL of
+15fa3bd every short case and ``tb_full`` at full size measured exactly these
+figures. The ports of B are still built with 122, so B's lead at line 0 is
+4 pixel times shorter than the table gives. ``tb_core_latency`` shows this
+and is a known miss in B.
+
 The drift term follows from the frame length. A frame is 2,475,000 pixel times
 in A and 1,237,500 in B, and 50 ppm of that is 124 and 62. Because the
 generator is steered at every frame start, the drift never accumulates over

@@ -45,6 +45,11 @@ PIXEL_RATE = {"A": 148.5e6, "B": 74.25e6}
 BIT_PS = {"A": 1e12 / 445.5e6, "B": 1e12 / 222.75e6}
 PORT_CLOCK_PS = {"A": 1e12 / 148.5e6, "B": 1e12 / 74.25e6}
 CAMERAS = {"A": 1, "B": 2}
+
+# Core latency of the output timing note (Frame lock, CORE_LATENCY): core
+# clocks from frame_start to the first beat of row 0 at the port, less 19
+# line times. The testbench measures it on every frame.
+CORE_LATENCY = {"A": 96, "B": 126}
 RETURN_ALLOWANCE_US = 60.0
 
 
@@ -424,7 +429,7 @@ def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", take
     if case.get("full_only") and not full:
         raise ValueError(f"case {case_path} runs in the full-size mode only")
     count = case["frames_full"] if full else case["frames"]
-    plusargs = {"osc_ppm": case.get("osc_ppm", 0.0)}
+    plusargs = {"osc_ppm": case.get("osc_ppm", 0.0), "core_latency": CORE_LATENCY[variant]}
     case["_modes"] = {}
     listed = taken_frames(case, variant)
     for camera in range(CAMERAS[variant]):

@@ -243,6 +243,27 @@ module tb_top #(
     host.transfer(1'b0, async_address, async_data, unused, -1.0, $realtime);
   end
 
+  // CORE LATENCY PER CAMERA
+  // The figure comes from the case generator, which quotes the output
+  // timing note, and every frame must measure it. A case may also hold the
+  // figure that the port is built with to it (+core_latency_built=1).
+  int core_latency_expected = arg_int("core_latency", -1);
+  bit core_latency_built_check = arg_int("core_latency_built", 0) != 0;
+  int core_latency_built [2];
+  int core_latency_frames [2];
+  int core_latency_low [2], core_latency_high [2];
+  int core_nominal_low [2], core_nominal_high [2];    // less 19 nominal lines instead
+
+  function automatic void record_core_latency(int camera, int core, int nominal);
+    bit first;
+    first = core_latency_frames[camera] == 0;
+    if (first || core < core_latency_low[camera]) core_latency_low[camera] = core;
+    if (first || core > core_latency_high[camera]) core_latency_high[camera] = core;
+    if (first || nominal < core_nominal_low[camera]) core_nominal_low[camera] = nominal;
+    if (first || nominal > core_nominal_high[camera]) core_nominal_high[camera] = nominal;
+    core_latency_frames[camera]++;
+  endfunction
+
   // CAMERAS
   // After a core reset the FIFO read side copies the write pointer for four
   // clocks, dropping what the reset left behind, and the row sequencer keeps
@@ -420,6 +441,61 @@ module tb_top #(
         end
       end
       if (taken_fd != 0 && step_drop) $fwrite(taken_fd, "drop %0d\n", taken_frame);
+    end
+
+    // CORE LATENCY
+    // Clocks from frame_start to the first beat of row 0 at the port's
+    // input, less the time between the steps of rows 0 and 19. That time is
+    // the sensor's own 19 lines, which drift, stalls and B's lines of whole
+    // and half words move by a few clocks, so it is taken as measured.
+    logic port_valid, port_sol, port_row, port_first, core_frame_start;
+    int   latency_clock;
+    int   latency_start;
+    int   latency_step0;
+    int   latency_step19;
+    int   latency_steps;     // row steps since frame_start, -1 while no frame is open
+    int   line_clocks;
+
+    assign port_valid       = dut.g_camera[n].g_live.out_valid;
+    assign port_sol         = dut.g_camera[n].g_live.out_sol;
+    assign port_row         = dut.g_camera[n].g_live.out_row;
+    assign port_first       = dut.g_camera[n].g_live.out_first;
+    assign core_frame_start = dut.g_camera[n].g_live.frame_start;
+    assign line_clocks      = int'(dut.g_camera[n].g_live.geometry_copy.h_total) / PPC;
+
+    initial begin
+      core_latency_built[n] = dut.g_camera[n].g_live.CORE_LATENCY;
+      latency_steps = -1;
+    end
+
+    always @(posedge dut.core_clk) begin
+      int total, core;
+      latency_clock++;
+      if (dut.core_rst[n]) begin
+        latency_steps = -1;
+      end else begin
+        if (core_frame_start) begin
+          latency_start = latency_clock;
+          latency_steps = 0;
+        end
+        if (step_valid && step_sol && step_row && latency_steps >= 0) begin
+          if (latency_steps == 0) latency_step0 = latency_clock;
+          if (latency_steps == 19) latency_step19 = latency_clock;
+          latency_steps++;
+        end
+        if (port_valid && port_sol && port_row && port_first && latency_steps >= 0) begin
+          total = latency_clock - latency_start;
+          core = total - (latency_step19 - latency_step0);
+          if (latency_steps <= 19)
+            fail($sformatf("core latency camera %0d", n), $sformatf("row 0 at the port after %0d row steps", latency_steps));
+          else if (core != core_latency_expected)
+            fail($sformatf("core latency camera %0d", n),
+                 $sformatf("%0d core clocks from frame_start to row 0, %0d between the steps of rows 0 and 19, so %0d against the specification's %0d",
+                           total, latency_step19 - latency_step0, core, core_latency_expected));
+          if (latency_steps > 19) record_core_latency(n, core, total - 19 * line_clocks);
+          latency_steps = -1;
+        end
+      end
     end
 `endif
   end
@@ -619,6 +695,35 @@ module tb_top #(
       fail(where, $sformatf("I2C bus %0d address 0x%02h: ACK %b, expected %b", bus, address, status[1], expect_ack));
   endtask
 
+  // Every camera that shows video must have measured row 0 of a frame.
+  function automatic void report_core_latency();
+`ifdef GATE_LEVEL
+    note("core latency", "not measured, the netlist has no core stream nets");
+`else
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      string where;
+      where = $sformatf("core latency camera %0d", camera);
+      if (core_latency_expected < 0) begin
+        fail(where, "no +core_latency figure given");
+        continue;
+      end
+      if (core_latency_built_check && core_latency_built[camera] != core_latency_expected)
+        fail(where, $sformatf("the port is built with CORE_LATENCY = %0d, the specification gives %0d",
+                              core_latency_built[camera], core_latency_expected));
+      if (core_latency_frames[camera] == 0) begin
+        if (arg_int($sformatf("v%0d_mode", camera), 0) == 2) fail(where, "no frame brought row 0 to the port");
+        $display("CORE_LATENCY camera%0d frames=0 expected=%0d built=%0d", camera, core_latency_expected,
+                 core_latency_built[camera]);
+        continue;
+      end
+      $display("CORE_LATENCY camera%0d frames=%0d measured=%0d..%0d expected=%0d built=%0d less_nominal_lines=%0d..%0d",
+               camera, core_latency_frames[camera], core_latency_low[camera], core_latency_high[camera],
+               core_latency_expected, core_latency_built[camera], core_nominal_low[camera],
+               core_nominal_high[camera]);
+    end
+`endif
+  endfunction
+
   bit finished;
 
   task automatic finish_run();
@@ -626,6 +731,7 @@ module tb_top #(
     finished = 1'b1;
     capture0.report();
     capture1.report();
+    report_core_latency();
     for (int camera = 0; camera < 2; camera++) begin
       int count;
       count = camera == 0 ? sensor0.frames_started : sensor1.frames_started;

@@ -149,6 +149,9 @@ those of release 1.0 and are kept as its record.
   prints the table.
 - At gate level the smoke test leaves out the checks that read nets synthesis
   removes (test plan, Not covered yet).
+- B's ports are built with a core latency of 122 clocks, while every frame
+  measures the 126 of the output timing note, so B's lead at line 0 is 4
+  pixel times short (`tb_core_latency` in B, a listed known miss).
 - Fault-table row M007 (`1'b10` in the smoothed mean) is caught only because
   Verilator refuses to build it, not by a comparison.
 - `make full` leaves out `tb_full_tunnel` (48 full frames, 2 h 12 min of
