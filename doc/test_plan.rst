@@ -141,6 +141,21 @@ frame. Short frames add 60 µs to this limit
 because the clock monitor's qualification time does not shrink with the
 frame. Every exact frame must have been seen.
 
+The core latency is checked on every frame. The testbench counts the core
+clocks from a camera's ``frame_start`` to the first beat of row 0 at the
+input of its output port (``out_valid``, ``out_sol``, ``out_row`` and
+``out_first`` in ``ltm_top``) and subtracts the clocks between the row
+sequencer's steps of rows 0 and 19. The result must equal ``CORE_LATENCY``
+of the output timing note, which ``tb/top/gen_vectors.py`` passes as
+``+core_latency``. The 19 lines are taken as measured, because drift, stalls
+and B's lines of alternately whole and half words move them by a few clocks
+(3,684 clocks against 3,686 nominal on B's short lines of 194 pixel times).
+The summary line ``CORE_LATENCY`` also gives the figure less 19 nominal line
+times. A camera that shows video and brings no row 0 to its port fails. With
+``+core_latency_built=1`` the figure that each port is built with must equal
+it as well. The check reads core nets, so at gate level it is left out with
+a note.
+
 Running
 -------
 
@@ -199,7 +214,11 @@ in a clean-clone CI run of a144fbe (45 passed). The two full-size cases passed
 on 9259ba2 in both variants and on a144fbe in B. With the smoothed key in the
 RTL and in the expected frames, all 70 short runs passed (``--all-short --jobs
 8``), the six ``tb_key`` cases included. The full-size cases were not run
-again.
+again. With the core latency check and the cases ``tb_commit_all``,
+``tb_commit_all_late`` and ``tb_core_latency`` added, 75 of the 76 short runs
+passed on the RTL of 15fa3bd (``--all-short --jobs 3``), and
+``tb_core_latency`` missed in B as listed. ``tb_full`` (``--full``) passed
+in both variants on the same RTL with the latency check.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +333,33 @@ again.
      - R5
      - passes
      - passes
+   * - ``tb_commit_all``
+     - Every settings register from 0x20 to 0x33 committed in line 10 of
+       frame 0 and back to its default in line 16 of frame 1. Frame 0 has 20
+       lines, so frame 1 runs on the new ``DEFAULT_LOG``. Reverted alone in
+       the model (``tb/top/settings_effect.py``), each register of the first
+       commit changes 810 to 3,794 of the 4,096 pixels of frame 1, and each
+       of the second 2,003 to 4,095 pixels of frame 2, except
+       ``DEFAULT_LOG``, which the valid key state leaves unused there. ``STATUS`` shows both loads pending until the next
+       frame start. Frames 1 to 3 are exact from their first pixel on one
+       schedule, so a unit copy taken a clock late (beat 0 decompanded with
+       the previous curve) or a frame late fails.
+     - N4, N5, R5
+     - passes
+     - passes
+   * - ``tb_commit_all_late``
+     - The same set committed with its last SCK edge 110 ns before the core
+       frame start of frame 1 and taken there. The interface document gives
+       at most 4 ``osc`` clocks from that edge to the load request and 3
+       ``core`` clocks through its synchronizer (94 ns), and the rest covers
+       the aim. In B sensor 1 starts 0.01 lines after sensor 0, so both
+       cameras take the set at their edge. Each register alone changes 875
+       to 3,769 pixels of frame 1. On the RTL of 15fa3bd the same case
+       passed with the commit at -90 ns and took the set a frame later at
+       -80 ns.
+     - N4, N5, R5
+     - passes
+     - passes
    * - ``tb_commit_refused``
      - A commit while one is pending is refused, shadow writes stay out of
        the running set.
@@ -344,6 +390,12 @@ again.
      - latency
      - passes
      - passes
+   * - ``tb_core_latency``
+     - Core latency of every frame and the figure that the ports are built
+       with, both against ``CORE_LATENCY`` of the output timing note.
+     - N9
+     - passes (96)
+     - known miss: measured 126, ports built with 122
    * - ``tb_spi``
      - SCK swept over 32 phases of ``osc`` on reads of fixed and written
        patterns, read-only and unused addresses.
@@ -456,7 +508,20 @@ Known misses are listed in ``tests/cases/known_misses.txt``. The runner still
 runs them and prints their problems, counts them apart, and fails if a listed
 case passes, so the list cannot outlive its miss.
 
-* No case is listed at present. ``tb_gaps`` was listed in both variants
+* ``tb_core_latency`` is listed in B. Every frame of every case measures
+  126 core clocks, the figure of the output timing note, but ``ltm_top``
+  builds B's ports with the surround latency plus 52, which is 122. The port
+  therefore places line 0 four pixel times early and B's lead at line 0 is
+  4 pixel times short. In ``tb_full`` (``--full``) both variants measure
+  the same figures on every frame, while the clocks from ``frame_start`` to
+  row 0 less 19 nominal line times are 94 to 95 in A, 122 on B's camera 0
+  (+50 ppm) and 126 on its camera 1 (-50 ppm). A line of 412 or 413 words
+  and the drift move that figure by up to 4 clocks, so 122 matches a
+  measurement of that kind on one camera and not the core. With B's lines
+  of whole words (``H_TOTAL`` = 192 in a scratch copy of ``tb_basic``) the
+  figure less 19 nominal line times is 126 as well. The measured figure
+  passes in every B case, and only this case holds the built one to it.
+* ``tb_gaps`` was listed in both variants
   until its three causes were found. The sensor model recorded a frame start
   at word 0 of line 0 instead of the SAV, so a gap before line 0 read as a
   latency spread. The steering check expected drift only, while a stall
@@ -500,6 +565,20 @@ committed RTL.
 Not covered yet
 ---------------
 
+* The commit cases show the first pixel of a frame only for the registers
+  whose change reaches it. Reverted alone, ``CCM_02`` and ``EPS`` leave
+  beat 0 of row 0 unchanged in ``tb_commit_all``, so scale selection's load
+  of ``EPS`` and β at the first beat is shown only together with
+  ``KEY_RECIP`` and ``DEFAULT_LOG``. ``DEFAULT_LOG`` is seen at the first
+  commit only, because it needs a key state that is not valid.
+* ``tb_commit_all_late`` aims its commit from the core frame offset of the
+  frame before. Its margin rests on the SPI and synchronizer figures of the
+  interface document, and the boundary was seen at a single host phase
+  (seed 1).
+* In a scratch run of ``tb_commit_all_late`` with sensor 1 starting at the
+  same time as sensor 0 (``start_lines`` 0), receiver 1 was never released
+  and port 1 showed no video in B. This was not examined. The case starts
+  sensor 1 0.01 lines later.
 * The first-cycle accesses after ``CORE_RESET`` and ``RXn_RESET`` are
   reported (the FIFO and the settings load as the core leaves reset, the
   sensor position as a receiver leaves it), but only the ``osc`` reset has a
@@ -740,6 +819,40 @@ intended reason.
        from the final value in the last frame 47`` with a code that differs
        from the model, and ``model study differs from the case's model in
        frames [20]``, each with exit code 1
+   * - Commit of every settings register
+     - ``tb_commit_all`` and ``tb_commit_all_late`` on a scratch copy of the
+       RTL of 15fa3bd whose ``color_recon`` passes its latch through one
+       more register, so the set is taken a clock after the first beat of
+       row 0
+     - ``tb_commit_all`` fails with 266 mismatches in A and 142 and 173 on
+       B's ports, the first at row 0, column 0 of frame 1, and
+       ``tb_commit_all_late`` with 10 in A and 68 and 2 in B. On the same
+       copy ``tb_commit_edge``, ``tb_commit_early``, ``tb_key_commit`` and
+       ``tb_commit_apart`` pass
+   * - Commit of every settings register, a frame late
+     - Both cases on a scratch copy whose scale selection takes ``EPS``
+       through a register loaded by ``frame_start``, which holds the
+       previous set
+     - 2,239 mismatches in A and 2,239 and 2,139 in B (``tb_commit_all``),
+       584 in A and 584 and 577 in B (``tb_commit_all_late``)
+   * - Core latency of every frame
+     - ``tb_basic`` with ``+core_latency`` of 97 in A and 127 in B, one more
+       than the output timing note
+     - ``1920 core clocks from frame_start to row 0, 1824 between the steps
+       of rows 0 and 19, so 96 against the specification's 97`` on each of
+       the four frames in A, and 126 against 127 on each frame of both
+       cameras in B, exit code 1
+   * - Core latency after a new pipeline register
+     - ``tb_basic``, ``tb_core_latency`` and both ``tb_commit_all`` cases
+       (``--dut``) on an uncommitted working copy of the release 1.2 RTL
+       with the register after the segment choice of the colour
+       decompanding, whose ports still use the former figure
+     - 97 against 96 in A and 127 against 126 in B on every frame, every
+       pixel still equal to the model, all eight runs fail
+   * - Figure the ports are built with
+     - ``tb_core_latency`` in B on the RTL as committed
+     - ``the port is built with CORE_LATENCY = 122, the specification gives
+       126`` on both cameras (a known miss)
    * - Line coverage limit
      - ``--coverage-min 96`` on the merged data
      - ``FAIL line coverage 95.3% is under 96%``
@@ -795,3 +908,8 @@ With two simulations side by side (the default), ``make tb-short`` takes
 about 3 minutes for A and 7 for B, builds included. The coverage build takes
 155 s for A and 468 s for B, and the coverage run over all short cases took
 15 minutes with four jobs.
+
+The three cases of the settings copies and the core latency take 2.0 to 2.4 s
+each in A and 5.3 to 6.4 s in B. All 76 short runs took 5 min 23 s with
+three jobs, both builds included, and ``tb_full`` took 371 s in A and 467 s
+in B side by side.
