@@ -155,6 +155,9 @@ those of release 1.0 and are kept as its record.
   prints the table.
 - At gate level the smoke test leaves out the checks that read nets synthesis
   removes (test plan, Not covered yet).
+- B's ports are built with a core latency of 122 clocks, while every frame
+  measures the 126 of the output timing note, so B's lead at line 0 is 4
+  pixel times short (`tb_core_latency` in B, a listed known miss).
 - Fault-table rows M005, M007, M009 and M010 do not build (nextpnr or
   Verilator refuses them) and are listed as not building. M008 and M011
   replace them and are caught. M001 builds in Verilator but not in
