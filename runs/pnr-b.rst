@@ -631,3 +631,54 @@ against 13.47 ns, the bounds into ``rx_sclk`` 2.73 ns at most against
 compare of f95603c with A's seed 3 of release 1.1 against the record of
 release 1.0 found no difference. Seeds 1, 3 and 4 and A were not run at
 this commit, and no bitstream was packed.
+
+All four seeds at B's own rates (621064c)
+-----------------------------------------
+
+We then ran the four seeds side by side (``make pnr-B SEEDS="1 2 3 4"`` in a
+clone of 621064c, netlist of the release 1.1 RTL, 65 min) and judged them
+with ``flow/report.py --committed B=2``. Seeds 2, 3 and 4 meet every clock,
+every crossing bound and hold, so B now meets the release rule on the
+committed seed and two others without an RTL change. Seed 3, which missed
+``rx_sclk`` 0 at 110.4 MHz against A's rate, passes at its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - core
+     - osc
+     - rx_sclk 0, 1
+     - Hold, worst of 78,953 SDF endpoints
+     - Router iterations
+   * - 1
+     - not routed
+     -
+     -
+     -
+     - overuse lowest at 1,775 (iteration 18), 19,459 at 48, stopped
+   * - 2
+     - 80.5
+     - 85.2
+     - 125.4, 123.4
+     - 0.36 ns
+     - 78
+   * - 3
+     - 80.0
+     - 90.7
+     - 110.5, 124.7
+     - 0.32 ns
+     - 73
+   * - 4
+     - 79.6
+     - 85.9
+     - 132.6, 112.2
+     - 0.32 ns
+     - 87
+
+Targets are 74.25 MHz for ``core`` and ``osc`` and 55.69 MHz for each
+``rx_sclk``. Seed 1 took the same course as in the release 1.1 run (lowest
+overuse 1,775 at iteration 18, 16,436 at iteration 46), since the netlist
+and placement inputs are the same, and we stopped it at iteration 48 instead
+of waiting for the 100-minute limit. Its divergence is the routing demand
+across the halves that the per-unit copies of the settings address.
