@@ -395,6 +395,122 @@ The routed reach from the host band to the strips was not worked from
 routed delays in this review. The release report checks it against the
 Clock and reset plan in every routed run.
 
+Release 1.2 adds the host's bring-up at the ports, checks B at its own clock
+rates and cuts B's routing demand with per-unit copies of the settings. It
+was reviewed in the same way from the requirements and the changed sections,
+reading the receiver, interface and clock documents and the RTL for the
+figures. The cases worked were B's delay sweep at the default sensor phase, a
+sweep with the sensor clock stopped part way, A's bring-up at the short
+geometry, the settings handshake against the key unit's β write and the
+colour latch, the pinout check on the moved frequency lines, and the deskew
+at skews of 36 to 48 bit periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - B's bit is 179.6 taps, so with the sensor clock in the middle of the
+       bit the sweep sees errors at about taps 50 to 103 and clean runs at
+       both ends. The middle of the longest run (tap 24) is 0.64 ns from the
+       first error where tap 0 is 1.25 ns from it, and no setting gives the
+       budget's 1.56 ns per side.
+     - serious
+     - A clean run with errors at both ends offers its middle, and a run
+       that reaches an end of the range offers the setting half an open eye
+       from its first error, held within the range, which in B is the end.
+       The budget states the margin that the taps reach at the worst
+       sensor phase, 0.90 ns in B (interface specification, Delay search,
+       Choice rule and LVDS receive).
+     - ``tb_bringup_low``, ``tb_bringup_middle`` and ``tb_bringup_high`` in
+       A and B, each checking the chosen margin against the best reachable.
+   * - N2
+     - A receiver held after a clock loss counts no errors, and after its
+       release none before its first aligned line. If sensor 1's clock stops
+       from tap 40 to the end of B's sweep, every later window reads zero and
+       the search picks a setting inside the errors.
+     - serious
+     - A window counts only if the clock was present throughout, and a
+       clean window also needs the aligned bit at its end. Other windows
+       are repeated once the clock is back.
+     - ``tb_bringup_clock_stop`` in A and B.
+   * - N3
+     - The core keeps the default geometry until a core reset ends. In A's
+       short bring-up the sensor sends 128-pixel lines against the default
+       1920, every line counts a sync error and no setting is clean.
+     - serious
+     - The geometry is written under ``CORE_RESET`` and the core is
+       released before the search (interface specification, Bring-up).
+     - The bring-up cases, which follow the sequence table.
+   * - N4
+     - The settings handshake loads the active set on the edge that ends the
+       frame start clock, so a copy enabled by the same pulse takes the old
+       set. The key unit writes β 75 to 240 clocks after the frame start, so
+       a β copy loaded at the frame start holds the previous frame's β.
+     - serious
+     - Each copy loads on an enable formed so that it holds the new values
+       before its unit's first beat of row 0.
+     - ``tb_commit_all`` and ``tb_commit_all_late`` in A and B, every
+       register 0x20 to 0x33 committed between two frames and compared from
+       the first pixel.
+   * - N5
+     - The first beat of row 0 sets the colour latch on edge t, the knees
+       load on t + 1 and the beat's taps reach the segment compare at
+       t + 2. A register in series on the latch decompands beat 0 with the
+       previous curve, and scale selection's β load has no slack either.
+     - serious
+     - Parallel registered copies of the enable from one source, or the
+       enable formed a clock earlier.
+     - ``tb_commit_all`` and ``tb_commit_all_late``.
+   * - N6
+     - The pinout check expects 222.75 MHz for both sensor clocks in the
+       file that it reads, so once the frequency lines move it fails on the
+       clean design and the constraint row of the fault table catches
+       nothing.
+     - minor
+     - The check reads each variant's clock file against that variant's
+       clock table.
+     - ``make lint`` and the constraint rows of ``make mutants``.
+   * - N7
+     - The shell record hashes the whole pin file, so a clean move of the
+       frequency lines and a move that also drops a pair's termination both
+       read as changed, and the site compare ignores buffer settings.
+     - minor
+     - The record digests the pin file without frequency lines and
+       comments, and compares the buffer settings of every I/O cell.
+     - ``tests/flow/test_shell_record.py`` in ``make flow-test``.
+   * - N8
+     - The deskew overflows only when the earliest lane pushes its fifth
+       word before the latest holds one, so skews up to 44 bit periods pass,
+       45 to 47 depend on the nibble phase and 48 fails. A case at 37 shows
+       no error.
+     - minor
+     - The receiver document states 44 and 48, and the cases run at both.
+     - ``tb_lane_skew`` and ``tb_lane_skew_over`` in A and B.
+   * - N9
+     - ``CORE_LATENCY`` is the surround latency plus a measured 51 (A) or 52
+       (B) clocks. A register after the segment choice adds a clock that it
+       does not include, and the lead shrinks inside the 16-pixel guard
+       while nothing compares the figure.
+     - minor
+     - The output timing note gives the figure and a check in every
+       top-level run compares each frame's measured latency with it.
+     - The latency check of the testbench and ``tb_core_latency``.
+
+One more fault was found in the fix of N1 while the bring-up was written. A's
+range of 127 taps is longer than its 89.8-tap bit, and with a transition zone
+in the middle of the range (taps 44 to 84) both clean runs reach an end. The
+rule of taking the end of the range would then pick tap 0, 6 taps from a zone
+that the sweep cannot see below it, where tap 19 leaves 25. The half open eye,
+the bit less the widest errored run seen with clean settings on both sides,
+gives tap 21 in that case and the end of the range in B, so the specification
+takes it (``tb_bringup_middle`` in A).
+
 Status
 ------
 
