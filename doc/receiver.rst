@@ -54,22 +54,104 @@ The tap count follows the cell's control pins.
 - CFLAG is high while the next step in the current direction would pass a
   limit.
 
-The fixed insertion delay of the cell is left out, and the IDDRX2F model
-samples without a setup or hold window. A lane therefore slips by one bit
-only when the tap count times 25 ps passes the clock phase less the lane's
-offset, modulo the bit time. With the testbench's default sensor (clock in
-the middle of the bit, lane offsets of 0, 0.08, 0.03 and 0.15 bit) the four
-lanes slip between 32 and 45 taps in A, with lane 3 slipping again at 122,
-and between 63 and 90 taps in B.
+The fixed insertion delay of the cell is left out.
 
-``tb_rx_delay`` sets ``RX0_DELAY`` to 100 taps (2.5 ns, more than a bit in A)
-while the core is held and moves it to 20 during video. Every lane slips on
-the way down and relocks at the next codes. In A the core drops the frame in
-progress, and the next one, whose key comes from it, is not compared. In B the
-frame stands with the damaged words, and the model is given the words that
-the core took (test plan), so every frame is compared. B's case also moves ``RX1_DELAY`` from 20 to 45
-during video. No lane of sensor 1 slips, and its video stays exact with no
-sync error.
+Sampling window in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Our IDDRX2F model has a window of ``SETUP_PS`` = 320 ps before and
+``HOLD_PS`` = 320 ps after every ECLK edge. This is the 0.64 ns of setup plus
+hold that the LVDS receive budget assumes, split evenly, and the split is
+assumed as well. A sample whose data changed inside the window is a
+pseudo-random bit, which stands in for the unknown value that Verilator
+lacks. Each cell draws from its own xorshift generator, seeded from
+``+iddr_seed`` (1 by default) mixed with a hash of the instance name, so the
+lanes of both sensors draw different bits and a run with a given seed
+repeats exactly. The runs that record the words the core took and the runs
+that repeat them depend on that.
+
+The model decides each sample 320 ps after its edge and changes Q 321 ps
+after the rising SCLK edge, with the four latest samples, including the one
+taken at that edge. The fabric takes Q at the next SCLK edge, so word
+alignment and latency are those of the model without a window. The hold part
+must stay below half the ECLK period (1.12 ns in A). At the end of a run the
+testbench prints the samples that each lane took inside the window
+(``IDDR camera n window_samples``), and ``+tap_log=1`` prints them at every
+DELAYF step as well.
+
+A lane gives code errors while its data edge lies within the window around a
+sampling edge, and past the middle of the zone it has slipped by one bit. The
+sampling edge sits at ``clock_ui`` of the bit. A lane offset of ``s`` bits
+places the data edge on it at a delay of (``clock_ui`` − ``s``) bit times,
+modulo the bit time, and the zone reaches 320 ps to either side of that
+delay. Clock and data of one bit step share their jitter, so the jitter
+cancels in the first zone. A zone one bit further out compares edges of two
+steps and widens by up to twice the jitter. The table gives the zones for
+the testbench's default sensor (clock in the middle of the bit, lane offsets
+of 0, 0.08, 0.03 and 0.15 bit, 20 ps of jitter per step).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Edge in A (taps)
+     - Zones in A (taps)
+     - Edge in B (taps)
+     - Zones in B (taps)
+   * - 0
+     - 44.9
+     - 33 to 57, 121 to 127
+     - 89.8
+     - 77 to 102
+   * - 1
+     - 37.7
+     - 25 to 50, 114 to 127
+     - 75.4
+     - 63 to 88
+   * - 2
+     - 42.2
+     - 30 to 54, 118 to 127
+     - 84.4
+     - 72 to 97
+   * - 3
+     - 31.4
+     - 19 to 44, 107 to 127
+     - 62.9
+     - 51 to 75
+
+Some lane therefore gives errors at 19 to 57 and 107 to 127 taps in A, and
+the clean settings are 0 to 18 and 58 to 106. In B errors come at 51 to 102
+taps, and 0 to 50 and 103 to 127 are clean. Without the jitter the second
+zones of A start at 122, 115, 120 and 109 taps.
+
+``tb/top/window_probe.py`` checks the table. It steps ``RX0_DELAY`` from 0
+to 127 in both variants, holds every setting for 2 µs, books the window
+samples of each lane on its tap (more than 8 samples, because edges already
+in the delay line at a step are sampled after it) and compares the zones with
+the formula. A measured zone must contain the zone without jitter and lie
+within the widened one. On the working tree of the commit that added the
+window, every zone of B and the first zone of every lane in A were measured
+exactly as computed. Of A's second zones, lane 3 started at 108 taps (107
+with the jitter, 109 without), and the others at the widened figure. With
+``--setup-ps 300`` the probe fails on seven of the eight lanes.
+
+``tb_rx_delay`` sets ``RX0_DELAY`` while the core is held, to 100 taps in A
+(2.5 ns, more than a bit) and to 115 in B, and moves it to 10 during video.
+The three settings are clean, and the move crosses the data edge of every
+lane, so every lane slips on the way down and relocks at the next codes.
+B's case also moves ``RX1_DELAY`` from 20 to 45 during video, between clean
+settings on the same side of the zone. No lane of sensor 1 slips, and its
+video stays exact with no sync error.
+
+The move passes through the zones within about 40 words of a line, longer
+than the 32 words between SAV and EAV, so some lane sends random bits in a
+code. What the core then does depends on the bits drawn. With
+``iddr_seed`` 1 in A the core drops the frame in progress (8 sync errors, no
+FIFO error), and the next one, whose key comes from it, is not compared. With
+``iddr_seed`` 2 in B the frame stands with damaged words (3 sync errors, no
+FIFO error), and the model is given the words that the core took (test
+plan), so every frame is compared. The case fixes these seeds. With seed 2,
+A also counts one FIFO error, and B drops the frame with seeds 1, 4 and 5.
 
 Bit and word alignment
 ----------------------

@@ -107,7 +107,9 @@ listed frame must close its statistics in both runs, with the same words.
 The first run is kept in ``recording`` in the case folder. The recording
 reads core nets, so it is not available at gate level.
 
-``expect_A`` or ``expect_B`` replaces ``expect`` for one variant. A scene of
+``expect_A`` or ``expect_B`` replaces ``expect`` for one variant. Entries of
+``plusargs`` are passed to the simulation of both variants and those of
+``plusargs_A`` or ``plusargs_B`` to one, for example ``iddr_seed``. A scene of
 kind ``sequence`` takes its frames from a sequence of
 ``tests/cases/sequences.json``, starting at its frame ``first``, so the log
 mean changes from frame to frame.
@@ -248,6 +250,17 @@ again.
        E flag flipped on one lane. Video exact two frames later, sync errors
        counted, no FIFO error. The two frames with a lost start of line are
        dropped and close no statistics.
+     - receiver
+     - passes
+     - passes
+   * - ``tb_rx_delay``
+     - ``RX0_DELAY`` set under ``CORE_RESET`` (100 taps in A, more than a
+       bit, and 115 in B) and moved to 10 during video, every setting
+       outside the window zones (receiver document, Sampling window in
+       simulation). Every lane of sensor 0 slips and relocks, sync errors
+       counted, no FIFO error. In A frame 2 is dropped. In B it stands and is
+       a ``taken`` frame. ``RX1_DELAY`` moves from 20 to 45 in B with no
+       slip and no sync error.
      - receiver
      - passes
      - passes
@@ -476,16 +489,19 @@ case passes, so the list cannot outlive its miss.
   one underflow of the step that it cuts, as Row sequencing and flush in the
   specification gives. On the earlier core the new check reads 18fd (A) and
   33fd (B) in ``tb_key_reset_rx_blank``.
-* In B the ``RX0_DELAY`` move of ``tb_rx_delay`` changes 92 words of row 11 of
-  frame 2 without dropping the frame. The receiver reports two code errors,
-  each on all four lanes, and the core one sync error, and no FIFO error is
-  counted. The core and the model both keep the specification's rule for a
-  damaged frame (Smoothed frame key, Frames that close their statistics), so
-  the frame closes its statistics over the words that the core took, with a
-  mean of 63,560. On the words as sent the model has 63,492, and the smoothed
-  key carries the difference into every later frame. Camera 0's frame 2 is
-  therefore a ``taken`` frame in B, and frames 2 to 5 are compared like the
-  others. In A the same move drops frame 2, which the model follows.
+* In B the ``RX0_DELAY`` move of ``tb_rx_delay`` changes words of row 11 of
+  frame 2 without dropping the frame. The core and the model both keep the
+  specification's rule for a damaged frame (Smoothed frame key, Frames that
+  close their statistics), so the frame closes its statistics over the words
+  that the core took, and the smoothed key carries the damage into every
+  later frame. Camera 0's frame 2 is therefore a ``taken`` frame in B, and
+  frames 2 to 5 are compared like the others. In A the same move drops frame
+  2, which the model follows. Before the IDDRX2F model had a sampling window
+  the move changed 92 words, with a frame mean of 63,560 against 63,492 on
+  the words as sent. With the window and ``iddr_seed`` 2 it changes 84 words
+  of the row and counts 3 sync errors. Which of the two outcomes a variant
+  shows depends on the bits drawn in the window, so the case fixes the seed
+  (receiver document, Sampling window in simulation).
 
 The same parser fault had also kept the early L flags of ``tb_short_frames``
 from being sent. Once they were sent, the case found that an early-ended frame
@@ -505,10 +521,10 @@ Not covered yet
   sensor position as a receiver leaves it), but only the ``osc`` reset has a
   host transfer timed into its first cycle. An SPI transfer cannot end
   within a microsecond of the write that releases the core.
-* ``RXn_DELAY`` takes only the values of ``tb_rx_delay``, and the sensor
-  clock is always in the middle of the bit. The DELAYF and IDDRX2F models
-  have no setup or hold window, so a host sweep for the open part of the eye
-  cannot be shown.
+* ``RXn_DELAY`` takes only the values of ``tb_rx_delay`` in the cases, and
+  the sensor clock is in the middle of the bit in every case. The window zones are measured by
+  ``tb/top/window_probe.py``, which is not part of ``make tb-short``, and no
+  case runs a host search over the delay yet.
 * Sensor lane skew of whole bit times, the sensor's ``XCLR`` response and
   I2C reads of sensor registers.
 * Clock loss of both cameras at different times in B, and loss during a

@@ -459,8 +459,8 @@ def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", take
 
     frame_us = geometry.h_total * geometry.v_total / PIXEL_RATE[variant] * 1e6
     plusargs["timeout_us"] = case.get("timeout_us", 400.0 + (count + 8) * frame_us * 1.5)
-    for key, value in case.get("plusargs", {}).items():
-        plusargs[key] = value
+    plusargs.update(case.get("plusargs", {}))
+    plusargs.update(case.get(f"plusargs_{variant}", {}))
 
     (out / "plusargs.txt").write_text("".join(f"+{k}={v}\n" for k, v in plusargs.items()))
     resolved = {k: v for k, v in case.items() if not k.startswith("_")}

@@ -198,7 +198,7 @@ def run_one(case, variant, binary, args):
         problems = [] if caught and counted else ["geometry_static did not report the poked geometry copy"]
         lines += [f"  expected failure: {line}" for line in caught]
     for line in text.splitlines():
-        if line.startswith(("MISMATCH", "ERROR", "CAPTURE", "LATENCY", "RETURN", "TB_RESULT", "TIMEOUT", "[")):
+        if line.startswith(("MISMATCH", "ERROR", "CAPTURE", "LATENCY", "RETURN", "IDDR", "TB_RESULT", "TIMEOUT", "[")):
             if args.verbose or not line.startswith(("MISMATCH", "ERROR", "[")) or problems:
                 lines.append(f"  {line}")
 

@@ -263,6 +263,28 @@ module tb_top #(
     assign rx_reset[n] = dut.g_camera[n].g_live.u_rx.rx_rst;
     assign rx_sclk[n]  = dut.g_camera[n].g_live.u_rx.rx_sclk;
 
+    // Samples that the IDDRX2F models took inside their setup and hold
+    // window, printed on the RTL only, where the cells have these names.
+    // +tap_log=1 also prints them at every DELAYF step.
+`ifndef GATE_LEVEL
+    int window [4];
+    bit tap_log;
+
+    assign window[0] = dut.g_camera[n].g_live.u_rx.g_lane[0].u_iddr.unsettled;
+    assign window[1] = dut.g_camera[n].g_live.u_rx.g_lane[1].u_iddr.unsettled;
+    assign window[2] = dut.g_camera[n].g_live.u_rx.g_lane[2].u_iddr.unsettled;
+    assign window[3] = dut.g_camera[n].g_live.u_rx.g_lane[3].u_iddr.unsettled;
+
+    initial tap_log = arg_int("tap_log", 0) != 0;
+
+    always @(dut.g_camera[n].g_live.u_rx.g_lane[0].u_delayf.taps)
+      if (tap_log) $display("TAP %0.3f us camera %0d taps=%0d window_samples=%0d %0d %0d %0d", $realtime / 1.0e6, n,
+                            dut.g_camera[n].g_live.u_rx.g_lane[0].u_delayf.taps, window[0], window[1], window[2],
+                            window[3]);
+
+    final $display("IDDR camera %0d window_samples=%0d %0d %0d %0d", n, window[0], window[1], window[2], window[3]);
+`endif
+
     always @(negedge rx_reset[n]) begin
       rx_waiting[n] = 1'b1;
       @(posedge rx_sclk[n]);
