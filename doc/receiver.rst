@@ -129,11 +129,20 @@ to 127 in both variants, holds every setting for 2 µs, books the window
 samples of each lane on its tap (more than 8 samples, because edges already
 in the delay line at a step are sampled after it) and compares the zones with
 the formula. A measured zone must contain the zone without jitter and lie
-within the widened one. On the working tree of the commit that added the
-window, every zone of B and the first zone of every lane in A were measured
+within the widened one. In the run of ``tb/top/window_probe.py --jobs 3`` on
+e911222, every zone of B and the first zone of every lane in A were measured
 exactly as computed. Of A's second zones, lane 3 started at 108 taps (107
 with the jitter, 109 without), and the others at the widened figure. With
-``--setup-ps 300`` the probe fails on seven of the eight lanes.
+``--setup-ps 300`` the probe fails on seven of the eight lanes of A and B.
+
+``tb_rx_window`` holds ``RX0_DELAY`` inside the zones, at 40 taps in A
+(every lane) and 85 in B (lanes 0 to 2), for one frame time. ``SYNC_ERR0``
+must count at least 16 errors and ``STATUS`` must show receiver 0 not
+aligned, while sensor 1 of B stays aligned without errors. Back at 0 taps
+receiver 0 aligns again and counts no error over the next frame time. With
+the cell model of e911222 the case counted 180 errors in A and 230 in B. On the model without
+a window it fails in both variants, with no error counted and receiver 0
+aligned.
 
 ``tb_rx_delay`` sets ``RX0_DELAY`` while the core is held, to 100 taps in A
 (2.5 ns, more than a bit) and to 115 in B, and moves it to 10 during video.

@@ -264,6 +264,14 @@ again.
      - receiver
      - passes
      - passes
+   * - ``tb_rx_window``
+     - ``RX0_DELAY`` held inside the window zones (40 taps in A, 85 in B)
+       for a frame time counts at least 16 sync errors with receiver 0 not
+       aligned, while sensor 1 of B stays aligned without error. Back at 0
+       taps receiver 0 aligns again and counts none. No video is compared.
+     - receiver
+     - passes
+     - passes
    * - ``tb_gaps``
      - Lines that start up to 12 words late, a sensor at -50 ppm, the
        receive FIFO run near empty.
@@ -521,7 +529,8 @@ Not covered yet
   sensor position as a receiver leaves it), but only the ``osc`` reset has a
   host transfer timed into its first cycle. An SPI transfer cannot end
   within a microsecond of the write that releases the core.
-* ``RXn_DELAY`` takes only the values of ``tb_rx_delay`` in the cases, and
+* ``RXn_DELAY`` takes only the values of ``tb_rx_delay`` and
+  ``tb_rx_window`` in the cases, and
   the sensor clock is in the middle of the bit in every case. The window zones are measured by
   ``tb/top/window_probe.py``, which is not part of ``make tb-short``, and no
   case runs a host search over the delay yet.
@@ -756,6 +765,20 @@ intended reason.
        from the final value in the last frame 47`` with a code that differs
        from the model, and ``model study differs from the case's model in
        frames [20]``, each with exit code 1
+   * - Sampling window of the IDDRX2F model
+     - ``tb_rx_window`` on the cell model without a window (``--dut``), and
+       ``tb_basic`` with the sensor clock at 0.04 bit (``clock_ui``), where
+       the sampling edge lies inside the window of every lane in A and of
+       lanes 0 to 2 in B
+     - ``register 0x08 reads 0000, expected 0010 to ffff`` and ``register
+       0x02 reads 0417, expected 0000 under mask 0010`` (A, 0c3f in B).
+       ``tb_basic`` shows no video frame in either variant (``first active
+       line after 135 lines``, ``video frame 1 never seen``, ``no frame
+       compared``), runner exit code 1 each
+   * - Window zones of ``window_probe.py``
+     - The formula with a setup of 300 ps (``--setup-ps 300``)
+     - Seven of the eight lanes of A and B reported as ``MISMATCH``, exit
+       code 1
    * - Line coverage limit
      - ``--coverage-min 96`` on the merged data
      - ``FAIL line coverage 95.3% is under 96%``
