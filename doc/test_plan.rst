@@ -30,8 +30,10 @@ Testbench
        the bit by default), four lanes, 12-bit words MSB first, SAV and EAV
        with F, L and E flags, blanking words 0x010, pixel 4i + j on lane j.
        A line is ``H_TOTAL / 4`` words, so B alternates 412 and 413 words.
-       Per-lane skew in bit times, a ppm offset, jitter common to clock and
-       data, jitter per data edge and sinusoidal phase wander. The clock can
+       Per-lane skew in bit times, relative to the earliest lane, sent as
+       whole bits of delay on the lane plus a fraction of a bit. A ppm
+       offset, jitter common to clock and data, jitter per data edge and
+       sinusoidal phase wander. The clock can
        be stopped at a chosen level and restarted at any stream position.
        Codes can be damaged, the L flag can come early, and a line can start
        late (an input gap taken back from the last blanking line, or a stall

@@ -303,15 +303,17 @@ module sensor_lvds #(
     if (path != "") load_corruptions(path);
 
     // Skews are split into whole bits of delay and a fraction, so every edge
-    // of one bit step lies within that step and the edge order is fixed.
+    // of one bit step lies within that step and the edge order is fixed. A
+    // difference such as 1.15 - 0.15 comes out just under a whole bit, so
+    // the split allows for the rounding.
     lowest = skew_ui[0];
     for (int lane = 1; lane < 4; lane++)
       if (skew_ui[lane] < lowest) lowest = skew_ui[lane];
     for (int lane = 0; lane < 4; lane++) begin
       real skew;
       skew = skew_ui[lane] - lowest;
-      whole_skew[lane] = int'($floor(skew));
-      lane_offset_ps[lane] = (skew - $floor(skew)) * period_ps;
+      whole_skew[lane] = int'($floor(skew + 1.0e-9));
+      lane_offset_ps[lane] = skew > real'(whole_skew[lane]) ? (skew - real'(whole_skew[lane])) * period_ps : 0.0;
     end
   endtask
 
