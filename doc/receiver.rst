@@ -105,9 +105,50 @@ first-word marks of the four lanes must agree. A mismatch or a buffer
 overflow clears all buffers and counts a sync error, and the lanes restart at
 the next SAV.
 
-The deskew holds a skew of up to 3 word times (36 bit periods) between the
-earliest and the latest lane, about 81 ns in A and 162 ns in B. Simulation
-passes with 36 bit periods and fails with 48.
+Skew limit
+~~~~~~~~~~
+
+The limit follows from the buffer depth and the word timing. A lane pushes
+one word every three ``rx_sclk`` clocks, in a clock set by the nibble that
+holds the word's last bit. A lane that trails the earliest lane by ``d`` bit
+periods therefore pushes each word ``⌊(p + d) / 4⌋`` clocks later, where
+``p`` (0 to 3) is the place of the earliest lane's last bit in its nibble,
+counted from the first bit. Words are taken only when every buffer holds one,
+and a push shows in the buffer's count one clock later. The earliest lane
+pushes the fifth word of a line 12 clocks after its first, so its buffer
+overflows unless the latest lane pushed its first word at least one clock
+earlier. The deskew holds a lag of 11 clocks, which is ``p + d`` ≤ 47.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew, earliest to latest lane
+     - Outcome
+   * - up to 44 bit periods (98.8 ns in A, 197.5 ns in B)
+     - held at every nibble phase
+   * - 45, 46, 47 bit periods
+     - held at 3, 2 and 1 of the four nibble phases
+   * - 48 bit periods or more
+     - overflow on every line
+
+The nibble phase is the phase of CLKDIVF against the word stream. It is not
+under the host's control and moves whenever the sensor clock stops inside a
+word, so a skew of 45 to 47 bit periods can pass at one start and fail at the
+next.
+
+Over the limit the earliest buffer overflows on every line before the latest
+lane holds a word. The buffers are cleared, no entry is written, and the
+receiver never reports alignment. Sync errors count only after the first
+aligned line, so the link shows:
+
+- ``STATUS`` bit 4 or 5 clear (receiver not aligned)
+- ``SYNC_ERRn`` at 0 and ``IRQ_STATUS`` bit 3 or 4 clear
+- no frame in the core (``FRAME_CNTn`` stays 0), and black frames with
+  ``FLAG`` high at the port while the sensor clock is present
+
+The host must therefore judge the link by the alignment bit, since the count
+stays at 0. ``tb_lane_skew`` and ``tb_lane_skew_over`` show these limits
+(test plan).
 
 Receive FIFO
 ------------

@@ -297,7 +297,12 @@ def finish_steps(case, variant):
             steps.append(f"spi_range {register} {low} {high}")
         else:
             steps.append(f"spi_read {register} {value} ffff")
-    steps += case.get("checks_at_end", [])
+    for check in case.get("checks_at_end", []):
+        if isinstance(check, dict):
+            if variant not in check.get("variants", "AB"):
+                continue
+            check = check["step"]
+        steps.append(check)
     steps.append("end")
     return steps
 

@@ -267,7 +267,6 @@ module sensor_lvds #(
   task automatic configure();
     string prefix;
     string path;
-    real lowest;
 
     prefix = $sformatf("s%0d_", CAMERA);
     name = $sformatf("sensor%0d", CAMERA);
@@ -302,8 +301,13 @@ module sensor_lvds #(
     path = arg_string({prefix, "corrupt"}, "");
     if (path != "") load_corruptions(path);
 
-    // Skews are split into whole bits of delay and a fraction, so every edge
-    // of one bit step lies within that step and the edge order is fixed.
+    split_skew();
+  endtask
+
+  // Skews are split into whole bits of delay and a fraction, so every edge
+  // of one bit step lies within that step and the edge order is fixed.
+  function automatic void split_skew();
+    real lowest;
     lowest = skew_ui[0];
     for (int lane = 1; lane < 4; lane++)
       if (skew_ui[lane] < lowest) lowest = skew_ui[lane];
@@ -313,7 +317,7 @@ module sensor_lvds #(
       whole_skew[lane] = int'($floor(skew));
       lane_offset_ps[lane] = (skew - $floor(skew)) * period_ps;
     end
-  endtask
+  endfunction
 
   // BIT CLOCK
   real   edge_offset [5];
@@ -394,6 +398,20 @@ module sensor_lvds #(
     restart_word = word;
     restart_request = 1'b1;
     wait (!stopped);
+  endtask
+
+  // New skews take effect at the next restart. Only their whole bits may
+  // change, because the edge order within a bit step is fixed at the start.
+  task automatic set_skew(real skew0, real skew1, real skew2, real skew3);
+    real offset_ps [4];
+    offset_ps = lane_offset_ps;
+    skew_ui = '{skew0, skew1, skew2, skew3};
+    split_skew();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_offset_ps[lane] - offset_ps[lane] > 0.5 || offset_ps[lane] - lane_offset_ps[lane] > 0.5)
+        fail(name, $sformatf("skew of lane %0d changes its fraction of a bit", lane));
+    note(name, $sformatf("lane skews %0d %0d %0d %0d bits from the next restart",
+                         whole_skew[0], whole_skew[1], whole_skew[2], whole_skew[3]));
   endtask
 
   task automatic wait_position(int frame, int line, int word);

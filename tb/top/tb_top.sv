@@ -424,6 +424,20 @@ module tb_top #(
 `endif
   end
 
+  // Bit offset of each lane's words in the receiver's nibbles, for the
+  // deskew cases, whose limit depends on it.
+  logic [1:0] lane_offset [2][4];
+  logic       lane_locked [2][4];
+
+`ifndef GATE_LEVEL
+  for (genvar n = 0; n < CAMERAS; n++) begin : g_lane_offset
+    for (genvar j = 0; j < 4; j++) begin : g_lane
+      assign lane_offset[n][j] = dut.g_camera[n].g_live.u_rx.g_lane[j].u_lane.offset;
+      assign lane_locked[n][j] = dut.g_camera[n].g_live.u_rx.g_lane[j].u_lane.locked;
+    end
+  end
+`endif
+
   if (VARIANT == 0) begin : g_absent
     assign rx_reset[1] = 1'b1;
     assign rx_sclk[1] = 1'b0;
@@ -887,6 +901,28 @@ module tb_top #(
           fields(where, text, $sscanf(text, "%s %d %h %d", command, a, b, c), 4);
           i2c_probe(a, b[6:0], c[0], where);
         end
+        // LINK BRING-UP
+        "sensor_skew": begin
+          // skew of each lane in bit times, taken at the next sensor_restart
+          real skew [4];
+          fields(where, text, $sscanf(text, "%s %d %f %f %f %f", command, a, skew[0], skew[1], skew[2], skew[3]), 6);
+          if (a == 0) sensor0.set_skew(skew[0], skew[1], skew[2], skew[3]);
+          else sensor1.set_skew(skew[0], skew[1], skew[2], skew[3]);
+        end
+`ifdef GATE_LEVEL
+        "expect_lane_offset": fail(where, "needs the lane probes of the RTL");
+`else
+        "expect_lane_offset": begin
+          fields(where, text, $sscanf(text, "%s %d %d %d", command, a, b, c), 4);
+          $display("STEP %0.3f us camera %0d lane offsets %0d %0d %0d %0d", $realtime / 1.0e6, a,
+                   lane_offset[a][0], lane_offset[a][1], lane_offset[a][2], lane_offset[a][3]);
+          if (!lane_locked[a][b])
+            fail(where, $sformatf("camera %0d lane %0d not locked", a, b));
+          else if (lane_offset[a][b] != 2'(c))
+            fail(where, $sformatf("camera %0d lane %0d words end at bit offset %0d, expected %0d", a, b,
+                                  lane_offset[a][b], c));
+        end
+`endif
         "end": break;
         default: fail(where, {"unknown command: ", text});
       endcase

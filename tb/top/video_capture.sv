@@ -412,6 +412,9 @@ module video_capture #(
             if (sensor_frame >= 0 && (!previous_mapped || video_return[camera] >= 0.0)) begin
               relock_notes++;
               note(name, $sformatf("relock frame starts after %0d lines", hs_since_vs));
+            end else if (sensor_frame < 0 && hs_since_vs == vsw + vbp + 1 + 2 * v_total) begin
+              // a wait for a frame start that ended after two frame times
+              note(name, $sformatf("free-running black frame after %0d lines without a frame start", hs_since_vs));
             end else begin
               problem($sformatf("first active line after %0d lines, expected %0d", hs_since_vs, vsw + vbp + 1));
             end
