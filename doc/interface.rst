@@ -711,6 +711,16 @@ Where requests meet
      - refused like any commit during a pending load
    * - Core reset asserted while a load is pending
      - pending bits clear; the held set is loaded when the core reset ends
+   * - Receiver held (sensor clock lost or ``RXn_RESET``) while a load is
+       pending
+     - the held camera loads the held set at once, and its pending bit clears
+       within 12 ``osc`` clocks after the receiver is held, which for a lost
+       clock is 256 ``osc`` clocks (3.45 µs) after the last toggle seen. The
+       first frame after the release uses that set. In B the other camera
+       still loads at its own next frame start
+   * - ``COMMIT`` while a receiver is held and no pending bit is set
+     - accepted; the held camera loads at once as above, and in B the other
+       camera loads at its next frame start
    * - Frame start in the core clock in which the synchronized load request
        arrives
      - the set is taken at that frame start

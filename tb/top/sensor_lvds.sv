@@ -356,6 +356,7 @@ module sensor_lvds #(
           wait (restart_request);
           restart_request = 1'b0;
           stopped = 1'b0;
+          if (skew_change) take_skew();
           place_streams(restart_frame, restart_line, restart_word);
           ideal = $realtime;
           video_return[CAMERA] = $realtime;
@@ -402,17 +403,21 @@ module sensor_lvds #(
 
   // New skews take effect at the next restart. Only their whole bits may
   // change, because the edge order within a bit step is fixed at the start.
-  task automatic set_skew(real skew0, real skew1, real skew2, real skew3);
+  real skew_next [4];
+  bit  skew_change;
+
+  function automatic void take_skew();
     real offset_ps [4];
+    skew_change = 1'b0;
     offset_ps = lane_offset_ps;
-    skew_ui = '{skew0, skew1, skew2, skew3};
+    skew_ui = skew_next;
     split_skew();
     for (int lane = 0; lane < 4; lane++)
       if (lane_offset_ps[lane] - offset_ps[lane] > 0.5 || offset_ps[lane] - lane_offset_ps[lane] > 0.5)
         fail(name, $sformatf("skew of lane %0d changes its fraction of a bit", lane));
-    note(name, $sformatf("lane skews %0d %0d %0d %0d bits from the next restart",
-                         whole_skew[0], whole_skew[1], whole_skew[2], whole_skew[3]));
-  endtask
+    note(name, $sformatf("lane skews now %0d %0d %0d %0d bits", whole_skew[0], whole_skew[1], whole_skew[2],
+                         whole_skew[3]));
+  endfunction
 
   task automatic wait_position(int frame, int line, int word);
     wait (position >= stream_key(frame, line, word));

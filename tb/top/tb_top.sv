@@ -438,6 +438,28 @@ module tb_top #(
   end
 `endif
 
+  // Osc clocks from a receiver hold to the end of the load pending at it
+  int  hold_done [2];
+  bit  hold_pending [2];
+  int  hold_clear [2];     // -1 while still pending
+
+`ifndef GATE_LEVEL
+  for (genvar n = 0; n < CAMERAS; n++) begin : g_hold
+    always @(posedge dut.rx_hold[n]) begin
+      hold_pending[n] = dut.u_regs.pending[n];
+      hold_clear[n] = -1;
+      for (int count = 1; hold_pending[n] && hold_clear[n] < 0 && count <= 64; count++) begin
+        @(posedge osc_clk);
+        if (!dut.u_regs.pending[n]) hold_clear[n] = count;
+      end
+      if (hold_pending[n])
+        $display("STEP %0.3f us receiver %0d held with a load pending, cleared after %0d osc clocks",
+                 $realtime / 1.0e6, n, hold_clear[n]);
+      hold_done[n]++;
+    end
+  end
+`endif
+
   if (VARIANT == 0) begin : g_absent
     assign rx_reset[1] = 1'b1;
     assign rx_sclk[1] = 1'b0;
@@ -906,11 +928,16 @@ module tb_top #(
           // skew of each lane in bit times, taken at the next sensor_restart
           real skew [4];
           fields(where, text, $sscanf(text, "%s %d %f %f %f %f", command, a, skew[0], skew[1], skew[2], skew[3]), 6);
-          if (a == 0) sensor0.set_skew(skew[0], skew[1], skew[2], skew[3]);
-          else sensor1.set_skew(skew[0], skew[1], skew[2], skew[3]);
+          if (a == 0) begin
+            sensor0.skew_next = skew;
+            sensor0.skew_change = 1'b1;
+          end else begin
+            sensor1.skew_next = skew;
+            sensor1.skew_change = 1'b1;
+          end
         end
 `ifdef GATE_LEVEL
-        "expect_lane_offset": fail(where, "needs the lane probes of the RTL");
+        "expect_lane_offset", "expect_load_on_hold": fail(where, "needs the lane and commit probes of the RTL");
 `else
         "expect_lane_offset": begin
           fields(where, text, $sscanf(text, "%s %d %d %d", command, a, b, c), 4);
@@ -921,6 +948,16 @@ module tb_top #(
           else if (lane_offset[a][b] != 2'(c))
             fail(where, $sformatf("camera %0d lane %0d words end at bit offset %0d, expected %0d", a, b,
                                   lane_offset[a][b], c));
+        end
+        "expect_load_on_hold": begin
+          // the next receiver hold of the camera finds a load pending, which
+          // clears within the given number of osc clocks
+          fields(where, text, $sscanf(text, "%s %d %d", command, a, b), 3);
+          c = hold_done[a];
+          wait (hold_done[a] != c);
+          if (!hold_pending[a]) fail(where, $sformatf("no load pending for camera %0d at the hold", a));
+          else if (hold_clear[a] < 0 || hold_clear[a] > b)
+            fail(where, $sformatf("camera %0d load still pending %0d osc clocks after the hold", a, b));
         end
 `endif
         "end": break;
