@@ -267,7 +267,6 @@ module sensor_lvds #(
   task automatic configure();
     string prefix;
     string path;
-    real lowest;
 
     prefix = $sformatf("s%0d_", CAMERA);
     name = $sformatf("sensor%0d", CAMERA);
@@ -302,10 +301,15 @@ module sensor_lvds #(
     path = arg_string({prefix, "corrupt"}, "");
     if (path != "") load_corruptions(path);
 
-    // Skews are split into whole bits of delay and a fraction, so every edge
-    // of one bit step lies within that step and the edge order is fixed. A
-    // difference such as 1.15 - 0.15 comes out just under a whole bit, so
-    // the split allows for the rounding.
+    split_skew();
+  endtask
+
+  // Skews are split into whole bits of delay and a fraction, so every edge
+  // of one bit step lies within that step and the edge order is fixed. A
+  // difference such as 1.15 - 0.15 comes out just under a whole bit, so
+  // the split allows for the rounding.
+  function automatic void split_skew();
+    real lowest;
     lowest = skew_ui[0];
     for (int lane = 1; lane < 4; lane++)
       if (skew_ui[lane] < lowest) lowest = skew_ui[lane];
@@ -315,7 +319,7 @@ module sensor_lvds #(
       whole_skew[lane] = int'($floor(skew + 1.0e-9));
       lane_offset_ps[lane] = skew > real'(whole_skew[lane]) ? (skew - real'(whole_skew[lane])) * period_ps : 0.0;
     end
-  endtask
+  endfunction
 
   // BIT CLOCK
   real   edge_offset [5];
@@ -354,6 +358,7 @@ module sensor_lvds #(
           wait (restart_request);
           restart_request = 1'b0;
           stopped = 1'b0;
+          if (skew_change) take_skew();
           place_streams(restart_frame, restart_line, restart_word);
           ideal = $realtime;
           video_return[CAMERA] = $realtime;
@@ -397,6 +402,24 @@ module sensor_lvds #(
     restart_request = 1'b1;
     wait (!stopped);
   endtask
+
+  // New skews take effect at the next restart. Only their whole bits may
+  // change, because the edge order within a bit step is fixed at the start.
+  real skew_next [4];
+  bit  skew_change;
+
+  function automatic void take_skew();
+    real offset_ps [4];
+    skew_change = 1'b0;
+    offset_ps = lane_offset_ps;
+    skew_ui = skew_next;
+    split_skew();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_offset_ps[lane] - offset_ps[lane] > 0.5 || offset_ps[lane] - lane_offset_ps[lane] > 0.5)
+        fail(name, $sformatf("skew of lane %0d changes its fraction of a bit", lane));
+    note(name, $sformatf("lane skews now %0d %0d %0d %0d bits", whole_skew[0], whole_skew[1], whole_skew[2],
+                         whole_skew[3]));
+  endfunction
 
   task automatic wait_position(int frame, int line, int word);
     wait (position >= stream_key(frame, line, word));

@@ -522,6 +522,42 @@ module tb_top #(
 `endif
   end
 
+  // Bit offset of each lane's words in the receiver's nibbles, for the
+  // deskew cases, whose limit depends on it.
+  logic [1:0] lane_offset [2][4];
+  logic       lane_locked [2][4];
+
+`ifndef GATE_LEVEL
+  for (genvar n = 0; n < CAMERAS; n++) begin : g_lane_offset
+    for (genvar j = 0; j < 4; j++) begin : g_lane
+      assign lane_offset[n][j] = dut.g_camera[n].g_live.u_rx.g_lane[j].u_lane.offset;
+      assign lane_locked[n][j] = dut.g_camera[n].g_live.u_rx.g_lane[j].u_lane.locked;
+    end
+  end
+`endif
+
+  // Osc clocks from a receiver hold to the end of the load pending at it
+  int  hold_done [2];
+  bit  hold_pending [2];
+  int  hold_clear [2];     // -1 while still pending
+
+`ifndef GATE_LEVEL
+  for (genvar n = 0; n < CAMERAS; n++) begin : g_hold
+    always @(posedge dut.rx_hold[n]) begin
+      hold_pending[n] = dut.u_regs.pending[n];
+      hold_clear[n] = -1;
+      for (int count = 1; hold_pending[n] && hold_clear[n] < 0 && count <= 64; count++) begin
+        @(posedge osc_clk);
+        if (!dut.u_regs.pending[n]) hold_clear[n] = count;
+      end
+      if (hold_pending[n])
+        $display("STEP %0.3f us receiver %0d held with a load pending, cleared after %0d osc clocks",
+                 $realtime / 1.0e6, n, hold_clear[n]);
+      hold_done[n]++;
+    end
+  end
+`endif
+
   if (VARIANT == 0) begin : g_absent
     assign rx_reset[1] = 1'b1;
     assign rx_sclk[1] = 1'b0;
@@ -1015,6 +1051,43 @@ module tb_top #(
           fields(where, text, $sscanf(text, "%s %d %h %d", command, a, b, c), 4);
           i2c_probe(a, b[6:0], c[0], where);
         end
+        // LINK BRING-UP
+        "sensor_skew": begin
+          // skew of each lane in bit times, taken at the next sensor_restart
+          real skew [4];
+          fields(where, text, $sscanf(text, "%s %d %f %f %f %f", command, a, skew[0], skew[1], skew[2], skew[3]), 6);
+          if (a == 0) begin
+            sensor0.skew_next = skew;
+            sensor0.skew_change = 1'b1;
+          end else begin
+            sensor1.skew_next = skew;
+            sensor1.skew_change = 1'b1;
+          end
+        end
+`ifdef GATE_LEVEL
+        "expect_lane_offset", "expect_load_on_hold": fail(where, "needs the lane and commit probes of the RTL");
+`else
+        "expect_lane_offset": begin
+          fields(where, text, $sscanf(text, "%s %d %d %d", command, a, b, c), 4);
+          $display("STEP %0.3f us camera %0d lane offsets %0d %0d %0d %0d", $realtime / 1.0e6, a,
+                   lane_offset[a][0], lane_offset[a][1], lane_offset[a][2], lane_offset[a][3]);
+          if (!lane_locked[a][b])
+            fail(where, $sformatf("camera %0d lane %0d not locked", a, b));
+          else if (lane_offset[a][b] != 2'(c))
+            fail(where, $sformatf("camera %0d lane %0d words end at bit offset %0d, expected %0d", a, b,
+                                  lane_offset[a][b], c));
+        end
+        "expect_load_on_hold": begin
+          // the next receiver hold of the camera finds a load pending, which
+          // clears within the given number of osc clocks
+          fields(where, text, $sscanf(text, "%s %d %d", command, a, b), 3);
+          c = hold_done[a];
+          wait (hold_done[a] != c);
+          if (!hold_pending[a]) fail(where, $sformatf("no load pending for camera %0d at the hold", a));
+          else if (hold_clear[a] < 0 || hold_clear[a] > b)
+            fail(where, $sformatf("camera %0d load still pending %0d osc clocks after the hold", a, b));
+        end
+`endif
         "end": break;
         default: fail(where, {"unknown command: ", text});
       endcase
