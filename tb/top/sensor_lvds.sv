@@ -369,8 +369,11 @@ module sensor_lvds #(
           when = base + edge_offset[pin];
           if (pin < 4) when += lane_jitter_ps * (2.0 * uniform(random_state) - 1.0);
           // Edges are put on whole picoseconds. A wait that rounds to zero
-          // delivers the edge to the design late, at the next event.
-          if (longint'($ceil(when)) > $time) #(longint'($ceil(when)) - $time);
+          // delivers the edge to the design late, at the next event. The test
+          // is made in real numbers, because lane jitter can put an edge of
+          // the first bit before time zero, and against the unsigned $time
+          // that edge became a wait without end.
+          if ($ceil(when) > real'($time)) #(longint'($ceil(when)) - longint'($time));
           if (pin == 4) clk_p = ~clk_p;
           else data_p[pin] = step_bits[pin];
         end
