@@ -299,7 +299,7 @@ def lengthen_power_on(out):
 
 
 def smoke(args):
-    from gen_vectors import generate
+    from gen_vectors import CAMERAS, camera_video, generate
 
     rows = []
     for variant in args.variants:
@@ -327,7 +327,8 @@ def smoke(args):
             if result.returncode != 0:
                 problems.append(f"simulator exit code {result.returncode}")
             text = log_path.read_text()
-            problems += run_case.check_log(text, variant, case.get("video", True))
+            problems += run_case.check_log(text, variant, [c for c in range(CAMERAS[variant])
+                                                           if camera_video(case, c, variant)])
             for line in text.splitlines():
                 if line.startswith(("CAPTURE", "LATENCY", "TB_RESULT", "TIMEOUT")) or (problems and line.startswith(("ERROR", "MISMATCH"))):
                     print(f"  {line}")

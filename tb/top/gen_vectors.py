@@ -2,6 +2,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 from dataclasses import replace
 from pathlib import Path
@@ -46,6 +47,8 @@ BIT_PS = {"A": 1e12 / 445.5e6, "B": 1e12 / 222.75e6}
 PORT_CLOCK_PS = {"A": 1e12 / 148.5e6, "B": 1e12 / 74.25e6}
 CAMERAS = {"A": 1, "B": 2}
 RETURN_ALLOWANCE_US = 60.0
+OSC_HZ = 74.25e6
+POR_CYCLES = 64
 
 
 def settings_registers(s):
@@ -127,6 +130,11 @@ def camera_expectation(case, camera, variant):
     return expect
 
 
+def camera_video(case, camera, variant):
+    """Whether the camera's port is captured and compared."""
+    return case.get("video", True) and camera_expectation(case, camera, variant).get("video", True)
+
+
 def taken_frames(case, variant):
     """Frames per camera that the model runs on the words the core took."""
     listed = {}
@@ -137,6 +145,12 @@ def taken_frames(case, variant):
         if frames:
             listed[camera] = sorted(frames)
     return listed
+
+
+def history_cameras(case, variant):
+    """Cameras whose key state the model rebuilds from the early frames that the core took."""
+    return [camera for camera in range(CAMERAS[variant])
+            if camera_expectation(case, camera, variant).get("history", False)]
 
 
 # WORDS TAKEN BY THE CORE
@@ -177,7 +191,51 @@ def load_taken(path, frames, width, height):
     return taken
 
 
-def expected_outputs(case, camera, variant, geometry, frames, base_settings):
+def load_history(path, width, height, base_settings):
+    """Early frames from the last one whose key came from DEFAULT_LOG.
+
+    Each is (words, settings, dropped). The model starts them without a key
+    state, as the core did, and carries the state into frame 0 of the case.
+    """
+    frames = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words[0].startswith("early_"):
+            continue
+        frame = frames.setdefault(int(words[1]), {"rows": [], "closed": False, "dropped": False, "key": None})
+        if words[0] == "early_row":
+            if int(words[2]) != len(frame["rows"]):
+                raise ValueError(f"{path}: early frame {words[1]} has its rows out of order")
+            frame["rows"].append([int(word, 16) for word in words[3:]])
+        elif words[0] == "early_last":
+            frame["closed"] = True
+        elif words[0] == "early_drop":
+            frame["dropped"] = True
+        elif words[0] == "early_key":
+            frame["key"] = (int(words[2]), int(words[3]))
+    if not frames or sorted(frames) != list(range(len(frames))):
+        raise ValueError(f"{path}: early frames missing or out of order")
+    fresh = [number for number, frame in frames.items() if frame["key"] and frame["key"][0] == 1]
+    if not fresh:
+        raise ValueError(f"{path}: no early frame took its key from DEFAULT_LOG")
+
+    history = []
+    for number in range(max(fresh), len(frames)):
+        frame = frames[number]
+        if not frame["closed"] or frame["key"] is None:
+            raise ValueError(f"{path}: early frame {number} did not end")
+        settings = ltm.Settings() if frame["key"][1] else base_settings
+        if frame["dropped"]:
+            history.append((np.zeros((0, width), dtype=np.int64), settings, True))
+            continue
+        widths = {len(row) for row in frame["rows"]}
+        if not ltm.pipeline.MIN_ROWS <= len(frame["rows"]) <= height or widths != {width}:
+            raise ValueError(f"{path}: early frame {number} has {len(frame['rows'])} rows of {sorted(widths)} words")
+        history.append((np.array(frame["rows"], dtype=np.int64), settings, False))
+    return history
+
+
+def expected_outputs(case, camera, variant, geometry, frames, base_settings, history=()):
     expect = camera_expectation(case, camera, variant)
     rows = {int(k): v for k, v in case.get("rows", {}).get(str(camera), {}).items()}
     lost = set(expect.get("lost", []))
@@ -203,8 +261,12 @@ def expected_outputs(case, camera, variant, geometry, frames, base_settings):
         model_lost = (lost - dropped) | set(alternative.get("lost", []))
         cleared = set(expect.get("cleared", [])) | set(alternative.get("cleared", []))
         model_frames = [f[:0 if i in dropped else rows.get(i, geometry.v_active)] for i, f in enumerate(frames)]
-        results = ltm.pipeline.run(model_frames, per_frame, variant, lost=sorted(model_lost), geometry=geometry,
-                                   smoothing=ltm.params.KEY_SHIFT, cleared=sorted(cleared))
+        # early frames run first and only carry the key state
+        early = len(history)
+        results = ltm.pipeline.run([h[0] for h in history] + model_frames, [h[1] for h in history] + per_frame,
+                                   variant, lost=[early + i for i in sorted(model_lost)], geometry=geometry,
+                                   smoothing=ltm.params.KEY_SHIFT, cleared=[early + i for i in sorted(cleared)],
+                                   pixels=list(range(early, early + len(frames))))[early:]
         outputs.append(np.stack([r["rgb"] for r in results]).astype(np.uint8))
 
     # The first frame after a start or a relock is optional, because the
@@ -237,7 +299,7 @@ def register_address(token):
 ADDRESS_WORD = {"spi_write": 1, "spi_read": 1, "spi_range": 1, "spi_print": 1, "spi_poll": 1, "spi_sweep": 1,
                 "spi_write_now": 1, "spi_read_now": 1, "spi_write_at": 6, "spi_write_core": 4,
                 "spi_write_async": 1, "spi_read_at_release": 2, "spi_write_at_release": 2,
-                "spi_ignored_at_release": 2}
+                "spi_ignored_at_release": 2, "spi_poll_note": 1}
 
 
 def expand_names(step):
@@ -282,9 +344,48 @@ def program_steps(variant, geometry, settings_writes):
     return steps
 
 
+def bringup_steps(case, variant, geometry, settings, late_geometry=False):
+    """The host's bring-up sequence of the interface document, step by step."""
+    cameras = CAMERAS[variant]
+    mask = (1 << cameras) - 1
+    line_ns = geometry.h_total / PIXEL_RATE[variant] * 1e9
+    blank = geometry.v_total - geometry.v_active
+    frame_us = geometry.v_total * line_ns / 1e3
+    held = 0x0007 if variant == "B" else 0x0003
+    geometry_writes = [f"spi_write {name.upper()} {getattr(geometry, name):04x}"
+                       for name in ("h_active", "h_total", "v_active", "v_total", "hfp", "hsw", "vfp", "vsw")]
+    steps = [
+        "echo bring-up 1, reset", "reset_n 0", "wait_ns 1000", "reset_n 1",
+        f"wait_ns {(POR_CYCLES + 4) * 1e9 / OSC_HZ:.1f}",
+        "echo bring-up 2, identity", "spi_read ID 4c54 ffff", f"spi_read VARIANT {0 if variant == 'A' else 1:04x} ffff",
+        "echo bring-up 3, PLL", "spi_poll STATUS 0001 0001 500",
+        "echo bring-up 4, hold", f"spi_write CONTROL {held:04x}",
+        "echo bring-up 5, sensor reset", "spi_write XCLR 0000", "wait_ns 1000", f"spi_write XCLR {mask:04x}",
+        "echo bring-up 7, geometry",
+    ]
+    if not late_geometry:
+        steps += geometry_writes
+    steps += ["echo bring-up 8, core release", f"spi_write CONTROL {held & ~1:04x}", "spi_poll STATUS 0002 0002 5"]
+    if late_geometry:
+        steps += ["echo geometry written after the core release"] + geometry_writes
+    steps += [
+        "echo bring-up 9, sensor clock", f"spi_poll STATUS {mask << 2:04x} {mask << 2:04x} 65",
+        "echo bring-up 10, receiver release", "spi_write CONTROL 0000",
+        f"spi_poll_note STATUS {mask << 4:04x} {mask << 4:04x} {(blank + 2) * line_ns / 1e3:.1f}",
+        "echo bring-up 11, delay search", f"delay_search {mask:x} {line_ns:.3f} {blank} {geometry.v_total}",
+        "echo bring-up 12, settings",
+    ]
+    steps += [f"spi_write {name} {value:04x}" for name, value in settings_registers(settings)]
+    steps += ["spi_write COMMIT 0001", f"spi_poll STATUS 0000 {mask << 6:04x} {frame_us + 10.0:.1f}",
+              "echo bring-up 13, video", f"bringup_video {mask:x} {2 * frame_us:.1f}", "set_base"]
+    for camera in (c for c in range(cameras) if camera_video(case, c, variant)):
+        steps += [f"expect_before {camera} 0 0 0", f"arm {camera}"]
+    return steps
+
+
 def finish_steps(case, variant):
     steps = []
-    for camera in range(CAMERAS[variant] if case.get("video", True) else 0):
+    for camera in (c for c in range(CAMERAS[variant]) if camera_video(case, c, variant)):
         modes = camera_modes(case, camera)
         last = max(i for i, m in enumerate(modes) if m in "EO")
         steps.append(f"wait_frame {camera} {last}")
@@ -297,7 +398,8 @@ def finish_steps(case, variant):
             steps.append(f"spi_range {register} {low} {high}")
         else:
             steps.append(f"spi_read {register} {value} ffff")
-    steps += case.get("checks_at_end", [])
+    steps += [step["step"] if isinstance(step, dict) else step for step in case.get("checks_at_end", [])
+              if not isinstance(step, dict) or variant in step.get("variants", "AB")]
     steps.append("end")
     return steps
 
@@ -306,7 +408,7 @@ def camera_modes(case, camera):
     return case["_modes"][camera]
 
 
-def build_script(case, variant, geometry, settings_writes):
+def build_script(case, variant, geometry, settings_writes, settings, late_geometry=False):
     script = []
     for step in case.get("steps", ["setup", "finish"]):
         if isinstance(step, dict):
@@ -317,6 +419,8 @@ def build_script(case, variant, geometry, settings_writes):
             script += power_up_steps() + program_steps(variant, geometry, settings_writes)
         elif step == "program":
             script += program_steps(variant, geometry, settings_writes)
+        elif step == "bringup":
+            script += bringup_steps(case, variant, geometry, settings, late_geometry)
         elif step == "finish":
             script += finish_steps(case, variant)
         else:
@@ -325,9 +429,16 @@ def build_script(case, variant, geometry, settings_writes):
 
 
 # SENSOR OPTIONS
+def sensor_options(case, camera, variant):
+    # for every camera, then for one camera, each optionally for one variant
+    options = {}
+    for key in ("sensor", f"sensor_{variant}", f"sensor{camera}", f"sensor{camera}_{variant}"):
+        options.update(case.get(key, {}))
+    return options
+
+
 def sensor_plusargs(case, camera, variant, geometry, out, frames):
-    options = dict(case.get("sensor", {}))
-    options.update(case.get(f"sensor{camera}", {}))
+    options = sensor_options(case, camera, variant)
     prefix = f"s{camera}_"
     args = {
         "enable": 1, "bit_ps": BIT_PS[variant], "ppm": options.get("ppm", 0.0),
@@ -347,10 +458,49 @@ def sensor_plusargs(case, camera, variant, geometry, out, frames):
     return {prefix + k: v for k, v in args.items()}
 
 
-def steer_tolerance(case, camera, geometry):
+# SAMPLING MARGIN
+def cell_parameter(cell, name):
+    text = (ROOT / "tb" / "cells" / f"{cell}.v").read_text()
+    found = re.search(rf"parameter\s+{name}\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise ValueError(f"tb/cells/{cell}.v has no parameter {name}")
+    return int(found.group(1))
+
+
+def sampling_margins(case, camera, variant):
+    """Margin in taps of every RXn_DELAY setting, negative inside a transition zone.
+
+    A data edge of lane j, delayed by the taps, changes the sample of a clock
+    edge when it falls from SETUP_PS before to HOLD_PS after that edge. The
+    lane jitter moves each data edge, and the common jitter moves the clock
+    edge against a data edge of another bit step.
+    """
+    options = sensor_options(case, camera, variant)
+    setup, hold = cell_parameter("IDDRX2F", "SETUP_PS"), cell_parameter("IDDRX2F", "HOLD_PS")
+    tap = cell_parameter("DELAYF", "TAP_PS")
+    period = BIT_PS[variant] / (1.0 + options.get("ppm", 0.0) * 1e-6)
+    skew = options.get("skew_ui", [0.0, 0.08, 0.03, 0.15])
+    lowest = min(skew)
+    offsets = [(value - lowest - math.floor(value - lowest)) * period for value in skew]
+    clock = options.get("clock_ui", 0.5) * period
+    jitter, lane_jitter = options.get("jitter_ps", 20.0), options.get("lane_jitter_ps", 0.0)
+    margins = []
+    for setting in range(128):
+        worst = math.inf
+        for offset in offsets:
+            nominal = offset + setting * tap - clock
+            for steps in range(math.floor(nominal / period) - 1, math.floor(nominal / period) + 2):
+                edge = nominal - steps * period
+                spread = lane_jitter + (2 * jitter if steps else 0.0)
+                distance = edge - hold - spread if edge >= 0 else -edge - setup - spread
+                worst = min(worst, distance)
+        margins.append(worst / tap)
+    return margins
+
+
+def steer_tolerance(case, camera, variant, geometry):
     # drift of one frame at the sensor's offset, plus a few clocks of jitter
-    options = dict(case.get("sensor", {}))
-    options.update(case.get(f"sensor{camera}", {}))
+    options = sensor_options(case, camera, variant)
     offset = abs(options.get("ppm", 0.0) - case.get("osc_ppm", 0.0)) + 1.0
     return math.ceil(geometry.h_total * geometry.v_total * offset * 1e-6) + 4
 
@@ -359,7 +509,7 @@ def capture_plusargs(case, camera, variant, geometry, out, alternatives, full):
     line_ps = geometry.h_total / PIXEL_RATE[variant] * 1e12
     latency = case.get("latency", {})
     args = {
-        "mode": 2 if case.get("video", True) else 0, "camera": camera,
+        "mode": 2 if camera_video(case, camera, variant) else 0, "camera": camera,
         "h_active": geometry.h_active, "h_total": geometry.h_total,
         "v_active": geometry.v_active, "v_total": geometry.v_total,
         "hfp": geometry.hfp, "hsw": geometry.hsw, "vfp": geometry.vfp, "vsw": geometry.vsw,
@@ -372,7 +522,7 @@ def capture_plusargs(case, camera, variant, geometry, out, alternatives, full):
         # Short frames get the clock monitor's qualification time on top of
         # two frames, because that time does not shrink with the frame.
         "return_limit_ps": 2 * geometry.v_total * line_ps + (0 if full else RETURN_ALLOWANCE_US * 1e6),
-        "steer_tolerance": steer_tolerance(case, camera, geometry),
+        "steer_tolerance": steer_tolerance(case, camera, variant, geometry),
         "frames": out / f"frames_cam{camera}.txt",
         "expected": out / f"expected_cam{camera}", "alternatives": alternatives,
         "dump": out / f"captured_cam{camera}.bin",
@@ -405,7 +555,7 @@ def write_corruptions(case, camera, path):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", taken=None):
+def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", taken=None, late_geometry=False):
     if ltm is None:
         load_model(model_dir)
     case = json.loads(Path(case_path).read_text())
@@ -427,6 +577,7 @@ def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", take
     plusargs = {"osc_ppm": case.get("osc_ppm", 0.0)}
     case["_modes"] = {}
     listed = taken_frames(case, variant)
+    early = history_cameras(case, variant)
     for camera in range(CAMERAS[variant]):
         frames = make_frames(case.get("scene", {}), camera, count, geometry)
         np.stack(frames).astype("<u2").tofile(out / f"raw_cam{camera}.bin")
@@ -434,14 +585,18 @@ def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", take
         # The sensor still sends its own frames, and the model takes the
         # recorded words in their place once a first run has recorded them.
         model_frames = list(frames)
-        if camera in listed:
+        history = []
+        if camera in listed or camera in early:
             plusargs[f"taken{camera}"] = out / f"taken_cam{camera}.txt"
-            if taken is not None:
-                recorded = load_taken(Path(taken) / f"taken_cam{camera}.txt", listed[camera], geometry.h_active,
-                                      geometry.v_active)
-                for frame, data in recorded.items():
-                    model_frames[frame] = data
-        outputs, modes = expected_outputs(case, camera, variant, geometry, model_frames, base_settings)
+        if taken is not None and camera in listed:
+            recorded = load_taken(Path(taken) / f"taken_cam{camera}.txt", listed[camera], geometry.h_active,
+                                  geometry.v_active)
+            for frame, data in recorded.items():
+                model_frames[frame] = data
+        if taken is not None and camera in early:
+            history = load_history(Path(taken) / f"taken_cam{camera}.txt", geometry.h_active, geometry.v_active,
+                                   base_settings)
+        outputs, modes = expected_outputs(case, camera, variant, geometry, model_frames, base_settings, history)
         for index, data in enumerate(outputs):
             data.tofile(out / f"expected_cam{camera}_alt{index}.bin")
         (out / f"frames_cam{camera}.txt").write_text(
@@ -453,12 +608,19 @@ def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", take
     if variant == "A":
         plusargs["v1_mode"] = 1
 
-    script = build_script(case, variant, geometry, settings_writes)
+    script = build_script(case, variant, geometry, settings_writes, base_settings, late_geometry)
     (out / "script.txt").write_text("\n".join(script) + "\n")
     plusargs["script"] = out / "script.txt"
 
     frame_us = geometry.h_total * geometry.v_total / PIXEL_RATE[variant] * 1e6
-    plusargs["timeout_us"] = case.get("timeout_us", 400.0 + (count + 8) * frame_us * 1.5)
+    timeout = 400.0 + (count + 8) * frame_us * 1.5
+    if "bringup" in case.get("steps", []):
+        # 33 windows with a repeat each, about 20 us of SPI accesses per
+        # window, and a frame of settling after each of a few errored windows
+        line_us = geometry.h_total / PIXEL_RATE[variant] * 1e6
+        timeout += 2 * 33 * ((2 * (geometry.v_total - geometry.v_active) + 10) * line_us + 20.0)
+        timeout += 8 * frame_us
+    plusargs["timeout_us"] = case.get("timeout_us", timeout)
     for key, value in case.get("plusargs", {}).items():
         plusargs[key] = value
 

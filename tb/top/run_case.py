@@ -18,8 +18,11 @@ RTL = ROOT / "rtl"
 TB = ROOT / "tb" / "top"
 sys.path.insert(0, str(TB))
 
+from gen_vectors import POR_CYCLES  # noqa: E402
+
 VARIANT_NUMBER = {"A": 0, "B": 1}
-POR_CYCLES = 64
+# largest shortfall of the chosen setting's margin against the best one, taps
+MARGIN_SLACK_TAPS = 8.0
 
 # Packages are compiled ahead of the modules that import them.
 PACKAGE_ORDER = ["ltm_pkg.sv", "ltm_weights_pkg.sv"]
@@ -95,7 +98,7 @@ def spoil_expected(out):
     return position
 
 
-def check_log(text, variant, video):
+def check_log(text, variant, ports):
     problems = []
     result = re.search(r"^TB_RESULT (\w+) errors=(\d+)", text, re.M)
     if not result:
@@ -103,8 +106,7 @@ def check_log(text, variant, video):
     elif result.group(1) != "PASS":
         problems.append(f"testbench reports {result.group(2)} errors")
     captures = re.findall(r"^CAPTURE port(\d) frames=(\d+) exact=(\d+)", text, re.M)
-    ports = {"A": 1, "B": 2}[variant] if video else 0
-    for port in range(ports):
+    for port in ports:
         found = [c for c in captures if int(c[0]) == port]
         if not found:
             problems.append(f"no summary for port {port}")
@@ -122,6 +124,7 @@ def simulate(binary, out, args):
     plusargs = (out / "plusargs.txt").read_text().split()
     if args.geometry_poke:
         plusargs.append("+geometry_poke=1")
+    plusargs += [f"+{item}" for item in args.plusarg]
     reset_mode = {"zero": 0, "ones": 1, "random": 2}[args.init]
     # Design assertions are counted from the log instead of stopping the run,
     # so one firing check does not hide the rest of the case.
@@ -136,6 +139,62 @@ def simulate(binary, out, args):
     except subprocess.TimeoutExpired:
         code = None
     return code, log_path, time.time() - started
+
+
+def same_history(out, recording, cameras):
+    from gen_vectors import load_history
+
+    geometry = json.loads((out / "case.json").read_text())["geometry_resolved"]
+    problems = []
+    for camera in cameras:
+        try:
+            first, again = (load_history(folder / f"taken_cam{camera}.txt", geometry["h_active"],
+                                         geometry["v_active"], None) for folder in (recording, out))
+        except ValueError as error:
+            problems.append(str(error))
+            continue
+        if len(first) != len(again) or any(a[2] != b[2] or not np.array_equal(a[0], b[0])
+                                           for a, b in zip(first, again)):
+            problems.append(f"camera {camera}: the early frames differ from those of the recording run")
+    return problems
+
+
+def search_margins(case, variant, text):
+    """Margin of each camera's chosen RXn_DELAY against the best one of the range."""
+    from gen_vectors import CAMERAS, sampling_margins
+
+    problems, lines = [], []
+    faults = set(case.get(f"search_fault_{variant}", case.get("search_fault", [])))
+    for camera in range(CAMERAS[variant]):
+        margins = sampling_margins(case, camera, variant)
+        best = max(range(128), key=lambda setting: margins[setting])
+        chosen = re.findall(rf"^SEARCH camera {camera} chose (\d+)", text, re.M)
+        fault = re.findall(rf"^SEARCH camera {camera} fault (.*)$", text, re.M)
+        windows = re.findall(rf"^WINDOW camera {camera} setting (\d+) .*, (clean|errored)$", text, re.M)
+        for setting, verdict in windows:
+            # a window that disagrees with the zones by more than a tap
+            margin = margins[int(setting)]
+            if (verdict == "clean" and margin < -1.0) or (verdict == "errored" and margin > 1.0):
+                problems.append(f"camera {camera} setting {setting} {verdict} at a margin of {margin:.1f} taps")
+        if camera in faults:
+            lines.append(f"  SEARCH camera {camera} expected fault, found {fault or chosen}, "
+                         f"best setting {best} margin {margins[best]:.1f} taps")
+            if chosen or not fault:
+                problems.append(f"camera {camera}: expected no clean setting, found {fault or chosen}")
+            if margins[best] > 0.0:
+                problems.append(f"camera {camera}: setting {best} has a margin of {margins[best]:.1f} taps, "
+                                "so the link has a clean setting")
+            continue
+        if len(chosen) != 1:
+            problems.append(f"camera {camera}: {len(chosen)} SEARCH choices, fault {fault}")
+            continue
+        setting = int(chosen[0])
+        lines.append(f"  MARGIN camera {camera} chose {setting} margin {margins[setting]:.1f} taps, "
+                     f"best {best} margin {margins[best]:.1f} taps")
+        if margins[best] - margins[setting] > MARGIN_SLACK_TAPS:
+            problems.append(f"camera {camera}: setting {setting} leaves {margins[setting]:.1f} taps, "
+                            f"{margins[best] - margins[setting]:.1f} under the best of {margins[best]:.1f}")
+    return problems, lines
 
 
 def same_words(out, recording, listed):
@@ -157,7 +216,7 @@ def same_words(out, recording, listed):
 
 
 def run_one(case, variant, binary, args):
-    from gen_vectors import generate, taken_frames
+    from gen_vectors import CAMERAS, camera_video, generate, history_cameras, taken_frames
 
     name = case.stem + ("_full" if args.full else "")
     out = BUILD / ("cases_cov" if args.coverage else "cases") / name / variant
@@ -167,17 +226,22 @@ def run_one(case, variant, binary, args):
 
     # A frame that the model runs on the words the core took needs a first
     # run that records them. The judged run repeats its stimulus exactly.
-    listed = taken_frames(json.loads(case.read_text()), variant)
+    spec = json.loads(case.read_text())
+    listed = taken_frames(spec, variant)
+    early = history_cameras(spec, variant)
     recording = out / "recording"
     seconds = 0.0
-    if listed:
-        generate(case, variant, recording, args.full, args.model_dir)
+    if listed or early:
+        generate(case, variant, recording, args.full, args.model_dir, late_geometry=args.late_geometry)
         code, log_path, seconds = simulate(binary, recording, args)
         if code is None:
             raise RuntimeError(f"wall-clock time-out in the recording run ({log_path})")
-    generate(case, variant, out, args.full, args.model_dir, recording if listed else None)
+    generate(case, variant, out, args.full, args.model_dir, recording if listed or early else None,
+             late_geometry=args.late_geometry)
     for camera, frames in listed.items():
         lines.append(f"  camera {camera} frames {', '.join(map(str, frames))} modelled on the words the core took")
+    for camera in early:
+        lines.append(f"  camera {camera} key state modelled on the early frames that the core took")
     if args.spoil_expected:
         lines.append(f"expected output spoiled at byte {spoil_expected(out)}")
 
@@ -188,7 +252,13 @@ def run_one(case, variant, binary, args):
     problems = [] if code == 0 else (["wall-clock time-out"] if code is None else [f"simulator exit code {code}"])
     if listed:
         problems += same_words(out, recording, listed)
-    problems += check_log(text, variant, json.loads(case.read_text()).get("video", True))
+    if early:
+        problems += same_history(out, recording, early)
+    problems += check_log(text, variant, [c for c in range(CAMERAS[variant]) if camera_video(spec, c, variant)])
+    if re.search(r"^(SEARCH|WINDOW) ", text, re.M) or "bringup" in spec.get("steps", []):
+        found, text_lines = search_margins(spec, variant, text)
+        problems += found
+        lines += text_lines
     if args.coverage and not (out / "coverage.dat").exists():
         problems.append("no coverage.dat written")
     if args.geometry_poke:
@@ -295,6 +365,10 @@ def main():
                         help="largest background change of a key figure in codes, instead of the case's")
     parser.add_argument("--settle-bound", type=int,
                         help="most frames of a key figure to settle after the tunnel step, instead of the case's")
+    parser.add_argument("--plusarg", action="append", default=[], metavar="NAME=VALUE",
+                        help="extra simulator plusarg, for example search_rule=middle")
+    parser.add_argument("--late-geometry", action="store_true",
+                        help="the bring-up writes the geometry after the core release")
     parser.add_argument("--list", action="store_true", help="print the runs that would be made and stop")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--coverage", action="store_true",

@@ -375,6 +375,8 @@ module tb_top #(
     int                   taken_fd;
     int                   taken_frame;
     int                   taken_row;
+    bit                   taken_early;     // started before frame 0 of the case
+    int                   early_frames;
     logic [11:0]          taken_words [$];
 
     assign step_valid = dut.g_camera[n].g_live.u_core.raw_frame.valid;
@@ -396,30 +398,45 @@ module tb_top #(
     end
 
     // A frame takes the number of the sensor frame in progress when its
-    // first row starts, which is while line 0 still arrives. Frames before
-    // the base frame is set are all numbered -1.
+    // first row starts, which is while line 0 still arrives. Frames that
+    // start before frame 0 of the case are counted apart as early frames,
+    // in the order in which the core starts them, so that the model can
+    // rebuild the key state that they leave. Each early frame also records
+    // whether its key came from DEFAULT_LOG and whether the default
+    // settings were active.
     always @(posedge dut.core_clk) begin
+      string prefix;
+      prefix = taken_early ? "early_" : "";
       if (taken_fd != 0 && step_valid && step_row) begin
         if (step_sol) begin
           if (step_first) begin
             taken_frame = base_set[n] ? current_frame(n) - base_frame[n] : -1;
+            taken_early = taken_frame < 0;
+            if (taken_early) begin
+              taken_frame = early_frames;
+              early_frames++;
+            end
+            prefix = taken_early ? "early_" : "";
             taken_row = 0;
           end
           taken_words.delete();
         end
         for (int p = 0; p < PPC; p++) taken_words.push_back(step_data[p]);
         if (step_eol) begin
-          $fwrite(taken_fd, "row %0d %0d", taken_frame, taken_row);
+          $fwrite(taken_fd, "%srow %0d %0d", prefix, taken_frame, taken_row);
           foreach (taken_words[column]) $fwrite(taken_fd, " %03h", taken_words[column]);
           $fwrite(taken_fd, "\n");
           taken_row++;
           if (step_last) begin
-            $fwrite(taken_fd, "last %0d\n", taken_frame);
+            $fwrite(taken_fd, "%slast %0d\n", prefix, taken_frame);
+            if (taken_early)
+              $fwrite(taken_fd, "early_key %0d %0d %0d\n", taken_frame, dut.g_camera[n].g_live.u_core.key_default,
+                      dut.g_camera[n].g_live.settings == ltm_pkg::SETTINGS_DEFAULT);
             $fflush(taken_fd);
           end
         end
       end
-      if (taken_fd != 0 && step_drop) $fwrite(taken_fd, "drop %0d\n", taken_frame);
+      if (taken_fd != 0 && step_drop) $fwrite(taken_fd, "%sdrop %0d\n", prefix, taken_frame);
     end
 `endif
   end
@@ -618,6 +635,287 @@ module tb_top #(
     if (status[1] != expect_ack)
       fail(where, $sformatf("I2C bus %0d address 0x%02h: ACK %b, expected %b", bus, address, status[1], expect_ack));
   endtask
+
+  // BRING-UP HOST
+  // Delay search and choice rule of the host. Every decision comes from a
+  // register read, and every wait is counted in line times of the geometry
+  // that the host wrote, never from the sensor model.
+  localparam int SEARCH_POINTS = 33;
+  localparam int DELAY_STEP = 4;
+  localparam int CLOSED_TAPS = 55;     // closed part of the eye, LVDS receive budget
+  localparam int WINDOW_TRIES = 4;     // a window and three repeats
+
+  string search_rule;                  // "spec", or "middle" for the longest clean run
+  bit    search_ignore_lost;           // count every window, as a host without the clock checks
+  int    search_setting [2] = '{-1, -1};
+  bit    search_clean [2][SEARCH_POINTS];
+  int    search_choice [2] = '{-1, -1};
+  int    stop_setting [2] = '{-1, -1};  // clock stop planned in the window of this setting
+  bit    stop_request [2];
+  real   stop_offset_ps [2];
+  real   stop_length_ps [2];
+
+  initial begin
+    search_rule = arg_string("search_rule", "spec");
+    search_ignore_lost = arg_int("search_ignore_lost", 0) != 0;
+    if (search_rule != "spec" && search_rule != "middle") fail("search", {"unknown rule ", search_rule});
+  end
+
+  function automatic int search_point(int index);
+    return index == SEARCH_POINTS - 1 ? 127 : DELAY_STEP * index;
+  endfunction
+
+  // Candidates: the middle of a clean run with errors at both ends, half an
+  // open eye from the errors for a run that reaches an end of the range.
+  // The candidate farthest from the nearest errored setting wins, the lower
+  // one on a tie.
+  function automatic int search_decide(int camera, real bit_taps, output string detail);
+    int first [SEARCH_POINTS], last [SEARCH_POINTS];
+    bit kind [SEARCH_POINTS];
+    int runs, clean_count, closed, best, best_distance, longest;
+    real eye;
+
+    runs = 0;
+    clean_count = 0;
+    for (int index = 0; index < SEARCH_POINTS; index++) begin
+      clean_count += search_clean[camera][index];
+      if (index == 0 || search_clean[camera][index] != kind[runs - 1]) begin
+        kind[runs] = search_clean[camera][index];
+        first[runs] = index;
+        runs++;
+      end
+      last[runs - 1] = index;
+    end
+    if (clean_count == 0) begin
+      detail = "no clean setting";
+      return -1;
+    end
+    if (clean_count == SEARCH_POINTS) begin
+      detail = "no errored setting";
+      return 64;
+    end
+
+    if (search_rule == "middle") begin
+      longest = -1;
+      for (int run = 0; run < runs; run++)
+        if (kind[run] && (longest < 0 || last[run] - first[run] > last[longest] - first[longest])) longest = run;
+      detail = "middle of the longest clean run";
+      return (search_point(first[longest]) + search_point(last[longest])) / 2;
+    end
+
+    // an errored run spans one step more than its outer settings
+    closed = -1;
+    for (int run = 1; run < runs - 1; run++)
+      if (!kind[run] && search_point(last[run]) - search_point(first[run]) + DELAY_STEP > closed)
+        closed = search_point(last[run]) - search_point(first[run]) + DELAY_STEP;
+    if (closed < 0) closed = CLOSED_TAPS;
+    eye = bit_taps - closed;
+
+    best = -1;
+    best_distance = -1;
+    for (int run = 0; run < runs; run++) begin
+      int candidate, distance;
+      if (!kind[run]) continue;
+      if (run > 0 && run < runs - 1)
+        candidate = (search_point(first[run]) + search_point(last[run])) / 2;
+      else if (run == 0)
+        candidate = $rtoi($floor(search_point(last[run] + 1) - eye / 2.0 + 0.5));
+      else
+        candidate = $rtoi($floor(search_point(first[run] - 1) + eye / 2.0 + 0.5));
+      if (candidate < 0) candidate = 0;
+      if (candidate > 127) candidate = 127;
+      distance = 1000;
+      for (int index = 0; index < SEARCH_POINTS; index++) begin
+        int gap;
+        gap = search_point(index) - candidate;
+        if (gap < 0) gap = -gap;
+        if (!search_clean[camera][index] && gap < distance) distance = gap;
+      end
+      if (distance > best_distance) begin
+        best = candidate;
+        best_distance = distance;
+      end
+    end
+    detail = $sformatf("closed %0d taps%s, eye %0.1f taps, %0d taps from the nearest errored setting", closed,
+                       closed == CLOSED_TAPS ? string'(" from the budget") : string'(""), eye, best_distance);
+    return best;
+  endfunction
+
+  // A window counts only if the sensor clock was present when it began and
+  // at its end with no loss between. An uncounted window is repeated once
+  // the clock is present again. After an errored or uncounted window the
+  // settle wait lasts a whole frame, because the core reports a frame that
+  // the last setting damaged only at its end or at the next frame start.
+  task automatic delay_search(bit [1:0] cameras, real line_ps, int blank_lines, int total_lines);
+    int index [2], repeats [2];
+    bit [1:0] active, started, disturbed;
+    real settle_ps, count_ps, bit_taps, began;
+    logic [15:0] status, irq, clear, errors [2];
+
+    count_ps = (blank_lines + 8) * line_ps;
+    disturbed = '0;
+    bit_taps = (VARIANT == 1 ? 1.0e12 / 222.75e6 : 1.0e12 / 445.5e6) / 25.0;
+    active = cameras & (CAMERAS > 1 ? 2'b11 : 2'b01);
+    index = '{0, 0};
+    repeats = '{0, 0};
+    began = $realtime;
+
+    while (active != 0) begin
+      for (int n = 0; n < 2; n++)
+        if (active[n]) begin
+          search_setting[n] = search_point(index[n]);
+          if (search_setting[n] == stop_setting[n]) begin
+            stop_setting[n] = -1;
+            stop_request[n] = 1'b1;
+          end
+          host.write(7'h0E + 7'(n), 16'(search_point(index[n])));
+        end
+      settle_ps = ((active & disturbed) != 0 ? total_lines + 2 : blank_lines + 2) * line_ps;
+      #(settle_ps);
+
+      clear = '0;
+      for (int n = 0; n < 2; n++) if (active[n]) clear |= 16'h0009 << n;
+      host.write(7'h03, clear);
+      for (int n = 0; n < 2; n++) if (active[n]) host.write(7'h08 + 7'(n), 16'h0000);
+      host.read(7'h02, status);
+      for (int n = 0; n < 2; n++) started[n] = status[2 + n];
+      #(count_ps);
+
+      for (int n = 0; n < 2; n++) if (active[n]) host.read(7'h08 + 7'(n), errors[n]);
+      host.read(7'h02, status);
+      host.read(7'h03, irq);
+
+      for (int n = 0; n < 2; n++) begin
+        bit counted, clean;
+        if (!active[n]) continue;
+        counted = search_ignore_lost || (started[n] && status[2 + n] && !irq[n]);
+        clean = errors[n] == 16'h0000 && status[4 + n];
+        $display("WINDOW camera %0d setting %0d at %0.3f us: SYNC_ERR %0d, clock %b%b lost %b, aligned %b, %s", n,
+                 search_point(index[n]), $realtime / 1.0e6, errors[n], started[n], status[2 + n], irq[n],
+                 status[4 + n], !counted ? string'("not counted") : clean ? string'("clean") : string'("errored"));
+        disturbed[n] = !(counted && clean);
+        if (counted) begin
+          search_clean[n][index[n]] = clean;
+          repeats[n] = 0;
+          index[n]++;
+        end else if (++repeats[n] == WINDOW_TRIES) begin
+          $display("SEARCH camera %0d fault sensor clock lost at setting %0d", n, search_point(index[n]));
+          search_choice[n] = -1;
+          active[n] = 1'b0;
+        end
+        if (index[n] == SEARCH_POINTS) begin
+          string detail;
+          search_choice[n] = search_decide(n, bit_taps, detail);
+          active[n] = 1'b0;
+          if (search_choice[n] >= 0)
+            $display("SEARCH camera %0d chose %0d by the %s rule, %s, after %0.1f us", n, search_choice[n],
+                     search_rule, detail, ($realtime - began) / 1.0e6);
+          else
+            $display("SEARCH camera %0d fault %s, after %0.1f us", n, detail, ($realtime - began) / 1.0e6);
+        end
+      end
+
+      // wait up to one window for a lost clock before its repeat
+      if (active != 0) begin
+        real limit;
+        limit = $realtime + count_ps;
+        forever begin
+          bit [1:0] waiting;
+          waiting = '0;
+          for (int n = 0; n < 2; n++) waiting[n] = active[n] && repeats[n] != 0 && !status[2 + n];
+          if (waiting == 0 || $realtime > limit) break;
+          host.read(7'h02, status);
+        end
+      end
+    end
+
+    // set the choice, or hold the receiver of a link without a clean setting
+    for (int n = 0; n < 2; n++) begin
+      if (!cameras[n] || n >= CAMERAS) continue;
+      search_setting[n] = -1;
+      if (search_choice[n] >= 0) begin
+        host.write(7'h0E + 7'(n), 16'(search_choice[n]));
+      end else begin
+        logic [15:0] control;
+        host.read(7'h05, control);
+        host.write(7'h05, control | (16'h0002 << n));
+        $display("SEARCH camera %0d link fault, RX%0d_RESET held", n, n);
+      end
+    end
+    #((blank_lines + 2) * line_ps);
+  endtask
+
+  // A clock stop in the window of one setting, timed from its RXn_DELAY write
+  for (genvar n = 0; n < 2; n++) begin : g_search_stop
+    initial forever begin
+      int frame;
+      wait (stop_request[n]);
+      stop_request[n] = 1'b0;
+      #(stop_offset_ps[n]);
+      note("search", $sformatf("sensor %0d clock stopped during the search", n));
+      if (n == 0) sensor0.stop(-1);
+      else sensor1.stop(-1);
+      #(stop_length_ps[n]);
+      frame = n == 0 ? sensor0.position_frame : sensor1.position_frame;
+      if (n == 0) sensor0.restart(frame + 1, 3, 0);
+      else sensor1.restart(frame + 1, 3, 0);
+    end
+  end
+
+  task automatic poll_note(logic [6:0] address, logic [15:0] value, logic [15:0] mask, real timeout_us);
+    logic [15:0] data;
+    real limit;
+    limit = $realtime + timeout_us * 1.0e6;
+    forever begin
+      host.read(address, data);
+      if ((host.released_samples == 0 && (data & mask) == value) || $realtime > limit) break;
+    end
+    $display("STEP %0.3f us register 0x%02h reads %04h, %s %04h under mask %04h", $realtime / 1.0e6, address, data,
+             (data & mask) == value ? string'("reached") : string'("timed out waiting for"), value, mask);
+  endtask
+
+  // Step 13: counters cleared, then FLAG low and the port locked for every
+  // camera with a link, FLAG high for one without.
+  task automatic bringup_video(bit [1:0] cameras, real timeout_us, string where);
+    logic [15:0] value, mask, status;
+    host.write(7'h03, 16'hFFFF);
+    value = '0;
+    mask = '0;
+    for (int n = 0; n < CAMERAS; n++) begin
+      if (!cameras[n]) continue;
+      host.write(7'h08 + 7'(n), 16'h0000);
+      host.write(7'h0A + 7'(n), 16'h0000);
+      if (search_choice[n] >= 0) begin
+        value |= 16'h0400 << n;
+        mask |= 16'h0500 << n;
+      end
+    end
+    poll_register(7'h02, value, mask, timeout_us, where);
+    host.read(7'h02, status);
+
+    // A clock return during the search is not a video return to be timed.
+    for (int n = 0; n < 2; n++) if (cameras[n]) video_return[n] = -1.0;
+    for (int n = 0; n < CAMERAS; n++)
+      if (cameras[n] && search_choice[n] < 0 && !(status[8 + n] && flag[n]))
+        fail(where, $sformatf("camera %0d has no link but FLAG is low", n));
+    $display("STEP %0.3f us bring-up done, STATUS %04h", $realtime / 1.0e6, status);
+  endtask
+
+  // Search and video steps run in their own process and the sequencer
+  // waits for them, because Verilator 5.046 emits C++ that does not
+  // compile when they are expanded into the sequencer.
+  string    job_kind = "";
+  bit [1:0] job_cameras;
+  real      job_line_ps, job_timeout_us;
+  int       job_blank, job_total;
+  string    job_where;
+
+  initial forever begin
+    wait (job_kind != "");
+    if (job_kind == "search") delay_search(job_cameras, job_line_ps, job_blank, job_total);
+    else bringup_video(job_cameras, job_timeout_us, job_where);
+    job_kind = "";
+  end
 
   bit finished;
 
@@ -886,6 +1184,38 @@ module tb_top #(
         "i2c_probe": begin
           fields(where, text, $sscanf(text, "%s %d %h %d", command, a, b, c), 4);
           i2c_probe(a, b[6:0], c[0], where);
+        end
+        // BRING-UP
+        "spi_poll_note": begin
+          // as spi_poll, but a time-out is only noted
+          fields(where, text, $sscanf(text, "%s %h %h %h %f", command, a, value, mask, number), 5);
+          poll_note(a[6:0], value, mask, number);
+        end
+        "delay_search": begin
+          // cameras as a mask, line time in ns, vertical blanking and V_TOTAL in lines
+          fields(where, text, $sscanf(text, "%s %h %f %d %d", command, a, number, b, c), 5);
+          job_cameras = a[1:0];
+          job_line_ps = number * 1000.0;
+          job_blank = b;
+          job_total = c;
+          job_kind = "search";
+          wait (job_kind == "");
+        end
+        "search_clock_stop": begin
+          // camera, setting, from its RXn_DELAY write and for how long in us
+          real length;
+          fields(where, text, $sscanf(text, "%s %d %d %f %f", command, a, b, number, length), 5);
+          stop_offset_ps[a] = number * 1.0e6;
+          stop_length_ps[a] = length * 1.0e6;
+          stop_setting[a] = b;
+        end
+        "bringup_video": begin
+          fields(where, text, $sscanf(text, "%s %h %f", command, a, number), 3);
+          job_cameras = a[1:0];
+          job_timeout_us = number;
+          job_where = where;
+          job_kind = "video";
+          wait (job_kind == "");
         end
         "end": break;
         default: fail(where, {"unknown command: ", text});
