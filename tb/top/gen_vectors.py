@@ -621,8 +621,8 @@ def generate(case_path, variant, out, full=False, model_dir=ROOT / "model", take
         timeout += 2 * 33 * ((2 * (geometry.v_total - geometry.v_active) + 10) * line_us + 20.0)
         timeout += 8 * frame_us
     plusargs["timeout_us"] = case.get("timeout_us", timeout)
-    for key, value in case.get("plusargs", {}).items():
-        plusargs[key] = value
+    plusargs.update(case.get("plusargs", {}))
+    plusargs.update(case.get(f"plusargs_{variant}", {}))
 
     (out / "plusargs.txt").write_text("".join(f"+{k}={v}\n" for k, v in plusargs.items()))
     resolved = {k: v for k, v in case.items() if not k.startswith("_")}
