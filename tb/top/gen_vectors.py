@@ -398,8 +398,12 @@ def finish_steps(case, variant):
             steps.append(f"spi_range {register} {low} {high}")
         else:
             steps.append(f"spi_read {register} {value} ffff")
-    steps += [step["step"] if isinstance(step, dict) else step for step in case.get("checks_at_end", [])
-              if not isinstance(step, dict) or variant in step.get("variants", "AB")]
+    for check in case.get("checks_at_end", []):
+        if isinstance(check, dict):
+            if variant not in check.get("variants", "AB"):
+                continue
+            check = check["step"]
+        steps.append(check)
     steps.append("end")
     return steps
 
