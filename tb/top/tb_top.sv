@@ -937,19 +937,41 @@ module tb_top #(
     $display("STEP %0.3f us bring-up done, STATUS %04h", $realtime / 1.0e6, status);
   endtask
 
-  // Search and video steps run in their own process and the sequencer
-  // waits for them, because Verilator 5.046 emits C++ that does not
-  // compile when they are expanded into the sequencer.
-  string    job_kind = "";
-  bit [1:0] job_cameras;
-  real      job_line_ps, job_timeout_us;
-  int       job_blank, job_total;
-  string    job_where;
+  // Bring-up steps run in their own process and the sequencer waits for
+  // them, because Verilator 5.046 emits C++ that does not compile when they
+  // are expanded into the sequencer.
+  string job_kind = "";
+  string job_text, job_where;
 
   initial forever begin
+    string command;
+    int a, b, c;
+    logic [15:0] value, mask;
+    real number, length;
     wait (job_kind != "");
-    if (job_kind == "search") delay_search(job_cameras, job_line_ps, job_blank, job_total);
-    else bringup_video(job_cameras, job_timeout_us, job_where);
+    case (job_kind)
+      "spi_poll_note": begin
+        // as spi_poll, but a time-out is only noted
+        fields(job_where, job_text, $sscanf(job_text, "%s %h %h %h %f", command, a, value, mask, number), 5);
+        poll_note(a[6:0], value, mask, number);
+      end
+      "delay_search": begin
+        // cameras as a mask, line time in ns, vertical blanking and V_TOTAL in lines
+        fields(job_where, job_text, $sscanf(job_text, "%s %h %f %d %d", command, a, number, b, c), 5);
+        delay_search(a[1:0], number * 1000.0, b, c);
+      end
+      "search_clock_stop": begin
+        // camera, setting, from its RXn_DELAY write and for how long in us
+        fields(job_where, job_text, $sscanf(job_text, "%s %d %d %f %f", command, a, b, number, length), 5);
+        stop_offset_ps[a] = number * 1.0e6;
+        stop_length_ps[a] = length * 1.0e6;
+        stop_setting[a] = b;
+      end
+      default: begin
+        fields(job_where, job_text, $sscanf(job_text, "%s %h %f", command, a, number), 3);
+        bringup_video(a[1:0], number, job_where);
+      end
+    endcase
     job_kind = "";
   end
 
@@ -1244,35 +1266,10 @@ module tb_top #(
         end
 `endif
         // BRING-UP
-        "spi_poll_note": begin
-          // as spi_poll, but a time-out is only noted
-          fields(where, text, $sscanf(text, "%s %h %h %h %f", command, a, value, mask, number), 5);
-          poll_note(a[6:0], value, mask, number);
-        end
-        "delay_search": begin
-          // cameras as a mask, line time in ns, vertical blanking and V_TOTAL in lines
-          fields(where, text, $sscanf(text, "%s %h %f %d %d", command, a, number, b, c), 5);
-          job_cameras = a[1:0];
-          job_line_ps = number * 1000.0;
-          job_blank = b;
-          job_total = c;
-          job_kind = "search";
-          wait (job_kind == "");
-        end
-        "search_clock_stop": begin
-          // camera, setting, from its RXn_DELAY write and for how long in us
-          real length;
-          fields(where, text, $sscanf(text, "%s %d %d %f %f", command, a, b, number, length), 5);
-          stop_offset_ps[a] = number * 1.0e6;
-          stop_length_ps[a] = length * 1.0e6;
-          stop_setting[a] = b;
-        end
-        "bringup_video": begin
-          fields(where, text, $sscanf(text, "%s %h %f", command, a, number), 3);
-          job_cameras = a[1:0];
-          job_timeout_us = number;
+        "spi_poll_note", "delay_search", "search_clock_stop", "bringup_video": begin
+          job_text = text;
           job_where = where;
-          job_kind = "video";
+          job_kind = command;
           wait (job_kind == "");
         end
         "end": break;
