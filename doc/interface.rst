@@ -818,7 +818,8 @@ camera ``n``.
      - write ``CONTROL`` = 0x0000, poll ``STATUS`` bit 4 + n
      - up to ``V_TOTAL`` − ``V_ACTIVE`` + 2 line times, because the lanes lock
        on the next codes and the aligned bit needs a whole line with every
-       lane locked
+       lane locked. The host goes on to the search if the bit is still
+       clear, because ``RXn_DELAY`` = 0 can lie in a transition zone.
    * - 11. Delay search
      - Delay search below, then write the chosen ``RXn_DELAY``
      - ``V_TOTAL`` − ``V_ACTIVE`` + 2 line times for the lanes to relock
@@ -856,28 +857,41 @@ setting the host does the following.
    so a step of 4 taps is done in 0.16 µs, within the write itself.
 #. Wait ``V_TOTAL`` − ``V_ACTIVE`` + 2 line times. A lane that slipped relocks
    at its next code, which can be the first SAV after vertical blanking, and
-   the aligned bit needs the line after it.
+   the aligned bit needs the line after it. After an errored window or one
+   that did not count, wait ``V_TOTAL`` + 2 line times instead. The core
+   counts the line and frame errors of a frame that the previous setting
+   damaged when that frame ends or the next one starts, which can be up to a
+   frame later, and such an error would mark a clean setting as errored.
 #. Write 0x0009 (camera 0) or 0x0012 (camera 1) to ``IRQ_STATUS``, which
    clears the camera's clock-lost and sync-error bits, and any value to
-   ``SYNC_ERRn``.
+   ``SYNC_ERRn``. Then read ``STATUS``.
 #. Wait ``V_TOTAL`` − ``V_ACTIVE`` + 8 line times, which holds at least 8
    active lines (3,072 code bits over the four lanes). A setting at which
    one code bit in a thousand is wrong then shows an error with a
    probability of 95 %.
 #. Read ``SYNC_ERRn``, ``STATUS`` and ``IRQ_STATUS``.
 
-A window counts only if the sensor clock was present throughout it
-(``IRQ_STATUS`` bit n clear and ``STATUS`` bit 2 + n set), because a receiver
-held by a clock loss counts no errors, and after its release counts none
-before its first aligned line. A window that does not count is repeated once
-``STATUS`` bits 2 + n and 4 + n are set again. A counted window is clean if
-``SYNC_ERRn`` reads 0 and ``STATUS`` bit 4 + n (aligned) is set at its end.
-Every other counted window is errored, including one with no count that ends
-unaligned. After three repeats of one setting without a counted window the
-search stops and reports a lost sensor clock.
+A window counts only if the sensor clock was present throughout it, because
+a receiver held by a clock loss counts no errors, and after its release counts
+none before its first aligned line. ``STATUS`` bit 2 + n must be set in the
+read of step 3 and in that of step 5, and ``IRQ_STATUS`` bit n must be clear
+in step 5. The read of step 3 is needed because the clearing write also
+clears a loss that fell into the wait of step 2, and the receiver may still
+be held when the window begins. A window that does not count is repeated from
+step 2 once ``STATUS`` bit 2 + n is set again, polled for up to one window
+time. The host does not wait for bit 4 + n, which never stays set at a
+setting inside a transition zone. A counted window is clean if ``SYNC_ERRn``
+reads 0 and ``STATUS`` bit 4 + n (aligned) is set at its end. Every other
+counted window is errored, including one with no count that ends unaligned.
+After three repeats of one setting without a counted window the search stops
+and reports a lost sensor clock.
 
-The search takes 33 windows of 100 line times in A (49 ms at full size) and
-70 in B (51 ms).
+A window takes 2 (``V_TOTAL`` − ``V_ACTIVE``) + 10 line times, 100 in A and 70
+in B at full size, and each window after an errored one ``V_ACTIVE`` line
+times more. The testbench's default sensor (clock in the middle of the bit)
+gives 16 errored settings in A, 15 of them followed by another window, and
+13 in B, so the search takes 19,500 line times (0.29 s) in A and 11,670
+(0.26 s) in B at full size, SPI accesses not counted.
 
 Choice rule
 ~~~~~~~~~~~
@@ -887,15 +901,19 @@ A's range therefore always holds at least one whole open eye, while B's
 holds at most one transition zone, and with the sensor clock in the middle of
 the bit that zone falls in the middle of the range, with clean runs at both
 ends. The rule works from the clean runs, the runs of consecutive clean
-settings, and from the open eye, which is the bit length less the widest
-errored run that has clean settings on both sides (less the step). Where no
-errored run has clean settings on both sides, the closed part of the eye from
-the budget (1.37 ns, 55 taps) stands in for it.
+settings, and from the open eye, which is the bit length less the closed
+part. The closed part is the span of the widest errored run that has clean
+settings on both sides, from its first to its last setting, plus one step,
+since each of its edges lies somewhere within a step. Where no errored run
+has clean settings on both sides, the closed part of the eye from the budget
+(1.37 ns, 55 taps) stands in for it.
 
-- A clean run with errored settings on both sides offers its middle.
+- A clean run with errored settings on both sides offers its middle, rounded
+  down to a whole tap.
 - A clean run that reaches an end of the range and has errored settings on
   its other side offers the setting half an open eye away from its first
-  errored setting, held within the range. In B that is the end of the range.
+  errored setting, rounded to the nearest tap and held within the range. In
+  B, where a whole zone lies inside the range, that is the end of the range.
 - A search without an errored setting takes 64.
 
 The host takes the setting farthest from the nearest errored setting, and the
@@ -909,7 +927,13 @@ setting, where the middle of the same run lies 0.64 ns from it.
 The chosen setting must leave a margin, its distance from the nearest
 transition zone, within 8 taps (0.2 ns) of the best margin that any setting
 of the range reaches, which is the step plus the uncertainty of each edge of
-a run.
+a run. Where B's search sees a single edge, the other edge is placed from the
+budget's closed part, so the choice also misses the best setting by half the
+difference between the sensor's closed part and the budget's. The 8 taps
+therefore hold only for a sensor whose closed part lies within a few taps of
+the budget's 55, as that of the testbench's default sensor does. A sensor
+with a much smaller closed part keeps more than the budget's margin but
+misses the 8 taps, and one with a larger closed part is outside the budget.
 
 If no window is clean, the link of that sensor cannot be used. The host
 holds the receiver with ``RXn_RESET``, so the port sends flagged black
