@@ -76,7 +76,7 @@ unit-test: venv
 .PHONY: unit-test
 
 tb-short: venv
-	$(PY) tb/top/run_case.py --all-short
+	$(PY) tb/top/run_case.py --all-short --jobs 6
 .PHONY: tb-short
 
 tb-coverage: venv
