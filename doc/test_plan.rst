@@ -678,15 +678,12 @@ Not covered yet
   sensor position as a receiver leaves it), but only the ``osc`` reset has a
   host transfer timed into its first cycle. An SPI transfer cannot end
   within a microsecond of the write that releases the core.
-* ``RXn_DELAY`` takes only the values of ``tb_rx_delay`` and
-  ``tb_rx_window`` in the cases, and
-  the sensor clock is in the middle of the bit in every case. The window zones are measured by
-  ``tb/top/window_probe.py``, which is not part of ``make tb-short``, and no
-  case runs a host search over the delay yet.
-* Sensor lane skew of whole bit times, the sensor's ``XCLR`` response and
-  I2C reads of sensor registers.
-* Clock loss of both cameras at different times in B, and loss during a
-  pending commit.
+* The bring-up cases start with the sensors streaming. The sensor's
+  ``XCLR`` response, I2C register reads of the sensor and the I2C steps of
+  the bring-up sequence have no top-level case yet, and ``tb_i2c`` still
+  checks address cycles only.
+* The window zones of the IDDRX2F model are measured by
+  ``tb/top/window_probe.py``, which is not part of ``make tb-short``.
 * The smoke test on the synthesized netlist (``make gate-smoke``, case
   ``tb_scenes``) compares every pixel and passes in A and B on the RTL of
   8a2c78c, but its build (``GATE_LEVEL``) leaves out the checks that read nets
@@ -723,7 +720,9 @@ known miss), made from a clean clone with ``make tb-coverage``, which runs::
 
 The total over ``rtl/`` is 2,101 of 2,185 lines (96.2 %), above the 90 % the
 release needs. Every file not listed reaches 100 %. ``clocks.sv`` and the
-packages have no counted line. At release 1.0 (RTL of 8a2c78c, 58 runs) the
+packages have no counted line. With the release 1.2 cases (96 short runs on
+the same RTL, ``make tb-coverage`` in a checkout of fc8117d, 95 passed and
+the known miss) the total is 2,117 of 2,185 lines (96.9 %). At release 1.0 (RTL of 8a2c78c, 58 runs) the
 total was 2,080 of 2,164 lines (96.1 %).
 
 .. list-table::

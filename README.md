@@ -60,14 +60,41 @@ gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 
 ## Status of main
 
-Release 1.1 is made: both variants meet every clock and hold on their
-committed seed and at least one other seed, the shell equals that of release
-1.0, and the smoothed key matches the bit-exact model at full size. The
-commits after the release commit change records and documents, and add
-the full-size tunnel case with its runner options and its target `make
-tb-tunnel`, and then put it into `make full` with B's camera 1 on the
-headlight sequence. They change neither the RTL nor the synthesis and place and
-route flow.
+Release 1.1 (b698628) is the latest release, and its figures below stand.
+The work on release 1.2 since then has not changed the RTL. What it added,
+and what is still open:
+
+- Bring-up at the ports. The interface specification gives the host's
+  bring-up sequence, the delay search over `RXn_DELAY` and its choice rule,
+  and the margin that the taps reach at the worst sensor phase (0.44 ns in A,
+  0.90 ns in B). The IDDRX2F model has a 320 ps setup and 320 ps hold window.
+  The testbench host runs the sequence from RESET_N to video through SPI
+  alone, and `tb_bringup_low`, `tb_bringup_middle`, `tb_bringup_high`,
+  `tb_bringup_clock_stop` and `tb_bringup_no_clean` pass in A and B, as do
+  `tb_rx_window`, `tb_lane_skew` (44 bit periods), `tb_lane_skew_over` (48),
+  `tb_clock_loss_overlap` and `tb_clock_loss_apart` (B) and
+  `tb_commit_clock_loss` (a CI rehearsal of fc8117d, with the tb-short jobs
+  raised to six, clean clone, empty HOME, 10 min 33 s, 95 runs passed and
+  the known miss). Line coverage of rtl/ over the 96 short runs is 96.9 %
+  (2,117 of 2,185 lines, `make tb-coverage` in the checkout of fc8117d).
+- Open in the bring-up: the I2C register model of the sensor, its XCLR
+  response and the I2C cases against it, and the XCLR and I2C steps of the
+  bring-up case. The bring-up cases start with the sensors already
+  streaming.
+- B at its own clock rates. Each variant has its own clock file
+  (`flow/clocks-A.lpf`, `flow/clocks-B.lpf`), the release report judges B
+  against its own periods, and the shell record compares buffer settings
+  and digests the pin file without its frequency lines. On the release 1.1
+  netlist B's seeds 2, 3 and 4 meet every clock and hold at B's rates, seed 1
+  diverges as before (`runs/pnr-b.rst`, "All four seeds at B's own rates").
+- Fault injection builds every mutant before its check (7 rows caught, 4
+  listed as not building).
+- `tb_commit_all`, `tb_commit_all_late` and a core latency check in every
+  top-level run. The check shows that B's ports are built with a core
+  latency of 122 clocks while every frame measures 126 (a listed known miss).
+- Open for release 1.2: the per-unit copies of the settings in the RTL, the
+  release run with the tunnel case in `make full`, and the final coverage,
+  gate-level and CI runs on the release RTL.
 
 ## Release 1.1 status
 
