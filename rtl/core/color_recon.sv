@@ -107,31 +107,70 @@ module color_recon
   assign {out_valid, out_sol, out_eol, out_row, out_first, out_last} = frame_pipe[LATENCY-1][7:2];
 
   // SETTINGS
-  // Knee bases follow the live settings, which only change at a frame start,
-  // and are latched with the rest at row 0.
+  // The unit keeps its own registered copy of the fields that it reads, so
+  // the active set is a short net to each copy. The copy follows the active
+  // set one clock behind and holds the new set long before the first beat
+  // of row 0, where the frame registers below take it.
+  logic [2:0][11:0]   knee_copy;      // X1 .. X3
+  logic [3:0][3:0]    shift_copy;
+  logic [2:0][15:0]   gain_copy;
+  logic [8:0][15:0]   matrix_copy;
+
+  always_ff @(posedge clk) begin
+    knee_copy   <= {settings.decomp_x3, settings.decomp_x2, settings.decomp_x1};
+    shift_copy  <= {settings.decomp_s3, settings.decomp_s2, settings.decomp_s1, settings.decomp_s0};
+    gain_copy   <= {settings.wb_b, settings.wb_g, settings.wb_r};
+    matrix_copy <= settings.ccm;
+  end
+
+  // Knee bases follow the copy, which only changes after a frame start, and
+  // are latched with the rest at row 0.
   logic signed [28:0] rise_1, rise_2, rise_3;
   logic signed [30:0] base_1, base_2, base_3;
 
   always_ff @(posedge clk) begin
-    rise_1 <= 29'(signed'({1'b0, settings.decomp_x1})) <<< settings.decomp_s0;
-    rise_2 <= 29'(signed'({1'b0, settings.decomp_x2}) - signed'({1'b0, settings.decomp_x1})) <<< settings.decomp_s1;
-    rise_3 <= 29'(signed'({1'b0, settings.decomp_x3}) - signed'({1'b0, settings.decomp_x2})) <<< settings.decomp_s2;
+    rise_1 <= 29'(signed'({1'b0, knee_copy[0]})) <<< shift_copy[0];
+    rise_2 <= 29'(signed'({1'b0, knee_copy[1]}) - signed'({1'b0, knee_copy[0]})) <<< shift_copy[1];
+    rise_3 <= 29'(signed'({1'b0, knee_copy[2]}) - signed'({1'b0, knee_copy[1]})) <<< shift_copy[2];
     base_1 <= 31'(rise_1);
     base_2 <= 31'(rise_1) + 31'(rise_2);
     base_3 <= base_2 + 31'(rise_3);
   end
 
-  logic               latch;   // first beat of row 0, one clock late
+  // FRAME REGISTERS
+  // The first beat of row 0 is registered once for each group of frame
+  // registers, all from the same source, so that no enable net reaches every
+  // group. Each copy is asserted in the clock after that beat, because the
+  // knees meet the beat's taps at the segment compare two clocks after it,
+  // and an enable delayed once more would decompand beat 0 with the previous
+  // curve.
+  localparam int CURVE  = 0;
+  localparam int BASES  = 1;
+  localparam int GAINS  = 2;
+  localparam int MATRIX = 3;   // one group per matrix row
+  localparam int GROUPS = MATRIX + 3;
+
+  logic              row_zero;
+  logic [GROUPS-1:0] latch;
+
+  assign row_zero = in_valid && in_sol && first_now;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_latch
+    logic latch_copy;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) latch_copy <= 1'b0;
+      else     latch_copy <= row_zero;
+    end
+
+    assign latch[g] = latch_copy;
+  end
+
   logic [11:0]        knee  [4];
   logic [3:0]         shift [4];
   logic signed [30:0] base  [4];
   logic [15:0]        gain  [3];
   logic [8:0][15:0]   matrix;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) latch <= 1'b0;
-    else     latch <= in_valid && in_sol && first_now;
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -141,12 +180,15 @@ module color_recon
       base   <= '{31'sd0, 31'sd1024, 31'sd9216, 31'sd74752};
       gain   <= '{SETTINGS_DEFAULT.wb_r, SETTINGS_DEFAULT.wb_g, SETTINGS_DEFAULT.wb_b};
       matrix <= SETTINGS_DEFAULT.ccm;
-    end else if (latch) begin
-      knee   <= '{12'd0, settings.decomp_x1, settings.decomp_x2, settings.decomp_x3};
-      shift  <= '{settings.decomp_s0, settings.decomp_s1, settings.decomp_s2, settings.decomp_s3};
-      base   <= '{31'sd0, base_1, base_2, base_3};
-      gain   <= '{settings.wb_r, settings.wb_g, settings.wb_b};
-      matrix <= settings.ccm;
+    end else begin
+      if (latch[CURVE]) begin
+        knee  <= '{12'd0, knee_copy[0], knee_copy[1], knee_copy[2]};
+        shift <= '{shift_copy[0], shift_copy[1], shift_copy[2], shift_copy[3]};
+      end
+      if (latch[BASES]) base <= '{31'sd0, base_1, base_2, base_3};
+      if (latch[GAINS]) gain <= '{gain_copy[0], gain_copy[1], gain_copy[2]};
+      for (int i = 0; i < 3; i++)
+        if (latch[MATRIX + i]) matrix[3 * i +: 3] <= matrix_copy[3 * i +: 3];
     end
   end
 

@@ -62,12 +62,17 @@ module compress
   assign {out_valid, out_sol, out_eol, out_row, out_first, out_last} = frame_pipe[LATENCY-1];
 
   // FRAME KEY
-  // Reset to 1 so that D never reaches 0 before the first key arrives.
+  // A is copied one clock behind the key unit, which writes it long before
+  // row 0 arrives here. The frame register is reset to 1 so that D never
+  // reaches 0 before the first key arrives.
+  logic [SUR_W-1:0] a_copy;
   logic [SUR_W-1:0] a_frame;
+
+  always_ff @(posedge clk) a_copy <= a_key;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) a_frame <= SUR_W'(1);
-    else if (in_valid && in_sol && in_row && in_first) a_frame <= a_key;
+    else if (in_valid && in_sol && in_row && in_first) a_frame <= a_copy;
   end
 
   // INPUT

@@ -90,8 +90,12 @@ module defect_correct
   end
 
   // SETTINGS
+  // Own copy of the threshold, one clock behind the active set
+  logic [11:0] threshold_copy;
   logic [11:0] threshold;
   logic        latch;
+
+  always_ff @(posedge clk) threshold_copy <= defect_thr;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -99,7 +103,7 @@ module defect_correct
       threshold <= SETTINGS_DEFAULT.defect_thr;
     end else begin
       latch <= in_valid && in_sol && first_now;
-      if (latch) threshold <= defect_thr;
+      if (latch) threshold <= threshold_copy;
     end
   end
 

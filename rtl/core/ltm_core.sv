@@ -275,6 +275,16 @@ module ltm_core
   assign frame_done = stats_valid;
   assign log_mean   = stats_mean;
 
+  // The key unit reads its settings 16 clocks after the frame start, so a
+  // copy one clock behind the active set is in time.
+  logic [15:0] key_recip_copy;
+  logic [15:0] default_log_copy;
+
+  always_ff @(posedge clk) begin
+    key_recip_copy   <= settings.key_recip;
+    default_log_copy <= settings.default_log;
+  end
+
   frame_key #(.KEY_SHIFT(KEY_SHIFT)) u_frame_key (
     .clk         (clk),
     .rst         (reset),
@@ -282,8 +292,8 @@ module ltm_core
     .lost        (rx_restart),
     .stats_mean  (stats_mean),
     .stats_valid (stats_valid),
-    .key_recip   (settings.key_recip),
-    .default_log (settings.default_log),
+    .key_recip   (key_recip_copy),
+    .default_log (default_log_copy),
     .lw          (key_lw),
     .a_key       (key_a),
     .beta        (key_beta),
@@ -294,29 +304,31 @@ module ltm_core
   // SURROUND BANK
   frame_t                             surround_frame;
   logic [PPC-1:0][NS-1:0][SUR_W-1:0] surround;
+  logic                               surround_first_next;
 
   surround_bank #(
     .PPC    (PPC),
     .COLS   (COLS),
     .LAYOUT (LAYOUT)
   ) u_surround (
-    .clk       (clk),
-    .rst       (reset),
-    .h_active  (geometry.h_active),
-    .in_valid  (luma_frame.valid),
-    .in_sol    (luma_frame.sol),
-    .in_eol    (luma_frame.eol),
-    .in_row    (luma_frame.row),
-    .in_first  (luma_frame.first),
-    .in_last   (luma_frame.last),
-    .in_l      (luma),
-    .out_valid (surround_frame.valid),
-    .out_sol   (surround_frame.sol),
-    .out_eol   (surround_frame.eol),
-    .out_row   (surround_frame.row),
-    .out_first (surround_frame.first),
-    .out_last  (surround_frame.last),
-    .out_s     (surround)
+    .clk            (clk),
+    .rst            (reset),
+    .h_active       (geometry.h_active),
+    .in_valid       (luma_frame.valid),
+    .in_sol         (luma_frame.sol),
+    .in_eol         (luma_frame.eol),
+    .in_row         (luma_frame.row),
+    .in_first       (luma_frame.first),
+    .in_last        (luma_frame.last),
+    .in_l           (luma),
+    .out_valid      (surround_frame.valid),
+    .out_sol        (surround_frame.sol),
+    .out_eol        (surround_frame.eol),
+    .out_row        (surround_frame.row),
+    .out_first      (surround_frame.first),
+    .out_last       (surround_frame.last),
+    .out_s          (surround),
+    .out_first_next (surround_first_next)
   );
 
   // SCALE SELECTION
@@ -327,26 +339,27 @@ module ltm_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   scale_select #(.PPC(PPC)) u_scale_select (
-    .clk       (clk),
-    .rst       (reset),
-    .eps_mant  (settings.eps_mant),
-    .eps_shift (settings.eps_shift),
-    .beta      (key_beta),
-    .in_valid  (surround_frame.valid),
-    .in_sol    (surround_frame.sol),
-    .in_eol    (surround_frame.eol),
-    .in_row    (surround_frame.row),
-    .in_first  (surround_frame.first),
-    .in_last   (surround_frame.last),
-    .in_s      (surround),
-    .out_valid (select_frame.valid),
-    .out_sol   (select_frame.sol),
-    .out_eol   (select_frame.eol),
-    .out_row   (select_frame.row),
-    .out_first (select_frame.first),
-    .out_last  (select_frame.last),
-    .out_v     (selected),
-    .out_sel   (selected_scale)
+    .clk        (clk),
+    .rst        (reset),
+    .eps_mant   (settings.eps_mant),
+    .eps_shift  (settings.eps_shift),
+    .beta       (key_beta),
+    .first_next (surround_first_next),
+    .in_valid   (surround_frame.valid),
+    .in_sol     (surround_frame.sol),
+    .in_eol     (surround_frame.eol),
+    .in_row     (surround_frame.row),
+    .in_first   (surround_frame.first),
+    .in_last    (surround_frame.last),
+    .in_s       (surround),
+    .out_valid  (select_frame.valid),
+    .out_sol    (select_frame.sol),
+    .out_eol    (select_frame.eol),
+    .out_row    (select_frame.row),
+    .out_first  (select_frame.first),
+    .out_last   (select_frame.last),
+    .out_v      (selected),
+    .out_sel    (selected_scale)
   );
 
   // COLOR FOR OUTPUT

@@ -14,8 +14,8 @@ package ltm_pkg;
   localparam int DISP_W = 12;  // Q0.12 before gamma
 
   // HOST SETTINGS
-  // Copied as one set at a frame start; each stage latches its own copy at
-  // its own row 0.
+  // Copied as one set at a frame start. Every unit registers its own copy of
+  // the fields that it reads and latches that copy at its own row 0.
   typedef struct packed {
     logic [11:0]       defect_thr;
     logic [11:0]       decomp_x1;

@@ -15,6 +15,7 @@ module scale_select
   input  logic [NS-1:0][SUR_W-1:0]         beta,      // the widest scale has no pair, so beta[NS-1] is unused
   /* verilator lint_on UNUSEDSIGNAL */
 
+  input  logic                             first_next,  // the next beat is the first of row 0
   input  logic                             in_valid,
   input  logic                             in_sol,
   input  logic                             in_eol,
@@ -49,20 +50,17 @@ module scale_select
   assign {out_valid, out_sol, out_eol, out_row, out_first, out_last} = frame_pipe[LATENCY-1];
 
   // FRAME PARAMETERS
-  logic [3:0]                  mant;
-  logic [3:0]                  shift;
-  logic [PAIRS-1:0][SUR_W-1:0] beta_frame;
+  // The unit keeps its own registered copy of EPS and of beta, one clock
+  // behind their sources. Beta is written by the key unit within about 250
+  // clocks of the frame start, many lines before row 0 reaches this unit.
+  logic [3:0]                  mant_copy;
+  logic [3:0]                  shift_copy;
+  logic [PAIRS-1:0][SUR_W-1:0] beta_copy;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      mant       <= '0;
-      shift      <= '0;
-      beta_frame <= '0;
-    end else if (in_valid && in_sol && in_row && in_first) begin
-      mant       <= eps_mant;
-      shift      <= eps_shift;
-      beta_frame <= beta[PAIRS-1:0];
-    end
+  always_ff @(posedge clk) begin
+    mant_copy  <= eps_mant;
+    shift_copy <= eps_shift;
+    beta_copy  <= beta[PAIRS-1:0];
   end
 
   // Every surround rides along to the final multiplexer.
@@ -81,10 +79,37 @@ module scale_select
       logic [SUR_W-1:0]      magnitude;
       logic [RHS_W-1:0]      rhs;
 
+      // Each pair takes its frame parameters on its own copy of the load,
+      // registered from the beat before the first beat of row 0 so that it
+      // is asserted with that beat. Beta meets the beat's surround in the
+      // next clock, so a load registered from the beat itself would come
+      // too late.
+      logic                  load_copy;
+      logic [3:0]            mant;
+      logic [3:0]            shift;
+      logic [SUR_W-1:0]      beta_frame;
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) load_copy <= 1'b0;
+        else     load_copy <= first_next;
+      end
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+          mant       <= '0;
+          shift      <= '0;
+          beta_frame <= '0;
+        end else if (load_copy) begin
+          mant       <= mant_copy;
+          shift      <= shift_copy;
+          beta_frame <= beta_copy[pair];
+        end
+      end
+
       // difference and base
       always_ff @(posedge clk) begin
         difference <= $signed({1'b0, s_pipe[0][lane][pair]}) - $signed({1'b0, s_pipe[0][lane][pair+1]});
-        base       <= BASE_W'(s_pipe[0][lane][pair]) + BASE_W'(beta_frame[pair]);
+        base       <= BASE_W'(s_pipe[0][lane][pair]) + BASE_W'(beta_frame);
       end
 
       // magnitude and EPS_MANT * base

@@ -27,7 +27,8 @@ module surround_bank
   output logic                               out_row,
   output logic                               out_first,
   output logic                               out_last,
-  output logic [PPC-1:0][NS-1:0][SUR_W-1:0]  out_s
+  output logic [PPC-1:0][NS-1:0][SUR_W-1:0]  out_s,
+  output logic                               out_first_next   // next beat is the first of row 0
 );
 
   localparam int ROWS       = 2 * RMAX;
@@ -364,5 +365,9 @@ module surround_bank
   assign out_row   = row_pipe[LATENCY-2];
   assign out_first = first_pipe[LATENCY-2];
   assign out_last  = last_pipe[LATENCY-2];
+
+  // One clock ahead of the output, for the frame registers of scale selection
+  assign out_first_next = valid_pipe[LATENCY-2] && sol_out_pipe[LATENCY-2] &&
+                          row_pipe[LATENCY-3] && first_pipe[LATENCY-3];
 
 endmodule

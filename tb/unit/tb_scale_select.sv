@@ -16,6 +16,7 @@ module tb_scale_select #(
   logic                              rst;
   logic [3:0]                        eps_mant, eps_shift;
   logic [NS-1:0][SUR_W-1:0]          beta;
+  logic                              first_next;
   logic                              in_valid, in_sol, in_eol, in_row, in_first, in_last;
   logic [PPC-1:0][NS-1:0][SUR_W-1:0] in_s;
   logic                              out_valid, out_sol, out_eol, out_row, out_first, out_last;
@@ -53,12 +54,19 @@ module tb_scale_select #(
   endtask
 
   // STIMULUS
+  // Each stimulus line reaches the unit one clock after it is read, so that
+  // first_next can be driven from the beat that follows.
   int stim_fd;
   int repeat_left;
   int fields;
   logic [31:0] count, s_rst, s_flags, s_eps;
   logic [NS*SUR_W-1:0] s_beta;
   logic [IN_W-1:0]     s_data;
+  logic [31:0]         held_rst   = 32'd1;
+  logic [31:0]         held_flags = '0;
+  logic [31:0]         held_eps   = '0;
+  logic [NS*SUR_W-1:0] held_beta  = '0;
+  logic [IN_W-1:0]     held_data  = '0;
 
   initial begin
     stim_fd     = open_named("stim");
@@ -67,6 +75,7 @@ module tb_scale_select #(
     rst         = 1'b1;
     {in_valid, in_sol, in_eol, in_row, in_first, in_last} = '0;
     {eps_mant, eps_shift, beta, in_s} = '0;
+    first_next  = 1'b0;
     repeat (2) @(negedge clk);
 
     forever begin
@@ -85,14 +94,17 @@ module tb_scale_select #(
         repeat_left = int'(count);
       end
       repeat_left--;
-      rst = s_rst[0];
-      {in_valid, in_sol, in_eol, in_row, in_first, in_last} = s_flags[5:0];
-      {eps_shift, eps_mant} = s_eps[7:0];
-      beta = s_beta;
-      in_s = s_data;
+      rst = held_rst[0];
+      {in_valid, in_sol, in_eol, in_row, in_first, in_last} = held_flags[5:0];
+      {eps_shift, eps_mant} = held_eps[7:0];
+      beta = held_beta;
+      in_s = held_data;
+      first_next = s_flags[5] && s_flags[4] && s_flags[2] && s_flags[1];
+      {held_rst, held_flags, held_eps, held_beta, held_data} = {s_rst, s_flags, s_eps, s_beta, s_data};
     end
 
     {in_valid, in_sol, in_eol, in_row, in_first, in_last} = '0;
+    first_next = 1'b0;
     repeat (20) begin
       @(negedge clk);
       check_beat();

@@ -21,8 +21,21 @@ module tb_surround_bank #(
   logic [PPC-1:0][LIN_W-1:0]         in_l;
   logic                              out_valid, out_sol, out_eol, out_row, out_first, out_last;
   logic [PPC-1:0][NS-1:0][SUR_W-1:0] out_s;
+  logic                              out_first_next;
 
   surround_bank #(.PPC(PPC), .COLS(COLS), .LAYOUT(LAYOUT)) dut (.*);
+
+  // EARLY ROW 0 FLAG
+  // out_first_next must announce exactly the beats that open row 0.
+  logic first_announced = 1'b0;
+
+  always_ff @(posedge clk) begin
+    first_announced <= out_first_next;
+    if (first_announced || (out_valid && out_sol && out_row && out_first))
+      check(first_announced == (out_valid && out_sol && out_row && out_first),
+            $sformatf("out_first_next %0b one clock before a beat with valid, sol, row, first %0b%0b%0b%0b",
+                      first_announced, out_valid, out_sol, out_row, out_first));
+  end
 
   // LATENCY
   // Every output step must leave exactly LATENCY clocks after its input step.
