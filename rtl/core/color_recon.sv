@@ -30,7 +30,7 @@ module color_recon
 );
 
   localparam int REACH   = 1;
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 16;
   localparam int LIN_MAX = (1 << LIN_W) - 1;
 
   typedef logic [LIN_W-1:0] linear_t;
@@ -213,7 +213,12 @@ module color_recon
   // The offset is shifted by a product with the segment's power of two, which
   // takes a MULT18X18D in place of a barrel shifter.
   // The decompanded beat enters a window of three beats, centered on window[1].
+  // The segment is registered before it selects the knee, shift and base,
+  // because the compare, the choice and the subtraction in one clock missed
+  // the core clock in a routed trial.
   linear_t            window     [3][PPC][3];
+  logic [1:0]         dc_segment [PPC][3];
+  logic [RAW_W-1:0]   dc_tap     [PPC][3];
   logic signed [12:0] dc_offset  [PPC][3];
   logic [3:0]         dc_shift   [PPC][3];
   logic signed [30:0] dc_base    [PPC][3];
@@ -223,11 +228,18 @@ module color_recon
   always_ff @(posedge clk) begin
     for (int l = 0; l < PPC; l++) begin
       for (int r = 0; r < 3; r++) begin
-        logic [1:0] segment;
-        segment = 2'(tap[l][r] >= knee[1]) + 2'(tap[l][r] >= knee[2]) + 2'(tap[l][r] >= knee[3]);
-        dc_offset[l][r] <= signed'({1'b0, tap[l][r]}) - signed'({1'b0, knee[segment]});
-        dc_shift[l][r]  <= shift[segment];
-        dc_base[l][r]   <= base[segment];
+        dc_segment[l][r] <= 2'(tap[l][r] >= knee[1]) + 2'(tap[l][r] >= knee[2]) + 2'(tap[l][r] >= knee[3]);
+        dc_tap[l][r]     <= tap[l][r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PPC; l++) begin
+      for (int r = 0; r < 3; r++) begin
+        dc_offset[l][r] <= signed'({1'b0, dc_tap[l][r]}) - signed'({1'b0, knee[dc_segment[l][r]]});
+        dc_shift[l][r]  <= shift[dc_segment[l][r]];
+        dc_base[l][r]   <= base[dc_segment[l][r]];
       end
     end
   end
@@ -262,8 +274,8 @@ module color_recon
   // Neighbour sums first, then the site picks its averages. Each pair sum
   // carries a 1, which rounds the pair average and, two pairs together, the
   // four-neighbour average.
-  localparam int AT_WINDOW = 5;   // frame_pipe entry that lines up with window[1]
-  localparam int AT_SUMS   = 6;
+  localparam int AT_WINDOW = 6;   // frame_pipe entry that lines up with window[1]
+  localparam int AT_SUMS   = 7;
 
   logic [LIN_W:0] sum_ns [PPC], sum_ew [PPC], sum_up [PPC], sum_down [PPC];
   linear_t        centre [PPC];

@@ -352,10 +352,11 @@ module ltm_top
       assign port_rst = (VARIANT == VARIANT_A) ? pix_rst : core_rst[n];
 
       // Core clocks from frame_start to output row 0, less 19 lines. The
-      // surround part follows the weight fit; the rest (51 in A, 52 in B) was
-      // measured on ltm_core in simulation. The port adds its margin to it.
+      // surround part follows the weight fit; the rest (52 in A, 55 in B) was
+      // measured on ltm_core in simulation at the full line length. The port
+      // adds its margin to it.
       localparam int CORE_LATENCY = surround_pkg::latency(PPC, VARIANT)
-                                    + ((VARIANT == VARIANT_A) ? 51 : 52);
+                                    + ((VARIANT == VARIANT_A) ? 52 : 55);
 
       video_out #(
         .VARIANT      (VARIANT),
