@@ -83,6 +83,11 @@ holds:
      - 2 · ``CORE_LATENCY`` + 277
      - ``CORE_LATENCY`` + 214
 
+``CORE_LATENCY`` is 97 core clocks in A and 125 in B (specification,
+Latency), so D is 471 pixel times in A and 339 in B. The specification gives
+how the figure was measured. Every register added between the receive FIFO
+and the port changes it.
+
 The drift term follows from the frame length. A frame is 2,475,000 pixel times
 in A and 1,237,500 in B, and 50 ppm of that is 124 and 62. Because the
 generator is steered at every frame start, the drift never accumulates over

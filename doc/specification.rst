@@ -535,9 +535,80 @@ Host settings
      - 20,480 (10.0)
 
 They are written into shadow registers and copied at the frame start that
-follows a commit (see the interface specification). Each color
-reconstruction instance double-buffers its copy and switches at its own frame
-start, so both instances apply the same set to a given frame.
+follows a commit (see the interface specification). The copied set is the
+active set of the camera. It changes at the end of the frame start clock and
+then stays constant for the frame.
+
+Settings copies
+~~~~~~~~~~~~~~~
+
+Every unit that reads a setting, and every unit that reads ``A`` or ``β`` from
+the key unit, keeps its own registered copy of those fields. A copy has no
+enable and follows its source one clock behind, so each source bit drives one
+or two copies and each copy is placed with its unit. A unit that must keep
+one set for a whole frame loads its frame registers from the copy at the
+first beat of the step that brings row 0 into it (see `Core stream`_), and
+the enable of those registers is itself split into parallel registered
+copies, one per group of frame registers. Synthesis keeps every register
+whose name ends in ``_copy``, so the copies are never merged again.
+
+Timing of the copies is a hazard. A copy loaded in the frame start clock,
+on the same edge as the active set, would take the previous set, and ``β``
+is written well after the frame start. The colour units and scale selection
+also use their frame registers in the clock after they are loaded, so an
+enable that passes one more register decompands beat 0 with the previous
+curve, or tests the pairs of beat 0 with the previous ``β`` and ``EPS``. The table gives, per unit, when
+its copy holds the new values and why that is early enough. Clocks count
+from the frame start clock, the clock in which ``frame_start`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Copy holds the new values
+     - Use, and why it is in time
+   * - Defect correction (``DEFECT_THR``)
+     - clock 2
+     - The threshold register loads one clock after the first beat of its
+       row 0, which is input step 2 of the frame, at least two line steps
+       after the frame start.
+   * - Both colour units (``DECOMP_*``, ``WB_*``, ``CCM_*``)
+     - clock 2, knee bases clock 5
+     - The six enable copies are registered from the first beat of the
+       unit's row 0 and load the curve, bases, gains and matrix rows one
+       clock after that beat. The knees then meet beat 0 at the segment
+       compare in the next clock. Row 0 reaches the first unit at step 3 of
+       the frame and the second unit at step 19.
+   * - Key unit (``KEY_RECIP``, ``DEFAULT_LOG``)
+     - clock 2
+     - The key sequence reads ``DEFAULT_LOG`` in clock 16 and ``KEY_RECIP``
+       later, because it starts 16 clocks after the frame start.
+   * - Scale selection (``EPS_*``, ``β``)
+     - ``EPS`` clock 2, ``β`` one clock after the key unit writes it (about
+       clock 250)
+     - The load copy of each pair is registered from the surround bank's
+       flag for the beat before row 0, so it is asserted with the first
+       beat, exactly as the enable that it splits. ``β`` meets that beat's
+       surround in the next clock. Row 0 reaches the unit at step 19, many
+       line times after the key sequence ends.
+   * - Compression (``A``)
+     - one clock after the key unit writes it
+     - ``A`` is taken at the first beat of row 0 of the unit, at step 19.
+
+Real steps start at least one line apart, and the shortest line is 64 core
+clocks in A and 128 in B, so the earliest use above (defect correction at
+step 2) comes more than 120 clocks after clock 2. Every copy therefore holds
+the new set before its unit's first beat of row 0.
+
+The scale selection and compression testbenches drive each frame's values
+only in the gap before its first step and on its first beat. The colour and
+defect testbenches give a frame its settings from its first step and change
+them in its first flush step, while the unit still owes rows of that frame.
+Each therefore checks that its unit takes a set at its own row 0 and keeps
+it to the end of the frame. The colour and scale selection testbenches were
+seen to fail with their enable copies one clock later. What the host sees
+does not change (see the interface specification, Settings commit).
 
 Row sequencing and flush
 ------------------------
@@ -572,6 +643,37 @@ threshold, the horizontal reach of every stage, the pipeline registers and the
 margin for sensor offset, and is less than one line, so the latency is below
 the limit of 20 lines. The line store reach of 16 rows is what remains of the
 20 lines after the 2 + 1 rows of the front end and the line of ``D``.
+
+The core's share of ``D`` is ``CORE_LATENCY``, the core clocks from the frame
+start clock to the first beat of row 0 at the core's output, less 19 line
+times. It is the latency of the surround bank (45 clocks in A, 70 in B, from
+the weight fit) plus the rest of the pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - Surround bank
+     - 45
+     - 70
+   * - Rest of the pipeline
+     - 52
+     - 55
+   * - ``CORE_LATENCY``
+     - 97
+     - 125
+
+These figures were measured in the top-level testbench with a probe of
+``ltm_core`` on commit 2010993, at the full line length (``H_TOTAL`` of
+2,200 and 1,650 pixels, ``V_ACTIVE`` = 32), and the video ports are built
+with them. The register after the colour segment choice adds one clock to
+both variants. Before it, the same probe gave 96 in A and 124 in B, while the
+ports were built with 122 in B, so B's lead was 2 pixel times short. In B a
+line of a whole number of sensor words (``H_TOTAL`` a multiple of 4) makes
+row 0 start 2 clocks later against the frame start, and the probe then gives
+127. That spread falls within the port's guard of 16 pixel times.
 
 A real step starts when the FIFO holds eight words of a line and at least 32
 clocks after the previous step ends. A frame start inside a frame, or a
