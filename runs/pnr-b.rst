@@ -586,3 +586,103 @@ found no difference. ``runs/placement-b.png`` is seed 2 of this run.
 
 Utilization: 49,417 logic cells and 53,670 flip-flops of 83,640, 168 of 208
 block RAMs, 72 of 156 multipliers.
+
+Per-unit copies of settings and enables (2010993)
+-------------------------------------------------
+
+Seed 1 of B had not routed since the smoothed key, and the congestion map of
+the bound seed 3 (above) put the settings and enables among the nets with the
+most overuse. Each unit now registers its own copy of the settings that it
+reads, the colour latch is split into six registered copies, scale selection
+loads its frame parameters with one registered copy per pair, and the colour
+decompanding registers its segment choice (d7e3c52, 2010993). The largest
+enable in a pipeline now drives 88 flip-flops, where the colour latch drove
+332, and ``flow/shared_cells.py`` finds no cell that serves both pipelines.
+The settings take of ``settings_xfer`` still drives its 297 loads, because
+that register is part of the shell.
+
+Seed 1 was placed and routed with ``flow/pnr_seeds.sh B "1"`` in release mode
+on the netlist of ``make synth-B`` at 2010993, from the main checkout, not a
+clean clone. HeAP took 357 s and router2 280 s, and routing converged in 86
+iterations. The figures of ``flow/report.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B, seed 1 (2010993)
+     - Target
+   * - core
+     - 80.7 MHz
+     - 74.25 MHz
+   * - osc
+     - 81.2 MHz
+     - 74.25 MHz
+   * - rx_sclk 0 and 1
+     - 123.8 and 119.6 MHz
+     - 111.38 MHz
+   * - Hold
+     - no nextpnr hold line, 81,259 SDF endpoints met, worst 0.32 ns
+     -
+   * - Logic cells, FF, DP16KD, MULT18X18D
+     - 50,006, 55,700, 168, 72
+     - 83,640, 83,640, 208, 156
+
+Every crossing met its bound in the Clock and reset plan, every video and
+sensor pin used its I/O register, and ecppack packed the configuration. The
+sensor clocks were checked at the 111.38 MHz of the shared LPF. The worst
+core path is camera 0's colour row count in ``u_color_luma``, through
+``first_now`` to the row 0 flag ``row_zero`` and on to the latch copy of one
+matrix row (12.39 ns, 9.64 ns of it routing). Its last net runs 3.27 ns from
+(78, 64) to the copy at (75, 18), which sits with the matrix registers by
+the multipliers.
+
+To compare the congestion, seed 1 was placed and routed again with the same
+options and ``--router2-heatmap``, on the netlist of 15fa3bd (the RTL of
+release 1.1, which gave the overuse of the release run again and was stopped
+at iteration 22) and on that of 2010993. The band is columns 40 … 71 and rows
+16 … 39. Overuse of a group adds the overused wires of its nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router2
+     - 15fa3bd
+     - 2010993
+   * - Overused wires at iteration 6, 12, 18
+     - 9,379, 3,059, 1,775
+     - 7,426, 1,633, 573
+   * - After the lowest point
+     - 1,794 at 22 (16,436 at 46 in the release run)
+     - 183 at 30, 29 at 50, 0 at 86
+   * - Map overuse in the band, iteration 12 and 18
+     - 2,446, 1,984
+     - 1,288, 654
+   * - Settings take, iteration 12 and 18
+     - 28, 26
+     - 13, 1
+   * - Colour latch and its copies
+     - 23, 8
+     - 14, 4
+   * - Scale selection load and frame parameters
+     - 46, 42
+     - 34, 21
+   * - Core reset
+     - 5, 21
+     - 5, 1
+   * - Held settings of the register file
+     - 313, 278
+     - 293, 95
+   * - Active set and the copies
+     - 373, 229
+     - 195, 55
+
+In the routed seed no net of the settings copies, the latch copies or the
+scale selection loads crosses column 63 between the halves, except one latch
+copy of camera 0's bases, whose 88 loads include unbound registers at
+columns 61 to 63. Camera 1's scale selection still has unbound logic on both
+sides of column 63 at rows 16 to 31, inside the band.
+
+Not run: seeds 2 to 4 of B, A with the new netlist, the shell compare (it
+needs the routed A as well) and a clean clone. The heat-map runs wrote no
+routed netlist.
