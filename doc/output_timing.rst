@@ -83,10 +83,12 @@ holds:
      - 2 · ``CORE_LATENCY`` + 277
      - ``CORE_LATENCY`` + 214
 
-``CORE_LATENCY`` is 97 core clocks in A and 125 in B (specification,
-Latency), so D is 471 pixel times in A and 339 in B. The specification gives
-how the figure was measured. Every register added between the receive FIFO
-and the port changes it.
+``CORE_LATENCY`` is 97 core clocks in A and 127 in B (specification,
+Latency), so D is 471 pixel times in A and 341 in B. The top-level testbench
+measures it on every frame of every case run on the RTL and fails on any
+other figure (see the test plan, Output checks), and ``tb_core_latency``
+also holds the figure that the ports are built with to it. Every register
+added between the receive FIFO and the port changes it.
 
 The drift term follows from the frame length. A frame is 2,475,000 pixel times
 in A and 1,237,500 in B, and 50 ppm of that is 124 and 62. Because the

@@ -645,9 +645,10 @@ the limit of 20 lines. The line store reach of 16 rows is what remains of the
 20 lines after the 2 + 1 rows of the front end and the line of ``D``.
 
 The core's share of ``D`` is ``CORE_LATENCY``, the core clocks from the frame
-start clock to the first beat of row 0 at the core's output, less 19 line
-times. It is the latency of the surround bank (45 clocks in A, 70 in B, from
-the weight fit) plus the rest of the pipeline:
+start clock to the first beat of row 0 at the core's output, less the time
+between the starts of the steps of rows 0 and 19. It is the latency of the
+surround bank (45 clocks in A, 70 in B, from the weight fit) plus the rest of
+the pipeline:
 
 .. list-table::
    :header-rows: 1
@@ -660,20 +661,24 @@ the weight fit) plus the rest of the pipeline:
      - 70
    * - Rest of the pipeline
      - 52
-     - 55
+     - 57
    * - ``CORE_LATENCY``
      - 97
-     - 125
+     - 127
 
-These figures were measured in the top-level testbench with a probe of
-``ltm_core`` on commit 2010993, at the full line length (``H_TOTAL`` of
-2,200 and 1,650 pixels, ``V_ACTIVE`` = 32), and the video ports are built
-with them. The register after the colour segment choice adds one clock to
-both variants. Before it, the same probe gave 96 in A and 124 in B, while the
-ports were built with 122 in B, so B's lead was 2 pixel times short. In B a
-line of a whole number of sensor words (``H_TOTAL`` a multiple of 4) makes
-row 0 start 2 clocks later against the frame start, and the probe then gives
-127. That spread falls within the port's guard of 16 pixel times.
+The top-level testbench measures the figure on every frame and fails on any
+other, and the video ports are built with it. The register after the colour
+segment choice adds one clock to both variants. On the RTL before it the
+testbench measured 96 in A and 126 in B, while B's ports were built with 122.
+
+The steps of rows 0 and 19 lie 19 sensor lines apart, which is not always
+exactly 19 ``H_TOTAL`` clocks. A step starts on a whole sensor word, and in B
+a line of 1,650 pixels is 412.5 words, so the step of row 19 can start up to
+2 clocks off, and the sensor's drift moves it further. A probe of
+``ltm_core`` on 2010993 at full line length and no drift gave 125 clocks
+less 19 ``H_TOTAL`` in B, 2 under ``CORE_LATENCY``, which lengthens the lead.
+The guard and the drift term of the output timing note cover both
+directions.
 
 A real step starts when the FIFO holds eight words of a line and at least 32
 clocks after the previous step ends. A frame start inside a frame, or a

@@ -351,12 +351,12 @@ module ltm_top
       assign port_clk = (VARIANT == VARIANT_A) ? pix_clk : core_clk;
       assign port_rst = (VARIANT == VARIANT_A) ? pix_rst : core_rst[n];
 
-      // Core clocks from frame_start to output row 0, less 19 lines. The
-      // surround part follows the weight fit; the rest (52 in A, 55 in B) was
-      // measured on ltm_core in simulation at the full line length. The port
-      // adds its margin to it.
+      // Core clocks from frame_start to output row 0, less the time between
+      // the steps of rows 0 and 19. The surround part follows the weight fit;
+      // the rest (52 in A, 57 in B) is measured by the top-level testbench on
+      // every frame. The port adds its margin to it.
       localparam int CORE_LATENCY = surround_pkg::latency(PPC, VARIANT)
-                                    + ((VARIANT == VARIANT_A) ? 52 : 55);
+                                    + ((VARIANT == VARIANT_A) ? 52 : 57);
 
       video_out #(
         .VARIANT      (VARIANT),
