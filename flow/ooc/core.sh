@@ -17,11 +17,11 @@ packages="rtl/core/ltm_pkg.sv $(ls rtl/gen/*_pkg.sv | tr '\n' ' ') rtl/core/surr
 modules=$(ls rtl/core/*.sv | grep -v _pkg.sv | tr '\n' ' ')
 
 # SYNTHESIS
-# The reset line's DCCA comes from Yosys's own black-box library, as in
-# flow/synth.sh.
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+# The reset line's DCCA is read as its simulation model, a plain gate. Out
+# of context nextpnr cannot route a global line from an unplaced port, and
+# router1 stops on an assertion with the DCCA kept.
 yosys -q -l "$out/yosys.log" \
-  -p "read_slang --top ltm_core -G VARIANT=$number --blackboxed-module DCCA $cells $packages $modules" \
+  -p "read_slang --top ltm_core -G VARIANT=$number $packages $modules tb/cells/DCCA.v" \
   -p "setattr -set keep 1 w:*_copy %ci1 c:* %i" \
   -p "synth_ecp5 -top ltm_core -nowidelut -json $out/core.json" \
   -p "tee -o $out/utilization.txt stat"
