@@ -683,6 +683,71 @@ copy of camera 0's bases, whose 88 loads include unbound registers at
 columns 61 to 63. Camera 1's scale selection still has unbound logic on both
 sides of column 63 at rows 16 to 31, inside the band.
 
+The merge that follows (c0435f6) builds B's ports with a ``CORE_LATENCY`` of
+127 instead of 125, which changes only constants of the port timing. Seed 1
+on that netlist (``make synth-B`` and ``flow/pnr_seeds.sh B "1"``) did not
+route. Its overuse fell to 1,034 at iteration 22 and rose from there, to
+10,918 at iteration 52, where the run was stopped. A heat-map run of the
+same netlist, stopped at iteration 32, puts the overuse of iteration 18
+(2,288 wires in the map, 978 in the band) on camera 0's side of the boundary,
+columns 56 … 87 and rows 16 … 31, led by camera 0's surround bank, both its
+colour units and port 0. The settings and enables are no longer among the
+leaders there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overuse at iteration 18
+     - 15fa3bd
+     - 2010993
+     - c0435f6
+   * - Settings take
+     - 26
+     - 1
+     - 6
+   * - Colour latch and its copies
+     - 8
+     - 4
+     - 4
+   * - Scale selection load and frame parameters
+     - 42
+     - 21
+     - 2
+   * - Core reset
+     - 21
+     - 1
+     - 7
+   * - Held settings of the register file
+     - 278
+     - 95
+     - 102
+   * - Active set and the copies
+     - 229
+     - 55
+     - 217
+
+So the copies take the settings and enables out of the congestion, but seed
+1 still routes or not with small changes of the placement. One routed seed
+does not predict the four-seed run.
+
+Out of context, ``flow/ooc/core.sh`` (seed 1, static placer, router1, 99
+MHz) placed and routed one pipeline of each variant on the core RTL of
+2010993 and of 15fa3bd. It reads the reset line's DCCA as a gate, because
+nextpnr cannot route a global line from an unplaced port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipeline
+     - 15fa3bd
+     - 2010993
+   * - A
+     - 95.5 MHz, fails 99, colour matrix register to its product
+     - 103.7 MHz, colour row count to ``bottom_now``
+   * - B
+     - 107.2 MHz, defect row count
+     - 106.5 MHz, colour row count to ``row_now``
+
 Not run: seeds 2 to 4 of B, A with the new netlist, the shell compare (it
 needs the routed A as well) and a clean clone. The heat-map runs wrote no
-routed netlist.
+routed netlist, and they ran with ``flow/pnr.sh``'s options by hand.
