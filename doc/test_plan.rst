@@ -226,7 +226,11 @@ again. With the core latency check and the cases ``tb_commit_all``,
 ``tb_commit_all_late`` and ``tb_core_latency`` added, 75 of the 76 short runs
 passed on the RTL of 15fa3bd (``--all-short --jobs 3``), and
 ``tb_core_latency`` missed in B as listed. ``tb_full`` (``--full``) passed
-in both variants on the same RTL with the latency check.
+in both variants on the same RTL with the latency check. With the per-unit
+settings copies and the register after the colour segment choice, whose
+ports are built with 97 and 127, all 76 short runs passed (``--all-short
+--jobs 2``, RTL of commit 2010993 with B's figure raised to 127), each frame
+measuring 97 in A and 127 in B.
 
 .. list-table::
    :header-rows: 1
@@ -421,8 +425,8 @@ in both variants on the same RTL with the latency check.
      - Core latency of every frame and the figure that the ports are built
        with, both against ``CORE_LATENCY`` of the output timing note.
      - N9
-     - passes (96)
-     - known miss: measured 126, ports built with 122
+     - passes (97)
+     - passes (127)
    * - ``tb_spi``
      - SCK swept over 32 phases of ``osc`` on reads of fixed and written
        patterns, read-only and unused addresses.
@@ -599,19 +603,6 @@ Known misses are listed in ``tests/cases/known_misses.txt``. The runner still
 runs them and prints their problems, counts them apart, and fails if a listed
 case passes, so the list cannot outlive its miss.
 
-* ``tb_core_latency`` is listed in B. Every frame of every case measures
-  126 core clocks, the figure of the output timing note, but ``ltm_top``
-  builds B's ports with the surround latency plus 52, which is 122. The port
-  therefore places line 0 four pixel times early and B's lead at line 0 is
-  4 pixel times short. In ``tb_full`` (``--full``) both variants measure
-  the same figures on every frame, while the clocks from ``frame_start`` to
-  row 0 less 19 nominal line times are 94 to 95 in A, 122 on B's camera 0
-  (+50 ppm) and 126 on its camera 1 (-50 ppm). A line of 412 or 413 words
-  and the drift move that figure by up to 4 clocks, so 122 matches a
-  measurement of that kind on one camera and not the core. With B's lines
-  of whole words (``H_TOTAL`` = 192 in a scratch copy of ``tb_basic``) the
-  figure less 19 nominal line times is 126 as well. The measured figure
-  passes in every B case, and only this case holds the built one to it.
 * ``tb_gaps`` was listed in both variants
   until its three causes were found. The sensor model recorded a frame start
   at word 0 of line 0 instead of the SAV, so a gap before line 0 read as a
@@ -1103,9 +1094,9 @@ intended reason.
      - 97 against 96 in A and 127 against 126 in B on every frame, every
        pixel still equal to the model, all eight runs fail
    * - Figure the ports are built with
-     - ``tb_core_latency`` in B on the RTL as committed
+     - ``tb_core_latency`` in B on the RTL of 15fa3bd
      - ``the port is built with CORE_LATENCY = 122, the specification gives
-       126`` on both cameras (a known miss)
+       126`` on both cameras (then a known miss)
    * - Sampling window of the IDDRX2F model
      - ``tb_rx_window`` on the cell model without a window (``--dut``), and
        ``tb_basic`` with the sensor clock at 0.04 bit (``clock_ui``), where

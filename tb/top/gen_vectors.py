@@ -50,7 +50,7 @@ CAMERAS = {"A": 1, "B": 2}
 # Core latency of the output timing note (Frame lock, CORE_LATENCY): core
 # clocks from frame_start to the first beat of row 0 at the port, less 19
 # line times. The testbench measures it on every frame.
-CORE_LATENCY = {"A": 96, "B": 126}
+CORE_LATENCY = {"A": 97, "B": 127}
 RETURN_ALLOWANCE_US = 60.0
 OSC_HZ = 74.25e6
 POR_CYCLES = 64
