@@ -98,6 +98,11 @@ tb-full: venv
 	$(PY) tb/top/run_case.py --all-full
 .PHONY: tb-full
 
+# Short runs too long for CI, such as the bring-up searches of B
+tb-long: venv
+	$(PY) tb/top/run_case.py --all-long --jobs 3
+.PHONY: tb-long
+
 # Tunnel settling on 48 full frames, outside the release set (about 2 hours)
 tb-tunnel: venv
 	$(PY) tb/top/run_case.py --full --jobs 2 tests/cases/tb_full_tunnel.json
@@ -174,7 +179,7 @@ flow-test: venv
 .PHONY: flow-test
 
 # Full-size release run from a clean checkout
-full: tb-full full-report shell-record units
+full: tb-full tb-long full-report shell-record units
 .PHONY: full
 
 # FAULT INJECTION

@@ -349,6 +349,7 @@ def main():
     parser.add_argument("cases", nargs="*", type=Path)
     parser.add_argument("--all-short", action="store_true", help="every short-frame case in tests/cases")
     parser.add_argument("--all-full", action="store_true", help="every case with a full-size form, at full size")
+    parser.add_argument("--all-long", action="store_true", help="the short runs marked long, which CI leaves out")
     parser.add_argument("--variant", choices=("A", "B", "both"), default="both")
     parser.add_argument("--full", action="store_true", help="full-size frames (release runs)")
     parser.add_argument("--timeout", type=float, help="wall-clock limit per run in seconds (900, or 14400 with --full)")
@@ -381,12 +382,22 @@ def main():
         parser.error("coverage is collected over short cases only")
     if args.dut:
         args.dut = [f.resolve() for f in args.dut]
-    if args.all_short or args.all_full:
+    # variants of each case to run, every variant of a case named on the command line
+    chosen = {}
+    if args.all_short or args.all_full or args.all_long:
         for case in sorted((ROOT / "tests" / "cases").glob("tb_*.json")):
             spec = json.loads(case.read_text())
             # a case marked all_full false is too long for the release set and has its own target
             full = "frames_full" in spec and spec.get("all_full", True)
-            if (args.all_full and full) or (args.all_short and not spec.get("full_only")):
+            # short runs marked long stay out of CI and run with make full
+            long = spec.get("long", "")
+            if args.all_full and full:
+                chosen[case] = "AB"
+            elif args.all_short and not spec.get("full_only") and set("AB") - set(long):
+                chosen[case] = "".join(set("AB") - set(long))
+            elif args.all_long and long:
+                chosen[case] = long
+            if case in chosen:
                 args.cases.append(case)
         args.full = args.full or args.all_full
     if not args.cases:
@@ -402,7 +413,7 @@ def main():
             failures += 1
             continue
         for variant in ("A", "B") if args.variant == "both" else (args.variant,):
-            if variant in json.loads(case.read_text()).get("variants", "AB"):
+            if variant in json.loads(case.read_text()).get("variants", "AB") and variant in chosen.get(case, "AB"):
                 runs.append((case, variant))
     if args.list:
         for case, variant in runs:
