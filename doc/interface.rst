@@ -767,9 +767,13 @@ Bring-up
 The host brings the link up from power-on with register accesses alone. The
 core takes the geometry only when a core reset ends, and it counts sync errors
 only while it runs, so the geometry is written while ``CORE_RESET`` holds the
-core and the core is released before the delay search. A search on the
-default geometry would count a sync error on every line of a smaller sensor
-format and find no clean setting. In B both cameras can be brought up at
+core and the core is released before the delay search. On the default
+geometry the core's steps are longer than the lines of a smaller sensor
+format, its receive FIFO overflows, and its own line errors enter
+``SYNC_ERRn`` at times that have nothing to do with the setting. In A's short
+bring-up case, written that way, clean settings read errored at random, the
+search chose a setting 6.7 taps from a transition zone where 24.6 were
+reachable, and the first commit was never taken. In B both cameras can be brought up at
 once, since each has its own registers, and the table gives the accesses of
 camera ``n``.
 
