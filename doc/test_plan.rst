@@ -47,14 +47,42 @@ Testbench
        board delay, and a setup of 10 ns is checked (both assumed figures).
    * - I2C sensor, one per bus
      - ``i2c_sensor.sv``
-     - Acknowledges address 0x1A and every written byte, answers reads with
-       0xA5, 0xA6 and so on, and checks the fast-mode SCL low and high times,
-       data setup and start hold.
+     - Register slave at address 0x1A (0x34 to write, 0x35 to read) with a
+       16-bit register address, sent high byte first, and 8-bit data. Every
+       data byte moves the address on by one. A read uses the address of the
+       last write, after a repeated start or a stop and a start. It checks
+       the fast-mode SCL low and high times, data setup and start hold, and
+       counts the bytes written and the registers read.
+       ``register_value`` gives a register to the testbench, and
+       ``streaming`` is bit 0 of mode select.
    * - Output capture, one per port
      - ``video_capture.sv``
      - Samples the port on the rising edge of the forwarded clock, rebuilds
        frames from VS, HS and DE, checks the timing and compares every pixel.
        In A the unused port 1 must stay low for the whole run.
+
+The I2C slave holds these registers. Other addresses read 0x00 and take
+writes without effect, and every written byte is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+   * - 0x0000, 0x0001
+     - model ID, 0x0C31 on bus 0 and 0x0C32 on bus 1
+     - R
+     -
+   * - 0x0100
+     - mode select, bit 0 streaming, other bits read 0
+     - R/W
+     - 0x00
+   * - 0x0200 … 0x023F
+     - format registers
+     - R/W
+     - 0x00
 
 The sequencer in ``tb_top.sv`` reads the command script. Frame numbers in a
 script count from the first frame that starts after the core is released at

@@ -1,4 +1,4 @@
-// Sensor I2C target that acknowledges its address and logs written bytes
+// Sensor I2C slave with 16-bit register addresses and auto-increment
 /* verilator coverage_off */
 `timescale 1ps/1ps
 module i2c_sensor #(
@@ -10,7 +10,7 @@ module i2c_sensor #(
 );
   import tb_pkg::*;
 
-  typedef enum int {IDLE, ADDR, WRITE, READ, IGNORE} state_t;
+  typedef enum int {IDLE, ADDR, INDEX_HIGH, INDEX_LOW, WRITE, READ, IGNORE} state_t;
 
   string  name;
   state_t state = IDLE;
@@ -19,12 +19,39 @@ module i2c_sensor #(
   logic [7:0] shift;
   logic [7:0] read_byte;
   bit     reading_ack;
+
+  // ACCESS COUNTS
   int     addressed;
   int     nacked;
-  int     bytes_written;
-  logic [7:0] written [0:63];
+  int     bytes_written;        // every byte after a write address, index bytes included
+  int     registers_written;
+  int     registers_read;
 
   assign sda = drive_low ? 1'b0 : 1'bz;
+
+  // REGISTERS
+  localparam logic [7:0] MODEL_ID_HIGH = 8'h0C;
+  localparam logic [7:0] MODEL_ID_LOW  = BUS == 0 ? 8'h31 : 8'h32;
+
+  logic [15:0] index = '0;      // register address, kept across a repeated start
+  logic        streaming = 1'b0; // mode select bit 0
+  logic [7:0]  format [64];     // 0x0200 to 0x023F
+
+  initial foreach (format[i]) format[i] = 8'h00;
+
+  function automatic logic [7:0] register_value(logic [15:0] address);
+    if (address == 16'h0000) return MODEL_ID_HIGH;
+    if (address == 16'h0001) return MODEL_ID_LOW;
+    if (address == 16'h0100) return {7'd0, streaming};
+    if (address[15:6] == 10'h008) return format[address[5:0]];
+    return 8'h00;
+  endfunction
+
+  // Writes to other addresses are acknowledged and have no effect.
+  function automatic void write_register(logic [15:0] address, logic [7:0] data);
+    if (address == 16'h0100) streaming = data[0];
+    else if (address[15:6] == 10'h008) format[address[5:0]] = data;
+  endfunction
 
   // Fast-mode limits unless the bus runs slower than 200 kHz
   real low_min, high_min, data_setup_min, start_hold_min, stop_setup_min;
@@ -45,6 +72,8 @@ module i2c_sensor #(
   end
 
   // TIMING CHECKS
+  // The master holds SCL low between bytes for as long as the host takes,
+  // so only the least low time is checked.
   always @(posedge scl) begin
     if (scl_fall >= 0.0 && state != IDLE && $realtime - scl_fall < low_min)
       fail(name, $sformatf("SCL low for %0.0f ns", ($realtime - scl_fall) / 1000.0));
@@ -65,6 +94,8 @@ module i2c_sensor #(
   always @(sda) sda_change = $realtime;
 
   // START AND STOP
+  // A repeated start keeps the register address, so a read can follow the
+  // two index bytes of a write.
   always @(negedge sda) begin
     if (scl === 1'b1) begin
       start_time = $realtime;
@@ -86,7 +117,7 @@ module i2c_sensor #(
 
   // BITS
   always @(posedge scl) begin
-    if (state inside {ADDR, WRITE} && bit_count < 8) begin
+    if (state inside {ADDR, INDEX_HIGH, INDEX_LOW, WRITE} && bit_count < 8) begin
       shift <= {shift[6:0], sda === 1'b0 ? 1'b0 : 1'b1};
       bit_count <= bit_count + 1;
     end else if (state == READ && reading_ack) begin
@@ -94,42 +125,69 @@ module i2c_sensor #(
     end
   end
 
+  // Bytes are taken and acknowledged after the eighth bit, and the next
+  // state begins when SCL falls at the end of the acknowledge bit.
+  task automatic send_next();
+    read_byte = register_value(index);
+    index++;
+    registers_read++;
+    bit_count <= 1;
+    drive_low <= ~read_byte[7];
+  endtask
+
   always @(negedge scl) begin
     case (state)
-      ADDR, WRITE: begin
+      ADDR, INDEX_HIGH, INDEX_LOW, WRITE: begin
         if (bit_count == 8 && !drive_low) begin
-          if (state == ADDR) begin
-            if (shift[7:1] == ADDRESS) begin
-              drive_low <= 1'b1;
-              addressed++;
-            end else begin
-              nacked++;
-              state <= IGNORE;
+          case (state)
+            ADDR: begin
+              if (shift[7:1] == ADDRESS) begin
+                drive_low <= 1'b1;
+                addressed++;
+              end else begin
+                nacked++;
+                state <= IGNORE;
+              end
             end
-          end else begin
-            drive_low <= 1'b1;
-            if (bytes_written < 64) written[bytes_written] = shift;
-            bytes_written++;
-          end
+            INDEX_HIGH: begin
+              index[15:8] = shift;
+              drive_low <= 1'b1;
+              bytes_written++;
+            end
+            INDEX_LOW: begin
+              index[7:0] = shift;
+              drive_low <= 1'b1;
+              bytes_written++;
+            end
+            default: begin
+              write_register(index, shift);
+              index++;
+              drive_low <= 1'b1;
+              bytes_written++;
+              registers_written++;
+            end
+          endcase
         end else if (drive_low) begin
           drive_low <= 1'b0;
           bit_count <= 0;
-          if (state == ADDR && shift[0]) begin
-            state <= READ;
-            read_byte = 8'hA5;
-            bit_count <= 1;
-            drive_low <= ~read_byte[7];
-          end else begin
-            state <= WRITE;
-          end
+          case (state)
+            ADDR: begin
+              if (shift[0]) begin
+                state <= READ;
+                send_next();
+              end else begin
+                state <= INDEX_HIGH;
+              end
+            end
+            INDEX_HIGH: state <= INDEX_LOW;
+            default: state <= WRITE;
+          endcase
         end
       end
       READ: begin
         if (reading_ack) begin
           reading_ack <= 1'b0;
-          read_byte = read_byte + 8'h01;
-          bit_count <= 1;
-          drive_low <= ~read_byte[7];
+          send_next();
         end else if (bit_count == 8) begin
           drive_low <= 1'b0;
           reading_ack <= 1'b1;

@@ -655,8 +655,9 @@ module tb_top #(
     end
     $display("SPI transfers=%0d setup_failures=%0d worst_slack_ps=%0.0f",
              host.transfers, host.setup_failures, host.worst_slack_ps);
-    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d bus1 addressed=%0d nacked=%0d written=%0d",
-             i2c0.addressed, i2c0.nacked, i2c0.bytes_written, i2c1.addressed, i2c1.nacked, i2c1.bytes_written);
+    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d bus1 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d",
+             i2c0.addressed, i2c0.nacked, i2c0.bytes_written, i2c0.registers_written, i2c0.registers_read,
+             i2c1.addressed, i2c1.nacked, i2c1.bytes_written, i2c1.registers_written, i2c1.registers_read);
     $display("TB_RESULT %s errors=%0d time_us=%0.1f", errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1.0e6);
     $finish;
   endtask
