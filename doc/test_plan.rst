@@ -30,8 +30,10 @@ Testbench
        the bit by default), four lanes, 12-bit words MSB first, SAV and EAV
        with F, L and E flags, blanking words 0x010, pixel 4i + j on lane j.
        A line is ``H_TOTAL / 4`` words, so B alternates 412 and 413 words.
-       Per-lane skew in bit times, a ppm offset, jitter common to clock and
-       data, jitter per data edge and sinusoidal phase wander. The clock can
+       Per-lane skew in bit times, relative to the earliest lane, sent as
+       whole bits of delay on the lane plus a fraction of a bit. A ppm
+       offset, jitter common to clock and data, jitter per data edge and
+       sinusoidal phase wander. The clock can
        be stopped at a chosen level and restarted at any stream position.
        Codes can be damaged, the L flag can come early, and a line can start
        late (an input gap taken back from the last blanking line, or a stall
@@ -45,14 +47,42 @@ Testbench
        board delay, and a setup of 10 ns is checked (both assumed figures).
    * - I2C sensor, one per bus
      - ``i2c_sensor.sv``
-     - Acknowledges address 0x1A and every written byte, answers reads with
-       0xA5, 0xA6 and so on, and checks the fast-mode SCL low and high times,
-       data setup and start hold.
+     - Register slave at address 0x1A (0x34 to write, 0x35 to read) with a
+       16-bit register address, sent high byte first, and 8-bit data. Every
+       data byte moves the address on by one. A read uses the address of the
+       last write, after a repeated start or a stop and a start. It checks
+       the fast-mode SCL low and high times, data setup and start hold, and
+       counts the bytes written and the registers read.
+       ``register_value`` gives a register to the testbench, and
+       ``streaming`` is bit 0 of mode select.
    * - Output capture, one per port
      - ``video_capture.sv``
      - Samples the port on the rising edge of the forwarded clock, rebuilds
        frames from VS, HS and DE, checks the timing and compares every pixel.
        In A the unused port 1 must stay low for the whole run.
+
+The I2C slave holds these registers. Other addresses read 0x00 and take
+writes without effect, and every written byte is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+   * - 0x0000, 0x0001
+     - model ID, 0x0C31 on bus 0 and 0x0C32 on bus 1
+     - R
+     -
+   * - 0x0100
+     - mode select, bit 0 streaming, other bits read 0
+     - R/W
+     - 0x00
+   * - 0x0200 … 0x023F
+     - format registers
+     - R/W
+     - 0x00
 
 The sequencer in ``tb_top.sv`` reads the command script. Frame numbers in a
 script count from the first frame that starts after the core is released at
