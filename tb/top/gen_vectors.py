@@ -361,6 +361,8 @@ def bringup_steps(case, variant, geometry, settings, late_geometry=False):
         "echo bring-up 3, PLL", "spi_poll STATUS 0001 0001 500",
         "echo bring-up 4, hold", f"spi_write CONTROL {held:04x}",
         "echo bring-up 5, sensor reset", "spi_write XCLR 0000", "wait_ns 1000", f"spi_write XCLR {mask:04x}",
+        "echo bring-up 6, sensor set-up",
+        f"sensor_setup {mask:x} {geometry.h_active} {geometry.h_total} {geometry.v_active} {geometry.v_total}",
         "echo bring-up 7, geometry",
     ]
     if not late_geometry:

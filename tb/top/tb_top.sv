@@ -799,6 +799,92 @@ module tb_top #(
     return best;
   endfunction
 
+  // SENSOR SET-UP OVER I2C
+  // One byte through I2C_DATA and I2C_CMD, waiting for I2C_STATUS bit 0.
+  // Returns 0 when a written byte found no ACK.
+  task automatic i2c_byte(int bus, logic [4:0] command, logic [7:0] data, output logic [7:0] received,
+                          output bit acked, input string where);
+    logic [15:0] status, value;
+    if (!command[2]) host.write(7'h11, {8'h00, data});
+    host.write(7'h10, {11'd0, command | (5'(bus) << 4)});
+    poll_register(7'h12, 16'h0000, 16'h0001, 200.0, where);
+    host.read(7'h12, status);
+    acked = command[2] || status[1];
+    received = 8'h00;
+    if (command[2]) begin
+      host.read(7'h11, value);
+      received = value[7:0];
+    end
+  endtask
+
+  // Address and 16-bit register index, then the data bytes
+  localparam logic [7:0] SENSOR_WRITE = 8'h34;    // address 0x1A
+  localparam logic [7:0] SENSOR_READ = 8'h35;
+
+  task automatic i2c_write_registers(int bus, logic [15:0] index, logic [7:0] data [$], output bit acked,
+                                     input string where);
+    logic [7:0] unused;
+    bit ack;
+    i2c_byte(bus, 5'b00001, SENSOR_WRITE, unused, acked, where);
+    i2c_byte(bus, 5'b00000, index[15:8], unused, ack, where);
+    acked &= ack;
+    i2c_byte(bus, 5'(data.size() == 0 ? 2 : 0), index[7:0], unused, ack, where);
+    acked &= ack;
+    foreach (data[i]) begin
+      i2c_byte(bus, 5'(i == data.size() - 1 ? 2 : 0), data[i], unused, ack, where);
+      acked &= ack;
+    end
+  endtask
+
+  task automatic i2c_read_registers(int bus, logic [15:0] index, int count, output logic [7:0] data [$],
+                                    output bit acked, input string where);
+    logic [7:0] received;
+    bit ack;
+    data.delete();
+    i2c_byte(bus, 5'b00001, SENSOR_WRITE, received, acked, where);
+    i2c_byte(bus, 5'b00000, index[15:8], received, ack, where);
+    acked &= ack;
+    i2c_byte(bus, 5'b00000, index[7:0], received, ack, where);
+    acked &= ack;
+    i2c_byte(bus, 5'b00001, SENSOR_READ, received, ack, where);
+    acked &= ack;
+    for (int i = 0; i < count; i++) begin
+      i2c_byte(bus, i == count - 1 ? 5'b01110 : 5'b00100, 8'h00, received, ack, where);
+      data.push_back(received);
+    end
+  endtask
+
+  // Step 6 for each camera: model ID, format registers written and read
+  // back, then streaming. A NACK or a wrong read-back stops that sensor.
+  task automatic sensor_setup(bit [1:0] cameras, logic [15:0] format [4], string where);
+    for (int n = 0; n < CAMERAS; n++) begin
+      logic [7:0] data [$], written [$];
+      bit acked;
+      if (!cameras[n]) continue;
+      i2c_read_registers(n, 16'h0000, 2, data, acked, where);
+      $display("STEP %0.3f us sensor %0d model ID %02h%02h", $realtime / 1.0e6, n, data[0], data[1]);
+      if (!acked || data[0] != 8'h0C || data[1] != (n == 0 ? 8'h31 : 8'h32)) begin
+        fail(where, $sformatf("sensor %0d: model ID %02h%02h, ACK %b", n, data[0], data[1], acked));
+        continue;
+      end
+      written.delete();
+      foreach (format[i]) begin
+        written.push_back(format[i][15:8]);
+        written.push_back(format[i][7:0]);
+      end
+      i2c_write_registers(n, 16'h0200, written, acked, where);
+      i2c_read_registers(n, 16'h0200, written.size(), data, acked, where);
+      foreach (written[i]) if (data[i] != written[i]) acked = 1'b0;
+      if (!acked) begin
+        fail(where, $sformatf("sensor %0d: format registers read back wrong or not acknowledged", n));
+        continue;
+      end
+      written = '{8'h01};
+      i2c_write_registers(n, 16'h0100, written, acked, where);
+      if (!acked) fail(where, $sformatf("sensor %0d: streaming write not acknowledged", n));
+    end
+  endtask
+
   // A window counts only if the sensor clock was present when it began and
   // at its end with no loss between. An uncounted window is repeated once
   // the clock is present again. After an errored or uncounted window the
@@ -981,6 +1067,14 @@ module tb_top #(
         // cameras as a mask, line time in ns, vertical blanking and V_TOTAL in lines
         fields(job_where, job_text, $sscanf(job_text, "%s %h %f %d %d", command, a, number, b, c), 5);
         delay_search(a[1:0], number * 1000.0, b, c);
+      end
+      "sensor_setup": begin
+        // cameras as a mask, then H_ACTIVE, H_TOTAL, V_ACTIVE and V_TOTAL for the format registers
+        logic [15:0] format [4];
+        int d, e;
+        fields(job_where, job_text, $sscanf(job_text, "%s %h %d %d %d %d", command, a, b, c, d, e), 6);
+        format = '{16'(b), 16'(c), 16'(d), 16'(e)};
+        sensor_setup(a[1:0], format, job_where);
       end
       "search_clock_stop": begin
         // camera, setting, from its RXn_DELAY write and for how long in us
@@ -1304,7 +1398,7 @@ module tb_top #(
         end
 `endif
         // BRING-UP
-        "spi_poll_note", "delay_search", "search_clock_stop", "bringup_video": begin
+        "spi_poll_note", "sensor_setup", "delay_search", "search_clock_stop", "bringup_video": begin
           job_text = text;
           job_where = where;
           job_kind = command;
