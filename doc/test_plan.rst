@@ -173,12 +173,54 @@ frame. Short frames add 60 µs to this limit
 because the clock monitor's qualification time does not shrink with the
 frame. Every exact frame must have been seen.
 
+Bring-up cases
+--------------
+
+A case whose steps hold ``bringup`` has no setup. The generator writes the
+host's bring-up sequence of the interface document into the script, step by
+step, and the testbench's host runs the sensor set-up over I2C
+(``sensor_setup``: model ID, four format registers written and read back,
+streaming bit), the delay search (``delay_search``) and the final wait for
+video (``bringup_video``) from register reads alone. Its
+waits are counted in line times of the geometry it wrote, never taken from
+the sensor model. Each window prints a ``WINDOW`` line, and each camera a
+``SEARCH camera <n> chose <setting>`` line or a ``SEARCH camera <n> fault``
+line. ``search_clock_stop`` stops a sensor clock in the window of a given
+setting. Frame 0 of the case is the first one that starts after the video
+wait, and the captures are armed from there.
+
+The search frames are not compared, but their statistics seed the smoothed
+key of frame 0. A case with ``history`` in its expectations therefore runs
+twice, as for ``taken`` frames. The first run records every frame that the
+core starts before frame 0 (``early_row`` lines), with whether its key came
+from ``DEFAULT_LOG`` and whether the default settings were active. The model
+runs these early frames from the last one on ``DEFAULT_LOG`` without forming
+their pixels, so that it enters frame 0 with the core's key state. A dropped
+early frame keeps the state, and an early frame that did not end fails the
+generator. The second run must record the same early frames.
+
+The runner takes the margin of every setting from the case's sensor options
+(``clock_ui``, the lane skews, ``jitter_ps`` and ``lane_jitter_ps``), the
+setup and hold of the IDDRX2F model and the tap of the DELAYF model, both
+read from ``tb/cells``. A setting is inside a transition zone when a data
+edge of some lane, delayed by its taps, falls from the setup time before to
+the hold time after a sampling edge, widened by the lane jitter and, between
+bit steps, by twice the common jitter. The run fails when the chosen setting
+leaves more than 8 taps less than the best setting of the range, when a
+camera listed in ``search_fault`` finds a setting or has one with a positive
+margin, and when a counted window disagrees with the zones by more than a
+tap. ``--plusarg`` passes a plusarg to the simulator: ``search_rule=middle``
+makes the host take the middle of the longest clean run, and
+``search_ignore_lost=1`` makes it count every window. ``--late-geometry``
+writes the geometry after the core release.
+
 Running
 -------
 
-``make tb-short`` runs every short-frame case on both variants and
-``make tb-full`` every case with a full-size form except those marked
-``"all_full": false``. The only such case is ``tb_full_tunnel``, which takes
+``make tb-short`` runs every short-frame case on both variants except the
+variants that a case marks ``long``, which ``make tb-long`` runs as part of
+``make full``. ``make tb-full`` runs every case with a full-size form except
+those marked ``"all_full": false``. The only such case is ``tb_full_tunnel``, which takes
 about two hours and has its own target (``make tb-tunnel``). ``--list``
 prints the runs of a selection without running them. Single cases are run
 with::
@@ -300,6 +342,40 @@ again.
        aligned, while sensor 1 of B stays aligned without error. Back at 0
        taps receiver 0 aligns again and counts none. No video is compared.
      - receiver
+     - passes
+     - passes
+   * - ``tb_bringup_low``, ``tb_bringup_middle``, ``tb_bringup_high``
+     - The host's bring-up from ``RESET_N`` to the first frame without
+       ``FLAG``, with the delay search at three clock-to-data skews that the
+       host does not know (``clock_ui`` in the case titles): a transition zone
+       over the low end of the range, in its middle and over its high end. In
+       B each case gives camera 1 another skew. The chosen setting must lie
+       within 8 taps of the best margin of the range, every counted window
+       must agree with the zones to a tap, and the video from the first
+       commit on is compared with the model. Only the middle case runs in
+       CI.
+     - N1, N3, bring-up
+     - passes, chose 54, 23 and 70 (margins 23.2, 22.6 and 24.2 taps
+       against 24.2, 24.6 and 24.2)
+     - passes, camera 0 chose 110, 0 and 34 (61.3, 50.1 and 60.9 taps
+       against 62.3, 50.1 and 62.5), camera 1 chose 34, 0 and 6 (60.9,
+       37.5 and 62.0 against 62.5, 37.5 and 62.4)
+   * - ``tb_bringup_clock_stop``
+     - The sensor clock stops for 100 µs (A, in the window of setting 28) or
+       120 µs (B, camera 0 in the window of setting 108 while camera 1
+       searches). The window is not counted and is repeated after the
+       return, and the choice stays within 8 taps. B runs outside CI.
+     - N2
+     - passes, chose 23 (22.6 taps against 24.6)
+     - passes, camera 0 chose 110 (61.3 against 62.3), camera 1 chose 0
+       (50.1 against 50.1)
+   * - ``tb_bringup_no_clean``
+     - Lane jitter of 1.0 ns (A, camera 0) or 2.0 ns (B, camera 1) peak
+       closes the eye at every setting. No window is clean, the host holds
+       ``RXn_RESET`` and reports a link fault, ``FLAG`` stays high for that
+       camera, and in B camera 0 is brought up and compared as usual. B
+       runs outside CI.
+     - bring-up
      - passes
      - passes
    * - ``tb_gaps``
@@ -559,11 +635,16 @@ Not covered yet
   sensor position as a receiver leaves it), but only the ``osc`` reset has a
   host transfer timed into its first cycle. An SPI transfer cannot end
   within a microsecond of the write that releases the core.
-* ``RXn_DELAY`` takes only the values of ``tb_rx_delay`` and
-  ``tb_rx_window`` in the cases, and
-  the sensor clock is in the middle of the bit in every case. The window zones are measured by
-  ``tb/top/window_probe.py``, which is not part of ``make tb-short``, and no
-  case runs a host search over the delay yet.
+* The window zones are measured by ``tb/top/window_probe.py``, which is not
+  part of ``make tb-short``. The bring-up cases check every counted window
+  against the zone formula instead, but only at the settings that the
+  search visits and with the testbench's default lane skews.
+* The bring-up cases run at the short geometry only (a full-size search takes
+  about 0.3 s of simulated time, hours of simulation), and B's bring-up
+  runs other than ``tb_bringup_middle`` run only in ``make full``.
+* A window that starts while the receiver is still held after a clock loss
+  in the settle wait is covered by reasoning only (interface, Delay search):
+  no case places a loss there.
 * Sensor lane skew of whole bit times, the sensor's ``XCLR`` response and
   I2C reads of sensor registers.
 * Clock loss of both cameras at different times in B, and loss during a
@@ -809,6 +890,46 @@ intended reason.
      - The formula with a setup of 300 ps (``--setup-ps 300``)
      - Seven of the eight lanes of A and B reported as ``MISMATCH``, exit
        code 1
+   * - Margin of the chosen ``RXn_DELAY`` (this and the following bring-up
+       rows on 2d5223c unless noted)
+     - ``tb_bringup_middle`` in B with ``--plusarg search_rule=middle``, the
+       middle of the longest clean run
+     - ``setting 24 leaves 26.1 taps, 24.0 under the best of 50.1`` (camera
+       0) and ``setting 18 leaves 19.5 taps, 18.0 under the best of 37.5``
+       (camera 1), while the video stays exact, exit code 1
+   * - Window counting after a clock loss (N2)
+     - ``tb_bringup_clock_stop`` with ``--plusarg search_ignore_lost=1``,
+       a host that counts every window
+     - A chose 3 (6.6 taps against 24.6) with ``setting 28 errored at a
+       margin of 17.6 taps``, B's camera 0 chose 78 (29.3 against 62.3)
+       with setting 108 errored at 59.3 taps, exit code 1 each
+   * - Geometry written under ``CORE_RESET`` (N3)
+     - ``tb_bringup_middle`` in A with ``--late-geometry``
+     - Settings 0, 32 and 108 errored at margins of 3.6 to 23.4 taps, the
+       search chose 127 (6.7 taps against 24.6), the commit stayed pending
+       and no frame was compared, exit code 1
+   * - Settle wait after an errored window
+     - ``tb_bringup_clock_stop`` in B before 7475e11, where every settle
+       wait was ``V_TOTAL`` − ``V_ACTIVE`` + 2 lines
+     - ``camera 1 setting 104 errored at a margin of 1.4 taps``: a frame
+       start a frame after the move from 100 counted one core error
+   * - Repeat after a clock loss without the aligned bit
+     - A scratch host that waits for ``STATUS`` bits 2 + n and 4 + n after an
+       uncounted window, with the clock stopped in the window of setting 60
+       (inside the zone) of ``tb_bringup_clock_stop`` in A
+     - The search never resumed and the watchdog ended the run at 8,443 µs,
+       while the committed host passes the same case (chose 23)
+   * - Link fault expectation
+     - ``tb_bringup_no_clean`` in A without its lane jitter
+     - ``expected no clean setting, found ['82']`` and ``setting 82 has a
+       margin of 24.3 taps``, exit code 1
+   * - Key state from the early frames
+     - ``tb_bringup_middle`` in A without ``history``, and
+       ``same_history`` on a copy of the clock-stop run with one recorded
+       word changed, and on a recording cut inside the last early frame
+     - 11,262 mismatches in the exact frames, ``the early frames differ
+       from those of the recording run``, and ``early frame 34 did not
+       end``
    * - Line coverage limit
      - ``--coverage-min 96`` on the merged data
      - ``FAIL line coverage 95.3% is under 96%``
