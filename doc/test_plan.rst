@@ -38,7 +38,8 @@ Testbench
        Codes can be damaged, the L flag can come early, and a line can start
        late (an input gap taken back from the last blanking line, or a stall
        that lengthens its frame and may be taken back from the last blanking
-       line of a later frame).
+       line of a later frame). With the option ``xclr`` the sensor follows
+       its ``XCLR`` pin and the streaming bit of its I2C slave (below).
    * - SPI host
      - ``spi_host.sv``
      - Mode 0 at 10 MHz. The first rising SCK edge is placed at a random or
@@ -83,6 +84,24 @@ writes without effect, and every written byte is acknowledged.
      - format registers
      - R/W
      - 0x00
+
+A sensor with the option ``xclr`` (``"sensor": {"xclr": true}``) starts in
+reset. While its ``XCLR`` pin is low it holds its clock and data pairs low,
+and its I2C slave acknowledges nothing and holds its reset values. The slave
+answers from ``xclr_startup_us`` after ``XCLR`` rises (20 µs by default, an
+assumed figure, since a real sensor's comes from its datasheet). The LVDS
+port runs while ``XCLR`` is high and the streaming bit is set. It starts at
+the beginning of the vertical blanking before the next frame, frame 0 the
+first time, so the receiver sees the clock for one vertical blanking before
+line 0. Clearing the streaming bit or ``XCLR`` stops the clock low within
+one bit, and the frame in progress is cut. Frame numbers and frame starts
+are kept as for a running sensor. ``sensor_stop`` and ``sensor_restart``
+act only while the sensor streams. The clock monitor needs 55.2 µs of clock
+before it reports the clock present, longer than the 31 µs of vertical
+blanking of A's short frames, so there the frame after a restart is lost as
+well. A probe run showed this, and in B, with 83 µs of blanking, that frame
+was received. Without the
+option a sensor answers and streams from time zero.
 
 The sequencer in ``tb_top.sv`` reads the command script. Frame numbers in a
 script count from the first frame that starts after the core is released at
@@ -564,8 +583,9 @@ Not covered yet
   the sensor clock is in the middle of the bit in every case. The window zones are measured by
   ``tb/top/window_probe.py``, which is not part of ``make tb-short``, and no
   case runs a host search over the delay yet.
-* Sensor lane skew of whole bit times, the sensor's ``XCLR`` response and
-  I2C reads of sensor registers.
+* No case runs lane skews of whole bit times, the sensor's ``XCLR``
+  response or I2C accesses of sensor registers yet. The sensor and I2C
+  models were checked by probe runs that are not in the repository.
 * Clock loss of both cameras at different times in B, and loss during a
   pending commit.
 * The smoke test on the synthesized netlist (``make gate-smoke``, case

@@ -334,6 +334,8 @@ def sensor_plusargs(case, camera, variant, geometry, out, frames):
         "jitter_ps": options.get("jitter_ps", 20.0), "lane_jitter_ps": options.get("lane_jitter_ps", 0.0),
         "wander_ps": options.get("wander_ps", 0.0), "wander_period_ps": options.get("wander_period_us", 1000.0) * 1e6,
         "clock_ui": options.get("clock_ui", 0.5), "seed": options.get("seed", 11 + camera),
+        # held in reset by XCLR and streaming only on the I2C streaming bit
+        "xclr": int(bool(options.get("xclr", False))), "xclr_startup_us": options.get("xclr_startup_us", 20.0),
         "h_active": geometry.h_active, "h_total": geometry.h_total,
         "v_active": geometry.v_active, "v_total": geometry.v_total,
         "raw": out / f"raw_cam{camera}.bin", "raw_frames": frames,

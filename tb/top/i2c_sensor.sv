@@ -5,8 +5,9 @@ module i2c_sensor #(
   parameter int         BUS = 0,
   parameter logic [6:0] ADDRESS = 7'h1A
 ) (
-  inout wire scl,
-  inout wire sda
+  input logic awake,            // low while the sensor is in reset or starting up
+  inout wire  scl,
+  inout wire  sda
 );
   import tb_pkg::*;
 
@@ -26,6 +27,7 @@ module i2c_sensor #(
   int     bytes_written;        // every byte after a write address, index bytes included
   int     registers_written;
   int     registers_read;
+  int     starts_ignored;       // while not awake
 
   assign sda = drive_low ? 1'b0 : 1'bz;
 
@@ -37,7 +39,20 @@ module i2c_sensor #(
   logic        streaming = 1'b0; // mode select bit 0
   logic [7:0]  format [64];     // 0x0200 to 0x023F
 
-  initial foreach (format[i]) format[i] = 8'h00;
+  task automatic reset_registers();
+    index = '0;
+    streaming = 1'b0;
+    foreach (format[i]) format[i] = 8'h00;
+  endtask
+
+  initial reset_registers();
+
+  // A sensor in reset neither answers nor keeps its registers.
+  always @(negedge awake) begin
+    reset_registers();
+    state <= IDLE;
+    drive_low <= 1'b0;
+  end
 
   function automatic logic [7:0] register_value(logic [15:0] address);
     if (address == 16'h0000) return MODEL_ID_HIGH;
@@ -97,7 +112,9 @@ module i2c_sensor #(
   // A repeated start keeps the register address, so a read can follow the
   // two index bytes of a write.
   always @(negedge sda) begin
-    if (scl === 1'b1) begin
+    if (scl === 1'b1 && !awake) begin
+      starts_ignored++;
+    end else if (scl === 1'b1) begin
       start_time = $realtime;
       state <= ADDR;
       bit_count <= 0;

@@ -4,6 +4,7 @@
 module sensor_lvds #(
   parameter int CAMERA = 0
 ) (
+  input  logic       run,        // with the xclr option, streams only while high
   output logic       clk_p,
   output logic [3:0] data_p
 );
@@ -28,6 +29,9 @@ module sensor_lvds #(
   int        raw_frames;
   int        raw_fd;
   longint unsigned random_state;
+  bit        xclr_mode;          // XCLR and the streaming bit control the port
+  real       xclr_startup_ps;    // from the rising XCLR to the first I2C answer
+  bit        configured;
 
   // CORRUPTIONS, GAPS AND SHORT FRAMES
   int        corrupt_mode  [longint];
@@ -46,6 +50,10 @@ module sensor_lvds #(
   logic [11:0] shift_word [4];
   real         lane_offset_ps [4];
   int          whole_skew [4];
+
+  // STANDBY
+  bit        standby;
+  bit        streamed;           // the port has streamed since time zero
 
   // PUBLISHED POSITION (lane 0)
   longint    position = -1;
@@ -272,6 +280,9 @@ module sensor_lvds #(
     prefix = $sformatf("s%0d_", CAMERA);
     name = $sformatf("sensor%0d", CAMERA);
     enabled = arg_int({prefix, "enable"}, 0) != 0;
+    xclr_mode = enabled && arg_int({prefix, "xclr"}, 0) != 0;
+    xclr_startup_ps = arg_real({prefix, "xclr_startup_us"}, 20.0) * 1.0e6;
+    configured = 1'b1;
     if (!enabled) return;
 
     bit_ps = arg_real({prefix, "bit_ps"}, 2244.668);
@@ -359,6 +370,23 @@ module sensor_lvds #(
           video_return[CAMERA] = $realtime;
           note(name, $sformatf("clock restarted at frame %0d line %0d word %0d",
                                case_frame(restart_frame), restart_line, restart_word));
+        end
+
+        // A sensor in standby holds its clock and data pairs low. It resumes
+        // at the start of the vertical blanking before its next frame, so
+        // the receiver sees the clock for a blanking time before line 0.
+        if (xclr_mode && !run && !clk_p) begin
+          standby = 1'b1;
+          data_p = '0;
+          if (streamed) note(name, $sformatf("standby at frame %0d line %0d, clock and data low",
+                                             case_frame(position_frame), position_line));
+          wait (run);
+          standby = 1'b0;
+          place_streams(streamed ? position_frame : -1, v_active, 0);
+          streamed = 1'b1;
+          ideal = $realtime;
+          note(name, $sformatf("streaming from the vertical blanking before frame %0d",
+                               case_frame(lane_frame[0] + 1)));
         end
 
         base = ideal + wander_ps * $sin(2.0 * 3.14159265358979 * ideal / wander_period_ps)

@@ -78,8 +78,11 @@ module tb_top #(
   end
 
   // MODELS
-  sensor_lvds #(.CAMERA(0)) sensor0 (.clk_p(s0_clk), .data_p(s0_d));
-  sensor_lvds #(.CAMERA(1)) sensor1 (.clk_p(s1_clk), .data_p(s1_d));
+  logic [1:0] sensor_awake;
+  logic [1:0] sensor_run;
+
+  sensor_lvds #(.CAMERA(0)) sensor0 (.run(sensor_run[0]), .clk_p(s0_clk), .data_p(s0_d));
+  sensor_lvds #(.CAMERA(1)) sensor1 (.run(sensor_run[1]), .clk_p(s1_clk), .data_p(s1_d));
 
   spi_host host (
     .osc_clk (osc_clk),
@@ -90,8 +93,57 @@ module tb_top #(
     .miso_oe (dut.miso_oe)
   );
 
-  i2c_sensor #(.BUS(0)) i2c0 (.scl(s0_scl), .sda(s0_sda));
-  i2c_sensor #(.BUS(1)) i2c1 (.scl(s1_scl), .sda(s1_sda));
+  i2c_sensor #(.BUS(0)) i2c0 (.awake(sensor_awake[0]), .scl(s0_scl), .sda(s0_sda));
+  i2c_sensor #(.BUS(1)) i2c1 (.awake(sensor_awake[1]), .scl(s1_scl), .sda(s1_sda));
+
+  // SENSOR RESET AND STREAMING
+  // A sensor with the xclr option is in reset while its XCLR pin is low. Its
+  // I2C slave answers from the start-up time after XCLR rises, and its LVDS
+  // port runs while XCLR is high and the slave's streaming bit is set. Other
+  // sensors answer and stream from time zero.
+  logic [1:0] xclr_pins;
+
+  assign xclr_pins = {s1_xclr, s0_xclr};
+  assign sensor_run = xclr_pins & {i2c1.streaming, i2c0.streaming};
+
+  for (genvar n = 0; n < 2; n++) begin : g_sensor_reset
+    real rise;
+    int  falls;
+
+    always @(posedge xclr_pins[n]) rise = $realtime;
+    always @(negedge xclr_pins[n]) falls++;
+
+    // The start-up time runs from the rising edge that this process waits
+    // for, because the edge block may run after it in the same time step.
+    // A pulse low during the start-up restarts it from the latest rise.
+    initial begin
+      bit  gated;
+      real startup, start;
+      sensor_awake[n] = 1'b0;
+      if (n == 0) wait (sensor0.configured);
+      else wait (sensor1.configured);
+      gated = n == 0 ? sensor0.xclr_mode : sensor1.xclr_mode;
+      startup = n == 0 ? sensor0.xclr_startup_ps : sensor1.xclr_startup_ps;
+      sensor_awake[n] = !gated;
+      start = $realtime;
+      while (gated) begin
+        int seen;
+        sensor_awake[n] = 1'b0;
+        if (xclr_pins[n] !== 1'b1) begin
+          @(posedge xclr_pins[n]);
+          start = $realtime;
+        end
+        seen = falls;
+        if (start + startup > $realtime) #(start + startup - $realtime);
+        if (falls == seen && xclr_pins[n] === 1'b1) begin
+          sensor_awake[n] = 1'b1;
+          wait (xclr_pins[n] !== 1'b1);
+        end else begin
+          start = rise;
+        end
+      end
+    end
+  end
 
   video_capture #(.PORT(0)) capture0 (
     .clk(v0_clk), .data(v0_data), .hs(v0_hs), .vs(v0_vs), .de(v0_de), .flag(flag[0])
@@ -655,9 +707,10 @@ module tb_top #(
     end
     $display("SPI transfers=%0d setup_failures=%0d worst_slack_ps=%0.0f",
              host.transfers, host.setup_failures, host.worst_slack_ps);
-    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d bus1 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d",
+    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d ignored=%0d bus1 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d ignored=%0d",
              i2c0.addressed, i2c0.nacked, i2c0.bytes_written, i2c0.registers_written, i2c0.registers_read,
-             i2c1.addressed, i2c1.nacked, i2c1.bytes_written, i2c1.registers_written, i2c1.registers_read);
+             i2c0.starts_ignored, i2c1.addressed, i2c1.nacked, i2c1.bytes_written, i2c1.registers_written,
+             i2c1.registers_read, i2c1.starts_ignored);
     $display("TB_RESULT %s errors=%0d time_us=%0.1f", errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1.0e6);
     $finish;
   endtask
