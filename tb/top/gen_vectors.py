@@ -352,6 +352,8 @@ def bringup_steps(case, variant, geometry, settings, late_geometry=False):
     blank = geometry.v_total - geometry.v_active
     frame_us = geometry.v_total * line_ns / 1e3
     held = 0x0007 if variant == "B" else 0x0003
+    # the sensor's start-up time after XCLR rises, from its data sheet
+    startup_us = max(sensor_options(case, camera, variant).get("xclr_startup_us", 20.0) for camera in range(cameras))
     geometry_writes = [f"spi_write {name.upper()} {getattr(geometry, name):04x}"
                        for name in ("h_active", "h_total", "v_active", "v_total", "hfp", "hsw", "vfp", "vsw")]
     steps = [
@@ -361,6 +363,7 @@ def bringup_steps(case, variant, geometry, settings, late_geometry=False):
         "echo bring-up 3, PLL", "spi_poll STATUS 0001 0001 500",
         "echo bring-up 4, hold", f"spi_write CONTROL {held:04x}",
         "echo bring-up 5, sensor reset", "spi_write XCLR 0000", "wait_ns 1000", f"spi_write XCLR {mask:04x}",
+        f"wait_ns {startup_us * 1e3:.0f}",
         "echo bring-up 6, sensor set-up",
         f"sensor_setup {mask:x} {geometry.h_active} {geometry.h_total} {geometry.v_active} {geometry.v_total}",
         "echo bring-up 7, geometry",
