@@ -1001,6 +1001,54 @@ Each simulation runs on one core, and the runner's build is cached:
      - 641 s
      - 1,176 s
 
+The bring-up cases run twice each (recording and judged run), so they are
+the longest short cases. The figures below come from ``run_case.py --jobs 3
+tests/cases/tb_bringup_*.json`` on b660776, three runs side by side. The
+runner time holds both runs and the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated, A
+     - Runner, A
+     - Simulated, B
+     - Runner, B
+     - In CI
+   * - ``tb_bringup_low``
+     - 5.53 ms
+     - 92 s
+     - 10.95 ms
+     - 313 s
+     - no
+   * - ``tb_bringup_middle``
+     - 5.17 ms
+     - 116 s
+     - 10.51 ms
+     - 293 s
+     - A and B
+   * - ``tb_bringup_high``
+     - 5.53 ms
+     - 109 s
+     - 10.40 ms
+     - 264 s
+     - no
+   * - ``tb_bringup_clock_stop``
+     - 5.34 ms
+     - 103 s
+     - 11.71 ms
+     - 303 s
+     - A
+   * - ``tb_bringup_no_clean``
+     - 5.79 ms
+     - 42 s (one run)
+     - 11.83 ms
+     - 297 s
+     - A
+
+The four runs in CI add about 550 s of simulation, about 4.6 minutes with
+two jobs. ``make tb-long`` runs the other six, about 1,380 s.
+
 With two simulations side by side (the default), ``make tb-short`` takes
 about 3 minutes for A and 7 for B, builds included. The coverage build takes
 155 s for A and 468 s for B, and the coverage run over all short cases took
