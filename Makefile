@@ -104,6 +104,11 @@ tb-full: venv
 	$(PY) tb/top/run_case.py --all-full --jobs $(TB_FULL_JOBS)
 .PHONY: tb-full
 
+# Short runs too long for CI, such as the bring-up searches of B
+tb-long: venv
+	$(PY) tb/top/run_case.py --all-long --jobs 3
+.PHONY: tb-long
+
 # Tunnel case alone, A and B side by side
 tb-tunnel: venv
 	$(PY) tb/top/run_case.py --full --jobs 2 tests/cases/tb_full_tunnel.json
@@ -179,9 +184,10 @@ flow-test: venv
 	$(PY) -m pytest -q tests/flow
 .PHONY: flow-test
 
-# Full-size release run from a clean checkout, with make -k -j4 so that
-# tb-full, pnr-A and pnr-B run side by side and units gets a slot of its own
-full: tb-full full-report shell-record units
+# Full-size release run from a clean checkout, with make -k -j6 so that
+# tb-full, tb-long, both syntheses and units start at once and each place and
+# route starts as its synthesis ends
+full: tb-full tb-long full-report shell-record units
 .PHONY: full
 
 # FAULT INJECTION

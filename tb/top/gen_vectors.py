@@ -357,6 +357,8 @@ def bringup_steps(case, variant, geometry, settings, late_geometry=False):
     blank = geometry.v_total - geometry.v_active
     frame_us = geometry.v_total * line_ns / 1e3
     held = 0x0007 if variant == "B" else 0x0003
+    # the sensor's start-up time after XCLR rises, from its data sheet
+    startup_us = max(sensor_options(case, camera, variant).get("xclr_startup_us", 20.0) for camera in range(cameras))
     geometry_writes = [f"spi_write {name.upper()} {getattr(geometry, name):04x}"
                        for name in ("h_active", "h_total", "v_active", "v_total", "hfp", "hsw", "vfp", "vsw")]
     steps = [
@@ -366,6 +368,9 @@ def bringup_steps(case, variant, geometry, settings, late_geometry=False):
         "echo bring-up 3, PLL", "spi_poll STATUS 0001 0001 500",
         "echo bring-up 4, hold", f"spi_write CONTROL {held:04x}",
         "echo bring-up 5, sensor reset", "spi_write XCLR 0000", "wait_ns 1000", f"spi_write XCLR {mask:04x}",
+        f"wait_ns {startup_us * 1e3:.0f}",
+        "echo bring-up 6, sensor set-up",
+        f"sensor_setup {mask:x} {geometry.h_active} {geometry.h_total} {geometry.v_active} {geometry.v_total}",
         "echo bring-up 7, geometry",
     ]
     if not late_geometry:
@@ -454,6 +459,8 @@ def sensor_plusargs(case, camera, variant, geometry, out, frames):
         "jitter_ps": options.get("jitter_ps", 20.0), "lane_jitter_ps": options.get("lane_jitter_ps", 0.0),
         "wander_ps": options.get("wander_ps", 0.0), "wander_period_ps": options.get("wander_period_us", 1000.0) * 1e6,
         "clock_ui": options.get("clock_ui", 0.5), "seed": options.get("seed", 11 + camera),
+        # held in reset by XCLR and streaming only on the I2C streaming bit
+        "xclr": int(bool(options.get("xclr", False))), "xclr_startup_us": options.get("xclr_startup_us", 20.0),
         "h_active": geometry.h_active, "h_total": geometry.h_total,
         "v_active": geometry.v_active, "v_total": geometry.v_total,
         "raw": out / f"raw_cam{camera}.bin", "raw_frames": frames,

@@ -78,8 +78,11 @@ module tb_top #(
   end
 
   // MODELS
-  sensor_lvds #(.CAMERA(0)) sensor0 (.clk_p(s0_clk), .data_p(s0_d));
-  sensor_lvds #(.CAMERA(1)) sensor1 (.clk_p(s1_clk), .data_p(s1_d));
+  logic [1:0] sensor_awake;
+  logic [1:0] sensor_run;
+
+  sensor_lvds #(.CAMERA(0)) sensor0 (.run(sensor_run[0]), .clk_p(s0_clk), .data_p(s0_d));
+  sensor_lvds #(.CAMERA(1)) sensor1 (.run(sensor_run[1]), .clk_p(s1_clk), .data_p(s1_d));
 
   spi_host host (
     .osc_clk (osc_clk),
@@ -90,8 +93,57 @@ module tb_top #(
     .miso_oe (dut.miso_oe)
   );
 
-  i2c_sensor #(.BUS(0)) i2c0 (.scl(s0_scl), .sda(s0_sda));
-  i2c_sensor #(.BUS(1)) i2c1 (.scl(s1_scl), .sda(s1_sda));
+  i2c_sensor #(.BUS(0)) i2c0 (.awake(sensor_awake[0]), .scl(s0_scl), .sda(s0_sda));
+  i2c_sensor #(.BUS(1)) i2c1 (.awake(sensor_awake[1]), .scl(s1_scl), .sda(s1_sda));
+
+  // SENSOR RESET AND STREAMING
+  // A sensor with the xclr option is in reset while its XCLR pin is low. Its
+  // I2C slave answers from the start-up time after XCLR rises, and its LVDS
+  // port runs while XCLR is high and the slave's streaming bit is set. Other
+  // sensors answer and stream from time zero.
+  logic [1:0] xclr_pins;
+
+  assign xclr_pins = {s1_xclr, s0_xclr};
+  assign sensor_run = xclr_pins & {i2c1.streaming, i2c0.streaming};
+
+  for (genvar n = 0; n < 2; n++) begin : g_sensor_reset
+    real rise;
+    int  falls;
+
+    always @(posedge xclr_pins[n]) rise = $realtime;
+    always @(negedge xclr_pins[n]) falls++;
+
+    // The start-up time runs from the rising edge that this process waits
+    // for, because the edge block may run after it in the same time step.
+    // A pulse low during the start-up restarts it from the latest rise.
+    initial begin
+      bit  gated;
+      real startup, start;
+      sensor_awake[n] = 1'b0;
+      if (n == 0) wait (sensor0.configured);
+      else wait (sensor1.configured);
+      gated = n == 0 ? sensor0.xclr_mode : sensor1.xclr_mode;
+      startup = n == 0 ? sensor0.xclr_startup_ps : sensor1.xclr_startup_ps;
+      sensor_awake[n] = !gated;
+      start = $realtime;
+      while (gated) begin
+        int seen;
+        sensor_awake[n] = 1'b0;
+        if (xclr_pins[n] !== 1'b1) begin
+          @(posedge xclr_pins[n]);
+          start = $realtime;
+        end
+        seen = falls;
+        if (start + startup > $realtime) #(start + startup - $realtime);
+        if (falls == seen && xclr_pins[n] === 1'b1) begin
+          sensor_awake[n] = 1'b1;
+          wait (xclr_pins[n] !== 1'b1);
+        end else begin
+          start = rise;
+        end
+      end
+    end
+  end
 
   video_capture #(.PORT(0)) capture0 (
     .clk(v0_clk), .data(v0_data), .hs(v0_hs), .vs(v0_vs), .de(v0_de), .flag(flag[0])
@@ -904,6 +956,92 @@ module tb_top #(
     return best;
   endfunction
 
+  // SENSOR SET-UP OVER I2C
+  // One byte through I2C_DATA and I2C_CMD, waiting for I2C_STATUS bit 0.
+  // Returns 0 when a written byte found no ACK.
+  task automatic i2c_byte(int bus, logic [4:0] command, logic [7:0] data, output logic [7:0] received,
+                          output bit acked, input string where);
+    logic [15:0] status, value;
+    if (!command[2]) host.write(7'h11, {8'h00, data});
+    host.write(7'h10, {11'd0, command | (5'(bus) << 4)});
+    poll_register(7'h12, 16'h0000, 16'h0001, 200.0, where);
+    host.read(7'h12, status);
+    acked = command[2] || status[1];
+    received = 8'h00;
+    if (command[2]) begin
+      host.read(7'h11, value);
+      received = value[7:0];
+    end
+  endtask
+
+  // Address and 16-bit register index, then the data bytes
+  localparam logic [7:0] SENSOR_WRITE = 8'h34;    // address 0x1A
+  localparam logic [7:0] SENSOR_READ = 8'h35;
+
+  task automatic i2c_write_registers(int bus, logic [15:0] index, logic [7:0] data [$], output bit acked,
+                                     input string where);
+    logic [7:0] unused;
+    bit ack;
+    i2c_byte(bus, 5'b00001, SENSOR_WRITE, unused, acked, where);
+    i2c_byte(bus, 5'b00000, index[15:8], unused, ack, where);
+    acked &= ack;
+    i2c_byte(bus, 5'(data.size() == 0 ? 2 : 0), index[7:0], unused, ack, where);
+    acked &= ack;
+    foreach (data[i]) begin
+      i2c_byte(bus, 5'(i == data.size() - 1 ? 2 : 0), data[i], unused, ack, where);
+      acked &= ack;
+    end
+  endtask
+
+  task automatic i2c_read_registers(int bus, logic [15:0] index, int count, output logic [7:0] data [$],
+                                    output bit acked, input string where);
+    logic [7:0] received;
+    bit ack;
+    data.delete();
+    i2c_byte(bus, 5'b00001, SENSOR_WRITE, received, acked, where);
+    i2c_byte(bus, 5'b00000, index[15:8], received, ack, where);
+    acked &= ack;
+    i2c_byte(bus, 5'b00000, index[7:0], received, ack, where);
+    acked &= ack;
+    i2c_byte(bus, 5'b00001, SENSOR_READ, received, ack, where);
+    acked &= ack;
+    for (int i = 0; i < count; i++) begin
+      i2c_byte(bus, i == count - 1 ? 5'b01110 : 5'b00100, 8'h00, received, ack, where);
+      data.push_back(received);
+    end
+  endtask
+
+  // Step 6 for each camera: model ID, format registers written and read
+  // back, then streaming. A NACK or a wrong read-back stops that sensor.
+  task automatic sensor_setup(bit [1:0] cameras, logic [15:0] format [4], string where);
+    for (int n = 0; n < CAMERAS; n++) begin
+      logic [7:0] data [$], written [$];
+      bit acked;
+      if (!cameras[n]) continue;
+      i2c_read_registers(n, 16'h0000, 2, data, acked, where);
+      $display("STEP %0.3f us sensor %0d model ID %02h%02h", $realtime / 1.0e6, n, data[0], data[1]);
+      if (!acked || data[0] != 8'h0C || data[1] != (n == 0 ? 8'h31 : 8'h32)) begin
+        fail(where, $sformatf("sensor %0d: model ID %02h%02h, ACK %b", n, data[0], data[1], acked));
+        continue;
+      end
+      written.delete();
+      foreach (format[i]) begin
+        written.push_back(format[i][15:8]);
+        written.push_back(format[i][7:0]);
+      end
+      i2c_write_registers(n, 16'h0200, written, acked, where);
+      i2c_read_registers(n, 16'h0200, written.size(), data, acked, where);
+      foreach (written[i]) if (data[i] != written[i]) acked = 1'b0;
+      if (!acked) begin
+        fail(where, $sformatf("sensor %0d: format registers read back wrong or not acknowledged", n));
+        continue;
+      end
+      written = '{8'h01};
+      i2c_write_registers(n, 16'h0100, written, acked, where);
+      if (!acked) fail(where, $sformatf("sensor %0d: streaming write not acknowledged", n));
+    end
+  endtask
+
   // A window counts only if the sensor clock was present when it began and
   // at its end with no loss between. An uncounted window is repeated once
   // the clock is present again. After an errored or uncounted window the
@@ -1087,6 +1225,14 @@ module tb_top #(
         fields(job_where, job_text, $sscanf(job_text, "%s %h %f %d %d", command, a, number, b, c), 5);
         delay_search(a[1:0], number * 1000.0, b, c);
       end
+      "sensor_setup": begin
+        // cameras as a mask, then H_ACTIVE, H_TOTAL, V_ACTIVE and V_TOTAL for the format registers
+        logic [15:0] format [4];
+        int d, e;
+        fields(job_where, job_text, $sscanf(job_text, "%s %h %d %d %d %d", command, a, b, c, d, e), 6);
+        format = '{16'(b), 16'(c), 16'(d), 16'(e)};
+        sensor_setup(a[1:0], format, job_where);
+      end
       "search_clock_stop": begin
         // camera, setting, from its RXn_DELAY write and for how long in us
         fields(job_where, job_text, $sscanf(job_text, "%s %d %d %f %f", command, a, b, number, length), 5);
@@ -1117,8 +1263,10 @@ module tb_top #(
     end
     $display("SPI transfers=%0d setup_failures=%0d worst_slack_ps=%0.0f",
              host.transfers, host.setup_failures, host.worst_slack_ps);
-    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d bus1 addressed=%0d nacked=%0d written=%0d",
-             i2c0.addressed, i2c0.nacked, i2c0.bytes_written, i2c1.addressed, i2c1.nacked, i2c1.bytes_written);
+    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d ignored=%0d bus1 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d ignored=%0d",
+             i2c0.addressed, i2c0.nacked, i2c0.bytes_written, i2c0.registers_written, i2c0.registers_read,
+             i2c0.starts_ignored, i2c1.addressed, i2c1.nacked, i2c1.bytes_written, i2c1.registers_written,
+             i2c1.registers_read, i2c1.starts_ignored);
     $display("TB_RESULT %s errors=%0d time_us=%0.1f", errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1.0e6);
     $finish;
   endtask
@@ -1409,7 +1557,7 @@ module tb_top #(
         end
 `endif
         // BRING-UP
-        "spi_poll_note", "delay_search", "search_clock_stop", "bringup_video": begin
+        "spi_poll_note", "sensor_setup", "delay_search", "search_clock_stop", "bringup_video": begin
           job_text = text;
           job_where = where;
           job_kind = command;

@@ -34,13 +34,13 @@ other seed of each variant meet every clock and hold, the shell record of
 the release and the per-unit resource table):
 
 ```
-make -k -j4 full
+make -k -j6 full
 ```
 
-With `-j4` make runs the full-size simulations (six side by side, longest
-first) beside the place and route of both variants, whose eight seeds hold
-8 cores. The tunnel case of B, about 2 hours of simulation, sets the
-length of the run.
+With `-j6` make runs the full-size simulations (six side by side, longest
+first) and the long short runs (three side by side) beside the place and
+route of both variants, whose eight seeds hold 8 cores. The tunnel case
+of B, about 2 hours of simulation, sets the length of the run.
 
 Other targets outside CI: `make tb-coverage`, `make tb-tunnel`, `make
 gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
