@@ -263,6 +263,28 @@ module tb_top #(
     assign rx_reset[n] = dut.g_camera[n].g_live.u_rx.rx_rst;
     assign rx_sclk[n]  = dut.g_camera[n].g_live.u_rx.rx_sclk;
 
+    // Samples that the IDDRX2F models took inside their setup and hold
+    // window, printed on the RTL only, where the cells have these names.
+    // +tap_log=1 also prints them at every DELAYF step.
+`ifndef GATE_LEVEL
+    int window [4];
+    bit tap_log;
+
+    assign window[0] = dut.g_camera[n].g_live.u_rx.g_lane[0].u_iddr.unsettled;
+    assign window[1] = dut.g_camera[n].g_live.u_rx.g_lane[1].u_iddr.unsettled;
+    assign window[2] = dut.g_camera[n].g_live.u_rx.g_lane[2].u_iddr.unsettled;
+    assign window[3] = dut.g_camera[n].g_live.u_rx.g_lane[3].u_iddr.unsettled;
+
+    initial tap_log = arg_int("tap_log", 0) != 0;
+
+    always @(dut.g_camera[n].g_live.u_rx.g_lane[0].u_delayf.taps)
+      if (tap_log) $display("TAP %0.3f us camera %0d taps=%0d window_samples=%0d %0d %0d %0d", $realtime / 1.0e6, n,
+                            dut.g_camera[n].g_live.u_rx.g_lane[0].u_delayf.taps, window[0], window[1], window[2],
+                            window[3]);
+
+    final $display("IDDR camera %0d window_samples=%0d %0d %0d %0d", n, window[0], window[1], window[2], window[3]);
+`endif
+
     always @(negedge rx_reset[n]) begin
       rx_waiting[n] = 1'b1;
       @(posedge rx_sclk[n]);
@@ -669,8 +691,9 @@ module tb_top #(
     end
     $display("SPI transfers=%0d setup_failures=%0d worst_slack_ps=%0.0f",
              host.transfers, host.setup_failures, host.worst_slack_ps);
-    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d bus1 addressed=%0d nacked=%0d written=%0d",
-             i2c0.addressed, i2c0.nacked, i2c0.bytes_written, i2c1.addressed, i2c1.nacked, i2c1.bytes_written);
+    $display("I2C bus0 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d bus1 addressed=%0d nacked=%0d written=%0d registers_written=%0d registers_read=%0d",
+             i2c0.addressed, i2c0.nacked, i2c0.bytes_written, i2c0.registers_written, i2c0.registers_read,
+             i2c1.addressed, i2c1.nacked, i2c1.bytes_written, i2c1.registers_written, i2c1.registers_read);
     $display("TB_RESULT %s errors=%0d time_us=%0.1f", errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1.0e6);
     $finish;
   endtask
