@@ -771,6 +771,97 @@ the master sends ACK unless bit 3 asked for NACK.
   clocks (883 µs) per bit, and then carries on.
 - Arbitration and bus recovery are not supported.
 
+Sensor register access
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each sensor answers at address 0x1A on its own bus, so its write address
+byte is 0x34 and its read address byte 0x35. Its registers have a 16-bit
+address, sent high byte first, and 8-bit data, and the address steps by one
+after every data byte. Below, ``b`` is the bus (0 or 1) and ``R`` the
+register address. After every ``I2C_CMD`` write the host reads
+``I2C_STATUS`` until bit 0 is clear, and after every written byte bit 1 must
+be set. Bit 1 keeps the ACK of the last written byte, so after a read byte it
+still shows the ACK of the read address byte.
+
+.. list-table:: Write of byte ``D`` to register ``R``
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Value
+     - Then
+   * - 1
+     - ``I2C_DATA``
+     - 0x0034
+     -
+   * - 2
+     - ``I2C_CMD``
+     - 0x0001 + 0x10 · ``b`` (start)
+     - bit 0 clear, bit 1 set
+   * - 3
+     - ``I2C_DATA``
+     - ``R[15:8]``
+     -
+   * - 4
+     - ``I2C_CMD``
+     - 0x0000 + 0x10 · ``b``
+     - bit 0 clear, bit 1 set
+   * - 5
+     - ``I2C_DATA``
+     - ``R[7:0]``
+     -
+   * - 6
+     - ``I2C_CMD``
+     - 0x0000 + 0x10 · ``b``
+     - bit 0 clear, bit 1 set
+   * - 7
+     - ``I2C_DATA``
+     - ``D``
+     -
+   * - 8
+     - ``I2C_CMD``
+     - 0x0002 + 0x10 · ``b`` (stop after)
+     - bit 0 clear, bit 1 set
+
+Further bytes go to ``R`` + 1 and on. Each is sent as steps 7 and 8, with
+0x0000 in place of 0x0002 on every byte but the last.
+
+.. list-table:: Read of ``N`` bytes from register ``R``
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Value
+     - Then
+   * - 1 to 6
+     - as for a write
+     -
+     -
+   * - 7
+     - ``I2C_DATA``
+     - 0x0035
+     -
+   * - 8
+     - ``I2C_CMD``
+     - 0x0001 + 0x10 · ``b`` (repeated start, because the bus is still held)
+     - bit 0 clear, bit 1 set
+   * - 9
+     - ``I2C_CMD``
+     - 0x0004 + 0x10 · ``b`` (read, ACK after), for each byte but the last
+     - bit 0 clear, ``I2C_DATA`` holds the byte
+   * - 10
+     - ``I2C_CMD``
+     - 0x000E + 0x10 · ``b`` (read, NACK after, stop), for the last byte
+     - bit 0 clear, ``I2C_DATA`` holds the byte
+
+A one-byte read skips step 9. If bit 1 is clear after a written byte, the
+sensor has not answered, for example because of a wrong address or because
+its XCLR is low. The master cannot send a stop alone, so the host ends the
+transaction with one more ``I2C_CMD`` write of 0x0002 + 0x10 · ``b``, which
+sends the byte in ``I2C_DATA`` and then the stop. A byte takes about 26 µs
+on the bus at ``I2C_DIV`` = 97, and each step is one SPI transfer of 2.4 µs
+plus the polls.
+
 Timing budgets
 --------------
 

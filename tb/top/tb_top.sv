@@ -677,6 +677,74 @@ module tb_top #(
       fail(where, $sformatf("I2C bus %0d address 0x%02h: ACK %b, expected %b", bus, address, status[1], expect_ack));
   endtask
 
+  // SENSOR REGISTER ACCESS
+  // A register access runs in its own process, handed over like the steps
+  // above, so the sequencer stays small. Every byte is one I2C_CMD write and
+  // polls I2C_STATUS until the master is idle.
+  bit          i2c_request;
+  string       i2c_kind;
+  string       i2c_where;
+  string       i2c_bytes;      // data as hex pairs
+  int          i2c_bus;
+  logic [6:0]  i2c_device;
+  logic [15:0] i2c_register;
+
+  task automatic i2c_byte(logic [4:0] command, logic [7:0] data, bit expect_ack, output logic [7:0] received);
+    logic [15:0] value;
+    string where;
+    where = $sformatf("%s, I2C_CMD %02h", i2c_where, command);
+    if (!command[2]) host.write(7'h11, {8'h00, data});
+    host.write(7'h10, {11'd0, command} | (16'(i2c_bus) << 4));
+    poll_register(7'h12, 16'h0000, 16'h0001, 200.0, where);
+    host.read(7'h12, value);
+    if (!command[2] && value[1] != expect_ack)
+      fail(where, $sformatf("byte %02h on bus %0d: ACK %b, expected %b", data, i2c_bus, value[1], expect_ack));
+    received = 8'h00;
+    if (command[2]) begin
+      host.read(7'h11, value);
+      received = value[7:0];
+    end
+  endtask
+
+  initial forever begin
+    logic [7:0] data [$];
+    logic [7:0] received;
+    int value;
+    wait (i2c_request);
+    data.delete();
+    for (int index = 0; index + 1 < i2c_bytes.len(); index += 2) begin
+      if ($sscanf(i2c_bytes.substr(index, index + 1), "%h", value) != 1) fail(i2c_where, {"bad byte in ", i2c_bytes});
+      data.push_back(value[7:0]);
+    end
+    if (data.size() == 0 || i2c_bytes.len() % 2 != 0) fail(i2c_where, {"bad bytes ", i2c_bytes});
+    case (i2c_kind)
+      "i2c_write_reg": begin
+        i2c_byte(5'h01, {i2c_device, 1'b0}, 1'b1, received);
+        i2c_byte(5'h00, i2c_register[15:8], 1'b1, received);
+        i2c_byte(5'h00, i2c_register[7:0], 1'b1, received);
+        foreach (data[index]) i2c_byte(index + 1 == data.size() ? 5'h02 : 5'h00, data[index], 1'b1, received);
+      end
+      "i2c_read_reg": begin
+        i2c_byte(5'h01, {i2c_device, 1'b0}, 1'b1, received);
+        i2c_byte(5'h00, i2c_register[15:8], 1'b1, received);
+        i2c_byte(5'h00, i2c_register[7:0], 1'b1, received);
+        i2c_byte(5'h01, {i2c_device, 1'b1}, 1'b1, received);
+        foreach (data[index]) begin
+          i2c_byte(index + 1 == data.size() ? 5'h0E : 5'h04, 8'h00, 1'b1, received);
+          if (received != data[index])
+            fail(i2c_where, $sformatf("register %04h reads %02h on bus %0d, expected %02h",
+                                      i2c_register + 16'(index), received, i2c_bus, data[index]));
+        end
+      end
+      default: begin
+        // refused address, ended by a byte that carries the stop
+        i2c_byte(5'h01, {i2c_device, 1'b0}, 1'b0, received);
+        i2c_byte(5'h02, data[0], 1'b0, received);
+      end
+    endcase
+    i2c_request = 1'b0;
+  end
+
   bit finished;
 
   task automatic finish_run();
@@ -947,6 +1015,16 @@ module tb_top #(
           i2c_probe(a, b[6:0], c[0], where);
         end
         // LINK BRING-UP
+        "i2c_write_reg", "i2c_read_reg", "i2c_write_refused": begin
+          // <bus> <device> <register> <bytes as hex pairs>
+          fields(where, text, $sscanf(text, "%s %d %h %h %s", command, i2c_bus, a, b, i2c_bytes), 5);
+          i2c_kind = command;
+          i2c_where = where;
+          i2c_device = a[6:0];
+          i2c_register = b[15:0];
+          i2c_request = 1'b1;
+          wait (!i2c_request);
+        end
         "sensor_skew": begin
           // skew of each lane in bit times, taken at the next sensor_restart
           real skew [4];
