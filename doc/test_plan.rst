@@ -31,7 +31,8 @@ Testbench
        with F, L and E flags, blanking words 0x010, pixel 4i + j on lane j.
        A line is ``H_TOTAL / 4`` words, so B alternates 412 and 413 words.
        Per-lane skew in bit times, relative to the earliest lane, sent as
-       whole bits of delay on the lane plus a fraction of a bit. A ppm
+       whole bits of delay on the lane plus a fraction of a bit. The whole
+       bits can change at a clock restart (``sensor_skew``). A ppm
        offset, jitter common to clock and data, jitter per data edge and
        sinusoidal phase wander. The clock can
        be stopped at a chosen level and restarted at any stream position.
@@ -111,6 +112,17 @@ core is held by ``CORE_RESET``, and releases the core in line 8 of a frame.
 The sensors stream from time zero, so every run also powers up with the
 sensor clock present.
 
+Sensor registers are reached with the host sequence of the interface
+document (Sensor register access). ``i2c_write_reg``, ``i2c_read_reg`` and
+``i2c_write_refused`` take a bus, a device address, a register address and
+the data bytes as hex pairs, run every byte through ``I2C_DATA``, ``I2C_CMD``
+and ``I2C_STATUS`` by SPI, and fail on an ACK or a byte other than expected.
+``expect_lane_offset`` checks the bit offset at which a locked lane's words
+end in the receiver's nibbles, which sets the deskew limit (Sensor receiver,
+Skew limit). ``expect_load_on_hold`` checks that the next hold of a receiver
+finds a load pending and that the pending bit clears within a given number of
+``osc`` clocks. These two read nets of the RTL and fail at gate level.
+
 Output checks
 -------------
 
@@ -182,7 +194,11 @@ offset. No output may change within 1 ns of the sampling edge.
 
 Problems in a frame that maps to no sensor frame are forgiven when the next
 frame is the one the generator relocks on, and so is a long vertical blanking
-before that frame. Every other problem fails the run.
+before that frame. A black frame whose first DE comes exactly 2 ·
+``V_TOTAL`` lines later than nominal after its VS is accepted as well,
+because the generator resumes free-running black frames when no frame start
+has come for two frame times (Output timing, Loss of the sensor clock). Every
+other problem fails the run.
 
 At the end of the run the latency must vary by at most 4 port clocks plus
 200 ps over the compared frames, and where a case sets a limit it must stay
@@ -409,6 +425,39 @@ again.
      - R4, R13
      - passes
      - passes
+   * - ``tb_clock_loss_overlap``
+     - Sensor 0 stopped low in line 12 of frame 2, sensor 1 stopped high in
+       line 10 of its frame 3 while sensor 0 is still lost, sensor 1 back
+       first and sensor 0 after it. Presence bits, ``IRQ_STATUS`` bits 0
+       and 1 and both ``FLAG`` pins follow each loss. Each camera's video is
+       back within two frames of its return (0.84 frames for camera 0, 1.02
+       for camera 1), and camera 1 is exact while camera 0 is lost. Each
+       ``FIFO_ERRn`` reads 1 (the step that the hold cuts), and each
+       ``SYNC_ERRn`` reads 1 (see below).
+     - R4, R13
+     - (B only)
+     - passes
+   * - ``tb_clock_loss_apart``
+     - Sensor 0 lost and back, then sensor 1 lost and back, each in
+       mid-line. The running camera stays exact with ``FLAG`` low, each
+       camera is back within 1.02 frames, and the counts are as in
+       ``tb_clock_loss_overlap``.
+     - R4, R13
+     - (B only)
+     - passes
+   * - ``tb_commit_clock_loss``
+     - ``WB_R`` committed in frame 1, and the clock of the camera (camera 1
+       in B) lost before its next frame start. The hold finds the load
+       pending and the pending bit clears 7 ``osc`` clocks after the hold,
+       inside the 12 of the interface document. A commit of ``WB_B`` and
+       ``DEFAULT_LOG`` during the loss is accepted with no ``IRQ_STATUS``
+       bit 6, the held camera's bit clears at once and in B camera 0's stays
+       set until its frame start. The first frame after the return is
+       compared (not optional) and uses both commits. Camera 0 of B takes
+       each set at its own frame start and is exact throughout.
+     - R5, R14
+     - passes
+     - passes
    * - ``tb_latency``
      - Long lines, latency constant and under 20 lines.
      - latency
@@ -424,6 +473,39 @@ again.
      - Address cycles acknowledged and refused on each bus, fast-mode timing,
        the ``I2C_DIV`` default, ``XCLR`` pins.
      - I2C
+     - passes
+     - passes
+   * - ``tb_i2c_registers``
+     - Sensors with the option ``xclr``, not streaming. Each slave refuses
+       its address while its ``XCLR`` pin is low and answers 20 µs after the
+       pin rises, with ``XCLR`` pins following the register (``s1_xclr``
+       always low in A). Model IDs 0x0C31 and 0x0C32, format registers
+       written and read back with auto-increment, a write past 0x023F lost
+       and read as 0, the model ID read-only, mode select. Addresses 0x2B
+       and 0x36 refused, the stop byte sent, and the bus usable at once.
+       Format registers at 0 again after ``XCLR`` was low.
+     - I2C, XCLR
+     - passes
+     - passes
+   * - ``tb_lane_skew``
+     - Sensor 0 lanes skewed by 20, 44, 0 and 30 bit periods (lane 2
+       earliest, lane 1 latest), B's sensor 1 by 44, 0, 30 and 11. Sensor 0
+       starts at the nibble phase with one bit of margin (lane 2 words end at
+       bit offset 1) and, after a clock stop in blanking one bit into a
+       word, relocks at the phase with none (offset 0). Every compared frame
+       exact, no sync or FIFO error, every receiver aligned at the end.
+     - N8
+     - passes
+     - passes
+   * - ``tb_lane_skew_over``
+     - Sensor 0 skewed by 48 bit periods from power-up. For more than a
+       frame receiver 0 is not aligned, ``SYNC_ERR0`` and ``FRAME_CNT0``
+       read 0, ``IRQ_STATUS`` bit 3 is clear and ``FLAG0`` is high, and
+       port 0 sends black frames (a free-running one after two frame times
+       without a frame start). A clock stop sets the skew to 44, and the
+       video after the return is exact, with no sync or FIFO error. Camera 1
+       of B is exact throughout.
+     - N8
      - passes
      - passes
    * - ``tb_full``
@@ -514,6 +596,29 @@ again.
      - smoothed key, R5
      - passes
      - passes
+
+The link bring-up cases (``tb_lane_skew``, ``tb_lane_skew_over``,
+``tb_i2c_registers``, ``tb_commit_clock_loss``, ``tb_clock_loss_overlap``
+and ``tb_clock_loss_apart``) passed with every other short case on 1759ffd
+(``--all-short --jobs 3``, 82 runs, all passed), with the IDDRX2F sampling
+window and the sensor's ``xclr`` option in the models.
+
+- A clock stop in mid-frame of a short frame counts one sync error. The row
+  sequencer closes a frame in which no line starts within 1.5 line times,
+  which is 1.9 µs in A and 3.9 µs in B at 192 and 194 pixels per line, and
+  the clock monitor holds the receiver only 3.45 µs after the last toggle.
+  At full size 1.5 lines are 22 µs and 33 µs, so the count does not occur
+  there. The loss cases check the count of 1, and ``tb_lane_skew`` stops its
+  clock in vertical blanking, where it counts none.
+- The deskew limit rests on ``expect_lane_offset`` and on a run outside the
+  repository. Skews of 45, 46 and 47 bit periods were run in A after clock
+  stops at four bit positions, one for each nibble phase, and they passed at
+  3, 2 and 1 of the four phases, as Sensor receiver gives. Those scratch
+  cases are not kept.
+- ``tb_i2c_registers`` reaches the repeated start and the read byte of
+  ``i2c_master``, and ``tb_lane_skew_over`` the give-up of a wait for a frame
+  in ``video_timing``. Both were listed below as not reached. Coverage was
+  not measured again.
 
 Findings R7, R8, R10 and R12 are shown by synthesis and routing reports, not
 by this testbench. R9 is covered here only through the bit-exact comparison,
@@ -850,6 +955,48 @@ intended reason.
        caught by the Verilator build (too many digits for a 1-bit number),
        not by the bench's comparison
 
+   * - Deskew limit
+     - ``tb_lane_skew`` with lane 1 at 45 bit periods, and
+       ``tb_lane_skew_over`` with 44 from power-up
+     - At 45 the first phase passes, and after the clock stop ``no video
+       after the sensor returned`` (A and B). At
+       44 ``register 0x02 reads 0417, expected 0100 under mask 0110``, the
+       frame count and ``FLAG0`` differ too (A and B)
+   * - Lane offset probe
+     - ``tb_lane_skew`` with the offset read at line 0 of frame 4, before the
+       lanes relock
+     - ``camera 0 lane 2 not locked``
+   * - Skew change at a restart
+     - ``sensor_skew`` that changes the fraction of lane 1 (44.45 for
+       44.15)
+     - ``skew of lane 1 changes its fraction of a bit``
+   * - Clock losses of both cameras (B)
+     - ``tb_clock_loss_overlap`` with camera 0's frame 5 not marked lost,
+       and ``tb_clock_loss_apart`` expecting ``FIFO_ERR1`` at 0
+     - ``video frame 5 never seen`` and ``output differs from the model``,
+       and ``register 0x0b reads 0001, expected 0000``
+   * - Commit at a clock loss
+     - ``tb_commit_clock_loss`` expecting the first frame after the return
+       on the first commit only, with a limit of 5 ``osc`` clocks for the
+       pending bit, and ``tb_clock_loss`` with ``expect_load_on_hold``
+       but no commit
+     - ``output differs from the model`` (A and B), ``load still pending 5
+       osc clocks after the hold`` (A and B), ``no load pending for camera 0
+       at the hold``
+   * - Sensor register access
+     - ``tb_i2c_registers`` expecting bus 1's model ID on bus 0, a refused
+       write to 0x1A, an accepted one to 0x2B, a read while ``XCLR`` is low
+       and ``s1_xclr`` high in A
+     - ``register 0001 reads 31 on bus 0, expected 32`` (A and B), ``ACK 1,
+       expected 0`` on both bytes of the refused write, ``ACK 0, expected
+       1`` on every byte to 0x2B and while ``XCLR`` is low, where the read
+       returns 0xFF, and ``pin xclr1 is 0, expected 1``
+   * - Every new case
+     - ``--spoil-expected`` on ``tb_lane_skew``, ``tb_lane_skew_over``,
+       ``tb_clock_loss_overlap``, ``tb_clock_loss_apart`` and
+       ``tb_commit_clock_loss`` (``tb_i2c_registers`` compares no video)
+     - one mismatch each in A and B, runner exit code 1
+
 Run times
 ---------
 
@@ -884,3 +1031,10 @@ With two simulations side by side (the default), ``make tb-short`` takes
 about 3 minutes for A and 7 for B, builds included. The coverage build takes
 155 s for A and 468 s for B, and the coverage run over all short cases took
 15 minutes with four jobs.
+
+On 1759ffd, with the IDDRX2F window model, the 82 short runs took 332 s of
+simulation in A (39 runs) and 837 s in B (43 runs), and 6.6 minutes with
+three side by side on built binaries (``--all-short --jobs 3``). Of that the
+six bring-up cases take 23 s in A (4.7 to 7.1 s each) and 100 s in B (11.8
+to 19.5 s each). Run alone before the window model, the cases that compare
+video took 3 to 5 s in A and 9 to 11 s in B.
