@@ -239,7 +239,7 @@ aligned line, so the link shows:
 
 The host must therefore judge the link by the alignment bit, since the count
 stays at 0. ``tb_lane_skew`` and ``tb_lane_skew_over`` show these limits
-(test plan).
+(test plan). Skews over the limit were run at 48 bit periods only.
 
 Receive FIFO
 ------------
