@@ -974,6 +974,26 @@ module tb_top #(
     end
   endtask
 
+  // SENSOR REGISTER ACCESS
+  // A register access of the script runs in its own process, handed over
+  // like the steps above, so the sequencer stays small.
+  bit          i2c_request;
+  string       i2c_kind;
+  string       i2c_where;
+  string       i2c_bytes;      // data as hex pairs
+  int          i2c_bus;
+  logic [6:0]  i2c_device;
+  logic [15:0] i2c_register;
+
+  task automatic register_byte(logic [4:0] command, logic [7:0] data, bit expect_ack, output logic [7:0] received);
+    string where;
+    bit acked;
+    where = $sformatf("%s, I2C_CMD %02h", i2c_where, command);
+    i2c_byte(i2c_bus, command, data, received, acked, where);
+    if (!command[2] && acked != expect_ack)
+      fail(where, $sformatf("byte %02h on bus %0d: ACK %b, expected %b", data, i2c_bus, acked, expect_ack));
+  endtask
+
   // Address and 16-bit register index, then the data bytes
   localparam logic [7:0] SENSOR_WRITE = 8'h34;    // address 0x1A
   localparam logic [7:0] SENSOR_READ = 8'h35;
@@ -1248,6 +1268,45 @@ module tb_top #(
     job_kind = "";
   end
 
+  initial forever begin
+    logic [7:0] data [$];
+    logic [7:0] received;
+    int value;
+    wait (i2c_request);
+    data.delete();
+    for (int index = 0; index + 1 < i2c_bytes.len(); index += 2) begin
+      if ($sscanf(i2c_bytes.substr(index, index + 1), "%h", value) != 1) fail(i2c_where, {"bad byte in ", i2c_bytes});
+      data.push_back(value[7:0]);
+    end
+    if (data.size() == 0 || i2c_bytes.len() % 2 != 0) fail(i2c_where, {"bad bytes ", i2c_bytes});
+    case (i2c_kind)
+      "i2c_write_reg": begin
+        register_byte(5'h01, {i2c_device, 1'b0}, 1'b1, received);
+        register_byte(5'h00, i2c_register[15:8], 1'b1, received);
+        register_byte(5'h00, i2c_register[7:0], 1'b1, received);
+        foreach (data[index]) register_byte(index + 1 == data.size() ? 5'h02 : 5'h00, data[index], 1'b1, received);
+      end
+      "i2c_read_reg": begin
+        register_byte(5'h01, {i2c_device, 1'b0}, 1'b1, received);
+        register_byte(5'h00, i2c_register[15:8], 1'b1, received);
+        register_byte(5'h00, i2c_register[7:0], 1'b1, received);
+        register_byte(5'h01, {i2c_device, 1'b1}, 1'b1, received);
+        foreach (data[index]) begin
+          register_byte(index + 1 == data.size() ? 5'h0E : 5'h04, 8'h00, 1'b1, received);
+          if (received != data[index])
+            fail(i2c_where, $sformatf("register %04h reads %02h on bus %0d, expected %02h",
+                                      i2c_register + 16'(index), received, i2c_bus, data[index]));
+        end
+      end
+      default: begin
+        // refused address, ended by a byte that carries the stop
+        register_byte(5'h01, {i2c_device, 1'b0}, 1'b0, received);
+        register_byte(5'h02, data[0], 1'b0, received);
+      end
+    endcase
+    i2c_request = 1'b0;
+  end
+
   bit finished;
 
   task automatic finish_run();
@@ -1520,6 +1579,16 @@ module tb_top #(
           i2c_probe(a, b[6:0], c[0], where);
         end
         // LINK BRING-UP
+        "i2c_write_reg", "i2c_read_reg", "i2c_write_refused": begin
+          // <bus> <device> <register> <bytes as hex pairs>
+          fields(where, text, $sscanf(text, "%s %d %h %h %s", command, i2c_bus, a, b, i2c_bytes), 5);
+          i2c_kind = command;
+          i2c_where = where;
+          i2c_device = a[6:0];
+          i2c_register = b[15:0];
+          i2c_request = 1'b1;
+          wait (!i2c_request);
+        end
         "sensor_skew": begin
           // skew of each lane in bit times, taken at the next sensor_restart
           real skew [4];
