@@ -52,6 +52,20 @@ lint:
 	python3 flow/pinout.py $(LPF) $(foreach v,$(VARIANTS),--clocks $(v)=$(call clocks,$(v)))
 .PHONY: lint
 
+# ELABORATION
+# read_slang alone, as synthesis reads the RTL, since it refuses some faults
+# that Verilator builds
+PRIMITIVES := EHXPLLL IDDRX2F DELAYF ECLKSYNCB CLKDIVF ODDRX1F DCCA
+
+elaborate:
+	mkdir -p $(BUILD)/elaborate
+	for variant in 0 1; do \
+	  yosys -q -l $(BUILD)/elaborate/$$variant.log -p "read_slang --top ltm_top -G VARIANT=$$variant \
+	    $(foreach cell,$(PRIMITIVES),--blackboxed-module $(cell)) $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL_SRC)" \
+	    >/dev/null 2>&1 || { grep -h "error:" $(BUILD)/elaborate/$$variant.log; exit 1; }; \
+	done
+.PHONY: elaborate
+
 # MODEL
 model-test: venv
 	$(PY) -m pytest -q tests/model

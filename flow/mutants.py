@@ -266,15 +266,16 @@ def tracked_files(root):
 
 # BUILD
 # Each mutant is built the way the flow would take it before its check runs,
-# so a fault that the tools refuse is never counted as a catch. RTL is built
-# by the check's own Verilator builds, and a constraint file by nextpnr.
+# so a fault that the tools refuse is never counted as a catch. RTL is read
+# by read_slang as synthesis reads it and then built by the check's own
+# Verilator builds, and a constraint file is built by nextpnr.
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 
 
 def build_step(row, name):
     words = shlex.split(row["check"])
     if name.endswith(".sv") and any(word.endswith("tb/unit/run_units.py") for word in words):
-        return words + ["--build-only"]
+        return [["make", "-s", "elaborate"], words + ["--build-only"]]
     if name.endswith(".lpf"):
         return "constraints"
     return None
@@ -382,8 +383,14 @@ def run_one(row, source_root, keep, log_dir):
             if build == "constraints":
                 built = build_constraints(work, name, handle)
             else:
-                built = subprocess.run(build, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
-                                       timeout=3600).returncode
+                built = 0
+                for command in build:
+                    handle.write("$ " + " ".join(command) + "\n")
+                    handle.flush()
+                    built = subprocess.run(command, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
+                                           timeout=3600).returncode
+                    if built != 0:
+                        break
             handle.flush()
             if built != 0:
                 return row, "does not build", f"{where}: {first_error(log, start)}"
