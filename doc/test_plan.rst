@@ -1043,9 +1043,10 @@ line of its file otherwise.
 ``make mutants`` copies the tree for each row, plants the fault and builds
 the copy before the check runs. A mutant that does not build is not a catch.
 
-* An RTL row is built by the Verilator builds of its own check
-  (``run_units.py --build-only`` with the check's arguments), so the check
-  that follows reuses them.
+* An RTL row is first read by ``read_slang`` in both variants (``make
+  elaborate``, about 4 s), as synthesis reads it, and then built by the
+  Verilator builds of its own check (``run_units.py --build-only`` with the
+  check's arguments), so the check that follows reuses them.
 * A constraint row is built by nextpnr-ecp5 on a stand-in design with the
   ports of ``ltm_top`` and glue logic between them. nextpnr must bind every
   port to its ball, route and write the configuration (``--textcfg``). At
@@ -1102,6 +1103,9 @@ The replacements were drawn in order, each committed before its run:
 * M009 by ``replace M005 --seed 11``, from the whole LPF.
 * M010 by ``replace M009`` and M011 by ``replace M010``, each after the row
   before it was seen not to build.
+* M012 by ``replace M001 --seed 11``, from the whole of ``compress.sv``,
+  after ``make elaborate`` joined the build of an RTL row and M001 was seen
+  not to build.
 
 Results
 ~~~~~~~
@@ -1119,8 +1123,9 @@ against 276 s for the seven rows of 15fa3bd on the same cores. It gave:
      - Outcome
    * - M001
      - ``x0_hold[1]`` to ``x0_hold[2]`` in ``compress``
-     - live
-     - caught, ``compress_a`` 7,226 mismatches of 14,080
+     - not building
+     - ``read_slang`` refuses element 2 of a two-element array
+       (``-Windex-oob``), which Verilator builds
    * - M002
      - ``{1'b0, x0_hold[1]}`` to ``{1'b1, ...}`` in ``compress``
      - live
@@ -1163,20 +1168,22 @@ against 276 s for the seven rows of 15fa3bd on the same cores. It gave:
      - ``s1_d[2]`` from LVDS to LVCMOS25
      - live
      - caught, ``flow/pinout.py`` reports 3 errors
+   * - M012
+     - ``channel < 3`` to ``channel >= 3`` in the channel loop of
+       ``compress``
+     - live
+     - caught, ``compress_a`` 7,520 mismatches of 14,080
 
-Seven rows are caught, M011 among them in the LPF, and four are listed as not
+Seven rows are caught, M011 among them in the LPF, and five are listed as not
 building. Three of the four LPF draws gave a conflict that nextpnr itself
-refuses, because the pins fill their banks densely.
+refuses, because the pins fill their banks densely. M001 was counted as
+caught until the build read the RTL with ``read_slang``. The elaboration
+stops there, so an RTL row is not synthesized, mapped or placed in its
+build.
 
-The builds leave two gaps:
-
-* Synthesis is not part of the build of an RTL row. M001 writes element 2
-  of a two-element array, which Verilator builds and ``read_slang`` refuses
-  (``-Windex-oob``), so M001 counts as caught although the image could not be
-  made with it.
-* The stand-in has no DDR input cells, edge clocks or PLL. A constraint that
-  only the real netlist makes illegal (a sensor pair outside the bank of its
-  edge clock, say) builds on the stand-in and is left to the pinout check.
+The stand-in has no DDR input cells, edge clocks or PLL. A constraint that
+only the real netlist makes illegal (a sensor pair outside the bank of its
+edge clock, say) builds on the stand-in and is left to the pinout check.
 
 Checks seen to fail
 -------------------

@@ -182,11 +182,11 @@ those of release 1.0 and are kept as its record.
   prints the table.
 - At gate level the smoke test leaves out the checks that read nets synthesis
   removes (test plan, Not covered yet).
-- Fault-table rows M005, M007, M009 and M010 do not build (nextpnr or
-  Verilator refuses them) and are listed as not building. M008 and M011
-  replace them and are caught. M001 builds in Verilator but not in
-  `read_slang`, because the build of an RTL row leaves out synthesis (test
-  plan, Fault injection).
+- Fault-table rows M001, M005, M007, M009 and M010 do not build (nextpnr,
+  `read_slang` or Verilator refuses them) and are listed as not building.
+  M008, M011 and M012 replace them and are caught. An RTL row is read by
+  `read_slang` but not synthesized in its build (test plan, Fault
+  injection).
 - `make full` now runs `tb_full_tunnel`, so the release run
   takes about as long as B's tunnel run (about 2 h 10 min), longer than
   B's synthesis and place and route (about 1 h 45 min at the 100-minute
