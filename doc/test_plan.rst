@@ -908,9 +908,14 @@ Not covered yet
 * A window that starts while the receiver is still held after a clock loss
   in the settle wait is covered by reasoning only (interface, Delay search):
   no case places a loss there.
-* The sensor's ``XCLR`` response and I2C register accesses run only in
-  the bring-up sequence, where every access succeeds. No case gives a
-  sensor NACK or a wrong read-back during the bring-up.
+* ``tb_i2c_registers`` refuses an address and a read while ``XCLR`` is
+  low, but in the bring-up cases every I2C access succeeds. No case gives a
+  sensor NACK or a wrong read-back during the bring-up, so the host's stop
+  of a sensor's bring-up at step 6 is not run.
+* The I2C master cannot send a stop alone, so the host ends a refused
+  transaction with one more written byte that carries the stop (interface,
+  Sensor register access), a byte time (about 26 µs) longer than a stop.
+  No case checks the bus after that byte beyond the stop itself.
 * The smoke test on the synthesized netlist (``make gate-smoke``, case
   ``tb_scenes``) compares every pixel and passes in A and B on the RTL of
   8a2c78c, but its build (``GATE_LEVEL``) leaves out the checks that read nets
