@@ -79,7 +79,8 @@ def test_row_without_a_seed_needs_one(tree):
 
 # BUILD STEPS
 def test_build_step_follows_the_check():
-    assert mutants.build_step(row("M001", "", "live", ""), "rtl/counter.sv") == CHECK.split() + ["--build-only"]
+    assert mutants.build_step(row("M001", "", "live", ""), "rtl/counter.sv") == [
+        ["make", "-s", "elaborate"], CHECK.split() + ["--build-only"]]
     assert mutants.build_step({"check": "python3 flow/pinout.py flow/ltm.lpf"}, "flow/ltm.lpf") == "constraints"
     assert mutants.build_step({"check": "make pack"}, "flow/synth.sh") is None
 
