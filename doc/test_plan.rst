@@ -944,18 +944,18 @@ Line coverage
 
 Verilator counts a line when it holds a procedural statement or a branch.
 Continuous assignments and instances carry no count, so a file such as
-``ltm_top.sv`` has few counted lines. The figures below merge the 70 short
-runs of both variants on the RTL of release 1.1 (b698628, all passed, no
-known miss), made from a clean clone with ``make tb-coverage``, which runs::
+``ltm_top.sv`` has few counted lines. The figures below merge the 92 short
+runs of both variants on the RTL of release 1.2 (``make tb-coverage`` on
+c3dbeec, all passed, no known miss), which runs::
 
     build/venv/bin/python tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
 
-The total over ``rtl/`` is 2,101 of 2,185 lines (96.2 %), above the 90 % the
-release needs. Every file not listed reaches 100 %. ``clocks.sv`` and the
-packages have no counted line. With the release 1.2 cases (96 short runs on
-the same RTL, ``make tb-coverage`` in a checkout of fc8117d, 95 passed and
-the known miss) the total is 2,117 of 2,185 lines (96.9 %). At release 1.0 (RTL of 8a2c78c, 58 runs) the
-total was 2,080 of 2,164 lines (96.1 %).
+The total over ``rtl/`` is 2,163 of 2,207 lines (98.0 %), above the 90 % the
+release needs. The run took 16 min 17 s. Every file not listed reaches
+100 %. ``clocks.sv`` and the packages have no counted line. The runs of
+``make tb-long`` are not part of the figure. On the RTL of release 1.1
+(b698628, 70 runs) the total was 2,101 of 2,185 lines (96.2 %), and at
+release 1.0 (8a2c78c, 58 runs) 2,080 of 2,164 (96.1 %).
 
 .. list-table::
    :header-rows: 1
@@ -964,14 +964,10 @@ total was 2,080 of 2,164 lines (96.1 %).
      - Lines
      - Covered
      - Coverage
-   * - ``rtl/shell/i2c_master.sv``
-     - 112
-     - 84
-     - 75.0 %
    * - ``rtl/core/compress.sv``
-     - 63
-     - 56
-     - 88.9 %
+     - 64
+     - 57
+     - 89.1 %
    * - ``rtl/core/luma_log.sv``
      - 55
      - 50
@@ -980,22 +976,14 @@ total was 2,080 of 2,164 lines (96.1 %).
      - 132
      - 121
      - 91.7 %
+   * - ``rtl/core/color_recon.sv``
+     - 186
+     - 179
+     - 96.2 %
    * - ``rtl/core/row_sequencer.sv``
      - 128
-     - 121
-     - 94.5 %
-   * - ``rtl/shell/rx_lane.sv``
-     - 75
-     - 71
-     - 94.7 %
-   * - ``rtl/core/color_recon.sv``
-     - 176
-     - 169
-     - 96.0 %
-   * - ``rtl/shell/host_regs.sv``
-     - 177
-     - 172
-     - 97.2 %
+     - 124
+     - 96.9 %
    * - ``rtl/core/raw_store.sv``
      - 165
      - 161
@@ -1004,30 +992,36 @@ total was 2,080 of 2,164 lines (96.1 %).
      - 97
      - 95
      - 97.9 %
-   * - ``rtl/shell/video_timing.sv``
-     - 213
-     - 209
-     - 98.1 %
+   * - ``rtl/shell/host_regs.sv``
+     - 177
+     - 174
+     - 98.3 %
+   * - ``rtl/shell/i2c_master.sv``
+     - 112
+     - 111
+     - 99.1 %
    * - Total ``rtl/``
-     - 2,185
-     - 2,101
-     - 96.2 %
+     - 2,207
+     - 2,163
+     - 98.0 %
 
 The lines not reached fall into these groups. The groups were worked out on
-the RTL of bdcd11b and not recounted line by line since.
+the RTL of bdcd11b and not recounted line by line since, apart from
+``i2c_master``.
 
-* The repeated start, the read byte and the byte end of ``i2c_master`` (28
-  lines), because no case reads a sensor register.
+* One line of ``i2c_master``. Its repeated start, read byte and byte end,
+  28 lines missed at release 1.1, are now reached by the sensor register
+  reads.
 * Function bodies in ``compress``, ``luma_log``, ``frame_key``,
   ``color_recon`` and ``raw_store``. They carry no count even where the
   function runs on every pixel (``clamp_linear`` in ``color_recon``), so we
   take them as a limit of the coverage build. Their results are checked by
   the pixel comparison.
 * Row sequencer paths for a frame start inside a frame and a one-line frame
-  with both F and L (7 lines).
-* A wrong second or third word of a code on one lane in ``rx_lane``, a row
-  that runs dry in ``video_out`` (``FIFO_ERR``) and the give-up of a wait
-  for a frame in ``video_timing``.
+  with both F and L (7 lines at bdcd11b, 4 now).
+* A row that runs dry in ``video_out`` (``FIFO_ERR``). The wrong code words
+  of ``rx_lane`` and the give-up of ``video_timing`` missed at release 1.1
+  are now reached.
 * Register reads of ``FRAME_CNT1``, ``LOG_MEAN0``, ``LOG_MEAN1``, ``WB_G``
   and the I2C read data register.
 
@@ -1570,3 +1564,9 @@ three side by side on built binaries (``--all-short --jobs 3``). Of that the
 six bring-up cases take 23 s in A (4.7 to 7.1 s each) and 100 s in B (11.8
 to 19.5 s each). Run alone before the window model, the cases that compare
 video took 3 to 5 s in A and 9 to 11 s in B.
+
+On be80372, the RTL of release 1.2, ``make tb-short`` ran its 92 runs (45 in
+A, 47 in B) and all passed. With six jobs it took under 12 minutes together
+with the unit, model and flow tests, while place and route held eight cores.
+``make tb-long`` ran its six runs in 15 min 5 s with three jobs, the longest
+being ``tb_bringup_clock_stop`` in B (396 s), and all passed.
