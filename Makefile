@@ -32,7 +32,7 @@ SEEDS  ?= 1 2 3 4
 
 # Shell as released. SHELL_RECORD names the record of the release that the
 # shell must still equal, and the next release writes its own.
-RELEASE      ?= 1.1
+RELEASE      ?= 1.2
 SHELL_RECORD ?= runs/shell-release-1.0.json
 ROUTED        = $(foreach v,$(VARIANTS),$(v)=$(BUILD)/pnr/$(v)-$(SEED_$(v))/routed.json)
 
