@@ -27,7 +27,7 @@ vnum = $(if $(filter A,$(1)),0,1)
 
 DEVICE := --85k --package CABGA381 --speed 8
 SEED_A ?= 3
-SEED_B ?= 2
+SEED_B ?= 1
 SEEDS  ?= 1 2 3 4
 
 # Shell as released. SHELL_RECORD names the record of the release that the
@@ -172,8 +172,8 @@ shared-cells: synth-B
 .PHONY: shared-cells
 
 # PLACE, ROUTE AND BITSTREAM
-# Release: four seeds per variant side by side. The committed seed and at
-# least one other must meet every clock.
+# Release: four seeds per variant side by side. A must meet every clock on
+# all four seeds, B on the committed seed and two others.
 pnr-full: $(foreach v,$(VARIANTS),pnr-$(v))
 .PHONY: pnr-full
 
@@ -182,7 +182,7 @@ pnr-%: synth-%
 	flow/pnr_seeds.sh $* "$(SEEDS)" || echo "pnr-$*: a seed did not finish, see the report"
 
 full-report: pnr-full
-	python3 flow/report.py --strict --committed A=$(SEED_A) --committed B=$(SEED_B) --synth $(BUILD)/synth $(BUILD)/pnr
+	python3 flow/report.py --strict --committed A=$(SEED_A) --committed B=$(SEED_B) --others A=3 --others B=2 --synth $(BUILD)/synth $(BUILD)/pnr
 	if [ -n "$(SHELL_RECORD)" ]; then python3 flow/shell_record.py compare $(SHELL_RECORD) $(ROUTED); \
 	else echo "shell: release $(RELEASE) has no earlier record to compare with"; fi
 .PHONY: full-report

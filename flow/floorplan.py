@@ -47,6 +47,19 @@ if os.environ.get("LTM_VARIANT") == "A":
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
+# B's halves also take the rows of the host band beside the host's own
+# columns. Stopped at row 83, the halves left rows 84 to 94 almost empty while
+# router2 diverged on three seeds of four. Given the whole band, they routed,
+# but their cells crowded the SPI decode around the register file (columns 42
+# to 71 hold 90 % of the host's cells) and the oscillator clock missed.
+BAND_SHARES = {"core_0": (92, 84, 125, 94), "core_1": (1, 84, 35, 94)}
+if os.environ.get("LTM_VARIANT") == "B":
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in BAND_SHARES.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                ctx.addBelToRegion(region, bel)
+
 
 # OWNERS
 # A cell belongs to a region when a net that it drives carries an RTL name

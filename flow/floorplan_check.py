@@ -9,6 +9,7 @@ ctx.pack()
 
 bound = collections.defaultdict(collections.Counter)
 rectangles = {}
+added = collections.defaultdict(collections.Counter)
 
 
 class Recorder:
@@ -21,6 +22,10 @@ class Recorder:
     def createRectangularRegion(self, name, x0, y0, x1, y1):
         rectangles[name] = (x0, y0, x1, y1)
         return self.real.createRectangularRegion(name, x0, y0, x1, y1)
+
+    def addBelToRegion(self, region, bel):
+        added[region][str(self.real.getBelType(bel))] += 1
+        return self.real.addBelToRegion(region, bel)
 
     def constrainCellToRegion(self, cell, region):
         bound[region][self.real.cells[cell].type] += 1
@@ -36,6 +41,8 @@ for bel in ctx.getBels():
     for region, (x0, y0, x1, y1) in rectangles.items():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             sites[region][str(ctx.getBelType(bel))] += 1
+for region, counts in added.items():
+    sites[region].update(counts)
 
 # Camera 1 has no receiver or port in A
 unused = {"A": {"shell_rx1", "shell_video1"}, "B": set()}[os.environ["LTM_VARIANT"]]

@@ -177,8 +177,10 @@ def summarize(run_dir, synth_dir=None):
 
 
 # A release needs every clock met on the committed seed of each variant and
-# on at least one of its other seeds. Every run is reported.
-def judge(runs, committed):
+# on a given number of its other seeds, one unless stated. Every run is
+# reported.
+def judge(runs, committed, needed=None):
+    needed = needed or {}
     verdicts = []
     failed = False
     by_variant = {}
@@ -197,8 +199,10 @@ def judge(runs, committed):
         if seeds[chosen]:
             verdicts.append(f"{variant}: committed seed {chosen} misses")
             failed = True
-        if not others:
-            verdicts.append(f"{variant}: no other seed meets every target")
+        wanted = needed.get(variant, 1)
+        if len(others) < wanted:
+            verdicts.append(f"{variant}: {len(others) or 'no'} other seed{'' if len(others) == 1 else 's'} "
+                            f"meet{'s' if len(others) == 1 else ''} every target, {wanted} needed")
             failed = True
         if not failed:
             verdicts.append(f"{variant}: seed {chosen} and seeds {', '.join(sorted(others))} meet every target")
@@ -209,13 +213,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("pnr_dir")
     parser.add_argument("--strict", action="store_true",
-                        help="fail unless the committed seed and one other seed of each variant meet every target")
+                        help="fail unless the committed seed and enough other seeds of each variant meet every target")
     parser.add_argument("--committed", action="append", default=[], metavar="VARIANT=SEED",
                         help="committed seed of a variant")
+    parser.add_argument("--others", action="append", default=[], metavar="VARIANT=COUNT",
+                        help="other seeds of a variant that must meet every target, 1 unless given")
     parser.add_argument("--synth", metavar="DIR",
                         help="synthesis folder, whose utilization.txt per variant is set against the estimates")
     arguments = parser.parse_args()
     committed = dict(item.split("=", 1) for item in arguments.committed)
+    needed = {variant: int(count) for variant, count in (item.split("=", 1) for item in arguments.others)}
     runs = sorted(path for path in glob.glob(os.path.join(arguments.pnr_dir, "*"))
                   if os.path.isdir(path) and not path.endswith("-ci"))
     if not runs:
@@ -237,7 +244,7 @@ def main():
     output += ["Misses:"] + (all_misses or ["none"])
     failed = False
     if arguments.strict:
-        verdicts, failed = judge(results, committed)
+        verdicts, failed = judge(results, committed, needed)
         output += ["", "Release:"] + verdicts
     text = "\n".join(output) + "\n"
     print(text)
