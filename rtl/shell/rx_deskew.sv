@@ -15,8 +15,8 @@ module rx_deskew (
   output logic             skew_error   // pulse
 );
 
-  // Four words per lane hold up to 44 bit periods of skew between the
-  // earliest and the latest lane, at any nibble phase.
+  // Four words per lane hold a skew of up to three word times between the
+  // earliest and the latest lane.
   localparam int SLOTS = 4;
 
   // slot word fields
