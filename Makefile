@@ -118,9 +118,10 @@ tb-full: venv
 	$(PY) tb/top/run_case.py --all-full --jobs $(TB_FULL_JOBS)
 .PHONY: tb-full
 
-# Short runs too long for CI, such as the bring-up searches of B
+# Short runs too long for CI, such as the bring-up searches of B. They build
+# in a folder of their own, because make full runs them beside tb-full.
 tb-long: venv
-	$(PY) tb/top/run_case.py --all-long --jobs 3
+	$(PY) tb/top/run_case.py --all-long --jobs 3 --build-dir $(BUILD)/verif-long
 .PHONY: tb-long
 
 # Tunnel case alone, A and B side by side

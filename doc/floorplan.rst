@@ -77,11 +77,11 @@ Regions
      - ``g_camera[0].g_live.u_core``
      - its DP16KD and MULT18X18D
    * - ``core_0`` (B)
-     - (64, 1) … (125, 83)
+     - (64, 1) … (125, 83) and (92, 84) … (125, 94)
      - ``g_camera[0].g_live.u_core``
      - its DP16KD and MULT18X18D
    * - ``core_1`` (B only)
-     - (1, 1) … (62, 83)
+     - (1, 1) … (62, 83) and (1, 84) … (35, 94)
      - ``g_camera[1].g_live.u_core``
      - its DP16KD and MULT18X18D
 
@@ -136,8 +136,15 @@ Reasons
   spot was the most congested of B's device in every router2 run.
 - Without the halves, the placer put B's two line stores in the middle of
   the device, where routing did not converge (Full-size place and route of
-  B). Each pipeline is therefore held to its half, and both halves stop at
-  row 83, above the host band.
+  B). Each pipeline is therefore held to its half. Before 39a422d both
+  halves stopped at row 83, above the host band, and rows 84 to 94 held
+  almost no logic in B, since 90 % of the host's cells lie in columns 42 to
+  71. With the per-unit settings copies, B then diverged in router2 on
+  three seeds of four. The halves now also take the band's rows outside
+  columns 36 to 91, which the script adds to each region site by site
+  (``BAND_SHARES``). Given the whole band, the halves routed three seeds
+  but their cells crowded the SPI decode, and ``osc`` reached only 64.6 and
+  68.4 MHz (Full-size place and route of B, Release 1.2).
 - Release 1.0 bound B's unnamed pipeline logic through its neighbours and
   kept each camera's settings registers to a link region in the outer part
   of its half, against the congestion at the boundary of the halves. On the

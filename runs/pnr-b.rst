@@ -847,3 +847,116 @@ nextpnr cannot route a global line from an unplaced port.
 Not run: seeds 2 to 4 of B, A with the new netlist, the shell compare (it
 needs the routed A as well) and a clean clone. The heat-map runs wrote no
 routed netlist, and they ran with ``flow/pnr.sh``'s options by hand.
+
+Release 1.2
+-----------
+
+Four seeds on the per-unit copies (a99127e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merged RTL (copies, segment register, ``CORE_LATENCY`` 127) was
+synthesized and placed and routed on four seeds per variant in a clone of
+a99127e (``make -k -j2 pnr-A pnr-B SEEDS="1 2 3 4"``), with B at its own
+rates. A met every clock and hold on all four seeds. In B only seed 3
+routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Overused wires at iteration 6, 12, 18
+     - Lowest
+     - Outcome
+   * - 1
+     - 7,960, 2,155, 1,142
+     - 1,034 at 22
+     - 7,363 at 48, stopped
+   * - 2
+     - 7,972, 1,919, 940
+     - 168 at 48
+     - 7,031 at 90, stopped
+   * - 3
+     - 7,436, 1,381, 422
+     - 0
+     - core 88.3, osc 93.9, rx_sclk 113.9 and 123.5 MHz, hold met
+   * - 4
+     - 8,865, 2,324, 1,004
+     - 274 at 41
+     - 8,169 at 82, stopped
+
+A heat-map run of seed 2 (``--router2-heatmap``, stopped at iteration 78)
+puts its overuse in camera 1's half this time, columns 24 to 55 and rows 24
+to 39, around multiplier row 34. At iteration 48, the lowest point, 121 of
+the 336 overused wires belong to camera 1's ``u_color_luma``, 83 to its
+surround bank, 67 to ``u_color_out`` and 32 to its video timing. The map of
+seed 1 at c0435f6 put the same units of camera 0 at the top. So the
+congestion lies in whichever half the placement packs tighter, in the
+colour units and the surround bank, and not in the settings any more.
+
+In seed 3 the halves stop at row 83, and rows 88 to 94 hold 4 logic cells.
+90 % of the host's cells lie in columns 42 to 71 and rows 73 to 88.
+
+Halves over the whole host band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first attempt gave each half rows 84 to 94 as well, ``core_0`` (64, 1)
+… (125, 94) and ``core_1`` (1, 1) … (62, 94), as A's pipeline already shares
+the band. It ran on the same netlist with ``make pnr-B SEEDS="1 2 3 4"``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Router2
+     - core
+     - osc
+     - rx_sclk 0, 1
+   * - 1
+     - lowest 1,667 at 24, 3,355 at 36, stopped
+     -
+     -
+     -
+   * - 2
+     - routed, 83 iterations
+     - 84.6
+     - 64.6, fails
+     - 107.8, 92.0
+   * - 3
+     - routed, 90 iterations
+     - 74.2, fails
+     - 75.4
+     - 106.4, 110.2
+   * - 4
+     - routed, 132 iterations
+     - 75.4
+     - 68.4, fails
+     - 112.1, 94.5
+
+Three seeds routed where one had, but no seed met every clock. The ``osc``
+paths run from the SPI synchronizers through the command decode to the
+register write logic, with 14.18 of 15.48 ns in routing on seed 2, such as
+7.80 ns for 8 rows from (55, 88) to (56, 80). With 2,431 core cells in the
+band against 499 before, the host's logic no longer had its routing to
+itself. Hold was met on the routed seeds (81,259 SDF endpoints, worst
+0.32 ns).
+
+Halves over the band beside the host
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second attempt keeps columns 36 to 91 of the band to the host and adds
+the band's rows outside them to the halves, (92, 84) … (125, 94) to
+``core_0`` and (1, 84) … (35, 94) to ``core_1``. nextpnr regions are
+rectangles, so ``flow/floorplan.py`` adds these sites one by one with
+``addBelToRegion``, and ``flow/floorplan_check.py`` counts them with the
+region's sites. Seed 1 routed in 133 iterations and met every clock and
+hold: core 77.0, osc 83.8, rx_sclk 122.7 and 119.4 MHz, 81,259 SDF
+endpoints met, worst 0.32 ns. It is the first routed seed 1 of a four-seed
+run since 6a874f2. Seed 2 diverged (2,406 at iteration 18, 9,455 at 36,
+stopped). Seeds 3 and 4 were still in the annealing refinement after the
+analytic placement, at its fifth and fifteenth pass, after 55 minutes,
+where seed 1 had finished its 33 passes within minutes. The cause of the
+slow passes was not examined.
+
+The release run uses this floorplan, and B's committed seed is 1, because
+seed 2, the committed seed of release 1.1, does not route on it. The seed
+was chosen after seed 1 was seen to route.
