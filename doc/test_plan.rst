@@ -893,6 +893,11 @@ Not covered yet
   same time as sensor 0 (``start_lines`` 0), receiver 1 was never released
   and port 1 showed no video in B. This was not examined. The case starts
   sensor 1 0.01 lines later.
+* ``tb_rx_delay`` uses settings and an IDDRX2F model seed chosen per
+  variant, so that every setting lies outside the window zones. Behaviour
+  inside a zone is shown by ``tb_rx_window`` and the bring-up cases only.
+* A probe of ``tb_reset_rx0`` in A with lane 3 skewed by 36 bit periods or
+  more read ``FIFO_ERR0`` as 0. This was not examined.
 * The first-cycle accesses after ``CORE_RESET`` and ``RXn_RESET`` are
   reported (the FIFO and the settings load as the core leaves reset, the
   sensor position as a receiver leaves it), but only the ``osc`` reset has a

@@ -164,19 +164,27 @@ those of release 1.0 and are kept as its record.
 
 ## Known issues
 
+- B meets every clock and hold on one seed of four on the release 1.2 RTL,
+  against the committed seed and two others that release 1.2 needs. The
+  per-unit copies took the settings and enables out of the congestion, but
+  the colour units and surround bank of one half still overflow router2 on
+  most placements. Three attempts are recorded in `runs/pnr-b.rst`
+  (Release 1.2). B's committed seed moved from 2 to 1, because seed 2
+  diverges on the release floorplan, and the seed was chosen after seed 1
+  was seen to route.
+- With the band sites added to B's halves, seeds 3 and 4 stay in nextpnr's
+  annealing refinement after the analytic placement (at its fifth and
+  fifteenth pass) until the 100-minute limit, where seed 1 finishes its 33
+  passes within minutes. The cause was not examined. The region is no
+  longer a rectangle, which is the one change against the floorplan on
+  which seed 3 routed.
 - B's floorplan binds only the RTL-named cells to its halves, as at 3cf7bc7.
   The neighbour binding, the link regions and the host band rule are off,
   because no seed of twelve routed with them on the smoothed key RTL. The
   trials cannot tell which rule did the harm (`runs/pnr-b.rst`).
-- B's seed 1 has not routed in any run since 6a874f2, and B's seeds that
-  route and miss do so in the congested middle of the device: seed 3 of the
-  release run on `rx_sclk` 0 by 0.08 ns, and in the trial of 9aee7cf camera
-  0's colour decompanding (knee compare, segment choice, offset, up to
-  13.85 ns) and the SPI decode spread out of the host band. A register after
-  the segment choice is the RTL step that would remove the first.
-- A's `core` clock lost margin when its pipeline was held below row 22
-  (82.4 MHz on the committed seed, 87.7 MHz before), while `pix` gained
-  10.5 MHz. The lowest seed keeps 4.7 MHz.
+- A's `core` clock runs at 79.1 to 79.6 MHz on the four seeds of release
+  1.2, against 82.4 MHz on the committed seed of release 1.1, after the
+  settings copies and the segment register. The lowest seed keeps 4.85 MHz.
 - LUT and block RAM use against the customer's estimates: A 115 block RAMs
   against 112, B 168 against 110 (below the limit of 170); `make units`
   prints the table.
@@ -185,16 +193,24 @@ those of release 1.0 and are kept as its record.
 - Fault-table rows M001, M005, M007, M009 and M010 do not build (nextpnr,
   `read_slang` or Verilator refuses them) and are listed as not building.
   M008, M011 and M012 replace them and are caught. An RTL row is read by
-  `read_slang` but not synthesized in its build (test plan, Fault
-  injection).
-- `make full` now runs `tb_full_tunnel`, so the release run
-  takes about as long as B's tunnel run (about 2 h 10 min), longer than
-  B's synthesis and place and route (about 1 h 45 min at the 100-minute
-  limit of a seed). In A the headlight bound on the RTL is
-  taken over frames 5 to 13 only, and frames 14 to 47 of the headlight
-  sequence rest on the model study. In B camera 1 of the tunnel case carries
-  the whole headlight sequence. The tunnel frames after frame 47 rest on the
-  model study in both variants.
+  `read_slang` but not synthesized in its build, and the constraint rows
+  build on a stand-in design, so M011 is the only live constraint row (test
+  plan, Fault injection).
+- {{TUNNELISSUE}}
+- The compare against the shell records of releases 1.0 and 1.1 reads the
+  pin file of commit 7d78964 from git history, so it fails in a shallow
+  clone.
+- The bring-up cases run at the short geometry only, and no case gives a
+  sensor NACK or a wrong read-back during the bring-up. The I2C master
+  cannot send a stop alone, so a refused transaction ends with one more
+  byte that carries the stop (interface specification, Sensor register
+  access).
+- A sensor clock stopped in mid-frame of a short frame counts one sync
+  error (test plan). The thresholds of the apart figure of B's tunnel case
+  (1 code, 5 times) were set by the case, not by the specification, and
+  `tb_commit_all_late`'s margin was seen at one SPI phase only.
+- With both sensors starting at the same instant, a scratch run of B never
+  released receiver 1. This was not examined (test plan, Not covered yet).
 - The core DCCAs take the global line sites next to the core clock buffer;
   the floorplan puts the shell's buffers back on their released sites by a
   table of those sites.
