@@ -511,6 +511,12 @@ the bit less the widest errored run seen with clean settings on both sides,
 gives tap 21 in that case and the end of the range in B, so the specification
 takes it (``tb_bringup_middle`` in A).
 
+Every case named for N1 to N9 passes in A and B on the RTL of release 1.2,
+in ``.ci/run`` on a clean clone of 306c193 and, for the bring-up runs that
+CI leaves out, in ``make tb-long`` of the release run of 70ca987. N6 and N7
+pass in ``make lint`` and ``make flow-test`` of the same CI run. N4 and N5
+rest on those cases alone, since the copies carry no formal proof.
+
 Status
 ------
 

@@ -448,3 +448,60 @@ of this run. Excerpts of the report are in ``runs/release-1.1.rst``.
 
 Utilization of every seed: 41,569 logic cells and 38,466 flip-flops of
 83,640, 115 of 208 block RAMs, 72 of 156 multipliers, 81 I/O.
+
+Release 1.2 (70ca987)
+---------------------
+
+The release run placed and routed A on four seeds on the RTL with the
+per-unit settings copies, the colour segment register and ``CORE_LATENCY``
+97 (``make -k -j6 full`` on a clean clone of 70ca987). A's floorplan is that
+of release 1.1. Every seed meets every clock and hold, and a four-seed run of
+a99127e on the same RTL gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - core (74.25)
+     - 79.4
+     - 79.1
+     - 79.4
+     - 79.6
+   * - osc (74.25)
+     - 106.4
+     - 104.4
+     - 105.0
+     - 99.7
+   * - pix (148.5)
+     - 155.0
+     - 150.5
+     - 158.1
+     - 155.1
+   * - rx_sclk (111.38)
+     - 124.0
+     - 130.0
+     - 126.6
+     - 142.0
+   * - Router1 time
+     - 14 min
+     - 9 min
+     - 21 min
+     - 8 min
+
+Against release 1.1 ``core`` fell from 82.4 to 79.4 MHz on the committed
+seed, so the lowest seed keeps 4.85 MHz of margin. Seed 2's ``pix`` keeps
+2.0 MHz.
+
+Hold, each seed: no hold line from nextpnr, and 55,509 register inputs met in
+the routed SDF, worst 0.32 to 0.36 ns. Every crossing of the Clock and reset
+plan met its bound on every seed, and every video and sensor pin uses its I/O
+register. The geometry to the port timing was the crossing nearest its bound
+(7.24 to 8.62 ns against 13.47 ns). ``runs/placement-a.png`` is seed 3 of
+this run. Excerpts of the report are in ``runs/release-1.2.rst``.
+
+Utilization of every seed: 41,853 LUT4 and 39,749 flip-flops of 83,640, 115
+of 208 block RAMs, 72 of 156 multipliers, 81 I/O.
