@@ -960,3 +960,49 @@ slow passes was not examined.
 The release run uses this floorplan, and B's committed seed is 1, because
 seed 2, the committed seed of release 1.1, does not route on it. The seed
 was chosen after seed 1 was seen to route.
+
+Release run (70ca987)
+~~~~~~~~~~~~~~~~~~~~~
+
+The release run (``make -k -j6 full`` on a clean clone of 70ca987) placed and
+routed B's four seeds on the floorplan with the band sites, and each seed
+took the course of the trial above: seed 1 routed in 133 iterations and met
+every clock and hold, seed 2 diverged, and seeds 3 and 4 reached the
+100-minute limit in the annealing refinement. The figures of seed 1 equal
+those of the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B, seed 1 (70ca987)
+     - Target
+   * - core
+     - 77.0 MHz
+     - 74.25 MHz
+   * - osc
+     - 83.8 MHz
+     - 74.25 MHz
+   * - rx_sclk 0 and 1
+     - 122.7 and 119.4 MHz
+     - 55.69 MHz
+   * - Hold
+     - no nextpnr hold line, 81,259 SDF endpoints met, worst 0.32 ns
+     -
+   * - LUT4, FF, DP16KD, MULT18X18D
+     - 50,040, 55,700, 168, 72
+     - 83,640, 83,640, 208, 156
+
+Every crossing met B's own bounds and every video and sensor pin used its
+I/O register. The shell compare of seed 1 with A's seed 3 against the
+records of releases 1.0 and 1.1 found no difference. ``runs/placement-b.png``
+is seed 1 of this run.
+
+So B meets on one seed of four on the release 1.2 RTL, where release 1.2
+needs the committed seed and two others. The three attempts (the copies,
+the whole band, the band's sides) each moved the congestion or the misses
+but none gave three seeds. The cause that remains is the density of the
+colour units and the surround bank in whichever half the placement packs
+tighter, together with the stalled annealing of seeds 3 and 4 on the
+non-rectangular regions, which was not examined. Not tried: a placement of
+the colour units away from multiplier row 34, and router or placer options.
