@@ -182,10 +182,14 @@ pnr-full: $(foreach v,$(VARIANTS),pnr-$(v))
 pnr-%: synth-%
 	flow/pnr_seeds.sh $* "$(SEEDS)" || echo "pnr-$*: a seed did not finish, see the report"
 
+# The shell compare runs whether or not the report passes, and the recipe
+# fails if either fails.
 full-report: pnr-full
-	python3 flow/report.py --strict --committed A=$(SEED_A) --committed B=$(SEED_B) --others A=3 --others B=2 --synth $(BUILD)/synth $(BUILD)/pnr
-	if [ -n "$(SHELL_RECORD)" ]; then python3 flow/shell_record.py compare $(SHELL_RECORD) $(ROUTED); \
-	else echo "shell: release $(RELEASE) has no earlier record to compare with"; fi
+	status=0; \
+	python3 flow/report.py --strict --committed A=$(SEED_A) --committed B=$(SEED_B) --others A=3 --others B=2 --synth $(BUILD)/synth $(BUILD)/pnr || status=1; \
+	if [ -n "$(SHELL_RECORD)" ]; then python3 flow/shell_record.py compare $(SHELL_RECORD) $(ROUTED) || status=1; \
+	else echo "shell: release $(RELEASE) has no earlier record to compare with"; fi; \
+	exit $$status
 .PHONY: full-report
 
 # Sites of the shell's I/O and clock cells in the committed seeds, shell
