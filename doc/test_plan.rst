@@ -923,7 +923,8 @@ Not covered yet
   No case checks the bus after that byte beyond the stop itself.
 * The smoke test on the synthesized netlist (``make gate-smoke``, case
   ``tb_scenes``) compares every pixel and passes in A and B on the RTL of
-  8a2c78c, but its build (``GATE_LEVEL``) leaves out the checks that read nets
+  release 1.2 (clean clone of 30785a9, 721 s in A and 1,021 s in B), but its
+  build (``GATE_LEVEL``) leaves out the checks that read nets
   inside the RTL: the receive FIFO read port and row sequencer at a core or
   receiver release, ``geometry_static`` with its poke, and host transfers
   timed before the first ``osc`` clock out of reset. Synthesis renames or
@@ -956,8 +957,9 @@ c3dbeec, all passed, no known miss), which runs::
     build/venv/bin/python tb/top/run_case.py --all-short --jobs 4 --coverage --coverage-min 90
 
 The total over ``rtl/`` is 2,163 of 2,207 lines (98.0 %), above the 90 % the
-release needs. The run took 16 min 17 s. Every file not listed reaches
-100 %. ``clocks.sv`` and the packages have no counted line. The runs of
+release needs. The run took 16 min 17 s. A repeat on a clean clone of
+30785a9, whose RTL is that of the release run (70ca987), gave the same 2,163
+of 2,207 lines in 15 min 35 s. Every file not listed reaches 100 %. ``clocks.sv`` and the packages have no counted line. The runs of
 ``make tb-long`` are not part of the figure. On the RTL of release 1.1
 (b698628, 70 runs) the total was 2,101 of 2,185 lines (96.2 %), and at
 release 1.0 (8a2c78c, 58 runs) 2,080 of 2,164 (96.1 %).

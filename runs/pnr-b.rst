@@ -1004,5 +1004,25 @@ the whole band, the band's sides) each moved the congestion or the misses
 but none gave three seeds. The cause that remains is the density of the
 colour units and the surround bank in whichever half the placement packs
 tighter, together with the stalled annealing of seeds 3 and 4 on the
-non-rectangular regions, which was not examined. Not tried: a placement of
+non-rectangular regions (below). Not tried: a placement of
 the colour units away from multiplier row 34, and router or placer options.
+
+Refinement of seeds 3 and 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 3 and 4 were run again on the release netlist (B synthesized in a
+clean clone of 30785a9, same RTL) with ``flow/pnr.sh B 3`` and ``B 4`` in
+release mode, and stopped after 15 minutes. Within those 15 minutes both
+reached the passes of the annealing refinement at which the trial above
+still stood after 55 minutes (seed 3 pass 5, timing cost 2,640, wirelength
+596,248; seed 4 pass 15, 1,588 and 562,539), so the passes after them are
+the slow ones. A ``perf`` profile of
+seed 3 over 20 s in the refinement put about 60 % of the samples in two short
+loops of the nextpnr binary, which is stripped, so the functions were not
+named. In nextpnr's public source the annealer picks each move's target by drawing random
+locations near the cell until it finds a bel of the cell's type inside the
+cell's region. With the band sites the regions are no longer rectangles,
+and a cell whose neighbourhood holds few such bels, as near the corner that
+the host keeps, can draw many times per move. This is a likely cause that
+fits the profile, not a shown one. Not tried: a nextpnr build with symbols
+to name the loops.

@@ -230,6 +230,128 @@ Not run
 - The headlight figure of camera 1 over frames 1 to 47 on the RTL. The
   model study gives 1.65 codes into frame 10 at B's size.
 
+Release run of 70ca987
+----------------------
+
+The release run (``make -k -j6 full``, clean clone, six full-size jobs beside
+the place and route of both variants and ``make tb-long``) passed the ten
+runs of the release set that it finished, all side by side from the start:
+
+.. code-block:: text
+
+    PASS A   740.0 s  tb_full
+    PASS B   937.6 s  tb_full
+    PASS A  1265.8 s  tb_full_clock_loss
+    PASS B  1812.1 s  tb_full_clock_loss
+    PASS A  2158.9 s  tb_full_sequence
+    PASS B  2747.1 s  tb_full_sequence
+    PASS A  1272.7 s  tb_stall_frame_fast
+    PASS B  1694.2 s  tb_stall_frame_fast
+    PASS A  1063.5 s  tb_stall_frame_slow
+    PASS B  1384.0 s  tb_stall_frame_slow
+
+These took 1.6 to 1.9 times as long as in the release run of release 1.1,
+because 17 processes shared 15 cores for the first half hour. ``tb_full``
+gave 19.237 lines in A and 19.229 on both ports of B, ``tb_full_clock_loss``
+video back after 1.01 and 1.02 frames, and ``tb_full_sequence`` a largest
+change of 1.64 codes (A) and 1.65 codes (B) into sequence frame 10, against
+the bound of 2 codes.
+
+``tb_full_tunnel`` averaged about 3.8 min per frame in A and 4.7 in B. The
+machine was shut down 2 h 43 min after the start of the run, with A at frame
+41 and B at frame 33 of frames 0 to 47, every compared frame equal to the
+model. The
+estimate of about 2 hours for B's tunnel run above did not hold. The tunnel
+cases were then run alone (below).
+
+Length of the full-size runs
+----------------------------
+
+Release 1.2 asks that ``make full`` take about as long as B's place and
+route (about 1 h 50 min in the release run, three seeds of four at the
+100-minute limit). The tunnel cases set its length, and on the release 1.2
+testbench they run more slowly than on that of release 1.1.
+
+Rate of B's simulation at nine commits. Each row is ``run_case.py --full
+--variant B tests/cases/tb_full.json`` in a checkout of that commit, all
+nine side by side with the two tunnel simulations below (11 simulations on
+15 cores), as seconds per frame from camera 0's captured bytes (2,764,800 a
+frame) over the same 5 to 6 minutes of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Testbench and RTL
+     - s per frame
+   * - aba9f0e
+     - release 1.1 set with the tunnel case
+     - 128
+   * - e911222
+     - IDDRX2F window model
+     - 177
+   * - 8b01ee1
+     - core latency check, no window model
+     - 130
+   * - 71de63e
+     - bring-up host, no window model
+     - 158
+   * - c0435f6
+     - latency check and commit cases, no window model
+     - 132
+   * - 5f09a61
+     - both lines merged with the settings copies
+     - 197
+   * - b9746d2
+     - bring-up over I2C and XCLR
+     - 210
+   * - be80372
+     - sensor register cases
+     - 209
+   * - ad77057
+     - release 1.2 testbench and RTL
+     - 213
+
+The figures of one batch compare with each other only: the tunnel run and
+the other runs beside them changed the load, and a repeat of ad77057 in a
+later batch gave other absolute figures. The window model and the bring-up
+host each slow the simulation, and the settings copies in the RTL do not
+(c0435f6 holds them). A ``perf`` profile of the running B tunnel simulation
+(20 s) puts the time in Verilator's scheduler: ``eval_act`` 13.8 %, the
+trigger evaluation 13.4 %, the coroutine resume and trigger queues about
+25 %, and the design's NBA region 3.0 %. The cost is per event of the
+bit-level LVDS stimulus and its cell models, not per clock of the design.
+
+Two IDDRX2F models were tried on the release 1.2 testbench in scratch
+checkouts and not committed:
+
+- A model that decides each sample at its edge and lets a later change of D
+  within the hold time spoil it, without a delay per ECLK edge. It gave the
+  same captured video, window counts, chosen settings and latency lines as
+  the committed model on all 92 short runs, the six runs of ``make tb-long``
+  and ``tb_full`` in B. A first form, which also counted a change of D at
+  exactly 320 ps after the edge, differed in the window counts of three runs,
+  so the form compared here leaves that instant out as the committed model
+  does. ``tb_full`` in B took 917.6 s against 987.0 s for the committed model
+  side by side, 7 % less, and the six runs of ``make tb-long`` 14 to 20 %
+less in runs started ten minutes apart.
+- The model without a window, as at release 1.1, with the testbench of
+  ad77057, captured 6.32 MB of B's video in 600 s, against 4.88 MB for the
+  committed model and 4.90 MB for the model above, in the same batch.
+
+So the window costs about a quarter of B's full-size simulation time, and
+little of it lies in the delay per edge. Most of it follows the change of D
+that every window check needs. The window is what the bring-up cases test,
+so it stays. The first model was not adopted, because 7 % leaves the tunnel
+case well above B's place and route and every release figure was taken with
+the committed model.
+
+``make full`` therefore stays longer than B's place and route. The earlier
+attempts are the six side-by-side jobs, longest first (aba9f0e, above), and
+Verilator's ``--threads 2``, which was slower on a shared machine (above).
+The tunnel case cannot be split, because the smoothed key carries every
+frame before it and the apart figure needs both cameras in one simulation.
+
 Earlier runs
 ------------
 
