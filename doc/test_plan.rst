@@ -937,8 +937,9 @@ Not covered yet
   not at frame 0. Frames 14 to 47 of ``headlights`` (changes of up to 1.17
   codes in the study) are checked on the model only in A, because A has no
   second camera to carry them beside the tunnel. In B camera 1 of
-  ``tb_full_tunnel`` carries the whole sequence, frames 1 to 47, but that
-  form of the case has not been run to its end yet.
+  ``tb_full_tunnel`` carries the whole sequence, frames 1 to 47, with a
+  largest change of 1.65 codes into frame 10 (tunnel run of ad77057, the
+  RTL of release 1.2).
 * The tunnel settling is taken on the RTL over frames 0 to 47
   (``tb_full_tunnel``, 33 frames against 36). That the mean output code
   stays within the tolerance after frame 47 rests on the 160 frames of the

@@ -264,13 +264,57 @@ model. The
 estimate of about 2 hours for B's tunnel run above did not hold. The tunnel
 cases were then run alone (below).
 
+Tunnel run of ad77057
+---------------------
+
+The tunnel cases of release 1.2 were run alone with ``make tb-tunnel`` on a
+clean clone of ad77057, whose RTL, testbench and flow are those of 70ca987,
+with an empty build folder. Both passed:
+
+.. code-block:: text
+
+    PASS A 10227.5 s  tb_full_tunnel
+    PASS B 11572.9 s  tb_full_tunnel
+
+    A  CAPTURE port0 frames=49 exact=48 ... mismatches alt0=0
+       LATENCY port0 min_lines=19.236 max_lines=19.237
+       KEY camera 0 settles 33 frames after the step at frame 8 (within
+         tolerance from frame 41 through 47), bound 36 frames, frames 1 to 47
+    B  CAPTURE port0 frames=49 exact=48 ..., port1 frames=49 exact=48 ...
+       LATENCY port0 min_lines=19.229, port1 min_lines=19.229
+       KEY camera 0 settles 33 frames after the step at frame 8 (within
+         tolerance from frame 41 through 47), bound 36 frames, frames 1 to 47
+       KEY camera 0 moves by more than 1 code and 5 times as much as camera 1
+         into frames 8, 9, 10, 11, 13, 14, 16, 17, 18, 21 (largest 84.64 codes
+         against 1.48), frames 1 to 47
+       KEY camera 1 largest change 1.65 codes into frame 10 (sequence frame
+         10), bound 2 codes, frames 1 to 47
+       KEY camera 1 moves by more than 1 code and 5 times as much as camera 0
+         into frames 6, 7, 36 (largest 9.89 codes against 0.00), frames 1 to 47
+
+Every pixel of the 48 frames matched the model on A's port and on both
+ports of B. ``CORE_LATENCY`` measured 97 in A and 127 in B on every frame.
+The settling figure covers frames 1 to 47 in both variants and equals the
+model study's 33 frames. B's camera 1 meets the headlight bound over the
+whole sequence, frames 1 to 47, and the apart figures show each camera's
+picture moving where the other's stays nearly still.
+
+The command took 201 min 20 s, builds and expected frames included. The
+simulations averaged 3.6 min per frame in A and 4.0 in B: about 3.2 and 3.6
+in the first 40 minutes, with little else on the machine, and about 3.7 and
+4.1 while the rate measurements below shared it for about an hour. B's 48
+frames took 3 h 13 min of simulation.
+
 Length of the full-size runs
 ----------------------------
 
 Release 1.2 asks that ``make full`` take about as long as B's place and
 route (about 1 h 50 min in the release run, three seeds of four at the
 100-minute limit). The tunnel cases set its length, and on the release 1.2
-testbench they run more slowly than on that of release 1.1.
+testbench they run more slowly than on that of release 1.1. At the 3.6 min
+per frame that B's tunnel case reached with little else on the machine, its
+48 frames need about 2 h 55 min, and beside the rest of ``make full`` about
+4 hours.
 
 Rate of B's simulation at nine commits. Each row is ``run_case.py --full
 --variant B tests/cases/tb_full.json`` in a checkout of that commit, all

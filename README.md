@@ -24,14 +24,15 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of 44a81f6, with an empty HOME and an
-empty build folder, passed in 10 min 17 s while a gate-level run shared the
-machine. Later commits change only README.md.
+A run of `.ci/run` on a clean clone of ad77057, with an empty HOME and an
+empty build folder, passed in 10 min 10 s while the two tunnel simulations
+shared the machine. The later commits change the release report's recipe,
+outside `make test`, and records and documents.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
-for A and B, ecppack, the report that fails unless the committed seed and one
-other seed of each variant meet every clock and hold, the shell record of
-the release and the per-unit resource table):
+for A and B, ecppack, the report that fails unless all four seeds of A and
+the committed seed and two others of B meet every clock and hold, the shell
+record of the release and the per-unit resource table):
 
 ```
 make -k -j6 full
@@ -39,8 +40,9 @@ make -k -j6 full
 
 With `-j6` make runs the full-size simulations (six side by side, longest
 first) and the long short runs (three side by side) beside the place and
-route of both variants, whose eight seeds hold 8 cores. The tunnel case
-of B, about 2 hours of simulation, sets the length of the run.
+route of both variants, whose eight seeds hold 8 cores. The tunnel cases
+set the length of the run, about 4 hours at the rate of the release 1.2
+run.
 
 Other targets outside CI: `make tb-coverage`, `make tb-tunnel`, `make
 gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
@@ -58,43 +60,49 @@ gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 | `flow/` | synthesis, place and route, floorplan, pinout check, reports |
 | `runs/` | records of runs that decided something |
 
-## Status of main
+## Release 1.2 status
 
-Release 1.1 (b698628) is the latest release, and its figures below stand.
-The work on release 1.2 since then has not changed the RTL. What it added,
-and what is still open:
+Release 1.2 is not complete. Its RTL, testbench and flow are those of
+70ca987. The later commits change records and documents, and 30785a9 makes
+the release report's recipe run the shell compare also after a failed
+report. The release run is `make -k -j6 full` on a clean clone of 70ca987
+with an empty build folder. It was stopped after about 2 h 43 min, when the
+machine was shut down, with `tb_full_tunnel` unfinished, and the tunnel
+cases were then run alone by `make tb-tunnel` on a clean clone of ad77057,
+whose RTL, testbench and flow are those of 70ca987. The runs are recorded in
+`runs/release-1.2.rst`, `runs/tb-full.rst`, `runs/pnr-a.rst` and
+`runs/pnr-b.rst`. Every figure below comes from the release run unless a row
+names another.
 
-- Bring-up at the ports. The interface specification gives the host's
-  bring-up sequence, the delay search over `RXn_DELAY` and its choice rule,
-  and the margin that the taps reach at the worst sensor phase (0.44 ns in A,
-  0.90 ns in B). The IDDRX2F model has a 320 ps setup and 320 ps hold window.
-  The testbench host runs the sequence from RESET_N to video through SPI
-  alone, and `tb_bringup_low`, `tb_bringup_middle`, `tb_bringup_high`,
-  `tb_bringup_clock_stop` and `tb_bringup_no_clean` pass in A and B, as do
-  `tb_rx_window`, `tb_lane_skew` (44 bit periods), `tb_lane_skew_over` (48),
-  `tb_clock_loss_overlap` and `tb_clock_loss_apart` (B) and
-  `tb_commit_clock_loss` (a CI rehearsal of fc8117d, with the tb-short jobs
-  raised to six, clean clone, empty HOME, 10 min 33 s, 95 runs passed and
-  the known miss). Line coverage of rtl/ over the 96 short runs is 96.9 %
-  (2,117 of 2,185 lines, `make tb-coverage` in the checkout of fc8117d).
-- Open in the bring-up: the I2C register model of the sensor, its XCLR
-  response and the I2C cases against it, and the XCLR and I2C steps of the
-  bring-up case. The bring-up cases start with the sensors already
-  streaming.
-- B at its own clock rates. Each variant has its own clock file
-  (`flow/clocks-A.lpf`, `flow/clocks-B.lpf`), the release report judges B
-  against its own periods, and the shell record compares buffer settings
-  and digests the pin file without its frequency lines. On the release 1.1
-  netlist B's seeds 2, 3 and 4 meet every clock and hold at B's rates, seed 1
-  diverges as before (`runs/pnr-b.rst`, "All four seeds at B's own rates").
-- Fault injection builds every mutant before its check (7 rows caught, 4
-  listed as not building).
-- `tb_commit_all`, `tb_commit_all_late` and a core latency check in every
-  top-level run. The check shows that B's ports are built with a core
-  latency of 122 clocks while every frame measures 126 (a listed known miss).
-- Open for release 1.2: the per-unit copies of the settings in the RTL, the
-  release run with the tunnel case in `make full`, and the final coverage,
-  gate-level and CI runs on the release RTL.
+### Met
+
+| Item | Figure | Run |
+|---|---|---|
+| A: every clock and hold on all four seeds | committed seed 3: core 79.4, osc 105.0, pix 158.1, rx_sclk 126.6 MHz against 74.25, 74.25, 148.5 and 111.38; the other seeds core 79.1 to 79.6, pix 150.5 to 155.1 MHz; 55,509 SDF hold endpoints met on every seed (worst 0.32 ns); four bitstreams packed | release run |
+| B: every clock and hold on the committed seed | seed 1: core 77.0, osc 83.8, rx_sclk 122.7 and 119.4 MHz against 74.25, 74.25 and 55.69 (B's own rates); 81,259 SDF hold endpoints met (worst 0.32 ns); packed | release run |
+| Clock crossings and I/O registers | every crossing of the Clock and reset plan within its routed bound (B against its own periods), every video and sensor pin on its I/O register, on every routed seed | release run |
+| Shell as released | `flow/shell_record.py compare` finds A's seed 3 and B's seed 1 identical to the records of releases 1.0 and 1.1 (run by hand on the release run's routed designs, since the failed report ended its recipe before the compare, which 30785a9 changes); `runs/shell-release-1.2.json` is written from the same seeds | release run |
+| Full frames in Verilator | `tb_full`, `tb_full_clock_loss`, `tb_full_sequence` and both `tb_stall_frame` cases pass in A and B (10 of 10), latency 19.237 lines in A and 19.229 in B, video back 1.01 and 1.02 frames after a clock loss | release run |
+| Headlight bound on the RTL (specification, 2.0 codes) | largest frame-to-frame change of the background's mean output code 1.64 codes (A) and 1.65 codes (B) over frames 5 to 13 of the sequence; 1.65 codes on B's camera 1 over frames 1 to 47 | `tb_full_sequence`, release run; `tb_full_tunnel`, tunnel run |
+| Tunnel settling on the RTL (specification, 36 frames) | 33 frames after the step in A and on B's camera 0, over frames 1 to 47, as in the model study; every pixel of 48 full frames matches the model in A and on both ports of B; B's apart figures show each camera's picture moving while the other's stays nearly still | `make tb-tunnel` alone on a clean clone of ad77057 (RTL, testbench and flow of 70ca987), the tunnel run |
+| Bring-up at the ports | the host brings the link up from RESET_N through XCLR, the sensor's I2C set-up and read-back, the geometry under CORE_RESET and the delay search to the first frame without FLAG, by SPI alone; `tb_bringup_low`, `_middle`, `_high`, `_clock_stop` and `_no_clean` pass in A and B with every chosen setting within 8 taps of the best reachable | `make tb-short` and `make tb-long`, release run for the long ones |
+| Lane skew, sensor I2C, clock loss | `tb_lane_skew` (44 bit periods) and `tb_lane_skew_over` (48), `tb_i2c_registers` (register writes and reads, a refused address, XCLR), `tb_clock_loss_overlap` and `tb_clock_loss_apart` (B) and `tb_commit_clock_loss` pass in A and B | `.ci/run` on a clean clone of ad77057 |
+| Settings copies and core latency | `tb_commit_all` and `tb_commit_all_late` compare every register 0x20 to 0x33 committed between two frames from the first pixel; every run measures `CORE_LATENCY` 97 in A and 127 in B, and the ports are built with it | same run |
+| Short-frame top-level testbench, both variants | 92 of 92 short runs pass (45 in A, 47 in B), no known miss; `make tb-long` 6 of 6 | `.ci/run` on a clean clone of ad77057, release run |
+| Line coverage of `rtl/` by the short cases | 98.0 % (2,163 of 2,207 lines), 90 % needed | `make tb-coverage` on a clean clone of 30785a9 (RTL of 70ca987) |
+| Fault table | 7 rows caught, 5 listed as not building (M001, M005, M007, M009, M010), none counted as caught without building | `make mutants` in `.ci/run`, ad77057 |
+| Gate-level smoke test and four-state run after reset | `tb_scenes` matches the model on every pixel of the synthesized netlists of A and B; the Icarus four-state run after reset shows no unknown control output in A and B | `make gate-smoke`, `make gate-reset` on a clean clone of 30785a9 (RTL of 70ca987) |
+| Growth of the statistics and key units (a tenth of release 1.0) | A +40 LUTs (1,052 against 1,012, allowance 101), B +83 (2,084 against 2,001, allowance 200), no block RAM or multiplier added | `make units`, release run |
+| Resources | A 38,144 LUT4 equivalents, 115 block RAMs, 72 multipliers; B 45,747, 168 and 72 | release run |
+| PSNR of the model against the float reference | mean 47.32 dB, worst scene 44.42 dB at 1080p, 46.79 and 44.18 dB at 720p (target 35 and 32) | `runs/psnr.rst`, model unchanged |
+| Pinout | 81 ports on 91 balls, checked against the Trellis package database, each variant's clocks against its own clock file | `flow/pinout.py` in `make lint` |
+
+### Open
+
+| Item | Best figure | Limit |
+|---|---|---|
+| B: every clock and hold on the committed seed and two other seeds of four | one seed of four on the release RTL (seed 1 of the release floorplan, seed 3 with the halves stopped at row 83); on the release 1.1 RTL at B's own rates seeds 2, 3 and 4 met | routing demand in the colour units and surround bank of whichever half the placement packs tighter; three attempts on release 1.2 (per-unit copies, halves over the whole host band, halves over the band's sides) in `runs/pnr-b.rst`, Release 1.2 |
+| `make full` about as long as B's place and route | B's place and route took about 1 h 50 min with three seeds at the 100-minute limit, while B's tunnel case took 3 h 13 min of simulation in the tunnel run and about 4 hours beside the rest of the release run | Verilator's scheduler per event of the bit-level LVDS stimulus; the IDDRX2F window model (about a quarter of B's full-size simulation time) and the bring-up host slow it against release 1.1; the case cannot be split; three attempts (six jobs longest first, `--threads 2`, a window model without a delay per edge) in `runs/tb-full.rst`, Length of the full-size runs |
 
 ## Release 1.1 status
 
@@ -175,9 +183,11 @@ those of release 1.0 and are kept as its record.
 - With the band sites added to B's halves, seeds 3 and 4 stay in nextpnr's
   annealing refinement after the analytic placement (at its fifth and
   fifteenth pass) until the 100-minute limit, where seed 1 finishes its 33
-  passes within minutes. The cause was not examined. The region is no
-  longer a rectangle, which is the one change against the floorplan on
-  which seed 3 routed.
+  passes within minutes. The region is no longer a rectangle, which is the
+  one change against the floorplan on which seed 3 routed. A profile of
+  seed 3 in the refinement fits the annealer's random draw of target bels
+  inside a region that is no longer a rectangle, a likely cause that was not
+  shown (`runs/pnr-b.rst`, Refinement of seeds 3 and 4).
 - B's floorplan binds only the RTL-named cells to its halves, as at 3cf7bc7.
   The neighbour binding, the link regions and the host band rule are off,
   because no seed of twelve routed with them on the smoothed key RTL. The
@@ -196,7 +206,19 @@ those of release 1.0 and are kept as its record.
   `read_slang` but not synthesized in its build, and the constraint rows
   build on a stand-in design, so M011 is the only live constraint row (test
   plan, Fault injection).
-- {{TUNNELISSUE}}
+- `make full` runs `tb_full_tunnel`, whose 48 full frames take about
+  3.6 min each in B alone and more beside place and route, so `make full`
+  needs about 4 hours, longer than B's place and route (about 1 h 50 min).
+  The release run of 70ca987 was stopped by the machine's shutdown before
+  the tunnel case ended, and the tunnel figures of release 1.2 come from
+  `make tb-tunnel` on a clean clone of ad77057 with the same RTL, testbench
+  and flow. The testbench of release 1.2 simulates B about 1.7 times slower
+  than that of release 1.1 (213 against 128 s per frame side by side); the
+  IDDRX2F window model and the bring-up host account for most of it
+  (`runs/tb-full.rst`, Length of the full-size runs).
+- In A the headlight bound on the RTL is taken over frames 5 to 13 only, and
+  frames 14 to 47 of the headlight sequence rest on the model study. The
+  tunnel frames after frame 47 rest on the model study in both variants.
 - The compare against the shell records of releases 1.0 and 1.1 reads the
   pin file of commit 7d78964 from git history, so it fails in a shallow
   clone.
