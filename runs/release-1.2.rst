@@ -1,6 +1,11 @@
 Release 1.2 report
 ==================
 
+Release 1.2 is commit ad77057: the RTL, testbench and flow of 70ca987 with
+the records of this run. B meets on one seed of four, where release 1.2
+needs three, and ``make full`` takes longer than B's place and route; both
+misses are in the README with their attempts.
+
 Release run of 70ca987 from a clean clone, with an empty build folder::
 
     make -k -j6 full

@@ -62,11 +62,13 @@ gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 
 ## Release 1.2 status
 
-Release 1.2 is not complete. Its RTL, testbench and flow are those of
-70ca987. The later commits change records and documents, and 30785a9 makes
-the release report's recipe run the shell compare also after a failed
-report. The release run is `make -k -j6 full` on a clean clone of 70ca987
-with an empty build folder. It was stopped after about 2 h 43 min, when the
+Release 1.2 is commit ad77057, with two targets missed after three attempts
+each (Open, below). Its RTL, testbench and flow are those of 70ca987, and it
+adds the records of the release run and the shell record of release 1.2.
+The later commits change records and documents, and 30785a9 makes the
+release report's recipe run the shell compare also after a failed report.
+The release run is `make -k -j6 full` on a clean clone of 70ca987 with an
+empty build folder. It was stopped after about 2 h 43 min, when the
 machine was shut down, with `tb_full_tunnel` unfinished, and the tunnel
 cases were then run alone by `make tb-tunnel` on a clean clone of ad77057,
 whose RTL, testbench and flow are those of 70ca987. The runs are recorded in
