@@ -146,6 +146,7 @@ On a clean clone of 30785a9, whose RTL is that of 70ca987:
     make gate-reset    PASS A 392.0 s, PASS B 493.7 s (no unknown control output)
 
 ``.ci/run`` on a clean clone of ad77057 with an empty HOME passed in 10 min
-10 s: lint, model, unit and flow tests, 92 short runs with no known miss,
+10 s beside the tunnel run, and on a clean clone of 1d205d3 in 11 min 17 s
+alone: lint, model, unit and flow tests, 92 short runs with no known miss,
 both variants synthesized and packed, and the fault table with 7 rows
 caught and 5 listed as not building.

@@ -395,6 +395,10 @@ attempts are the six side-by-side jobs, longest first (aba9f0e, above), and
 Verilator's ``--threads 2``, which was slower on a shared machine (above).
 The tunnel case cannot be split, because the smoothed key carries every
 frame before it and the apart figure needs both cameras in one simulation.
+Not tried: building the full-size cases without the window. Every lane of
+the tunnel run counted no sample inside the window, so their video would
+not change, and the run without a window above suggests about a quarter less
+time, which still leaves B's tunnel case above B's place and route.
 
 Earlier runs
 ------------

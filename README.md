@@ -24,10 +24,10 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of ad77057, with an empty HOME and an
-empty build folder, passed in 10 min 10 s while the two tunnel simulations
-shared the machine. The later commits change the release report's recipe,
-outside `make test`, and records and documents.
+A run of `.ci/run` on a clean clone of 1d205d3, with an empty HOME and an
+empty build folder, passed in 11 min 17 s with nothing else on the machine
+(92 short runs, no known miss, 7 fault rows caught and 5 listed as not
+building). The later commits change only records and documents.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
@@ -92,7 +92,7 @@ names another.
 | Settings copies and core latency | `tb_commit_all` and `tb_commit_all_late` compare every register 0x20 to 0x33 committed between two frames from the first pixel; every run measures `CORE_LATENCY` 97 in A and 127 in B, and the ports are built with it | same run |
 | Short-frame top-level testbench, both variants | 92 of 92 short runs pass (45 in A, 47 in B), no known miss; `make tb-long` 6 of 6 | `.ci/run` on a clean clone of ad77057, release run |
 | Line coverage of `rtl/` by the short cases | 98.0 % (2,163 of 2,207 lines), 90 % needed | `make tb-coverage` on a clean clone of 30785a9 (RTL of 70ca987) |
-| Fault table | 7 rows caught, 5 listed as not building (M001, M005, M007, M009, M010), none counted as caught without building | `make mutants` in `.ci/run`, ad77057 |
+| Fault table | 7 rows caught, 5 listed as not building (M001, M005, M007, M009, M010), none counted as caught without building | `make mutants` in `.ci/run`, ad77057 and 1d205d3 |
 | Gate-level smoke test and four-state run after reset | `tb_scenes` matches the model on every pixel of the synthesized netlists of A and B; the Icarus four-state run after reset shows no unknown control output in A and B | `make gate-smoke`, `make gate-reset` on a clean clone of 30785a9 (RTL of 70ca987) |
 | Growth of the statistics and key units (a tenth of release 1.0) | A +40 LUTs (1,052 against 1,012, allowance 101), B +83 (2,084 against 2,001, allowance 200), no block RAM or multiplier added | `make units`, release run |
 | Resources | A 38,144 LUT4 equivalents, 115 block RAMs, 72 multipliers; B 45,747, 168 and 72 | release run |
