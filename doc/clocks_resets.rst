@@ -137,7 +137,10 @@ The two-flop synchronizers (``sync_2ff``) have no reset, so they keep
 tracking while their domain is held and a release brings no stale value. The
 toggle flop that the clock monitor counts has an initial value and no reset.
 Each side of a gray-pointer FIFO also sees the other side's reset through a
-reset synchronizer of its own clock (``u_wr_down``, ``u_rd_down``).
+reset synchronizer of its own clock (``u_wr_down``, ``u_rd_down``) and two
+more flops of that clock. The output of the reset synchronizer rises between
+edges, and it must not reach the enables of the pointers, which this reset
+does not clear, because a fall inside their setup window could tear them.
 
 Inside each pipeline the core reset passes a DCCA onto a global line
 (``u_core.u_reset_line``), which reaches about 2,900 flip-flops per camera.
@@ -159,7 +162,8 @@ tree. The bound of each kind of crossing follows from the RTL.
   a destination edge could take a later step's bit without an earlier one
   and decode a pointer that moved backwards. Every bit must therefore arrive
   within the shorter of the two periods. The three-bit gray event counts
-  from ``core`` to ``osc`` use the same rule.
+  from ``core`` to ``osc`` and the two-bit event counts of ``sync_toggle``
+  use the same rule.
 - **Handshake data.** A data bus is launched in the same source clock as the
   toggle that announces it. The destination takes the data on the third of
   its edges counted from the first edge that can sample the toggle, two
@@ -177,12 +181,12 @@ tree. The bound of each kind of crossing follows from the RTL.
   routed delay under one destination period bounds the skew between the two
   flops.
 - **Levels and toggles.** A level or a toggle into a two-flop synchronizer
-  only gains latency from its delay. The frame start toggle from ``core`` to
-  ``pix`` in A must arrive within one ``pix`` period, because the port's lock
-  distance counts a fixed latency from ``frame_start`` to DE (``EVENT_TO_DE``),
-  and the edges of the two clocks are aligned. Every other level and toggle
-  is held to one destination period as well, so that none adds more than
-  one destination clock to the latency seen in simulation.
+  only gains latency from its delay. Every level and toggle is held to one
+  destination period, so that none adds more than one destination clock to
+  the latency seen in simulation. The frame start count from ``core`` to
+  ``pix`` in A must also arrive within one ``pix`` period, because the port's
+  lock distance counts a fixed latency from ``frame_start`` to DE
+  (``EVENT_TO_DE``), and the edges of the two clocks are aligned.
 - **Geometry copy.** Each camera freezes its own copy
   (``g_camera[n].g_live.geometry_copy``, ``osc``) while ``core_hold`` is high
   and feeds it through logic to registers in ``core`` and in the port clock.
@@ -289,17 +293,17 @@ from A because ``rx_sclk`` runs at 55.6875 MHz there:
      - 17.96 ns
    * - sync error event
      - ``rx_sclk`` to ``core``
-     - ``u_rx.u_sync_err.src_toggle`` to ``u_rx.u_sync_err.u_sync.meta``
-     - toggle, two flops
-     - one destination period
-     - 13.47 ns
+     - ``u_rx.u_sync_err.src_count`` (2 bits) to ``u_rx.u_sync_err.u_sync.meta``
+     - gray count, two flops
+     - shorter period
+     - 8.98 ns
      - 13.47 ns
    * - overflow event
      - ``rx_sclk`` to ``core``
-     - ``u_rx.u_overflow.src_toggle`` to ``u_rx.u_overflow.u_sync.meta``
-     - toggle, two flops
-     - one destination period
-     - 13.47 ns
+     - ``u_rx.u_overflow.src_count`` (2 bits) to ``u_rx.u_overflow.u_sync.meta``
+     - gray count, two flops
+     - shorter period
+     - 8.98 ns
      - 13.47 ns
    * - alignment status
      - ``rx_sclk`` to ``osc``
@@ -415,10 +419,10 @@ from A because ``rx_sclk`` runs at 55.6875 MHz there:
      - absent
    * - frame start event
      - ``core`` to ``pix``
-     - ``u_video.u_frame_event.src_toggle`` to
+     - ``u_video.u_frame_event.src_count`` (2 bits) to
        ``u_video.u_frame_event.u_sync.meta``
-     - toggle, two flops, fixed latency
-     - one destination period
+     - gray count, two flops, fixed latency
+     - shorter period
      - 6.73 ns
      - absent
    * - black frame
@@ -430,10 +434,10 @@ from A because ``rx_sclk`` runs at 55.6875 MHz there:
      - absent
    * - underrun event
      - ``pix`` to ``core``
-     - ``u_underrun.src_toggle`` to ``u_underrun.u_sync.meta``
-     - toggle, two flops
-     - one destination period
-     - 13.47 ns
+     - ``u_underrun.src_count`` (2 bits) to ``u_underrun.u_sync.meta``
+     - gray count, two flops
+     - shorter period
+     - 6.73 ns
      - absent
    * - core reset release
      - ``osc`` to ``core``

@@ -339,23 +339,29 @@ The receiver reset request is synchronized inside the receiver, asserted at
 once and released after two ``rx_sclk`` edges. Each FIFO pointer is cleared
 only by its own side's reset. Each side also sees the other side's reset
 through a reset synchronizer, which is set at once and released after two of
-its own clocks.
+its own clocks, and then through two more flops of its own clock. The stop
+thus reaches the pointer enables on a clock edge, two edges after the reset,
+and is held for the whole reset.
 
 - While the receiver is in reset, the FIFO takes no writes. The core side sees
-  the write side down at once, shows no data and copies the synchronized
+  the write side down two clocks later, shows no data and copies the synchronized
   write pointer into its read pointer, so the cleared write pointer cannot be
   read as a fill level. The read port then drops entries until a line with F
   set.
-- While the core is in reset, the write side sees the read side down at once
-  and stops writing. After the core reset ends, the read side copies the
+- While the core is in reset, the write side sees the read side down two
+  clocks later and stops writing. The words written in those two clocks are
+  dropped, because the read side copies the write pointer after the release.
+  After the core reset ends, the read side copies the
   write pointer for two clocks. Writes resume when the synchronized read
   pointer equals the write pointer, and the read port drops entries until a
   line with F set.
 - The receiver keeps aligning while the core is in reset, and the core port
   runs while the receiver is in reset.
 
-Events from the ``rx_sclk`` domain reach the core through toggle
-synchronizers. A receiver reset can flip a toggle, so these events are masked
+Events from the ``rx_sclk`` domain reach the core as two-bit gray counts
+through two-flop synchronizers, so events in neighbouring ``rx_sclk`` clocks
+are counted once or twice and never cancel. A receiver reset can step a
+count, so these events are masked
 while the read side follows the write pointer. Sync errors are counted only
 after the first aligned line since the receiver reset, because lanes that
 lock on different codes disagree until the next SAV.
@@ -363,9 +369,9 @@ lock on different codes disagree until the next SAV.
 Clock crossings
 ---------------
 
-Every crossing starts and ends at a register. The gray pointers and the FIFO
-RAM output are the only multi-bit crossings. The routed delay of every bit of
-a gray pointer must stay below the shorter of the two periods, 8.98 ns in A
+Every crossing starts and ends at a register. The gray pointers, the event
+counts and the FIFO RAM output are the only multi-bit crossings. The routed
+delay of every bit of a gray pointer or count must stay below the shorter of the two periods, 8.98 ns in A
 and 13.47 ns in B, so that two pointer steps cannot arrive out of order. The
 FIFO RAM is written at least one core clock before the pointer allows it to
 be read.
@@ -401,12 +407,12 @@ be read.
      - ``rx_rst_in`` of the supervisor
      - ``u_rx_rst`` (asynchronous set)
      - ``osc`` to ``rx_sclk``
-   * - sync error toggle
-     - ``u_sync_err.src_toggle``
+   * - sync error count, 2 bits gray
+     - ``u_sync_err.src_count``
      - ``u_sync_err.u_sync.meta``
      - ``rx_sclk`` to ``core``
-   * - overflow toggle
-     - ``u_overflow.src_toggle``
+   * - overflow count, 2 bits gray
+     - ``u_overflow.src_count``
      - ``u_overflow.u_sync.meta``
      - ``rx_sclk`` to ``core``
    * - aligned

@@ -88,8 +88,8 @@ def plan(variant):
             row(f"receiver reset to FIFO read side {n}", [sclk], "core", rx + r"u_fifo\.u_wr_down\.", "destination", variants=present),
             row(f"core reset to FIFO write side {n}", ["core"], sclk, rx + r"u_fifo\.u_rd_down\.", "destination", variants=present),
             row(f"receiver reset request {n}", ["osc"], sclk, rx + r"u_rx_rst\.", "destination", variants=present),
-            row(f"sync error event {n}", [sclk], "core", rx + r"u_sync_err\.u_sync\.meta", "destination", variants=present),
-            row(f"overflow event {n}", [sclk], "core", rx + r"u_overflow\.u_sync\.meta", "destination", variants=present),
+            row(f"sync error event {n}", [sclk], "core", rx + r"u_sync_err\.u_sync\.meta", "shorter", variants=present),
+            row(f"overflow event {n}", [sclk], "core", rx + r"u_overflow\.u_sync\.meta", "shorter", variants=present),
             row(f"alignment status {n}", [sclk], "osc", rx + r"u_aligned\.meta", "destination", variants=present),
             row(f"clock monitor toggle {n}", [sclk], "osc", rf"^g_monitor\[{n}\]\.u_monitor\.u_sync\.meta",
                 "destination", variants=present),
@@ -128,9 +128,9 @@ def plan(variant):
         row("port FIFO word", ["core"], "pix", video + r"u_fifo\.mem", "destination", variants="A", unreported=RAM_UNREPORTED),
         row("core reset to port read side", ["core"], "pix", video + r"u_fifo\.u_wr_down\.", "destination", variants="A"),
         row("port reset to write side", ["pix"], "core", video + r"u_fifo\.u_rd_down\.", "destination", variants="A"),
-        row("frame start event", ["core"], "pix", video + r"u_frame_event\.u_sync\.meta", "destination", variants="A"),
+        row("frame start event", ["core"], "pix", video + r"u_frame_event\.u_sync\.meta", "shorter", variants="A"),
         row("black frame", ["core"], "pix", video + r"u_black\.meta", "destination", variants="A"),
-        row("underrun event", ["pix"], "core", r"^g_camera\[0\]\.g_live\.u_underrun\.u_sync\.meta", "destination",
+        row("underrun event", ["pix"], "core", r"^g_camera\[0\]\.g_live\.u_underrun\.u_sync\.meta", "shorter",
             variants="A"),
 
         # SUPERVISOR

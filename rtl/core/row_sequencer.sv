@@ -216,12 +216,15 @@ module row_sequencer
         out_valid <= 1'b1;
         out_data  <= '0;
         if (real_busy) begin
+          // A receiver hold cuts the step as an underflow, whether the
+          // restart or the emptied FIFO arrives first, since their
+          // synchronizers race.
           if (rxq_valid && !rxq_sol && !rx_restart) begin
             out_data <= rxq_pix;
-          end else if (!step_missing && !rx_restart) begin
+          end else if (!step_missing) begin
             step_missing <= 1'b1;
-            underflow    <= !rxq_valid;
-            sync_err     <= rxq_valid;
+            underflow    <= !rxq_valid || rx_restart;
+            sync_err     <= rxq_valid && !rx_restart;
           end
         end
         beat <= beat + 12'd1;

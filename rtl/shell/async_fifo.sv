@@ -43,11 +43,16 @@ module async_fifo #(
   pointer_t rd_bin, rd_gray;
 
   // WRITE SIDE
-  // The read reset reaches rd_down asynchronously, so writes stop before the
-  // cleared read pointer can be sampled half-changed.
-  pointer_t rd_gray_sync, rd_bin_sync;
-  logic     rd_down;
-  logic     wr_take;
+  // The read reset sets u_rd_down at once, so that no reset is missed, and
+  // stops writes through two more wr_clk flops. An enable that fell between
+  // edges would tear the pointers, which this reset does not clear. The stop
+  // lands two edges after the reset, ahead of the cleared read pointer, which
+  // takes three, and the read side's copy drops the words written meanwhile.
+  pointer_t   rd_gray_sync, rd_bin_sync;
+  logic       rd_down_set;
+  logic [1:0] rd_down_sync;
+  logic       rd_down;
+  logic       wr_take;
 
   sync_2ff #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_gray_sync (
     .clk (wr_clk),
@@ -58,8 +63,14 @@ module async_fifo #(
   sync_reset u_rd_down (
     .clk     (wr_clk),
     .rst_in  (rd_rst),
-    .rst_out (rd_down)
+    .rst_out (rd_down_set)
   );
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) rd_down_sync <= '1;
+    else rd_down_sync <= {rd_down_sync[0], rd_down_set};
+  end
+  assign rd_down = rd_down_sync[1];
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) rd_bin_sync <= '0;
@@ -95,6 +106,8 @@ module async_fifo #(
   // Three clocks of copying after our own reset let the synchronizer and the
   // decoded pointer fill.
   pointer_t   wr_gray_sync, wr_bin_sync;
+  logic       wr_down_set;
+  logic [1:0] wr_down_sync;
   logic       wr_down;
   logic [2:0] rd_settle;
   logic       rd_ready;
@@ -109,11 +122,19 @@ module async_fifo #(
     .q   (wr_gray_sync)
   );
 
+  // The write reset reaches the read pointers in the same way, through two
+  // rd_clk flops after u_wr_down.
   sync_reset u_wr_down (
     .clk     (rd_clk),
     .rst_in  (wr_rst),
-    .rst_out (wr_down)
+    .rst_out (wr_down_set)
   );
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) wr_down_sync <= '1;
+    else wr_down_sync <= {wr_down_sync[0], wr_down_set};
+  end
+  assign wr_down = wr_down_sync[1];
 
   // The decoded pointer is registered to keep the gray decode out of the
   // read-side compare and RAM address path at 148.5 MHz; the only cost is

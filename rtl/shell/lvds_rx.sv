@@ -266,7 +266,7 @@ module lvds_rx #(
 
   // STATUS
   // Receiver events are masked while the FIFO follows the write pointer,
-  // because a receiver reset can flip the source toggles.
+  // because a receiver reset can step the source counts.
   logic sync_pulse;
   logic overflow_pulse;
 
