@@ -107,6 +107,8 @@ against the Trellis I/O database of the LFE5U-85F in CABGA381.
    ``flag[0]``, R3, 8, 3.3 V, LVCMOS33, out
    ``flag[1]``, T3, 8, 3.3 V, LVCMOS33, out
 
+``v<n>_data`` carries R in bits 23 … 16, G in 15 … 8 and B in 7 … 0.
+
 The pin assignment follows from the device and the board.
 
 - Each sensor sits in one bank so that its clock pair and its four data pairs
@@ -484,7 +486,7 @@ writes, read-only registers ignore writes, and write-only registers read 0.
      - 0
      - 0 and 1 sensor clock lost (0, 1), 2 PLL lock changed, 3 and 4 sync
        error (0, 1), 5 FIFO error, 6 commit refused, 7 and 8 frame done
-       (camera 0, 1)
+       (camera 0, 1), set when ``FRAME_CNTn`` counts
    * - 0x04
      - ``IRQ_ENABLE``
      - R/W
@@ -530,7 +532,7 @@ writes, read-only registers ignore writes, and write-only registers read 0.
      - ``I2C_DATA``
      - R/W
      - 0
-     - byte to send, byte received
+     - bits 7 … 0, byte to send, byte received
    * - 0x12
      - ``I2C_STATUS``
      - R
@@ -540,7 +542,8 @@ writes, read-only registers ignore writes, and write-only registers read 0.
      - ``I2C_DIV``
      - R/W
      - 97
-     - SCL half period in ``osc`` cycles, 97 for 400 kHz and 372 for 100 kHz
+     - 16 bits, SCL half period in ``osc`` cycles, 97 for 400 kHz and 372 for
+       100 kHz
    * - 0x14
      - ``XCLR``
      - R/W
@@ -602,7 +605,8 @@ writes, read-only registers ignore writes, and write-only registers read 0.
 
 The geometry resets to the table of the specification for the variant. In A
 every camera 1 bit of ``STATUS`` and ``IRQ_STATUS`` stays 0 and the camera 1
-counters stay 0.
+counters stay 0. The camera 1 bits of ``IRQ_ENABLE``, ``RX1_DELAY`` and
+``XCLR`` bit 1 are stored and read back in A, and have no other effect.
 
 Status and interrupts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -612,8 +616,9 @@ Status and interrupts
   on ``osc``, and clears in the clock after a core reset is asserted.
 - ``IRQ_STATUS`` bits are set by events and cleared by writing 1. An event in
   the clock of the clearing write leaves its bit set. Bit 2 is also set when
-  the PLL first locks after the ``osc`` reset. Bits 0 and 1 are set only when a
-  clock that was present goes away.
+  the ``osc`` reset ends with the PLL locked, and otherwise when the PLL first
+  locks after it. Bits 0 and 1 are set only when a clock that was present
+  goes away.
 - The ``IRQ`` pin is active high, push-pull, and follows ``IRQ_STATUS`` and
   ``IRQ_ENABLE`` one ``osc`` clock later.
 
@@ -621,7 +626,7 @@ Counters
 ~~~~~~~~
 
 - ``SYNC_ERRn`` counts the receiver's code errors and the core's line and
-  frame errors (early L flag, short frame, missing or stray words).
+  frame errors (early or lost L flag, short frame, missing or stray words).
   ``FIFO_ERRn`` counts overflows of the receive FIFO, underflows of the core's
   row sequencer, and overflows and underruns of the output port FIFO. Events
   from two sources in one core clock count once.

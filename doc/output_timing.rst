@@ -95,12 +95,12 @@ in A and 1,237,500 in B, and 50 ppm of that is 124 and 62. Because the
 generator is steered at every frame start, the drift never accumulates over
 more than one frame.
 
-The latency limit needs 19 lines + D + the receive offset (from the first
-SAV bit of line 0 to ``frame_start``) to stay under 20 lines. That leaves
-1,923 pixel times in A for 2 · ``CORE_LATENCY`` and the receive offset, and
-1,436 in B for ``CORE_LATENCY`` and the receive offset. ``CORE_LATENCY`` must
-be the exact figure of the core, because a lead that is too short gives black
-lines without ``FLAG``.
+The latency of the specification (Latency) is 19 lines + D + the receive
+offset, and it must stay under 20 lines. That leaves 1,923 pixel times in A
+for 2 · ``CORE_LATENCY`` and the receive offset, and 1,436 in B for
+``CORE_LATENCY`` and the receive offset. ``CORE_LATENCY`` must be the exact
+figure of the core, because a lead that is too short gives black lines
+without ``FLAG``.
 
 The FIFO has 512 words of one beat each, so it holds 1,024 pixels in A and
 512 in B. Its fill is the lead, which is 268 pixels in A and 206 in B at line
@@ -221,6 +221,12 @@ and VS and a back porch of at least ``VBP`` lines come before every line 0.
 The relock frame has a longer back porch than a locked frame. The cut frame
 and the blanking lines carry ``FLAG``.
 
+The ``black`` of a dropped frame ends at the next frame start, which gives the
+target, so that frame is shown at the nominal latency, also after several
+dropped frames in a row. The port may relock at the drop, so the dropped
+frame's slot can be blanking lines with ``FLAG`` set and the next back porch
+up to one frame longer.
+
 Recovery time
 ~~~~~~~~~~~~~
 
@@ -254,8 +260,11 @@ then gives line 0 before ``t`` + F + 50 lines in A and ``t`` + F + 34 lines
 in B. A frame that was not cut was at least ``CUT_LINES`` lines old at
 ``t`` + ``a``. A refused target then lies before ``t`` + F + ``a`` −
 ``CUT_LINES`` lines, and the next one before ``t`` + 2F − (``CUT_LINES`` −
-``a``). The worst case is thus 2F less 28 lines in A (1.975 F) and 2F less 29
-lines in B (1.961 F). Note that without the cut a frame that starts just
+``a``). Line 0 therefore comes within the larger of the two bounds, which
+differ by ``V_ACTIVE`` − ``CUT_LINES`` − 1 lines. The bound of the frame that
+was not cut is the larger at the product geometries, 2F less 28 lines in A
+(1.975 F) and 2F less 29 lines in B (1.961 F), and that of the cut frame only
+at ``V_ACTIVE`` = 32. Note that without the cut a frame that starts just
 before ``black`` falls can hold line 0 back to 2F + ``a``.
 
 The same procedure serves a frame start that arrives outside the window while

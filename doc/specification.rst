@@ -164,7 +164,11 @@ the receiver is released, not until the next frame start. The output
 generator then finishes its black frame, or cuts it after the current line if
 it began fewer than 32 lines earlier, and locks on the next frame start whose
 target lies beyond that frame. The first DE of video therefore comes at most
-2F − (32 lines − 55.3 µs) after the clock returns (F is one frame time), and
+the larger of 2F − (32 lines − a) and F + a + (1 + ``V_TOTAL`` −
+``V_ACTIVE``) lines after the clock returns, where F is one frame time and
+a = 55.3 µs is the time until the port sees the receiver release. The two
+differ by ``V_ACTIVE`` − 33 lines, so the first is the larger at the product
+geometries and the second is the larger only at ``V_ACTIVE`` = 32. Video comes
 within F + 23 lines in A (F + 22 in B) when the first frame start after the
 release is used.
 
@@ -615,7 +619,8 @@ Row sequencing and flush
 
 The core works in row steps. A step passes one row through every stage, each
 stage on its own row, as a gapless stream of ``H_ACTIVE / PPC`` clocks. Every
-real step starts when the receive FIFO holds the first eight words of a line.
+real step starts when the receive FIFO holds the first eight beats of a line
+(16 pixels in A, 8 in B).
 Each stage with vertical reach ``R`` outputs row ``n − R`` at its input step
 ``n``, so the stages give 2 (defect), 1 (demosaic) and 16 (surround) rows of
 delay, and output row ``r`` leaves the core at step ``r + 19``.
@@ -623,12 +628,13 @@ delay, and output row ``r`` leaves the core at step ``r + 19``.
 After the last real row (``H − 1``), 19 rows are still owed. The core runs 19
 flush steps, one per nominal line time (``H_TOTAL / PPC`` core clocks) after
 the start of the last received line. The last line is the one whose flag word
-has L set, or the line ``V_ACTIVE − 1`` by count if that flag was lost, so the
-flush starts on time whether or not the end code arrives. In a flush step a
-stage with reach ``R`` feeds itself the reflected row, which is already in its
-store. Defect correction and the first demosaic finish the last rows first,
-and the surround produces its 16 rows from the line store after them. Frame
-statistics close after the last front-end row.
+has L set, or the line ``V_ACTIVE − 1`` by count if that flag was lost, and a
+lost flag counts one sync error. The flush therefore starts on time whether or
+not the end code arrives. In a flush step a stage with reach ``R`` feeds
+itself the reflected row, which is already in its store. Defect correction and
+the first demosaic finish the last rows first, and the surround produces its
+16 rows from the line store after them. Frame statistics close after the last
+front-end row.
 
 The same holds within a line. Each stage with horizontal reach ``R`` owes
 ``R`` columns at the end of the line (19 in all) and produces them in
@@ -637,12 +643,22 @@ horizontal blanking from reflected columns.
 Latency
 ~~~~~~~
 
-The latency from the start of sensor line ``r`` to the start of output line
-``r`` is 19 lines plus ``D`` pixel times. ``D`` covers the eight-word FIFO
-threshold, the horizontal reach of every stage, the pipeline registers and the
-margin for sensor offset, and is less than one line, so the latency is below
-the limit of 20 lines. The line store reach of 16 rows is what remains of the
-20 lines after the 2 + 1 rows of the front end and the line of ``D``.
+The latency runs from the first SAV bit of sensor line ``r`` at the pins to
+the first DE of output line ``r``, and it is 19 lines plus ``D`` plus the
+receive offset. ``D`` runs from ``frame_start``, the core clock in which the
+step of row 0 begins, to the first DE of output line 0, less 19 lines. It
+covers the horizontal reach of every stage, the pipeline registers, the
+output port and the margins for sensor offset and stalls. The receive offset
+is the rest, mainly the time from the SAV bit to ``frame_start``, which holds
+the start code, the receiver, the FIFO crossing and the wait for the
+eight-beat FIFO threshold.
+
+In the full-size cases of the release 1.2 run the receive offset measured
+about 50 pixel times in A and 37 in B, constant within a few pixel times, and
+the latency 19.236 lines in A and 19.229 in B. ``D`` and the receive offset together are
+less than one line, so the latency is below the limit of 20 lines. The line
+store reach of 16 rows is what remains of the 20 lines after the 2 + 1 rows
+of the front end and that line.
 
 The core's share of ``D`` is ``CORE_LATENCY``, the core clocks from the frame
 start clock to the first beat of row 0 at the core's output, less the time
@@ -680,18 +696,20 @@ less 19 ``H_TOTAL`` in B, 2 under ``CORE_LATENCY``, which lengthens the lead.
 The guard and the drift term of the output timing note cover both
 directions.
 
-A real step starts when the FIFO holds eight words of a line and at least 32
+A real step starts when the FIFO holds eight beats of a line and at least 32
 clocks after the previous step ends. A frame start inside a frame, or a
 receiver restart, closes the open frame as a dropped frame, and lines are then
-dropped until the next frame start. A frame in which no line starts within
-1.5 nominal line times (``3 · H_TOTAL / (2 · PPC)`` core clocks) after the
-start of its previous real step has lost a line, usually to a damaged start
-code. It is closed as a dropped frame in the same way, because its later rows
-would reach the output port one line late. Lines that arrive during a flush
-are dropped. A missing word inside a step is replaced by 0 and counted once
-per step as a FIFO error. A start of line inside a step, stray words between
-lines, and a lost line are counted once as sync errors. A dropped frame is
-sent black, so a damaged sync code counts no output underrun.
+dropped until the next frame start. The frame begun by a start inside a
+frame is dropped as well. A frame in which no line starts within 1.5 nominal
+line times (``3 · H_TOTAL / (2 · PPC)`` core clocks) after the start of its
+previous real step has lost a line, usually to a damaged start code. It is
+closed as a dropped frame in the same way, because its later rows would reach
+the output port one line late. Lines that arrive during a flush are dropped.
+Lines that arrive after the last line of a frame and before the next frame
+start count one sync error in all. A missing word inside a step is replaced by
+0 and counted once per step as a FIFO error. A start of line inside a step,
+stray words between lines, and a lost line are counted once as sync errors. A
+dropped frame is sent black, so a damaged sync code counts no output underrun.
 
 Line store and raw store
 ------------------------
@@ -1082,7 +1100,10 @@ the close, and the mean then covers the words as the core took them:
 - stray words between lines or after a long line, which are discarded
 - a start of line inside a step, which sets the rest of the step to 0, or a
   word missing inside a step, which is replaced by 0 (a line cut short by a
-  receive FIFO overflow or by a lane that leaves the deskew ends this way)
+  receive FIFO overflow ends this way)
+- a line cut short by a lane that leaves the deskew, when the lane ends five
+  or more words early (with one to four, the next line is lost and the frame
+  is dropped)
 - words changed on the link while every start code still arrives, for
   example while ``RXn_DELAY`` moves
 
