@@ -629,7 +629,8 @@ Counters
   frame errors (early or lost L flag, short frame, missing or stray words).
   ``FIFO_ERRn`` counts overflows of the receive FIFO, underflows of the core's
   row sequencer, and overflows and underruns of the output port FIFO. Events
-  from two sources in one core clock count once.
+  from two sources in one core clock count once, and so do receiver events
+  between the same two core clock edges.
 - Events cross from ``core`` to ``osc`` as three-bit gray counts, so every
   event is counted as long as fewer than eight arrive between two ``osc``
   clocks.
