@@ -388,6 +388,17 @@ measuring 97 in A and 127 in B.
      - receiver
      - passes
      - passes
+   * - ``tb_sync_err_apart``
+     - Sensor 0 at +50 ppm with lane 2 one ``rx_sclk`` clock (four bit
+       periods) behind lane 0, and the EAV flag word 0x910 on lanes 0 and 2
+       in one line of each of frames 1 to 8, at a different line each frame.
+       ``SYNC_ERR0``, read and cleared two lines after each such line, reads
+       1 or 2, never 0. The drift of 3.6 ns per short frame moves the pair of
+       errors across the core clock, so that some pairs fall between two
+       core edges.
+     - receiver event crossing
+     - passes
+     - passes
    * - ``tb_rx_delay``
      - ``RX0_DELAY`` set under ``CORE_RESET`` (100 taps in A, more than a
        bit, and 115 in B) and moved to 10 during video, every setting
@@ -1472,6 +1483,21 @@ intended reason.
        expected 0`` on both bytes of the refused write, ``ACK 0, expected
        1`` on every byte to 0x2B and while ``XCLR`` is low, where the read
        returns 0xFF, and ``pin xclr1 is 0, expected 1``
+   * - Receive FIFO stop (``make unit-test``)
+     - ``async_fifo`` of 3b88cd8, whose stop flags are set between edges
+     - ``fifo_fast_write`` and ``fifo_slow_write`` fail with 800 violations
+       each, ``write side changed between wr_clk edges, wr_ready 0 wr_open 1
+       wr_level 2, 2985 ps after the edge``; with only write-side resets, 400
+       of 400 read-side changes between ``rd_clk`` edges. Four altered copies
+       of the mended FIFO (a torn pointer pair, no pointer copy on the read
+       side, a skipped slot, a suppressed take) fail the order and resume
+       checks
+   * - Code errors one ``rx_sclk`` clock apart
+     - ``tb_sync_err_apart`` on the RTL of 3b88cd8, whose event crossing is a
+       single toggle
+     - A reads 2 0 2 2 0 0 2 2 over frames 1 to 8, ``register 0x08 reads
+       0000, expected 0001 to 0002`` three times; B reads 2 on every frame
+       and passes
    * - Every new case
      - ``--spoil-expected`` on ``tb_lane_skew``, ``tb_lane_skew_over``,
        ``tb_clock_loss_overlap``, ``tb_clock_loss_apart`` and

@@ -39,7 +39,7 @@ REGISTERS = {
 }
 REGISTERS.update({f"CCM_{row}{column}": 0x28 + 3 * row + column for row in range(3) for column in range(3)})
 
-CODE_FAULTS = {"l_flag": 1, "f_flag": 2, "flag_word": 3, "preamble": 4, "e_flag": 5}
+CODE_FAULTS = {"l_flag": 1, "f_flag": 2, "flag_word": 3, "preamble": 4, "e_flag": 5, "zero_bit": 6}
 
 # LINK AND PORT RATES
 PIXEL_RATE = {"A": 148.5e6, "B": 74.25e6}

@@ -145,6 +145,7 @@ module sensor_lvds #(
         3: if (index == 3) word = 12'h105;              // flag word invalid
         4: if (index == 0) word = 12'hF7F;              // preamble broken
         5: if (index == 3) word[8] = ~word[8];          // E flag flipped
+        6: if (index == 3) word[4] = 1'b1;              // bit of the zero byte set
         default: ;
       endcase
     end

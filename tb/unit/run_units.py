@@ -22,12 +22,14 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(UNIT))
 
 import vectors_backend  # noqa: E402
+import vectors_fifo  # noqa: E402
 import vectors_frontend  # noqa: E402
 import vectors_store  # noqa: E402
 import vectors_surround  # noqa: E402
 from ltm.params import KEY_SHIFT  # noqa: E402
 
 CORE = ROOT / "rtl" / "core"
+SHELL = ROOT / "rtl" / "shell"
 GEN = ROOT / "rtl" / "gen"
 PACKAGES = [CORE / "ltm_pkg.sv", GEN / "ltm_weights_pkg.sv"]
 SURROUND = [CORE / "surround_pkg.sv", CORE / "sdp_ram.sv", CORE / "line_store.sv", CORE / "surround_tree.sv",
@@ -63,6 +65,7 @@ def rows_known(fields):
 
 STORE = [CORE / "sdp_ram.sv", CORE / "line_store.sv"]
 RAW_STORE = [CORE / "surround_pkg.sv", CORE / "sdp_ram.sv", CORE / "raw_store.sv"]
+FIFO = [SHELL / "sync_2ff.sv", SHELL / "sync_reset.sv", SHELL / "async_fifo.sv"]
 A = {"PPC": 2, "COLS": 960, "LAYOUT": 0}
 B = {"PPC": 1, "COLS": 1280, "LAYOUT": 1}
 
@@ -118,6 +121,12 @@ BENCHES = [
           lambda folder, rng: vectors_frontend.color_recon(folder, rng, 1), params={"PPC": 1}, checked=flag_row),
     Bench("luma_log_a", "tb_luma_log", PACKAGES + [CORE / "luma_log.sv"],
           lambda folder, rng: vectors_frontend.luma_log(folder, rng, 2), params={"PPC": 2}, checked=pixel),
+
+    # RECEIVE FIFO
+    Bench("fifo_fast_write", "tb_async_fifo", FIFO,
+          lambda folder, rng: vectors_fifo.reset_sweep(folder, rng, 111.375, 74.25)),
+    Bench("fifo_slow_write", "tb_async_fifo", FIFO,
+          lambda folder, rng: vectors_fifo.reset_sweep(folder, rng, 55.6875, 74.25)),
 ]
 
 
@@ -218,6 +227,7 @@ def run_bench(bench, build_dir, seed, plant, split_row=None):
         log = result.stdout + result.stderr
         (folder / "sim.log").write_text(log)
 
+        details += [line for line in log.splitlines() if line.startswith("SUMMARY")]
         details += [line for line in log.splitlines() if line.startswith(("MISMATCH", "ERROR"))][:PRINT_MISMATCHES]
         verdict = re.findall(r"^RESULT compared=(\d+) mismatches=(\d+)$", log, re.MULTILINE)
         problem = [line for line in log.splitlines() if "%Error" in line or line.startswith("ERROR")]
