@@ -357,7 +357,14 @@ module video_timing
   assign expect_frame = pending;
 
   // DECODE
-  logic [12:0] h_delay;
+  // The column compares are registered beside h instead of decoding a
+  // delayed copy of h, which took the DE decode over a pix period. The
+  // geometry they compare with is static while the generator runs.
+  logic        h_at_zero;
+  logic        h_at_de_start;
+  logic        h_at_de_pre;
+  logic        h_at_de_end;
+  logic        h_at_sync_end;
   logic        line_active;
   logic        line_sync;
   logic [10:0] line_delay;
@@ -367,18 +374,25 @@ module video_timing
   logic        hs_next;
 
   always_comb begin
-    if (h_delay == '0 || h_delay == h_de_end) de_span_next = 1'b0;
-    else if (h_delay == h_de_start) de_span_next = 1'b1;
+    if (h_at_zero || h_at_de_end) de_span_next = 1'b0;
+    else if (h_at_de_start) de_span_next = 1'b1;
     else de_span_next = de_span;
 
-    if (h_delay == '0) hs_next = ready_delay;
-    else if (h_delay == h_sync_end) hs_next = 1'b0;
+    if (h_at_zero) hs_next = ready_delay;
+    else if (h_at_sync_end) hs_next = 1'b0;
     else hs_next = hs;
+  end
+
+  always_ff @(posedge clk) begin
+    h_at_zero     <= h == '0;
+    h_at_de_start <= h == h_de_start;
+    h_at_de_pre   <= h == h_de_pre;
+    h_at_de_end   <= h == h_de_end;
+    h_at_sync_end <= h == h_sync_end;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      h_delay     <= '0;
       line_active <= 1'b0;
       line_sync   <= 1'b0;
       line_delay  <= '0;
@@ -390,7 +404,6 @@ module video_timing
       vs          <= 1'b0;
       line        <= '0;
     end else begin
-      h_delay     <= h;
       line_delay  <= v[10:0];
       ready_delay <= ready;
 
@@ -401,7 +414,7 @@ module video_timing
 
       de_span     <= de_span_next;
       de          <= line_active && de_span_next;
-      de_pre      <= line_active && h_delay == h_de_pre;
+      de_pre      <= line_active && h_at_de_pre;
       hs          <= hs_next;
       vs          <= line_sync;
       line        <= line_delay;
