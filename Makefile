@@ -31,9 +31,11 @@ SEED_B ?= 1
 SEEDS  ?= 1 2 3 4
 
 # Shell as released. SHELL_RECORD names the record of the release that the
-# shell must still equal, and the next release writes its own.
-RELEASE      ?= 1.2
-SHELL_RECORD ?= runs/shell-release-1.0.json
+# shell must still equal, and the next release writes its own. A repair
+# names the shell files that it changes, whose digests alone may differ.
+RELEASE        ?= 1.2.1
+SHELL_RECORD   ?= runs/shell-release-1.0.json
+SHELL_REPAIRED ?= rtl/shell/async_fifo.sv rtl/shell/lvds_rx.sv rtl/shell/sync_toggle.sv rtl/shell/video_timing.sv
 ROUTED        = $(foreach v,$(VARIANTS),$(v)=$(BUILD)/pnr/$(v)-$(SEED_$(v))/routed.json)
 
 # PYTHON ENVIRONMENT
@@ -187,7 +189,8 @@ pnr-%: synth-%
 full-report: pnr-full
 	status=0; \
 	python3 flow/report.py --strict --committed A=$(SEED_A) --committed B=$(SEED_B) --others A=3 --others B=2 --synth $(BUILD)/synth $(BUILD)/pnr || status=1; \
-	if [ -n "$(SHELL_RECORD)" ]; then python3 flow/shell_record.py compare $(SHELL_RECORD) $(ROUTED) || status=1; \
+	if [ -n "$(SHELL_RECORD)" ]; then python3 flow/shell_record.py compare $(SHELL_RECORD) $(ROUTED) \
+	  $(if $(SHELL_REPAIRED),--repaired $(SHELL_REPAIRED)) || status=1; \
 	else echo "shell: release $(RELEASE) has no earlier record to compare with"; fi; \
 	exit $$status
 .PHONY: full-report

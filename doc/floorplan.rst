@@ -371,6 +371,13 @@ checkout. ``record`` refuses to write a record in that case. The compare
 exits with 1 on any difference and with 2 when an input is missing or cannot
 be read, so a compare that cannot run never passes.
 
+A repair of the shell RTL names the files that it changes with
+``--repaired`` (``SHELL_REPAIRED`` in the Makefile). Their digests may then
+differ from the record, and the compare prints a note for each. A change to
+any other file still fails, and so does a named file that is unchanged or is
+not a shell file. Cells, regions and buffer settings are compared as before,
+so the repair keeps the released sites and regions.
+
 The records of releases 1.0 and 1.1 hold the digest of the whole pin file,
 which then also held the FREQUENCY lines, and no buffer settings. For such a
 record the compare looks up the committed version of ``flow/ltm.lpf`` whose

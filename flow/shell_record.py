@@ -266,7 +266,7 @@ def layout(value, depth=0):
 # COMPARE
 # Returns the differences and the notes that explain an accepted change of
 # the record's form.
-def differences(recorded, current, root):
+def differences(recorded, current, root, repaired=()):
     found = []
     notes = []
     release = recorded.get("release", "?")
@@ -297,14 +297,22 @@ def differences(recorded, current, root):
         found += buffer_changes(f"{variant} port", recorded_buffers[variant], current["variants"][variant]["buffers"],
                                 "the record", "{key} {old} now {new}")
 
+    # A repair names the shell files that it changes. Any other change fails,
+    # and so does a named file that did not change, so the list stays exact.
     for path in sorted(set(recorded_files) | set(current["files"])):
         before, after = recorded_files.get(path), current["files"].get(path)
         if before is None:
             found.append(f"file {path}: added")
         elif after is None:
             found.append(f"file {path}: missing")
+        elif before != after and path in repaired:
+            notes.append(f"file {path}: changed by a named repair")
         elif before != after:
             found.append(f"file {path}: changed")
+        elif path in repaired:
+            found.append(f"file {path}: named as repaired but unchanged")
+    for path in sorted(set(repaired) - set(recorded_files) - set(current["files"])):
+        found.append(f"file {path}: named as repaired but not a shell file")
 
     for name in sorted(set(recorded["regions"]) | set(current["regions"])):
         before, after = recorded["regions"].get(name), current["regions"].get(name)
@@ -365,6 +373,8 @@ def main(argv):
     record_mode.add_argument("runs", nargs="+", metavar="VARIANT=ROUTED_JSON")
     compare_mode = modes.add_parser("compare")
     compare_mode.add_argument("record")
+    compare_mode.add_argument("--repaired", nargs="+", default=[], metavar="PATH",
+                              help="shell files whose digest a repair changes, for example rtl/shell/async_fifo.sv")
     compare_mode.add_argument("runs", nargs="+", metavar="VARIANT=ROUTED_JSON")
     arguments = parser.parse_args(argv)
 
@@ -375,7 +385,7 @@ def main(argv):
         current, pins = collect(arguments.root, runs)
         mismatches = routed_against_pins(current, pins)
         if arguments.mode == "compare":
-            found, notes = differences(recorded, current, arguments.root)
+            found, notes = differences(recorded, current, arguments.root, set(arguments.repaired))
     except Unreadable as error:
         print(f"shell_record: {error}", file=sys.stderr)
         return 2

@@ -226,6 +226,33 @@ def test_changed_shell_file_fails(tmp_path):
     assert "file rtl/shell/rx_extra.sv: added" in result.stdout
 
 
+# A repair names the shell files that it changes
+def test_named_repair_passes(tmp_path):
+    root, record = recorded(tmp_path)
+    (root / "rtl" / "shell" / "clocks.sv").write_text("module clocks;\n  logic spare;\nendmodule\n")
+    result = run(root, "compare", str(record), *runs(tmp_path), "--repaired", "rtl/shell/clocks.sv")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "note: file rtl/shell/clocks.sv: changed by a named repair" in result.stdout
+
+
+def test_change_outside_named_repair_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    (root / "rtl" / "shell" / "clocks.sv").write_text("module clocks;\n  logic spare;\nendmodule\n")
+    (root / "rtl" / "shell" / "lvds_rx.sv").write_text("module lvds_rx;\n  logic spare;\nendmodule\n")
+    result = run(root, "compare", str(record), *runs(tmp_path), "--repaired", "rtl/shell/clocks.sv")
+    assert result.returncode == 1
+    assert "file rtl/shell/lvds_rx.sv: changed" in result.stdout
+
+
+def test_unchanged_or_unknown_repair_fails(tmp_path):
+    root, record = recorded(tmp_path)
+    result = run(root, "compare", str(record), *runs(tmp_path), "--repaired", "rtl/shell/clocks.sv",
+                 "rtl/shell/spare.sv")
+    assert result.returncode == 1
+    assert "file rtl/shell/clocks.sv: named as repaired but unchanged" in result.stdout
+    assert "file rtl/shell/spare.sv: named as repaired but not a shell file" in result.stdout
+
+
 # PIPELINE RESET LINES
 def test_core_dcca_left_out(tmp_path):
     root, record = recorded(tmp_path)
