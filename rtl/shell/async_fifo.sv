@@ -155,6 +155,8 @@ module async_fifo #(
   end
 
   assign rd_resync = !rd_ready || wr_down;
+  assign rd_valid  = !rd_resync && (rd_bin != wr_bin_sync);
+  assign rd_level  = rd_resync ? '0 : wr_bin_sync - rd_bin;
   assign rd_take   = rd_en && rd_valid;
 
   // The incremented pointer is kept in a register, so a take selects the RAM
@@ -173,34 +175,6 @@ module async_fifo #(
       rd_bin      <= rd_bin_next;
       rd_bin_plus <= rd_take ? rd_bin_plus + 1'b1 : rd_bin_base + 1'b1;
       rd_gray     <= gray_of(rd_bin_next);
-    end
-  end
-
-  // READ STATUS
-  // rd_valid and rd_level are registered from the next values of the
-  // pointers, so that the consumer's logic starts at a flop and not after a
-  // compare of two pointers. Both candidates are computed ahead of the take,
-  // which then selects through one LUT, and the outputs equal the compare of
-  // the registered pointers on every clock.
-  pointer_t wr_bin_sync_next;
-  logic     rd_resync_next;
-
-  assign wr_bin_sync_next = binary_of(wr_gray_sync);
-  assign rd_resync_next   = !(rd_settle[2] && !wr_down) || wr_down_sync[0];
-
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst) begin
-      rd_valid <= 1'b0;
-      rd_level <= '0;
-    end else if (rd_resync_next) begin
-      rd_valid <= 1'b0;
-      rd_level <= '0;
-    end else if (rd_take) begin
-      rd_valid <= rd_bin_plus != wr_bin_sync_next;
-      rd_level <= wr_bin_sync_next - rd_bin_plus;
-    end else begin
-      rd_valid <= rd_bin_base != wr_bin_sync_next;
-      rd_level <= wr_bin_sync_next - rd_bin_base;
     end
   end
 
