@@ -505,3 +505,173 @@ this run. Excerpts of the report are in ``runs/release-1.2.rst``.
 
 Utilization of every seed: 41,853 LUT4 and 39,749 flip-flops of 83,640, 115
 of 208 block RAMs, 72 of 156 multipliers, 81 I/O.
+
+Receiver crossing repair, first layout (dd0fd54)
+------------------------------------------------
+
+The repair of the receive FIFO stop flags and the two-bit event crossings
+was placed and routed on four seeds from a clean clone of dd0fd54 (``make
+-k -j4 full-report shell-record units RELEASE=1.2.1``), with A's floorplan
+of release 1.2. Seeds 1, 2 and 4 met every clock. The committed seed 3
+missed ``pix``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - core (74.25)
+     - 76.75
+     - 78.17
+     - 77.20
+     - 74.91
+   * - osc (74.25)
+     - 84.83
+     - 85.06
+     - 98.65
+     - 89.17
+   * - pix (148.5)
+     - 165.54
+     - 150.24
+     - 142.94
+     - 151.61
+   * - rx_sclk (111.38)
+     - 133.42
+     - 131.80
+     - 130.57
+     - 135.52
+
+Seed 3's ``pix`` path ran from ``u_video.u_timing.h_de_start`` through the
+13-bit compare with the delayed column ``h_delay`` and six LUT levels to
+``de``::
+
+    Source g_camera[0].g_live.u_video.u_timing.h_de_start_TRELLIS_FF_Q_5.Q
+    ...
+    Source g_camera[0].g_live.u_video.u_timing.de_TRELLIS_FF_Q.DI
+    2.02 ns logic, 4.98 ns routing
+
+Seed 2 met ``pix`` on the same path (6.66 ns). The receiver repair does not
+touch it, so the miss is the placement of the new netlist on a path that
+had little margin. The fix registers the column compares beside ``h``
+(6068a00), so ``de``, ``de_pre`` and ``hs`` see one LUT level after a flop.
+B's seeds of this run were stopped when the fix was ready, with seed 4
+routed (``osc`` 72.32 MHz, on the SPI decode into the register file, as in
+earlier runs), seed 2 diverging in router2 (3,808 overused wires at
+iteration 54) and seeds 1 and 3 still in placement. The run was not judged
+by the release report.
+
+Receiver crossing repair, second layout (6068a00)
+-------------------------------------------------
+
+Four seeds from a clean clone of 6068a00, the first layout's RTL with the
+timing generator's column compares registered. Every ``pix`` figure rose
+above 156 MHz, and seeds 2, 3 and 4 met every clock. Seed 1 missed
+``core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - core (74.25)
+     - 72.85
+     - 85.96
+     - 76.99
+     - 77.36
+   * - osc (74.25)
+     - 101.83
+     - 112.13
+     - 107.24
+     - 112.79
+   * - pix (148.5)
+     - 162.00
+     - 156.37
+     - 158.63
+     - 163.24
+   * - rx_sclk (111.38)
+     - 130.33
+     - 143.84
+     - 132.91
+     - 131.67
+
+Seed 1's ``core`` path started at the receive FIFO's read pointer in the
+receiver strip and ran through the pointer compare of ``rd_valid``, the read
+port, the row sequencer's take and its ``out_data`` enable, 13.73 ns with
+11.35 ns of routing from column 112 to column 48::
+
+    Source g_camera[0].g_live.u_rx.u_fifo.rd_bin_next_..._TRELLIS_FF_Q_2.Q
+    ...
+    Source g_camera[0].g_live.u_core.u_sequencer.out_data_TRELLIS_FF_Q_21.DI
+    2.38 ns logic, 11.35 ns routing
+
+Seed 4 of the first layout met ``core`` at 74.91 MHz on the same path. The
+fix registers ``rd_valid`` and ``rd_level`` from the next values of the
+pointers (6546113), so the path into the core starts at a flop in the FIFO.
+B's seeds were stopped with the fix: seed 2 had routed (``core`` 85.43,
+``osc`` 69.17 MHz on the SPI decode), and seeds 1, 3 and 4 had stayed in
+the annealing refinement at its tenth to fifteenth pass for about half an
+hour.
+
+Registered FIFO status, third layout (6546113, reverted)
+--------------------------------------------------------
+
+Four seeds from a clean clone of 6546113, whose FIFOs registered
+``rd_valid`` and ``rd_level`` from the next values of the pointers. ``core``
+rose on three seeds, but ``pix`` missed on all four, and the change was
+reverted (f8d422e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - core (74.25)
+     - 79.45
+     - 82.22
+     - 74.02
+     - 79.37
+   * - osc (74.25)
+     - 87.95
+     - 109.83
+     - 98.99
+     - 92.95
+   * - pix (148.5)
+     - 130.58
+     - 144.55
+     - 124.39
+     - 141.78
+   * - rx_sclk (111.38)
+     - 137.38
+     - 136.35
+     - 138.16
+     - 135.67
+
+In A's port FIFO the pointers are ten bits wide. The registered ``rd_valid``
+compares with the next value of the synchronized write pointer, which is its
+gray decode, a ten-deep chain that the registered ``wr_bin_sync`` had kept
+out of the ``pix`` read side. Seeds 1 and 3 failed on it (7.66 and 8.04 ns,
+twelve LUT levels from ``u_wr_gray_sync.q``). Seed 3's ``core`` path was the
+read handshake the other way, from the read port to the row sequencer's
+take and back to the read pointer, 13.51 ns with two crossings of the device
+(10.97 ns of routing), which the change does not shorten. B's seeds were
+stopped with the revert, seed 1 in router2 at 1,335 overused wires
+(iteration 13) and seeds 2 to 4 in the annealing refinement.
+
+Across the three layouts the receiver repair's RTL met every clock of A on
+three seeds of four each time, and the seed that missed changed: ``pix`` on
+the timing generator's DE decode (first), ``core`` on the receive FIFO's read
+handshake (second), and ``pix`` on the port FIFO's status once the
+handshake was shortened (third). Release 1.2 met ``core`` at 79.1 to 79.6
+MHz with the same handshake. The repair adds two flops to each stop flag, a
+two-bit count to each event crossing and a term to the row sequencer's
+underflow count, which moves the placement. The RTL of the handshake path
+itself is unchanged.
