@@ -1026,3 +1026,53 @@ and a cell whose neighbourhood holds few such bels, as near the corner that
 the host keeps, can draw many times per move. This is a likely cause that
 fits the profile, not a shown one. Not tried: a nextpnr build with symbols
 to name the loops.
+
+Receiver crossing repair (6068a00)
+----------------------------------
+
+B was placed and routed on four seeds with each layout of the repair, on
+the release 1.2 floorplan. The first two runs were stopped when a fix for A
+was ready, and the third when that fix was reverted. The final RTL is that
+of 6068a00, and its four seeds were run to the end from a clean clone of
+f8d422e (same RTL) with ``make -k -j4 pnr-B``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (RTL)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - first (dd0fd54), stopped
+     - in placement
+     - router2 diverging, 3,808 overused wires at iteration 54
+     - in placement
+     - routed, ``osc`` 72.32 MHz
+   * - second (6068a00), stopped
+     - refinement pass 10, about 30 min
+     - routed, ``osc`` 69.17 MHz
+     - refinement pass 10, about 30 min
+     - refinement pass 15, about 30 min
+   * - third (6546113), stopped
+     - router2, 1,335 overused wires at iteration 13
+     - refinement pass 10
+     - refinement pass 15
+     - refinement pass 10
+   * - final (6068a00)
+     - 100-minute limit (exit 124), refinement pass 10
+     - routed, ``core`` 85.43, ``osc`` 69.17, ``rx_sclk`` 120.37 and
+       121.73 MHz
+     - 100-minute limit (exit 124), refinement pass 10
+     - 100-minute limit (exit 124), refinement pass 15
+
+Seed 2's ``osc`` path is the SPI decode into the register file, from
+``u_spi.cs_n_sync`` through ``u_spi.selected`` and the ``sck_sync`` decode
+into the register file, 14.45 ns with 12.26 ns of routing. The first run's
+seed 4 failed on the same decode (13.83 ns, 11.63 ns of routing). It is the host path of the earlier
+releases (Release 1.0 above), which the repair does not touch. Seeds 1, 3
+and 4 stay in the annealing refinement as seeds 3 and 4 did on the release
+1.2 netlist (Refinement of seeds 3 and 4). On release 1.2 seed 1 finished
+its refinement within minutes; on the repaired netlist it stops at pass 10
+with the same timing cost and wirelength (1,575 and 551,434) in the second
+and the final run, since nextpnr is deterministic for one netlist and seed.
