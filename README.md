@@ -24,10 +24,12 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of 1d205d3, with an empty HOME and an
-empty build folder, passed in 11 min 17 s with nothing else on the machine
-(92 short runs, no known miss, 7 fault rows caught and 5 listed as not
-building). The later commits change only records and documents.
+A run of `.ci/run` on a clean clone of f8d422e, with an empty HOME and an
+empty build folder, passed in 30 min 24 s beside B's place and route and
+five full-size simulations (94 short runs, no known miss, 20 unit benches,
+7 fault rows caught and 5 listed as not building). On 1d205d3 it took 11 min
+17 s with nothing else on the machine. The later commits change only
+records and documents.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
@@ -59,6 +61,63 @@ gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 | `tests/` | model tests, cases, scenes, fault table |
 | `flow/` | synthesis, place and route, floorplan, pinout check, reports |
 | `runs/` | records of runs that decided something |
+
+## Release 1.2.1 status
+
+Release 1.2.1 repairs two defects in the receiver's crossings into `core`
+and adds no feature. Its RTL is that of 6068a00, and f8d422e and the later
+commits add the flow's compare of repaired shell files, tests and records
+but no RTL change:
+
+- Each side of every gray-pointer FIFO takes the other side's reset through
+  its reset synchronizer and two more flops of its own clock, so the stop
+  reaches the pointer enables on a clock edge. A core reset alone could
+  otherwise tear the receive FIFO's write pointer and leave the camera black
+  until a receiver reset.
+- Every event crossing (`sync_toggle`) carries a two-bit gray count instead
+  of a toggle, so two events between two destination edges count once and
+  never cancel. In A two code errors one `rx_sclk` clock apart could count
+  zero.
+- The row sequencer counts the underflow of a step that a receiver hold cuts
+  whichever of the restart and the emptied FIFO arrives first, because the
+  stop flag now races the restart's synchronizer.
+- The port timing generator registers its column compares, which the first
+  layout of the repair needed for A's `pix`.
+
+No ECO or metal patch was made, so no such script stays in the tree. The
+layout was made three times (`runs/pnr-a.rst`, Receiver crossing repair);
+the third change, a registered FIFO status (6546113), took A's `pix` below
+target on every seed and was reverted (f8d422e). The figures below come from
+the layout of the final RTL: A's four seeds from a clean clone of 6068a00,
+B's four seeds in the same checkout moved to f8d422e (same RTL), judged
+together by the report command of `make full-report`
+(`runs/release-1.2.1.rst`). The shell's regions and I/O
+cells are those of release 1.0, and the record of release 1.2.1
+(`runs/shell-release-1.2.1.json`) holds the new digests of the four repaired
+shell files.
+
+### Met
+
+| Item | Figure | Run |
+|---|---|---|
+| A: every clock and hold on the committed seed and two others | seeds 2, 3 and 4 meet; committed seed 3: core 76.99, osc 107.24, pix 158.63, rx_sclk 132.91 MHz against 74.25, 74.25, 148.5 and 111.38; seeds 2 and 4 core 85.96 and 77.36, pix 156.37 and 163.24 MHz; 55,550 SDF hold endpoints met on every seed of A (worst 0.36 ns) | layout of 6068a00 |
+| Clock crossings and I/O registers | every crossing of the clock and reset plan within its routed bound on every routed seed (A's four, B's seed 2), the four event counts against the shorter period (worst 1.32 ns against 8.98 ns in A); every video and sensor pin on its I/O register | same |
+| Shell as released | `flow/shell_record.py compare` finds A's seed 3 and B's seed 2 identical to the record of release 1.0 apart from the digests of the four repaired shell files, which it notes; `runs/shell-release-1.2.1.json` is written from the same seeds, since B's committed seed has no routed design | same |
+| Receive FIFO stop | `fifo_fast_write` and `fifo_slow_write` (`make unit-test`) sweep each side's reset over the other side's clock period, 800 resets per run: no output change between edges, no lost, repeated or stale word; 800 changes between edges on each bench with the FIFO of 3b88cd8 | `make unit-test`, `.ci/run` on a clean clone of f8d422e |
+| Code errors one `rx_sclk` clock apart | `tb_sync_err_apart`: `SYNC_ERR0` reads 1 or 2 after each of eight damaged lines in A and 2 in B; A read 0 on three lines of eight on 3b88cd8 | same run |
+| Short-frame top-level testbench, both variants | 94 of 94 short runs pass (46 in A, 48 in B), no known miss | same run, and `--all-short` on 6068a00 |
+| Full frames in Verilator | `tb_full`, `tb_full_clock_loss`, `tb_full_sequence` and both `tb_stall_frame` cases: 10 of 10 pass in A and B, latency 19.236 to 19.237 lines in A and 19.229 in B, video back 1.01 and 1.02 frames after a clock loss, headlight change 1.64 (A) and 1.65 codes (B) against 2.0 | clean clone of f8d422e |
+| Four-state run after reset | the Icarus four-state run shows no unknown control output in A and B | `make gate-reset` on the RTL of 6068a00 |
+| Growth of the statistics and key units (a tenth of release 1.0) | A +43 LUTs (1,055), B +77 (2,078), no block RAM or multiplier added | `make units` on the layout's synthesis |
+| CI | `.ci/run` with an empty HOME passed in 30 min 24 s beside B's place and route and five full-size simulations (11 min 17 s alone on 1d205d3) | clean clone of f8d422e |
+
+### Open
+
+| Item | Best figure | Limit |
+|---|---|---|
+| A: every clock and hold on all four seeds | three seeds of four in each of three layouts; on the final RTL seed 1 misses core at 72.85 MHz | the receive FIFO's read handshake crosses the device twice in one core clock (read port in the receiver strip, row sequencer's take in the core); three attempts in `runs/pnr-a.rst` (the first layout, the registered column compares, the registered FIFO status, reverted because it took pix below target on every seed) |
+| B: every clock and hold on the committed seed and two others | no seed of four on the repaired RTL: seed 2 routes with core 85.43 MHz but osc 69.17 MHz; seeds 1, 3 and 4 reach the 100-minute limit in placement | seeds 1, 3 and 4 stay in nextpnr's annealing refinement on the non-rectangular regions until the 100-minute limit, and seed 2 misses osc on the SPI decode into the register file (`runs/pnr-b.rst`, Receiver crossing repair); B met on one seed of four on release 1.2 |
+| Full-size and other runs not repeated on the repaired RTL | `tb_full_tunnel`, `make tb-long`, `make tb-coverage` and `make gate-smoke` were not run on it; their figures in Release 1.2 status are of the release 1.2 RTL | time: three layouts of the repair were run, and the tunnel cases alone take about 3 h 13 min for B |
 
 ## Release 1.2 status
 
@@ -174,6 +233,13 @@ those of release 1.0 and are kept as its record.
 
 ## Known issues
 
+- On the RTL of release 1.2.1 no B seed of four meets every clock: seeds 1,
+  3 and 4 stay in the annealing refinement until the 100-minute limit and
+  seed 2 misses `osc` (69.17 MHz) on the SPI decode into the register file
+  (`runs/pnr-b.rst`, Receiver crossing repair). A meets on seeds 2, 3 and 4,
+  and seed 1 misses `core` (72.85 MHz) on the receive FIFO's read handshake,
+  which crosses the device twice in one core clock; three layouts of the
+  repair each met three seeds of four (`runs/pnr-a.rst`).
 - B meets every clock and hold on one seed of four on the release 1.2 RTL,
   against the committed seed and two others that release 1.2 needs. The
   per-unit copies took the settings and enables out of the congestion, but
