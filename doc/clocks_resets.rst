@@ -206,7 +206,7 @@ tree. The bound of each kind of crossing follows from the RTL.
 - **Pins.** SPI and I2C inputs enter ``osc`` through two-flop synchronizers,
   and ``RESET_N`` through a reset synchronizer. The routed delay adds to the
   SPI edge detection, which the SPI budget of the interface specification
-  covers with a setup margin of 39.1 ns. The bound is one ``osc`` period.
+  covers with a setup margin of 25.6 ns. The bound is one ``osc`` period.
 - **FIFO words.** A word is written into the FIFO RAM in the same source
   clock as the pointer step that makes it readable, and the read side takes
   it at least two destination clocks later. The word crosses inside the RAM

@@ -550,7 +550,8 @@ What has run against each row, on the RTL of commit 9259ba2 unless noted.
      - ``tb_commit_edge`` and ``tb_commit_early`` pass in both variants.
    * - R6
      - ``tb_spi`` passes: 121 transfers over 32 SCK phases, worst MISO setup
-       slack 42.6 ns against the assumed 10 ns.
+       slack 29.2 ns against the assumed 10 ns (on the first data bit, which
+       follows the registered read).
    * - R7
      - Synthesis gives 72 MULT18X18D in each variant (resource budget of the
        specification), and the PSNR check passes with these widths.

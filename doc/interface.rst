@@ -415,10 +415,10 @@ two-flop synchronizers on ``osc``. A rising SCK edge is acted upon two ``osc``
 clocks after it is first sampled, and MOSI is taken from the same sample as
 the SCK level that shows the edge.
 
-- A read returns the register as it stood in the ``osc`` clock that detects
-  the eighth rising SCK edge. MISO carries the 16 data bits from that edge on
-  and changes right after each detected rising edge, so the host samples each
-  bit at the next rising edge. MISO is 0 during the command byte and after the
+- A read returns the register as it stood in the ``osc`` clock after the one
+  that detects the eighth rising SCK edge. MISO carries the first data bit
+  from that clock on and changes right after each later detected rising
+  edge, so the host samples each bit at the next rising edge. MISO is 0 during the command byte and after the
   24th bit. It is driven from three ``osc`` clocks after CS_N falls and
   released three ``osc`` clocks after CS_N rises.
 - A write takes effect in the ``osc`` clock after the 24th rising edge is
@@ -1171,7 +1171,9 @@ MISO changes right after the detected rising SCK edge, and the host samples
 it at the next rising edge, a full SCK period later. Detection takes two
 ``osc`` clocks after the first sample of the new SCK level, and that sample
 falls up to one clock after the edge, so MISO moves 26.9 to 40.4 ns after SCK
-reaches the synchronizer.
+reaches the synchronizer. The first data bit comes one ``osc`` clock later,
+because the read is taken in the clock after the eighth edge is detected, so
+it sets the worst case of 53.9 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1184,18 +1186,18 @@ reaches the synchronizer.
      - 2.0 ns
    * - Input buffer (assumed)
      - 1.5 ns
-   * - Edge detection, worst case
-     - 40.4 ns
+   * - Edge detection and read, worst case (first data bit)
+     - 53.9 ns
    * - MISO register to pin, 8 mA fast (assumed)
      - 5.0 ns
    * - MISO from the pin to the host (assumed)
      - 2.0 ns
    * - MISO valid at the host after its rising edge
-     - 50.9 ns
+     - 64.4 ns
    * - Host setup (assumed)
      - 10 ns
    * - Setup margin
-     - 39.1 ns
+     - 25.6 ns
    * - Earliest MISO change at the host (26.9 ns detection, 3.0 ns minimum
        clock to pin, assumed)
      - 35.4 ns
@@ -1205,7 +1207,8 @@ reaches the synchronizer.
      - 30.4 ns
 
 Changing MISO after the falling edge, as a mode 0 slave usually does, would
-make it valid at 50 + 50.9 = 100.9 ns, after the host has sampled at 100 ns.
+make the first data bit valid at 50 + 64.4 = 114.4 ns, after the host has
+sampled at 100 ns.
 
 I2C
 ~~~

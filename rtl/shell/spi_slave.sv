@@ -59,8 +59,15 @@ module spi_slave (
 
   assign command_done  = rise && bit_count == 5'd7;
   assign transfer_done = rise && bit_count == 5'd23;
-  assign read          = command_done && shift_in[6];
-  assign addr          = read ? {shift_in[5:0], mosi_sync} : command[6:0];
+  assign addr          = command[6:0];
+
+  // The read is taken one clock after the eighth edge, from the stored
+  // command, so the register read mux starts at flops. Combined with the
+  // edge detection it missed osc in the host band.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read <= 1'b0;
+    else read <= command_done && shift_in[6];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
