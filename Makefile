@@ -33,9 +33,9 @@ SEEDS  ?= 1 2 3 4
 # Shell as released. SHELL_RECORD names the record of the release that the
 # shell must still equal, and the next release writes its own. A repair
 # names the shell files that it changes, whose digests alone may differ.
-RELEASE        ?= 1.2.1
+RELEASE        ?= 1.2.2
 SHELL_RECORD   ?= runs/shell-release-1.0.json
-SHELL_REPAIRED ?= rtl/shell/async_fifo.sv rtl/shell/lvds_rx.sv rtl/shell/sync_toggle.sv rtl/shell/video_timing.sv
+SHELL_REPAIRED ?= rtl/shell/async_fifo.sv rtl/shell/lvds_rx.sv rtl/shell/spi_slave.sv rtl/shell/sync_toggle.sv rtl/shell/video_timing.sv
 ROUTED        = $(foreach v,$(VARIANTS),$(v)=$(BUILD)/pnr/$(v)-$(SEED_$(v))/routed.json)
 
 # PYTHON ENVIRONMENT

@@ -28,10 +28,12 @@ MEMBERS = {
 
 # B's two pipelines are kept to the halves beside their receivers. Left
 # free, the placer put both line stores in the middle of the device, where
-# routing did not converge. Both stay above the host band, through which the
-# register file reaches the two halves.
+# routing did not converge. Each half is a rectangle over the host band's
+# rows as well. With the band's rows added site by site outside the host's
+# columns, the annealing refinement hung on three seeds of four (see the
+# rectangle note below).
 if os.environ.get("LTM_VARIANT") == "B":
-    REGIONS.update({"core_0": (64, 1, 125, 83), "core_1": (1, 1, 62, 83)})
+    REGIONS.update({"core_0": (64, 1, 125, 94), "core_1": (1, 1, 62, 94)})
     MEMBERS.update({
         "core_0": ("g_camera[0].g_live.u_core.",),
         "core_1": ("g_camera[1].g_live.u_core.",),
@@ -44,21 +46,33 @@ if os.environ.get("LTM_VARIANT") == "A":
     REGIONS.update({"core_0": (1, 24, 125, 94)})
     MEMBERS.update({"core_0": ("g_camera[0].g_live.u_core.",)})
 
+# Each row sequencer sits beside its receiver strip. Its read handshake with
+# the receive FIFO runs from the strip to the sequencer's take and back to the
+# FIFO's read pointer in one core clock, and placed in the middle of A it
+# crossed 64 columns twice (72.9 MHz). Every output of the sequencer is a
+# flop, so the distance moves onto registered paths.
+REGIONS.update({"core_sequencer0": (98, 32, 109, 60)})
+MEMBERS.update({"core_sequencer0": ("g_camera[0].g_live.u_core.u_sequencer.",)})
+if os.environ.get("LTM_VARIANT") == "B":
+    REGIONS.update({"core_sequencer1": (17, 32, 28, 60)})
+    MEMBERS.update({"core_sequencer1": ("g_camera[1].g_live.u_core.u_sequencer.",)})
+
+# Every region is a rectangle. nextpnr's annealing refinement swaps a cell
+# into the old site of the cell it displaces without testing that site
+# against the displaced cell's region, and later draws that cell's moves
+# only near its site, clamped to the bounding box of its region. In a region
+# with a notch, a cell left inside the notch finds no site of its region
+# near it, and the draw never ends.
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-# B's halves also take the rows of the host band beside the host's own
-# columns. Stopped at row 83, the halves left rows 84 to 94 almost empty while
-# router2 diverged on three seeds of four. Given the whole band, they routed,
-# but their cells crowded the SPI decode around the register file (columns 42
-# to 71 hold 90 % of the host's cells) and the oscillator clock missed.
-BAND_SHARES = {"core_0": (92, 84, 125, 94), "core_1": (1, 84, 35, 94)}
-if os.environ.get("LTM_VARIANT") == "B":
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        for region, (x0, y0, x1, y1) in BAND_SHARES.items():
-            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-                ctx.addBelToRegion(region, bel)
+
+# A name under a nested prefix (a sequencer inside its pipeline) belongs to
+# the region of the longest prefix.
+def region_of_net(net_name):
+    found = [(len(prefix), region) for region, prefixes in MEMBERS.items() for prefix in prefixes
+             if net_name.startswith(prefix)]
+    return max(found)[1] if found else None
 
 
 # OWNERS
@@ -88,9 +102,9 @@ for cell_name, cell in design["cells"].items():
             continue
         for bit in bits:
             for net_name in rtl_names.get(bit, ()) if isinstance(bit, int) else ():
-                for region, prefixes in MEMBERS.items():
-                    if net_name.startswith(prefixes):
-                        regions.add(region)
+                region = region_of_net(net_name)
+                if region is not None:
+                    regions.add(region)
     if len(regions) == 1:
         owner[cell_name] = regions.pop()
 
@@ -240,9 +254,14 @@ halves = {cameras[region]: region for region in MEMBERS if re.fullmatch(r"core_\
 # named cells alone routed two of four on the same netlist.
 NEIGHBOUR_BINDING = False
 
+# The host band takes its own unnamed osc logic in both variants. Left free,
+# the SPI command decode and the register read mux were placed below the
+# band among B's pipeline cells, with 12.3 of 14.5 ns in routing.
+HOST_BINDING = True
+
 spread = spread_owners(design, owner, cameras, halves) if halves and NEIGHBOUR_BINDING else {}
 host_spread = {}
-if halves and NEIGHBOUR_BINDING:
+if HOST_BINDING:
     host_spread = spread_owners(design, owner, {region: region for region in REGIONS},
                                 {"shell_host": "shell_host"}, wanted="shell", one_clock=True)
     spread.update({name: region for name, region in host_spread.items() if name not in spread})
@@ -356,6 +375,6 @@ for root, members in clusters.items():
 
 for region, count in counts.items():
     print(f"floorplan: {count} cells bound to {region}")
-if halves:
+if halves or host_spread:
     print(f"floorplan: {len(spread) - len(host_spread)} netlist cells owned through their neighbours in the halves,"
           f" {len(host_spread)} in the host band")

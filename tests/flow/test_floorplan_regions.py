@@ -41,10 +41,12 @@ class Context:
         self.added.setdefault(name, set()).add(bel)
 
 
-def run_regions(variant, monkeypatch, path=FLOORPLAN):
+def run_regions(variant, monkeypatch, path=FLOORPLAN, scope=None):
     monkeypatch.setenv("LTM_VARIANT", variant)
     context = Context()
-    exec(region_section(path), {"ctx": context})
+    scope = {} if scope is None else scope
+    scope["ctx"] = context
+    exec(region_section(path), scope)
     return context
 
 
@@ -73,21 +75,50 @@ def test_a_takes_no_band_share(monkeypatch):
 
 
 # B
-def test_b_halves_unchanged(monkeypatch):
+def test_b_halves_are_rectangles_over_the_band(monkeypatch):
     created = regions("B", monkeypatch)
-    assert created["core_0"] == (64, 1, 125, 83)
-    assert created["core_1"] == (1, 1, 62, 83)
+    assert created["core_0"] == (64, 1, 125, 94)
+    assert created["core_1"] == (1, 1, 62, 94)
 
 
-def test_b_halves_take_the_band_beside_the_host(monkeypatch):
-    context = run_regions("B", monkeypatch)
-    host = context.regions["shell_host"]
-    for name, half in (("core_0", range(64, 126)), ("core_1", range(1, 63))):
-        added = context.added[name]
-        assert all(x in half and 84 <= y <= 94 for x, y in added)
-        assert not any(36 <= x <= 91 for x, _ in added)
-        assert len(added) == 11 * len({x for x, _ in added})
-    assert all(host[1] <= y <= host[3] for bels in context.added.values() for _, y in bels)
+# Sites added one by one make a region with a notch, in which nextpnr's
+# annealing refinement can hang, so every region must be a plain rectangle.
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_every_region_is_a_rectangle(variant, monkeypatch):
+    assert run_regions(variant, monkeypatch).added == {}
+
+
+# SEQUENCERS
+STRIPS = {"0": "shell_rx0", "1": "shell_rx1"}
+
+
+def gap(first, second):
+    return max(first[0] - second[2], second[0] - first[2], 0)
+
+
+@pytest.mark.parametrize("variant, cameras", [("A", "0"), ("B", "01")])
+def test_sequencer_beside_its_strip(variant, cameras, monkeypatch):
+    created = regions(variant, monkeypatch)
+    assert sorted(name for name in created if name.startswith("core_sequencer")) == [f"core_sequencer{c}" for c in cameras]
+    for camera in cameras:
+        sequencer = created[f"core_sequencer{camera}"]
+        strip = created[STRIPS[camera]]
+        assert gap(sequencer, strip) <= 1
+        assert strip[1] <= sequencer[1] and sequencer[3] <= strip[3]
+        assert all(not overlap(sequencer, corners) for name, corners in created.items() if name.startswith("shell_"))
+        half = created[f"core_{camera}"]
+        assert half[0] <= sequencer[0] and sequencer[2] <= half[2] and half[1] <= sequencer[1] and sequencer[3] <= half[3]
+
+
+def test_sequencer_names_take_the_longest_prefix(monkeypatch):
+    scope = {}
+    run_regions("B", monkeypatch, scope=scope)
+    region_of_net = scope["region_of_net"]
+    assert region_of_net("g_camera[1].g_live.u_core.u_sequencer.take") == "core_sequencer1"
+    assert region_of_net("g_camera[1].g_live.u_core.u_raw_store.u_count") == "core_1"
+    assert region_of_net("g_camera[0].g_live.u_rx.u_fifo.rd_bin") == "shell_rx0"
+    assert region_of_net("u_regs.status") == "shell_host"
+    assert region_of_net("core_clk") is None
 
 
 @pytest.mark.parametrize("variant", ["A", "B"])
