@@ -8,7 +8,8 @@ the top edge, and camera 1 has the same on the left (Pin and bank plan). The
 host block is a band along the bottom edge that starts beside bank 8, and
 the PLL sits in the top left corner beside the oscillator ball. In B each
 pipeline is also held to the half of the device on its camera's side, and in
-A the pipeline is held below block RAM row 22.
+A the pipeline is held below block RAM row 22. Each row sequencer sits
+beside its receiver strip.
 
 The regions are created by ``flow/floorplan.py``, which nextpnr runs as its
 pre-place script in every place and route run of both variants.
@@ -77,13 +78,25 @@ Regions
      - ``g_camera[0].g_live.u_core``
      - its DP16KD and MULT18X18D
    * - ``core_0`` (B)
-     - (64, 1) … (125, 83) and (92, 84) … (125, 94)
+     - (64, 1) … (125, 94)
      - ``g_camera[0].g_live.u_core``
      - its DP16KD and MULT18X18D
    * - ``core_1`` (B only)
-     - (1, 1) … (62, 83) and (1, 84) … (35, 94)
+     - (1, 1) … (62, 94)
      - ``g_camera[1].g_live.u_core``
      - its DP16KD and MULT18X18D
+   * - ``core_sequencer0``
+     - (98, 32) … (109, 60)
+     - ``g_camera[0].g_live.u_core.u_sequencer``
+     - none
+   * - ``core_sequencer1`` (B only)
+     - (17, 32) … (28, 60)
+     - ``g_camera[1].g_live.u_core.u_sequencer``
+     - none
+
+Every region is a rectangle, created with ``createRectangularRegion``. A
+name under two prefixes, such as a sequencer net inside its pipeline,
+belongs to the region of the longer one.
 
 A cell belongs to a region when one of the nets it drives carries an RTL name
 under the region's instance prefixes. The script reads these names from the
@@ -96,9 +109,9 @@ congested spot by the right strip in B (Full-size place and route of B).
 In B about half of a pipeline's logic cells drive only made-up net names,
 and LUTs carry no RTL source file. These cells are not bound. The script
 holds a rule that gives such a cell the half of its pipeline from its
-neighbours, and the same rule for the host band, but both are switched off
-(``NEIGHBOUR_BINDING``) since the trials of the smoothed key RTL described
-below.
+neighbours, which is switched off (``NEIGHBOUR_BINDING``) since the trials
+of the smoothed key RTL described below. The same rule for the host band is
+on in both variants (``HOST_BINDING``).
 
 The script binds whole packer groups (a flip-flop with the LUT on its data
 input, a carry chain, a LUT RAM with its write port), because a group split
@@ -140,11 +153,29 @@ Reasons
   halves stopped at row 83, above the host band, and rows 84 to 94 held
   almost no logic in B, since 90 % of the host's cells lie in columns 42 to
   71. With the per-unit settings copies, B then diverged in router2 on
-  three seeds of four. The halves now also take the band's rows outside
-  columns 36 to 91, which the script adds to each region site by site
-  (``BAND_SHARES``). Given the whole band, the halves routed three seeds
-  but their cells crowded the SPI decode, and ``osc`` reached only 64.6 and
-  68.4 MHz (Full-size place and route of B, Release 1.2).
+  three seeds of four. Given the whole band, the halves routed three seeds
+  of four, but their cells crowded the SPI decode, and ``osc`` reached only
+  64.6 and 68.4 MHz (Full-size place and route of B, Release 1.2).
+- Releases 1.2 and 1.2.1 gave the halves the band's rows outside columns
+  36 to 91 instead, added site by site, which made each half a rectangle
+  with a notch. nextpnr's annealing refinement then hung on three seeds of
+  four. When a move swaps two cells, the refinement tests the moved cell's
+  new site against its region but not the displaced cell's, and it later
+  draws the displaced cell's moves only within a few tiles of its site,
+  clamped to the bounding box of its region. A cell left inside the notch
+  finds no site of its region there, and the draw never ends. On the
+  netlist of f8d422e seed 1 stayed at pass 10 until the 100-minute limit
+  with the notch, and finished all 34 passes in 713 s with the halves as
+  rectangles (Full-size place and route of B, Release 1.2.2). The halves
+  therefore take the whole band again, and the SPI decode is kept in the
+  band by the host band rule and a registered read in the SPI slave.
+- The row sequencer's read handshake with the receive FIFO runs from the
+  FIFO's pointers in the receiver strip through the sequencer's take and
+  back to the read pointer in one core clock. Left free in A, the sequencer
+  was placed in column 48, 64 columns from the strip, and seed 1 of the
+  receiver crossing repair missed ``core`` at 72.85 MHz on that path
+  (11.35 ns of routing). Every output of the sequencer is a flop, so beside
+  the strip the distance falls on registered paths into the raw store.
 - Release 1.0 bound B's unnamed pipeline logic through its neighbours and
   kept each camera's settings registers to a link region in the outer part
   of its half, against the congestion at the boundary of the halves. On the
@@ -174,8 +205,10 @@ Reasons
   oscillator clock and logic that feeds no other clock. In a trial with free
   columns between the halves, the SPI command decode of the register file was
   placed below the band among the settings wires and ``osc`` missed by
-  4.5 ns. It is off with the neighbour rule. ``osc`` met on both routed
-  seeds without it (86.7 and 82.9 MHz).
+  4.5 ns. Without the rule, B's seed 2 of the receiver crossing repair
+  placed the same decode in rows 77 to 83 among camera 1's cells and missed
+  ``osc`` at 69.17 MHz, with 12.26 of 14.45 ns in routing. The rule binds
+  1,349 such cells in A and 1,705 in B.
 
 Left free
 ---------
@@ -200,7 +233,7 @@ Capacity and use
 ----------------
 
 Bound cells per region, as ``flow/floorplan_check.py`` counts them on the
-netlists of the RTL of 6a874f2 (logic cells, flip-flops and blocks together):
+netlists of 91f7952 (logic cells, flip-flops and blocks together):
 
 .. list-table::
    :header-rows: 1
@@ -209,26 +242,32 @@ netlists of the RTL of 6a874f2 (logic cells, flip-flops and blocks together):
      - A
      - B
    * - ``shell_rx0``
-     - 867
-     - 865
+     - 878
+     - 877
    * - ``shell_rx1``
      - 0
-     - 867
+     - 877
    * - ``shell_video0``
-     - 1,253
-     - 1,178
+     - 1,212
+     - 1,206
    * - ``shell_video1``
      - 0
-     - 1,178
+     - 1,204
    * - ``shell_host``
-     - 857
-     - 912
+     - 2,354
+     - 2,828
    * - ``core_0``
-     - 56,172 (RTL of ea30271)
-     - 35,329
+     - 57,335
+     - 36,427
    * - ``core_1``
      - not a region
-     - 35,329
+     - 36,445
+   * - ``core_sequencer0``
+     - 84
+     - 85
+   * - ``core_sequencer1``
+     - not a region
+     - 68
 
 The site counts below come from nextpnr's packer, counted by the location of
 each site inside the half. A logic cell is a TRELLIS_COMB, which holds one
@@ -236,7 +275,7 @@ LUT4, one half of a carry cell or one LUT RAM part. A camera's cells are
 those whose names carry its prefix (``g_camera[n].``), so they include the
 camera's receiver, port and settings handshake.
 
-.. list-table:: B, camera against its half (RTL of 6a874f2)
+.. list-table:: B, camera against its half (91f7952)
    :header-rows: 1
 
    * - Half
@@ -245,17 +284,17 @@ camera's receiver, port and settings handshake.
      - DP16KD
      - MULT18X18D
    * - right, ``core_0``, camera 0
-     - 22,107 of 36,600 (60 %)
-     - 26,240 of 36,600 (72 %)
+     - 22,363 of 41,480 (54 %)
+     - 27,295 of 41,480 (66 %)
      - 84 of 100
      - 36 of 72
    * - left, ``core_1``, camera 1
-     - 22,098 of 36,600 (60 %)
-     - 26,246 of 36,600 (72 %)
+     - 23,069 of 41,480 (56 %)
+     - 27,466 of 41,480 (66 %)
      - 84 of 108
      - 36 of 81
 
-.. list-table:: A, camera 0 against ``core_0`` (RTL of ea30271)
+.. list-table:: A, camera 0 against ``core_0`` (91f7952)
    :header-rows: 1
 
    * - Region
@@ -264,8 +303,8 @@ camera's receiver, port and settings handshake.
      - DP16KD
      - MULT18X18D
    * - ``core_0``, rows 24 … 94
-     - 37,066 of 63,960 (58 %)
-     - 37,398 of 63,960 (58 %)
+     - 38,095 of 63,960 (60 %)
+     - 38,877 of 63,960 (61 %)
      - 115 of 156
      - 72 of 104
 

@@ -1076,3 +1076,41 @@ and 4 stay in the annealing refinement as seeds 3 and 4 did on the release
 its refinement within minutes; on the repaired netlist it stops at pass 10
 with the same timing cost and wirelength (1,575 and 551,434) in the second
 and the final run, since nextpnr is deterministic for one netlist and seed.
+
+Release 1.2.2
+-------------
+
+Refinement with rectangular halves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In nextpnr 0.11.1 a refinement move that swaps two cells tests the moved
+cell's new site against its region, but the displaced cell takes the old site
+of the moved one untested. The displaced cell's next moves are then drawn
+within a few tiles of its site, clamped to the bounding box of its own
+region, until a draw lands on a site of its region. With a rectangle the
+clamped point lies inside the region, so a draw always succeeds. The halves
+of releases 1.2 and 1.2.1 were rectangles with the host band's middle cut
+out, and their bounding box holds that notch. Host cells, whose region
+overlaps the band sites of both halves, and free cells can displace a
+pipeline cell into the notch, where no draw can succeed.
+
+To test this, seed 1 was placed on B's netlist of f8d422e (the release 1.2.1
+RTL) with ``--no-route`` and the halves made rectangles over the whole band,
+(64, 1) … (125, 94) and (1, 1) … (62, 94), nothing else changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Halves
+     - Analytic placement
+     - Annealing refinement
+   * - with the notch (release 1.2.1 run)
+     - 626 s
+     - pass 10 reached, then no further pass until the 100-minute limit
+   * - rectangles
+     - 398 s
+     - 34 passes in 713 s, wirelength 532,984, estimate ``core`` 76.16 and
+       ``osc`` 78.95 MHz
+
+The refinement finished where it had hung, which fits the cause above. The
+halves are rectangles over the whole band from 91f7952 on.
