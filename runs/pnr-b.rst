@@ -1088,7 +1088,7 @@ cell's new site against its region, but the displaced cell takes the old site
 of the moved one untested. The displaced cell's next moves are then drawn
 within a few tiles of its site, clamped to the bounding box of its own
 region, until a draw lands on a site of its region. With a rectangle the
-clamped point lies inside the region, so a draw always succeeds. The halves
+clamped point lies inside the region and draws near it soon succeed. The halves
 of releases 1.2 and 1.2.1 were rectangles with the host band's middle cut
 out, and their bounding box holds that notch. Host cells, whose region
 overlaps the band sites of both halves, and free cells can displace a
