@@ -12,7 +12,7 @@ module spi_slave (
 
   // REGISTER PORT
   output logic [6:0]  addr,
-  input  logic [15:0] rdata,     // taken in the clock that completes the command
+  input  logic [15:0] rdata,     // taken in the clock after the command byte
   output logic        write,
   output logic [15:0] wdata
 );
