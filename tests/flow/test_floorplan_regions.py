@@ -1,3 +1,4 @@
+import ast
 import os
 
 import pytest
@@ -132,3 +133,13 @@ def test_shell_regions_same_in_both_variants(variant, monkeypatch):
         "shell_video1": (8, 1, 62, 23),
         "shell_host": (8, 84, 100, 94),
     }
+
+
+# RULES
+def test_host_band_rule_on_and_half_rule_off():
+    with open(FLOORPLAN) as handle:
+        tree = ast.parse(handle.read(), FLOORPLAN)
+    flags = {node.targets[0].id: ast.literal_eval(node.value) for node in tree.body
+             if isinstance(node, ast.Assign) and isinstance(node.targets[0], ast.Name)
+             and node.targets[0].id in ("HOST_BINDING", "NEIGHBOUR_BINDING")}
+    assert flags == {"HOST_BINDING": True, "NEIGHBOUR_BINDING": False}
