@@ -343,6 +343,13 @@ with ``core_0`` cut to rows 1 … 55 it failed on 25,767 flip-flops against
 24,400 sites, where the bound flip-flops (22,797) alone would have passed.
 Every place and route run then places the design under the regions.
 
+``tests/flow/test_floorplan_regions.py`` runs the region part of the script
+in both variants and fails when a region gains sites outside its rectangle,
+when a sequencer region leaves its strip's side, rows or half or overlaps a
+shell region, when a sequencer name falls to its pipeline's region, or when
+the host band rule is off. Run on the floorplan of release 1.2.1 it fails six
+of its twelve tests.
+
 Shell as released
 -----------------
 
