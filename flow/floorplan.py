@@ -254,10 +254,11 @@ halves = {cameras[region]: region for region in MEMBERS if re.fullmatch(r"core_\
 # named cells alone routed two of four on the same netlist.
 NEIGHBOUR_BINDING = False
 
-# The host band takes its own unnamed osc logic in both variants. Left free,
-# the SPI command decode and the register read mux were placed below the
-# band among B's pipeline cells, with 12.3 of 14.5 ns in routing.
-HOST_BINDING = True
+# The host band rule is off. With it on, the register file's unnamed logic
+# packed the band's middle, where both halves meet, and B's router2 kept
+# overused wires there on every seed, while A's routing took twice as long.
+# The SPI decode is kept short by the registered read in the SPI slave.
+HOST_BINDING = False
 
 spread = spread_owners(design, owner, cameras, halves) if halves and NEIGHBOUR_BINDING else {}
 host_spread = {}

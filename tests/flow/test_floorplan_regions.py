@@ -136,10 +136,10 @@ def test_shell_regions_same_in_both_variants(variant, monkeypatch):
 
 
 # RULES
-def test_host_band_rule_on_and_half_rule_off():
+def test_host_band_rule_and_half_rule_off():
     with open(FLOORPLAN) as handle:
         tree = ast.parse(handle.read(), FLOORPLAN)
     flags = {node.targets[0].id: ast.literal_eval(node.value) for node in tree.body
              if isinstance(node, ast.Assign) and isinstance(node.targets[0], ast.Name)
              and node.targets[0].id in ("HOST_BINDING", "NEIGHBOUR_BINDING")}
-    assert flags == {"HOST_BINDING": True, "NEIGHBOUR_BINDING": False}
+    assert flags == {"HOST_BINDING": False, "NEIGHBOUR_BINDING": False}
