@@ -110,8 +110,8 @@ In B about half of a pipeline's logic cells drive only made-up net names,
 and LUTs carry no RTL source file. These cells are not bound. The script
 holds a rule that gives such a cell the half of its pipeline from its
 neighbours, which is switched off (``NEIGHBOUR_BINDING``) since the trials
-of the smoothed key RTL described below. The same rule for the host band is
-on in both variants (``HOST_BINDING``).
+of the smoothed key RTL described below. The same rule for the host band
+(``HOST_BINDING``) is off as well.
 
 The script binds whole packer groups (a flip-flop with the LUT on its data
 input, a carry chain, a LUT RAM with its write port), because a group split
@@ -167,8 +167,8 @@ Reasons
   netlist of f8d422e seed 1 stayed at pass 10 until the 100-minute limit
   with the notch, and finished all 34 passes in 713 s with the halves as
   rectangles (Full-size place and route of B, Release 1.2.2). The halves
-  therefore take the whole band again, and the SPI decode is kept in the
-  band by the host band rule and a registered read in the SPI slave.
+  therefore take the whole band again, and the SPI decode is kept short by
+  a registered read in the SPI slave.
 - The row sequencer's read handshake with the receive FIFO runs from the
   FIFO's pointers in the receiver strip through the sequencer's take and
   back to the read pointer in one core clock. Left free in A, the sequencer
@@ -207,8 +207,14 @@ Reasons
   placed below the band among the settings wires and ``osc`` missed by
   4.5 ns. Without the rule, B's seed 2 of the receiver crossing repair
   placed the same decode in rows 77 to 83 among camera 1's cells and missed
-  ``osc`` at 69.17 MHz, with 12.26 of 14.45 ns in routing. The rule binds
-  1,349 such cells in A and 1,705 in B.
+  ``osc`` at 69.17 MHz, with 12.26 of 14.45 ns in routing. In the first
+  layout of release 1.2.2 the rule was on and bound 1,349 such cells in A
+  and 1,705 in B. The register file's logic then filled the band's columns
+  48 to 63, where the halves meet, and B's router2 kept overused wires
+  there on every seed, while A took about twice as long to route (Full-size
+  place and route of B, Release 1.2.2). The rule is off, and the SPI slave
+  takes its read from the stored command instead, which starts the read mux
+  and the write decode at flops.
 
 Left free
 ---------
@@ -347,8 +353,8 @@ Every place and route run then places the design under the regions.
 in both variants and fails when a region gains sites outside its rectangle,
 when a sequencer region leaves its strip's side, rows or half or overlaps a
 shell region, when a sequencer name falls to its pipeline's region, or when
-the host band rule is off. Run on the floorplan of release 1.2.1 it fails six
-of its twelve tests.
+the host band rule or the half rule is on. Run on the floorplan of release
+1.2.1 it fails six of its twelve tests.
 
 Shell as released
 -----------------

@@ -675,3 +675,54 @@ MHz with the same handshake. The repair adds two flops to each stop flag, a
 two-bit count to each event crossing and a term to the row sequencer's
 underflow count, which moves the placement. The RTL of the handshake path
 itself is unchanged.
+
+Release 1.2.2
+-------------
+
+First layout (e2446cb)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j6 full`` on a clean clone of e2446cb, which takes the SPI read
+from the stored command, places the row sequencer beside the receiver strip
+(``core_sequencer0``) and binds the host band's unnamed logic to the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - core (74.25)
+     - 91.65
+     - 86.84
+     - 82.97
+     - 100-minute limit in routing, 6,224 arcs left
+   * - osc (74.25)
+     - 119.98
+     - 125.69
+     - 119.37
+     -
+   * - pix (148.5)
+     - 177.94
+     - 162.87
+     - 160.46
+     -
+   * - rx_sclk (111.38)
+     - 135.83
+     - 130.24
+     - 128.78
+     -
+
+Hold was met on the three routed seeds (55,552 SDF endpoints, worst
+0.36 ns), and every crossing within its bound. The read handshake no longer
+limits ``core``: on seed 3 the worst path runs from the FIFO's read pointer
+through the sequencer's drop and take into ``out_data`` within columns 93 to
+110 (12.05 ns, 8.92 ns of routing). Routing took 65 to 81 minutes on the
+routed seeds, against about 40 in release 1.2.1, and seed 4 reached the
+100-minute limit while still converging. The band held about 15 % more
+routed wire per tile than on the same seeds of release 1.2.1 (mean 78 to 81
+against 67 to 74 wires per tile, counted from the routed netlists), which
+the host band rule's 1,349 bound cells explain in part; the simulations
+running beside it also slowed the router. The rule is off from 52b4887.

@@ -1114,3 +1114,41 @@ RTL) with ``--no-route`` and the halves made rectangles over the whole band,
 
 The refinement finished where it had hung, which fits the cause above. The
 halves are rectangles over the whole band from 91f7952 on.
+
+First layout of release 1.2.2 (e2446cb)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j6 full`` on a clean clone of e2446cb: the SPI read registered,
+the halves as rectangles over the whole band, the sequencer regions and the
+host band rule on. Every seed finished the annealing refinement (30 to 35
+passes, 1,450 to 1,640 s), so the hang is gone, and the placement estimate
+met ``osc`` on every seed (96.0 to 136.7 MHz). No seed routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Router2, overused wires
+     - End
+   * - 1
+     - 4,946 at iteration 10, 3,577 at 20, 6,617 at 33
+     - 100-minute limit
+   * - 2
+     - 1,207 at 20, 481 at 50, 1,769 at 100, 5,409 at 108
+     - 100-minute limit
+   * - 3
+     - 103 at 40, 36 at 200, 439 at 540
+     - 100-minute limit
+   * - 4
+     - 1,685 at 20, 4,959 at 36
+     - stopped, diverging
+
+A router2 heat map of seed 3 (``--router2-heatmap``, same netlist and seed,
+the same placement and the same overuse at each iteration) put 22 % of the
+overuse at iteration 9 in the host band, and 96 % at iteration 94 (146 of
+152 wires), in columns 48 to 63 and rows 80 to 95. The nets there are the
+register file's write decode (``u_regs.write_to``), its shadow and colour
+matrix registers, the XCLR and alignment status bits and the SPI command
+decode: the host logic that the host band rule had packed into the band's
+middle, where the two halves meet. The rule is off from 52b4887, and the
+registered SPI read keeps the decode that the rule was meant to hold.
