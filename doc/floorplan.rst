@@ -239,7 +239,7 @@ Capacity and use
 ----------------
 
 Bound cells per region, as ``flow/floorplan_check.py`` counts them on the
-netlists of 91f7952 (logic cells, flip-flops and blocks together):
+netlists of 52b4887 (logic cells, flip-flops and blocks together):
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +260,8 @@ netlists of 91f7952 (logic cells, flip-flops and blocks together):
      - 0
      - 1,204
    * - ``shell_host``
-     - 2,354
-     - 2,828
+     - 857
+     - 911
    * - ``core_0``
      - 57,335
      - 36,427
@@ -281,7 +281,7 @@ LUT4, one half of a carry cell or one LUT RAM part. A camera's cells are
 those whose names carry its prefix (``g_camera[n].``), so they include the
 camera's receiver, port and settings handshake.
 
-.. list-table:: B, camera against its half (91f7952)
+.. list-table:: B, camera against its half (52b4887)
    :header-rows: 1
 
    * - Half
@@ -300,7 +300,7 @@ camera's receiver, port and settings handshake.
      - 84 of 108
      - 36 of 81
 
-.. list-table:: A, camera 0 against ``core_0`` (91f7952)
+.. list-table:: A, camera 0 against ``core_0`` (52b4887)
    :header-rows: 1
 
    * - Region
