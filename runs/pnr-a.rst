@@ -726,3 +726,58 @@ routed wire per tile than on the same seeds of release 1.2.1 (mean 78 to 81
 against 67 to 74 wires per tile, counted from the routed netlists), which
 the host band rule's 1,349 bound cells explain in part; the simulations
 running beside it also slowed the router. The rule is off from 52b4887.
+
+Final layout (52b4887)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j4 full-report shell-record units`` on a clean clone of 52b4887,
+the first layout's RTL with the host band rule off. The later commits change
+only documents and records. All four seeds meet every clock and hold, so the
+seed-1 miss of release 1.2.1 is mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (target MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 3 (committed)
+     - Seed 4
+   * - core (74.25)
+     - 93.36
+     - 92.56
+     - 93.94
+     - 93.14
+   * - osc (74.25)
+     - 113.71
+     - 128.83
+     - 133.07
+     - 124.78
+   * - pix (148.5)
+     - 166.33
+     - 158.13
+     - 170.65
+     - 162.97
+   * - rx_sclk (111.38)
+     - 128.45
+     - 145.39
+     - 129.70
+     - 134.48
+   * - Run time
+     - 81 min
+     - 96 min
+     - 65 min
+     - 40 min
+
+Hold was met on every seed (55,552 SDF endpoints, worst 0.36 ns), every
+crossing within its bound (the closest, the core reset to the port's read
+side, 4.39 of 6.73 ns on seed 3) and every video and sensor pin on its I/O
+register. ``core`` gained 14 to 21 MHz over release 1.2.1 (72.85 to 85.96),
+and the read handshake is no longer the worst ``core`` path. Seed 2 routed
+with four minutes to spare before the 100-minute limit, while place and
+route of B and two full-size simulations ran beside it. The long routing of
+A is open: router1 took 40 to 96 minutes here against about 40 on every
+seed of release 1.2.1. A count of routed wires per tile against the same
+seeds of release 1.2.1 moved by up to 90 wires per tile in single 8 by 8
+blocks, around the host band and the strips, but the cause of the longer
+routing was not found.

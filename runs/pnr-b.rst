@@ -1152,3 +1152,49 @@ matrix registers, the XCLR and alignment status bits and the SPI command
 decode: the host logic that the host band rule had packed into the band's
 middle, where the two halves meet. The rule is off from 52b4887, and the
 registered SPI read keeps the decode that the rule was meant to hold.
+
+Final layout (52b4887)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j4 full-report shell-record units`` on a clean clone of 52b4887,
+the host band rule off. Every seed finished its refinement. Seed 3 routed
+and met every clock and hold; seeds 1, 2 and 4 diverged in router2 and were
+stopped after about 80 minutes, once their overuse had risen for 25 to 35
+iterations. The committed seed misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Router2, overused wires
+     - Result
+   * - 1 (committed)
+     - 2,412 at iteration 10, 246 at 40, 749 at 60, 2,552 at 71
+     - stopped, diverging
+   * - 2
+     - 3,246 at 10, 404 at 35, 1,479 at 52
+     - stopped, diverging
+   * - 3
+     - 2,208 at 10, 68 at 40, routed
+     - core 79.57, osc 92.19, rx_sclk 114.01 and 113.31 MHz, 81,347 SDF
+       hold endpoints met (worst 0.32 ns)
+   * - 4
+     - 2,740 at 10, 283 at 45, 1,904 at 77
+     - stopped, diverging
+
+``osc`` met on the routed seed with 18 MHz to spare and stood at 92.2 to
+133.4 MHz in the placement estimates of all four, where release 1.2.1 missed
+at 69.17 MHz. Every crossing of seed 3 met its bound (the closest, the held
+settings of camera 0, 6.52 of 13.47 ns).
+
+A router2 heat map of seed 1 (same netlist, seed and placement) places the
+overuse in camera 1's half: 98 % of it at iteration 40 (484 of 492 wires)
+and 99 % at iteration 66 lie in columns 24 to 55 and rows 24 to 55, around
+multiplier row 34 and block RAM row 46. The nets are the surround bank's
+lanes (``u_surround.g_lane``, 853 of 2,808 at iteration 66), the colour
+matrix products of both colour units (``cm_prod``) and the scale
+selection's mantissa copies. This is the density that release 1.2 named
+(Release 1.2), in the colour units and surround bank of the tighter half,
+and neither the band nor the host logic takes part. Seed 1 had routed on
+release 1.2 with the band sites, where the same units were packed
+differently. No change for it was tried in this release.
