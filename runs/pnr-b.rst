@@ -1159,8 +1159,8 @@ Final layout (52b4887)
 ``make -k -j4 full-report shell-record units`` on a clean clone of 52b4887,
 the host band rule off. Every seed finished its refinement. Seed 3 routed
 and met every clock and hold; seeds 1, 2 and 4 diverged in router2 and were
-stopped after about 80 minutes, once their overuse had risen for 25 to 35
-iterations. The committed seed misses.
+stopped 40 minutes after their start, once their overuse had risen for 15
+to 35 iterations. The committed seed misses.
 
 .. list-table::
    :header-rows: 1
