@@ -1,0 +1,170 @@
+Release 1.2.2 report
+====================
+
+Release 1.2.2 repairs the layout of release 1.2.1 and adds no feature. The
+RTL differs only in the SPI slave, which takes a read one ``osc`` clock after
+the eighth SCK edge from the stored command (c67134d). The floorplan makes
+every region a rectangle, gives B's halves the whole host band, and places
+each row sequencer beside its receiver strip (91f7952); the host band rule
+stays off (52b4887). A meets every clock and hold on all four seeds. B meets
+on seed 3 only, and its committed seed 1 misses, which stays open in the
+README.
+
+Before the repair
+-----------------
+
+The release report run on the layout of release 1.2.1 (``flow/report.py
+--strict`` with the arguments of ``make full-report`` on the routed seeds of
+f8d422e) fails on A's seed 1 and on B's committed seed:
+
+.. code-block:: text
+
+    Misses:
+    A-1: core_clk at 72.9 MHz against 74.25
+    B-1: no report
+    B-2: osc_clk at 69.2 MHz against 74.25
+    B-3: no report
+    B-4: no report
+
+    Release:
+    A: 2 other seeds meet every target, 3 needed
+    B: committed seed 1 misses
+    B: no other seeds meet every target, 2 needed
+
+Layout of the release
+---------------------
+
+``make -k -j4 full-report shell-record units`` on a clean clone of 52b4887.
+The commits after it change only documents and records. B's seeds 1, 2 and
+4 were stopped 40 minutes after their start, with router2 diverging, to
+free the machine for a heat map of seed 1 (``runs/pnr-b.rst``, Final layout).
+Excerpt of the report:
+
+.. code-block:: text
+
+    Run A-3
+    | Clock | Achieved MHz | Target MHz | Plan MHz | Met |
+    | core_clk | 93.9 | 74.25 | 74.25 | yes |
+    | g_camera[0].g_live.u_rx.rx_sclk | 129.7 | 111.38 | 111.38 | yes |
+    | osc_clk | 133.1 | 74.25 | 74.25 | yes |
+    | pix_clk | 170.6 | 148.50 | 148.50 | yes |
+
+    Run B-3
+    | core_clk | 79.6 | 74.25 | 74.25 | yes |
+    | g_camera[0].g_live.u_rx.rx_sclk | 114.0 | 55.69 | 55.69 | yes |
+    | g_camera[1].g_live.u_rx.rx_sclk | 113.3 | 55.69 | 55.69 | yes |
+    | osc_clk | 92.2 | 74.25 | 74.25 | yes |
+
+    Misses:
+    B-1: no report
+    B-2: no report
+    B-4: no report
+
+    Release:
+    A: seed 3 and seeds 1, 2, 4 meet every target
+    B: committed seed 1 misses
+    B: 1 other seed meets every target, 2 needed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - core
+     - osc
+     - pix
+     - rx_sclk
+     - Hold (SDF endpoints, worst)
+   * - A-1
+     - 93.36
+     - 113.71
+     - 166.33
+     - 128.45
+     - 55,552, 0.36 ns
+   * - A-2
+     - 92.56
+     - 128.83
+     - 158.13
+     - 145.39
+     - 55,552, 0.36 ns
+   * - A-3
+     - 93.94
+     - 133.07
+     - 170.65
+     - 129.70
+     - 55,552, 0.36 ns
+   * - A-4
+     - 93.14
+     - 124.78
+     - 162.97
+     - 134.48
+     - 55,552, 0.36 ns
+   * - B-3
+     - 79.57
+     - 92.19
+     - on ``core``
+     - 114.01, 113.31
+     - 81,347, 0.32 ns
+
+nextpnr reported no hold violation after routing on any routed seed. Every
+crossing of the clock and reset plan met its routed bound on every routed
+seed (the closest, the core reset to A's port read side, 4.39 of 6.73 ns),
+and every video and sensor pin uses its I/O register.
+
+Shell
+-----
+
+B's committed seed has no routed design, so the recipe's shell compare and
+record stopped on it. Both were run by hand on A's seed 3 and B's seed 3,
+against the record of release 1.0 with the five repaired files named:
+
+.. code-block:: text
+
+    python3 flow/shell_record.py compare runs/shell-release-1.0.json A=build/pnr/A-3/routed.json B=build/pnr/B-3/routed.json --repaired ...
+    note: the record of release 1.0 digests the whole flow/ltm.lpf; commit 7d78964 has that digest and is compared without its FREQUENCY lines and comments
+    note: file rtl/shell/async_fifo.sv: changed by a named repair
+    note: file rtl/shell/lvds_rx.sv: changed by a named repair
+    note: file rtl/shell/spi_slave.sv: changed by a named repair
+    note: file rtl/shell/sync_toggle.sv: changed by a named repair
+    note: file rtl/shell/video_timing.sv: changed by a named repair
+    shell_record: shell identical to release 1.0
+
+``flow/shell_record.py record --release 1.2.2`` wrote
+``runs/shell-release-1.2.2.json`` from the same two seeds (121 and 156
+cells, 5 regions, 18 files), and the compare against it finds them
+identical. ``runs/placement-a.png`` is A's seed 3 and
+``runs/placement-b.png`` B's seed 3.
+
+Units
+-----
+
+``make units`` in the same clone:
+
+.. code-block:: text
+
+    | Variant | LUTs 1.0 | LUTs now | Growth | Allowance | DP16KD growth | MULT18X18D growth |
+    | A       | 1,012    | 1,056    | +44    | 101       | +0            | +0                |
+    | B       | 2,001    | 2,076    | +75    | 200       | +0            | +0                |
+    Frame statistics and key: within the allowance in A and B
+
+Simulation and other checks
+---------------------------
+
+The RTL of 52b4887 is that of e2446cb, on which the simulations ran.
+
+- ``make -k -j6 full`` on a clean clone of e2446cb: the ten full-size cases
+  pass (``tb_full``, ``tb_full_clock_loss``, ``tb_full_sequence``,
+  ``tb_stall_frame_fast`` and ``tb_stall_frame_slow`` in A and B), latency
+  19.236 to 19.237 lines in A and 19.229 in B, video back 1.01 (A) and 1.02
+  (B) frames after a clock loss, headlight change 1.64 (A) and 1.65 (B)
+  codes against 2. ``make tb-long`` in the same run: 6 of 6 pass.
+- ``tb_full_tunnel`` ran in the same run beside two layouts and did not end
+  within the runner's 4-hour limit; see the README for the frames reached.
+- ``make -k -j2 tb-coverage gate-smoke gate-reset`` on a clean clone of
+  f67ba79 (same RTL): 94 of 94 short runs pass, line coverage of ``rtl/``
+  98.0 % (2,175 of 2,219); the gate-level smoke runs pass in A and B; the
+  Icarus four-state run after reset passes in A and B.
+- ``run_case.py --all-short`` on the working tree of c67134d: 94 of 94 pass;
+  ``tb_spi`` reports a worst MISO setup slack of 29.2 ns.
+- ``flow/ooc/host.sh`` (``runs/host-ooc.rst``): the SPI slave with the
+  register file meets 99 MHz at 144 to 153 MHz on seeds 1 to 3 of both
+  variants, against 106 to 113 MHz before the registered read.
