@@ -325,8 +325,8 @@ Placement pictures
 square: the core or pipeline 0 in light grey, pipeline 1 in dark grey, the
 receivers in blue (camera 0) and cyan (camera 1), the video ports in green
 (camera 0) and light green (camera 1), the host block in orange, block RAMs
-in red, multipliers in purple and I/O in black. Both come from the release
-1.1 run of b698628, A's from seed 3 and B's from seed 2.
+in red, multipliers in purple and I/O in black. Both come from the layout
+of release 1.2.2 on 52b4887, A's from seed 3 and B's from seed 3.
 
 .. figure:: ../runs/placement-a.png
 

@@ -62,6 +62,55 @@ gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 | `flow/` | synthesis, place and route, floorplan, pinout check, reports |
 | `runs/` | records of runs that decided something |
 
+## Release 1.2.2 status
+
+Release 1.2.2 repairs the layout of release 1.2.1 and adds no feature. Its
+RTL and flow are those of 52b4887; the later commits add records and
+documents only. The figures below come from `make -k -j4 full-report
+shell-record units` on a clean clone of 52b4887 (`runs/release-1.2.2.rst`)
+and from simulations on e2446cb and f67ba79, whose RTL is the same.
+
+- The SPI slave takes a read one `osc` clock after the eighth SCK edge, from
+  the stored command, so the register read mux and the write decode start at
+  flops. MISO's first data bit moves one `osc` clock later (interface
+  specification, SPI at 10 MHz).
+- Every floorplan region is a rectangle. B's halves take the whole host band
+  again. nextpnr's annealing refinement hung on the halves with the band's
+  middle cut out (`runs/pnr-b.rst`, Release 1.2.2).
+- Each row sequencer is held beside its receiver strip, so the receive
+  FIFO's read handshake no longer crosses the device.
+- The host band rule stays off. With it on, B's router2 kept overused wires
+  in the band's middle and A's routing took twice as long.
+
+No ECO or metal patch was made in this or an earlier release, so no such
+script stays in the tree.
+
+### Met
+
+| Item | Figure | Run |
+|---|---|---|
+| A: every clock and hold on all four seeds | core 92.56 to 93.94, osc 113.71 to 133.07, pix 158.13 to 170.65, rx_sclk 128.45 to 145.39 MHz against 74.25, 74.25, 148.5 and 111.38; committed seed 3: core 93.94, osc 133.07, pix 170.65, rx_sclk 129.70 MHz; 55,552 SDF hold endpoints met on every seed (worst 0.36 ns) | layout of 52b4887 |
+| B: every clock and hold on one seed | seed 3: core 79.57, osc 92.19, rx_sclk 114.01 and 113.31 MHz against 74.25, 74.25 and 55.69; 81,347 SDF hold endpoints met (worst 0.32 ns) | same |
+| Annealing refinement of B | all eight seeds of the two layouts finish it (30 to 35 passes); on the netlist of f8d422e seed 1 finished in 713 s with rectangular halves, where it had stayed at pass 10 until the limit | same, and `runs/pnr-b.rst` |
+| SPI decode on `osc` | out of context 144 to 153 MHz against 99 (106 to 113 before); in the layout `osc` meets on every routed seed | `flow/ooc/host.sh`, `runs/host-ooc.rst` |
+| Clock crossings and I/O registers | every crossing within its routed bound on every routed seed, every video and sensor pin on its I/O register | layout of 52b4887 |
+| Shell as released | A's seed 3 and B's seed 3 identical to the record of release 1.0 apart from the digests of the five repaired shell files; `runs/shell-release-1.2.2.json` written from the same seeds | same, by hand, since B's committed seed has no routed design |
+| Release report before the repair | fails on A's seed 1 (core 72.9 MHz) and B's committed seed on the layout of release 1.2.1 | `runs/release-1.2.2.rst` |
+| Full frames in Verilator | 10 of 10 pass in A and B, latency 19.236 to 19.237 lines in A and 19.229 in B, video back 1.01 and 1.02 frames after a clock loss, headlight change 1.64 (A) and 1.65 codes (B) against 2.0 | `make -k -j6 full` on a clean clone of e2446cb |
+| Long short runs | `make tb-long`: 6 of 6 pass | same run |
+| Short-frame top-level testbench, line coverage | 94 of 94 short runs pass, 98.0 % of `rtl/` lines (2,175 of 2,219), `tb_spi` worst MISO setup slack 29.2 ns | `make tb-coverage` on a clean clone of f67ba79 |
+| Gate level | smoke runs and the Icarus four-state run after reset pass in A and B | `make gate-smoke gate-reset`, same clone |
+| Growth of the statistics and key units | A +44 LUTs (1,056), B +75 (2,076), no block RAM or multiplier added | `make units` on the layout's synthesis |
+| CI | CI_FIGURE | CI_RUN |
+
+### Open
+
+| Item | Best figure | Limit |
+|---|---|---|
+| B: every clock and hold on the committed seed and a second seed | seed 3 meets; the committed seed 1 and seeds 2 and 4 diverge in router2 | a router2 heat map of seed 1 puts 98 to 99 % of the overuse in camera 1's half, columns 24 to 55 and rows 24 to 55, on the surround bank's lanes and the colour units' matrix products, the density named in release 1.2; no change for it was tried in this release (`runs/pnr-b.rst`, Final layout) |
+| `tb_full_tunnel` on the RTL of this release | TUNNEL_FIGURE | the tunnel cases need about 3.6 min per frame in B alone and ran beside two layouts; the runner's 4-hour limit ended them |
+| A's routing time | A's seeds routed in 40 to 96 minutes, seed 2 four minutes before the 100-minute limit (about 40 minutes in release 1.2.1) | cause not found; the simulations and B's place and route ran beside it |
+
 ## Release 1.2.1 status
 
 Release 1.2.1 repairs two defects in the receiver's crossings into `core`
@@ -233,36 +282,28 @@ those of release 1.0 and are kept as its record.
 
 ## Known issues
 
-- On the RTL of release 1.2.1 no B seed of four meets every clock: seeds 1,
-  3 and 4 stay in the annealing refinement until the 100-minute limit and
-  seed 2 misses `osc` (69.17 MHz) on the SPI decode into the register file
-  (`runs/pnr-b.rst`, Receiver crossing repair). A meets on seeds 2, 3 and 4,
-  and seed 1 misses `core` (72.85 MHz) on the receive FIFO's read handshake,
-  which crosses the device twice in one core clock; three layouts of the
-  repair each met three seeds of four (`runs/pnr-a.rst`).
-- B meets every clock and hold on one seed of four on the release 1.2 RTL,
-  against the committed seed and two others that release 1.2 needs. The
-  per-unit copies took the settings and enables out of the congestion, but
-  the colour units and surround bank of one half still overflow router2 on
-  most placements. Three attempts are recorded in `runs/pnr-b.rst`
-  (Release 1.2). B's committed seed moved from 2 to 1, because seed 2
-  diverges on the release floorplan, and the seed was chosen after seed 1
-  was seen to route.
-- With the band sites added to B's halves, seeds 3 and 4 stay in nextpnr's
-  annealing refinement after the analytic placement (at its fifth and
-  fifteenth pass) until the 100-minute limit, where seed 1 finishes its 33
-  passes within minutes. The region is no longer a rectangle, which is the
-  one change against the floorplan on which seed 3 routed. A profile of
-  seed 3 in the refinement fits the annealer's random draw of target bels
-  inside a region that is no longer a rectangle, a likely cause that was not
-  shown (`runs/pnr-b.rst`, Refinement of seeds 3 and 4).
+- B meets every clock and hold on seed 3 only on the release 1.2.2 layout,
+  and its committed seed 1 misses. Seeds 1, 2 and 4 diverge in router2. A
+  heat map of seed 1 puts the overuse in camera 1's half around multiplier
+  row 34, on the surround bank's lanes and the colour units' matrix
+  products, the density that the three attempts of release 1.2 left
+  (`runs/pnr-b.rst`, Release 1.2 and Release 1.2.2). B's committed seed
+  moved from 2 to 1 in release 1.2, chosen after seed 1 was seen to route,
+  and stays 1.
+- nextpnr 0.11.1's annealing refinement can hang on a region that is not a
+  rectangle: a swap moves the displaced cell without testing its region, and
+  that cell's later draws stay near its site. The floorplan therefore uses
+  rectangles only, and a flow test fails on any site added to a region
+  (`runs/pnr-b.rst`, Refinement with rectangular halves).
 - B's floorplan binds only the RTL-named cells to its halves, as at 3cf7bc7.
-  The neighbour binding, the link regions and the host band rule are off,
-  because no seed of twelve routed with them on the smoothed key RTL. The
-  trials cannot tell which rule did the harm (`runs/pnr-b.rst`).
-- A's `core` clock runs at 79.1 to 79.6 MHz on the four seeds of release
-  1.2, against 82.4 MHz on the committed seed of release 1.1, after the
-  settings copies and the segment register. The lowest seed keeps 4.85 MHz.
+  The neighbour binding and the link regions are off, because no seed of
+  twelve routed with them on the smoothed key RTL. The host band rule was
+  tried again in release 1.2.2 and left B's router2 with overuse in the
+  band's middle on every seed, so it is off too (`runs/pnr-b.rst`).
+- A's place and route of release 1.2.2 took 40 to 96 minutes per seed,
+  seed 2 ending four minutes before the 100-minute limit, against about 40
+  minutes per seed in release 1.2.1. The cause was not found; the runs
+  shared the machine with B's place and route and the tunnel simulations.
 - LUT and block RAM use against the customer's estimates: A 115 block RAMs
   against 112, B 168 against 110 (below the limit of 170); `make units`
   prints the table.
