@@ -79,8 +79,8 @@ and from simulations on e2446cb and f67ba79, whose RTL is the same.
   middle cut out (`runs/pnr-b.rst`, Release 1.2.2).
 - Each row sequencer is held beside its receiver strip, so the receive
   FIFO's read handshake no longer crosses the device.
-- The host band rule stays off. With it on, B's router2 kept overused wires
-  in the band's middle and A's routing took twice as long.
+- The host band rule stays off. With it on in the first layout, B's router2
+  kept overused wires in the band's middle on every seed.
 
 No ECO or metal patch was made in this or an earlier release, so no such
 script stays in the tree.
