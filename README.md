@@ -24,12 +24,11 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of f8d422e, with an empty HOME and an
-empty build folder, passed in 30 min 24 s beside B's place and route and
-five full-size simulations (94 short runs, no known miss, 20 unit benches,
-7 fault rows caught and 5 listed as not building). On 1d205d3 it took 11 min
-17 s with nothing else on the machine. The later commits change only
-records and documents.
+A run of `.ci/run` on a clean clone of c2313c9, with an empty HOME and an
+empty build folder, passed in 16 min 19 s beside two full-size simulations
+(94 short runs, no known miss, 20 unit benches, 7 fault rows caught and 5
+listed as not building). On 1d205d3 it took 11 min 17 s with nothing else
+on the machine. The later commits change only records and documents.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
@@ -43,8 +42,9 @@ make -k -j6 full
 With `-j6` make runs the full-size simulations (six side by side, longest
 first) and the long short runs (three side by side) beside the place and
 route of both variants, whose eight seeds hold 8 cores. The tunnel cases
-set the length of the run, about 4 hours at the rate of the release 1.2
-run.
+set the length of the run. Beside place and route they need more than the
+runner's 4-hour limit (release 1.2.2), so `make tb-tunnel` on an otherwise
+idle machine is the way to get their figures.
 
 Other targets outside CI: `make tb-coverage`, `make tb-tunnel`, `make
 gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
@@ -101,7 +101,7 @@ script stays in the tree.
 | Short-frame top-level testbench, line coverage | 94 of 94 short runs pass, 98.0 % of `rtl/` lines (2,175 of 2,219), `tb_spi` worst MISO setup slack 29.2 ns | `make tb-coverage` on a clean clone of f67ba79 |
 | Gate level | smoke runs and the Icarus four-state run after reset pass in A and B | `make gate-smoke gate-reset`, same clone |
 | Growth of the statistics and key units | A +44 LUTs (1,056), B +75 (2,076), no block RAM or multiplier added | `make units` on the layout's synthesis |
-| CI | CI_FIGURE | CI_RUN |
+| CI | `.ci/run` with an empty HOME passed in 16 min 19 s beside two full-size simulations (94 short runs, 20 unit benches, 7 fault rows caught, 5 listed as not building) | clean clone of c2313c9 |
 
 ### Open
 
