@@ -156,26 +156,20 @@ Reasons
   three seeds of four. Given the whole band, the halves routed three seeds
   of four, but their cells crowded the SPI decode, and ``osc`` reached only
   64.6 and 68.4 MHz (Full-size place and route of B, Release 1.2).
-- Releases 1.2 and 1.2.1 gave the halves the band's rows outside columns
-  36 to 91 instead, added site by site, which made each half a rectangle
-  with a notch. nextpnr's annealing refinement then hung on three seeds of
-  four. When a move swaps two cells, the refinement tests the moved cell's
-  new site against its region but not the displaced cell's, and it later
-  draws the displaced cell's moves only within a few tiles of its site,
-  clamped to the bounding box of its region. A cell left inside the notch
-  finds no site of its region there, and the draw never ends. On the
-  netlist of f8d422e seed 1 stayed at pass 10 until the 100-minute limit
-  with the notch, and finished all 34 passes in 713 s with the halves as
-  rectangles (Full-size place and route of B, Release 1.2.2). The halves
-  therefore take the whole band again, and the SPI decode is kept short by
-  a registered read in the SPI slave.
+- Every region is a rectangle, so the halves take the whole band. When a
+  move swaps two cells, nextpnr's annealing refinement tests the moved
+  cell's new site against its region but not the displaced cell's, and it
+  later draws the displaced cell's moves only within a few tiles of its
+  site, clamped to the bounding box of its region. In a region with a notch
+  (the band's sides added site by site in releases 1.2 and 1.2.1) a cell
+  left inside the notch finds no site of its region there, and the draw
+  never ends (Full-size place and route of B, Release 1.2.2).
 - The row sequencer's read handshake with the receive FIFO runs from the
   FIFO's pointers in the receiver strip through the sequencer's take and
-  back to the read pointer in one core clock. Left free in A, the sequencer
-  was placed in column 48, 64 columns from the strip, and seed 1 of the
-  receiver crossing repair missed ``core`` at 72.85 MHz on that path
-  (11.35 ns of routing). Every output of the sequencer is a flop, so beside
-  the strip the distance falls on registered paths into the raw store.
+  back to the read pointer in one core clock, so the sequencer is held
+  beside the strip. Every output of the sequencer is a flop, so the distance
+  to the raw store falls on registered paths (Full-size place and route of
+  A, Release 1.2.2).
 - Release 1.0 bound B's unnamed pipeline logic through its neighbours and
   kept each camera's settings registers to a link region in the outer part
   of its half, against the congestion at the boundary of the halves. On the
@@ -202,19 +196,12 @@ Reasons
   to the shell.
 - The host band rule gives the band the shell logic that drives no RTL-named
   net when every owned cell around it lies in the band, for registers of the
-  oscillator clock and logic that feeds no other clock. In a trial with free
-  columns between the halves, the SPI command decode of the register file was
-  placed below the band among the settings wires and ``osc`` missed by
-  4.5 ns. Without the rule, B's seed 2 of the receiver crossing repair
-  placed the same decode in rows 77 to 83 among camera 1's cells and missed
-  ``osc`` at 69.17 MHz, with 12.26 of 14.45 ns in routing. In the first
-  layout of release 1.2.2 the rule was on and bound 1,349 such cells in A
-  and 1,705 in B. The register file's logic then filled the band's columns
-  48 to 63, where the halves meet, and B's router2 kept overused wires
-  there on every seed, while A took about twice as long to route (Full-size
-  place and route of B, Release 1.2.2). The rule is off, and the SPI slave
-  takes its read from the stored command instead, which starts the read mux
-  and the write decode at flops.
+  oscillator clock and logic that feeds no other clock. It is off, because
+  it packs the register file's logic into the band's columns 48 to 63, where
+  the halves meet, and B's router2 does not converge there (Full-size place
+  and route of B, Release 1.2.2). The SPI slave takes its read from the
+  stored command instead, which starts the read mux and the write decode at
+  flops.
 
 Left free
 ---------

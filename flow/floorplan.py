@@ -28,10 +28,8 @@ MEMBERS = {
 
 # B's two pipelines are kept to the halves beside their receivers. Left
 # free, the placer put both line stores in the middle of the device, where
-# routing did not converge. Each half is a rectangle over the host band's
-# rows as well. With the band's rows added site by site outside the host's
-# columns, the annealing refinement hung on three seeds of four (see the
-# rectangle note below).
+# routing did not converge. Each half is a rectangle that takes the host
+# band's rows as well (see the rectangle note below).
 if os.environ.get("LTM_VARIANT") == "B":
     REGIONS.update({"core_0": (64, 1, 125, 94), "core_1": (1, 1, 62, 94)})
     MEMBERS.update({
@@ -46,11 +44,10 @@ if os.environ.get("LTM_VARIANT") == "A":
     REGIONS.update({"core_0": (1, 24, 125, 94)})
     MEMBERS.update({"core_0": ("g_camera[0].g_live.u_core.",)})
 
-# Each row sequencer sits beside its receiver strip. Its read handshake with
-# the receive FIFO runs from the strip to the sequencer's take and back to the
-# FIFO's read pointer in one core clock, and placed in the middle of A it
-# crossed 64 columns twice (72.9 MHz). Every output of the sequencer is a
-# flop, so the distance moves onto registered paths.
+# Each row sequencer sits beside its receiver strip, because its read
+# handshake runs from the receive FIFO to the sequencer's take and back to the
+# FIFO's read pointer in one core clock. Every output of the sequencer is a
+# flop, so the distance to the pipeline falls on registered paths.
 REGIONS.update({"core_sequencer0": (98, 32, 109, 60)})
 MEMBERS.update({"core_sequencer0": ("g_camera[0].g_live.u_core.u_sequencer.",)})
 if os.environ.get("LTM_VARIANT") == "B":
@@ -254,10 +251,9 @@ halves = {cameras[region]: region for region in MEMBERS if re.fullmatch(r"core_\
 # named cells alone routed two of four on the same netlist.
 NEIGHBOUR_BINDING = False
 
-# The host band rule is off. With it on, the register file's unnamed logic
-# packed the band's middle, where both halves meet, and B's router2 kept
-# overused wires there on every seed, while A's routing took twice as long.
-# The SPI decode is kept short by the registered read in the SPI slave.
+# The host band rule is off. It packs the register file's unnamed logic into
+# the band's middle, where both halves meet and B's routing then fails to
+# converge. The SPI slave's registered read keeps the decode short instead.
 HOST_BINDING = False
 
 spread = spread_owners(design, owner, cameras, halves) if halves and NEIGHBOUR_BINDING else {}

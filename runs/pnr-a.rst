@@ -732,7 +732,7 @@ Final layout (52b4887)
 
 ``make -k -j4 full-report shell-record units`` on a clean clone of 52b4887,
 the first layout's RTL with the host band rule off. The later commits change
-only documents and records. All four seeds meet every clock and hold, so the
+documents, records and comments of the floorplan script, none of its code. All four seeds meet every clock and hold, so the
 seed-1 miss of release 1.2.1 is mended.
 
 .. list-table::

@@ -35,7 +35,8 @@ Layout of the release
 ---------------------
 
 ``make -k -j4 full-report shell-record units`` on a clean clone of 52b4887.
-The commits after it change only documents and records. B's seeds 1, 2 and
+The commits after it change documents, records and comments in
+``flow/floorplan.py``, none of its code. B's seeds 1, 2 and
 4 were stopped 40 minutes after their start, with router2 diverging, to
 free the machine for a heat map of seed 1 (``runs/pnr-b.rst``, Final layout).
 Excerpt of the report:

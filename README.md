@@ -66,7 +66,7 @@ gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 
 Release 1.2.2 repairs the layout of release 1.2.1 and adds no feature. Its
 RTL and flow are those of 52b4887; the later commits add records and
-documents only. The figures below come from `make -k -j4 full-report
+documents and change comments in `flow/floorplan.py`, none of its code. The figures below come from `make -k -j4 full-report
 shell-record units` on a clean clone of 52b4887 (`runs/release-1.2.2.rst`)
 and from simulations on e2446cb and f67ba79, whose RTL is the same.
 
