@@ -28,7 +28,8 @@ A run of `.ci/run` on a clean clone of c2313c9, with an empty HOME and an
 empty build folder, passed in 16 min 19 s beside two full-size simulations
 (94 short runs, no known miss, 20 unit benches, 7 fault rows caught and 5
 listed as not building). On 1d205d3 it took 11 min 17 s with nothing else
-on the machine. The later commits change only records and documents.
+on the machine. The later commits change records, documents and comments
+of the floorplan script.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
