@@ -158,8 +158,13 @@ The RTL of 52b4887 is that of e2446cb, on which the simulations ran.
   19.236 to 19.237 lines in A and 19.229 in B, video back 1.01 (A) and 1.02
   (B) frames after a clock loss, headlight change 1.64 (A) and 1.65 (B)
   codes against 2. ``make tb-long`` in the same run: 6 of 6 pass.
-- ``tb_full_tunnel`` ran in the same run beside two layouts and did not end
-  within the runner's 4-hour limit; see the README for the frames reached.
+- ``tb_full_tunnel`` ran in the same run beside two layouts and failed by
+  the runner's 4-hour limit, A at case frame 38 and B at case frame 31 of
+  47, with every captured frame exact against the model (``problems=0
+  mismatches alt0=0`` on each). The settling and apart figures need frames
+  32 to 47 and were not computed. The runner was paused for 27 minutes
+  while the simulations went on, and resumed; its limit is absolute, so the
+  pause did not move it.
 - ``make -k -j2 tb-coverage gate-smoke gate-reset`` on a clean clone of
   f67ba79 (same RTL): 94 of 94 short runs pass, line coverage of ``rtl/``
   98.0 % (2,175 of 2,219); the gate-level smoke runs pass in A and B; the

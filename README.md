@@ -109,7 +109,7 @@ script stays in the tree.
 | Item | Best figure | Limit |
 |---|---|---|
 | B: every clock and hold on the committed seed and a second seed | seed 3 meets; the committed seed 1 and seeds 2 and 4 diverge in router2 | a router2 heat map of seed 1 puts 98 to 99 % of the overuse in camera 1's half, columns 24 to 55 and rows 24 to 55, on the surround bank's lanes and the colour units' matrix products, the density named in release 1.2; no change for it was tried in this release (`runs/pnr-b.rst`, Final layout) |
-| `tb_full_tunnel` on the RTL of this release | TUNNEL_FIGURE | the tunnel cases need about 3.6 min per frame in B alone and ran beside two layouts; the runner's 4-hour limit ended them |
+| `tb_full_tunnel` on the RTL of this release | fails by the runner's 4-hour limit: A reached frame 38 and B frame 31 of 47, every captured frame exact against the model, but the settling and apart figures need frames 32 to 47 and were not computed; the figures in Release 1.2 status are of the release 1.2 RTL | the tunnel cases need about 3.6 min per frame in B alone and ran beside two layouts (`make -k -j6 full` on e2446cb) |
 | A's routing time | A's seeds routed in 40 to 96 minutes, seed 2 four minutes before the 100-minute limit (about 40 minutes in release 1.2.1) | cause not found; the simulations and B's place and route ran beside it |
 
 ## Release 1.2.1 status
@@ -316,6 +316,11 @@ those of release 1.0 and are kept as its record.
   `read_slang` but not synthesized in its build, and the constraint rows
   build on a stand-in design, so M011 is the only live constraint row (test
   plan, Fault injection).
+- `tb_full_tunnel` was not completed on the RTL of release 1.2.2. Beside
+  the two layouts its runs reached frame 38 in A and 31 in B, every frame
+  exact, when the runner's 4-hour limit ended them, so the settling and
+  apart figures of this RTL are missing. The SPI read is the only RTL change
+  since release 1.2.1.
 - `make full` runs `tb_full_tunnel`, whose 48 full frames take about
   3.6 min each in B alone and more beside place and route, so `make full`
   needs about 4 hours, longer than B's place and route (about 1 h 50 min).
