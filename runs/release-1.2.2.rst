@@ -160,7 +160,7 @@ The RTL of 52b4887 is that of e2446cb, on which the simulations ran.
   codes against 2. ``make tb-long`` in the same run: 6 of 6 pass.
 - ``tb_full_tunnel`` ran in the same run beside two layouts and failed by
   the runner's 4-hour limit, A at case frame 38 and B at case frame 31 of
-  47, with every captured frame exact against the model (``problems=0
+  frames 0 to 47, with every captured frame exact against the model (``problems=0
   mismatches alt0=0`` on each). The settling and apart figures need frames
   32 to 47 and were not computed. The runner was paused for 27 minutes
   while the simulations went on, and resumed; its limit is absolute, so the

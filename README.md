@@ -109,7 +109,7 @@ script stays in the tree.
 | Item | Best figure | Limit |
 |---|---|---|
 | B: every clock and hold on the committed seed and a second seed | seed 3 meets; the committed seed 1 and seeds 2 and 4 diverge in router2 | a router2 heat map of seed 1 puts 98 to 99 % of the overuse in camera 1's half, columns 24 to 55 and rows 24 to 55, on the surround bank's lanes and the colour units' matrix products, the density named in release 1.2; no change for it was tried in this release (`runs/pnr-b.rst`, Final layout) |
-| `tb_full_tunnel` on the RTL of this release | fails by the runner's 4-hour limit: A reached frame 38 and B frame 31 of 47, every captured frame exact against the model, but the settling and apart figures need frames 32 to 47 and were not computed; the figures in Release 1.2 status are of the release 1.2 RTL | the tunnel cases need about 3.6 min per frame in B alone and ran beside two layouts (`make -k -j6 full` on e2446cb) |
+| `tb_full_tunnel` on the RTL of this release | fails by the runner's 4-hour limit: A reached case frame 38 and B case frame 31 of frames 0 to 47, every captured frame exact against the model, but the settling and apart figures need frames 32 to 47 and were not computed; the figures in Release 1.2 status are of the release 1.2 RTL | the tunnel cases need about 3.6 min per frame in B alone and ran beside two layouts (`make -k -j6 full` on e2446cb) |
 | A's routing time | A's seeds routed in 40 to 96 minutes, seed 2 four minutes before the 100-minute limit (about 40 minutes in release 1.2.1) | cause not found; the simulations and B's place and route ran beside it |
 
 ## Release 1.2.1 status
