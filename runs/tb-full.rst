@@ -400,6 +400,35 @@ the tunnel run counted no sample inside the window, so their video would
 not change, and the run without a window above suggests about a quarter less
 time, which still leaves B's tunnel case above B's place and route.
 
+Release 1.2.2 run of e2446cb
+----------------------------
+
+``make -k -j6 full`` on a clean clone of e2446cb (the SPI read registered,
+otherwise the RTL of release 1.2.1), beside the two layouts of release
+1.2.2. Ten of twelve runs pass. Both tunnel runs failed by the runner's
+4-hour limit with every captured frame exact.
+
+.. code-block:: text
+
+    PASS A  1288.1 s  tb_full
+    PASS B  1650.9 s  tb_full
+    PASS A  2343.2 s  tb_full_clock_loss
+    PASS B  4326.1 s  tb_full_clock_loss
+    PASS A  5357.8 s  tb_full_sequence
+    PASS B  5949.1 s  tb_full_sequence
+    PASS A  2108.4 s  tb_stall_frame_fast
+    PASS B  4173.9 s  tb_stall_frame_fast
+    PASS A  1855.4 s  tb_stall_frame_slow
+    PASS B  2306.7 s  tb_stall_frame_slow
+    FAIL A 14400.0 s  tb_full_tunnel   (case frames 0 to 38 captured, all exact)
+    FAIL B 14400.0 s  tb_full_tunnel   (case frames 0 to 31 on both ports, all exact)
+
+Latency 19.236 to 19.237 lines in A and 19.229 in B, video back after 1.01
+(A) and 1.02 (B) frames, headlight change 1.64 (A) and 1.65 (B) codes into
+sequence frame 10. The tunnel runs took about 5 minutes per frame in A and 9
+in B beside place and route, against 3.6 in B alone in release 1.2. Their
+settling and apart figures were not computed.
+
 Earlier runs
 ------------
 
