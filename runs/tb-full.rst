@@ -425,8 +425,9 @@ otherwise the RTL of release 1.2.1), beside the two layouts of release
 
 Latency 19.236 to 19.237 lines in A and 19.229 in B, video back after 1.01
 (A) and 1.02 (B) frames, headlight change 1.64 (A) and 1.65 (B) codes into
-sequence frame 10. The tunnel runs took about 5 minutes per frame in A and 9
-in B beside place and route, against 3.6 in B alone in release 1.2. Their
+sequence frame 10. The tunnel runs took 6.2 minutes per frame in A and 7.5
+in B on average beside place and route, against 3.6 in B alone in release
+1.2. Their
 settling and apart figures were not computed.
 
 Earlier runs
