@@ -427,8 +427,7 @@ Latency 19.236 to 19.237 lines in A and 19.229 in B, video back after 1.01
 (A) and 1.02 (B) frames, headlight change 1.64 (A) and 1.65 (B) codes into
 sequence frame 10. The tunnel runs took 6.2 minutes per frame in A and 7.5
 in B on average beside place and route, against 3.6 in B alone in release
-1.2. Their
-settling and apart figures were not computed.
+1.2. Their settling and apart figures were not computed.
 
 Earlier runs
 ------------
