@@ -54,6 +54,22 @@ if os.environ.get("LTM_VARIANT") == "B":
     REGIONS.update({"core_sequencer1": (17, 32, 28, 60)})
     MEMBERS.update({"core_sequencer1": ("g_camera[1].g_live.u_core.u_sequencer.",)})
 
+# In B each colour unit's multipliers take a multiplier row of their own in
+# their camera's half: the luminance colour unit row 58, next to the raw
+# store's block RAMs in rows 70 and 82, and the output colour unit row 10,
+# next to the compression and the video port. Left free, both units put
+# most of their products on row 34, beside the surround bank's block RAMs
+# in row 46, and router2's overuse gathered there. Only the multipliers are
+# bound; the units' logic follows them through its wires.
+LUMA_PRODUCT_ROW = 58
+OUT_PRODUCT_ROW = 10
+PRODUCT_ROWS = {}
+if os.environ.get("LTM_VARIANT") == "B":
+    for camera, (x0, x1) in (("0", (64, 125)), ("1", (1, 62))):
+        for unit, row in (("luma", LUMA_PRODUCT_ROW), ("out", OUT_PRODUCT_ROW)):
+            REGIONS[f"core_{unit}_products{camera}"] = (x0, row, x1, row)
+            PRODUCT_ROWS[f"core_{unit}_products{camera}"] = f"g_camera[{camera}].g_live.u_core.u_color_{unit}."
+
 # Every region is a rectangle. nextpnr's annealing refinement swaps a cell
 # into the old site of the cell it displaces without testing that site
 # against the displaced cell's region, and later draws that cell's moves
@@ -346,12 +362,15 @@ for name, cell in ctx.cells:
 
 counts = {region: 0 for region in REGIONS}
 
-# Block RAMs and multipliers of a pipeline go with its half, and a video
-# port's FIFO with its port.
+# Block RAMs and multipliers of a pipeline go with its half, a colour
+# unit's multipliers of B with their row, and a video port's FIFO with its
+# port.
 BLOCKS = {"DP16KD", "MULT18X18D"}
 for name, cell in ctx.cells:
     if cell.type in BLOCKS:
         region = region_of(name) or next((r for r, prefixes in MEMBERS.items() if name.startswith(prefixes)), None)
+        if cell.type == "MULT18X18D":
+            region = next((r for r, prefix in PRODUCT_ROWS.items() if name.startswith(prefix)), region)
         if region is not None and region.startswith(("core_", "shell_video")):
             ctx.constrainCellToRegion(name, region)
             counts[region] += 1
