@@ -54,20 +54,22 @@ if os.environ.get("LTM_VARIANT") == "B":
     REGIONS.update({"core_sequencer1": (17, 32, 28, 60)})
     MEMBERS.update({"core_sequencer1": ("g_camera[1].g_live.u_core.u_sequencer.",)})
 
-# In B each colour unit's multipliers take a multiplier row of their own in
-# their camera's half: the luminance colour unit row 58, next to the raw
-# store's block RAMs in rows 70 and 82, and the output colour unit row 10,
-# next to the compression and the video port. Left free, both units put
-# most of their products on row 34, beside the surround bank's block RAMs
-# in row 46, and router2's overuse gathered there. Only the multipliers are
-# bound; the units' logic follows them through its wires.
-LUMA_PRODUCT_ROW = 58
-OUT_PRODUCT_ROW = 10
+# In B the colour units' multipliers keep off multiplier row 10 and mostly
+# off row 34. The luminance colour unit's take row 58, next to the raw
+# store's block RAMs in rows 70 and 82, which feed both colour units. The
+# output colour unit's take rows 34 to 58, where the sites of row 58 that
+# are left hold most of them. Left free, both units put most of their
+# products on row 34 among the surround bank's lanes, where router2's
+# overuse gathered. Held on row 10, the output unit's logic stayed near the
+# raw store, 60 rows from its products, and that path missed the core
+# clock. Only the multipliers are bound; the units' logic follows them.
+LUMA_PRODUCT_ROWS = (58, 58)
+OUT_PRODUCT_ROWS = (34, 58)
 PRODUCT_ROWS = {}
 if os.environ.get("LTM_VARIANT") == "B":
     for camera, (x0, x1) in (("0", (64, 125)), ("1", (1, 62))):
-        for unit, row in (("luma", LUMA_PRODUCT_ROW), ("out", OUT_PRODUCT_ROW)):
-            REGIONS[f"core_{unit}_products{camera}"] = (x0, row, x1, row)
+        for unit, (first, last) in (("luma", LUMA_PRODUCT_ROWS), ("out", OUT_PRODUCT_ROWS)):
+            REGIONS[f"core_{unit}_products{camera}"] = (x0, first, x1, last)
             PRODUCT_ROWS[f"core_{unit}_products{camera}"] = f"g_camera[{camera}].g_live.u_core.u_color_{unit}."
 
 # Every region is a rectangle. nextpnr's annealing refinement swaps a cell
@@ -363,7 +365,7 @@ for name, cell in ctx.cells:
 counts = {region: 0 for region in REGIONS}
 
 # Block RAMs and multipliers of a pipeline go with its half, a colour
-# unit's multipliers of B with their row, and a video port's FIFO with its
+# unit's multipliers of B with their rows, and a video port's FIFO with its
 # port.
 BLOCKS = {"DP16KD", "MULT18X18D"}
 for name, cell in ctx.cells:

@@ -146,25 +146,26 @@ def test_host_band_rule_and_half_rule_off():
 
 
 # COLOUR PRODUCTS
-# B's colour units keep their multipliers off row 34, each unit on a
-# multiplier row of its own inside its camera's half; A binds none.
+# B's colour units keep their multipliers off row 10: one unit takes row 58
+# alone and the other rows 34 to 58, each inside its camera's half; A binds
+# none.
 MULTIPLIER_ROWS = (10, 34, 58)
 
 
-def test_b_colour_products_on_own_rows(monkeypatch):
+def test_b_colour_products_off_row_10(monkeypatch):
     scope = {}
     created = run_regions("B", monkeypatch, scope=scope).regions
     rows = scope["PRODUCT_ROWS"]
     assert sorted(rows) == ["core_luma_products0", "core_luma_products1", "core_out_products0", "core_out_products1"]
     for camera in "01":
         half = created[f"core_{camera}"]
-        luma = created[f"core_luma_products{camera}"]
-        out = created[f"core_out_products{camera}"]
-        for unit, corners in (("luma", luma), ("out", out)):
+        extents = []
+        for unit in ("luma", "out"):
+            corners = created[f"core_{unit}_products{camera}"]
             assert rows[f"core_{unit}_products{camera}"] == f"g_camera[{camera}].g_live.u_core.u_color_{unit}."
-            assert corners[1] == corners[3] and corners[1] in MULTIPLIER_ROWS and corners[1] != 34
             assert (corners[0], corners[2]) == (half[0], half[2])
-        assert luma[1] != out[1]
+            extents.append((corners[1], corners[3]))
+        assert sorted(extents) == [(34, 58), (58, 58)]
 
 
 def test_a_binds_no_colour_products(monkeypatch):
