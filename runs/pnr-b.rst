@@ -1198,3 +1198,67 @@ selection's mantissa copies. This is the density that release 1.2 named
 and neither the band nor the host logic takes part. Seed 1 had routed on
 release 1.2 with the band sites, where the same units were packed
 differently. No change for it was tried in this release.
+
+Colour products off multiplier row 34
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The heat map above puts B's overuse where both colour units of camera 1
+place their products on multiplier row 34, among the surround bank's
+lanes. In seed 3 of 52b4887, the seed that routed, 18 of camera 1's 30
+colour multipliers sat on row 34. Each attempt below binds only the
+colour units' ``MULT18X18D`` cells to rows of their camera's half
+(``PRODUCT_ROWS`` in ``flow/floorplan.py``); their logic stays free. Each
+ran ``make -k pnr-B`` on a clean clone of its commit, beside the tunnel
+simulations, with the B netlist of the release RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows (luminance unit; output unit)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - 58; 10 (22d4a1d)
+     - routed in 48 iterations, every clock met: core 82.53, osc 105.82,
+       rx_sclk 124.81 and 126.34 MHz
+     - routed in 59, core 68.13 MHz
+     - routed in 57, core 72.24 MHz
+     - routed in 56, core 70.00 MHz
+   * - 10; 58 (trial, not kept)
+     - routed in 122, core 67.98 MHz
+     - routed in 57, core 68.92 MHz
+     - diverging, 4,733 overused wires at iteration 65, stopped
+     - routed in 78, core 66.89 MHz
+   * - 34 to 58; 58 (trial, not kept)
+     - 263 overused wires at iteration 40, 1,957 at 91, stopped
+     - 682 at 40, 1,631 at 57, stopped
+     - 440 at 40, 2,042 at 67, stopped
+     - 163 at 40, 1,100 at 95, stopped
+   * - 58; 34 to 58 (99f13ec)
+     - routed in 61, every clock met: core 78.76, osc 101.01, rx_sclk
+       116.48 and 115.82 MHz
+     - routed in 98, every clock met: core 77.10, osc 114.12, rx_sclk
+       107.49 and 115.98 MHz
+     - routed in 132, every clock met: core 74.28, osc 88.32, rx_sclk
+       121.62 and 110.91 MHz
+     - routed in 89, every clock met: core 81.49, osc 107.39, rx_sclk
+       124.80 and 111.83 MHz
+
+With both units off row 34 (first row of the table) router2 converged on
+every seed within 60 iterations, where before one seed of four routed. The
+core misses of seeds 2 to 4 lie on the output unit's ``dc_product`` path:
+its logic stayed near the raw store in rows 73 to 79, and each path went
+to its multiplier on row 10 and back (13.84 to 14.68 ns, 10.20 to 11.04 ns
+of it routing). Swapping the rows moved the same miss to the luminance
+unit (``dc_shift`` at (35, 75) to a multiplier at (26, 10) and back,
+14.71 ns on seed 1). Held to row 58 alone with the luminance unit on rows
+34 to 58, the output unit's products crowded the raw store's side of the
+half and no seed converged. The kept floorplan (99f13ec) holds the
+luminance products on row 58 and lets the output unit take the sites of
+row 58 that are left and row 34, and keeps both off row 10.
+
+Seed 3 of 99f13ec meets ``core`` by 0.01 ns: its worst path runs from the
+luminance unit's ``cm_mant`` at (48, 59) to a multiplier at (23, 58) and to
+its product register at (28, 57), 13.46 ns against 13.47, with 10.00 ns of
+routing, 3.62 ns of it for the five columns back from the multiplier.
