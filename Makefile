@@ -113,7 +113,7 @@ gate-reset: venv synth
 
 # Twelve full-size runs, the longest first. The release machine has 15 cores
 # and place and route holds 8 of them, so six simulations run beside it. The
-# tunnel cases (about 4 hours beside place and route) set the length.
+# tunnel cases (4 to 6 hours, the runner allows 25,000 s) set the length.
 TB_FULL_JOBS ?= 6
 
 tb-full: venv

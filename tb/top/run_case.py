@@ -352,7 +352,7 @@ def main():
     parser.add_argument("--all-long", action="store_true", help="the short runs marked long, which CI leaves out")
     parser.add_argument("--variant", choices=("A", "B", "both"), default="both")
     parser.add_argument("--full", action="store_true", help="full-size frames (release runs)")
-    parser.add_argument("--timeout", type=float, help="wall-clock limit per run in seconds (900, or 14400 with --full)")
+    parser.add_argument("--timeout", type=float, help="wall-clock limit per run in seconds (900, or 25000 with --full)")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs and simulations side by side")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--init", choices=("random", "zero", "ones"), default="random",
@@ -401,8 +401,10 @@ def main():
         args.full = args.full or args.all_full
     if not args.cases:
         parser.error("no case given")
+    # A full-size run's limit leaves room for B's tunnel case, whose 48 frames
+    # took between 4 and 7 minutes each on the release machines.
     if args.timeout is None:
-        args.timeout = 14400.0 if args.full else 900.0
+        args.timeout = 25000.0 if args.full else 900.0
 
     failures = 0
     runs = []
