@@ -126,6 +126,17 @@ def committed_pins(root, digest):
 # The floorplan is a nextpnr script, so it is parsed rather than run. Only
 # the REGIONS and MEMBERS literals are read. A shell region set anywhere
 # else in the file cannot be judged without running it, so it is refused.
+# A key assigned one by one, such as REGIONS[f"core_{unit}{camera}"], names a
+# core region when its text starts with "core_" before any part that is only
+# known when the script runs.
+def core_key(key):
+    if isinstance(key, ast.Constant):
+        return isinstance(key.value, str) and key.value.startswith("core_")
+    if isinstance(key, ast.JoinedStr) and key.values and isinstance(key.values[0], ast.Constant):
+        return str(key.values[0].value).startswith("core_")
+    return False
+
+
 def shell_regions(path):
     try:
         with open(path) as handle:
@@ -167,7 +178,8 @@ def shell_regions(path):
         elif isinstance(node, (ast.AugAssign, ast.AnnAssign, ast.Delete)):
             targets = node.targets if isinstance(node, ast.Delete) else [node.target]
         for target in targets:
-            if isinstance(target, ast.Subscript) and isinstance(target.value, ast.Name) and target.value.id in ("REGIONS", "MEMBERS"):
+            if isinstance(target, ast.Subscript) and isinstance(target.value, ast.Name) and target.value.id in ("REGIONS", "MEMBERS") \
+                    and not (isinstance(node, ast.Assign) and core_key(target.slice)):
                 raise Unreadable(f"{path}: line {node.lineno} changes {target.value.id} outside its literal")
 
     members = literals.get("MEMBERS", {})

@@ -451,6 +451,31 @@ def test_shell_region_outside_literal_fails(tmp_path):
     assert "changes REGIONS outside its literal" in result.stderr
 
 
+# A core region assigned by key, as B's colour product rows are, passes; a
+# shell region assigned by key, or a key whose start is only known when the
+# script runs, is refused.
+def test_core_region_by_key_passes(tmp_path):
+    root, record = recorded(tmp_path)
+    floorplan = root / "flow" / "floorplan.py"
+    floorplan.write_text(floorplan.read_text().replace(
+        "for region, (x0,",
+        'for camera in "01":\n    REGIONS[f"core_products{camera}"] = (1, 58, 62, 58)\n\nfor region, (x0,'))
+    result = compare(tmp_path, root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_shell_region_by_key_fails(tmp_path):
+    for key in ('f"shell_{camera}"', 'f"{camera}core_"', '"shell_host"', 'name'):
+        root, record = recorded(tmp_path / key.strip('"{}f'))
+        floorplan = root / "flow" / "floorplan.py"
+        floorplan.write_text(floorplan.read_text().replace(
+            "for region, (x0,",
+            f'for camera in "01":\n    name = camera\n    REGIONS[{key}] = (8, 80, 100, 94)\n\nfor region, (x0,'))
+        result = compare(tmp_path / key.strip('"{}f'), root, record)
+        assert result.returncode != 0, key
+        assert "changes REGIONS outside its literal" in result.stderr, key
+
+
 def test_unreadable_record_fails(tmp_path):
     root, record = recorded(tmp_path)
     record.write_text(record.read_text()[:200])
