@@ -9,7 +9,8 @@ host block is a band along the bottom edge that starts beside bank 8, and
 the PLL sits in the top left corner beside the oscillator ball. In B each
 pipeline is also held to the half of the device on its camera's side, and in
 A the pipeline is held below block RAM row 22. Each row sequencer sits
-beside its receiver strip.
+beside its receiver strip, and in B the colour units' multipliers keep off
+multiplier row 10 and mostly off row 34.
 
 The regions are created by ``flow/floorplan.py``, which nextpnr runs as its
 pre-place script in every place and route run of both variants.
@@ -93,10 +94,28 @@ Regions
      - (17, 32) … (28, 60)
      - ``g_camera[1].g_live.u_core.u_sequencer``
      - none
+   * - ``core_luma_products0`` (B only)
+     - (64, 58) … (125, 58)
+     - none
+     - the MULT18X18D of ``g_camera[0].g_live.u_core.u_color_luma``
+   * - ``core_out_products0`` (B only)
+     - (64, 34) … (125, 58)
+     - none
+     - the MULT18X18D of ``g_camera[0].g_live.u_core.u_color_out``
+   * - ``core_luma_products1`` (B only)
+     - (1, 58) … (62, 58)
+     - none
+     - the MULT18X18D of ``g_camera[1].g_live.u_core.u_color_luma``
+   * - ``core_out_products1`` (B only)
+     - (1, 34) … (62, 58)
+     - none
+     - the MULT18X18D of ``g_camera[1].g_live.u_core.u_color_out``
 
 Every region is a rectangle, created with ``createRectangularRegion``. A
 name under two prefixes, such as a sequencer net inside its pipeline,
-belongs to the region of the longer one.
+belongs to the region of the longer one. A colour unit's multipliers are
+bound to its product region instead of its half, which holds that region;
+the unit's logic cells stay bound to the half.
 
 A cell belongs to a region when one of the nets it drives carries an RTL name
 under the region's instance prefixes. The script reads these names from the
@@ -170,6 +189,19 @@ Reasons
   beside the strip. Every output of the sequencer is a flop, so the distance
   to the raw store falls on registered paths (Full-size place and route of
   A, Release 1.2.2).
+- In B each colour unit has 15 multipliers and each half 24 or 27 sites
+  per multiplier row. Left free, both colour units of a camera put most of
+  their products on row 34, among the surround bank's lanes and beside the
+  block RAMs of row 46, and router2's overuse gathered there: 98 % of it in
+  camera 1's half around row 34 on seed 1 of 52b4887, where one seed of
+  four routed. The luminance unit's products are held on row 58, next to
+  the raw store's block RAMs in rows 70 and 82 that feed both colour units,
+  and the output unit's on rows 34 to 58, so that most of them take the
+  sites of row 58 that are left. Both keep off row 10: held there, a unit's
+  logic stayed near the raw store, 60 rows from its products, and its
+  product path missed ``core`` on three seeds of four. With these regions
+  all four seeds of B routed and met every clock (Full-size place and route
+  of B, Release 1.2.2).
 - Release 1.0 bound B's unnamed pipeline logic through its neighbours and
   kept each camera's settings registers to a link region in the outer part
   of its half, against the congestion at the boundary of the halves. On the
@@ -225,8 +257,9 @@ Left free
 Capacity and use
 ----------------
 
-Bound cells per region, as ``flow/floorplan_check.py`` counts them on the
-netlists of 52b4887 (logic cells, flip-flops and blocks together):
+Bound cells per region, as ``flow/floorplan_check.py`` counts them with the
+floorplan of 99f13ec on the netlists of that commit, which equal those of
+52b4887 (logic cells, flip-flops and blocks together):
 
 .. list-table::
    :header-rows: 1
@@ -251,16 +284,22 @@ netlists of 52b4887 (logic cells, flip-flops and blocks together):
      - 911
    * - ``core_0``
      - 57,335
-     - 36,427
+     - 36,397
    * - ``core_1``
      - not a region
-     - 36,445
+     - 36,415
    * - ``core_sequencer0``
      - 84
      - 85
    * - ``core_sequencer1``
      - not a region
      - 68
+   * - ``core_luma_products0`` and ``1``
+     - not a region
+     - 15 each
+   * - ``core_out_products0`` and ``1``
+     - not a region
+     - 15 each
 
 The site counts below come from nextpnr's packer, counted by the location of
 each site inside the half. A logic cell is a TRELLIS_COMB, which holds one
@@ -268,7 +307,7 @@ LUT4, one half of a carry cell or one LUT RAM part. A camera's cells are
 those whose names carry its prefix (``g_camera[n].``), so they include the
 camera's receiver, port and settings handshake.
 
-.. list-table:: B, camera against its half (52b4887)
+.. list-table:: B, camera against its half (netlist of 52b4887 and 99f13ec)
    :header-rows: 1
 
    * - Half
@@ -287,7 +326,11 @@ camera's receiver, port and settings handshake.
      - 84 of 108
      - 36 of 81
 
-.. list-table:: A, camera 0 against ``core_0`` (52b4887)
+Of a camera's 36 multipliers in B, the luminance unit's 15 take row 58 of
+its half (24 sites on the right, 27 on the left), and the output unit's 15
+take the rest of row 58 or row 34 (48 or 54 sites in both rows).
+
+.. list-table:: A, camera 0 against ``core_0`` (netlist of 52b4887 and 99f13ec)
    :header-rows: 1
 
    * - Region
@@ -312,8 +355,9 @@ Placement pictures
 square: the core or pipeline 0 in light grey, pipeline 1 in dark grey, the
 receivers in blue (camera 0) and cyan (camera 1), the video ports in green
 (camera 0) and light green (camera 1), the host block in orange, block RAMs
-in red, multipliers in purple and I/O in black. Both come from the layout
-of release 1.2.2 on 52b4887, A's from seed 3 and B's from seed 3.
+in red, multipliers in purple and I/O in black. Both come from the final
+layout of release 1.2.2 on 99f13ec, from the committed seeds, A's seed 3 and
+B's seed 1.
 
 .. figure:: ../runs/placement-a.png
 

@@ -781,3 +781,43 @@ seed of release 1.2.1. A count of routed wires per tile against the same
 seeds of release 1.2.1 moved by up to 90 wires per tile in single 8 by 8
 blocks, around the host band and the strips, but the cause of the longer
 routing was not found.
+
+Layout of 99f13ec
+~~~~~~~~~~~~~~~~~
+
+``make -k -j4 full-report shell-record units`` on a clean clone of 99f13ec,
+which changes only B's floorplan (colour product rows, ``runs/pnr-b.rst``).
+A's netlist is byte for byte that of 52b4887 and its regions and bindings
+are the same, so each seed gave the figures of the final layout above:
+core 93.36, 92.56, 93.94 and 93.14 MHz, osc 113.71 to 133.07, pix 158.13
+to 170.65, rx_sclk 128.45 to 145.39 MHz, hold met on every seed (55,552
+SDF endpoints, worst 0.36 ns). The run shared the machine with the two
+tunnel simulations only; B's place and route had ended before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Placement (SA refinement)
+     - Router1
+     - Run time
+   * - 1
+     - 445 s
+     - 3,567 s
+     - 71 min
+   * - 2
+     - 505 s
+     - 4,319 s
+     - 86 min
+   * - 3 (committed)
+     - 288 s
+     - 2,219 s
+     - 46 min
+   * - 4
+     - 379 s
+     - 652 s
+     - 22 min
+
+Seed 2 again took the longest and ended 14 minutes before the 100-minute
+limit. Router1's time varies by a factor of seven between seeds of one
+netlist; its cause was not examined further.

@@ -1221,7 +1221,7 @@ simulations, with the B netlist of the release RTL.
      - Seed 4
    * - 58; 10 (22d4a1d)
      - routed in 48 iterations, every clock met: core 82.53, osc 105.82,
-       rx_sclk 124.81 and 126.34 MHz
+       rx_sclk 126.34 and 124.81 MHz (cameras 0 and 1)
      - routed in 59, core 68.13 MHz
      - routed in 57, core 72.24 MHz
      - routed in 56, core 70.00 MHz
@@ -1237,13 +1237,13 @@ simulations, with the B netlist of the release RTL.
      - 163 at 40, 1,100 at 95, stopped
    * - 58; 34 to 58 (99f13ec)
      - routed in 61, every clock met: core 78.76, osc 101.01, rx_sclk
-       116.48 and 115.82 MHz
+       115.82 and 116.48 MHz (cameras 0 and 1)
      - routed in 98, every clock met: core 77.10, osc 114.12, rx_sclk
-       107.49 and 115.98 MHz
+       115.98 and 107.49 MHz
      - routed in 132, every clock met: core 74.28, osc 88.32, rx_sclk
-       121.62 and 110.91 MHz
+       110.91 and 121.62 MHz
      - routed in 89, every clock met: core 81.49, osc 107.39, rx_sclk
-       124.80 and 111.83 MHz
+       111.83 and 124.80 MHz
 
 With both units off row 34 (first row of the table) router2 converged on
 every seed within 60 iterations, where before one seed of four routed. The
@@ -1262,3 +1262,22 @@ Seed 3 of 99f13ec meets ``core`` by 0.01 ns: its worst path runs from the
 luminance unit's ``cm_mant`` at (48, 59) to a multiplier at (23, 58) and to
 its product register at (28, 57), 13.46 ns against 13.47, with 10.00 ns of
 routing, 3.62 ns of it for the five columns back from the multiplier.
+
+Final layout (99f13ec)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four B seeds in the last row of the table above are those of the
+release run: ``make -k pnr-B`` on a clean clone of 99f13ec, then ``make -k
+-j4 full-report shell-record units`` in the same clone, which kept B's
+place and route stages and added A's (``runs/pnr-a.rst``, Layout of
+99f13ec). The report and shell record were run again in the clone at
+d2906d2, which only teaches the shell record to read the product regions'
+keys; every place and route stage kept its inputs. Each B seed took 35 to
+39 minutes from the start of the run, synthesis included.
+
+Every seed meets every clock and hold: 81,347 SDF hold endpoints met on
+each (worst 0.32 ns, on a raw store RAM address of camera 0), no hold
+violation in nextpnr's analysis after routing, every crossing within B's
+own bounds (the closest, the frame log mean of camera 1 on seed 1, 6.41 of
+13.47 ns) and every video and sensor pin on its I/O register. The release
+report passes with B's committed seed 1 and all three others.

@@ -6,9 +6,10 @@ RTL differs only in the SPI slave, which takes a read one ``osc`` clock after
 the eighth SCK edge from the stored command (c67134d). The floorplan makes
 every region a rectangle, gives B's halves the whole host band, and places
 each row sequencer beside its receiver strip (91f7952); the host band rule
-stays off (52b4887). A meets every clock and hold on all four seeds. B meets
-on seed 3 only, and its committed seed 1 misses, which stays open in the
-README.
+stays off (52b4887). On that layout A met every clock and hold on all four
+seeds and B on seed 3 only. The final layout (99f13ec) also holds B's colour
+units' multipliers off multiplier rows 34 and 10, and there A and B meet
+every clock and hold on all four seeds each.
 
 Before the repair
 -----------------
@@ -31,12 +32,11 @@ f8d422e) fails on A's seed 1 and on B's committed seed:
     B: committed seed 1 misses
     B: no other seeds meet every target, 2 needed
 
-Layout of the release
----------------------
+First layout of the release (52b4887)
+-------------------------------------
 
 ``make -k -j4 full-report shell-record units`` on a clean clone of 52b4887.
-The commits after it change documents, records and comments in
-``flow/floorplan.py``, none of its code. B's seeds 1, 2 and
+B's seeds 1, 2 and
 4 were stopped 40 minutes after their start, with router2 diverging, to
 free the machine for a heat map of seed 1 (``runs/pnr-b.rst``, Final layout).
 Excerpt of the report:
@@ -111,16 +111,111 @@ crossing of the clock and reset plan met its routed bound on every routed
 seed (the closest, the core reset to A's port read side, 4.39 of 6.73 ns),
 and every video and sensor pin uses its I/O register.
 
-Shell
------
+Final layout (99f13ec)
+----------------------
 
-B's committed seed has no routed design, so the recipe's shell compare and
-record stopped on it. Both were run by hand on A's seed 3 and B's seed 3,
-against the record of release 1.0 with the five repaired files named:
+``make -k pnr-B`` and then ``make -k -j4 full-report shell-record units`` on
+a clean clone of 99f13ec. The shell record stopped on the floorplan's
+product regions, which it could not read (``changes REGIONS outside its
+literal``), and the shell compare inside ``full-report`` with it. d2906d2
+teaches it to read them; the clone was moved to d2906d2 and ``make -k
+full-report shell-record`` run again, with every synthesis and place and
+route stage kept (``inputs unchanged, kept``). The excerpt is from that
+second report:
 
 .. code-block:: text
 
-    python3 flow/shell_record.py compare runs/shell-release-1.0.json A=build/pnr/A-3/routed.json B=build/pnr/B-3/routed.json --repaired ...
+    Run A-3
+    | core_clk | 93.9 | 74.25 | 74.25 | yes |
+    | g_camera[0].g_live.u_rx.rx_sclk | 129.7 | 111.38 | 111.38 | yes |
+    | osc_clk | 133.1 | 74.25 | 74.25 | yes |
+    | pix_clk | 170.6 | 148.50 | 148.50 | yes |
+
+    Run B-1
+    | core_clk | 78.8 | 74.25 | 74.25 | yes |
+    | g_camera[0].g_live.u_rx.rx_sclk | 115.8 | 55.69 | 55.69 | yes |
+    | g_camera[1].g_live.u_rx.rx_sclk | 116.5 | 55.69 | 55.69 | yes |
+    | osc_clk | 101.0 | 74.25 | 74.25 | yes |
+
+    Misses:
+    none
+
+    Release:
+    A: seed 3 and seeds 1, 2, 4 meet every target
+    B: seed 1 and seeds 2, 3, 4 meet every target
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - core
+     - osc
+     - pix
+     - rx_sclk (camera 0, 1)
+     - Hold (SDF endpoints, worst)
+   * - A-1
+     - 93.36
+     - 113.71
+     - 166.33
+     - 128.45
+     - 55,552, 0.36 ns
+   * - A-2
+     - 92.56
+     - 128.83
+     - 158.13
+     - 145.39
+     - 55,552, 0.36 ns
+   * - A-3 (committed)
+     - 93.94
+     - 133.07
+     - 170.65
+     - 129.70
+     - 55,552, 0.36 ns
+   * - A-4
+     - 93.14
+     - 124.78
+     - 162.97
+     - 134.48
+     - 55,552, 0.36 ns
+   * - B-1 (committed)
+     - 78.76
+     - 101.01
+     - on ``core``
+     - 115.82, 116.48
+     - 81,347, 0.32 ns
+   * - B-2
+     - 77.10
+     - 114.12
+     - on ``core``
+     - 115.98, 107.49
+     - 81,347, 0.32 ns
+   * - B-3
+     - 74.28
+     - 88.32
+     - on ``core``
+     - 110.91, 121.62
+     - 81,347, 0.32 ns
+   * - B-4
+     - 81.49
+     - 107.39
+     - on ``core``
+     - 111.83, 124.80
+     - 81,347, 0.32 ns
+
+A's netlist and floorplan are those of 52b4887, and its figures repeat
+those of the first layout. nextpnr reported no hold violation after routing
+on any seed. Every crossing met its routed bound (the closest, the core
+reset to A's port read side, 4.39 of 6.73 ns on A-3, and the frame log mean
+of camera 1, 6.41 of 13.47 ns on B-1), and every video and sensor pin uses
+its I/O register.
+
+Shell
+-----
+
+The compare in the second report, on the committed seeds A-3 and B-1:
+
+.. code-block:: text
+
     note: the record of release 1.0 digests the whole flow/ltm.lpf; commit 7d78964 has that digest and is compared without its FREQUENCY lines and comments
     note: file rtl/shell/async_fifo.sv: changed by a named repair
     note: file rtl/shell/lvds_rx.sv: changed by a named repair
@@ -128,12 +223,12 @@ against the record of release 1.0 with the five repaired files named:
     note: file rtl/shell/sync_toggle.sv: changed by a named repair
     note: file rtl/shell/video_timing.sv: changed by a named repair
     shell_record: shell identical to release 1.0
+    shell_record: wrote runs/shell-release-1.2.2.json (A 121 cells and 81 buffers, B 156 cells and 81 buffers, 5 regions, 18 files)
 
-``flow/shell_record.py record --release 1.2.2`` wrote
-``runs/shell-release-1.2.2.json`` from the same two seeds (121 and 156
-cells, 5 regions, 18 files), and the compare against it finds them
-identical. ``runs/placement-a.png`` is A's seed 3 and
-``runs/placement-b.png`` B's seed 3.
+``runs/shell-release-1.2.2.json`` is that record; it differs from the one
+written by hand on the first layout (A-3 and B-3) only in the name of B's
+routed design. ``runs/placement-a.png`` is A's seed 3 and
+``runs/placement-b.png`` B's seed 1 of this run.
 
 Units
 -----
@@ -150,7 +245,7 @@ Units
 Simulation and other checks
 ---------------------------
 
-The RTL of 52b4887 is that of e2446cb, on which the simulations ran.
+The RTL of 52b4887 and 99f13ec is that of e2446cb, on which the simulations ran.
 
 - ``make -k -j6 full`` on a clean clone of e2446cb: the ten full-size cases
   pass (``tb_full``, ``tb_full_clock_loss``, ``tb_full_sequence``,
