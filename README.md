@@ -24,12 +24,11 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of c2313c9, with an empty HOME and an
-empty build folder, passed in 16 min 19 s beside two full-size simulations
+A run of `.ci/run` on a clean clone of d2906d2, with an empty HOME and an
+empty build folder, passed in 17 min 34 s beside two full-size simulations
 (94 short runs, no known miss, 20 unit benches, 7 fault rows caught and 5
 listed as not building). On 1d205d3 it took 11 min 17 s with nothing else
-on the machine. The later commits change records, documents and comments
-of the floorplan script.
+on the machine. The later commits change records and documents.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
@@ -43,9 +42,9 @@ make -k -j6 full
 With `-j6` make runs the full-size simulations (six side by side, longest
 first) and the long short runs (three side by side) beside the place and
 route of both variants, whose eight seeds hold 8 cores. The tunnel cases
-set the length of the run. Beside place and route they need more than the
-runner's 4-hour limit (release 1.2.2), so `make tb-tunnel` on an otherwise
-idle machine is the way to get their figures.
+set the length of the run: 5 to 7 minutes per frame of B on the machine of
+release 1.2.2, so the runner allows a full-size run 25,000 s. `make
+tb-tunnel` runs them alone.
 
 Other targets outside CI: `make tb-coverage`, `make tb-tunnel`, `make
 gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
@@ -66,10 +65,14 @@ gate-smoke`, `make gate-reset`, `make units` and `make smoothing-study`.
 ## Release 1.2.2 status
 
 Release 1.2.2 repairs the layout of release 1.2.1 and adds no feature. Its
-RTL and flow are those of 52b4887; the later commits add records and
-documents and change comments in `flow/floorplan.py`, none of its code. The figures below come from `make -k -j4 full-report
-shell-record units` on a clean clone of 52b4887 (`runs/release-1.2.2.rst`)
-and from simulations on e2446cb and f67ba79, whose RTL is the same.
+RTL is that of 52b4887 and its flow that of 99f13ec. The later commits
+change the shell record's reading of the floorplan (d2906d2), which place
+and route does not read, the full-size runner's time limit, records and
+documents. The layout figures below come from `make -k -j4 full-report
+shell-record units` on a clean clone of 99f13ec, with the report and shell
+record run again in the same clone at d2906d2, where every place and route
+stage kept its inputs (`runs/release-1.2.2.rst`). The simulations ran on
+e2446cb and f67ba79, whose RTL is the same.
 
 - The SPI slave takes a read one `osc` clock after the eighth SCK edge, from
   the stored command, so the register read mux and the write decode start at
@@ -80,6 +83,10 @@ and from simulations on e2446cb and f67ba79, whose RTL is the same.
   middle cut out (`runs/pnr-b.rst`, Release 1.2.2).
 - Each row sequencer is held beside its receiver strip, so the receive
   FIFO's read handshake no longer crosses the device.
+- In B the luminance colour unit's multipliers are held on multiplier row
+  58 and the output colour unit's on rows 34 to 58, so both keep off row
+  34, where router2's overuse gathered, and off row 10 (doc/floorplan.rst,
+  Reasons).
 - The host band rule stays off. With it on in the first layout, B's router2
   kept overused wires in the band's middle on every seed.
 
@@ -90,27 +97,27 @@ script stays in the tree.
 
 | Item | Figure | Run |
 |---|---|---|
-| A: every clock and hold on all four seeds | core 92.56 to 93.94, osc 113.71 to 133.07, pix 158.13 to 170.65, rx_sclk 128.45 to 145.39 MHz against 74.25, 74.25, 148.5 and 111.38; committed seed 3: core 93.94, osc 133.07, pix 170.65, rx_sclk 129.70 MHz; 55,552 SDF hold endpoints met on every seed (worst 0.36 ns) | layout of 52b4887 |
-| B: every clock and hold on one seed | seed 3: core 79.57, osc 92.19, rx_sclk 114.01 and 113.31 MHz against 74.25, 74.25 and 55.69; 81,347 SDF hold endpoints met (worst 0.32 ns) | same |
-| Annealing refinement of B | all eight seeds of the two layouts finish it (30 to 35 passes); on the netlist of f8d422e seed 1 finished in 713 s with rectangular halves, where it had stayed at pass 10 until the limit | same, and `runs/pnr-b.rst` |
-| SPI decode on `osc` | out of context 144 to 153 MHz against 99 (106 to 113 before); in the layout `osc` meets on every routed seed | `flow/ooc/host.sh`, `runs/host-ooc.rst` |
-| Clock crossings and I/O registers | every crossing within its routed bound on every routed seed, every video and sensor pin on its I/O register | layout of 52b4887 |
-| Shell as released | A's seed 3 and B's seed 3 identical to the record of release 1.0 apart from the digests of the five repaired shell files; `runs/shell-release-1.2.2.json` written from the same seeds | same, by hand, since B's committed seed has no routed design |
+| A: every clock and hold on all four seeds | core 92.56 to 93.94, osc 113.71 to 133.07, pix 158.13 to 170.65, rx_sclk 128.45 to 145.39 MHz against 74.25, 74.25, 148.5 and 111.38; committed seed 3: core 93.94, osc 133.07, pix 170.65, rx_sclk 129.70 MHz; 55,552 SDF hold endpoints met on every seed (worst 0.36 ns) | layout of 99f13ec |
+| B: every clock and hold on the committed seed and two others | all four seeds meet: committed seed 1 core 78.76, osc 101.01, rx_sclk 115.82 and 116.48 MHz; seeds 2 to 4 core 74.28 to 81.49, osc 88.32 to 114.12, rx_sclk 107.49 to 124.80 MHz, against 74.25, 74.25 and 55.69; 81,347 SDF hold endpoints met on every seed (worst 0.32 ns) | same |
+| Release report | passes: A seed 3 and seeds 1, 2, 4, B seed 1 and seeds 2, 3, 4 meet every target | same |
+| Annealing refinement of B | every B seed of the layouts of this release finishes it; on the netlist of f8d422e seed 1 finished in 713 s with rectangular halves, where it had stayed at pass 10 until the limit | same, and `runs/pnr-b.rst` |
+| SPI decode on `osc` | out of context 144 to 153 MHz against 99 (106 to 113 before); in the layout `osc` meets on every seed | `flow/ooc/host.sh`, `runs/host-ooc.rst` |
+| Clock crossings and I/O registers | every crossing within its routed bound on every seed, every video and sensor pin on its I/O register | layout of 99f13ec |
+| Shell as released | A's seed 3 and B's seed 1 identical to the record of release 1.0 apart from the digests of the five repaired shell files; `runs/shell-release-1.2.2.json` written from the same seeds by `make shell-record` | layout of 99f13ec, report and record at d2906d2 |
 | Release report before the repair | fails on A's seed 1 (core 72.9 MHz) and B's committed seed on the layout of release 1.2.1 | `runs/release-1.2.2.rst` |
 | Full frames in Verilator | 10 of 10 pass in A and B, latency 19.236 to 19.237 lines in A and 19.229 in B, video back 1.01 and 1.02 frames after a clock loss, headlight change 1.64 (A) and 1.65 codes (B) against 2.0 | `make -k -j6 full` on a clean clone of e2446cb |
 | Long short runs | `make tb-long`: 6 of 6 pass | same run |
 | Short-frame top-level testbench, line coverage | 94 of 94 short runs pass, 98.0 % of `rtl/` lines (2,175 of 2,219), `tb_spi` worst MISO setup slack 29.2 ns | `make tb-coverage` on a clean clone of f67ba79 |
 | Gate level | smoke runs and the Icarus four-state run after reset pass in A and B | `make gate-smoke gate-reset`, same clone |
 | Growth of the statistics and key units | A +44 LUTs (1,056), B +75 (2,076), no block RAM or multiplier added | `make units` on the layout's synthesis |
-| CI | `.ci/run` with an empty HOME passed in 16 min 19 s beside two full-size simulations (94 short runs, 20 unit benches, 7 fault rows caught, 5 listed as not building) | clean clone of c2313c9 |
+| CI | `.ci/run` with an empty HOME passed in 17 min 34 s beside the two tunnel simulations (94 short runs, no known miss, 20 unit benches, 7 fault rows caught, 5 listed as not building) | clean clone of d2906d2 |
 
 ### Open
 
 | Item | Best figure | Limit |
 |---|---|---|
-| B: every clock and hold on the committed seed and a second seed | seed 3 meets; the committed seed 1 and seeds 2 and 4 diverge in router2 | a router2 heat map of seed 1 puts 98 to 99 % of the overuse in camera 1's half, columns 24 to 55 and rows 24 to 55, on the surround bank's lanes and the colour units' matrix products, the density named in release 1.2; no change for it was tried in this release (`runs/pnr-b.rst`, Final layout) |
-| `tb_full_tunnel` on the RTL of this release | fails by the runner's 4-hour limit: A reached case frame 38 and B case frame 31 of frames 0 to 47, every captured frame exact against the model, but the settling and apart figures need frames 32 to 47 and were not computed; the figures in Release 1.2 status are of the release 1.2 RTL | the tunnel cases need about 3.6 min per frame in B alone and ran beside two layouts (`make -k -j6 full` on e2446cb) |
-| A's routing time | A's seeds routed in 40 to 96 minutes, seed 2 four minutes before the 100-minute limit (about 40 minutes in release 1.2.1) | cause not found; the simulations and B's place and route ran beside it |
+| `tb_full_tunnel` on the RTL of this release | not completed: on e2446cb it failed by the runner's former 4-hour limit beside two layouts, A at case frame 38 and B at case frame 31 of frames 0 to 47, every captured frame exact; the settling and apart figures of this RTL are missing | the tunnel cases take 5 to 7 min per frame of B on this machine; the runner now allows 25,000 s |
+| A's routing time | A's seeds routed in 22 to 86 minutes, seed 2 fourteen minutes before the 100-minute limit | router1's time varies sevenfold between seeds of one netlist; cause not found |
 
 ## Release 1.2.1 status
 
@@ -283,14 +290,19 @@ those of release 1.0 and are kept as its record.
 
 ## Known issues
 
-- B meets every clock and hold on seed 3 only on the release 1.2.2 layout,
-  and its committed seed 1 misses. Seeds 1, 2 and 4 diverge in router2. A
-  heat map of seed 1 puts the overuse in camera 1's half around multiplier
-  row 34, on the surround bank's lanes and the colour units' matrix
-  products, the density that the three attempts of release 1.2 left
-  (`runs/pnr-b.rst`, Release 1.2 and Release 1.2.2). B's committed seed
-  moved from 2 to 1 in release 1.2, chosen after seed 1 was seen to route,
-  and stays 1.
+- B's layout rests on binding its colour units' multipliers to rows: the
+  luminance unit's to row 58, the output unit's to rows 34 to 58. Left
+  free, they crowded row 34 and one seed of four routed; held on row 10,
+  the output unit's product paths missed `core` on three seeds of four; two
+  other row choices were tried and not kept (`runs/pnr-b.rst`, Colour
+  products off multiplier row 34). Only the multipliers are bound, and the
+  units' logic follows them through the placer's wire cost.
+- B's seed 3 meets `core` by 0.01 ns (74.28 MHz): the luminance unit's
+  product path from `cm_mant` to its multiplier and back crosses 25 columns
+  through congested routing (10.00 of 13.46 ns in routing). The committed
+  seed 1 and seeds 2 and 4 keep 2.9 to 7.2 MHz.
+- B's committed seed moved from 2 to 1 in release 1.2, chosen after seed 1
+  was seen to route, and stays 1.
 - nextpnr 0.11.1's annealing refinement can hang on a region that is not a
   rectangle: a swap moves the displaced cell without testing its region, and
   that cell's later draws stay near its site. The floorplan therefore uses
@@ -301,10 +313,11 @@ those of release 1.0 and are kept as its record.
   twelve routed with them on the smoothed key RTL. The host band rule was
   tried again in release 1.2.2 and left B's router2 with overuse in the
   band's middle on every seed, so it is off too (`runs/pnr-b.rst`).
-- A's place and route of release 1.2.2 took 40 to 96 minutes per seed,
-  seed 2 ending four minutes before the 100-minute limit, against about 40
-  minutes per seed in release 1.2.1. The cause was not found; the runs
-  shared the machine with B's place and route and the tunnel simulations.
+- A's router1 took 11 to 72 minutes per seed on one netlist in the final
+  layout of release 1.2.2 (22 to 86 minutes per seed in all), seed 2 ending
+  14 minutes before the 100-minute limit; in the first layout, beside B's
+  place and route, seed 2 ended four minutes before it. The cause was not
+  found, and a loaded machine can push a seed over the limit.
 - LUT and block RAM use against the customer's estimates: A 115 block RAMs
   against 112, B 168 against 110 (below the limit of 170); `make units`
   prints the table.
