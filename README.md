@@ -334,9 +334,11 @@ those of release 1.0 and are kept as its record.
   exact, when the runner's 4-hour limit ended them, so the settling and
   apart figures of this RTL are missing. The SPI read is the only RTL change
   since release 1.2.1.
-- `make full` runs `tb_full_tunnel`, whose 48 full frames take about
-  3.6 min each in B alone and more beside place and route, so `make full`
-  needs about 4 hours, longer than B's place and route (about 1 h 50 min).
+- `make full` runs `tb_full_tunnel`, whose 48 full frames took about
+  3.6 min each in B alone in release 1.2 and 5 to 7 min on the machine of
+  release 1.2.2, so `make full` needs 4 to 6 hours, longer than B's place
+  and route (about 40 minutes per seed in release 1.2.2). The runner's
+  limit for a full-size run is 25,000 s.
   The release run of 70ca987 was stopped by the machine's shutdown before
   the tunnel case ended, and the tunnel figures of release 1.2 come from
   `make tb-tunnel` on a clean clone of ad77057 with the same RTL, testbench
