@@ -28,7 +28,9 @@ A run of `.ci/run` on a clean clone of d2906d2, with an empty HOME and an
 empty build folder, passed in 17 min 34 s beside two full-size simulations
 (94 short runs, no known miss, 20 unit benches, 7 fault rows caught and 5
 listed as not building). On 1d205d3 it took 11 min 17 s with nothing else
-on the machine. The later commits change records and documents.
+on the machine. The later commits change records and documents and add
+one flow test, `tests/flow/test_floorplan_document.py` (`make flow-test`:
+155 pass).
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
