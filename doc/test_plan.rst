@@ -696,13 +696,12 @@ measuring 97 in A and 127 in B.
        study and the case's model differ. Camera 1 carries the headlight
        figure over the specification's frames 1 to 47. In B each camera also
        has an apart figure (Key figures at full size). ``make full`` runs
-       the case in both variants. Simulation took 96 minutes in A and 125 in
-       B, run side by side on 09a5f8f, when both of B's cameras ran
-       ``tunnel_step``.
+       the case in both variants. Simulation took 189 minutes in A and 217
+       in B, run side by side with nothing else on the machine on b53baba.
      - smoothed key, key per camera, R1
-     - passes, 33 frames (09a5f8f)
-     - not run in this form; with ``tunnel_step`` on both cameras it passed
-       with 33 frames on each (09a5f8f)
+     - passes, 33 frames (b53baba)
+     - passes, 33 frames on camera 0, camera 1 largest change 1.65 codes
+       (b53baba)
    * - ``tb_key_clock_loss``
      - Sensor 0 clock stopped for 6 µs in line 12 of a frame of
        ``tunnel_step``. The receiver is released before the flush of the cut

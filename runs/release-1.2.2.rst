@@ -260,6 +260,11 @@ The RTL of 52b4887 and 99f13ec is that of e2446cb, on which the simulations ran.
   32 to 47 and were not computed. The runner was paused for 27 minutes
   while the simulations went on, and resumed; its limit is absolute, so the
   pause did not move it.
+- ``make tb-tunnel`` alone on a clean clone of b53baba (same RTL, runner
+  limit 25,000 s): both tunnel cases pass, every pixel of 48 frames exact
+  in A and on both ports of B, settling 33 frames against 36 in A and on
+  B's camera 0, B's camera 1 largest change 1.65 codes against 2, both
+  apart figures met (``runs/tb-full.rst``, Tunnel run of b53baba).
 - ``make -k -j2 tb-coverage gate-smoke gate-reset`` on a clean clone of
   f67ba79 (same RTL): 94 of 94 short runs pass, line coverage of ``rtl/``
   98.0 % (2,175 of 2,219); the gate-level smoke runs pass in A and B; the

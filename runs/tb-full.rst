@@ -378,7 +378,7 @@ checkouts and not committed:
   so the form compared here leaves that instant out as the committed model
   does. ``tb_full`` in B took 917.6 s against 987.0 s for the committed model
   side by side, 7 % less, and the six runs of ``make tb-long`` 14 to 20 %
-less in runs started ten minutes apart.
+  less in runs started ten minutes apart.
 - The model without a window, as at release 1.1, with the testbench of
   ad77057, captured 6.32 MB of B's video in 600 s, against 4.88 MB for the
   committed model and 4.90 MB for the model above, in the same batch.
@@ -428,6 +428,49 @@ Latency 19.236 to 19.237 lines in A and 19.229 in B, video back after 1.01
 sequence frame 10. The tunnel runs took 6.2 minutes per frame in A and 7.5
 in B on average beside place and route, against 3.6 in B alone in release
 1.2. Their settling and apart figures were not computed.
+
+Tunnel run of b53baba
+---------------------
+
+The tunnel cases of release 1.2.2 were run alone with ``make tb-tunnel`` on
+a clean clone of b53baba, with an empty build folder. Its RTL is that of
+e2446cb; only the runner's time limit (25,000 s) changed in the testbench.
+Both passed:
+
+.. code-block:: text
+
+    PASS A 11346.1 s  tb_full_tunnel
+    PASS B 13007.6 s  tb_full_tunnel
+
+    A  CAPTURE port0 frames=49 exact=48 ... problems=0 ... mismatches alt0=0
+       LATENCY port0 min_lines=19.236 max_lines=19.237
+       CORE_LATENCY camera0 frames=48 measured=97..97 expected=97
+       KEY camera 0 settles 33 frames after the step at frame 8 (within
+         tolerance from frame 41 through 47), bound 36 frames, frames 1 to 47
+    B  CAPTURE port0 frames=49 exact=48 ..., port1 frames=49 exact=48 ...
+       LATENCY port0 min_lines=19.229, port1 min_lines=19.229
+       CORE_LATENCY camera0, camera1 frames=48 measured=127..127 expected=127
+       KEY camera 0 settles 33 frames after the step at frame 8 (within
+         tolerance from frame 41 through 47), bound 36 frames, frames 1 to 47
+       KEY camera 0 moves by more than 1 code and 5 times as much as camera 1
+         into frames 8, 9, 10, 11, 13, 14, 16, 17, 18, 21 (largest 84.64 codes
+         against 1.48), frames 1 to 47
+       KEY camera 1 largest change 1.65 codes into frame 10 (sequence frame
+         10), bound 2 codes, frames 1 to 47
+       KEY camera 1 moves by more than 1 code and 5 times as much as camera 0
+         into frames 6, 7, 36 (largest 9.89 codes against 0.00), frames 1 to 47
+
+Every pixel of the 48 frames matched the model on A's port and on both
+ports of B, and every figure equals that of release 1.2 (ad77057). The
+command took 228 min 21 s, builds and expected frames included. The
+simulations averaged about 3.9 min per frame in A and 4.5 in B; the CI run
+of b53baba shared the machine for its first 10 minutes.
+
+An earlier run of the same cases with the same RTL, on a clean clone of
+a79953c beside the final layout of 99f13ec, was ended by a shutdown of the
+machine about 4 h 25 min after its start. At the last reading of its
+captured bytes, four hours in, A was in case frame 40 and B in case frame
+34. Its log was lost with the machine, so its frame compare was not read.
 
 Earlier runs
 ------------

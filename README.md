@@ -24,13 +24,10 @@ both variants, synthesizes and packs both images, and runs the fault-injection
 check. `.ci/run` installs what it needs and calls it. Packing is nextpnr's
 packer (`--pack-only`) with the floorplan applied; placement, routing and
 ecppack of both variants stay in `make full`.
-A run of `.ci/run` on a clean clone of d2906d2, with an empty HOME and an
-empty build folder, passed in 17 min 34 s beside two full-size simulations
+A run of `.ci/run` on a clean clone of b53baba, with an empty HOME and an
+empty build folder, passed in 10 min 30 s beside the two tunnel simulations
 (94 short runs, no known miss, 20 unit benches, 7 fault rows caught and 5
-listed as not building). On 1d205d3 it took 11 min 17 s with nothing else
-on the machine. The later commits change records and documents and add
-one flow test, `tests/flow/test_floorplan_document.py` (`make flow-test`:
-155 pass).
+listed as not building). The later commits change records and documents.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
@@ -44,8 +41,9 @@ make -k -j6 full
 With `-j6` make runs the full-size simulations (six side by side, longest
 first) and the long short runs (three side by side) beside the place and
 route of both variants, whose eight seeds hold 8 cores. The tunnel cases
-set the length of the run: 5 to 7 minutes per frame of B on the machine of
-release 1.2.2, so the runner allows a full-size run 25,000 s. `make
+set the length of the run: 4.5 minutes per frame of B alone and 5 to 7
+beside place and route on the machine of release 1.2.2, so the runner
+allows a full-size run 25,000 s. `make
 tb-tunnel` runs them alone.
 
 Other targets outside CI: `make tb-coverage`, `make tb-tunnel`, `make
@@ -74,7 +72,7 @@ documents. The layout figures below come from `make -k -j4 full-report
 shell-record units` on a clean clone of 99f13ec, with the report and shell
 record run again in the same clone at d2906d2, where every place and route
 stage kept its inputs (`runs/release-1.2.2.rst`). The simulations ran on
-e2446cb and f67ba79, whose RTL is the same.
+e2446cb, f67ba79 and b53baba, whose RTL is the same.
 
 - The SPI slave takes a read one `osc` clock after the eighth SCK edge, from
   the stored command, so the register read mux and the write decode start at
@@ -109,16 +107,16 @@ script stays in the tree.
 | Release report before the repair | fails on A's seed 1 (core 72.9 MHz) and B's committed seed on the layout of release 1.2.1 | `runs/release-1.2.2.rst` |
 | Full frames in Verilator | 10 of 10 pass in A and B, latency 19.236 to 19.237 lines in A and 19.229 in B, video back 1.01 and 1.02 frames after a clock loss, headlight change 1.64 (A) and 1.65 codes (B) against 2.0 | `make -k -j6 full` on a clean clone of e2446cb |
 | Long short runs | `make tb-long`: 6 of 6 pass | same run |
+| Tunnel settling (specification, 36 frames) and headlight bound over frames 1 to 47 | 33 frames after the step in A and on B's camera 0; B's camera 1 largest change 1.65 codes against 2.0; every pixel of 48 full frames matches the model in A and on both ports of B; B's apart figures met; `CORE_LATENCY` 97 (A) and 127 (B) on every frame | `make tb-tunnel` alone on a clean clone of b53baba (`runs/tb-full.rst`, Tunnel run of b53baba) |
 | Short-frame top-level testbench, line coverage | 94 of 94 short runs pass, 98.0 % of `rtl/` lines (2,175 of 2,219), `tb_spi` worst MISO setup slack 29.2 ns | `make tb-coverage` on a clean clone of f67ba79 |
 | Gate level | smoke runs and the Icarus four-state run after reset pass in A and B | `make gate-smoke gate-reset`, same clone |
 | Growth of the statistics and key units | A +44 LUTs (1,056), B +75 (2,076), no block RAM or multiplier added | `make units` on the layout's synthesis |
-| CI | `.ci/run` with an empty HOME passed in 17 min 34 s beside the two tunnel simulations (94 short runs, no known miss, 20 unit benches, 7 fault rows caught, 5 listed as not building) | clean clone of d2906d2 |
+| CI | `.ci/run` with an empty HOME passed in 10 min 30 s beside the two tunnel simulations (94 short runs, no known miss, 20 unit benches, 7 fault rows caught, 5 listed as not building) | clean clone of b53baba; 17 min 34 s on d2906d2 beside two tunnel simulations |
 
 ### Open
 
 | Item | Best figure | Limit |
 |---|---|---|
-| `tb_full_tunnel` on the RTL of this release | not completed: on e2446cb it failed by the runner's former 4-hour limit beside two layouts, A at case frame 38 and B at case frame 31 of frames 0 to 47, every captured frame exact; the settling and apart figures of this RTL are missing | the tunnel cases take 5 to 7 min per frame of B on this machine; the runner now allows 25,000 s |
 | A's routing time | A's seeds routed in 22 to 86 minutes, seed 2 fourteen minutes before the 100-minute limit | router1's time varies sevenfold between seeds of one netlist; cause not found |
 
 ## Release 1.2.1 status
@@ -331,14 +329,10 @@ those of release 1.0 and are kept as its record.
   `read_slang` but not synthesized in its build, and the constraint rows
   build on a stand-in design, so M011 is the only live constraint row (test
   plan, Fault injection).
-- `tb_full_tunnel` was not completed on the RTL of release 1.2.2. Beside
-  the two layouts its runs reached frame 38 in A and 31 in B, every frame
-  exact, when the runner's 4-hour limit ended them, so the settling and
-  apart figures of this RTL are missing. The SPI read is the only RTL change
-  since release 1.2.1.
 - `make full` runs `tb_full_tunnel`, whose 48 full frames took about
-  3.6 min each in B alone in release 1.2 and 5 to 7 min on the machine of
-  release 1.2.2, so `make full` needs 4 to 6 hours, longer than B's place
+  3.6 min each in B alone in release 1.2, 4.5 min alone and 5 to 7 min
+  beside place and route on the machine of release 1.2.2, so `make full`
+  needs 4 to 6 hours, longer than B's place
   and route (about 40 minutes per seed in release 1.2.2). The runner's
   limit for a full-size run is 25,000 s.
   The release run of 70ca987 was stopped by the machine's shutdown before
