@@ -27,7 +27,9 @@ ecppack of both variants stay in `make full`.
 A run of `.ci/run` on a clean clone of b53baba, with an empty HOME and an
 empty build folder, passed in 10 min 30 s beside the two tunnel simulations
 (94 short runs, no known miss, 20 unit benches, 7 fault rows caught and 5
-listed as not building). The later commits change records and documents.
+listed as not building). On 62d3073, whose tests are the same, it passed in
+16 min 42 s with nothing else on the machine. The later commits change
+records and documents.
 
 Full-size runs, outside CI (full frames in Verilator, nextpnr on four seeds
 for A and B, ecppack, the report that fails unless all four seeds of A and
